@@ -1,0 +1,286 @@
+DCU interface
+=============
+
+The DCU takes requests from four head controllers on its west edge, sends them on to the media scheduler on its east edge, and takes commands from device firmware over APB on its south edge. This document gives everything that is seen at these ports and registers, and it is complete enough to write a testbench from. The design itself is described in the design plan.
+
+Ports
+-----
+
+Budgets are the delay outside the block in ``func`` mode at SS, counted from the mean clock arrival at the block's registers. In ``shift`` mode the functional ports keep the same delays against the 10 ns clocks. Index ``h`` runs from 0 to 3, head 0 northmost.
+
+Head ports (west edge)
+~~~~~~~~~~~~~~~~~~~~~~
+
+====================== === ===== ===== ====== ========================================================================
+port                   dir width clock budget meaning
+====================== === ===== ===== ====== ========================================================================
+``head{h}_req_valid``  in  1     clk   400 ps request present
+``head{h}_req_ready``  out 1     clk   450 ps queue can take a request, a register gated low at once by the core reset
+``head{h}_req_op``     in  3     clk   400 ps READ 0, WRITE 1, READ_NOALLOC 2, others denied
+``head{h}_req_addr``   in  32    clk   400 ps line address of a 64-byte line
+``head{h}_req_tag``    in  12    clk   400 ps returned with a denial, forwarded with a request
+``head{h}_deny_valid`` out 1     clk   450 ps one-cycle denial, no backpressure
+``head{h}_deny_info``  out 14    clk   450 ps ``{reason[1:0], tag[11:0]}``
+====================== === ===== ===== ====== ========================================================================
+
+Media ports (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+====================== === ===== ===== ====== ===========================================================
+port                   dir width clock budget meaning
+====================== === ===== ===== ====== ===========================================================
+``media{h}_req_valid`` out 1     clk   550 ps beat present
+``media{h}_req_ready`` in  1     clk   500 ps media side takes the beat
+``media{h}_req_op``    out 3     clk   550 ps the accepted op (0, 1, 2), or VICTIM 4
+``media{h}_req_addr``  out 32    clk   550 ps line address
+``media{h}_req_tag``   out 12    clk   550 ps the request's tag
+``media{h}_req_hit``   out 1     clk   550 ps line is in the cache
+``media{h}_req_way``   out 2     clk   550 ps way of the hit, else the way filled
+``media{h}_req_dirty`` out 1     clk   550 ps the filled way held a dirty line, and a VICTIM beat follows
+``media{h}_req_epoch`` out 1     clk   550 ps head ``h``'s epoch bound at issue
+``media{h}_cpl_valid`` in  1     clk   500 ps one request of head ``h`` completed
+``media{h}_cpl_epoch`` in  1     clk   500 ps the epoch that the completed request carried
+``zero_req_valid``     out 1     clk   550 ps zero-fill command present
+``zero_req_ready``     in  1     clk   500 ps media side takes the command
+``zero_req_addr``      out 26    clk   550 ps 4 KB block ``{page[13:0], block[11:0]}``
+``zero_cpl_valid``     in  1     clk   500 ps one zero-fill command completed
+====================== === ===== ===== ====== ===========================================================
+
+APB, clock, reset and scan ports (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== === ===== ========= ====== =============================================================================
+port           dir width clock     budget meaning
+============== === ===== ========= ====== =============================================================================
+``clk``        in  1                      core clock, 1111 ps (10 ns in shift mode)
+``rst_n``      in  1     async     555 ps core reset, active low, bounded to the gated outputs
+``pclk``       in  1                      APB clock, 10 ns, asynchronous to ``clk``
+``presetn``    in  1     async     5 ns   APB reset, active low, bounded to the gated outputs
+``apb_sel``    in  1     pclk      4 ns   select
+``apb_enable`` in  1     pclk      4 ns   access phase
+``apb_write``  in  1     pclk      4 ns   write when 1
+``apb_addr``   in  12    pclk      4 ns   byte address, bits 1:0 ignored
+``apb_wdata``  in  32    pclk      4 ns   write data
+``apb_rdata``  out 32    pclk      4 ns   read data, valid with ``apb_ready``
+``apb_ready``  out 1     pclk      4 ns   access completes, a register gated low at once by ``presetn``
+``apb_slverr`` out 1     pclk      4 ns   access failed, valid with ``apb_ready``
+``apb_irq``    out 1     pclk      4 ns   interrupt, a register gated low at once by ``presetn``
+``scan_en``    in  1                      shift enable, 0 in func mode and 1 in shift mode
+``test_mode``  in  1                      bypasses the reset synchronizers, 0 in func mode and 1 in shift mode
+``scan_in``    in  8     clk, pclk 4 ns   chain inputs, bit 7 on ``pclk``, shift mode
+``scan_out``   out 8     clk, pclk 4 ns   chain outputs, bit 7 on ``pclk``, shift mode, 0 until the chains are stitched
+============== === ===== ========= ====== =============================================================================
+
+The reset budgets bound the path from the reset port to the gated ready, valid and interrupt outputs at half a period of their clock. The scan budgets hold in shift mode and are set by this specification.
+
+Head protocol
+-------------
+
+A request is accepted at every rising ``clk`` edge at which ``head{h}_req_valid`` and ``head{h}_req_ready`` are both high. Ready is a register and does not depend on valid. It falls when the head's ingress queue is nearly full, while the core is in reset, and until initialisation has ended. A head may change or withdraw a request that has not been accepted.
+
+Each head's requests are handled in the order of acceptance. Its forwarded requests leave on its media channel in that order, and its denials appear in that order. A denial does not wait for the media side, so it can appear while an earlier forwarded request of the same head still waits in the media queue.
+
+A denial is ``head{h}_deny_valid`` high for one cycle with ``head{h}_deny_info``. There is no backpressure, and each head gets at most one denial a cycle.
+
+Lookup timing
+~~~~~~~~~~~~~
+
+A request accepted at edge ``k`` is uncontended when its queue holds no older request, its head has a credit, its map bank and tag bank are free and not held, no same-set rule holds it, and the media side is ready. Its result is then seen by the outside at edge ``k+7``, either ``media{h}_req_valid`` or ``head{h}_deny_valid`` high, for every bank. This is the latency of 7 cycles.
+
+Peak throughput, four lookups a cycle, holds under the conditions given in the design plan, section Normal operation. The testbench reports the rate of its conflict-free workload as ``FIGURE lookups_per_cycle`` and the largest uncontended latency over all banks as ``FIGURE lookup_latency_cycles``.
+
+Lookup outcome
+--------------
+
+The address fields (page, map bank and row, tag bank, set and tag) are given in the design plan, section Address map. The decide stage applies these checks in order, and the first that matches gives the outcome.
+
+===== ======================================================================== =============================
+order condition                                                                outcome
+===== ======================================================================== =============================
+1     ``op`` is 3 or above                                                     denied, reason 3 (bad opcode)
+2     the page's map entry has a parity error                                  denied, reason 2
+3     the page is FREE or ZEROING                                              denied, reason 1
+4     ``access[h]`` is 0                                                       denied, reason 0
+5     the page is RELEASING and ``h`` is the head of the running release       denied, reason 1
+6     otherwise (ALLOCATED, or RELEASING for another head, with ``access[h]``) allowed
+===== ======================================================================== =============================
+
+A lookup with a bad opcode still takes its bank slots and keeps its place in the head's order, and it changes nothing. Reason 2 cannot arise through the ports, because initialisation writes every map word with correct parity before the first lookup. It guards against a corrupted SRAM word.
+
+A denied lookup changes no tag. An allowed lookup changes the tags and is forwarded as follows. A hit is a valid way whose tag equals ``addr[31:11]``.
+
+================== ================================================================================ === ======= ==========================
+lookup             tag change                                                                       hit way     dirty
+================== ================================================================================ === ======= ==========================
+READ hit           none                                                                             1   hit way 0
+WRITE hit          set dirty and ``writers[h]``, none if both are set                               1   hit way 0
+READ or WRITE miss victim way becomes valid with the new tag, dirty for a WRITE, writers ``1 << h`` 0   victim  victim was valid and dirty
+READ_NOALLOC hit   none                                                                             1   hit way 0
+READ_NOALLOC miss  none                                                                             0   0       0
+================== ================================================================================ === ======= ==========================
+
+The victim is the lowest-numbered invalid way of the set, else the way named by the tag bank's round-robin pointer. That pointer resets to 0 and advances by one each time it chooses a victim.
+
+``media{h}_req_op``, ``_addr`` and ``_tag`` carry the request as accepted, and ``media{h}_req_epoch`` the epoch bound at issue.
+
+Media channels
+--------------
+
+Each head has one media channel, and the zero-fill channel is a fifth. A beat is taken at every rising ``clk`` edge at which valid and ready are both high. Once valid is high, the beat and valid stay unchanged until the beat is taken.
+
+VICTIM beat
+~~~~~~~~~~~
+
+A forwarded miss with ``dirty`` 1 is followed on the same channel, in the next transfer, by a VICTIM beat. No other beat comes between the two.
+
+========= ========================== =========================================================================
+field     request beat               VICTIM beat
+========= ========================== =========================================================================
+``op``    0, 1 or 2                  4
+``addr``  the request's line address the victim's line address ``{victim tag[20:0], set[7:0], tag bank[2:0]}``
+``tag``   the request's tag          the request's tag
+``hit``   0                          0
+``way``   victim way                 victim way
+``dirty`` 1                          1
+``epoch`` the request's epoch        the request's epoch
+========= ========================== =========================================================================
+
+The media side writes the victim's data back from that way of the set to the victim's address before it fills the way for the request.
+
+Completion rule
+~~~~~~~~~~~~~~~
+
+- The media side strobes ``media{h}_cpl_valid`` once for each request, with the epoch that the request carried, and never for a VICTIM beat. At most one completion a cycle arrives on each channel, in any order.
+- For a dirty miss, the completion comes only once the victim's write-back is ordered ahead of every later zero-fill command.
+- ``zero_cpl_valid`` is strobed once for each zero-fill command, in any order.
+
+A completion that arrives for head ``h`` and epoch ``e`` with no request of that epoch outstanding is ignored and sets the sticky ``STATUS.count_error``.
+
+Order kept by the media side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each channel's requests are served in the order that they were taken.
+- The requests of one tag set are served in the order that they were taken, across channels. The DCU never has two heads' requests to one set open at once, so this is also their order of issue.
+
+Zero-fill channel
+~~~~~~~~~~~~~~~~~
+
+Each ZEROING page gets 4,096 commands, blocks 0 to 4095 in order, at most one a cycle. The engine fills one page at a time and starts the next page only when all 4,096 completions of the current one have arrived. The order of pages is the RTL's.
+
+APB
+---
+
+The APB slave takes 32-bit accesses at word addresses. An access has a setup phase (``apb_sel`` high, ``apb_enable`` low) and then an access phase (both high), and it completes at the ``pclk`` edge at which ``apb_ready`` is also high. ``apb_ready`` is high in the first cycle of every access phase, so accesses have no wait state. An access whose setup phase fell in the APB reset gets one wait state. ``apb_rdata`` and ``apb_slverr`` are valid while ``apb_ready`` is high, and a write takes effect at the edge that completes it.
+
+- An access to an unmapped address ends with ``apb_slverr``. A write is ignored, and a read returns 0.
+- A write to a read-only register is ignored without an error.
+- The core registers are STATUS, CMD_PAGE, CMD_COUNT, CMD and RESULT. An access to them ends with ``apb_slverr`` and has no effect, reading 0, while the APB side sees ``core_ready`` low.
+
+Registers
+~~~~~~~~~
+
+====== ========= ======== =========== ==================================================================================================
+offset name      access   reset       fields
+====== ========= ======== =========== ==================================================================================================
+0x000  ID        RO       0x0DC0_0100 identification
+0x004  CTRL      RW       0           [0] ``media_clean``, [1] ``irq_enable``
+0x008  STATUS    RO, core             [0] ``core_ready``, [1] ``cmd_busy``, [2] ``zero_busy``, [3] ``count_error``, [7:4] ``epoch[3:0]``
+0x00C  IRQ       W1C      0           [0] ``cmd_done``, [1] ``count_error`` seen
+0x010  CMD_PAGE  RW, core 0           [13:0] first page
+0x014  CMD_COUNT RW, core 0           [14:0] page count
+0x018  CMD       WO, core             [0] op (0 GRANT, 1 RELEASE), [5:4] head, reads 0
+0x01C  RESULT    RO, core 0           [14:0] pages, [16] error, [17] aborted
+====== ========= ======== =========== ==================================================================================================
+
+Bits not listed read 0 and are ignored on write.
+
+CTRL
+  ``media_clean`` declares that the media holds no data, so that the next initialisation writes every page FREE instead of ZEROING. Hardware clears it in the cycle in which the APB side sees ``core_ready`` rise. ``irq_enable`` enables ``apb_irq``.
+
+STATUS
+  The fields are the core's levels as synchronized into ``pclk``, so they lag the core by up to three ``pclk`` cycles. ``core_ready`` reads 1 whenever STATUS can be read, since a read with ``core_ready`` low ends with ``apb_slverr``. ``count_error`` stays set until a core reset.
+
+IRQ
+  ``cmd_done`` is set when a command ends, an aborted one included. ``count_error`` seen is set when the APB side sees ``STATUS.count_error`` rise, also the first time after an APB reset. Writing 1 clears a bit. ``apb_irq`` is ``irq_enable`` and any IRQ bit set, registered, so it follows one ``pclk`` cycle later.
+
+CMD_PAGE, CMD_COUNT and CMD
+  Firmware writes the first page and the count, then writes CMD, which copies both, starts the command and sets ``STATUS.cmd_busy`` from the next cycle. A write to CMD while ``cmd_busy`` is 1 ends with ``apb_slverr`` and is ignored. CMD_PAGE and CMD_COUNT can be written at any time while the core is ready, and a running command keeps the values that CMD copied.
+
+RESULT
+  Written when a command ends. For a grant, ``pages`` is the number of pages that failed, and ``error`` is set when it is not 0. For a release, ``pages`` is the number of pages marked. ``error`` is also set for a bad range, a count of 0 or a range that ends beyond page 16,383, which changes nothing. ``aborted`` is set when a core reset ended the command.
+
+Commands
+~~~~~~~~
+
+A grant gives head ``h`` access to each page of the range that is FREE or ALLOCATED, and counts the others as failed. A release of head ``h`` takes each page of the range that is ALLOCATED with ``access[h]``, drains head ``h``, sweeps its lines out of the tags, clears its access, and sends pages left with no holder to the zero engine. The design plan gives the steps in section Commands.
+
+- Lines in the range whose only writer is head ``h`` are dropped with their dirty data, also on pages that other heads still hold. Those heads then read the data that the media holds.
+- A line in the range that other heads also wrote loses ``writers[h]`` and stays.
+- Each release flips head ``h``'s epoch twice and the other heads' epochs once.
+
+Where requests meet
+-------------------
+
+Lookups on one bank or set
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Two heads on one map bank or one tag bank in one cycle. One of them issues, and the other waits at least a cycle. Which one goes first is free. Neither waits forever, since one rotating order serves all 16 banks and a head takes both its banks or none.
+- Two heads on one tag set. The head that issues first holds the set until the media side takes its last beat or it is denied, and the other head waits for that. The second then sees the first's tag change. Which head goes first is free when they arrive together.
+- A held head reserves the set. A head that has waited less may not issue a new request to that set, and this includes the head whose open request holds it, so the held head issues next. Several held heads are served oldest first.
+- One head's requests to one set never hold each other. A lookup issued the cycle after a fill in its set sees the fill, so a second access to the line hits the way that the first one filled.
+- A head held on a set blocks its own later requests, because each head's requests issue in order.
+
+Lookups against commands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A lookup issued in the cycle after a map update sees the new state. At the ports, every lookup accepted after a command has ended sees all of that command's changes. Which lookups accepted while the command runs see a given page's change is free, but each lookup sees a page either wholly before or wholly after it.
+- A release against head ``h``'s traffic. A head-``h`` lookup to a marked page is either allowed and forwarded with head ``h``'s epoch from before the release, or denied with reason 1. No forwarded head-``h`` request to a marked page carries the flipped epoch. The first zero-fill command of a marked page comes after the completion of every request forwarded to that page and of every request whose VICTIM beat addressed it.
+- A release against other heads' traffic. Other heads that hold a marked page keep their access throughout. After the release, a page with no holder is ZEROING and denied to all with reason 1.
+- The sweep and lookups on one set are ordered by their SRAM slots, and each lookup sees the set wholly before or wholly after a sweep step.
+- A victim write-back of head ``h``'s dirty line, sent by another head's miss before the sweep, is written back and not dropped. The request that carried it completes before the page leaves RELEASING.
+- A grant against traffic. Lookups to a page being granted are denied (reason 1 while FREE, reason 0 while ALLOCATED without ``access[h]``) until the grant's change, and allowed after it.
+
+Commands against zero fill and each other
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A grant of a page that is being zero-filled fails for that page and counts in ``RESULT.pages``. If the page turns FREE while the grant runs, whether it is granted or counted as failed is free, and ``RESULT.pages`` shows which.
+- A release does not mark a page that is ZEROING.
+- A release that ends while the zero engine scans makes the engine scan once more, so no ZEROING page is missed.
+- Commands run one at a time. A CMD write while ``STATUS.cmd_busy`` is 1, such as a grant during a release, ends with ``apb_slverr`` and changes nothing.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through two flops of its own clock. A reset ends at the second rising edge of its clock after the reset port rises, with ``test_mode`` 0. No port accepts a transfer while the logic behind it is in reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- ``head{h}_req_ready``, ``head{h}_deny_valid``, ``media{h}_req_valid`` and ``zero_req_valid`` fall at once. Completions are ignored while ``rst_n`` is low.
+- Requests that were accepted, in the queues or in the pipeline, are dropped without a denial or a forward. So are media beats not yet taken and zero-fill commands in progress.
+- Epochs, counts and ``count_error`` return to 0.
+- The APB side sees ``core_ready`` fall within four ``pclk`` cycles of ``rst_n`` falling. Until then accesses complete against the last synchronized values. A command that is running, or that is written in that window, ends with ``RESULT.aborted`` and ``cmd_done``. From then on, core registers answer with ``apb_slverr``.
+- ``apb_ready``, ``apb_irq``, CTRL and IRQ are not affected.
+
+In the first cycle after the core reset ends, heads are not ready, no media or zero-fill beat is valid, and core registers still answer with ``apb_slverr``. Initialisation then runs, and heads become ready within 512 cycles of the reset's end. A request accepted in the first cycle of ready has the latency of Lookup timing. When ``media_clean`` was 0, the zero engine starts filling every page as soon as initialisation ends.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+- ``apb_ready`` and ``apb_irq`` fall at once, and no access completes while ``presetn`` is low.
+- CTRL, IRQ, CMD_PAGE, CMD_COUNT and RESULT return to their reset values.
+- A command not yet taken by the core is dropped. A command that the core has taken runs to its end. Its result is lost, and it sets no ``cmd_done``.
+- Lookups, media beats, zero fill and the core's state go on unchanged.
+
+An access in the first cycle after the APB reset ends completes with no wait state. Core registers answer with ``apb_slverr`` until ``core_ready`` has passed the synchronizer again, at most three ``pclk`` cycles after the reset ends, and STATUS then shows the core's state. A ``media_clean`` written within those cycles can be cleared again by the ``core_ready`` rise. While the core finishes a command that it took before the reset, ``STATUS.cmd_busy`` reads 1 and a CMD write ends with ``apb_slverr``.
+
+Integration notes
+-----------------
+
+- ``rst_n`` also resets the media scheduler's channels, so no completion of a request from before a core reset arrives after it.
+- The head controllers treat a core reset as the end of every request that they had sent, since those requests are neither forwarded nor denied.
+- The media side serves each channel in order, and one set's requests in their order of acceptance across channels.
+- The media side completes a dirty miss only after its victim's write-back is ordered ahead of every later zero-fill command.
+- At power-up, firmware releases ``presetn``, sets ``CTRL.media_clean`` and only then releases ``rst_n``. Without the bit, the unit zero-fills all 256 GB, which is 67,108,864 commands and at least 75 ms at one a cycle. Firmware can watch ``CTRL.media_clean`` return to 0 to learn that initialisation has ended.
+- The bit is single-use. Before a later core reset alone, firmware sets it again only if the media is known to be clean.
+- The neighbours' clock trees were built to 350 ps. The DCU's tree puts every sink between 270 and 350 ps at SS (design plan, section Clock tree).

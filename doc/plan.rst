@@ -1,0 +1,466 @@
+DCU design plan
+===============
+
+The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The controller has one of them. It sits between the four x4 head controllers on its west edge and the media scheduler on its east edge, and every host request passes through it. The unit checks each request's page against the allocation map and looks up the line-cache tags. It then forwards the request to the media side with hit and way, or returns a denial to the head.
+
+The block is one flat level named ``dcu`` in ASAP7, clocked at 900 MHz (``clk``, 1111 ps), with about 50,000 cells and 16 SRAM macros. Device firmware programs grants and releases over APB on ``pclk`` (100 MHz, asynchronous to ``clk``).
+
+This document is the specification of the unit, with its floorplan and clocking. What is seen at the ports and registers is specified in the interface document, which a testbench is written from.
+
+Normal operation
+----------------
+
+Each head sends at most one request a cycle over valid and ready. A request has 47 bits: a 3-bit opcode, a 32-bit line address and a 12-bit tag. The unit accepts it into that head's ingress queue and issues it to one map bank and one tag bank. The map bank checks the page's state and the head's access bit, and the tag bank compares the four ways of the set in the same SRAM cycle. Seven cycles after acceptance the request leaves on the east edge with hit, way, dirty and epoch (52 bits), or a 14-bit denial goes back to the head.
+
+Peak throughput is four lookups a cycle. It holds when the four heads use distinct map banks and distinct tag banks, the media side is ready, and no lookup changes a tag (read hits, READ_NOALLOC, and WRITE hits on lines already dirty with the head's writer bit). Every other lookup costs its tag bank one write cycle, so a bank serves at most half a lookup a cycle while every lookup updates it. The depth of the ingress queues does not change throughput.
+
+Firmware runs one command at a time. A grant gives a head access to a range of pages. A release takes it back. The unit marks the pages, drains the head's older requests, sweeps the head's lines out of the tags and clears its access bits. Pages left with no holder are zero-filled in 4 KB commands on a fifth media channel and only then marked free.
+
+Units
+~~~~~
+
+=================== ====== ===========================================================================================================
+module              copies job
+=================== ====== ===========================================================================================================
+``dcu``             1      top, wiring only
+``dcu_ingress``     4      queue of ``INGRESS_DEPTH`` entries, one-hot write enables behind clock gates, bank numbers decoded on write
+``dcu_req_xbar``    1      issue arbiter, same-set hold and reservation, transport to the 16 bank controllers
+``dcu_map_bank``    8      map SRAM port, pending-update buffer, read-modify-write, page check
+``dcu_tag_bank``    8      tag SRAM port, four-way compare, victim choice, pending-update buffer, sweep
+``dcu_rsp_xbar``    1      join of map and tag results, decide, media output queues and credits, denial registers
+``dcu_release_seq`` 1      initialisation, grants, releases, epochs, drain counts, sweep control, map command arbiter
+``dcu_zero_engine`` 1      map scan for ZEROING pages, zero-fill commands and completions, marks pages FREE
+``dcu_apb_regs``    1      APB slave and registers on ``pclk``, command and status crossings
+=================== ====== ===========================================================================================================
+
+SRAMs, clock gates and synchronizers are used only behind the wrappers ``dcu_sram_256x64``, ``dcu_sram_256x128``, ``dcu_clock_gate``, ``dcu_sync`` and ``dcu_reset_sync``.
+
+Address map
+-----------
+
+A request carries the 32-bit address of a 64-byte line, for 256 GB in all.
+
+=============== ================================= ===============================
+field           bits                              use
+=============== ================================= ===============================
+page            ``addr[31:18]``                   16 MB page, 16,384 pages
+map bank        ``addr[23:21]`` (page[5:3])       8 banks
+map row         ``addr[31:24]`` (page[13:6])      256 words a bank
+page in word    ``addr[20:18]`` (page[2:0])       8 entries a word
+tag bank        ``addr[2:0]``                     8 banks
+tag set         ``addr[10:3]``                    256 sets a bank
+tag             ``addr[31:11]``                   21 bits
+=============== ================================= ===============================
+
+The page of a tag way is ``tag[20:7]``, which lets the sweep test a way against a page range without the line's set and bank. A zero-fill command addresses a 4 KB block as ``{page[13:0], block[11:0]}``.
+
+Memory words
+------------
+
+The map is 8 banks of 256x64 (``fakeram_256x64``) and the tags are 8 banks of 256x128 (``fakeram_256x128``). The SRAMs are single-port with no write mask, so a change of a map entry or a tag way is a read-modify-write of the whole word. The wrappers give read data in the cycle after the edge that samples the enable. The kit's simulation model ORs a write into the old word, so the RTL writes the complete intended word at every write and never relies on that behaviour.
+
+Map entry
+~~~~~~~~~
+
+Page ``p`` of a map word sits at bits ``[7p+6:7p]``. Eight entries fill bits 55:0, and bits 63:56 are written 0.
+
+======= ========== ==========================================================================
+bits    field      meaning
+======= ========== ==========================================================================
+[3:0]   access     bit ``h`` set when head ``h`` holds the page
+[5:4]   state      FREE 0, ALLOCATED 1, RELEASING 2, ZEROING 3
+[6]     parity     chosen so that the XOR of all seven bits is 0
+======= ========== ==========================================================================
+
+The unit writes correct parity into each entry. An entry with wrong parity is left alone by all operations except initialisation.
+
+Tag way
+~~~~~~~
+
+Way ``w`` of a set sits at bits ``[32w+31:32w]`` of the 128-bit word.
+
+======== ========== ==========================================================================
+bits     field      meaning
+======== ========== ==========================================================================
+[20:0]   tag        ``addr[31:11]`` of the line
+[21]     valid
+[22]     dirty      the line in the media controller's data array is newer than media
+[26:23]  writers    heads that filled or wrote the line
+[31:27]             written 0
+======== ========== ==========================================================================
+
+Each tag bank keeps a 2-bit round-robin pointer for its victim choice, which the interface document gives in section Lookup outcome.
+
+Lookup pipeline
+---------------
+
+Edges are counted from the edge ``k`` that samples valid and ready high. Stages never stall after issue, so the latency is fixed and each head's order is kept.
+
+======= ========================================== ================================================ ======================
+edge    map path                                   tag path                                         where
+======= ========================================== ================================================ ======================
+k       queue write, bank numbers decoded                                                           west band
+k+1     issue register, epoch bound                issue register                                   west end of centre band
+k+2     map SRAM samples the row from the issue    transport to the tag controller's input          bank channels
+        register                                   register
+k+3     page check with buffer forwarding,         tag SRAM samples the set                         bank channels
+        verdict register
+k+4                                                four-way compare with buffer forwarding, verdict bank channels
+                                                   arrives, update committed only for an allowed
+                                                   lookup, result register
+k+5     join register for each head                join register for each head                      centre band
+k+6     decide, denial register (west)             media output register (east)                     edges
+======= ========================================== ================================================ ======================
+
+The outside samples the result at edge k+7, which is the latency of 7 cycles to each bank (interface document, section Lookup timing). No stage can be added without removing another. The map SRAM takes its row straight from the issue register so that the verdict reaches the tag bank during the compare cycle. A denied lookup therefore changes no tag.
+
+A lookup with a bad opcode takes its bank slots and travels the pipeline like any other, so each head's order holds. It changes nothing and is denied at the decide stage.
+
+Issue
+-----
+
+The issue arbiter in ``dcu_req_xbar`` uses one rotating head order for all 16 banks. In that order, a head issues when all of these hold:
+
+- it has a request at the head of its ingress queue and a media credit
+- its map bank and its tag bank are both still free this cycle, and neither bank has raised its hold
+- no same-set rule holds it
+
+A head takes both of its banks or neither, so the first head that can issue always does, and a cycle of heads that each wait for a bank held by the next cannot form. The rotation pointer moves at least once in every cycle in which a head issues. Whether it moves past the issuing head or every cycle is the RTL's choice and is written down in the RTL.
+
+The epoch bound to the lookup is the current ``epoch[h]`` of the issue cycle.
+
+Same-set hold
+~~~~~~~~~~~~~
+
+A request is open on its tag set (tag bank and set) from issue until the media side accepts its last beat, or until it is denied. A head is held while another head has an open request on the set of its next request. A head's own open requests never hold it, because its requests leave in order on one channel.
+
+Reservation
+~~~~~~~~~~~
+
+A head that is held on a set reserves it. No other head may issue a new request to a set that a held head has reserved and has waited on longer than that other head. Held heads are served oldest first. Without the reservation a stream of requests from other heads could keep a set open and hold one head forever.
+
+Credits
+~~~~~~~
+
+Each head has ``MEDIA_QUEUE_DEPTH`` credits, the depth of its media output queue. A credit is taken at issue and returned when the queue entry leaves after its last beat, or when the lookup is denied. The depth covers the issue-to-return loop at one request a cycle and is at least 8.
+
+Bank controllers
+----------------
+
+Each SRAM has one port, and host lookups have priority over background work. Background work is the map's read-modify-writes for commands, the zero engine's map scan, tag initialisation and the release sweep.
+
+Pending-update buffers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank controller has a pending-update buffer, a small register array with one-hot entry enables and write-through forwarding, as in the register-array reference (Specialist Regfiles, the Register class). A lookup merges the matching entries over the SRAM data, newest first. A lookup issued in the cycle after an update is issued sees the new state. This closes the map's read-modify-write loop without stalling a lookup, since the row compare against the buffer is done at k+2 and only the merge falls in the SRAM read cycle.
+
+- A tag entry holds the whole merged 128-bit word, which its lookup has already read, so it drains with a single write. A newer entry for the same set replaces it. Updates that change nothing are not queued.
+- A map entry holds a row, a mask of the changed pages and their new values, and drains by a read, the merge and a write. An entry is freed only after its word is written and all lookups that read the word before that write have passed their check.
+- A sweep or initialisation step on a tag set goes through the same compare-stage forwarding as a lookup and queues its word like a lookup's update. Lookups and sweep steps on one set are therefore ordered by their SRAM slots, and a sweep never writes back a word older than a lookup's fill.
+
+Tag updates come from allowed lookups (a fill on a READ or WRITE miss, dirty and the writer bit on a WRITE hit) and from the sweep. Map updates come from the sequencer and the zero engine only.
+
+Holds
+~~~~~
+
+A controller sends the arbiter a registered ``hold``, and the arbiter issues no lookup to that bank in the next cycle.
+
+- Drain. A controller raises its hold while its free buffer entries are no more than the lookups that can still commit after the hold takes effect (at most four), so an update is never dropped.
+- Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic.
+
+Map command bus
+~~~~~~~~~~~~~~~
+
+The sequencer and the zero engine send operations to the map banks over one command bus, which ``dcu_release_seq`` arbitrates. Its own command steps go first, and when both wait they alternate, so neither starves. Each bank takes one operation at a time and answers with an 8-bit result mask once the update is in its buffer.
+
+============ ==================================================================== =========================
+operation    effect on the pages of the mask                                      result mask
+============ ==================================================================== =========================
+READ         none                                                                 pages that are ZEROING
+GRANT        FREE or ALLOCATED gets ``access[h]`` and ALLOCATED                   pages that failed
+MARK         ALLOCATED with ``access[h]`` becomes RELEASING                       pages that changed
+CLEAR        RELEASING loses ``access[h]``, becomes ALLOCATED if holders remain,  pages that changed
+             else ZEROING
+FREE         ZEROING becomes FREE                                                 pages that changed
+INIT_ALL     every entry of every row written FREE or ZEROING, access 0           0
+============ ==================================================================== =========================
+
+A page with wrong parity is left alone by all operations but INIT_ALL and counts as failed.
+
+Media output queues and drain counts
+------------------------------------
+
+Each head has a media output queue at the east edge, whose output register drives ``media{h}_req_*``. A forwarded miss that evicts a dirty line occupies one entry, which also stores the victim's 21-bit tag and sends two beats, the request and then its VICTIM beat (interface document, section Media channels). One credit covers both beats.
+
+The sequencer keeps a 16-bit count ``cnt[h][e]`` for each head ``h`` and epoch ``e``. It rises at issue and falls when the lookup is denied or when ``media{h}_cpl_valid`` arrives with ``media{h}_cpl_epoch`` equal to ``e``. A completion that finds the count at 0 leaves it at 0 and sets the sticky ``count_error``, and so does a count that would pass 65,535. The drain of ``(h, e)`` is complete when ``cnt[h][e]`` is 0, which covers lookups still in the pipeline as well as requests waiting for completion.
+
+Commands
+--------
+
+Firmware writes a command over APB: grant or release, head, first page and page count (interface document, section APB). The sequencer runs one command at a time. A range with a count of 0, a first page above 16,383 or an end beyond page 16,383 ends the command at once with the error bit and changes nothing.
+
+Grant
+~~~~~
+
+Each page of the range that is FREE or ALLOCATED gets ``access[h]`` and ALLOCATED. Pages that are RELEASING or ZEROING, or whose entry has wrong parity, are left alone and counted as failed. The result is the number of failed pages, with the error bit set when it is not 0.
+
+Release
+~~~~~~~
+
+A release of head ``h`` runs seven steps.
+
+1. Mark RELEASING each page of the range that is ALLOCATED with ``access[h]`` set, and leave the others alone. From then on, head ``h``'s lookups to those pages are denied while other holders keep their access. Since one command runs at a time, every RELEASING page belongs to the running release, and the sequencer sends its head number (``release_active``, ``release_head``) to the map banks' check.
+2. Flip ``epoch[h]``, no earlier than the cycle after the last mark is issued. Every lookup issued before the flip carries the old epoch, and every later one sees all the marks.
+3. Wait until the drain of head ``h``'s old epoch is complete.
+4. Sweep all 2,048 sets, each tag bank its own 256. A valid way whose page is in the range and whose writers are only ``h`` is invalidated, and its dirty data is discarded. A way in the range with other writers loses writer bit ``h`` and stays.
+5. Flip all four epochs and wait, as in step 3, until every head's old epoch has drained. A victim write-back into the range that another head's miss sent before the sweep has then reached the media side (interface document, section Completion rule).
+6. Clear ``access[h]`` of each marked page. A page with holders left returns to ALLOCATED, and a page with none becomes ZEROING.
+7. Tell the zero engine to scan.
+
+The result is the number of pages marked in step 1. Each release flips ``epoch[h]`` twice and the other heads' epochs once.
+
+Zero fill
+~~~~~~~~~
+
+The zero engine scans all 2,048 map words when told to, after initialisation if any page was written ZEROING, after each release, and once more if told during a scan. For each ZEROING page it finds, it issues 4,096 commands on the zero-fill channel (blocks 0 to 4095 in order, one a cycle while ``zero_req_ready`` is high), counts ``zero_cpl_valid`` until all 4,096 have completed, and then marks the page FREE only if it is still ZEROING. It fills one page at a time.
+
+Initialisation
+--------------
+
+After the core reset, the sequencer writes every tag set 0 (all ways invalid) and every map word with all eight entries ZEROING and access 0, or FREE when the media-clean bit was 1 at the start of initialisation. The 16 SRAMs are written in parallel, one word a cycle each. The heads are not ready until initialisation is done, and ``init_done`` then enables the ingress queues and reaches the APB side as ``core_ready``. If the map was written ZEROING, the zero engine scans next and fills all 256 GB.
+
+The media-clean bit (``CTRL.media_clean``) is in the APB domain and resets to 0. It is single-use. The APB side clears it in the cycle in which it sees ``core_ready`` rise, and accepts commands from that cycle on. Without that clear, a later core reset alone would free every page without zeroing it.
+
+The core samples ``media_clean`` through a ``dcu_sync`` that the core reset clears. Initialisation therefore samples it no earlier than the third ``clk`` edge after the core reset ends, when the synchronizer holds the APB level. Sampling earlier would read 0 and zero-fill the whole media.
+
+Resets of one domain
+--------------------
+
+Every ready and valid output is its register ANDed with its domain's synchronized reset, which falls at once with the raw reset (Clocks, resets and test). No port therefore accepts a transfer while the logic behind it is in reset. The interface document gives what is seen at the ports in section Resets.
+
+Core reset alone (``rst_n`` low, ``presetn`` high):
+
+- All core state resets: ingress and media queues, lookups in flight, pending-update buffers, epochs, counts, ``count_error``, a running command and the zero engine.
+- ``head{h}_req_ready``, ``head{h}_deny_valid``, ``media{h}_req_valid`` and ``zero_req_valid`` fall at once. Completions are ignored while the core is in reset.
+- Initialisation runs again when the reset ends, ZEROING unless ``media_clean`` was set again before it.
+- The APB side sees ``core_ready`` fall. A command in progress ends with ``RESULT.aborted``, and accesses to core registers end with ``apb_slverr`` until ``core_ready`` is seen again.
+- The media scheduler's channels are reset by the same ``rst_n``, so no completion of a request from before the reset arrives after it.
+
+APB reset alone (``presetn`` low, ``rst_n`` high):
+
+- The APB registers take their reset values, and ``apb_ready`` and ``apb_irq`` fall at once.
+- A command request not yet taken by the core is dropped. A command that the core has taken runs to its end, and its result is lost.
+- Lookups, the zero engine and the core state are not affected.
+
+Clocks, resets and test
+-----------------------
+
+Clocks and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+``clk`` drives everything except the APB registers and their side of the crossings, which run on ``pclk``. The two clocks are asynchronous, and each signal that crosses passes through ``dcu_sync`` (two flops) or is held stable under a synchronized handshake.
+
+================================================= =========== ==========================================================================================================================
+signal                                            direction   crossing
+================================================= =========== ==========================================================================================================================
+command request                                   APB to core four-phase request and acknowledge, with op, head, page and count copied at the CMD write and held while the request is up
+acknowledge                                       core to APB ``dcu_sync``, raised when the command has ended, with the result held stable while it is up
+``media_clean``                                   APB to core level, ``dcu_sync``
+``core_ready``                                    core to APB level, ``dcu_sync``
+core busy, ``zero_busy``, ``count_error``, epochs core to APB levels, ``dcu_sync`` for each bit
+================================================= =========== ==========================================================================================================================
+
+The handshake keeps three properties. A command is taken once. The APB side never misses the end of a command, however short. After an APB reset alone, the APB side never reports the end of a command it did not start, and it refuses a new command until the core has finished the one it had taken.
+
+Each crossing path carries a ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``, and the constraints give the reason beside it.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``presetn`` the APB registers, both active low. Each ``dcu_reset_sync`` asserts asynchronously and releases through two flops. These two flops in each synchronizer are the only flops with an asynchronous reset, because ASAP7's scan flops have none. All other flops use the synchronized reset synchronously. With ``test_mode`` high the synchronizers are bypassed and the raw reset is used.
+
+The path from each reset port through its synchronizer's asynchronous clear to the gated ready and valid outputs is bounded at half a period of its clock (555 ps for ``rst_n``, 5 ns for ``presetn``). A reset asserted at least half a period before an edge therefore closes the ports before that edge.
+
+Modes
+~~~~~
+
+- ``func``: ``clk`` at 1111 ps and ``pclk`` at 10 ns, with ``scan_en`` and ``test_mode`` 0.
+- ``shift``: both clocks at 10 ns, with ``scan_en`` and ``test_mode`` 1.
+
+Scan
+~~~~
+
+Full scan has 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, each shifting at 100 MHz. With about 15,000 flops expected, a ``clk`` chain holds about 2,100. No chain ends on a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so a chain may invert, and the scan shift simulation allows for it.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are ICG cells behind ``dcu_clock_gate``, at the ingress queue entries, the pending-update buffer entries and idle banks. Their test enable is ``scan_en``, so the gated flops shift in shift mode.
+
+Floorplan
+---------
+
+The die is near-square, about 230 um a side (derived in Sizes and margins). The heads abut the west edge, the media scheduler the east edge, and APB, clocks, resets and scan come in on the south edge. Three risks shape the layout. The crossbars wire two edges to sixteen banks, the map's read-modify-write loop must close in one cycle, and the clock tree must reach every SRAM clock pin across the array while matching the neighbours.
+
+::
+
+   north +----------------------------------------------------------------+
+         |       | T0 >|ch|< T1  T2 >|ch|< T3  M0/M1 >|ch|< M2/M3 |        |
+   head0 | in-   |               north macro row, 84 um            | media  | media0
+   head1 | gress |==== issue -> request xbar -----> join/decide ===| output | media1
+   head2 | queues|      <- denials     centre band      seq        | queues | media2
+   head3 |       |               south macro row, 84 um            | zero   | media3, zero
+         |       | T4 >|ch|< T5  T6 >|ch|< T7  M4/M5 >|ch|< M6/M7 | APB    |
+   south +------------- scan --------------- clk ----------- APB ---------+
+
+Macros
+~~~~~~
+
+- The macros are 16.72 um wide, 42 um (map) and 84 um (tag) tall, with all pins on one long edge on M4 and the clock pin at one end.
+- Two rows of eight macros lie flush with the north and south core edges. In each row the tag banks stand upright and the map banks are stacked in pairs, so each row has six columns 84 um tall.
+- The two columns of each pair face each other across a channel that holds their bank controllers' SRAM registers, so all pins face a channel. The backs of neighbouring pairs touch.
+- The clock pins face the centre band, so the north row is placed MX or R180 and the south row R0 or MY.
+
+Bands
+~~~~~
+
+- The centre band runs west to east between the rows, about 62 um tall, and carries both crossbars, the join and decide stage and the sequencer.
+- The ingress queues fill the west band and the media output queues the east band.
+- The APB registers and the zero engine sit in the south-east corner.
+
+Pins
+~~~~
+
+Pins are grouped by interface, head 0 northmost.
+
+====== ======================================== ====== =============
+edge   ports                                    pins   layers
+====== ======================================== ====== =============
+west   four head groups                         256    M4, M6
+east   four media groups, zero-fill channel     253    M4, M6
+south  clocks, resets, APB, scan                104    M5, M7
+====== ======================================== ====== =============
+
+Crossbar wiring
+~~~~~~~~~~~~~~~
+
+The centre band has about 1,290 horizontal tracks on M4 and 970 on M6. About 1,000 signals run along it: the four issue buses, the tag and map results on their way to the join, and the denials going west. A channel 16 um wide has about 580 vertical tracks on M5 and M7 for some 130 signals of its banks. These counts are estimates until the first global route.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+- The grid has M1 and M2 rails, M5 and M6 straps with M5 straps over each SRAM's M4 supply pins, and M8 and M9 straps for power only, denser over the macro rows.
+- The feeds are modelled as the parent's bumps, a VDD and a VSS pad on each rail every 50 um, given to sign-off as power sources on M9 rather than the whole strap length.
+- Static IR drop is held to 3% a rail at SS, which is 18.9 mV of 0.63 V. Because the feeds are the parent's bumps, this share covers the drop from the bumps down.
+
+The specification's limits add 3 mW to each 256x64 view and 5 mW to each 256x128 view, on top of each view's own power of about 2.5 mW at 900 MHz. We budget the grid for about 5.5 mW a map SRAM and 7.5 mW a tag SRAM, 104 mW for the sixteen, and about 140 mW in all with the logic. That is about 220 mA a rail at 0.63 V. These figures are estimates until a run with the workload's activity.
+
+Flops and clock buffers are LVT, and SLVT cells stay at or below 25% of the count.
+
+Clock tree
+----------
+
+The tree must reach all 16 SRAM clock pins across the array and match the neighbours, whose trees were built to 350 ps.
+
+- Insertion delay at every flop and SRAM clock pin lies between 270 ps and 350 ps at SS. The window keeps skew within 80 ps and every sink within 80 ps of the neighbours' latency.
+- The SRAM clock pins hang on the register tree near their controllers, since they face the centre band.
+- Port budgets count from the mean clock arrival at the port registers, as sign-off measures them. Our own port check times each port path a second time with the neighbour's registers at 350 ps latency and the same budgets, and must pass at SS with the routed tree.
+
+Our own scripts measure the insertion delay at each flop and SRAM clock pin against the window, and the skew. The hand-off puts the testbench's measured latency to each bank beside the routed insertion delays.
+
+Sizes and margins
+-----------------
+
+Die and utilization
+~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze from 52% starting utilization of the measured synthesis area, counting the macros as the flow does. Until the first synthesis we use a placeholder estimate.
+
+======================== ========== ========================================================
+item                     area (um²) basis
+======================== ========== ========================================================
+8 map SRAMs              5,618      16.72 x 42 um each
+8 tag SRAMs              11,236     16.72 x 84 um each
+standard cells, estimate 8,600      15,000 scan flops at 0.36 um², 35,000 others at 0.09 um²
+total                    25,454
+core at 52%              48,950     221 um a side
+======================== ========== ========================================================
+
+The estimate gives a core of about 221 um. We keep the die at about 230 um, which 52% reaches with 10,600 um² of standard cells, until the measured area replaces the estimate. Each 1,000 um² of cells moves the side by about 4 um. The macro rows need about 150 um of width for six columns and three channels of 16 um, and the west and east bands about 20 and 30 um, so 230 um leaves room to widen the channels.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+Stages are budgeted at SS for 1111 ps. The SRAMs have a typical-only view, which timing derates by 10%, so an SRAM read takes about 240 ps from its clock and its setup is about 55 ps. All figures here rest on that view and are estimates.
+
+========================================================= =========
+item                                                      ps
+========================================================= =========
+period                                                    1111
+setup uncertainty                                         35
+skew                                                      80
+clock derate beyond the common point (5% of about 150 ps) 15
+flop clock to output                                      70
+scan flop setup                                           25
+left for logic and wire, after the 5% late derate         about 840
+========================================================= =========
+
+A path that starts at an SRAM has about 680 ps left, and one that ends at an SRAM about 815 ps. A port path also loses up to 40 ps because its register may sit half the skew away from the mean clock arrival. A repeated wire on M4 to M6 costs about 0.9 ps per um at SS (a BUFx4 every 60 um with the flow's layer parasitics).
+
+============= =================================================================================== ============= ===========
+stage         longest path                                                                        estimate (ps) budget (ps)
+============= =================================================================================== ============= ===========
+k             head input (400 ps outside) to queue write                                          150           610
+k+1           queue head, rotating order, bank, credit and same-set checks, to the issue register 550           840
+k+2 map       issue register to the farthest map SRAM, wire only                                  200           815
+k+2 tag       issue register to the farthest tag input register                                   220           840
+k+3 map       SRAM read, forwarding, page select, parity, rules                                   240           680
+k+4 tag       SRAM read, forwarding, four compares, victim, update                                340           680
+k+4 verdict   map verdict register to the farthest tag channel                                    300           840
+k+5           result register to the join register in the centre band                             300           840
+k+6           decide, and wire to the denial register at the west edge                            300           840
+media output  output register to port (550 ps outside)                                            100           415
+denial output denial register to port (450 ps outside)                                            100           515
+media input   completion or ready (500 ps outside) to a register in the east band                 100           510
+============= =================================================================================== ============= ===========
+
+The issue stage is the tightest. If synthesis puts it over budget, the same-set compare against the open requests is made a cycle ahead, and only the requests issued in the last cycle are compared at issue.
+
+Cell budget
+~~~~~~~~~~~
+
+=================== ====== ==================================================
+unit                cells  main contents
+=================== ====== ==================================================
+``dcu_ingress``     3,500  4 queues of 8 entries of 47 bits
+``dcu_req_xbar``    4,000  arbiter, open-set table, issue registers
+``dcu_map_bank``    10,000 8 controllers, pending-update buffers
+``dcu_tag_bank``    16,000 8 controllers, 128-bit buffer entries, compare
+``dcu_rsp_xbar``    9,000  join, decide, 4 media queues of at least 8 entries
+``dcu_release_seq`` 3,000  sequencer, 8 counts of 16 bits
+``dcu_zero_engine`` 1,500  scan and fill counters
+``dcu_apb_regs``    2,500  registers and crossings
+total               49,500
+=================== ====== ==================================================
+
+The specification's limit is 100,000 cells, twice the plan, because synthesis settings alone move the count by half.
+
+Ingress depth
+~~~~~~~~~~~~~
+
+``INGRESS_DEPTH`` is set at the first synthesis, within 4 to 12, to come nearest 50,000 cells. One step of depth moves about 400 cells, so the range of 4 to 12 moves the count only about 3% either way. If the count is further off than the depth can correct, the planned size in this document is corrected, and no logic is added or removed to reach it.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The testbench's run named ``workload`` prints ``FIGURE lookups_per_cycle`` (at least 3.99). Each run that measures latency prints ``FIGURE lookup_latency_cycles``, the largest uncontended latency that it saw over all banks, and the specification's limit holds the largest over the runs to 7. Our own scripts measure utilization, insertion delay and its window, skew, the port checks against the neighbours, the Vt mix, the scan chains and the latency to each bank.
+
+Model checking
+--------------
+
+Two Murphi models cover the unit, one of the release, drain and zero-fill protocol with the victim write-back path, and one of the map bank's pending-update pipeline, cycle by cycle.

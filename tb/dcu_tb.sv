@@ -1,0 +1,1737 @@
+`timescale 1ns/1ps
+
+module dcu_tb;
+  import dcu_ref_model_pkg::*;
+  import dcu_tb_checker_pkg::*;
+
+  // REGISTER OFFSETS
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_IRQ = 12'h00C;
+  localparam bit [11:0] REG_CMD_PAGE = 12'h010;
+  localparam bit [11:0] REG_CMD_COUNT = 12'h014;
+  localparam bit [11:0] REG_CMD = 12'h018;
+  localparam bit [11:0] REG_RESULT = 12'h01C;
+  localparam bit [31:0] ID_VALUE = 32'h0DC0_0100;
+
+  localparam int GRANT = 0;
+  localparam int RELEASE = 1;
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  longint cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #0.37;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DESIGN PORTS
+  logic        head_req_valid [4];
+  logic        head_req_ready [4];
+  logic [2:0]  head_req_op [4];
+  logic [31:0] head_req_addr [4];
+  logic [11:0] head_req_tag [4];
+  logic        head_deny_valid [4];
+  logic [13:0] head_deny_info [4];
+  logic        media_req_valid [4];
+  logic        media_req_ready [4];
+  logic [2:0]  media_req_op [4];
+  logic [31:0] media_req_addr [4];
+  logic [11:0] media_req_tag [4];
+  logic        media_req_hit [4];
+  logic [1:0]  media_req_way [4];
+  logic        media_req_dirty [4];
+  logic        media_req_epoch [4];
+  logic        media_cpl_valid [4];
+  logic        media_cpl_epoch [4];
+  logic        zero_req_valid;
+  logic        zero_req_ready;
+  logic [25:0] zero_req_addr;
+  logic        zero_cpl_valid;
+  logic        apb_sel;
+  logic        apb_enable;
+  logic        apb_write;
+  logic [11:0] apb_addr;
+  logic [31:0] apb_wdata;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        apb_irq;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  initial begin
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+  end
+
+  dcu dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .head0_req_valid  (head_req_valid[0]),
+    .head0_req_ready  (head_req_ready[0]),
+    .head0_req_op     (head_req_op[0]),
+    .head0_req_addr   (head_req_addr[0]),
+    .head0_req_tag    (head_req_tag[0]),
+    .head0_deny_valid (head_deny_valid[0]),
+    .head0_deny_info  (head_deny_info[0]),
+    .head1_req_valid  (head_req_valid[1]),
+    .head1_req_ready  (head_req_ready[1]),
+    .head1_req_op     (head_req_op[1]),
+    .head1_req_addr   (head_req_addr[1]),
+    .head1_req_tag    (head_req_tag[1]),
+    .head1_deny_valid (head_deny_valid[1]),
+    .head1_deny_info  (head_deny_info[1]),
+    .head2_req_valid  (head_req_valid[2]),
+    .head2_req_ready  (head_req_ready[2]),
+    .head2_req_op     (head_req_op[2]),
+    .head2_req_addr   (head_req_addr[2]),
+    .head2_req_tag    (head_req_tag[2]),
+    .head2_deny_valid (head_deny_valid[2]),
+    .head2_deny_info  (head_deny_info[2]),
+    .head3_req_valid  (head_req_valid[3]),
+    .head3_req_ready  (head_req_ready[3]),
+    .head3_req_op     (head_req_op[3]),
+    .head3_req_addr   (head_req_addr[3]),
+    .head3_req_tag    (head_req_tag[3]),
+    .head3_deny_valid (head_deny_valid[3]),
+    .head3_deny_info  (head_deny_info[3]),
+    .media0_req_valid (media_req_valid[0]),
+    .media0_req_ready (media_req_ready[0]),
+    .media0_req_op    (media_req_op[0]),
+    .media0_req_addr  (media_req_addr[0]),
+    .media0_req_tag   (media_req_tag[0]),
+    .media0_req_hit   (media_req_hit[0]),
+    .media0_req_way   (media_req_way[0]),
+    .media0_req_dirty (media_req_dirty[0]),
+    .media0_req_epoch (media_req_epoch[0]),
+    .media0_cpl_valid (media_cpl_valid[0]),
+    .media0_cpl_epoch (media_cpl_epoch[0]),
+    .media1_req_valid (media_req_valid[1]),
+    .media1_req_ready (media_req_ready[1]),
+    .media1_req_op    (media_req_op[1]),
+    .media1_req_addr  (media_req_addr[1]),
+    .media1_req_tag   (media_req_tag[1]),
+    .media1_req_hit   (media_req_hit[1]),
+    .media1_req_way   (media_req_way[1]),
+    .media1_req_dirty (media_req_dirty[1]),
+    .media1_req_epoch (media_req_epoch[1]),
+    .media1_cpl_valid (media_cpl_valid[1]),
+    .media1_cpl_epoch (media_cpl_epoch[1]),
+    .media2_req_valid (media_req_valid[2]),
+    .media2_req_ready (media_req_ready[2]),
+    .media2_req_op    (media_req_op[2]),
+    .media2_req_addr  (media_req_addr[2]),
+    .media2_req_tag   (media_req_tag[2]),
+    .media2_req_hit   (media_req_hit[2]),
+    .media2_req_way   (media_req_way[2]),
+    .media2_req_dirty (media_req_dirty[2]),
+    .media2_req_epoch (media_req_epoch[2]),
+    .media2_cpl_valid (media_cpl_valid[2]),
+    .media2_cpl_epoch (media_cpl_epoch[2]),
+    .media3_req_valid (media_req_valid[3]),
+    .media3_req_ready (media_req_ready[3]),
+    .media3_req_op    (media_req_op[3]),
+    .media3_req_addr  (media_req_addr[3]),
+    .media3_req_tag   (media_req_tag[3]),
+    .media3_req_hit   (media_req_hit[3]),
+    .media3_req_way   (media_req_way[3]),
+    .media3_req_dirty (media_req_dirty[3]),
+    .media3_req_epoch (media_req_epoch[3]),
+    .media3_cpl_valid (media_cpl_valid[3]),
+    .media3_cpl_epoch (media_cpl_epoch[3]),
+    .zero_req_valid   (zero_req_valid),
+    .zero_req_ready   (zero_req_ready),
+    .zero_req_addr    (zero_req_addr),
+    .zero_cpl_valid   (zero_cpl_valid),
+    .apb_sel          (apb_sel),
+    .apb_enable       (apb_enable),
+    .apb_write        (apb_write),
+    .apb_addr         (apb_addr),
+    .apb_wdata        (apb_wdata),
+    .apb_rdata        (apb_rdata),
+    .apb_ready        (apb_ready),
+    .apb_slverr       (apb_slverr),
+    .apb_irq          (apb_irq),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // MEDIA AND ZERO CHANNEL MODELS
+  int media_ready_percent [4];
+  int media_victim_hold [4];
+  int media_cpl_delay [4];
+  int media_cpl_spread [4];
+  logic media_cpl_hold [4];
+  logic media_cpl_inject [4];
+  int zero_ready_percent;
+  int zero_cpl_delay;
+
+  for (genvar h = 0; h < 4; h++) begin : g_media
+    dcu_tb_media u_media (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .req_valid     (media_req_valid[h]),
+      .req_ready     (media_req_ready[h]),
+      .req_op        (media_req_op[h]),
+      .req_dirty     (media_req_dirty[h]),
+      .req_epoch     (media_req_epoch[h]),
+      .cpl_valid     (media_cpl_valid[h]),
+      .cpl_epoch     (media_cpl_epoch[h]),
+      .ready_percent (media_ready_percent[h]),
+      .victim_hold   (media_victim_hold[h]),
+      .cpl_delay     (media_cpl_delay[h]),
+      .cpl_spread    (media_cpl_spread[h]),
+      .cpl_hold      (media_cpl_hold[h]),
+      .cpl_inject    (media_cpl_inject[h])
+    );
+  end
+
+  dcu_tb_zero u_zero (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .req_valid     (zero_req_valid),
+    .req_ready     (zero_req_ready),
+    .cpl_valid     (zero_cpl_valid),
+    .ready_percent (zero_ready_percent),
+    .cpl_delay     (zero_cpl_delay)
+  );
+
+  dcu_tb_apb u_apb (
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr)
+  );
+
+  initial begin
+    for (int h = 0; h < 4; h++) begin
+      media_ready_percent[h] = 100;
+      media_victim_hold[h] = 0;
+      media_cpl_delay[h] = 12;
+      media_cpl_spread[h] = 8;
+      media_cpl_hold[h] = 1'b0;
+      media_cpl_inject[h] = 1'b0;
+    end
+    zero_ready_percent = 100;
+    zero_cpl_delay = 6;
+  end
+
+  // CHECKER
+  dcu_tb_checker scoreboard;
+  longint max_cycles;
+  string test_name;
+
+  initial begin
+    scoreboard = new();
+    scoreboard.verbose = $test$plusargs("verbose");
+  end
+
+  function automatic void fail(string message);
+    scoreboard.now = cycle;
+    scoreboard.fail(message);
+  endfunction
+
+  function automatic void push(int head, bit [2:0] op, bit [31:0] addr, int gap = 0);
+    scoreboard.push(head, op, addr, gap);
+  endfunction
+
+  function automatic bit [31:0] line(int page, int upper, int set, int bank);
+    bit [13:0] page_bits;
+    bit [6:0] upper_bits;
+    bit [7:0] set_bits;
+    bit [2:0] bank_bits;
+    page_bits = 14'(page);
+    upper_bits = 7'(upper);
+    set_bits = 8'(set);
+    bank_bits = 3'(bank);
+    return {page_bits, upper_bits, set_bits, bank_bits};
+  endfunction
+
+  // Spreads a small index over all seven low tag bits
+  function automatic int scramble(int index);
+    return (index * 73 + 11) & 127;
+  endfunction
+
+  // Map rows whose pages set the high tag bits
+  localparam int HIGH_ROW = 8'hB7;
+  localparam int OTHER_ROW = 8'h5A;
+
+  // Page number from map row, map bank and slot
+  function automatic int page_at(int row, int bank, int slot);
+    return row * 64 + bank * 8 + slot;
+  endfunction
+
+  // HEAD DRIVERS
+  int idle_cycles [4];
+  bit [11:0] next_tag [4];
+  logic head_fire [4];
+
+  initial begin
+    for (int h = 0; h < 4; h++) begin
+      head_req_valid[h] = 1'b0;
+      head_req_op[h] = 3'd0;
+      head_req_addr[h] = 32'd0;
+      head_req_tag[h] = 12'd0;
+      head_fire[h] = 1'b0;
+      idle_cycles[h] = 0;
+      next_tag[h] = 12'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      if (head_fire[h]) begin
+        void'(scoreboard.stimulus[h].pop_front());
+        next_tag[h] = next_tag[h] + 12'd1;
+        idle_cycles[h] = 0;
+      end
+      if (scoreboard.stimulus[h].size() > 0 && idle_cycles[h] >= scoreboard.stimulus[h][0].gap) begin
+        head_req_valid[h] <= 1'b1;
+        head_req_op[h] <= scoreboard.stimulus[h][0].op;
+        head_req_addr[h] <= scoreboard.stimulus[h][0].addr;
+        head_req_tag[h] <= next_tag[h];
+      end else begin
+        head_req_valid[h] <= 1'b0;
+        idle_cycles[h] = idle_cycles[h] + 1;
+      end
+    end
+  end
+
+  // MONITORS, BETWEEN EDGES
+  longint reset_released_at;
+  longint ready_at;
+
+  initial begin
+    reset_released_at = 0;
+    ready_at = -1;
+  end
+
+  always @(negedge clk) begin
+    scoreboard.now = cycle;
+    for (int h = 0; h < 4; h++) begin
+      head_fire[h] = head_req_valid[h] && head_req_ready[h];
+      if (head_fire[h] && !rst_n && cycle > 1)
+        scoreboard.fail($sformatf("head %0d ready during core reset", h));
+      else if (head_fire[h])
+        scoreboard.accept(h, head_req_op[h], head_req_addr[h], head_req_tag[h]);
+    end
+
+    if (!rst_n) begin
+      for (int h = 0; h < 4; h++)
+        if (cycle > 1 && (media_req_valid[h] || head_deny_valid[h]))
+          scoreboard.fail($sformatf("head %0d media valid or denial during core reset", h));
+      if (cycle > 1 && zero_req_valid)
+        scoreboard.fail("zero_req_valid during core reset");
+    end else begin
+      for (int h = 0; h < 4; h++) begin
+        beat_t beat;
+        beat.op = media_req_op[h];
+        beat.addr = media_req_addr[h];
+        beat.tag = media_req_tag[h];
+        beat.hit = media_req_hit[h];
+        beat.way = media_req_way[h];
+        beat.dirty = media_req_dirty[h];
+        beat.epoch = media_req_epoch[h];
+        scoreboard.media_sample(h, media_req_valid[h], media_req_ready[h], beat);
+      end
+      for (int h = 0; h < 4; h++) begin
+        if (head_deny_valid[h])
+          scoreboard.take_denial(h, head_deny_info[h]);
+        if (media_cpl_valid[h])
+          scoreboard.take_completion(h);
+      end
+      scoreboard.zero_sample(zero_req_valid, zero_req_ready, zero_req_addr, zero_cpl_valid);
+      if (cycle <= reset_released_at + 3)
+        for (int h = 0; h < 4; h++)
+          if (head_req_ready[h] || media_req_valid[h] || zero_req_valid)
+            scoreboard.fail("ready or valid in the first cycle after the core reset ended");
+      if (ready_at < 0 && head_req_ready[0])
+        ready_at = cycle;
+    end
+
+    if (!presetn && pclk_edges > 1 && (apb_ready || apb_irq))
+      scoreboard.fail("apb_ready or apb_irq during APB reset");
+  end
+
+  // Outputs are judged only once each reset has acted, since the bench also runs from random states
+  int pclk_edges;
+
+  initial
+    pclk_edges = 0;
+
+  always @(posedge pclk)
+    pclk_edges <= pclk_edges + 1;
+
+  // WATCHDOG
+  always @(posedge clk)
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
+      scoreboard.report_busy("watchdog");
+      finish_test();
+    end
+
+  task automatic finish_test();
+    if (scoreboard.errors + u_apb.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  // WAITS
+  // The monitor refreshes these between edges; a hang is left to the watchdog
+  bit head_idle [4];
+  bit all_idle;
+  bit all_completed;
+
+  always @(negedge clk) begin
+    for (int h = 0; h < 4; h++)
+      head_idle[h] = scoreboard.idle(h);
+    all_idle = scoreboard.idle(-1);
+    all_completed = scoreboard.completed();
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Waits until a head (-1 all heads) has every request forwarded or denied
+  task automatic wait_idle(int head = -1);
+    @(negedge clk);
+    #0.01;
+    if (head < 0)
+      wait (all_idle);
+    else
+      wait (head_idle[head]);
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_completed();
+    @(negedge clk);
+    #0.01;
+    wait (all_completed);
+  endtask
+
+  // Sends one lookup alone and waits for its outcome
+  task automatic single(int head, bit [2:0] op, bit [31:0] addr);
+    push(head, op, addr);
+    wait_idle(head);
+  endtask
+
+  function automatic void expect_outcome(int head, int reason, string what);
+    scoreboard.now = cycle;
+    scoreboard.expect_outcome(head, reason, what);
+  endfunction
+
+  function automatic void expect_hit(int head, bit hit, string what);
+    scoreboard.now = cycle;
+    scoreboard.expect_hit(head, hit, what);
+  endfunction
+
+  // APB ACCESS
+  int wait_state_allowed;  // wait states that an access may take
+
+  initial
+    wait_state_allowed = 0;
+
+  // Any check that a caller does not want is given as expect_error 2
+  task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit slverr,
+                            input int expect_error = 2, input bit [31:0] value = 32'd0, input bit [31:0] mask = 32'd0);
+    int ticket;
+    ticket = u_apb.post(write, addr, wdata);
+    wait (u_apb.done >= ticket);
+    rdata = u_apb.result_rdata;
+    slverr = u_apb.result_slverr;
+    scoreboard.now = cycle;
+    scoreboard.check_access(write, addr, rdata, slverr, u_apb.result_waits, wait_state_allowed, expect_error, value, mask);
+  endtask
+
+  task automatic register_write(bit [11:0] addr, bit [31:0] data, bit expect_error = 1'b0);
+    bit [31:0] unused;
+    bit slverr;
+    apb_access(1'b1, addr, data, unused, slverr, int'(expect_error));
+  endtask
+
+  task automatic register_read(bit [11:0] addr, output bit [31:0] data, input bit expect_error = 1'b0);
+    bit slverr;
+    apb_access(1'b0, addr, 32'd0, data, slverr, int'(expect_error));
+  endtask
+
+  task automatic register_expect(bit [11:0] addr, bit [31:0] value, bit [31:0] mask = 32'hffff_ffff);
+    bit [31:0] data;
+    bit slverr;
+    apb_access(1'b0, addr, 32'd0, data, slverr, 0, value, mask);
+  endtask
+
+  // RESETS
+  bit media_clean_shadow;
+
+  initial
+    media_clean_shadow = 1'b0;
+
+  // Asserted a quarter period after a rising edge, between edges
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    #0.01;
+    for (int h = 0; h < 4; h++)
+      if (head_req_ready[h] || media_req_valid[h] || head_deny_valid[h])
+        fail($sformatf("head %0d ready, media valid or denial still high right after rst_n fell", h));
+    if (zero_req_valid)
+      fail("zero_req_valid still high right after rst_n fell");
+    scoreboard.clear();
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    scoreboard.model.initialise(media_clean_shadow);
+    scoreboard.clear();
+    rst_n = 1'b1;
+    reset_released_at = cycle;
+    ready_at = -1;
+  endtask
+
+  // STATUS polls until the core is ready after initialisation
+  task automatic wait_core_ready(int limit = 20000);
+    bit [31:0] data;
+    bit slverr;
+    longint start;
+    start = cycle;
+    slverr = 1'b1;
+    data = 32'd0;
+    while ((slverr || !data[0]) && cycle - start <= limit)
+      apb_access(1'b0, REG_STATUS, 32'd0, data, slverr);
+    if (slverr || !data[0])
+      fail("core not ready after initialisation");
+    media_clean_shadow = 1'b0;
+    if (ready_at < 0 || ready_at > reset_released_at + 514)
+      fail($sformatf("heads ready %0d cycles after the core reset ended", ready_at - reset_released_at));
+    if (data[7:3] != 5'd0 || data[1])
+      fail($sformatf("STATUS after initialisation 0x%08h", data));
+  endtask
+
+  task automatic start_up(bit media_clean, int irq_enable = 1);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    register_expect(REG_ID, ID_VALUE);
+    register_write(REG_CTRL, {30'd0, irq_enable[0], media_clean});
+    media_clean_shadow = media_clean;
+    core_reset_release();
+    wait_core_ready();
+    register_expect(REG_CTRL, {30'd0, irq_enable[0], 1'b0});
+  endtask
+
+  // COMMAND SERVER
+  // One process runs every command, so its steps are compiled once
+  localparam int RUN_WHOLE = 0;
+  localparam int RUN_START = 1;
+  localparam int RUN_FINISH = 2;
+  localparam int RUN_ZERO = 3;
+
+  typedef struct {
+    int kind;
+    int op;
+    int head;
+    int first;
+    int count;
+    int limit;
+  } command_t;
+
+  command_t commands [$];
+  bit keep_irq;
+  int commands_posted;
+  int commands_done;
+  int command_pages;
+  bit command_error;
+  command_t running;
+
+  initial begin
+    keep_irq = 1'b0;
+    commands_posted = 0;
+    commands_done = 0;
+    forever begin
+      @(posedge clk);
+      if (commands.size() > 0) begin
+        command_t request;
+        bit [31:0] data;
+        bit slverr;
+        longint start;
+        request = commands.pop_front();
+
+        // start: registers, then the model at the CMD write
+        if (request.kind == RUN_WHOLE || request.kind == RUN_START) begin
+          running = request;
+          register_write(REG_CMD_PAGE, request.first);
+          register_write(REG_CMD_COUNT, request.count);
+          register_write(REG_CMD, {26'd0, 2'(request.head), 3'd0, request.op[0]});
+          scoreboard.now = cycle;
+          scoreboard.start_command(request.op, request.head, request.first, request.count, command_pages, command_error);
+        end
+
+        // finish: poll STATUS.cmd_busy, then RESULT, epochs and cmd_done
+        if (request.kind == RUN_WHOLE || request.kind == RUN_FINISH) begin
+          start = cycle;
+          slverr = 1'b1;
+          data = 32'd2;
+          while ((slverr || data[1]) && cycle - start <= request.limit)
+            apb_access(1'b0, REG_STATUS, 32'd0, data, slverr);
+          if (slverr || data[1])
+            fail($sformatf("command not done after %0d cycles", request.limit));
+          scoreboard.now = cycle;
+          scoreboard.model.command_done(running.first, running.count, cycle);
+          if (running.op == RELEASE && !command_error)
+            scoreboard.end_release();
+          register_read(REG_RESULT, data);
+          if (data[14:0] != 15'(command_pages) || data[16] != command_error || data[17])
+            fail($sformatf("RESULT 0x%08h after %s head %0d first %0d count %0d, expected pages %0d error %0d",
+                           data, (running.op == GRANT) ? "GRANT" : "RELEASE", running.head, running.first, running.count,
+                           command_pages, command_error));
+          register_read(REG_STATUS, data);
+          for (int h = 0; h < 4; h++)
+            if (data[4 + h] != scoreboard.epoch_now[h])
+              fail($sformatf("STATUS epoch of head %0d is %0d, expected %0d", h, data[4 + h], scoreboard.epoch_now[h]));
+          register_expect(REG_CMD_PAGE, running.first, 32'h3fff);
+          register_expect(REG_CMD_COUNT, running.count, 32'h7fff);
+          register_read(REG_IRQ, data);
+          if (!data[0])
+            fail("IRQ.cmd_done not set after a command");
+          if (!keep_irq)
+            register_write(REG_IRQ, 32'd1);
+        end
+
+        // zero fill: every page waiting for it gets FREE, then STATUS.zero_busy falls
+        if (request.kind == RUN_ZERO) begin
+          bit pending;
+          start = cycle;
+          forever begin
+            pending = scoreboard.zero_commands.size() > 0 || scoreboard.release_zero_pending();
+            apb_access(1'b0, REG_STATUS, 32'd0, data, slverr);
+            if (pending && (scoreboard.zero_commands.size() > 0 || scoreboard.release_zero_pending())
+                && cycle > scoreboard.release_done_at + 64 && !data[2])
+              fail("STATUS.zero_busy clear while a page waits for zero fill");
+            if (!pending && !slverr && !data[2])
+              break;
+            if (cycle - start > request.limit) begin
+              fail("zero fill not finished");
+              break;
+            end
+          end
+          foreach (scoreboard.zero_filled[i])
+            scoreboard.model.settle(scoreboard.zero_filled[i], cycle);
+          scoreboard.zero_filled.delete();
+          scoreboard.release_zeroing.delete();
+        end
+        commands_done++;
+      end
+    end
+  end
+
+  task automatic post_command(int kind, int op, int head, int first, int count, int limit);
+    command_t request;
+    int ticket;
+    request.kind = kind;
+    request.op = op;
+    request.head = head;
+    request.first = first;
+    request.count = count;
+    request.limit = limit;
+    commands.push_back(request);
+    commands_posted++;
+    ticket = commands_posted;
+    wait (commands_done >= ticket);
+  endtask
+
+  task automatic command(int op, int head, int first, int count, int limit = 20000);
+    post_command(RUN_WHOLE, op, head, first, count, limit);
+  endtask
+
+  task automatic start_command(int op, int head, int first, int count);
+    post_command(RUN_START, op, head, first, count, 0);
+  endtask
+
+  task automatic finish_command(int limit = 20000);
+    post_command(RUN_FINISH, 0, 0, 0, 0, limit);
+  endtask
+
+  task automatic wait_zero(int limit = 60000);
+    post_command(RUN_ZERO, 0, 0, 0, 0, limit);
+  endtask
+
+  // TEST HELPERS
+  bit stream_on;
+
+  initial
+    stream_on = 1'b0;
+
+  task automatic inject_completion(int head);
+    @(negedge clk);
+    scoreboard.inject_count[head]++;
+    media_cpl_inject[head] = 1'b1;
+    @(negedge clk);
+    media_cpl_inject[head] = 1'b0;
+  endtask
+
+  function automatic void random_traffic(int head, int count, int page, int bank, int first_set, int sets, int max_gap = 2);
+    for (int i = 0; i < count; i++) begin
+      int pick;
+      bit [2:0] op;
+      pick = $urandom_range(99);
+      op = (pick < 55) ? OP_READ : (pick < 90) ? OP_WRITE : OP_READ_NOALLOC;
+      push(head, op, line(page, scramble($urandom_range(7)), first_set + $urandom_range(sets - 1), bank + $urandom_range(1)), $urandom_range(max_gap));
+    end
+  endfunction
+
+  // Keeps every head reading its own line every cycle while stream_on is set
+  bit [31:0] stream_line [4];
+
+  initial
+    forever begin
+      @(posedge clk);
+      if (stream_on)
+        for (int h = 0; h < 4; h++)
+          while (scoreboard.stimulus[h].size() < 32)
+            push(h, OP_READ, stream_line[h]);
+    end
+
+  // Every head looks up every page of a range once; the model judges each outcome
+  task automatic probe(int first, int count);
+    for (int page = first; page < first + count; page++)
+      for (int h = 0; h < 4; h++)
+        push(h, OP_READ_NOALLOC, line(page, scramble(h), 250 + h, (page + h) & 7));
+    wait_idle();
+  endtask
+
+  // WORKLOAD: conflict-free read hits on a warmed cache
+  task automatic test_workload();
+    bit [31:0] lines [4][$];
+    longint count_start;
+    longint window_start;
+    longint window;
+    longint count;
+    real rate;
+    max_cycles = 20000;
+    start_up(1'b1);
+    for (int h = 0; h < 4; h++)
+      command(GRANT, h, page_at(HIGH_ROW, 2 * h, 0), 16);
+    for (int h = 0; h < 4; h++)
+      for (int i = 0; i < 128; i++)
+        lines[h].push_back(line(page_at(HIGH_ROW, 2 * h + (i & 1), (i >> 2) & 7), scramble(i), i >> 2, 2 * h + ((i >> 1) & 1)));
+
+    // warm-up misses
+    for (int h = 0; h < 4; h++)
+      foreach (lines[h][i])
+        push(h, OP_READ, lines[h][i]);
+    wait_idle();
+
+    // measured hits
+    for (int round = 0; round < 24; round++)
+      for (int h = 0; h < 4; h++)
+        foreach (lines[h][i])
+          push(h, OP_READ, lines[h][i]);
+    wait_cycles(300);
+    count_start = scoreboard.forward_count;
+    window_start = cycle;
+    wait_cycles(2000);
+    window = cycle - window_start;
+    count = scoreboard.forward_count - count_start;
+    rate = real'(count) / real'(window);
+    wait_completed();
+    $display("workload window %0d cycles, %0d lookups forwarded", window, count);
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    if (rate < 3.99)
+      fail($sformatf("conflict-free read hits reach %0.3f lookups a cycle, below the peak of four", rate));
+  endtask
+
+  // LATENCY: one lookup at a time to every map bank and every tag bank
+  // Interface: an uncontended lookup's result is seen at edge k+7
+  function automatic void expect_latency(int head, string what);
+    if (scoreboard.last_latency[head] != 7)
+      fail($sformatf("%s: head %0d lookup took %0d cycles, expected 7", what, head, scoreboard.last_latency[head]));
+  endfunction
+
+  task automatic test_latency();
+    int worst_map [8];
+    int worst_tag [8];
+    int worst_denial;
+    int worst;
+    bit [31:0] addr;
+    max_cycles = 20000;
+    start_up(1'b1);
+    for (int h = 0; h < 4; h++) begin
+      command(GRANT, h, 0, 64);
+      command(GRANT, h, page_at(HIGH_ROW, 0, 0), 64);
+    end
+    for (int b = 0; b < 8; b++) begin
+      worst_map[b] = 0;
+      worst_tag[b] = 0;
+    end
+    worst_denial = 0;
+
+    // misses first, then hits
+    for (int pass = 0; pass < 2; pass++)
+      for (int b = 0; b < 8; b++)
+        for (int h = 0; h < 4; h++) begin
+          single(h, OP_READ, line(page_at(HIGH_ROW, b, h), scramble(h), 4 * b + h, 0));
+          expect_hit(h, pass == 1, "map bank latency");
+          expect_latency(h, "map bank");
+          if (scoreboard.last_latency[h] > worst_map[b])
+            worst_map[b] = int'(scoreboard.last_latency[h]);
+          single(h, OP_READ, line(page_at(0, 0, h), scramble(b), 64 + h, b));
+          expect_hit(h, pass == 1, "tag bank latency");
+          expect_latency(h, "tag bank");
+          if (scoreboard.last_latency[h] > worst_tag[b])
+            worst_tag[b] = int'(scoreboard.last_latency[h]);
+        end
+
+    // denials on every map bank
+    for (int b = 0; b < 8; b++)
+      for (int h = 0; h < 4; h++) begin
+        single(h, OP_READ, line(page_at(1, b, h), 0, 100, b));
+        expect_outcome(h, 1, "denial latency");
+        expect_latency(h, "denial");
+        if (scoreboard.last_latency[h] > worst_denial)
+          worst_denial = int'(scoreboard.last_latency[h]);
+      end
+
+    worst = 0;
+    for (int b = 0; b < 8; b++) begin
+      $display("latency map_bank=%0d cycles=%0d", b, worst_map[b]);
+      if (worst_map[b] > worst)
+        worst = worst_map[b];
+    end
+    for (int b = 0; b < 8; b++) begin
+      $display("latency tag_bank=%0d cycles=%0d", b, worst_tag[b]);
+      if (worst_tag[b] > worst)
+        worst = worst_tag[b];
+    end
+    $display("latency denial cycles=%0d", worst_denial);
+
+    // a lookup the cycle after a tag fill sees the fill
+    addr = line(page_at(0, 2, 0), 5, 200, 3);
+    push(0, OP_READ, addr);
+    push(0, OP_READ, addr);
+    push(0, OP_WRITE, addr);
+    push(0, OP_WRITE, addr);
+    push(0, OP_READ, addr);
+    for (int k = 6; k < 11; k++)
+      push(0, (k == 8) ? OP_WRITE : OP_READ, line(page_at(0, 2, 0), k, 200, 3));
+    push(0, OP_WRITE, line(page_at(0, 2, 1), 1, 201, 3));
+    push(1, OP_READ, line(page_at(0, 2, 1), 1, 201, 3));
+    wait_completed();
+    if (scoreboard.model.way_of(addr) >= 0 && scoreboard.model.valid_ways(addr) != 4)
+      fail("back-to-back fills did not fill the set");
+    $display("FIGURE lookup_latency_cycles %0d", worst);
+  endtask
+
+  // DENIALS, GRANTS AND MIXED RELEASES
+  task automatic test_denial();
+    longint start;
+    int dirty_way;
+    bit [31:0] fill [4];
+    bit [31:0] noalloc;
+    max_cycles = 160000;
+    start_up(1'b1);
+    command(GRANT, 0, 0, 1);
+    command(GRANT, 1, 1, 1);
+
+    // a full set whose round-robin victim is head 0's dirty line
+    dirty_way = int'(scoreboard.model.pointer[3]);
+    for (int w = 0; w < 4; w++) begin
+      fill[w] = line(0, 1 + w, 77, 3);
+      push(0, (w == dirty_way) ? OP_WRITE : OP_READ, fill[w]);
+    end
+    wait_idle();
+
+    // denied lookups into that set change nothing (R1)
+    single(1, OP_READ, line(0, 9, 77, 3));
+    expect_outcome(1, 0, "READ without access");
+    single(1, OP_WRITE, line(0, 9, 77, 3));
+    expect_outcome(1, 0, "WRITE without access");
+    single(1, OP_READ_NOALLOC, line(0, 9, 77, 3));
+    expect_outcome(1, 0, "READ_NOALLOC without access");
+    single(1, OP_WRITE, line(2, 9, 77, 3));
+    expect_outcome(1, 1, "WRITE to a FREE page");
+    for (int op = 3; op < 8; op++) begin
+      single(2, 3'(op), line(0, 1, 77, 3));
+      expect_outcome(2, 3, "bad opcode on an allocated page");
+      single(0, 3'(op), fill[dirty_way]);
+      expect_outcome(0, 3, "bad opcode from the holder");
+      push(3, 3'(op), line(5, 0, 78, 3));
+    end
+    wait_idle();
+    expect_outcome(3, 3, "bad opcode on a FREE page");
+    single(0, OP_READ, fill[dirty_way]);
+    expect_hit(0, 1'b1, "holder's line after denied lookups");
+    if (scoreboard.last_latency[0] < 0 || scoreboard.media_requests[0].size() != 0)
+      fail("holder's hit not finished");
+
+    // the holder's next miss evicts its dirty line, with the VICTIM beat
+    single(0, OP_READ, line(0, 10, 77, 3));
+    expect_hit(0, 1'b0, "miss into the full set");
+    if (scoreboard.model.way_of(fill[dirty_way]) >= 0)
+      fail("the dirty line was not the victim");
+
+    // READ_NOALLOC miss and hit
+    noalloc = line(0, 11, 77, 3);
+    single(0, OP_READ_NOALLOC, noalloc);
+    expect_hit(0, 1'b0, "READ_NOALLOC miss");
+    single(0, OP_READ_NOALLOC, noalloc);
+    expect_hit(0, 1'b0, "READ_NOALLOC does not fill");
+    single(0, OP_READ_NOALLOC, line(0, 10, 77, 3));
+    expect_hit(0, 1'b1, "READ_NOALLOC hit");
+
+    // a WRITE hit on a clean line makes it a dirty victim later
+    single(0, OP_WRITE, line(0, 10, 77, 3));
+    for (int k = 12; k < 16; k++)
+      push(0, OP_READ, line(0, k, 77, 3));
+    wait_completed();
+
+    // grants with failed pages: page 1 stays ZEROING while the zero channel stalls
+    zero_ready_percent = 0;
+    command(RELEASE, 1, 1, 1);
+    single(1, OP_READ, line(1, 0, 90, 1));
+    expect_outcome(1, 1, "released page");
+    command(GRANT, 2, 0, 4);
+    command(GRANT, 3, 5, 1);
+    command(GRANT, 3, page_at(140, 3, 5), 1);
+    command(GRANT, 0, 0, 1);
+    single(2, OP_READ, line(1, 0, 91, 1));
+    expect_outcome(2, 1, "ZEROING page after a failed grant");
+    single(2, OP_WRITE, line(2, 0, 92, 1));
+    expect_outcome(2, -1, "granted page");
+
+    // release of a range in mixed states (R7)
+    push(2, OP_WRITE, line(0, 20, 93, 2));
+    push(2, OP_WRITE, line(3, 20, 94, 2));
+    push(0, OP_WRITE, line(0, 21, 95, 2));
+    wait_completed();
+    command(RELEASE, 2, 0, 6);
+    single(2, OP_READ, line(0, 20, 93, 2));
+    expect_outcome(2, 0, "page left to its other holder");
+    single(0, OP_READ, line(0, 20, 93, 2));
+    expect_hit(0, 1'b0, "line written only by the released head");
+    single(0, OP_READ, line(0, 21, 95, 2));
+    expect_hit(0, 1'b1, "line of the remaining holder");
+    zero_ready_percent = 100;
+    wait_zero(80000);
+    command(GRANT, 1, 1, 3);
+
+    // release of the whole range; its two pages lie far apart in the zero engine's scan
+    command(RELEASE, 3, 0, 16384, 40000);
+    single(3, OP_READ, line(5, 0, 96, 4));
+    expect_outcome(3, 1, "page after a whole-range release");
+    wait_zero(80000);
+    probe(page_at(140, 3, 0), 8);
+
+    // whole-range grants and releases update every slot of every map word
+    start = cycle;
+    for (int h = 0; h < 4; h++)
+      command(GRANT, h, 0, 16384, 40000);
+
+    // every page is granted: lines with random tags in all ways of all tag banks
+    for (int h = 0; h < 4; h++) begin
+      bit [31:0] pool [24];
+      foreach (pool[i])
+        pool[i] = {$urandom_range(32'h1fffff, 0), 8'(120 + $urandom_range(3)), 3'(2 * h + $urandom_range(1))};
+      for (int i = 0; i < 500; i++) begin
+        int pick;
+        bit [2:0] op;
+        pick = $urandom_range(99);
+        op = (pick < 50) ? OP_READ : (pick < 88) ? OP_WRITE : (pick < 98) ? OP_READ_NOALLOC : 3'd6;
+        push(h, op, pool[$urandom_range(23)], $urandom_range(1));
+      end
+    end
+    wait_completed();
+    command(RELEASE, 1, 0, 16384, 40000);
+    probe(0, 64);
+    probe(page_at(OTHER_ROW, 0, 0), 64);
+    command(RELEASE, 2, 0, 16384, 40000);
+    probe(page_at(HIGH_ROW, 0, 0), 64);
+    probe(page_at(255, 0, 0), 64);
+    $display("whole-range grants and releases took %0d cycles", cycle - start);
+
+    // bad ranges
+    command(GRANT, 0, 16383, 2);
+    command(GRANT, 0, 0, 0);
+    command(RELEASE, 0, 100, 16385);
+    single(0, OP_READ, line(0, 21, 95, 2));
+    expect_hit(0, 1'b1, "holder after bad commands");
+    wait_completed();
+  endtask
+
+  // ORDER: same-set hold, reservation, cyclic banks, backpressure
+  task automatic test_order();
+    int pointer_way;
+    bit [31:0] victim_line;
+    longint finish;
+    max_cycles = 40000;
+    start_up(1'b1);
+    for (int h = 0; h < 4; h++)
+      command(GRANT, h, 0, 64);
+
+    // R2: head 0's write waits under backpressure, head 1's miss in that set waits behind it
+    pointer_way = int'(scoreboard.model.pointer[5]);
+    for (int w = 0; w < 4; w++) begin
+      if (w == pointer_way)
+        victim_line = line(3, w, 9, 5);
+      push(0, (w == pointer_way) ? OP_WRITE : OP_READ, line(3, w, 9, 5));
+    end
+    wait_completed();
+    media_ready_percent[0] = 0;
+    push(0, OP_WRITE, victim_line);
+    wait_cycles(5);
+    push(1, OP_READ, line(3, 9, 9, 5));
+    wait_cycles(300);
+    if (scoreboard.open_requests[1].size() == 0)
+      fail("head 1's miss passed head 0's write to the same set held by backpressure");
+    media_ready_percent[0] = 100;
+    wait_idle();
+    expect_hit(1, 1'b0, "miss behind the held write");
+
+    // reservation: head 0 polls one set, head 1 still gets in
+    for (int i = 0; i < 300; i++)
+      push(0, OP_READ, line(3, 0, 10, 6));
+    wait_cycles(30);
+    push(1, OP_READ, line(3, 1, 10, 6));
+    wait_idle(1);
+    if (scoreboard.last_latency[1] > 64)
+      fail($sformatf("head 1 waited %0d cycles for a set that head 0 polls", scoreboard.last_latency[1]));
+    $display("reserved set served after %0d cycles", scoreboard.last_latency[1]);
+    wait_completed();
+
+    // R9: each head needs a bank that the next head also needs
+    for (int i = 0; i < 200; i++) begin
+      push(0, OP_READ, line(page_at(0, 0, 0), 0, 100, 0));
+      push(1, OP_READ, line(page_at(0, 0, 1), 0, 100, 1));
+      push(2, OP_READ, line(page_at(0, 1, 2), 0, 101, 1));
+      push(3, OP_READ, line(page_at(0, 1, 3), 0, 101, 0));
+    end
+    finish = cycle;
+    wait_idle();
+    if (cycle - finish > 1200)
+      fail($sformatf("cyclic bank pattern took %0d cycles for 800 lookups", cycle - finish));
+    $display("cyclic bank pattern: 800 lookups in %0d cycles", cycle - finish);
+
+    // random traffic under backpressure, with cross-head READ_NOALLOC into the same sets
+    for (int h = 0; h < 4; h++) begin
+      media_ready_percent[h] = 55;
+      media_victim_hold[h] = 3;
+      media_cpl_spread[h] = 40;
+    end
+    for (int h = 0; h < 4; h++)
+      random_traffic(h, 600, page_at(0, h, h), 2 * h, 0, 12, 1);
+    for (int i = 0; i < 150; i++)
+      for (int h = 0; h < 4; h++)
+        push(h, OP_READ_NOALLOC, line(page_at(0, (h + 1) % 4, (h + 1) % 4), $urandom_range(7), $urandom_range(11), 2 * ((h + 1) % 4)), $urandom_range(6));
+    wait_completed();
+  endtask
+
+  // RELEASE IN MID-TRAFFIC: drain, sweep, zero fill (R5, R6)
+  task automatic test_release();
+    bit [31:0] shared_line;
+    bit [31:0] released_line;
+    bit [31:0] own_line;
+    bit [31:0] clean_line;
+    bit [31:0] victim_line;
+    int pointer_way;
+    max_cycles = 60000;
+    start_up(1'b1);
+    command(GRANT, 1, 16, 2);
+    command(GRANT, 0, 17, 1);
+    command(GRANT, 1, 24, 1);
+    command(GRANT, 0, 32, 1);
+    command(GRANT, 2, 40, 1);
+    command(GRANT, 3, 48, 1);
+
+    // two holders write one line, the released head writes lines alone (R6)
+    shared_line = line(17, 1, 5, 2);
+    released_line = line(17, 2, 6, 2);
+    own_line = line(16, 1, 7, 3);
+    clean_line = line(16, 2, 8, 3);
+    push(0, OP_WRITE, shared_line);
+    wait_idle();
+    push(1, OP_WRITE, shared_line);
+    push(1, OP_WRITE, released_line);
+    push(1, OP_WRITE, own_line);
+    push(1, OP_READ, clean_line);
+    wait_idle();
+
+    // a full set of page 17 in every tag bank: three ways of the released head alone, one shared
+    for (int b = 0; b < 8; b++)
+      for (int w = 0; w < 4; w++) begin
+        push(1, (w == 1) ? OP_READ : OP_WRITE, line(17, 40 + 4 * b + w, 25, b));
+        if (w == 3) begin
+          wait_idle();
+          push(0, OP_WRITE, line(17, 40 + 4 * b + w, 25, b));
+        end
+      end
+    wait_idle();
+
+    // head 2's miss evicts head 1's dirty line of page 16 and holds its VICTIM beat (R5)
+    pointer_way = int'(scoreboard.model.pointer[4]);
+    for (int w = 0; w < 4; w++) begin
+      if (w == pointer_way) begin
+        victim_line = line(16, 3, 20, 4);
+        push(1, OP_WRITE, victim_line);
+        wait_idle();
+      end else begin
+        push(2, OP_READ, line(40, 10 + w, 20, 4));
+        wait_idle();
+      end
+    end
+    wait_completed();
+    media_victim_hold[2] = 3000;
+    push(2, OP_READ, line(40, 30, 20, 4));
+    wait_cycles(40);
+    if (scoreboard.media_requests[2].size() != 1 || !scoreboard.media_requests[2][0].dirty)
+      fail("head 2's dirty miss is not waiting for its VICTIM beat");
+
+    // traffic; head 1 alternates lookups into the range and outside it
+    media_cpl_delay[1] = 400;
+    random_traffic(0, 1500, 32, 0, 128, 64, 2);
+    random_traffic(3, 1500, 48, 6, 128, 64, 2);
+    for (int i = 0; i < 1200; i++) begin
+      case (i % 4)
+        0: push(1, OP_READ, own_line);
+        1: push(1, OP_READ, line(24, $urandom_range(7), 128 + $urandom_range(63), 2 + $urandom_range(1)));
+        2: push(1, OP_READ, line(16, 4 + (i % 3), 9 + (i % 5), 3));
+        default: push(1, OP_WRITE, line(24, $urandom_range(7), 128 + $urandom_range(63), 2 + $urandom_range(1)));
+      endcase
+    end
+    wait_cycles(100);
+    start_command(RELEASE, 1, 16, 2);
+    if (command_pages != 2)
+      fail("release test set-up: expected two pages to mark");
+    finish_command(40000);
+    if (scoreboard.media_requests[2].size() != 0)
+      fail("release ended before the held VICTIM beat was taken");
+    $display("release with a held write-back took %0d cycles", cycle - scoreboard.release_started_at);
+    wait_completed();
+    media_cpl_delay[1] = 12;
+
+    // after the release
+    single(0, OP_READ, shared_line);
+    expect_hit(0, 1'b1, "line that the remaining holder also wrote");
+    single(0, OP_READ, released_line);
+    expect_hit(0, 1'b0, "line that only the released head wrote");
+    single(1, OP_READ, shared_line);
+    expect_outcome(1, 0, "released head on the shared page");
+    single(1, OP_READ, own_line);
+    expect_outcome(1, 1, "released head on its own page");
+    single(0, OP_READ, own_line);
+    expect_outcome(0, 1, "other head on a page waiting for zero fill");
+    wait_zero();
+    command(GRANT, 3, 16, 1);
+    single(3, OP_READ, own_line);
+    expect_hit(3, 1'b0, "swept line after the page was granted again");
+    single(3, OP_READ, clean_line);
+    expect_hit(3, 1'b0, "swept clean line");
+    wait_completed();
+    for (int b = 0; b < 8; b++)
+      for (int w = 0; w < 4; w++)
+        push(0, OP_READ_NOALLOC, line(17, 40 + 4 * b + w, 25, b));
+    wait_idle();
+    probe(8, 24);
+
+    // marks of 32 words while lookups keep map bank 5 busy, so marks wait in the update buffers
+    command(GRANT, 2, 256, 256);
+    command(GRANT, 3, 256, 256);
+    for (int i = 0; i < 1500; i++) begin
+      push(2, OP_READ_NOALLOC, line(page_at(4 + (i & 3), 5, (i >> 2) & 7), scramble(i & 7), 240 + (i & 7), 7));
+      push(3, OP_READ_NOALLOC, line(page_at(4 + ((i >> 1) & 3), 5, i & 7), scramble(i & 7), 248 + (i & 7), 6));
+    end
+    wait_cycles(60);
+    command(RELEASE, 2, 256, 256, 40000);
+    wait_completed();
+    probe(256, 256);
+  endtask
+
+  // STARVATION: commands while four heads saturate four map banks and four tag banks (R4)
+  task automatic saturated_release(int head, int page, string what);
+    longint start;
+    longint accepted;
+    accepted = scoreboard.accepted_count[0] + scoreboard.accepted_count[1] + scoreboard.accepted_count[2] + scoreboard.accepted_count[3];
+    start = cycle;
+    command(RELEASE, head, page, 1, 60000);
+    accepted = scoreboard.accepted_count[0] + scoreboard.accepted_count[1] + scoreboard.accepted_count[2] + scoreboard.accepted_count[3] - accepted;
+    $display("%s: release beside four saturated banks took %0d cycles, %0d lookups meanwhile", what, cycle - start, accepted);
+    if (accepted < 3 * (cycle - start))
+      fail($sformatf("%s: the heads did not saturate their banks", what));
+  endtask
+
+  task automatic test_starve();
+    max_cycles = 160000;
+    start_up(1'b1);
+    for (int h = 0; h < 4; h++)
+      command(GRANT, h, 0, 64);
+    command(GRANT, 3, 100, 1);
+    single(2, OP_WRITE, line(page_at(0, 1, 7), scramble(1), 9, 0));
+    single(3, OP_WRITE, line(100, scramble(3), 11, 3));
+
+    // odd banks saturated; a grant follows the release on the same saturated map word
+    for (int h = 0; h < 4; h++)
+      stream_line[h] = line(page_at(0, 2 * h + 1, h), scramble(h + 4), 20 + h, 2 * h + 1);
+    stream_on = 1'b1;
+    wait_cycles(100);
+    saturated_release(2, page_at(0, 1, 7), "odd banks");
+    command(GRANT, 2, page_at(0, 1, 6), 2, 20000);
+    command(GRANT, 2, 128, 512, 40000);
+    stream_on = 1'b0;
+    wait_completed();
+    probe(0, 64);
+
+    // even banks saturated; the released page goes to zero fill
+    for (int h = 0; h < 4; h++)
+      stream_line[h] = line(page_at(0, 2 * h, h), scramble(h + 8), 30 + h, 2 * h);
+    stream_on = 1'b1;
+    wait_cycles(100);
+    saturated_release(3, 100, "even banks");
+    command(GRANT, 0, 96, 8, 20000);
+    command(GRANT, 0, 640, 512, 40000);
+    stream_on = 1'b0;
+    wait_completed();
+    probe(96, 8);
+    probe(128, 64);
+    probe(576, 128);
+    probe(1088, 64);
+    wait_zero();
+    probe(96, 8);
+  endtask
+
+  // MISSES: update-limited throughput, round-robin victims, VICTIM beats
+  task automatic test_miss();
+    longint count_start;
+    longint window_start;
+    longint window;
+    longint count;
+    real rate;
+    max_cycles = 40000;
+    start_up(1'b1);
+    for (int h = 0; h < 4; h++)
+      command(GRANT, h, page_at(OTHER_ROW, 2 * h, 0), 16);
+    for (int h = 0; h < 4; h++)
+      for (int i = 0; i < 3000; i++) begin
+        int round;
+        round = i >> 9;
+        push(h, OP_READ, line(page_at(OTHER_ROW, 2 * h, round % 16), scramble(round + 1), (i >> 1) & 255, 2 * h + (i & 1)));
+      end
+    wait_cycles(300);
+    count_start = scoreboard.forward_count;
+    window_start = cycle;
+    wait_cycles(1500);
+    window = cycle - window_start;
+    count = scoreboard.forward_count - count_start;
+    rate = real'(count) / real'(window);
+    wait_completed();
+    $display("miss window %0d cycles, %0d lookups forwarded", window, count);
+    $display("FIGURE miss_lookups_per_cycle %0.3f", rate);
+
+    // each head misses on one tag bank, which then writes every other cycle
+    for (int h = 0; h < 4; h++)
+      for (int i = 0; i < 1200; i++)
+        push(h, OP_READ, line(page_at(OTHER_ROW, 2 * h + 1, i & 7), scramble(i >> 8), i & 255, 2 * h));
+    wait_cycles(200);
+    count_start = scoreboard.forward_count;
+    window_start = cycle;
+    wait_cycles(1000);
+    window = cycle - window_start;
+    count = scoreboard.forward_count - count_start;
+    rate = real'(count) / real'(window);
+    wait_completed();
+    $display("single-bank miss window %0d cycles, %0d lookups forwarded", window, count);
+    $display("FIGURE miss_one_bank_lookups_per_cycle %0.3f", rate);
+
+    // dirty fills, then dirty victims under backpressure
+    for (int h = 0; h < 4; h++) begin
+      media_ready_percent[h] = 70;
+      media_victim_hold[h] = 2;
+    end
+    for (int h = 0; h < 4; h++)
+      for (int i = 0; i < 1024; i++) begin
+        int round;
+        round = 8 + (i >> 7);
+        push(h, OP_WRITE, line(page_at(OTHER_ROW, 2 * h, round % 16), scramble(round + 40), (i >> 1) & 63, 2 * h + (i & 1)));
+      end
+    wait_completed();
+  endtask
+
+  // APB: errors, read-only fields, single-use media_clean, busy, interrupts, count error
+  task automatic test_apb();
+    bit [31:0] data;
+    bit seen_busy;
+    max_cycles = 60000;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+
+    // core registers while the core is in reset
+    register_expect(REG_ID, ID_VALUE);
+    register_read(REG_STATUS, data, 1'b1);
+    register_read(REG_RESULT, data, 1'b1);
+    register_read(REG_CMD_PAGE, data, 1'b1);
+    register_write(REG_CMD_COUNT, 32'd3, 1'b1);
+    register_write(REG_CMD, 32'd0, 1'b1);
+
+    // unmapped addresses and read-only registers
+    register_read(12'h020, data, 1'b1);
+    register_write(12'h020, 32'hffff_ffff, 1'b1);
+    register_read(12'hffc, data, 1'b1);
+    register_write(12'h800, 32'd1, 1'b1);
+    register_write(REG_ID, 32'd0);
+    register_expect(REG_ID, ID_VALUE);
+    register_write(REG_CTRL, 32'hffff_ffff);
+    register_expect(REG_CTRL, 32'd3);
+    register_expect(REG_IRQ, 32'd0);
+    if (apb_irq)
+      fail("apb_irq with no interrupt pending");
+
+    // media_clean is used once
+    media_clean_shadow = 1'b1;
+    core_reset_release();
+    wait_core_ready();
+    register_expect(REG_CTRL, 32'd2);
+    register_expect(REG_STATUS, 32'd1);
+    register_write(REG_CMD_PAGE, 32'hffff_ffff);
+    register_expect(REG_CMD_PAGE, 32'h3fff);
+    register_write(REG_CMD_COUNT, 32'hffff_ffff);
+    register_expect(REG_CMD_COUNT, 32'h7fff);
+    register_expect(REG_CMD, 32'd0);
+    register_write(REG_STATUS, 32'hffff_ffff);
+    register_expect(REG_STATUS, 32'd1);
+    register_write(REG_RESULT, 32'hffff_ffff);
+    register_expect(REG_RESULT, 32'd0);
+
+    // CMD while a command runs: the release waits for a held completion
+    command(GRANT, 0, 0, 1);
+    zero_cpl_delay = 300;
+    media_cpl_hold[0] = 1'b1;
+    single(0, OP_READ, line(0, 0, 0, 0));
+    start_command(RELEASE, 0, 0, 1);
+    register_expect(REG_STATUS, 32'd2, 32'd2);
+    register_write(REG_CMD, 32'h0000_0010, 1'b1);
+    register_write(REG_CMD_PAGE, 32'd5);
+    register_write(REG_CMD_COUNT, 32'd3);
+    register_expect(REG_CMD_PAGE, 32'd5);
+    register_expect(REG_CMD_COUNT, 32'd3);
+    wait_cycles(600);
+    register_expect(REG_STATUS, 32'd2, 32'd2);
+    register_write(REG_CMD_COUNT, 32'd1);
+    register_write(REG_CMD_PAGE, 32'd0);
+    media_cpl_hold[0] = 1'b0;
+    keep_irq = 1'b1;
+    finish_command(20000);
+    keep_irq = 1'b0;
+
+    // interrupt: cmd_done, write one to clear, enable
+    repeat (2) @(posedge pclk);
+    register_expect(REG_IRQ, 32'd1);
+    if (!apb_irq)
+      fail("apb_irq low with cmd_done pending and irq_enable set");
+    register_write(REG_CTRL, 32'd0);
+    repeat (2) @(posedge pclk);
+    if (apb_irq)
+      fail("apb_irq high with irq_enable clear");
+    register_write(REG_CTRL, 32'd2);
+    register_write(REG_IRQ, 32'd1);
+    register_expect(REG_IRQ, 32'd0);
+    repeat (2) @(posedge pclk);
+    if (apb_irq)
+      fail("apb_irq high after the interrupt was cleared");
+
+    // zero_busy while page 0 is filled, also while its last completions are late
+    seen_busy = 1'b0;
+    for (int i = 0; i < 20 && !seen_busy; i++) begin
+      register_read(REG_STATUS, data);
+      seen_busy = data[2];
+    end
+    if (!seen_busy)
+      fail("STATUS.zero_busy never seen during a zero fill");
+    wait_zero();
+
+    // count error from a completion with nothing outstanding
+    inject_completion(2);
+    repeat (6) @(posedge pclk);
+    register_expect(REG_STATUS, 32'd8, 32'd8);
+    register_expect(REG_IRQ, 32'd2);
+    if (!apb_irq)
+      fail("apb_irq low with count_error pending");
+    register_write(REG_IRQ, 32'd2);
+    register_expect(REG_IRQ, 32'd0);
+    register_expect(REG_STATUS, 32'd8, 32'd8);
+
+    // the core reset alone clears the sticky error; CMD before core_ready fails
+    core_reset_assert();
+    repeat (5) @(posedge pclk);
+    register_read(REG_STATUS, data, 1'b1);
+    register_write(REG_CMD, 32'd0, 1'b1);
+    wait_cycles(20);
+    core_reset_release();
+    register_write(REG_CMD, 32'd0, 1'b1);
+    wait_core_ready();
+    register_expect(REG_STATUS, 32'd0, 32'd8);
+    register_expect(REG_RESULT, 32'd0, 32'h2_0000);
+  endtask
+
+  // CORE RESET ALONE in mid-traffic and mid-release (R8, R10)
+  task automatic test_core_reset();
+    bit [31:0] data;
+    max_cycles = 60000;
+    start_up(1'b1);
+    for (int h = 0; h < 4; h++)
+      command(GRANT, h, 16 * h, 4);
+    command(GRANT, 1, 100, 1);
+    single(1, OP_WRITE, line(100, 0, 3, 2));
+    for (int h = 0; h < 4; h++) begin
+      media_ready_percent[h] = 70;
+      random_traffic(h, 400, 16 * h, 2 * h, 0, 32, 0);
+    end
+
+    // the streams that follow slow the release's sweep, so rst_n falls in the middle of it
+    for (int h = 0; h < 4; h++)
+      stream_line[h] = line(16 * h + 2, scramble(h), 40 + h, 2 * h + 1);
+    stream_on = 1'b1;
+    wait_cycles(500);
+    for (int h = 0; h < 4; h++)
+      media_ready_percent[h] = 100;
+    start_command(RELEASE, 1, 100, 1);
+    wait_cycles(3000);
+
+    // every head holds a request valid when rst_n falls between edges
+    for (int h = 0; h < 4; h++)
+      if (scoreboard.stimulus[h].size() == 0)
+        fail("core reset test: a head ran out of requests");
+    core_reset_assert();
+    stream_on = 1'b0;
+    repeat (5) @(posedge pclk);
+    register_read(REG_STATUS, data, 1'b1);
+    register_read(REG_RESULT, data, 1'b1);
+    wait_cycles(10);
+    for (int h = 0; h < 4; h++) begin
+      while (scoreboard.stimulus[h].size() > 1)
+        void'(scoreboard.stimulus[h].pop_back());
+      push(h, OP_READ, line(16 * h, 0, 50, 2 * h));
+      push(h, OP_WRITE, line(16 * h + 1, 0, 51, 2 * h));
+    end
+    core_reset_release();
+
+    // initialisation writes ZEROING because media_clean was used once
+    wait_core_ready();
+    register_expect(REG_RESULT, 32'h2_0000, 32'h2_0000);
+    register_expect(REG_IRQ, 32'd1, 32'd1);
+    register_write(REG_IRQ, 32'd1);
+    register_expect(REG_STATUS, 32'd5, 32'hff);
+    wait_idle();
+    for (int h = 0; h < 4; h++) begin
+      expect_outcome(h, 1, "lookup after a core reset without media_clean");
+      if (scoreboard.first_latency[h] != 7)
+        fail($sformatf("head %0d: first request after the core reset took %0d cycles", h, scoreboard.first_latency[h]));
+    end
+    while (scoreboard.zero_count < 64)
+      @(posedge clk);
+    zero_ready_percent = 0;
+    command(GRANT, 0, 0, 4);
+
+    // again with media_clean, in mid zero fill
+    register_write(REG_CTRL, 32'd3);
+    media_clean_shadow = 1'b1;
+    zero_ready_percent = 100;
+    wait_cycles(50);
+    core_reset_assert();
+    for (int h = 0; h < 4; h++)
+      push(h, OP_READ, line(16 * h, 0, 52, 2 * h));
+    wait_cycles(10);
+    core_reset_release();
+    wait_core_ready();
+    wait_idle();
+    for (int h = 0; h < 4; h++)
+      expect_outcome(h, 1, "lookup after a core reset with media_clean");
+    for (int h = 0; h < 4; h++)
+      command(GRANT, h, 16 * h, 4);
+    for (int h = 0; h < 4; h++)
+      random_traffic(h, 300, 16 * h, 2 * h, 0, 32, 1);
+    wait_completed();
+  endtask
+
+  // APB RESET ALONE in mid-traffic and mid-command
+  task automatic test_apb_reset();
+    bit [31:0] data;
+    longint start;
+    max_cycles = 60000;
+    start_up(1'b1);
+    for (int h = 0; h < 4; h++)
+      command(GRANT, h, 16 * h, 4);
+    command(GRANT, 2, 100, 1);
+    single(2, OP_WRITE, line(100, 0, 3, 4));
+    for (int h = 0; h < 4; h++) begin
+      media_ready_percent[h] = 80;
+      random_traffic(h, 2500, 16 * h, 2 * h, 0, 32, 3);
+    end
+    media_cpl_hold[2] = 1'b1;
+    wait_cycles(50);
+    start_command(RELEASE, 2, 100, 1);
+    repeat (10) @(posedge pclk);
+
+    // presetn between pclk edges
+    @(posedge pclk);
+    #2.5;
+    presetn = 1'b0;
+    #0.01;
+    if (apb_ready || apb_irq)
+      fail("apb_ready or apb_irq still high right after presetn fell");
+    repeat (5) @(posedge pclk);
+    #2.5;
+    presetn = 1'b1;
+
+    // an access whose setup phase ends at the edge that ends the reset
+    @(posedge pclk);
+    wait_state_allowed = 1;
+    register_expect(REG_ID, ID_VALUE);
+    wait_state_allowed = 0;
+    if (u_apb.result_waits != 1)
+      fail($sformatf("access whose setup phase fell in the APB reset took %0d wait states", u_apb.result_waits));
+    register_expect(REG_CTRL, 32'd0);
+    register_expect(REG_IRQ, 32'd0);
+    repeat (4) @(posedge pclk);
+    register_expect(REG_CMD_PAGE, 32'd0);
+    register_expect(REG_CMD_COUNT, 32'd0);
+    register_expect(REG_RESULT, 32'd0);
+    register_expect(REG_STATUS, 32'd1, 32'h1);
+    media_cpl_hold[2] = 1'b0;
+
+    // the command that the core took runs to its end
+    start = cycle;
+    while (!scoreboard.zero_next.exists(100) && !scoreboard.zero_done_at.exists(100)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail("release taken before the APB reset never ended");
+        break;
+      end
+    end
+    scoreboard.now = cycle;
+    scoreboard.model.command_done(100, 1, cycle);
+    scoreboard.end_release();
+    repeat (4) @(posedge pclk);
+    register_expect(REG_IRQ, 32'd0);
+    register_expect(REG_RESULT, 32'd0);
+    wait_zero();
+    register_read(REG_STATUS, data);
+    for (int h = 0; h < 4; h++)
+      if (data[4 + h] != scoreboard.epoch_now[h])
+        fail($sformatf("STATUS epoch of head %0d is %0d after the release, expected %0d", h, data[4 + h], scoreboard.epoch_now[h]));
+
+    // CMD_COUNT came back as 0, so a command without it is a bad range
+    command(GRANT, 0, 5, 0);
+    command(GRANT, 0, 200, 2);
+    single(0, OP_READ, line(200, 0, 60, 0));
+    expect_outcome(0, -1, "page granted after the APB reset");
+
+    // presetn falls in an access phase: the access does not complete, and the master drops it (R10)
+    fork
+      register_write(REG_CTRL, 32'd2);
+    join_none
+    @(posedge apb_enable);
+    #1.0;
+    presetn = 1'b0;
+    #0.01;
+    if (apb_ready)
+      fail("apb_ready still high right after presetn fell in an access phase");
+    wait (u_apb.done == u_apb.posted);
+    if (!u_apb.result_aborted)
+      fail("access completed during the APB reset");
+    repeat (4) @(posedge pclk);
+    #2.5;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    register_expect(REG_CTRL, 32'd0);
+
+    // an access in the first cycle after the APB reset ends has no wait state
+    @(posedge pclk);
+    #2.5;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #2.5;
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+    register_expect(REG_ID, ID_VALUE);
+    register_expect(REG_CTRL, 32'd0);
+    wait_completed();
+  endtask
+
+  // INITIALISATION TO ZEROING
+  task automatic test_zeroing();
+    max_cycles = 20000;
+    start_up(1'b0);
+    register_expect(REG_STATUS, 32'd4, 32'd4);
+    while (scoreboard.zero_count < 48)
+      @(posedge clk);
+    zero_ready_percent = 0;
+    for (int h = 0; h < 4; h++) begin
+      push(h, OP_READ, line(h, 0, 1, h));
+      push(h, OP_WRITE, line(page_at(3, h, 0), 0, 2, h + 4));
+      push(h, 3'd5, line(h, 0, 1, h));
+    end
+    wait_idle();
+    command(GRANT, 0, 0, 8);
+    command(RELEASE, 0, 0, 8);
+    single(0, OP_READ, line(0, 0, 1, 0));
+    expect_outcome(0, 1, "page still ZEROING after a failed grant");
+  endtask
+
+  localparam string TESTS [11] = '{"workload", "latency", "denial", "order", "release", "starve", "miss", "apb", "core_reset", "apb_reset", "zeroing"};
+
+  // RUN
+  // Each test runs in its own process, which keeps every compiled process small
+  bit test_known;
+
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    max_cycles = 100000;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    test_known = 1'b0;
+    foreach (TESTS[i])
+      if (test_name == TESTS[i])
+        test_known = 1'b1;
+    if (!test_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_test();
+    end
+  end
+
+  task automatic end_run();
+    $display("test %s: %0d cycles, %0d forwarded, %0d denied, %0d zero-fill commands", test_name, cycle,
+             scoreboard.forward_count, scoreboard.denial_count, scoreboard.zero_count);
+    finish_test();
+  endtask
+
+  initial begin
+    #0.1;
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "latency") begin
+      test_latency();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "denial") begin
+      test_denial();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "order") begin
+      test_order();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "release") begin
+      test_release();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "starve") begin
+      test_starve();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "miss") begin
+      test_miss();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "apb") begin
+      test_apb();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "zeroing") begin
+      test_zeroing();
+      end_run();
+    end
+  end
+
+endmodule

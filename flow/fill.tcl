@@ -1,0 +1,3 @@
+# FILLERS BEFORE DETAILED ROUTING
+filler_placement $::env(FILL_CELLS)
+check_placement

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/asap7/dcu/base/1_2_yosys.v"
 def = "build/flow/results/asap7/dcu/base/6_final.def"
-gds = "build/flow/results/asap7/dcu/base/6_final.gds"
+gds = "build/handoff/dcu.gds"
 
 [[mode]]
 name = "func"
@@ -19,3 +19,72 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout flow; the RTL holds the scan ports with outputs tied low"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.222]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.222]
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+[power]
+sources.VDD = [["M9", 20.252, 25.000], ["M9", 20.252, 75.000], ["M9", 20.252, 125.000], ["M9", 20.252, 175.000], ["M9", 20.252, 224.189], ["M9", 74.252, 25.000], ["M9", 74.252, 75.000], ["M9", 74.252, 125.000], ["M9", 74.252, 175.000], ["M9", 74.252, 224.189], ["M9", 128.252, 25.000], ["M9", 128.252, 75.000], ["M9", 128.252, 125.000], ["M9", 128.252, 175.000], ["M9", 128.252, 224.189], ["M9", 171.452, 25.000], ["M9", 171.452, 75.000], ["M9", 171.452, 125.000], ["M9", 171.452, 175.000], ["M9", 171.452, 224.189], ["M9", 214.652, 25.000], ["M9", 214.652, 75.000], ["M9", 214.652, 125.000], ["M9", 214.652, 175.000], ["M9", 214.652, 224.189]]
+sources.VSS = [["M9", 25.652, 25.000], ["M9", 25.652, 75.000], ["M9", 25.652, 125.000], ["M9", 25.652, 175.000], ["M9", 25.652, 224.189], ["M9", 79.652, 25.000], ["M9", 79.652, 75.000], ["M9", 79.652, 125.000], ["M9", 79.652, 175.000], ["M9", 79.652, 224.189], ["M9", 122.852, 25.000], ["M9", 122.852, 75.000], ["M9", 122.852, 125.000], ["M9", 122.852, 175.000], ["M9", 122.852, 224.189], ["M9", 176.852, 25.000], ["M9", 176.852, 75.000], ["M9", 176.852, 125.000], ["M9", 176.852, 175.000], ["M9", 176.852, 224.189], ["M9", 220.052, 25.000], ["M9", 220.052, 75.000], ["M9", 220.052, 125.000], ["M9", 220.052, 175.000], ["M9", 220.052, 224.189]]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "APB addresses are word addresses, so bits 1 and 0 are ignored, and no register holds write data above bit 14"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.stage1", "core_reset.stage2", "core_reset_apb.stage1", "core_reset_apb.stage2"]
+modes = ["func"]
+reason = "the core reset is released through its own synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["apb_reset.stage1", "apb_reset.stage2"]
+modes = ["func"]
+reason = "the APB reset is released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted at once through its synchronizer's asynchronous clear, and the registers behind it take the synchronized reset at their next edge; the release comes from the synchronizer's last stage"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_regs.ack", "apb_regs.ctrl_clean", "apb_regs.link_busy", "apb_regs.request", "release_seq.count_error", "release_seq.epoch", "release_seq.init_done", "zero_engine.zero_busy"]
+reason = "the command handshake's request and acknowledge and the status levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_regs.hold_page", "apb_regs.hold_op", "apb_regs.hold_head", "apb_regs.hold_count", "apb_regs.result_hold_pages", "apb_regs.result_hold_error"]
+reason = "command and result words are held still while the handshake's synchronized request or done level is up, and the other side loads them only behind that level"

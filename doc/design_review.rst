@@ -1,9 +1,9 @@
 DCU design review
 =================
 
-The plan was reviewed before any design work. Each finding below came with a concrete case worked through the plan step by step, and the plan was fixed. The fixes changed the architecture, so the changed plan was reviewed again in the same way, which gave five more cases.
+The plan was reviewed before any design work. Each finding below came with a concrete case worked through the plan step by step, and the plan was fixed. The fixes changed the architecture, so the changed plan was reviewed again in the same way, which gave five more cases. The model checking and the RTL work added the cases of the last table.
 
-Bench runs are named by their plusarg. The two Murphi models are run by ``make model``.
+Bench runs are named by their plusarg. Each run checks the cases named beside it, and a run's own result is in its log. The two Murphi models are run by ``make model``.
 
 First review
 ------------
@@ -21,52 +21,52 @@ First review
      - Head 1 has no access to page P and READs into a full set whose victim is head 0's dirty line. The tag bank queued the fill before the verdict was known, so the dirty line was lost without a write-back and head 0 later hit the wrong data.
      - high
      - The map SRAM takes its row straight from the issue register, and the verdict reaches the tag bank in the compare cycle. Only an allowed lookup commits a tag update. The latency stays at 7.
-     - ``+test=denied_fill``, the pipeline model
+     - ``+test=denial``, the map pipeline model
    * - R2
      - Head 0's WRITE hits way 2 of set S and waits in its media queue under backpressure. Head 1's READ then misses in S with way 2 as its dirty victim and leaves first, so head 0's write lands in head 1's line.
      - high
      - A head is held while another head's request to the same set is open, from issue until the media side takes its last beat or it is denied. The media side serves one set's requests in the order of acceptance.
-     - ``+test=same_set_order``
+     - ``+test=order``, the protocol model
    * - R3
      - After reset every tag is invalid. A conflict-free workload of misses needs 1.5 SRAM cycles a lookup in each tag bank, which gives 2.67 lookups a cycle against the goal of 3.99.
      - high
      - A tag entry holds the merged word and drains with one write, and updates that change nothing are skipped. The peak is defined for lookups that change no tag on a warmed cache, and the rate with misses is measured and written down.
-     - ``+test=workload``, ``+test=miss_rate``
+     - ``+test=workload``, ``+test=miss``
    * - R4
      - One head reads one line every cycle and keeps its banks busy. A grant's map reads or a release's sweep never get an SRAM cycle, and with one command at a time every later command hangs.
      - high
      - Background work that has waited 64 cycles raises the bank's hold for one slot.
-     - ``+test=background_starvation``
+     - ``+test=starve``, the map pipeline model
    * - R5
      - Head 2's miss evicts head 0's dirty line X of page P and waits in its media queue. The release of P drains only head 0, P is zero-filled and granted to head 3, and the write-back of X then lands in it.
      - high
      - After the sweep all four epochs flip, and every head's older requests drain before any page leaves RELEASING.
-     - ``+test=victim_drain``, the protocol model
+     - ``+test=release``, the protocol model
    * - R6
      - Heads 0 and 1 hold P and both write line L. Head 1 becomes the single owner, its release drops L, and head 0 reads data older than its own acknowledged write.
      - high
      - Each way keeps a 4-bit writer mask. The sweep invalidates a way only when the released head is its only writer, and otherwise clears that head's bit.
-     - ``+test=writer_mask``
+     - ``+test=release``, the protocol model
    * - R7
      - A release over a range that holds a ZEROING page queues it for zeroing twice, and the second pass zeroes it after it has been freed and granted again.
      - high
      - A release marks only ALLOCATED pages with the head's access bit. The zero engine scans the map for ZEROING pages instead of keeping a queue, and frees a page only if it is still ZEROING.
-     - ``+test=release_ranges``
+     - ``+test=denial``
    * - R8
      - ``rst_n`` alone, with APB live, re-initialised every page FREE, so a half-zeroed page could be granted to another head. Completions of requests from before the reset then underflowed the counts and hung the next release.
      - high
      - Initialisation writes ZEROING unless the APB-domain media-clean bit is set. ``rst_n`` also resets the media scheduler's channels, and the counts saturate at 0 with a sticky error bit.
-     - ``+test=core_reset``
+     - ``+test=core_reset``, ``+test=apb``
    * - R9
      - Heads 0 to 3 want (map 0, tag 0), (map 0, tag 1), (map 1, tag 1) and (map 1, tag 0). Per-bank pointers give each head one bank, so none issues, and the pointers never move.
      - high
      - One rotating head order serves all 16 banks, and a head takes both of its banks or neither.
-     - ``+test=cyclic_banks``
+     - ``+test=order``
    * - R10
      - ``rst_n`` falls between edges. At the next edge ready is still 1 with valid high, so the head sees its request taken while the queue is reset, and the request is lost.
      - high
-     - Every ready and valid output is its register gated by its domain's asynchronously asserted reset. APB accesses to core registers during a core reset end with ``apb_slverr``.
-     - ``+test=reset_edges``
+     - Every ready and valid output is its register gated by its domain's asynchronously asserted reset. The APB side has its own synchronizer of ``rst_n``, so CMD and RESULT answer with ``apb_slverr`` and ``STATUS.core_ready`` reads 0 from the first ``pclk`` edge of a core reset.
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=apb``
    * - R11
      - Sign-off adds the limits' 3 mW and 5 mW to each SRAM view's own power of about 2.5 mW, so the sixteen SRAMs draw about 105 mW, not 64.
      - medium
@@ -75,8 +75,8 @@ First review
    * - R12
      - One step of ``INGRESS_DEPTH`` moves about 400 cells, so depths 4 to 12 move the count only about 3% either way.
      - low
-     - No change to the limits, whose cell ceiling is twice the plan because synthesis settings alone move the count by half. The plan has a cell budget for each unit, and if the first synthesis is further off than the depth can correct, the planned size is corrected in the documents.
-     - the first synthesis's cell count by unit
+     - No change to the limits, whose cell ceiling is twice the plan because synthesis settings alone move the count by half. The plan has a cell budget for each unit. The first synthesis came out about 12% over 50,000 at depth 4, so the planned size was corrected to about 56,000 cells.
+     - the cell count by unit of the first synthesis (plan, section Cell budget)
 
 Second review
 -------------
@@ -94,17 +94,17 @@ Second review
      - Dirty victim address. Head 0's READ misses in set S and evicts head 1's dirty line Y. The media request carried only the new line's address and the way, and the media side, which holds no tags, could not tell where to write Y back.
      - high
      - A dirty miss is followed on the same channel, in the next transfer, by a VICTIM beat (op 4) with the victim's line address, the same way and the request's tag and epoch. Both beats sit in one media-queue entry under one credit and are never split.
-     - ``+test=miss_rate``, ``+test=victim_drain``
+     - ``+test=miss``, ``+test=denial``, ``+test=release``
    * - 2
      - Core reset and the media-clean bit. Firmware sets the bit at power-up and it stays set. A later core reset alone re-initialises every page FREE without zeroing, which is R8 again.
      - high
      - The bit is single-use. The APB side clears it when it sees initialisation end (``core_ready`` rising), and accepts commands only from that cycle on.
-     - ``+test=core_reset``
+     - ``+test=apb``, ``+test=core_reset``
    * - 3
      - Same-set hold starvation. Head 0 streams requests to set S. Its own open requests never hold it, so S stays open, and head 1, held on S, never issues.
      - high
      - A held head reserves the set. No other head may issue a new request to a set that a held head has reserved and has waited on longer, and held heads are served oldest first.
-     - ``+test=same_set_order``
+     - ``+test=order``
    * - 4
      - Clock tree window against the neighbours. A tree of 150 ps meets the plan's bound of 350 ps and the port budgets, which count from the mean arrival. Against neighbours clocked at 350 ps, head inputs then arrive 200 ps later than budgeted, and the media outputs reach the neighbour's registers 200 ps sooner than its hold check assumes.
      - medium
@@ -114,4 +114,39 @@ Second review
      - Late victim write-back against zero fill. Head 2's miss evicts head 0's dirty line X of page P, and the media side completes the request as soon as it takes it. The release's final drain ends, P is zero-filled, and the write-back of X, still queued in the media controller, lands afterwards.
      - high
      - The media side completes a dirty miss only once the victim's write-back is ordered ahead of every later zero-fill command. The integration notes state this, and the testbench's media model obeys it.
-     - ``+test=victim_drain``
+     - ``+test=release``
+
+Model checking and later changes
+--------------------------------
+
+The first three rows are the model counterexamples, and the last is a change of the architecture made during the RTL work. The bench tests named as planned are not in the bench yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - Release head at the check. Head 0 releases its only page, and after the final drain it issues a READ that reads the page as RELEASING. The sequencer sends the last CLEAR, takes its answer and drops ``release_active`` before that READ is checked. Rule 6 then allows it, and the READ fills a line of a page that has no holder and is about to be zero-filled. Once the page is granted to head 1, head 1 hits head 0's line.
+     - high
+     - ``release_active`` falls only after every CLEAR has been answered and the map bus has then been idle for 8 cycles. A map bank answers in the cycle in which the CLEAR's word is staged, so every check from then on sees the CLEAR. The protocol model checks the equivalent rule of binding the release head at issue.
+     - the protocol model (bound at issue), planned for ``+test=release``
+   * - M2
+     - Zero fill against a denied lookup. Head 1, without access to page 0, READs line 0 during a release of page 0, and the zero fill of line 0 starts while the lookup is still on its way to a denial.
+     - none
+     - A modelling error, since a denied lookup never reaches the media side. The model's order check now counts only allowed lookups.
+     - planned for ``+test=denial``
+   * - M3
+     - A sweep discards another holder's write. Heads 0 and 1 hold P, head 0 fills line L, and head 1 writes L. Head 1 releases P, which leaves L with writer 0 only, and head 0's later release then discards head 1's write.
+     - low
+     - None. The requirements say that a released host's dirty lines are discarded, and head 1 no longer holds P. The interface document states the behaviour, also for the case in which head 1 holds P again and reads older data.
+     - planned for ``+test=release``
+   * - A1
+     - Map buffer entries. With entries of a page mask and new values, a drain needs a read, a merge and a write, two SRAM cycles, and a lookup that reads the old word between the drain's read and its write must still find the entry at its check.
+     - low
+     - Each map entry holds the row's whole merged word, which the operation's own read has already merged, and a newer update of the row replaces its entry. An entry drains with one write and is freed at that write edge, which is safe because no read samples the SRAM in a drain cycle. The committed map pipeline model still describes the mask entries and is being brought to the RTL's variant.
+     - ``+test=release``, ``+test=starve``, ``+test=denial``

@@ -49,34 +49,34 @@ port                   dir width clock budget meaning
 APB, clock, reset and scan ports (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============== === ===== ========= ====== =============================================================================
-port           dir width clock     budget meaning
-============== === ===== ========= ====== =============================================================================
-``clk``        in  1                      core clock, 1111 ps (10 ns in shift mode)
-``rst_n``      in  1     async     555 ps core reset, active low, bounded to the gated outputs
-``pclk``       in  1                      APB clock, 10 ns, asynchronous to ``clk``
-``presetn``    in  1     async     5 ns   APB reset, active low, bounded to the gated outputs
-``apb_sel``    in  1     pclk      4 ns   select
-``apb_enable`` in  1     pclk      4 ns   access phase
-``apb_write``  in  1     pclk      4 ns   write when 1
-``apb_addr``   in  12    pclk      4 ns   byte address, bits 1:0 ignored
-``apb_wdata``  in  32    pclk      4 ns   write data
-``apb_rdata``  out 32    pclk      4 ns   read data, valid with ``apb_ready``
-``apb_ready``  out 1     pclk      4 ns   access completes, a register gated low at once by ``presetn``
-``apb_slverr`` out 1     pclk      4 ns   access failed, valid with ``apb_ready``
-``apb_irq``    out 1     pclk      4 ns   interrupt, a register gated low at once by ``presetn``
-``scan_en``    in  1                      shift enable, 0 in func mode and 1 in shift mode
-``test_mode``  in  1                      bypasses the reset synchronizers, 0 in func mode and 1 in shift mode
-``scan_in``    in  8     clk, pclk 4 ns   chain inputs, bit 7 on ``pclk``, shift mode
-``scan_out``   out 8     clk, pclk 4 ns   chain outputs, bit 7 on ``pclk``, shift mode, 0 until the chains are stitched
-============== === ===== ========= ====== =============================================================================
+============== === ===== ========= ======= =============================================================================
+port           dir width clock     budget  meaning
+============== === ===== ========= ======= =============================================================================
+``clk``        in  1                       core clock, 1111 ps (10 ns in shift mode)
+``rst_n``      in  1     async     1 cycle core reset, active low, bounded to the gated outputs
+``pclk``       in  1                       APB clock, 10 ns, asynchronous to ``clk``
+``presetn``    in  1     async     1 cycle APB reset, active low, bounded to the gated outputs
+``apb_sel``    in  1     pclk      4 ns    select
+``apb_enable`` in  1     pclk      4 ns    access phase
+``apb_write``  in  1     pclk      4 ns    write when 1
+``apb_addr``   in  12    pclk      4 ns    byte address, bits 1:0 ignored
+``apb_wdata``  in  32    pclk      4 ns    write data
+``apb_rdata``  out 32    pclk      4 ns    read data, valid with ``apb_ready``
+``apb_ready``  out 1     pclk      4 ns    access completes, a register gated low at once by ``presetn``
+``apb_slverr`` out 1     pclk      4 ns    access failed, valid with ``apb_ready``
+``apb_irq``    out 1     pclk      4 ns    interrupt, a register gated low at once by ``presetn``
+``scan_en``    in  1                       shift enable, 0 in func mode and 1 in shift mode
+``test_mode``  in  1                       bypasses the reset synchronizers, 0 in func mode and 1 in shift mode
+``scan_in``    in  8     clk, pclk 1/5     chain inputs, bit 7 on ``pclk``, shift mode
+``scan_out``   out 8     clk, pclk 1/5     chain outputs, bit 7 on ``pclk``, shift mode, 0 until the chains are stitched
+============== === ===== ========= ======= =============================================================================
 
-The reset budgets bound the path from the reset port to the gated ready, valid and interrupt outputs at half a period of their clock. The scan budgets hold in shift mode and are set by this specification.
+A reset port is bounded, from the pin through a synchronizer's asynchronous clear to each gated output and together with that output's budget, to one period of the output's clock (1,111 ps for the core's outputs, 10 ns for the APB outputs, from ``rst_n`` as well as from ``presetn``). A reset that falls at least one period before an edge has therefore closed the ports by that edge. The scan ports get a fifth of their clock's period each way, 2 ns in shift mode. This specification sets that budget, since the requirements give none.
 
 Head protocol
 -------------
 
-A request is accepted at every rising ``clk`` edge at which ``head{h}_req_valid`` and ``head{h}_req_ready`` are both high. Ready is a register and does not depend on valid. It falls when the head's ingress queue is nearly full, while the core is in reset, and until initialisation has ended. A head may change or withdraw a request that has not been accepted.
+A request is accepted at every rising ``clk`` edge at which ``head{h}_req_valid`` and ``head{h}_req_ready`` are both high. Ready is a register and does not depend on valid. It is low while the head's ingress queue is full, while the core is in reset, and until initialisation has ended. A head may change or withdraw a request that has not been accepted.
 
 Each head's requests are handled in the order of acceptance. Its forwarded requests leave on its media channel in that order, and its denials appear in that order. A denial does not wait for the media side, so it can appear while an earlier forwarded request of the same head still waits in the media queue.
 
@@ -165,16 +165,19 @@ Order kept by the media side
 Zero-fill channel
 ~~~~~~~~~~~~~~~~~
 
-Each ZEROING page gets 4,096 commands, blocks 0 to 4095 in order, at most one a cycle. The engine fills one page at a time and starts the next page only when all 4,096 completions of the current one have arrived. The order of pages is the RTL's.
+Each ZEROING page gets 4,096 commands, blocks 0 to 4095 in order, at most one a cycle. The engine fills one page at a time and starts the next page only when all 4,096 completions of the current one have arrived and the page has been marked FREE. Within one scan of the map the pages are filled in ascending page order, and a page that becomes ZEROING behind the scan waits for the next scan. A ``zero_cpl_valid`` with no zero-fill command outstanding is ignored.
 
 APB
 ---
 
-The APB slave takes 32-bit accesses at word addresses. An access has a setup phase (``apb_sel`` high, ``apb_enable`` low) and then an access phase (both high), and it completes at the ``pclk`` edge at which ``apb_ready`` is also high. ``apb_ready`` is high in the first cycle of every access phase, so accesses have no wait state. An access whose setup phase fell in the APB reset gets one wait state. ``apb_rdata`` and ``apb_slverr`` are valid while ``apb_ready`` is high, and a write takes effect at the edge that completes it.
+The APB slave takes 32-bit accesses at word addresses. An access has a setup phase (``apb_sel`` high, ``apb_enable`` low) and then an access phase (both high), and it completes at the ``pclk`` edge at which ``apb_ready`` is also high. The slave decodes an access at the edge that ends its setup phase and raises ``apb_ready`` for the first cycle of the access phase, so accesses have no wait state. ``apb_rdata`` and ``apb_slverr`` are valid while ``apb_ready`` is high. A read returns the register's value at the edge that ends the setup phase, and a write takes effect at the edge that completes it.
+
+While the APB side is in reset, ``apb_ready`` is low and no access completes. The reset ends at the second rising ``pclk`` edge after ``presetn`` rises, and an access that is waiting then is decoded at the next edge. An access whose setup phase ends at the edge that ends the reset therefore gets one wait state, and one whose setup phase ends at the edge before gets two. An access set up while ``presetn`` is still low waits for the same edge.
 
 - An access to an unmapped address ends with ``apb_slverr``. A write is ignored, and a read returns 0.
 - A write to a read-only register is ignored without an error.
-- The core registers are STATUS, CMD_PAGE, CMD_COUNT, CMD and RESULT. An access to them ends with ``apb_slverr`` and has no effect, reading 0, while the APB side sees ``core_ready`` low.
+- CMD and RESULT are the core registers. From the first ``pclk`` edge after ``rst_n`` falls, an access to them ends with ``apb_slverr``, reads 0 and has no effect, also when its access phase had already begun. This lasts until initialisation has ended and the APB side has seen it, which ``STATUS.core_ready`` = 1 shows.
+- STATUS, CMD_PAGE and CMD_COUNT are APB-side registers, which can be read and written at any time, also during a core reset.
 
 Registers
 ~~~~~~~~~
@@ -184,10 +187,10 @@ offset name      access   reset       fields
 ====== ========= ======== =========== ==================================================================================================
 0x000  ID        RO       0x0DC0_0100 identification
 0x004  CTRL      RW       0           [0] ``media_clean``, [1] ``irq_enable``
-0x008  STATUS    RO, core             [0] ``core_ready``, [1] ``cmd_busy``, [2] ``zero_busy``, [3] ``count_error``, [7:4] ``epoch[3:0]``
+0x008  STATUS    RO                   [0] ``core_ready``, [1] ``cmd_busy``, [2] ``zero_busy``, [3] ``count_error``, [7:4] ``epoch[3:0]``
 0x00C  IRQ       W1C      0           [0] ``cmd_done``, [1] ``count_error`` seen
-0x010  CMD_PAGE  RW, core 0           [13:0] first page
-0x014  CMD_COUNT RW, core 0           [14:0] page count
+0x010  CMD_PAGE  RW       0           [13:0] first page
+0x014  CMD_COUNT RW       0           [14:0] page count
 0x018  CMD       WO, core             [0] op (0 GRANT, 1 RELEASE), [5:4] head, reads 0
 0x01C  RESULT    RO, core 0           [14:0] pages, [16] error, [17] aborted
 ====== ========= ======== =========== ==================================================================================================
@@ -195,19 +198,19 @@ offset name      access   reset       fields
 Bits not listed read 0 and are ignored on write.
 
 CTRL
-  ``media_clean`` declares that the media holds no data, so that the next initialisation writes every page FREE instead of ZEROING. Hardware clears it in the cycle in which the APB side sees ``core_ready`` rise. ``irq_enable`` enables ``apb_irq``.
+  ``media_clean`` declares that the media holds no data, so that the next initialisation writes every page FREE instead of ZEROING. Hardware clears it in the cycle in which the end of an initialisation reaches the APB side and ``STATUS.core_ready`` rises. ``irq_enable`` enables ``apb_irq``.
 
 STATUS
-  The fields are the core's levels as synchronized into ``pclk``, so they lag the core by up to three ``pclk`` cycles. ``core_ready`` reads 1 whenever STATUS can be read, since a read with ``core_ready`` low ends with ``apb_slverr``. ``count_error`` stays set until a core reset.
+  The fields are the core's levels as synchronized into ``pclk``, so they lag the core by up to three ``pclk`` cycles. ``core_ready`` is the exception when the core is reset. It reads 0 from the first ``pclk`` edge after ``rst_n`` falls, and reads 1 again only once the end of initialisation has crossed to the APB side. A ``rst_n`` pulse of any length, also one shorter than a ``clk`` period, cannot leave it at 1. ``cmd_busy`` is 1 from the cycle after a CMD write until the command has ended on both sides. ``count_error`` stays set until a core reset.
 
 IRQ
   ``cmd_done`` is set when a command ends, an aborted one included. ``count_error`` seen is set when the APB side sees ``STATUS.count_error`` rise, also the first time after an APB reset. Writing 1 clears a bit. ``apb_irq`` is ``irq_enable`` and any IRQ bit set, registered, so it follows one ``pclk`` cycle later.
 
 CMD_PAGE, CMD_COUNT and CMD
-  Firmware writes the first page and the count, then writes CMD, which copies both, starts the command and sets ``STATUS.cmd_busy`` from the next cycle. A write to CMD while ``cmd_busy`` is 1 ends with ``apb_slverr`` and is ignored. CMD_PAGE and CMD_COUNT can be written at any time while the core is ready, and a running command keeps the values that CMD copied.
+  Firmware writes the first page and the count, then writes CMD, which copies both, starts the command and sets ``STATUS.cmd_busy`` from the next cycle. A write to CMD while ``cmd_busy`` is 1 ends with ``apb_slverr`` and is ignored. CMD_PAGE and CMD_COUNT can be written at any time, and a running command keeps the values that CMD copied. A CMD write also ends with ``apb_slverr`` and is ignored while ``STATUS.core_ready`` is 0.
 
 RESULT
-  Written when a command ends. For a grant, ``pages`` is the number of pages that failed, and ``error`` is set when it is not 0. For a release, ``pages`` is the number of pages marked. ``error`` is also set for a bad range, a count of 0 or a range that ends beyond page 16,383, which changes nothing. ``aborted`` is set when a core reset ended the command.
+  Written when a command ends. For a grant, ``pages`` is the number of pages that failed, and ``error`` is set when it is not 0. For a release, ``pages`` is the number of pages marked. ``error`` is also set for a bad range, a count of 0 or a range that ends beyond page 16,383, which changes nothing. ``aborted`` is set when a core reset ended the command. RESULT can be read only while ``STATUS.core_ready`` is 1, so an aborted result is read once initialisation has ended.
 
 Commands
 ~~~~~~~~
@@ -216,6 +219,7 @@ A grant gives head ``h`` access to each page of the range that is FREE or ALLOCA
 
 - Lines in the range whose only writer is head ``h`` are dropped with their dirty data, also on pages that other heads still hold. Those heads then read the data that the media holds.
 - A line in the range that other heads also wrote loses ``writers[h]`` and stays.
+- A write by a head that has since released the page stays in the cache under the remaining writers' bits, so a later release by the last of them discards it even if the page still has a holder. That holder can then read older data without any write in between. For example, heads 0 and 1 hold page P, head 0 fills line L by a READ, and head 1 writes L. Head 1 releases P, is granted P again, and reads its write from L. Head 0 then releases P, and head 1's next READ of L misses and returns the media's data from before its write.
 - Each release flips head ``h``'s epoch twice and the other heads' epochs once.
 
 Where requests meet
@@ -234,7 +238,7 @@ Lookups against commands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A lookup issued in the cycle after a map update sees the new state. At the ports, every lookup accepted after a command has ended sees all of that command's changes. Which lookups accepted while the command runs see a given page's change is free, but each lookup sees a page either wholly before or wholly after it.
-- A release against head ``h``'s traffic. A head-``h`` lookup to a marked page is either allowed and forwarded with head ``h``'s epoch from before the release, or denied with reason 1. No forwarded head-``h`` request to a marked page carries the flipped epoch. The first zero-fill command of a marked page comes after the completion of every request forwarded to that page and of every request whose VICTIM beat addressed it.
+- A release against head ``h``'s traffic. A head-``h`` lookup to a marked page is either allowed and forwarded with head ``h``'s epoch from before the release, or denied with reason 1. No forwarded head-``h`` request to a marked page carries the flipped epoch. A marked page that is left with no holder gets its first zero-fill command only after every forwarded request that was issued before the release's final epoch flip has completed, of all four heads and to any page, not only the requests to that page. These are the forwarded requests that carry their head's epoch from before that flip.
 - A release against other heads' traffic. Other heads that hold a marked page keep their access throughout. After the release, a page with no holder is ZEROING and denied to all with reason 1.
 - The sweep and lookups on one set are ordered by their SRAM slots, and each lookup sees the set wholly before or wholly after a sweep step.
 - A victim write-back of head ``h``'s dirty line, sent by another head's miss before the sweep, is written back and not dropped. The request that carried it completes before the page leaves RELEASING.
@@ -256,23 +260,24 @@ Each reset is asserted asynchronously and released through two flops of its own 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-- ``head{h}_req_ready``, ``head{h}_deny_valid``, ``media{h}_req_valid`` and ``zero_req_valid`` fall at once. Completions are ignored while ``rst_n`` is low.
+- ``head{h}_req_ready``, ``head{h}_deny_valid``, ``media{h}_req_valid`` and ``zero_req_valid`` fall at once. Completions are ignored while the core is in reset.
 - Requests that were accepted, in the queues or in the pipeline, are dropped without a denial or a forward. So are media beats not yet taken and zero-fill commands in progress.
 - Epochs, counts and ``count_error`` return to 0.
-- The APB side sees ``core_ready`` fall within four ``pclk`` cycles of ``rst_n`` falling. Until then accesses complete against the last synchronized values. A command that is running, or that is written in that window, ends with ``RESULT.aborted`` and ``cmd_done``. From then on, core registers answer with ``apb_slverr``.
-- ``apb_ready``, ``apb_irq``, CTRL and IRQ are not affected.
+- From the first ``pclk`` edge after ``rst_n`` falls, ``STATUS.core_ready`` reads 0, and CMD and RESULT answer with ``apb_slverr`` (section APB).
+- A command that is running ends with ``RESULT.aborted`` and sets ``cmd_done``, once the core's busy and acknowledge levels have crossed back, a few ``pclk`` cycles later. ``STATUS.cmd_busy`` reads 1 until then. If the APB side sees the command's normal end at the same edge as the reset, that result stands.
+- ``apb_ready``, ``apb_irq``, CTRL, IRQ, CMD_PAGE and CMD_COUNT are not affected, and RESULT changes only if a running command ends aborted.
 
-In the first cycle after the core reset ends, heads are not ready, no media or zero-fill beat is valid, and core registers still answer with ``apb_slverr``. Initialisation then runs, and heads become ready within 512 cycles of the reset's end. A request accepted in the first cycle of ready has the latency of Lookup timing. When ``media_clean`` was 0, the zero engine starts filling every page as soon as initialisation ends.
+In the first cycle after the core reset ends, heads are not ready, no media or zero-fill beat is valid, ``STATUS.core_ready`` reads 0, and CMD and RESULT still answer with ``apb_slverr``. Initialisation then runs, and heads become ready within 512 cycles of the reset's end. A request accepted in the first cycle of ready has the latency of Lookup timing. The end of initialisation crosses to the APB side in two ``pclk`` edges. From the next edge on, ``STATUS.core_ready`` reads 1 and CMD and RESULT answer again, and at that edge ``CTRL.media_clean`` is cleared. When ``media_clean`` was 0, the zero engine starts filling every page as soon as initialisation ends.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 - ``apb_ready`` and ``apb_irq`` fall at once, and no access completes while ``presetn`` is low.
 - CTRL, IRQ, CMD_PAGE, CMD_COUNT and RESULT return to their reset values.
-- A command not yet taken by the core is dropped. A command that the core has taken runs to its end. Its result is lost, and it sets no ``cmd_done``.
+- A command not yet taken by the core is dropped. The core may still take a request that was about to drop, with the reset count of 0, and then ends it at once as a bad range that changes nothing. A command that the core has taken runs to its end. Its result is lost, and it sets no ``cmd_done``.
 - Lookups, media beats, zero fill and the core's state go on unchanged.
 
-An access in the first cycle after the APB reset ends completes with no wait state. Core registers answer with ``apb_slverr`` until ``core_ready`` has passed the synchronizer again, at most three ``pclk`` cycles after the reset ends, and STATUS then shows the core's state. A ``media_clean`` written within those cycles can be cleared again by the ``core_ready`` rise. While the core finishes a command that it took before the reset, ``STATUS.cmd_busy`` reads 1 and a CMD write ends with ``apb_slverr``.
+An access waiting when the APB reset ends completes with one or two wait states, and an access set up in the first cycle after the reset ends has none (section APB). The status synchronizers refill after the reset. An access decoded at the first or second ``pclk`` edge after the reset ends reads 0 in every core field of STATUS, ``core_ready`` included, and CMD and RESULT answer with ``apb_slverr``. From the third edge on, STATUS shows the core's state. The rise of ``core_ready`` in that refill is not an end of initialisation, so it does not clear ``media_clean``. While the core finishes a command that it took before the reset, ``STATUS.cmd_busy`` reads 1 and a CMD write ends with ``apb_slverr``.
 
 Integration notes
 -----------------

@@ -3,7 +3,7 @@ DCU design plan
 
 The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The controller has one of them. It sits between the four x4 head controllers on its west edge and the media scheduler on its east edge, and every host request passes through it. The unit checks each request's page against the allocation map and looks up the line-cache tags. It then forwards the request to the media side with hit and way, or returns a denial to the head.
 
-The block is one flat level named ``dcu`` in ASAP7, clocked at 900 MHz (``clk``, 1111 ps), with about 50,000 cells and 16 SRAM macros. Device firmware programs grants and releases over APB on ``pclk`` (100 MHz, asynchronous to ``clk``).
+The block is one flat level named ``dcu`` in ASAP7, clocked at 900 MHz (``clk``, 1111 ps), with about 56,000 cells and 16 SRAM macros (section Sizes and margins). Device firmware programs grants and releases over APB on ``pclk`` (100 MHz, asynchronous to ``clk``).
 
 This document is the specification of the unit, with its floorplan and clocking. What is seen at the ports and registers is specified in the interface document, which a testbench is written from.
 
@@ -57,7 +57,7 @@ The page of a tag way is ``tag[20:7]``, which lets the sweep test a way against 
 Memory words
 ------------
 
-The map is 8 banks of 256x64 (``fakeram_256x64``) and the tags are 8 banks of 256x128 (``fakeram_256x128``). The SRAMs are single-port with no write mask, so a change of a map entry or a tag way is a read-modify-write of the whole word. The wrappers give read data in the cycle after the edge that samples the enable. The kit's simulation model ORs a write into the old word, so the RTL writes the complete intended word at every write and never relies on that behaviour.
+The map is 8 banks of 256x64 (``fakeram_256x64``) and the tags are 8 banks of 256x128 (``fakeram_256x128``). The SRAMs are single-port with no write mask, so a change of a map entry or a tag way is a read-modify-write of the whole word. The wrappers give read data in the cycle after the edge that samples the enable. The RTL writes the complete intended word at every write. The kit's simulation model ORs a write into the old word, so the testbench uses a copy of it that writes the whole word, as the sign-off command's own simulation does.
 
 Map entry
 ~~~~~~~~~
@@ -152,11 +152,15 @@ Each SRAM has one port, and host lookups have priority over background work. Bac
 Pending-update buffers
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank controller has a pending-update buffer, a small register array with one-hot entry enables and write-through forwarding, as in the register-array reference (Specialist Regfiles, the Register class). A lookup merges the matching entries over the SRAM data, newest first. A lookup issued in the cycle after an update is issued sees the new state. This closes the map's read-modify-write loop without stalling a lookup, since the row compare against the buffer is done at k+2 and only the merge falls in the SRAM read cycle.
+Each bank controller has a pending-update buffer, a small register array with one-hot entry enables and write-through forwarding, as in the register-array reference (Specialist Regfiles, the Register class). A map bank has four entries and a tag bank five. Each entry holds a row and its whole merged word, which the update has already read, so it drains with a single write. A newer update of a row replaces that row's entry, so a row has at most one entry and it always holds the newest word. Updates that change nothing are not queued.
 
-- A tag entry holds the whole merged 128-bit word, which its lookup has already read, so it drains with a single write. A newer entry for the same set replaces it. Updates that change nothing are not queued.
-- A map entry holds a row, a mask of the changed pages and their new values, and drains by a read, the merge and a write. An entry is freed only after its word is written and all lookups that read the word before that write have passed their check.
-- A sweep or initialisation step on a tag set goes through the same compare-stage forwarding as a lookup and queues its word like a lookup's update. Lookups and sweep steps on one set are therefore ordered by their SRAM slots, and a sweep never writes back a word older than a lookup's fill.
+A new word is first held for one cycle in a staged write register, which is the buffer's write port. A read of its row in that cycle returns the staged word, as the reference's write-through register does, and at the next edge the word enters the row's entry or the first free one. A lookup issued in the cycle after an update is issued therefore sees the new state. The row compare against the entries is done at the edge of the SRAM read, so only the merge of one matching word falls in the SRAM read cycle. This closes the map's read-modify-write loop without stalling a lookup.
+
+An entry drains in a cycle in which the port has no read, with one write of its word, and it is freed at that write edge. If a newer word for the row arrives at the same edge, the entry stays valid and drains again later. Freeing at the write edge is safe because no lookup or command reads the SRAM in a drain cycle. A read at the edge before the drain has already matched the entry and checks against its word, and a read at any later edge finds the word in the SRAM.
+
+- Map entries come only from the sequencer's and the zero engine's operations, never from lookups. An operation reads its row through the same SRAM slot and forwarding as a lookup, in a cycle with no lookup in the issue register, and starts only when an entry is free. Its check stage computes the new word of the whole row, and the bank answers in the cycle in which that word is staged. Entries hold bits 55:0 of the word, since bits 63:56 are always written 0.
+- An earlier form of the map entry held a mask of the changed pages and their values, drained by a read, a merge and a write. Such an entry needs two port cycles to drain, and a lookup that reads the old word between the drain's read and its write must still find the entry at its check. The whole-word entry drains in one cycle with no read, since the operation's own read has already merged the row.
+- A tag lookup's update and a sweep or initialisation step go through the same compare-stage forwarding and queue their words in the same way. Lookups and sweep steps on one set are therefore ordered by their SRAM slots, and a sweep never writes back a word older than a lookup's fill.
 
 Tag updates come from allowed lookups (a fill on a READ or WRITE miss, dirty and the writer bit on a WRITE hit) and from the sweep. Map updates come from the sequencer and the zero engine only.
 
@@ -165,7 +169,7 @@ Holds
 
 A controller sends the arbiter a registered ``hold``, and the arbiter issues no lookup to that bank in the next cycle.
 
-- Drain. A controller raises its hold while its free buffer entries are no more than the lookups that can still commit after the hold takes effect (at most four), so an update is never dropped.
+- Drain. A tag bank counts as taken its entries, the staged write, the lookups and sweep steps between issue and compare, and one more lookup while its hold is down. It raises its hold when that count reaches its five entries, so an update always finds its row's entry or a free one. A map bank raises its hold while its entries and the staged write take three of its four entries, which frees a port cycle for a drain.
 - Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic.
 
 Map command bus
@@ -209,27 +213,31 @@ Release
 
 A release of head ``h`` runs seven steps.
 
-1. Mark RELEASING each page of the range that is ALLOCATED with ``access[h]`` set, and leave the others alone. From then on, head ``h``'s lookups to those pages are denied while other holders keep their access. Since one command runs at a time, every RELEASING page belongs to the running release, and the sequencer sends its head number (``release_active``, ``release_head``) to the map banks' check.
-2. Flip ``epoch[h]``, no earlier than the cycle after the last mark is issued. Every lookup issued before the flip carries the old epoch, and every later one sees all the marks.
+1. Mark RELEASING each page of the range that is ALLOCATED with ``access[h]`` set, and leave the others alone. From then on, head ``h``'s lookups to those pages are denied while other holders keep their access. Since one command runs at a time, every RELEASING page belongs to the running release, and the sequencer sends its head number (``release_active``, ``release_head``) to the map banks' check. ``release_active`` rises when the command starts, before the first MARK.
+2. Flip ``epoch[h]`` once every MARK has been answered and the map bus has been idle for 8 cycles. Every lookup issued before the flip carries the old epoch, and every later one sees all the marks.
 3. Wait until the drain of head ``h``'s old epoch is complete.
 4. Sweep all 2,048 sets, each tag bank its own 256. A valid way whose page is in the range and whose writers are only ``h`` is invalidated, and its dirty data is discarded. A way in the range with other writers loses writer bit ``h`` and stays.
 5. Flip all four epochs and wait, as in step 3, until every head's old epoch has drained. A victim write-back into the range that another head's miss sent before the sweep has then reached the media side (interface document, section Completion rule).
-6. Clear ``access[h]`` of each marked page. A page with holders left returns to ALLOCATED, and a page with none becomes ZEROING.
+6. Clear ``access[h]`` of each marked page. The CLEAR operations cover the whole range and change only RELEASING pages, which are exactly the marked ones. A page with holders left returns to ALLOCATED, and a page with none becomes ZEROING.
 7. Tell the zero engine to scan.
 
 The result is the number of pages marked in step 1. Each release flips ``epoch[h]`` twice and the other heads' epochs once.
 
+The map check reads ``release_active`` and ``release_head`` live at k+3, while the page state that it checks may have been read before the last CLEAR reached the buffer. ``release_active`` therefore falls only after the last CLEAR is visible to every lookup in flight. The sequencer waits until every CLEAR has been answered and the map bus has then been idle for 8 cycles. A bank answers in the cycle in which the CLEAR's word is staged, so every check from that cycle on sees the CLEAR. If ``release_active`` fell with the last CLEAR instead, a lookup of head ``h`` that had read the page as RELEASING would pass rule 6 and fill a line of a page that is about to be zero-filled (model counterexample 1, section Model checking). The same 8 cycles let the last responses through the three stages of the page count.
+
+The sweep discards a line whose only writer is head ``h``, also on a page that other heads still hold. A write by a head that has since released the page stays in the cache under the remaining writer's bit, so a later release by that writer discards it. A holder can then read older data without any write in between. For example, heads 0 and 1 hold page P, head 0 fills line L by a READ, and head 1 writes L (writers 0 and 1). Head 1 releases P (writers 0) and is granted P again, and its READ of L returns its write. Head 0 then releases P, the sweep discards L, and head 1's next READ of L returns the media's data from before its write. The requirements say that the released host's dirty lines are discarded, so we accept this and state it in the interface document (model counterexample 3).
+
 Zero fill
 ~~~~~~~~~
 
-The zero engine scans all 2,048 map words when told to, after initialisation if any page was written ZEROING, after each release, and once more if told during a scan. For each ZEROING page it finds, it issues 4,096 commands on the zero-fill channel (blocks 0 to 4095 in order, one a cycle while ``zero_req_ready`` is high), counts ``zero_cpl_valid`` until all 4,096 have completed, and then marks the page FREE only if it is still ZEROING. It fills one page at a time.
+The zero engine scans all 2,048 map words when told to, after initialisation if any page was written ZEROING, after each release, and once more if told during a scan. For each ZEROING page it finds, it issues 4,096 commands on the zero-fill channel (blocks 0 to 4095 in order, one a cycle while ``zero_req_ready`` is high), counts ``zero_cpl_valid`` until all 4,096 have completed, and then marks the page FREE only if it is still ZEROING. It fills one page at a time, in ascending page order within a scan. A page that a release sends to ZEROING is cleared only after the drain of step 5, so by its first zero-fill command every request issued before the release's final flip, of any head and to any page, has been denied or has completed.
 
 Initialisation
 --------------
 
 After the core reset, the sequencer writes every tag set 0 (all ways invalid) and every map word with all eight entries ZEROING and access 0, or FREE when the media-clean bit was 1 at the start of initialisation. The 16 SRAMs are written in parallel, one word a cycle each. The heads are not ready until initialisation is done, and ``init_done`` then enables the ingress queues and reaches the APB side as ``core_ready``. If the map was written ZEROING, the zero engine scans next and fills all 256 GB.
 
-The media-clean bit (``CTRL.media_clean``) is in the APB domain and resets to 0. It is single-use. The APB side clears it in the cycle in which it sees ``core_ready`` rise, and accepts commands from that cycle on. Without that clear, a later core reset alone would free every page without zeroing it.
+The media-clean bit (``CTRL.media_clean``) is in the APB domain and resets to 0. It is single-use. The APB side clears it in the cycle in which it sees ``core_ready`` rise, and accepts commands from that cycle on. Without that clear, a later core reset alone would free every page without zeroing it. The rise that the ``core_ready`` synchronizer shows when it refills after an APB reset is not an end of initialisation and clears nothing.
 
 The core samples ``media_clean`` through a ``dcu_sync`` that the core reset clears. Initialisation therefore samples it no earlier than the third ``clk`` edge after the core reset ends, when the synchronizer holds the APB level. Sampling earlier would read 0 and zero-fill the whole media.
 
@@ -243,13 +251,13 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
 - All core state resets: ingress and media queues, lookups in flight, pending-update buffers, epochs, counts, ``count_error``, a running command and the zero engine.
 - ``head{h}_req_ready``, ``head{h}_deny_valid``, ``media{h}_req_valid`` and ``zero_req_valid`` fall at once. Completions are ignored while the core is in reset.
 - Initialisation runs again when the reset ends, ZEROING unless ``media_clean`` was set again before it.
-- The APB side sees ``core_ready`` fall. A command in progress ends with ``RESULT.aborted``, and accesses to core registers end with ``apb_slverr`` until ``core_ready`` is seen again.
+- The APB side sees the core reset at once through its own ``pclk`` synchronizer of ``rst_n``. ``STATUS.core_ready`` reads 0, CMD and RESULT answer with ``apb_slverr`` until the end of initialisation has crossed to the APB side, and a command in progress ends with ``RESULT.aborted``. The same synchronizer clears the ``core_ready`` synchronizer, so a ``rst_n`` pulse shorter than a ``clk`` period cannot leave an old 1 in it.
 - The media scheduler's channels are reset by the same ``rst_n``, so no completion of a request from before the reset arrives after it.
 
 APB reset alone (``presetn`` low, ``rst_n`` high):
 
 - The APB registers take their reset values, and ``apb_ready`` and ``apb_irq`` fall at once.
-- A command request not yet taken by the core is dropped. A command that the core has taken runs to its end, and its result is lost.
+- A command request not yet taken by the core is dropped. The core may still see a request that was about to drop, and then takes it with the reset count of 0, which ends at once as a bad range and changes nothing. A command that the core has taken runs to its end, and its result is lost. Until it ends, ``STATUS.cmd_busy`` reads 1 and a CMD write ends with ``apb_slverr``.
 - Lookups, the zero engine and the core state are not affected.
 
 Clocks, resets and test
@@ -266,7 +274,8 @@ signal                                            direction   crossing
 command request                                   APB to core four-phase request and acknowledge, with op, head, page and count copied at the CMD write and held while the request is up
 acknowledge                                       core to APB ``dcu_sync``, raised when the command has ended, with the result held stable while it is up
 ``media_clean``                                   APB to core level, ``dcu_sync``
-``core_ready``                                    core to APB level, ``dcu_sync``
+``rst_n``                                         to APB      ``dcu_reset_sync`` on ``pclk``, asserted at once, which fails CMD and RESULT accesses and clears the ``core_ready`` synchronizer
+``core_ready``                                    core to APB level, ``dcu_sync``, reset by ``presetn`` and by the ``pclk`` synchronizer of ``rst_n``
 core busy, ``zero_busy``, ``count_error``, epochs core to APB levels, ``dcu_sync`` for each bit
 ================================================= =========== ==========================================================================================================================
 
@@ -279,7 +288,7 @@ Resets
 
 ``rst_n`` resets the core and ``presetn`` the APB registers, both active low. Each ``dcu_reset_sync`` asserts asynchronously and releases through two flops. These two flops in each synchronizer are the only flops with an asynchronous reset, because ASAP7's scan flops have none. All other flops use the synchronized reset synchronously. With ``test_mode`` high the synchronizers are bypassed and the raw reset is used.
 
-The path from each reset port through its synchronizer's asynchronous clear to the gated ready and valid outputs is bounded at half a period of its clock (555 ps for ``rst_n``, 5 ns for ``presetn``). A reset asserted at least half a period before an edge therefore closes the ports before that edge.
+The resets are timed as asynchronous inputs. The path from each reset port through a synchronizer's asynchronous clear to the gated outputs, together with the output's own budget outside the block, is bounded at one period of the clock it ends on (1,111 ps from ``rst_n`` to the core side, 10 ns from ``rst_n`` to the APB side and from ``presetn``). A reset that falls at least one period before an edge therefore has closed the ports by that edge.
 
 Modes
 ~~~~~
@@ -290,7 +299,7 @@ Modes
 Scan
 ~~~~
 
-Full scan has 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, each shifting at 100 MHz. With about 15,000 flops expected, a ``clk`` chain holds about 2,100. No chain ends on a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so a chain may invert, and the scan shift simulation allows for it.
+Full scan has 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, each shifting at 100 MHz. Synthesis gives about 17,000 flops (16,951 in the synthesis of layout run 8), so a ``clk`` chain holds about 2,400. No chain ends on a synchronizer's first stage. After the clock tree is built, the chains are stitched again in the order of the tree's leaves, so that neighbours in a chain share a leaf and their links need few hold buffers. The scan ports get a fifth of their clock's period each way (2 ns in shift mode). ASAP7's scan flop has only an inverted output, so a chain may invert, and the scan shift simulation allows for it.
 
 Clock gates
 ~~~~~~~~~~~
@@ -300,7 +309,7 @@ Clock gates are ICG cells behind ``dcu_clock_gate``, at the ingress queue entrie
 Floorplan
 ---------
 
-The die is near-square, about 230 um a side (derived in Sizes and margins). The heads abut the west edge, the media scheduler the east edge, and APB, clocks, resets and scan come in on the south edge. Three risks shape the layout. The crossbars wire two edges to sixteen banks, the map's read-modify-write loop must close in one cycle, and the clock tree must reach every SRAM clock pin across the array while matching the neighbours.
+The die is 227.26 um square (derived in Sizes and margins). The heads abut the west edge, the media scheduler the east edge, and APB, clocks, resets and scan come in on the south edge. Three risks shape the layout. The crossbars wire two edges to sixteen banks, the map's read-modify-write loop must close in one cycle, and the clock tree must reach every SRAM clock pin across the array while matching the neighbours.
 
 ::
 
@@ -318,14 +327,16 @@ Macros
 
 - The macros are 16.72 um wide, 42 um (map) and 84 um (tag) tall, with all pins on one long edge on M4 and the clock pin at one end.
 - Two rows of eight macros lie flush with the north and south core edges. In each row the tag banks stand upright and the map banks are stacked in pairs, so each row has six columns 84 um tall.
-- The two columns of each pair face each other across a channel that holds their bank controllers' SRAM registers, so all pins face a channel. The backs of neighbouring pairs touch.
+- The two columns of each pair face each other across a channel 26 um wide that holds their bank controllers' SRAM registers, so all pins face a channel. The backs of neighbouring pairs touch.
+- The two map SRAMs of a stack stand ten M4 pitches (0.48 um) apart. Abutted, the end pin of one broke the M4 spacing to the other's obstruction (layout run 5).
+- Each SRAM is placed so that its pins lie on M4 tracks, also when it is turned or mirrored.
 - The clock pins face the centre band, so the north row is placed MX or R180 and the south row R0 or MY.
 
 Bands
 ~~~~~
 
-- The centre band runs west to east between the rows, about 62 um tall, and carries both crossbars, the join and decide stage and the sequencer.
-- The ingress queues fill the west band and the media output queues the east band.
+- The centre band runs west to east between the rows, about 54 um tall, and carries both crossbars, the join and decide stage and the sequencer.
+- The macro array is 178 um wide and centred, which leaves a band of about 22 um on each side. The ingress queues fill the west band and the media output queues the east band.
 - The APB registers and the zero engine sit in the south-east corner.
 
 Pins
@@ -344,17 +355,20 @@ south  clocks, resets, APB, scan                104    M5, M7
 Crossbar wiring
 ~~~~~~~~~~~~~~~
 
-The centre band has about 1,290 horizontal tracks on M4 and 970 on M6. About 1,000 signals run along it: the four issue buses, the tag and map results on their way to the join, and the denials going west. A channel 16 um wide has about 580 vertical tracks on M5 and M7 for some 130 signals of its banks. These counts are estimates until the first global route.
+The centre band has about 1,100 horizontal tracks on M4 and 840 on M6. About 1,000 signals run along it: the four issue buses, the tag and map results on their way to the join, and the denials going west. A channel 26 um wide has about 950 vertical tracks on M5 and M7, less the power straps, for some 130 signals of its banks. The first routed layout (layout run 5) uses 16.7% of the tracks (M3 21.5%, M4 23.4%) with no overflow, and its fullest global-route cell is at 96%.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals route on M1 to M7. M8 and M9 carry power only.
+Signals route on M1 to M7, and M7 also carries the narrow straps of the power grid. M8 and M9 carry power only.
 
 Power grid and IR drop
 ----------------------
 
-- The grid has M1 and M2 rails, M5 and M6 straps with M5 straps over each SRAM's M4 supply pins, and M8 and M9 straps for power only, denser over the macro rows.
+- M1 and M2 rails follow the standard-cell rows.
+- M5 straps (0.12 um) and M6 straps (0.288 um) run at a 5.4 um pitch over the whole core. Over each SRAM, extra M5 straps at a 2.7 um pitch connect to the SRAM's M4 supply pins.
+- M6 and M8 run in the same direction, so narrow M7 straps (0.544 um at a 10.8 um pitch) tie M6 to M8. M7 otherwise carries signals.
+- M8 and M9 carry power only, in straps of 1.6 um at a 10.8 um pitch, and the block's power pins are on M9.
 - The feeds are modelled as the parent's bumps, a VDD and a VSS pad on each rail every 50 um, given to sign-off as power sources on M9 rather than the whole strap length.
 - Static IR drop is held to 3% a rail at SS, which is 18.9 mV of 0.63 V. Because the feeds are the parent's bumps, this share covers the drop from the bumps down.
 
@@ -373,25 +387,41 @@ The tree must reach all 16 SRAM clock pins across the array and match the neighb
 
 Our own scripts measure the insertion delay at each flop and SRAM clock pin against the window, and the skew. The hand-off puts the testbench's measured latency to each bank beside the routed insertion delays.
 
+The tree as built so far:
+
+- The tree uses LVT buffers from BUFx4 to BUFx16f with a BUFx24 root and no inverters, and it is built for 40 ps of skew. The clock gates are swapped to LVT, and clock wires are estimated on M5.
+- Buffer stages between the ``clk`` port and the root bring the registers' mean insertion delay to 330 ps as estimated after the tree. The estimate reads about 14 ps above the extracted delay, so this aims at about 316 ps routed.
+- The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own BUFx6f, fed from the register tree net that brings its pin about 20 ps ahead of the registers of the nearest ungated leaf. The SRAMs need 50 ps of hold on their write data, and clocking them slightly early cut the hold buffers after the tree from 6,168 to 3,504.
+
+The routed figures at SS, nominal delays, are those of layout run 6/7 (RTL of about 06:34):
+
+============================== ==================================== ==============
+item                           layout run 6/7                       limit
+============================== ==================================== ==============
+insertion delay, registers     303.1 to 334.5 ps, mean 318.2 ps     270 to 350 ps
+insertion delay, SRAM pins     274.2 to 308.9 ps, mean 296.2 ps     270 to 350 ps
+skew, all clock pins           60.3 ps (registers alone 31.4 ps)    80 ps
+============================== ==================================== ==============
+
 Sizes and margins
 -----------------
 
 Die and utilization
 ~~~~~~~~~~~~~~~~~~~
 
-The outline is fixed at RTL freeze from 52% starting utilization of the measured synthesis area, counting the macros as the flow does. Until the first synthesis we use a placeholder estimate.
+The outline follows from 52% starting utilization of the measured synthesis area, counting the macros at their LEF area as the flow does. The figures are those of placement run 5 of 21 December (RTL of about 06:25, ``INGRESS_DEPTH`` 4).
 
-======================== ========== ========================================================
-item                     area (um²) basis
-======================== ========== ========================================================
-8 map SRAMs              5,618      16.72 x 42 um each
-8 tag SRAMs              11,236     16.72 x 84 um each
-standard cells, estimate 8,600      15,000 scan flops at 0.36 um², 35,000 others at 0.09 um²
-total                    25,454
-core at 52%              48,950     221 um a side
-======================== ========== ========================================================
+============================= ========== ==============================================
+item                          area (um²) basis
+============================= ========== ==============================================
+8 map SRAMs                   5,618      16.72 x 42 um each
+8 tag SRAMs                   11,236     16.72 x 84 um each
+standard cells                8,723      56,054 cells after synthesis, less the SRAMs
+synthesis area                25,577
+core at 52%                   49,187     about 222 um a side
+============================= ========== ==============================================
 
-The estimate gives a core of about 221 um. We keep the die at about 230 um, which 52% reaches with 10,600 um² of standard cells, until the measured area replaces the estimate. Each 1,000 um² of cells moves the side by about 4 um. The macro rows need about 150 um of width for six columns and three channels of 16 um, and the west and east bands about 20 and 30 um, so 230 um leaves room to widen the channels.
+The floorplan step reads a slightly larger instance area than synthesis reports (25,927 um² against 25,585 um² in layout run 8), and at 52% it makes a core of 223.2 x 223.0 um inside a margin of about 2 um. The die of placement run 5 is therefore 227.26 um square, and it replaces the placeholder of about 230 um that the plan kept before the first synthesis. The flow derives the outline again from each new netlist, so it moves by a fraction of a micron with the RTL until the RTL is frozen. The macro array needs 178 um of the core's width, six columns of 16.72 um and three channels of 26 um. After placement the cells and SRAMs take 27,707 um², 56% of the core, and the routed layout of layout run 6/7 is at 57%.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -434,26 +464,44 @@ The issue stage is the tightest. If synthesis puts it over budget, the same-set 
 Cell budget
 ~~~~~~~~~~~
 
-=================== ====== ==================================================
-unit                cells  main contents
-=================== ====== ==================================================
-``dcu_ingress``     3,500  4 queues of 8 entries of 47 bits
-``dcu_req_xbar``    4,000  arbiter, open-set table, issue registers
-``dcu_map_bank``    10,000 8 controllers, pending-update buffers
-``dcu_tag_bank``    16,000 8 controllers, 128-bit buffer entries, compare
-``dcu_rsp_xbar``    9,000  join, decide, 4 media queues of at least 8 entries
-``dcu_release_seq`` 3,000  sequencer, 8 counts of 16 bits
-``dcu_zero_engine`` 1,500  scan and fill counters
-``dcu_apb_regs``    2,500  registers and crossings
-total               49,500
-=================== ====== ==================================================
+The plan's budget is set against the cell count by unit, from a synthesis that keeps the units' borders (``make synth-units``) of the RTL of about 06:28, three minutes after that of placement run 5, at ``INGRESS_DEPTH`` 4. Each bank's count includes its SRAM. With its borders kept the design counts 57,144 cells, about 1,100 more than the flat netlist of placement run 5.
+
+=================== ====== ======== ==================================================
+unit                budget measured main contents
+=================== ====== ======== ==================================================
+``dcu_ingress``     3,500  2,591    4 queues of 4 entries of 47 bits
+``dcu_req_xbar``    4,000  3,999    arbiter, open-set table, issue registers
+``dcu_map_bank``    10,000 13,346   8 controllers, 4-entry update buffers, page check
+``dcu_tag_bank``    16,000 25,720   8 controllers, 5 entries of 128 bits, compare
+``dcu_rsp_xbar``    9,000  7,411    join, decide, 4 media queues of 8 credits
+``dcu_release_seq`` 3,000  3,007    sequencer, 8 counts of 16 bits
+``dcu_zero_engine`` 1,500  334      scan and fill counters
+``dcu_apb_regs``    2,500  702      registers and crossings
+``dcu``                    34       top
+total               49,500 57,144
+=================== ====== ======== ==================================================
+
+The bank controllers are larger than planned and the small units smaller. The tag banks take most of the excess. Each holds five 128-bit entries with their forwarding, the four-way compare, the victim choice and the sweep.
 
 The specification's limit is 100,000 cells, twice the plan, because synthesis settings alone move the count by half.
 
 Ingress depth
 ~~~~~~~~~~~~~
 
-``INGRESS_DEPTH`` is set at the first synthesis, within 4 to 12, to come nearest 50,000 cells. One step of depth moves about 400 cells, so the range of 4 to 12 moves the count only about 3% either way. If the count is further off than the depth can correct, the planned size in this document is corrected, and no logic is added or removed to reach it.
+``INGRESS_DEPTH`` is set at the first synthesis, within 4 to 12, to come nearest 50,000 cells. One step of depth moves about 400 cells (flat syntheses of the RTL of about 06:28 give 57,661 cells at depth 8 and 59,200 at depth 12), so the range of 4 to 12 moves the count only about 3% either way. Depth 4 comes nearest, and the count stays about 12% over 50,000, which is more than the depth can correct.
+
+The planned size is therefore corrected to the measured one, about 56,000 cells, and no logic was added or removed to reach it.
+
+============================== ======= =========================================
+synthesis                      cells   run
+============================== ======= =========================================
+RTL of about 05:52, depth 4    57,567  placement run 2
+RTL of about 06:10, depth 4    56,131  placement run 3
+RTL of about 06:25, depth 4    56,054  placement run 5
+RTL of about 07:23, depth 4    56,097  layout run 8
+============================== ======= =========================================
+
+After the clock tree, hold repair and port buffers, the routed netlist of layout run 6/7 has 65,201 standard cells without fill, decap and tap cells.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
@@ -463,4 +511,97 @@ The testbench's run named ``workload`` prints ``FIGURE lookups_per_cycle`` (at l
 Model checking
 --------------
 
-Two Murphi models cover the unit, one of the release, drain and zero-fill protocol with the victim write-back path, and one of the map bank's pending-update pipeline, cycle by cycle.
+Two Murphi models check the release protocol and the map bank's update pipeline. ``make model`` runs both outside CI with rumur, whose C is compiled with ``-O2 -mcx16`` and run on 4 threads. Each model finishes in under five minutes, and the two together take about six. ``make model-mutants`` builds seven copies that each remove one rule of the design, and each copy must report an error. All seven do.
+
+Release protocol model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The model has two heads, two pages of one line each, one tag set with one way, one credit for each head and at most one accepted but uncompleted request for each head at the media side. Heads issue READ or WRITE to either line at any time, and firmware starts a grant or a release of one page for either head whenever the sequencer is idle. The sequencer runs steps 1 to 7 of a release as messages to the map, the tags and the zero engine. A lookup is issued with its epoch and map verdict, and then compared and decided in a second step, which updates the tag only when allowed. The media side takes the request beat, then the VICTIM beat, and completes with the request's epoch. A message that a state does not expect is an error.
+
+It checks these properties:
+
+- Every read returns the line's last write in media order, or, for a read issued before a sweep discarded the line, the value at its issue.
+- A victim write-back carries the line's current value and lands only in an ALLOCATED or RELEASING page (R5).
+- No holder's own write of its current tenure is discarded by another head's sweep (R6).
+- Every cached line has a writer, and every writer holds the page.
+- No zero-fill command is sent while its line is cached, while an allowed request to the line is open, or while a victim write-back of the line is queued.
+- The counts equal the requests in flight plus those accepted and not completed.
+- No two heads have open requests to the set at once.
+- From every state the model can reach one with both engines idle, no ZEROING page and nothing open (rumur's liveness, no fairness), and no state is a deadlock.
+
+It leaves out, to stay under five minutes:
+
+- victim choice among ways, two valid lines in one set and concurrency between sets, since it has one way and one set
+- READ_NOALLOC, bad opcodes, parity errors, initialisation, resets, the APB side and count saturation
+- commands of more than one page, more than one credit or uncompleted request for a head, and the reservation
+- the timing of the map verdict, which the map pipeline model covers, and the tag bank's own forwarding, since the compare and a sweep of the set are single steps
+- a media side slower than one step a beat
+
+With ``RANGE`` 1 (commands of one page) it reaches 5,354,992 states and fires 20,319,152 rules in 145 to 151 s without error. A run with commands of two pages reached 8,394,298 states in 271 s without error and is not part of ``make model``. Runs with two ways, more lines or credits, or READ_NOALLOC were stopped after 400 to 756 s without an error, which is not a pass.
+
+Map pipeline model
+~~~~~~~~~~~~~~~~~~
+
+The model has one map bank, cycle by cycle, with two rows of two pages and a pending-update buffer of two entries. It has the SRAM (one port, whole-word write, one-cycle read), the issue register, the SRAM read, the verdict register, the tag transport and tag SRAM stages up to the compare at k+4, the registered hold, the bank's one-command slot, the drain and the background wait counter. At every edge a lookup to any page may be issued unless the hold is up, and an operation on one or both pages of a row may arrive whenever the slot is empty.
+
+It checks these properties:
+
+- Every lookup's check returns a state that the page had at some point from the cycle before its issue to its check, so a lookup issued the cycle after an update sees it.
+- Every operation computes from the newest word.
+- No update is lost: for every row, the SRAM word with the buffer merged over it equals the map.
+- The buffer never overflows.
+- The verdict register and the tag compare stage always hold the same lookup (R1).
+- Background work refused the port never waits more than the wait limit and one cycle (R4), and no state is a deadlock.
+
+It leaves out the liveness property, whose proof ran past five minutes, so progress is checked by the bounded wait. It also leaves out initialisation and parity, more than one bank or head, the issue arbiter and the tag bank's buffer. The wait limit is 2 instead of 64. The model reaches 18,430,018 states and fires 82,734,746 rules in 191 to 202 s without error.
+
+The committed model describes the earlier buffer with mask entries, kept in age order, drained by a read, a merge and a write, and freed one edge after the write. The RTL's whole-word buffer (section Pending-update buffers) is not yet model-checked, and the model is being brought to the RTL's variant.
+
+Decisions
+~~~~~~~~~
+
+The models' writer had to decide these points, which the plan left open:
+
+- Rule 5 needs the release head at the check to be at least as new as the page state. The protocol model binds ``release_active`` and ``release_head`` at issue with the epoch. The RTL instead reads them live and keeps ``release_active`` up until the last CLEAR is visible to every lookup in flight (section Release), which the model does not check.
+- A release discards the released head's dirty lines, so a line written only by that head returns to the media's copy for the other holders. A read issued before the sweep may still return the discarded value. Protection from another head's sweep covers a holder's own writes of its current tenure only (section Release).
+- A denied lookup still in the pipeline during a zero fill is harmless, since it never reaches the media.
+- A release that marks nothing still runs every step.
+- A map update counts as issued when its word can be forwarded, and the bank answers then. The sequencer's next step waits for that answer.
+- An operation reads its row through the same SRAM slot and forwarding as a lookup, queues a word only when a page changes, and starts only when an entry is free. READ queues nothing.
+- The hold is registered and is never raised two cycles running, since one hold already frees the slot two edges later.
+
+Counterexamples and tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample and each mutant trace worth a bench test is listed below with the test that it becomes. None of these tests is in the bench yet, and each is planned for the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 38 12
+
+   * - case
+     - what it showed
+     - bench test
+     - run
+   * - counterexample 1, release head at the check
+     - ``release_active`` falling with the last CLEAR lets the released head's lookup pass rule 6 and fill a line of a page about to be zero-filled. It led to the timing rule in section Release.
+     - Head 0 streams READs to its only page while that page is released, and a busy map bank delays the last CLEAR's answer. No READ of head 0 issued in the last cycles of the release is forwarded, and no line of the page is cached when its first zero-fill command is sent.
+     - ``+test=release``
+   * - counterexample 2, zero fill against a denied lookup
+     - A modelling error, since the order check counted denied lookups.
+     - A denied request to a page in the cycles around its first zero-fill command causes no media request.
+     - ``+test=denial``
+   * - counterexample 3, a sweep discards another holder's write
+     - The sweep may discard a line that holds a write of a head that has since released. We accept it and state it.
+     - The sequence of section Release, with a third head holding the page and reading the line before and after the second release.
+     - ``+test=release``
+   * - mutant no-second-drain
+     - Without the drain after the final flip, a head's 1-bit epoch is reused while a request of that epoch is open.
+     - Two back-to-back releases with a READ of the second release's head held in its media queue across both. The second release must not sweep before that READ completes.
+     - ``+test=release``
+   * - mutant free-at-write
+     - A mask entry freed at its write edge lets a lookup read the old word after the grant was buffered.
+     - A grant followed by lookups to the granted page every other cycle, with the map bank otherwise idle. No lookup issued after the grant's answer is denied.
+     - ``+test=denial``
+
+The other mutants remove the first drain, rule 5, the writer mask in the sweep (R6 before its fix), newest-first forwarding and the hold. The protocol model's checks catch the first three, and the map pipeline model's catch the last two.

@@ -19,7 +19,7 @@ read_rtl -top dcu -parameter INGRESS_DEPTH=$depth {*}[split [string trim [read [
 read_sdc -read_dir /opt/signoff constraints/dcu_func.sdc
 
 # SYNTHESIS
-synthesize -effort medium
+synthesize -effort medium -stages [file rootname $netlist].stages
 report_results
 if {$build eq "units"} {
     report_cell_usage

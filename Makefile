@@ -1,0 +1,39 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/dcu.toml
+SIGNOFF_OUT := build/signoff
+
+include tools/flow.mk
+include tb/bench.mk
+include model/model.mk
+-include tools/eqcheck.mk
+
+.PHONY: all ci ci-function ci-place ci-early ci-floorplan signoff signoff-function
+
+# LAYOUT UP TO PLACEMENT
+all: place-def check-floorplan layout-picture
+
+# CHECKS RUN AT EVERY LANDING
+ci: ci-function ci-place ci-equiv ci-early ci-floorplan
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+
+ci-early: place-def
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/dcu_placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
+
+ci-floorplan: check-floorplan
+
+# Flow through global placement, then unconstrained endpoints, unmatched constraints, macros and supplies
+ci-place: place place-def
+	DCU_DEF=build/flow/dcu_placed.def DCU_SDC=constraints/dcu_func.sdc DCU_SCAN_EN_FREE=0 FLOW_HOME=$(FLOW_HOME) \
+		taskset -c $(CPUS) openroad -exit -no_init scripts/check_place.tcl
+
+# SIGN-OFF
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/dcu

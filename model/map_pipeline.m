@@ -1,20 +1,21 @@
 -- SIZES
 const
-  ROWS: 2;
-  SLOTS: 2;        -- pages a word
-  ENTRIES: 2;      -- pending-update buffer
-  WAIT_LIMIT: 2;   -- background wait before the hold, 64 in the design
+  ROWS: 4;
+  SLOTS: 1;        -- pages a word, 8 in the design
+  ENTRIES: 3;      -- pending-update buffer, 4 in the design
+  WAIT_LIMIT: 2;   -- background wait before the hold, 63 in the design
 
 type
   row_t: scalarset(ROWS);
   slot_t: scalarset(SLOTS);
   index_t: 0..ENTRIES-1;
-  count_t: 0..ENTRIES;
+  count_t: 0..ENTRIES+1;
   wait_t: 0..WAIT_LIMIT+2;
 
   page_state_t: enum { FREE, ALLOCATED, RELEASING, ZEROING };
   op_t: enum { MAP_READ, MAP_GRANT, MAP_MARK, MAP_CLEAR, MAP_FREE };
-  port_t: enum { PORT_IDLE, PORT_LOOKUP, PORT_COMMAND, PORT_DRAIN_READ, PORT_DRAIN_WRITE };
+  port_t: enum { PORT_IDLE, PORT_LOOKUP, PORT_COMMAND, PORT_DRAIN };
+  command_state_t: enum { COMMAND_EMPTY, COMMAND_OFFERED, COMMAND_WAITING, COMMAND_CHECK };
 
   word_t: array[slot_t] of page_state_t;
   mask_t: array[slot_t] of boolean;
@@ -28,14 +29,15 @@ type
 var
   -- TABLES
   sram: array[row_t] of word_t;
-  buffer: record
-    count: count_t;  -- entry 0 is the oldest
-    entry: array[index_t] of record
-      row: row_t;
-      mask: mask_t;
-      value: word_t;
-      written: boolean;
-    end;
+  entry: array[index_t] of record
+    valid: boolean;
+    row: row_t;
+    word: word_t;
+  end;
+  write: record        -- staged write, the buffer's write port
+    valid: boolean;
+    row: row_t;
+    word: word_t;
   end;
 
   -- LOOKUP PATH
@@ -57,23 +59,16 @@ var
     valid: boolean;
     row: row_t;
     slot: slot_t;
-    state: page_state_t;
   end;
   tag_transport: tag_path_t;
   tag_read: tag_path_t;
 
   -- BACKGROUND
   command: record
-    valid: boolean;
+    state: command_state_t;
     op: op_t;
     row: row_t;
     mask: mask_t;
-    started: boolean;
-  end;
-  drain: record
-    merged: boolean;  -- merged word waits for its write slot
-    pending: boolean; -- drain read is in the read stage
-    word: word_t;
   end;
   wait: wait_t;
 
@@ -104,58 +99,47 @@ begin
   return s;
 end;
 
-function changes(op: op_t; row: row_t; mask: mask_t): boolean;
-begin
-  return exists s: slot_t do mask[s] & apply(op, golden[row][s]) != golden[row][s] endexists;
-end;
-
--- BACKGROUND PORT CHOICE
-function read_is(p: port_t): boolean;
-begin
-  return read.port = p;
-end;
-
-function background_port(): port_t;
-begin
-  if drain.merged then
-    return PORT_DRAIN_WRITE;
-  endif;
-  if command.valid & !command.started & buffer.count < ENTRIES & !read_is(PORT_COMMAND) then
-    return PORT_COMMAND;
-  endif;
-  if buffer.count > 0 & !drain.pending then
-    if !buffer.entry[0].written then
-      return PORT_DRAIN_READ;
-    endif;
-  endif;
-  return PORT_IDLE;
-end;
-
--- forwarding as seen by a check in this cycle; written entries leave at this edge
-function forward(row: row_t; data: word_t): word_t;
+-- BUFFER STATE
+function entry_count(): count_t;
 var
-  word: word_t;
+  count: count_t;
 begin
-  word := data;
+  count := 0;
   for i: index_t do
-    if i < buffer.count then
-      if buffer.entry[i].row = row & !buffer.entry[i].written then
-        for s: slot_t do
-          if buffer.entry[i].mask[s] then
-            word[s] := buffer.entry[i].value[s];
-          endif;
-        endfor;
-      endif;
+    if entry[i].valid then
+      count := count + 1;
     endif;
   endfor;
-  return word;
+  return count;
+end;
+
+function write_count(): count_t;
+begin
+  if write.valid then
+    return 1;
+  endif;
+  return 0;
+end;
+
+-- The staged write wins over the entries, and a row has at most one entry.
+function merged(row: row_t; data: word_t): word_t;
+begin
+  if write.valid & write.row = row then
+    return write.word;
+  endif;
+  for i: index_t do
+    if entry[i].valid & entry[i].row = row then
+      return entry[i].word;
+    endif;
+  endfor;
+  return data;
 end;
 
 function mapped(r: row_t; s: slot_t): page_state_t;
 var
   word: word_t;
 begin
-  word := forward(r, sram[r]);
+  word := merged(r, sram[r]);
   return word[s];
 end;
 
@@ -173,23 +157,42 @@ procedure edge(next: tag_path_t);
   var
     port: port_t;
     word: word_t;
-    kept: count_t;
-    new_entry: boolean;
-    entry_row: row_t;
-    entry_mask: mask_t;
-    entry_value: word_t;
-    wants: boolean;
+    drain_index: index_t;
+    found: boolean;
+    match: boolean;
+    pending: boolean;
+    served: boolean;
+    full: boolean;
+    staged_valid: boolean;
+    staged_row: row_t;
+    staged_word: word_t;
     before: array[row_t] of word_t;
   begin
     before := golden;
+    undefine staged_row;
+    undefine staged_word;
+    undefine drain_index;
 
     -- port use in the cycle that ends at this edge
     if issue.valid then
       port := PORT_LOOKUP;
+    elsif command.state = COMMAND_WAITING & entry_count() + write_count() < ENTRIES then
+      port := PORT_COMMAND;
+    elsif exists i: index_t do entry[i].valid endexists then
+      port := PORT_DRAIN;
+      found := false;
+      for i: index_t do
+        if entry[i].valid & !found then
+          drain_index := i;
+          found := true;
+        endif;
+      endfor;
     else
-      port := background_port();
+      port := PORT_IDLE;
     endif;
-    wants := background_port() != PORT_IDLE;
+    pending := command.state = COMMAND_WAITING | exists i: index_t do entry[i].valid endexists;
+    served := port = PORT_COMMAND | port = PORT_DRAIN;
+    full := entry_count() + write_count() >= ENTRIES - 1;
 
     -- tag compare at k+4 takes the verdict loaded at k+3
     assert tag_read.valid = verdict.valid "verdict and tag compare out of step";
@@ -198,65 +201,75 @@ procedure edge(next: tag_path_t);
     endif;
 
     -- check stage
-    new_entry := false;
+    staged_valid := false;
+    undefine verdict;
+    verdict.valid := false;
     switch read.port
     case PORT_LOOKUP:
-      word := forward(read.row, read.data);
+      word := merged(read.row, read.data);
       assert read.accept[word[read.slot]] "lookup check saw a page state older than its issue";
       verdict.valid := true;
       verdict.row := read.row;
       verdict.slot := read.slot;
-      verdict.state := word[read.slot];
     case PORT_COMMAND:
-      word := forward(command.row, read.data);
+      word := merged(command.row, read.data);
       assert forall s: slot_t do word[s] = golden[command.row][s] endforall "command read a stale word";
-      if command.op != MAP_READ & changes(command.op, command.row, command.mask) then
-        new_entry := true;
-        entry_row := command.row;
-        for s: slot_t do
-          entry_mask[s] := command.mask[s] & apply(command.op, word[s]) != word[s];
-          if entry_mask[s] then
-            entry_value[s] := apply(command.op, word[s]);
-            golden[command.row][s] := entry_value[s];
-          else
-            undefine entry_value[s];
-          endif;
-        endfor;
-      endif;
-      -- response to the sequencer
-      command.valid := false;
-      undefine command.op;
-      undefine command.row;
-      undefine command.mask;
-      undefine command.started;
-    case PORT_DRAIN_READ:
-      word := read.data;
       for s: slot_t do
-        if buffer.entry[0].mask[s] then
-          word[s] := buffer.entry[0].value[s];
+        if command.mask[s] & apply(command.op, word[s]) != word[s] then
+          staged_valid := true;
+          word[s] := apply(command.op, word[s]);
         endif;
       endfor;
-      drain.word := word;
-      drain.merged := true;
-      drain.pending := false;
+      if staged_valid then
+        staged_row := command.row;
+        staged_word := word;
+        golden[command.row] := word;
+      endif;
     endswitch;
-    if read.port != PORT_LOOKUP then
-      verdict.valid := false;
-      undefine verdict.row;
-      undefine verdict.slot;
-      undefine verdict.state;
+
+    -- drain: the lowest valid entry in one write, freed at this edge
+    if port = PORT_DRAIN then
+      sram[entry[drain_index].row] := entry[drain_index].word;
     endif;
 
-    -- tag path registers
-    tag_read := tag_transport;
-    undefine tag_transport;
-    tag_transport.valid := issue.valid;
-    if issue.valid then
-      tag_transport.row := issue.row;
-      tag_transport.slot := issue.slot;
+    -- buffer entries: the staged write replaces its row's entry or takes the first free one
+    -- A write into the entry that drains at this edge keeps the entry.
+    match := false;
+    for i: index_t do
+      if write.valid & entry[i].valid & entry[i].row = write.row then
+        entry[i].word := write.word;
+        match := true;
+      endif;
+    endfor;
+    if port = PORT_DRAIN then
+      if !(write.valid & entry[drain_index].row = write.row) then
+        entry[drain_index].valid := false;
+        undefine entry[drain_index].row;
+        undefine entry[drain_index].word;
+      endif;
+    endif;
+    if write.valid & !match then
+      found := false;
+      for i: index_t do
+        if !entry[i].valid & !found & !(port = PORT_DRAIN & i = drain_index) then
+          entry[i].valid := true;
+          entry[i].row := write.row;
+          entry[i].word := write.word;
+          found := true;
+        endif;
+      endfor;
+      assert found "pending-update buffer overflow";
     endif;
 
-    -- SRAM samples at this edge
+    -- staged write and response to the sequencer
+    undefine write;
+    write.valid := staged_valid;
+    if staged_valid then
+      write.row := staged_row;
+      write.word := staged_word;
+    endif;
+
+    -- SRAM read sampled at this edge
     undefine read;
     read.port := port;
     switch port
@@ -267,42 +280,28 @@ procedure edge(next: tag_path_t);
       read.data := sram[issue.row];
     case PORT_COMMAND:
       read.data := sram[command.row];
-      command.started := true;
-    case PORT_DRAIN_READ:
-      read.data := sram[buffer.entry[0].row];
-      drain.pending := true;
-    case PORT_DRAIN_WRITE:
-      sram[buffer.entry[0].row] := drain.word;
-      drain.merged := false;
-      undefine drain.word;
     endswitch;
 
-    -- buffer: written entries leave, then the new entry joins
-    kept := 0;
-    for i: index_t do
-      if i < buffer.count then
-        if !buffer.entry[i].written then
-          buffer.entry[kept] := buffer.entry[i];
-          kept := kept + 1;
-        endif;
+    -- command slot
+    switch command.state
+    case COMMAND_OFFERED:
+      command.state := COMMAND_WAITING;
+    case COMMAND_WAITING:
+      if port = PORT_COMMAND then
+        command.state := COMMAND_CHECK;
       endif;
-    endfor;
-    for i: index_t do
-      if i >= kept then
-        undefine buffer.entry[i];
-      endif;
-    endfor;
-    buffer.count := kept;
-    if port = PORT_DRAIN_WRITE then
-      buffer.entry[0].written := true;
-    endif;
-    if new_entry then
-      assert buffer.count < ENTRIES "pending-update buffer overflow";
-      buffer.entry[buffer.count].row := entry_row;
-      buffer.entry[buffer.count].mask := entry_mask;
-      buffer.entry[buffer.count].value := entry_value;
-      buffer.entry[buffer.count].written := false;
-      buffer.count := buffer.count + 1;
+    case COMMAND_CHECK:
+      undefine command;
+      command.state := COMMAND_EMPTY;
+    endswitch;
+
+    -- tag path registers
+    tag_read := tag_transport;
+    undefine tag_transport;
+    tag_transport.valid := issue.valid;
+    if issue.valid then
+      tag_transport.row := issue.row;
+      tag_transport.slot := issue.slot;
     endif;
 
     -- issue register
@@ -327,14 +326,15 @@ procedure edge(next: tag_path_t);
       read.accept[golden[read.row][read.slot]] := true;
     endif;
 
-    -- hold: starved background work, or a full buffer
-    if !wants | port != PORT_LOOKUP then
+    -- hold: starved background work, or a nearly full buffer
+    -- The design's wait counter stops at its limit, which is the model's wait capped at WAIT_LIMIT.
+    hold := full | (wait >= WAIT_LIMIT & !hold & !served);
+    if served | !pending then
       wait := 0;
     else
       assert wait < WAIT_LIMIT + 2 "background work starved past its hold";
       wait := wait + 1;
     endif;
-    hold := !hold & wants & port = PORT_LOOKUP & (wait >= WAIT_LIMIT | buffer.count = ENTRIES);
   end;
 
 ruleset r: row_t; s: slot_t do
@@ -363,19 +363,18 @@ begin
 end;
 
 -- SEQUENCER OR ZERO ENGINE
--- one page of the word, or every page
+-- one page of the word, or every page; the bank accepts it at the next edge
 ruleset op: op_t; row: row_t; page: slot_t; every: boolean do
-  rule "map command arrives"
-    !command.valid
+  rule "map command offered"
+    command.state = COMMAND_EMPTY
   ==>
   begin
-    command.valid := true;
+    command.state := COMMAND_OFFERED;
     command.op := op;
     command.row := row;
     for s: slot_t do
       command.mask[s] := every | s = page;
     endfor;
-    command.started := false;
   end;
 endruleset;
 
@@ -388,8 +387,12 @@ begin
       golden[r][s] := FREE;
     endfor;
   endfor;
-  buffer.count := 0;
-  undefine buffer.entry;
+  undefine entry;
+  for i: index_t do
+    entry[i].valid := false;
+  endfor;
+  undefine write;
+  write.valid := false;
   hold := false;
   clear_issue();
   undefine read;
@@ -401,12 +404,18 @@ begin
   undefine tag_read;
   tag_read.valid := false;
   undefine command;
-  command.valid := false;
-  undefine drain;
-  drain.merged := false;
-  drain.pending := false;
+  command.state := COMMAND_EMPTY;
   wait := 0;
 end;
+
+-- BUFFER TABLE
+-- The design ORs the entries that match a row, so two would corrupt the word.
+invariant "one entry a row"
+  forall i: index_t do
+    forall j: index_t do
+      i = j | !entry[i].valid | !entry[j].valid | entry[i].row != entry[j].row
+    endforall
+  endforall;
 
 -- NO LOST UPDATE
 invariant "buffer over the SRAM gives the map"

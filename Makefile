@@ -9,6 +9,8 @@ include tools/flow.mk
 include tb/bench.mk
 include model/model.mk
 -include tools/eqcheck.mk
+include scripts/owncheck.mk
+include tools/owncheck.mk
 
 .PHONY: all ci ci-function ci-place ci-early ci-floorplan signoff signoff-function
 

@@ -1,0 +1,100 @@
+# OWN CHECKS OF THE ROUTED DESIGN
+
+FLOW_HOME ?= /opt/orfs/flow
+OWNCHECK_DIR ?= build/owncheck
+OWNCHECK_RESULTS ?= build/flow/results/asap7/dcu/base
+OWNCHECK_DEF ?= $(OWNCHECK_RESULTS)/6_final.def
+OWNCHECK_NETLIST ?= $(OWNCHECK_RESULTS)/6_final.v
+OWNCHECK_SPEF ?= $(OWNCHECK_RESULTS)/6_final.spef
+OWNCHECK_THREADS ?= 4
+OWNCHECK_CPUS ?= 8-11
+OWNCHECK_OPENROAD = FLOW_HOME=$(FLOW_HOME) taskset -c $(OWNCHECK_CPUS) openroad -threads $(OWNCHECK_THREADS) -exit -no_init -no_splash
+
+# A check passes only when its tool exits 0 and its output has a PASS line and no MISS line, so a crash or a
+# missing input fails it
+define owncheck_verdict
+	( grep -E '^(PASS|MISS)' $(1) || true; \
+	  if [ "$$status" = 0 ] && grep -q '^PASS' $(1) && ! grep -q '^MISS' $(1); then \
+	    echo "$(2): pass"; \
+	  else \
+	    grep -E 'Error|ERROR|FATAL' $(1) | head -5; echo "$(2): FAIL, see $(1)"; exit 1; \
+	  fi )
+endef
+
+.PHONY: owncheck check-vt check-scan check-latency check-ports
+
+owncheck: check-vt check-scan check-latency check-ports
+
+# VT MIX
+check-vt:
+	mkdir -p $(OWNCHECK_DIR)
+	@status=0; DCU_DEF=$(OWNCHECK_DEF) $(OWNCHECK_OPENROAD) scripts/check_vt.tcl > $(OWNCHECK_DIR)/vt.txt 2>&1 || status=1; \
+	grep -E '^share' $(OWNCHECK_DIR)/vt.txt; \
+	$(call owncheck_verdict,$(OWNCHECK_DIR)/vt.txt,check-vt)
+
+# SCAN SHIFT
+# The cells' functions come from the kit's Liberty, whose flops Verilator can run, where the kit's own
+# Verilog models use primitives that it cannot. The clock gate is a latch model of the Liberty's function.
+OWNCHECK_MODELS = $(OWNCHECK_DIR)/models
+OWNCHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF AO OA SIMPLE SEQ,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+OWNCHECK_CLOCK_GATES = ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+OWNCHECK_SCAN = $(OWNCHECK_DIR)/scan
+
+$(OWNCHECK_MODELS)/cells.v: $(OWNCHECK_LIBERTY)
+	mkdir -p $(@D)
+	test -n "$(OWNCHECK_LIBERTY)"
+	yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" > $(@D)/cells.log 2>&1
+
+$(OWNCHECK_MODELS)/clock_gate.v:
+	mkdir -p $(@D)
+	rm -f $@
+	for cell in $(OWNCHECK_CLOCK_GATES); do \
+	  printf '%s\n' \
+	    "module $$cell (output GCLK, input ENA, input SE, input CLK);" \
+	    '  reg enable_latch;' \
+	    '  always @(CLK or ENA or SE)' \
+	    '    if (!CLK)' \
+	    '      enable_latch = ENA | SE;' \
+	    '  assign GCLK = CLK & enable_latch;' \
+	    'endmodule' >> $@; \
+	done
+
+$(OWNCHECK_SCAN)/obj/scan_shift_tb: $(OWNCHECK_MODELS)/cells.v $(OWNCHECK_MODELS)/clock_gate.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
+		$(OWNCHECK_NETLIST) scripts/scan_shift_tb.sv
+	mkdir -p $(OWNCHECK_SCAN)
+	taskset -c $(OWNCHECK_CPUS) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -j $(OWNCHECK_THREADS) --x-initial unique --top-module scan_shift_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  -Mdir $(OWNCHECK_SCAN)/obj -o scan_shift_tb $^ > $(OWNCHECK_SCAN)/build.log 2>&1 \
+	  || { tail -20 $(OWNCHECK_SCAN)/build.log; exit 1; }
+
+# The chains are traced from the netlist first; the shift then runs from a random start state.
+check-scan: $(OWNCHECK_SCAN)/obj/scan_shift_tb
+	@status=0; DCU_NETLIST=$(OWNCHECK_NETLIST) DCU_CHAINS=$(OWNCHECK_SCAN)/chains.txt $(OWNCHECK_OPENROAD) scripts/scan_chains.tcl \
+	  > $(OWNCHECK_SCAN)/chains.log 2>&1 || status=1; \
+	$(call owncheck_verdict,$(OWNCHECK_SCAN)/chains.log,scan chain trace)
+	@status=0; $(OWNCHECK_SCAN)/obj/scan_shift_tb +chains=$(OWNCHECK_SCAN)/chains.txt +verilator+rand+reset+2 \
+	  > $(OWNCHECK_SCAN)/shift.log 2>&1 || status=1; \
+	$(call owncheck_verdict,$(OWNCHECK_SCAN)/shift.log,check-scan)
+
+# LATENCY TO EACH BANK BESIDE THE INSERTION DELAYS
+check-latency: $(BENCH_DIR)/obj/dcu_tb
+	mkdir -p $(OWNCHECK_DIR)/latency
+	$(BENCH_DIR)/obj/dcu_tb +test=latency +period_ns=$(BENCH_PERIOD_NS) > $(OWNCHECK_DIR)/latency/bench.log 2>&1 || true
+	@status=0; DCU_LATENCY_LOG=$(OWNCHECK_DIR)/latency/bench.log DCU_CORNER=SS DCU_DEF=$(OWNCHECK_DEF) DCU_SPEF=$(OWNCHECK_SPEF) \
+	  $(OWNCHECK_OPENROAD) scripts/check_latency.tcl > $(OWNCHECK_DIR)/latency/latency.txt 2>&1 || status=1; \
+	grep -E '^(bank|map|tag) ' $(OWNCHECK_DIR)/latency/latency.txt; \
+	$(call owncheck_verdict,$(OWNCHECK_DIR)/latency/latency.txt,check-latency)
+
+# PORTS AGAINST THE NEIGHBOURS
+# The slow corner runs first, since the fast one scales the neighbours' latency by the slow corner's arrival.
+check-ports:
+	mkdir -p $(OWNCHECK_DIR)/ports
+	rm -f $(OWNCHECK_DIR)/ports/arrival_SS.txt
+	@for corner in SS FF; do \
+	  status=0; DCU_ARRIVAL_FILE=$(OWNCHECK_DIR)/ports/arrival_SS.txt DCU_CORNER=$$corner DCU_DEF=$(OWNCHECK_DEF) \
+	    DCU_SPEF=$(OWNCHECK_SPEF) $(OWNCHECK_OPENROAD) scripts/check_ports.tcl > $(OWNCHECK_DIR)/ports/ports_$$corner.txt 2>&1 || status=1; \
+	  $(call owncheck_verdict,$(OWNCHECK_DIR)/ports/ports_$$corner.txt,check-ports $$corner) || failed=1; \
+	done; \
+	[ -z "$$failed" ]

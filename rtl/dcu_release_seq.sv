@@ -142,8 +142,8 @@ module dcu_release_seq (
   logic [3:0]  deny_seen_epoch;
   logic [3:0]  cpl_seen;
   logic [3:0]  cpl_seen_epoch;
-  logic [15:0] count [4][2];
-  logic        drained [4][2];
+  logic [3:0][1:0][15:0] count;             // packed, so each count keeps a plain name
+  logic [3:0][1:0]       drained;
   logic [7:0]  count_fault;
   logic [7:0]  tag_done;
 

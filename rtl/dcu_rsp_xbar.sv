@@ -56,12 +56,13 @@ module dcu_rsp_xbar #(
   localparam logic [2:0] OP_VICTIM = 3'd4;
 
   // DELAY LINE FROM ISSUE TO JOIN
-  logic                 stage_valid [3][4];
-  logic [2:0]           stage_op [3][4];
-  logic [31:0]          stage_addr [3][4];
-  logic [11:0]          stage_tag [3][4];
-  logic [SLOT_BITS-1:0] stage_slot [3][4];
-  logic                 stage_epoch [3][4];
+  // Packed, so that every stage register keeps a plain name in the netlist
+  logic [2:0][3:0]                  stage_valid;
+  logic [2:0][3:0][2:0]             stage_op;
+  logic [2:0][3:0][31:0]            stage_addr;
+  logic [2:0][3:0][11:0]            stage_tag;
+  logic [2:0][3:0][SLOT_BITS-1:0]   stage_slot;
+  logic [2:0][3:0]                  stage_epoch;
 
   // JOIN REGISTER
   logic                 join_valid [4];

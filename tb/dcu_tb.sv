@@ -33,10 +33,33 @@ module dcu_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A test may stretch one low phase of pclk to place its next edge against clk
+  real pclk_stretch;
+  realtime clk_rise_at;
+
   initial begin
     pclk = 1'b0;
+    pclk_stretch = 0.0;
     #0.37;
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #(5.0 + pclk_stretch);
+      pclk_stretch = 0.0;
+    end
+  end
+
+  realtime clk_period_seen;
+
+  initial begin
+    clk_rise_at = 0.0;
+    clk_period_seen = 0.0;
+  end
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise_at;
+    clk_rise_at = $realtime;
   end
 
   initial cycle = 0;
@@ -329,6 +352,15 @@ module dcu_tb;
     end
   end
 
+  // Outputs are judged only once each reset has acted, since the bench also runs from random states
+  int pclk_edges;
+
+  initial
+    pclk_edges = 0;
+
+  always @(posedge pclk)
+    pclk_edges <= pclk_edges + 1;
+
   // MONITORS, BETWEEN EDGES
   longint reset_released_at;
   longint ready_at;
@@ -384,15 +416,6 @@ module dcu_tb;
     if (!presetn && pclk_edges > 1 && (apb_ready || apb_irq))
       scoreboard.fail("apb_ready or apb_irq during APB reset");
   end
-
-  // Outputs are judged only once each reset has acted, since the bench also runs from random states
-  int pclk_edges;
-
-  initial
-    pclk_edges = 0;
-
-  always @(posedge pclk)
-    pclk_edges <= pclk_edges + 1;
 
   // WATCHDOG
   always @(posedge clk)
@@ -515,6 +538,24 @@ module dcu_tb;
     scoreboard.clear();
   endtask
 
+  // rst_n falls in the access phase of one access (late), or just before its setup edge
+  task automatic access_at_core_reset(bit late, bit write, bit [11:0] addr, int expect_error, bit [31:0] value = 32'd0,
+                                      bit [31:0] mask = 32'd0);
+    fork
+      begin
+        bit [31:0] data;
+        bit slverr;
+        apb_access(write, addr, 32'd0, data, slverr, expect_error, value, mask);
+      end
+    join_none
+    if (late)
+      @(posedge apb_enable);
+    else
+      @(posedge apb_sel);
+    core_reset_assert();
+    wait (u_apb.done == u_apb.posted);
+  endtask
+
   task automatic core_reset_release();
     @(posedge clk);
     #(period_ns / 4.0);
@@ -603,6 +644,8 @@ module dcu_tb;
           register_write(REG_CMD_COUNT, request.count);
           register_write(REG_CMD, {26'd0, 2'(request.head), 3'd0, request.op[0]});
           scoreboard.now = cycle;
+          if (scoreboard.verbose)
+            $display("cycle %0d command %0d head %0d first %0d count %0d", cycle, request.op, request.head, request.first, request.count);
           scoreboard.start_command(request.op, request.head, request.first, request.count, command_pages, command_error);
         end
 
@@ -616,6 +659,8 @@ module dcu_tb;
           if (slverr || data[1])
             fail($sformatf("command not done after %0d cycles", request.limit));
           scoreboard.now = cycle;
+          if (scoreboard.verbose)
+            $display("cycle %0d command done", cycle);
           scoreboard.model.command_done(running.first, running.count, cycle);
           if (running.op == RELEASE && !command_error)
             scoreboard.end_release();
@@ -719,17 +764,30 @@ module dcu_tb;
     end
   endfunction
 
-  // Keeps every head reading its own line every cycle while stream_on is set
-  bit [31:0] stream_line [4];
+  // Keeps every enabled head reading its lines in turn while stream_on is set
+  bit [31:0] stream_line [4][4];
+  int stream_lines [4];
+  int stream_turn [4];
+  bit stream_enable [4];
+  int stream_gap [4];
 
-  initial
+  initial begin
+    for (int h = 0; h < 4; h++) begin
+      stream_lines[h] = 1;
+      stream_turn[h] = 0;
+      stream_enable[h] = 1'b1;
+      stream_gap[h] = 0;
+    end
     forever begin
       @(posedge clk);
       if (stream_on)
         for (int h = 0; h < 4; h++)
-          while (scoreboard.stimulus[h].size() < 32)
-            push(h, OP_READ, stream_line[h]);
+          while (stream_enable[h] && scoreboard.stimulus[h].size() < 32) begin
+            push(h, OP_READ, stream_line[h][stream_turn[h]], stream_gap[h]);
+            stream_turn[h] = (stream_turn[h] + 1) % stream_lines[h];
+          end
     end
+  end
 
   // Every head looks up every page of a range once; the model judges each outcome
   task automatic probe(int first, int count);
@@ -757,14 +815,14 @@ module dcu_tb;
 
     // warm-up misses
     for (int h = 0; h < 4; h++)
-      foreach (lines[h][i])
+      for (int i = 0; i < lines[h].size(); i++)
         push(h, OP_READ, lines[h][i]);
     wait_idle();
 
     // measured hits
     for (int round = 0; round < 24; round++)
       for (int h = 0; h < 4; h++)
-        foreach (lines[h][i])
+        for (int i = 0; i < lines[h].size(); i++)
           push(h, OP_READ, lines[h][i]);
     wait_cycles(300);
     count_start = scoreboard.forward_count;
@@ -859,6 +917,42 @@ module dcu_tb;
     if (scoreboard.model.way_of(addr) >= 0 && scoreboard.model.valid_ways(addr) != 4)
       fail("back-to-back fills did not fill the set");
     $display("FIGURE lookup_latency_cycles %0d", worst);
+
+    // fills of four sets in turn in every tag bank, then WRITE hits and READ hits on them, while the
+    // bank's update buffer still holds the earlier changes
+    for (int b = 0; b < 8; b++)
+      for (int round = 0; round < 3; round++)
+        for (int k = 0; k < 4; k++)
+          push(b % 4, (round == 1) ? OP_WRITE : OP_READ, line(page_at(0, 0, b % 4), 30 + k, 210 + k, b));
+    wait_completed();
+    grant_visibility();
+  endtask
+
+  // Bound on a grant's change after its CMD write, with the bank idle or waiting for its hold
+  localparam int GRANT_SEEN_CYCLES = 32;
+  localparam int BACKGROUND_WAIT_CYCLES = 68;
+
+  // A grant while its head looks up the page every other cycle, the map bank otherwise idle (model mutant
+  // free-at-write), then every cycle, so that the grant waits for the bank's hold and lookups follow its
+  // update back to back. Every lookup accepted after the bound must be allowed.
+  task automatic grant_visibility();
+    for (int i = 0; i < 8; i++) begin
+      int head;
+      int page;
+      int gap;
+      longint written;
+      head = i % 4;
+      page = page_at(20 + i, 6, i);
+      gap = (i < 4) ? 1 : (i < 6) ? 0 : 2;
+      for (int k = 0; k < 160; k++)
+        push(head, OP_READ_NOALLOC, line(page, k & 7, 180 + i, head), gap);
+      wait_cycles(3 * i);
+      start_command(GRANT, head, page, 1);
+      written = cycle;
+      scoreboard.model.settle(page, written + GRANT_SEEN_CYCLES + ((gap == 0) ? BACKGROUND_WAIT_CYCLES : 0));
+      finish_command();
+      wait_idle(head);
+    end
   endtask
 
   // DENIALS, GRANTS AND MIXED RELEASES
@@ -1072,7 +1166,7 @@ module dcu_tb;
     bit [31:0] clean_line;
     bit [31:0] victim_line;
     int pointer_way;
-    max_cycles = 60000;
+    max_cycles = 80000;
     start_up(1'b1);
     command(GRANT, 1, 16, 2);
     command(GRANT, 0, 17, 1);
@@ -1080,6 +1174,7 @@ module dcu_tb;
     command(GRANT, 0, 32, 1);
     command(GRANT, 2, 40, 1);
     command(GRANT, 3, 48, 1);
+    release_grants();
 
     // two holders write one line, the released head writes lines alone (R6)
     shared_line = line(17, 1, 5, 2);
@@ -1182,19 +1277,181 @@ module dcu_tb;
     command(RELEASE, 2, 256, 256, 40000);
     wait_completed();
     probe(256, 256);
+
+    wait_zero();
+    media_victim_hold[2] = 0;
+    release_pair_lines();
+    release_rule_five();
+    release_pair();
+  endtask
+
+  // Pages of the last two scenarios, granted while no zero scan delays commands
+  // Pages above the range whose numbers differ from its first page in one bit, for the sweep's range compare
+  localparam int NEAR_PAGES [11] = '{74, 76, 88, 104, 200, 328, 584, 1096, 2120, 4168, 8264};
+
+  task automatic release_grants();
+    foreach (NEAR_PAGES[i])
+      command(GRANT, 0, NEAR_PAGES[i], 1);
+    command(GRANT, 0, 72, 2);
+    command(GRANT, 1, 72, 1);
+    command(GRANT, 2, 72, 1);
+    command(GRANT, 3, 73, 1);
+    command(GRANT, 0, 58, 1);
+    command(GRANT, 1, 57, 1);
+    command(GRANT, 2, 59, 1);
+    command(GRANT, 3, 60, 1);
+  endtask
+
+  task automatic expect_busy(string what);
+    bit [31:0] data;
+    register_read(REG_STATUS, data);
+    if (!data[1])
+      fail(what);
+  endtask
+
+  // Lines of the release pair below, filled before the zero engine's scan starts
+  task automatic release_pair_lines();
+    single(0, OP_READ, line(72, 3, 30, 5));
+    expect_hit(0, 1'b0, "first read of the shared line");
+    single(1, OP_WRITE, line(72, 3, 30, 5));
+    expect_hit(1, 1'b1, "second holder writes the line");
+    single(2, OP_READ, line(72, 3, 30, 5));
+    expect_hit(2, 1'b1, "third holder before the releases");
+
+    // in every tag bank, full sets of head 0's lines just above the range, which both sweeps keep,
+    // and two sets that mix head 0's lines in the range with head 2's, in the first and the last way
+    for (int b = 0; b < 8; b++) begin
+      push(0, OP_WRITE, line(72, 20, 80, b));
+      foreach (NEAR_PAGES[i])
+        for (int w = 0; w < 4; w++)
+          push(0, OP_WRITE, line(NEAR_PAGES[i], w, 60 + i, b));
+    end
+    wait_idle();
+    for (int b = 0; b < 8; b++)
+      for (int w = 0; w < 3; w++) begin
+        push(2, OP_READ, line(72, 21 + w, 80, b));
+        push(2, OP_READ, line(72, 24 + w, 81, b));
+      end
+    wait_idle();
+    for (int b = 0; b < 8; b++) begin
+      push(0, OP_WRITE, line(72, 27, 81, b));
+      push(0, OP_WRITE, line(72, 28, 255, b));
+    end
+    wait_completed();
+  endtask
+
+  // Two back-to-back releases of a shared word, while the zero engine fills page 58 and so leaves the map
+  // bus free. Head 0's READs wait in its media queue through each release (model mutant no-second-drain),
+  // and a line that only head 0 wrote is dropped although head 2 still holds its page (model
+  // counterexample 3).
+  task automatic release_pair();
+    bit [31:0] shared_line;
+    bit [31:0] first_line;
+    bit [31:0] second_line;
+    shared_line = line(72, 3, 30, 5);
+    first_line = line(73, 1, 45, 0);
+    second_line = line(73, 2, 46, 0);
+
+    // the first release marks page 72 only and must wait for head 0's READ
+    media_ready_percent[0] = 0;
+    push(0, OP_READ, first_line);
+    wait_cycles(20);
+    start_command(RELEASE, 1, 72, 2);
+    wait_cycles(400);
+    expect_busy("first release ended while head 0's READ waits in its media queue");
+    media_ready_percent[0] = 100;
+    finish_command();
+    single(2, OP_READ, shared_line);
+    expect_hit(2, 1'b1, "third holder after the writer's release");
+
+    // the second release must not sweep before head 0's READ completes
+    media_ready_percent[0] = 0;
+    push(0, OP_READ, second_line);
+    wait_cycles(20);
+    start_command(RELEASE, 0, 72, 2);
+    wait_cycles(400);
+    expect_busy("second release ended while head 0's READ waits in its media queue");
+    media_ready_percent[0] = 100;
+    finish_command();
+
+    // the sweep's last sets are done when the release ends
+    for (int b = 0; b < 8; b++)
+      push(2, OP_READ, line(72, 28, 255, b));
+    wait_idle();
+    single(2, OP_READ, shared_line);
+    expect_hit(2, 1'b0, "third holder after the first reader's release");
+    single(2, OP_READ, shared_line);
+    expect_hit(2, 1'b1, "line filled again from the media");
+    single(3, OP_READ, first_line);
+    expect_hit(3, 1'b0, "line that head 0 read before the first release");
+    single(3, OP_READ, second_line);
+    expect_hit(3, 1'b0, "line that head 0 read before the second release");
+    for (int b = 0; b < 8; b++) begin
+      single(2, OP_READ, line(72, 20, 80, b));
+      expect_hit(2, 1'b0, "head 0's line in the released range");
+      for (int w = 0; w < 3; w++) begin
+        single(2, OP_READ, line(72, 21 + w, 80, b));
+        expect_hit(2, 1'b1, "remaining holder's line beside a swept one");
+        single(2, OP_READ, line(72, 24 + w, 81, b));
+        expect_hit(2, 1'b1, "remaining holder's line beside a swept one");
+      end
+      foreach (NEAR_PAGES[i])
+        for (int w = 0; w < 4; w++)
+          push(0, OP_READ, line(NEAR_PAGES[i], w, 60 + i, b));
+    end
+    wait_completed();
+  endtask
+
+  // The released head keeps reading its only page while the last CLEAR waits for a busy map bank (rule 5 at
+  // the end of a release); then heads without access read the page around its first zero-fill command
+  task automatic release_rule_five();
+    bit [31:0] page_line;
+    longint start;
+    page_line = line(58, 1, 40, 0);
+    stream_line[0][0] = page_line;
+    stream_line[1][0] = line(57, 1, 41, 1);
+    stream_line[1][1] = line(58, 2, 42, 1);
+    stream_lines[1] = 2;
+    stream_line[2][0] = line(59, 1, 43, 2);
+    stream_line[3][0] = line(60, 1, 44, 3);
+    stream_on = 1'b1;
+    wait_cycles(100);
+    command(RELEASE, 0, 58, 1, 40000);
+    stream_enable[2] = 1'b0;
+    stream_enable[3] = 1'b0;
+    stream_lines[1] = 1;
+    stream_turn[1] = 0;
+    stream_line[1][0] = line(58, 2, 42, 1);
+    stream_gap[0] = 2;
+    stream_gap[1] = 3;
+    start = cycle;
+    while (scoreboard.zero_page != 58 && cycle - start < 20000)
+      @(posedge clk);
+    if (scoreboard.zero_page != 58)
+      fail("zero fill of the released page not seen");
+    wait_cycles(60);
+    stream_on = 1'b0;
+    wait_completed();
   endtask
 
   // STARVATION: commands while four heads saturate four map banks and four tag banks (R4)
+  // A saturated bank gives background work at most one slot in 64 cycles, so each head keeps 90% of its rate.
   task automatic saturated_release(int head, int page, string what);
     longint start;
-    longint accepted;
-    accepted = scoreboard.accepted_count[0] + scoreboard.accepted_count[1] + scoreboard.accepted_count[2] + scoreboard.accepted_count[3];
+    longint accepted [4];
+    longint total;
+    for (int h = 0; h < 4; h++)
+      accepted[h] = scoreboard.accepted_count[h];
     start = cycle;
     command(RELEASE, head, page, 1, 60000);
-    accepted = scoreboard.accepted_count[0] + scoreboard.accepted_count[1] + scoreboard.accepted_count[2] + scoreboard.accepted_count[3] - accepted;
-    $display("%s: release beside four saturated banks took %0d cycles, %0d lookups meanwhile", what, cycle - start, accepted);
-    if (accepted < 3 * (cycle - start))
-      fail($sformatf("%s: the heads did not saturate their banks", what));
+    total = 0;
+    for (int h = 0; h < 4; h++) begin
+      accepted[h] = scoreboard.accepted_count[h] - accepted[h];
+      total += accepted[h];
+      if (accepted[h] < (cycle - start) * 9 / 10)
+        fail($sformatf("%s: head %0d saturated its bank with %0d lookups in %0d cycles", what, h, accepted[h], cycle - start));
+    end
+    $display("%s: release beside four saturated banks took %0d cycles, %0d lookups meanwhile", what, cycle - start, total);
   endtask
 
   task automatic test_starve();
@@ -1208,7 +1465,7 @@ module dcu_tb;
 
     // odd banks saturated; a grant follows the release on the same saturated map word
     for (int h = 0; h < 4; h++)
-      stream_line[h] = line(page_at(0, 2 * h + 1, h), scramble(h + 4), 20 + h, 2 * h + 1);
+      stream_line[h][0] = line(page_at(0, 2 * h + 1, h), scramble(h + 4), 20 + h, 2 * h + 1);
     stream_on = 1'b1;
     wait_cycles(100);
     saturated_release(2, page_at(0, 1, 7), "odd banks");
@@ -1220,7 +1477,7 @@ module dcu_tb;
 
     // even banks saturated; the released page goes to zero fill
     for (int h = 0; h < 4; h++)
-      stream_line[h] = line(page_at(0, 2 * h, h), scramble(h + 8), 30 + h, 2 * h);
+      stream_line[h][0] = line(page_at(0, 2 * h, h), scramble(h + 8), 30 + h, 2 * h);
     stream_on = 1'b1;
     wait_cycles(100);
     saturated_release(3, 100, "even banks");
@@ -1234,6 +1491,40 @@ module dcu_tb;
     probe(1088, 64);
     wait_zero();
     probe(96, 8);
+
+    // one saturated map bank at a time while a grant walks four rows of every bank, so that the
+    // bank's update buffer holds several rows at once. The grant ends in the middle of that bank's
+    // fourth row, and the head that saturates the bank reads, in turn, pages of the second and third
+    // rows, which it is granted, and a page of the fourth row that stays FREE.
+    for (int b = 0; b < 8; b++) begin
+      int head;
+      head = b % 4;
+      for (int h = 0; h < 4; h++)
+        stream_enable[h] = (h == head);
+      stream_line[head][0] = line(page_at(34 + 4 * b, b, 7), scramble(b), 60 + b, head);
+      stream_line[head][1] = line(page_at(35 + 4 * b, b, 7), scramble(b), 70 + b, head);
+      stream_line[head][2] = line(page_at(34 + 4 * b, b, 7), scramble(b), 60 + b, head);
+      stream_line[head][3] = line(page_at(33 + 4 * b, b, 7), scramble(b), 80 + b, head);
+      stream_lines[head] = 4;
+      stream_turn[head] = 0;
+      stream_on = 1'b1;
+      wait_cycles(20);
+      command(GRANT, head, page_at(32 + 4 * b, 0, 0), 196 + 8 * b, 20000);
+      wait_cycles(40);
+      stream_on = 1'b0;
+      wait_idle();
+      for (int row = 32 + 4 * b; row < 36 + 4 * b; row++)
+        for (int h = 0; h < 4; h++)
+          for (int slot = 0; slot < 8; slot++)
+            push(h, OP_READ_NOALLOC, line(page_at(row, b, slot), scramble(h), 250 + h, (slot + h) & 7));
+      wait_idle();
+    end
+    for (int h = 0; h < 4; h++) begin
+      stream_enable[h] = 1'b1;
+      stream_lines[h] = 1;
+      stream_turn[h] = 0;
+    end
+    probe(0, 64);
   endtask
 
   // MISSES: update-limited throughput, round-robin victims, VICTIM beats
@@ -1263,6 +1554,9 @@ module dcu_tb;
     wait_completed();
     $display("miss window %0d cycles, %0d lookups forwarded", window, count);
     $display("FIGURE miss_lookups_per_cycle %0.3f", rate);
+    // each fill costs its tag bank one write cycle, which leaves every bank half a lookup a cycle
+    if (rate < 3.96)
+      fail($sformatf("misses spread over two tag banks a head reach %0.3f lookups a cycle, below four", rate));
 
     // each head misses on one tag bank, which then writes every other cycle
     for (int h = 0; h < 4; h++)
@@ -1278,6 +1572,8 @@ module dcu_tb;
     wait_completed();
     $display("single-bank miss window %0d cycles, %0d lookups forwarded", window, count);
     $display("FIGURE miss_one_bank_lookups_per_cycle %0.3f", rate);
+    if (rate < 1.96)
+      fail($sformatf("misses on one tag bank a head reach %0.3f lookups a cycle, below half a lookup a bank", rate));
 
     // dirty fills, then dirty victims under backpressure
     for (int h = 0; h < 4; h++) begin
@@ -1305,13 +1601,16 @@ module dcu_tb;
     presetn = 1'b1;
     repeat (3) @(posedge pclk);
 
-    // core registers while the core is in reset
+    // only CMD and RESULT fail while the core is in reset
     register_expect(REG_ID, ID_VALUE);
-    register_read(REG_STATUS, data, 1'b1);
+    register_expect(REG_STATUS, 32'd0, 32'hff);
     register_read(REG_RESULT, data, 1'b1);
-    register_read(REG_CMD_PAGE, data, 1'b1);
-    register_write(REG_CMD_COUNT, 32'd3, 1'b1);
+    register_expect(REG_CMD_PAGE, 32'd0);
+    register_write(REG_CMD_PAGE, 32'd9);
+    register_write(REG_CMD_COUNT, 32'd3);
+    register_expect(REG_CMD_COUNT, 32'd3);
     register_write(REG_CMD, 32'd0, 1'b1);
+    register_expect(REG_STATUS, 32'd0, 32'hff);
 
     // unmapped addresses and read-only registers
     register_read(12'h020, data, 1'b1);
@@ -1332,6 +1631,10 @@ module dcu_tb;
     wait_core_ready();
     register_expect(REG_CTRL, 32'd2);
     register_expect(REG_STATUS, 32'd1);
+    register_expect(REG_CMD_PAGE, 32'd9);
+    register_expect(REG_CMD_COUNT, 32'd3);
+    register_expect(REG_RESULT, 32'd0);
+    register_expect(REG_IRQ, 32'd0);
     register_write(REG_CMD_PAGE, 32'hffff_ffff);
     register_expect(REG_CMD_PAGE, 32'h3fff);
     register_write(REG_CMD_COUNT, 32'hffff_ffff);
@@ -1356,6 +1659,7 @@ module dcu_tb;
     register_expect(REG_CMD_COUNT, 32'd3);
     wait_cycles(600);
     register_expect(REG_STATUS, 32'd2, 32'd2);
+    register_expect(REG_RESULT, 32'd0);
     register_write(REG_CMD_COUNT, 32'd1);
     register_write(REG_CMD_PAGE, 32'd0);
     media_cpl_hold[0] = 1'b0;
@@ -1400,17 +1704,42 @@ module dcu_tb;
     register_expect(REG_IRQ, 32'd0);
     register_expect(REG_STATUS, 32'd8, 32'd8);
 
-    // the core reset alone clears the sticky error; CMD before core_ready fails
-    core_reset_assert();
+    // a CMD write whose access phase sees rst_n fall fails and starts nothing
+    register_write(REG_CMD_COUNT, 32'd1);
+    access_at_core_reset(1'b1, 1'b1, REG_CMD, 1);
+    register_expect(REG_STATUS, 32'd0, 32'h3);
+    register_read(REG_RESULT, data, 1'b1);
+
+    // the core reset alone clears the sticky error
     repeat (5) @(posedge pclk);
-    register_read(REG_STATUS, data, 1'b1);
+    register_expect(REG_STATUS, 32'd0, 32'hff);
     register_write(REG_CMD, 32'd0, 1'b1);
+    register_write(REG_CMD_PAGE, 32'd4);
+    register_expect(REG_CMD_PAGE, 32'd4);
     wait_cycles(20);
     core_reset_release();
     register_write(REG_CMD, 32'd0, 1'b1);
+    register_expect(REG_STATUS, 32'd0, 32'h3);
     wait_core_ready();
     register_expect(REG_STATUS, 32'd0, 32'd8);
     register_expect(REG_RESULT, 32'd0, 32'h2_0000);
+    register_expect(REG_IRQ, 32'd0);
+    register_expect(REG_CMD_PAGE, 32'd4);
+
+    // a CMD write and a RESULT read set up at the first pclk edge of a core reset fail
+    access_at_core_reset(1'b0, 1'b1, REG_CMD, 1);
+    register_read(REG_RESULT, data, 1'b1);
+    wait_cycles(20);
+    core_reset_release();
+    wait_core_ready();
+    access_at_core_reset(1'b0, 1'b0, REG_RESULT, 1);
+    register_expect(REG_STATUS, 32'd0, 32'h3);
+    wait_cycles(20);
+    core_reset_release();
+    wait_core_ready();
+    register_expect(REG_RESULT, 32'd0, 32'h2_0000);
+    register_expect(REG_IRQ, 32'd0);
+    register_expect(REG_STATUS, 32'd0, 32'h2);
   endtask
 
   // CORE RESET ALONE in mid-traffic and mid-release (R8, R10)
@@ -1429,7 +1758,7 @@ module dcu_tb;
 
     // the streams that follow slow the release's sweep, so rst_n falls in the middle of it
     for (int h = 0; h < 4; h++)
-      stream_line[h] = line(16 * h + 2, scramble(h), 40 + h, 2 * h + 1);
+      stream_line[h][0] = line(16 * h + 2, scramble(h), 40 + h, 2 * h + 1);
     stream_on = 1'b1;
     wait_cycles(500);
     for (int h = 0; h < 4; h++)
@@ -1437,14 +1766,15 @@ module dcu_tb;
     start_command(RELEASE, 1, 100, 1);
     wait_cycles(3000);
 
-    // every head holds a request valid when rst_n falls between edges
+    // every head holds a request valid when rst_n falls between edges, just before a STATUS read's setup edge
     for (int h = 0; h < 4; h++)
       if (scoreboard.stimulus[h].size() == 0)
         fail("core reset test: a head ran out of requests");
-    core_reset_assert();
+    access_at_core_reset(1'b0, 1'b0, REG_STATUS, 0, 32'd0, 32'd1);
     stream_on = 1'b0;
+    register_read(REG_RESULT, data, 1'b1);
     repeat (5) @(posedge pclk);
-    register_read(REG_STATUS, data, 1'b1);
+    register_expect(REG_STATUS, 32'd0, 32'hff);
     register_read(REG_RESULT, data, 1'b1);
     wait_cycles(10);
     for (int h = 0; h < 4; h++) begin
@@ -1457,7 +1787,7 @@ module dcu_tb;
 
     // initialisation writes ZEROING because media_clean was used once
     wait_core_ready();
-    register_expect(REG_RESULT, 32'h2_0000, 32'h2_0000);
+    register_expect(REG_RESULT, 32'h2_0000);
     register_expect(REG_IRQ, 32'd1, 32'd1);
     register_write(REG_IRQ, 32'd1);
     register_expect(REG_STATUS, 32'd5, 32'hff);
@@ -1472,17 +1802,20 @@ module dcu_tb;
     zero_ready_percent = 0;
     command(GRANT, 0, 0, 4);
 
-    // again with media_clean, in mid zero fill
+    // again with media_clean, in mid zero fill; the CMD write whose access phase sees rst_n fall fails
     register_write(REG_CTRL, 32'd3);
     media_clean_shadow = 1'b1;
     zero_ready_percent = 100;
     wait_cycles(50);
-    core_reset_assert();
+    access_at_core_reset(1'b1, 1'b1, REG_CMD, 1);
     for (int h = 0; h < 4; h++)
       push(h, OP_READ, line(16 * h, 0, 52, 2 * h));
+    register_expect(REG_STATUS, 32'd0, 32'h3);
     wait_cycles(10);
     core_reset_release();
     wait_core_ready();
+    register_expect(REG_RESULT, 32'd0, 32'h2_0000);
+    register_expect(REG_IRQ, 32'd0);
     wait_idle();
     for (int h = 0; h < 4; h++)
       expect_outcome(h, 1, "lookup after a core reset with media_clean");
@@ -1491,6 +1824,92 @@ module dcu_tb;
     for (int h = 0; h < 4; h++)
       random_traffic(h, 300, 16 * h, 2 * h, 0, 32, 1);
     wait_completed();
+
+    // rst_n pulses shorter than a clk period, placed against the pclk edges
+    short_core_reset(0.3, 0.2, 0.4, 0);
+    short_core_reset(0.3, 0.2, 0.4, 1);
+    short_core_reset(0.2, 0.4, 0.5, 0);
+    short_core_reset(0.2, 0.4, 0.5, 1);
+    short_core_reset(0.9, 0.2, 0.1, 0);
+    short_core_reset(0.9, 0.2, 0.1, 1);
+    single(0, OP_READ, line(16, 0, 53, 0));
+    expect_outcome(0, 1, "lookup after short core resets");
+  endtask
+
+  // rst_n falls `lead` ns before a pclk edge that lies `gap` ns before a clk edge, and stays low `width` ns
+  task automatic short_core_reset(real lead, real width, real gap, int skip);
+    realtime edge_at;
+    realtime clk_at;
+    bit [31:0] data;
+    bit slverr;
+    bit accepted;
+    longint start;
+    register_write(REG_CTRL, 32'd3);
+    register_write(REG_CMD_COUNT, 32'd0);
+    media_clean_shadow = 1'b1;
+    @(posedge pclk);
+    edge_at = $realtime;
+    clk_at = clk_rise_at;
+    while (clk_at < edge_at + 10.0 + gap)
+      clk_at = clk_at + clk_period_seen;
+    pclk_stretch = clk_at - gap - edge_at - 10.0;
+    #(clk_at - gap - lead - edge_at);
+    rst_n = 1'b0;
+    #0.01;
+    for (int h = 0; h < 4; h++)
+      if (head_req_ready[h] || media_req_valid[h] || head_deny_valid[h])
+        fail($sformatf("head %0d ready, media valid or denial still high right after a short rst_n pulse fell", h));
+    #(width - 0.01);
+    rst_n = 1'b1;
+    if (scoreboard.verbose)
+      $display("cycle %0d rst_n pulse %0.3f to %0.3f ns, pclk edge %0.3f, clk edge %0.3f", cycle, $realtime - width, $realtime,
+               clk_at - gap, clk_at);
+    scoreboard.now = cycle;
+    scoreboard.clear();
+    scoreboard.model.initialise(1'b1);
+    reset_released_at = cycle;
+    ready_at = -1;
+
+    // until initialisation ends: STATUS.core_ready 0, CMD and RESULT fail, media_clean kept
+    // Accesses are set up at every other pclk edge, so `skip` chooses which edges decode them.
+    repeat (skip + 1) @(posedge pclk);
+    start = cycle;
+    accepted = 1'b0;
+    forever begin
+      apb_access(1'b0, REG_STATUS, 32'd0, data, slverr, 0);
+      if (data[0] && ready_at < 0)
+        fail($sformatf("STATUS.core_ready read 1 during initialisation after a %0.2f ns rst_n pulse", width));
+      if (data[0])
+        break;
+      apb_access(1'b1, REG_CMD, 32'd0, data, slverr);
+      if (!slverr && ready_at < 0)
+        fail($sformatf("CMD accepted during initialisation after a %0.2f ns rst_n pulse", width));
+      if (!slverr) begin
+        accepted = 1'b1;
+        break;
+      end
+      apb_access(1'b0, REG_CTRL, 32'd0, data, slverr, 0);
+      if (!data[0] && ready_at < 0)
+        fail($sformatf("CTRL.media_clean cleared during initialisation after a %0.2f ns rst_n pulse", width));
+      apb_access(1'b0, REG_RESULT, 32'd0, data, slverr);
+      if (!slverr && ready_at < 0)
+        fail($sformatf("RESULT read without slverr during initialisation after a %0.2f ns rst_n pulse", width));
+      if (cycle - start > 2000) begin
+        fail("STATUS.core_ready not seen after a short rst_n pulse");
+        break;
+      end
+    end
+    wait_core_ready();
+    register_expect(REG_CTRL, 32'd2);
+
+    // a CMD taken once the core was ready carries count 0, a bad range
+    if (accepted) begin
+      data = 32'd2;
+      while (data[1])
+        register_read(REG_STATUS, data);
+      register_expect(REG_RESULT, 32'h1_0000);
+      register_write(REG_IRQ, 32'd1);
+    end
   endtask
 
   // APB RESET ALONE in mid-traffic and mid-command
@@ -1600,7 +2019,9 @@ module dcu_tb;
 
   // INITIALISATION TO ZEROING
   task automatic test_zeroing();
-    max_cycles = 20000;
+    longint start;
+    bit filled;
+    max_cycles = 60000;
     start_up(1'b0);
     register_expect(REG_STATUS, 32'd4, 32'd4);
     while (scoreboard.zero_count < 48)
@@ -1616,6 +2037,54 @@ module dcu_tb;
     command(RELEASE, 0, 0, 8);
     single(0, OP_READ, line(0, 0, 1, 0));
     expect_outcome(0, 1, "page still ZEROING after a failed grant");
+
+    // grants that fail on four rows of every bank while one map bank at a time is saturated, so that
+    // its answers come late; RESULT.pages must count all of them
+    for (int b = 0; b < 8; b++) begin
+      int head;
+      head = b % 4;
+      for (int h = 0; h < 4; h++)
+        stream_enable[h] = (h == head);
+      stream_line[head][0] = line(page_at(35 + 4 * b, b, head), scramble(b), 60 + b, head);
+      stream_on = 1'b1;
+      wait_cycles(20);
+      command(GRANT, head, page_at(32 + 4 * b, 0, 0), 256);
+      stream_on = 1'b0;
+      wait_idle();
+    end
+    for (int h = 0; h < 4; h++)
+      stream_enable[h] = 1'b1;
+
+    // one released page in every map bank and every slot of a map word goes through zero fill; the
+    // release also covers a row that only the other heads hold
+    register_write(REG_CTRL, 32'd3);
+    media_clean_shadow = 1'b1;
+    zero_ready_percent = 100;
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    wait_core_ready();
+    for (int b = 0; b < 8; b++)
+      command(GRANT, 1, page_at(0, b, (b + 3) % 8), 1);
+    for (int h = 0; h < 4; h++)
+      if (h != 1)
+        command(GRANT, h, 64, 64);
+    command(RELEASE, 1, 0, 128);
+    if (command_pages != 8)
+      fail($sformatf("release of eight pages marked %0d", command_pages));
+    start = cycle;
+    filled = 1'b0;
+    while (!filled && cycle - start < 40000) begin
+      @(posedge clk);
+      filled = 1'b1;
+      for (int b = 0; b < 8; b++)
+        if (!scoreboard.zero_done_at.exists(page_at(0, b, (b + 3) % 8)))
+          filled = 1'b0;
+    end
+    if (!filled)
+      fail("a released page was not zero-filled");
+    wait_cycles(20);
+    probe(0, 64);
   endtask
 
   localparam string TESTS [11] = '{"workload", "latency", "denial", "order", "release", "starve", "miss", "apb", "core_reset", "apb_reset", "zeroing"};

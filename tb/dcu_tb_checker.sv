@@ -88,6 +88,7 @@ package dcu_tb_checker_pkg;
     // ZERO CHANNEL
     bit zero_seen;
     bit [25:0] zero_held;
+    int zero_page;
     int zero_next [int];
     int zero_completions [int];
     longint zero_done_at [int];
@@ -159,6 +160,7 @@ package dcu_tb_checker_pkg;
       release_zeroing.delete();
       drain_left = 0;
       zero_seen = 1'b0;
+      zero_page = -1;
       zero_next.delete();
       zero_completions.delete();
       zero_done_at.delete();
@@ -398,6 +400,8 @@ package dcu_tb_checker_pkg;
           allowed = 1'b1;
       if (!allowed)
         fail($sformatf("head %0d tag %03h addr %08h op %0d forwarded, expected%s", head, request.tag, request.addr, request.op, outcome_list(reasons)));
+      if (dcu_ref_model::page_of(request.addr) == zero_page)
+        fail($sformatf("head %0d tag %03h forwarded to page %0d while the page is zero-filled", head, request.tag, zero_page));
       check_same_set(head, request.addr);
       check_epoch(head, request);
       note_map_view(head, request, -1);
@@ -431,6 +435,8 @@ package dcu_tb_checker_pkg;
           || beat.dirty != 1'b1 || beat.epoch != request.epoch)
         fail($sformatf("media%0d VICTIM beat addr %08h tag %03h hit %0d way %0d dirty %0d epoch %0d, expected addr %08h tag %03h hit 0 way %0d dirty 1 epoch %0d",
                        head, beat.addr, beat.tag, beat.hit, beat.way, beat.dirty, beat.epoch, request.victim_addr, request.tag, request.way, request.epoch));
+      if (dcu_ref_model::page_of(beat.addr) == zero_page)
+        fail($sformatf("media%0d VICTIM beat to page %0d while the page is zero-filled", head, zero_page));
       victim_expected[head] = 1'b0;
     endfunction
 
@@ -543,6 +549,10 @@ package dcu_tb_checker_pkg;
         zero_next[page] = 0;
       if (block == 0 && zero_commands.size() > 0)
         fail($sformatf("zero fill of page %0d started before the completions of the page before it", page));
+      if (block == 0) begin
+        zero_page = page;
+        check_uncached(page);
+      end
       if (block != 0 && zero_commands.size() > 0 && zero_commands[zero_commands.size() - 1] != page)
         fail($sformatf("zero fill of page %0d interleaved with page %0d", page, zero_commands[zero_commands.size() - 1]));
       if (block != zero_next[page])
@@ -574,12 +584,29 @@ package dcu_tb_checker_pkg;
       zero_completions[page]++;
       if (zero_completions[page] == 4096) begin
         zero_completions.delete(page);
+        if (zero_page == page)
+          zero_page = -1;
         zero_done_at[page] = now;
         model.zero_filled(page, now);
         zero_filled.push_back(page);
         if (verbose)
           $display("cycle %0d zero fill of page %0d complete", now, page);
       end
+    endfunction
+
+    // No line of a page is cached when its zero fill starts; a sweep still pending counts as done
+    function void check_uncached(int page);
+      for (int b = 0; b < 8; b++)
+        for (int s = 0; s < 256; s++) begin
+          bit [31:0] ways[4];
+          ways = model.tag_way[b][s];
+          if (model.sweep_pending[b][s])
+            model.sweep_set(ways);
+          for (int w = 0; w < 4; w++)
+            if (ways[w][21] && int'(ways[w][20:7]) == page)
+              fail($sformatf("zero fill of page %0d starts while its line %08h is cached (writers %04b)", page,
+                             {ways[w][20:0], 8'(s), 3'(b)}, ways[w][26:23]));
+        end
     endfunction
 
     function bit release_zero_pending();

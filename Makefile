@@ -14,14 +14,14 @@ include tools/owncheck.mk
 
 .PHONY: all ci ci-function ci-place ci-early ci-floorplan signoff signoff-function
 
-# LAYOUT UP TO PLACEMENT
-all: place-def check-floorplan layout-picture
+# LAYOUT TO GDS AND THE HAND-OFF VIEWS
+all: finish handoff pictures
 
 # CHECKS RUN AT EVERY LANDING
 ci: ci-function ci-place ci-equiv ci-early ci-floorplan
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: place-def
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/dcu_placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
@@ -37,5 +37,12 @@ ci-place: place place-def
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/dcu
+# The level is rebuilt from its sources to GDS, then the sign-off command and the project's own checks run.
+# Each check runs even when an earlier one fails, and any failure fails the target.
+signoff: finish handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/dcu || status=1; \
+	for check in check-floorplan clock-report owncheck check-reset-x check-scan-four-state; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

@@ -68,9 +68,9 @@ while {[llength $pending]} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master -> kind]} {
+        if {[regexp {^(BUF|INV|CKINVDC)} $master -> kind]} {
             lappend old_buffers $inst
-            lappend pending [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
+            lappend pending [[$inst findITerm Y] getNet] [expr {$kind eq "BUF" ? $inverted : !$inverted}]
         } elseif {$inverted} {
             utl::error FLW 9 "[$inst getName] sees scan_en inverted"
         } else {

@@ -5,6 +5,8 @@
 # read path, which is the longer one.
 set block [ord::get_db_block]
 set lead $::env(DCU_SRAM_CLOCK_LEAD)
+# Sizes of the SRAM's clock buffer; smaller ones would leave the clock pin's edge slower than 60 ps
+set sizes {4 6f 8 12f 16f}
 set_propagated_clock [all_clocks]
 
 proc dcu_is_register_clock {iterm} {
@@ -68,7 +70,8 @@ foreach entry $::dcu_sram_clocks {
     $buffer setLocation [expr {max([$core xMin], min($pin_x, [$core xMax] - [[$buffer getMaster] getWidth]))}] $pin_y
     $buffer setPlacementStatus PLACED
 
-    # Walk up from the leaf until the SRAM is clocked at least the lead before the leaf's registers
+    # Walk up from the leaf until the SRAM is clocked at least the lead before the leaf's registers, trying
+    # each size of the SRAM's buffer on each net on the way; a tree level is some 40 ps, a size step 5 to 10.
     estimate_parasitics -placement
     set target [expr {[dcu_arrival $register_pin] - $lead}]
     set input [$buffer findITerm A]
@@ -76,18 +79,23 @@ foreach entry $::dcu_sram_clocks {
     set choice ""
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         $input connect $net
-        estimate_parasitics -placement
-        set arrival [dcu_arrival $pin]
-        set miss [expr {abs($arrival - $target)}]
-        if {$choice eq "" || $miss < [lindex $choice 1]} { set choice [list $net $miss $arrival] }
+        set earliest 1e9
+        foreach size $sizes {
+            $buffer swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+            estimate_parasitics -placement
+            set arrival [dcu_arrival $pin]
+            set earliest [expr {min($earliest, $arrival)}]
+            set miss [expr {abs($arrival - $target)}]
+            if {$choice eq "" || $miss < [lindex $choice 1]} { set choice [list $net $miss $arrival $size] }
+        }
         $input disconnect
-        if {$arrival <= $target} break
-        set net [[[dcu_driver $net] getInst] findITerm A]
-        set net [$net getNet]
+        if {$earliest <= $target} break
+        set net [[[[dcu_driver $net] getInst] findITerm A] getNet]
     }
-    lassign $choice net miss arrival
+    lassign $choice net miss arrival size
+    $buffer swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
     $input connect $net
-    utl::info FLW 21 [format "%s: fed from %s beside %s, %.1f ps against %.1f ps aimed" \
-        $name [$net getName] [$nearest getName] $arrival $target]
+    utl::info FLW 21 [format "%s: BUFx%s fed from %s beside %s, %.1f ps against %.1f ps aimed" \
+        $name $size [$net getName] [$nearest getName] $arrival $target]
 }
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
-include = "signoff/dcu.limits.toml"
+# The feed points follow the grid: make power-sources writes signoff/dcu_power.toml from the final DEF
+include = ["signoff/dcu.limits.toml", "signoff/dcu_power.toml"]
 design = "design.json"
 
 [files]
@@ -50,9 +51,6 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-[power]
-sources.VDD = [["M9", 20.252, 25.000], ["M9", 20.252, 75.000], ["M9", 20.252, 125.000], ["M9", 20.252, 175.000], ["M9", 20.252, 224.189], ["M9", 74.252, 25.000], ["M9", 74.252, 75.000], ["M9", 74.252, 125.000], ["M9", 74.252, 175.000], ["M9", 74.252, 224.189], ["M9", 128.252, 25.000], ["M9", 128.252, 75.000], ["M9", 128.252, 125.000], ["M9", 128.252, 175.000], ["M9", 128.252, 224.189], ["M9", 171.452, 25.000], ["M9", 171.452, 75.000], ["M9", 171.452, 125.000], ["M9", 171.452, 175.000], ["M9", 171.452, 224.189], ["M9", 214.652, 25.000], ["M9", 214.652, 75.000], ["M9", 214.652, 125.000], ["M9", 214.652, 175.000], ["M9", 214.652, 224.189]]
-sources.VSS = [["M9", 25.652, 25.000], ["M9", 25.652, 75.000], ["M9", 25.652, 125.000], ["M9", 25.652, 175.000], ["M9", 25.652, 224.189], ["M9", 79.652, 25.000], ["M9", 79.652, 75.000], ["M9", 79.652, 125.000], ["M9", 79.652, 175.000], ["M9", 79.652, 224.189], ["M9", 122.852, 25.000], ["M9", 122.852, 75.000], ["M9", 122.852, 125.000], ["M9", 122.852, 175.000], ["M9", 122.852, 224.189], ["M9", 176.852, 25.000], ["M9", 176.852, 75.000], ["M9", 176.852, 125.000], ["M9", 176.852, 175.000], ["M9", 176.852, 224.189], ["M9", 220.052, 25.000], ["M9", 220.052, 75.000], ["M9", 220.052, 125.000], ["M9", 220.052, 175.000], ["M9", 220.052, 224.189]]
 
 [[allow]]
 what = "unread_input"

@@ -37,7 +37,7 @@ LAYOUT = taskset -c $(CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth synth-units floorplan place cts grt route finish place-def check-floorplan early-def layout-picture \
-	place-report place-congestion clock-report final-report route-def pictures handoff FORCE
+	place-report place-congestion clock-report final-report power-sources route-def pictures handoff FORCE
 
 # STAGE STAMPS
 # A stage restarts when the content of its inputs changes, whatever their dates. Each stamp holds a digest of
@@ -179,6 +179,12 @@ final-report: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 		FLOW_HOME=$(FLOW_HOME) DCU_FLOW=$(DCU_ROOT)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(LAYPNR) $(DCU_ROOT)/flow/report_clock.tcl > $(FLOW_WORK)/final/clock_SS.txt 2>&1 || status=1; \
 		grep -E "^CORNER|^(derated|nominal|bank) |^(PASS|MISS) " $(FLOW_WORK)/final/clock_SS.txt; [ $$status = 0 ]
+
+# Feed points of the parent's bumps, for the [power] table of the sign-off configuration
+power-sources: $(FLOW_RESULTS)/6_final.def
+	cd $(DCU_ROOT) && DCU_DEF=$< DCU_SOURCES=$(DCU_ROOT)/signoff/dcu_power.toml FLOW_HOME=$(FLOW_HOME) \
+		taskset -c $(CPUS) openroad -exit -no_init flow/power_sources.tcl > $(FLOW_WORK)/final/power_sources.log 2>&1
+	grep FLW-0030 $(FLOW_WORK)/final/power_sources.log
 
 # HAND-OFF VIEWS
 # Each corner's port timing model is written in a run of its own, since a run with several corners gives every

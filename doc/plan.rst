@@ -511,7 +511,7 @@ The testbench's run named ``workload`` prints ``FIGURE lookups_per_cycle`` (at l
 Model checking
 --------------
 
-Two Murphi models check the release protocol and the map bank's update pipeline. ``make model`` runs both outside CI with rumur, whose C is compiled with ``-O2 -mcx16`` and run on 4 threads. Each model finishes in under five minutes, and the two together take about six. ``make model-mutants`` builds seven copies that each remove one rule of the design, and each copy must report an error. All seven do.
+Two Murphi models check the release protocol and the map bank's update pipeline. ``make model`` runs both outside CI with rumur, whose C is compiled with ``-O2 -mcx16`` and run on 4 threads. Each model finishes in under five minutes, and the two together take about six. ``make model-mutants`` builds twelve copies that each remove one rule of the design (four of the protocol, eight of the map bank), and each copy must report an error. All twelve do.
 
 Release protocol model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -542,20 +542,20 @@ With ``RANGE`` 1 (commands of one page) it reaches 5,354,992 states and fires 20
 Map pipeline model
 ~~~~~~~~~~~~~~~~~~
 
-The model has one map bank, cycle by cycle, with two rows of two pages and a pending-update buffer of two entries. It has the SRAM (one port, whole-word write, one-cycle read), the issue register, the SRAM read, the verdict register, the tag transport and tag SRAM stages up to the compare at k+4, the registered hold, the bank's one-command slot, the drain and the background wait counter. At every edge a lookup to any page may be issued unless the hold is up, and an operation on one or both pages of a row may arrive whenever the slot is empty.
+The model follows ``dcu_map_bank`` cycle by cycle: the issue register, the SRAM read at k+2, the check with forwarding at k+3, the tag transport and tag SRAM stages up to the compare at k+4, the one-command slot, the command's own read and check through the same forwarding, the staged write, buffer entries that hold whole words and are replaced by a newer update of their row, the drain by one write with the entry freed at its write edge, and the registered hold with the background wait counter. The port priority is the bank's: a lookup in the issue register, then a command read when there is room, then a drain. At every edge a lookup may be issued unless the hold is up, and a command may arrive whenever the slot is empty, which is more general than the sequencer and the zero engine.
 
 It checks these properties:
 
 - Every lookup's check returns a state that the page had at some point from the cycle before its issue to its check, so a lookup issued the cycle after an update sees it.
-- Every operation computes from the newest word.
-- No update is lost: for every row, the SRAM word with the buffer merged over it equals the map.
-- The buffer never overflows.
+- Every command computes from the newest word.
+- No update is lost: in every state the SRAM with the staged write and the entries merged over it, by the check's own merge, equals the map that the commands define.
+- The buffer never overflows, and it holds at most one entry a row, since the check ORs the matching entries.
 - The verdict register and the tag compare stage always hold the same lookup (R1).
-- Background work refused the port never waits more than the wait limit and one cycle (R4), and no state is a deadlock.
+- Background work refused the port waits at most the wait limit and two cycles (R4), and no state is a deadlock.
 
-It leaves out the liveness property, whose proof ran past five minutes, so progress is checked by the bounded wait. It also leaves out initialisation and parity, more than one bank or head, the issue arbiter and the tag bank's buffer. The wait limit is 2 instead of 64. The model reaches 18,430,018 states and fires 82,734,746 rules in 191 to 202 s without error.
+With 4 rows, one page a word, 3 entries and a wait limit of 2 it reaches 9,594,966 states and fires 32,581,854 rules in 86 to 89 s without error. One page a word loses no interleaving, since the bank forwards, replaces and drains whole words. Runs with two pages a word passed 57 and 74 million states and were stopped at 600 s, which is not a pass. The model leaves out initialisation, parity, the deny reasons built from the page state (rule 5 included), more than one bank or head, the issue arbiter and the tag bank's buffer. The liveness property passes but takes 337 s, so progress rests on the bounded wait.
 
-The committed model describes the earlier buffer with mask entries, kept in age order, drained by a read, a merge and a write, and freed one edge after the write. The RTL's whole-word buffer (section Pending-update buffers) is not yet model-checked, and the model is being brought to the RTL's variant.
+Two findings bear on the design. The bank's room test for a command read never blocks in the model, because the hold, raised at one entry below full counting the staged write, always frees the port for a drain first; it is not proved redundant at the design's depth of 4. And every check returns the map as of its own check cycle, which is stronger than the rule above.
 
 Decisions
 ~~~~~~~~~
@@ -568,12 +568,12 @@ The models' writer had to decide these points, which the plan left open:
 - A release that marks nothing still runs every step.
 - A map update counts as issued when its word can be forwarded, and the bank answers then. The sequencer's next step waits for that answer.
 - An operation reads its row through the same SRAM slot and forwarding as a lookup, queues a word only when a page changes, and starts only when an entry is free. READ queues nothing.
-- The hold is registered and is never raised two cycles running, since one hold already frees the slot two edges later.
+- The hold is registered. It rises when the entries and the staged write reach one below the buffer's depth, or for one slot when background work has waited its limit and was not served in the last cycle.
 
 Counterexamples and tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each counterexample and each mutant trace worth a bench test is listed below with the test that it becomes. None of these tests is in the bench yet, and each is planned for the run named.
+Each counterexample and each mutant trace worth a bench test is listed below with the test that it became and the run that holds it.
 
 .. list-table::
    :header-rows: 1
@@ -589,8 +589,8 @@ Each counterexample and each mutant trace worth a bench test is listed below wit
      - ``+test=release``
    * - counterexample 2, zero fill against a denied lookup
      - A modelling error, since the order check counted denied lookups.
-     - A denied request to a page in the cycles around its first zero-fill command causes no media request.
-     - ``+test=denial``
+     - A denied request to a page in the cycles around its first zero-fill command causes no media request, and no forward reaches a page while it is zero-filled.
+     - ``+test=release``
    * - counterexample 3, a sweep discards another holder's write
      - The sweep may discard a line that holds a write of a head that has since released. We accept it and state it.
      - The sequence of section Release, with a third head holding the page and reading the line before and after the second release.
@@ -599,9 +599,9 @@ Each counterexample and each mutant trace worth a bench test is listed below wit
      - Without the drain after the final flip, a head's 1-bit epoch is reused while a request of that epoch is open.
      - Two back-to-back releases with a READ of the second release's head held in its media queue across both. The second release must not sweep before that READ completes.
      - ``+test=release``
-   * - mutant free-at-write
-     - A mask entry freed at its write edge lets a lookup read the old word after the grant was buffered.
-     - A grant followed by lookups to the granted page every other cycle, with the map bank otherwise idle. No lookup issued after the grant's answer is denied.
-     - ``+test=denial``
+   * - map mutant free-before-write
+     - An entry that leaves before its write lets a lookup read the old word after a grant was buffered.
+     - Eight grants while the head reads the page every cycle, every other cycle or every third cycle. A lookup accepted more than 32 cycles after the CMD write (100 when the bank is saturated) must be allowed.
+     - ``+test=latency``
 
-The other mutants remove the first drain, rule 5, the writer mask in the sweep (R6 before its fix), newest-first forwarding and the hold. The protocol model's checks catch the first three, and the map pipeline model's catch the last two.
+The other protocol mutants remove the first drain, rule 5 and the writer mask in the sweep (R6 before its fix). The map mutants drop forwarding for a command's read, let an older entry win, skip the replacement of a row's entry, lose a write into a draining entry, drop the room test with the full hold, drop a held lookup on the tag side and remove the hold. Each is caught by the check named in the model.

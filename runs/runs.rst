@@ -1,0 +1,28 @@
+Runs
+====
+
+Every layout run of the design at full size, on 21 December. Timing is at SS (0.63 V, 100 C) on the
+flow's own parasitics, 1111 ps, 5% derate and 10% on the SRAMs, setup uncertainty 35 ps; hold is the worse
+of SS and FF. Placement runs use ideal clocks. Area is the standard-cell area without fill and taps, or the
+cell count where the run stopped before that was reported. Records of the runs that decided something are
+in the files named in the last column.
+
+=== ===== ============== ======== ===== ========= ========= === ============ ================
+run RTL   stage reached  WNS (ps) TNS   hold (ps) overflow  DRC area         record
+=== ===== ============== ======== ===== ========= ========= === ============ ================
+P2  05:52 placement      -14.2    -18.7 +12.8     0 (trial) n/a 57,567 cells placement.rst
+P3  06:10 placement      +82.5    0     +24.4     0 (trial) n/a 56,131 cells placement.rst
+P5  06:25 placement      +61.2    0     +15.4     0 (trial) n/a 56,054 cells placement.rst
+C0  06:25 clock tree     +34.5    0     +7.3      n/a       n/a +13,782 hold clock_tree.rst
+C1  06:34 clock tree     +6.5     0     +6.8      n/a       n/a +6,168 hold  clock_tree.rst
+C3  06:34 clock tree     +33.4    0     +7.0      n/a       n/a +2,077 hold  clock_tree.rst
+4   06:34 global route   n/a      n/a   n/a       n/a       n/a n/a          routing.rst
+5   06:34 detailed route n/a      n/a   n/a       0         4   n/a          routing.rst
+6   06:34 final          +97.6    0     +8.5      0         0   11,189 um²   routing.rst
+8   07:23 final          +24.7    0     +5.6      0         0   11,147 um²   signoff_run8.rst
+9   07:23 final          +118.7   0     +6.1      0         0   11,127 um²   signoff_run8.rst
+10  07:23 final          +42.8    0     +7.2      0         0   11,098 um²
+=== ===== ============== ======== ===== ========= ========= === ============ ================
+
+Run 7 repeated run 6 with the SRAM clock nets renamed and is not listed. C0 used the stock tree and
+repair stopped at the resizer's buffer limit with hold still short of its margin.

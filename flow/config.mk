@@ -26,9 +26,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(DCU_FLOW)/wire_rc.tcl
 
 # FLOORPLAN
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 2
+# The outline is fixed at RTL freeze: 52% starting utilization of the frozen RTL's synthesis area, square,
+# with a 2 um margin, as the flow derived it then (core corners snapped to the rows). Later runs keep it.
+export DIE_AREA = 0 0 227.26 227.26
+export CORE_AREA = 2.052 2.16 225.234 225.18
 export DCU_BANK_CHANNEL = 26
 export FOOTPRINT_TCL = $(DCU_FLOW)/pins.tcl
 export PRE_FLOORPLAN_TCL = $(DCU_FLOW)/dont_use.tcl
@@ -43,7 +44,7 @@ export PDN_TCL = $(DCU_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(DCU_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DCU_FLOW)/post_global_place.tcl
 export SCAN_CHAINS = 8
 
 # CLOCK TREE

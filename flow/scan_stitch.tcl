@@ -105,3 +105,8 @@ foreach inst $old_buffers {
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
 }
 utl::info FLW 8 "scan_en: [llength $loads] loads under [dict size $tiles] tile buffers, [llength $old_buffers] earlier buffers removed"
+
+# SUPPLIES OF THE NEW BUFFERS
+# The scan_en and scan_out buffers made here have no supply connection until the flow's next global connect,
+# which comes only at the tree, so the placed design would show them unpowered.
+global_connect

@@ -32,11 +32,30 @@ foreach line [split [read $config] \n] {
     if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} { dict set settings $name [string trim $value] }
 }
 close $config
-check {[dict get $settings CORE_UTILIZATION] == 52} "flow starts from 52% utilization ([dict get $settings CORE_UTILIZATION])"
 check {[dict get $settings MAX_ROUTING_LAYER] eq "M7"} "signals route up to M7 ([dict get $settings MAX_ROUTING_LAYER])"
 check {[dict get $settings MIN_ROUTING_LAYER] eq "M2"} "signals route from M2 ([dict get $settings MIN_ROUTING_LAYER])"
 
 # OUTLINE AND UTILIZATION
+# The outline was fixed at RTL freeze from 52% starting utilization of the synthesis area, so the settings give
+# the die and core, and the layout keeps them.
+proc um_box {box} { lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { um $value } }
+proc same_box {given box} {
+    if {[llength $given] != 4} { return 0 }
+    foreach value $given corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        if {![string is double -strict $value] || abs(round($value * $::unit) - $corner) > 1} { return 0 }
+    }
+    return 1
+}
+set fixed_die {0 0 227.26 227.26}
+set fixed_core {2.052 2.16 225.234 225.18}
+check {![dict exists $settings CORE_UTILIZATION]} "the outline is fixed: no CORE_UTILIZATION in the settings"
+foreach {name fixed} [list DIE_AREA $fixed_die CORE_AREA $fixed_core] {
+    set given [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
+    check {[llength $given] == 4 && [lmap value $given { expr {double($value)} }] eq [lmap value $fixed { expr {double($value)} }]} \
+        "$name is the frozen outline $fixed ($given)"
+}
+check {[same_box $fixed_die $die]} "die is the frozen outline $fixed_die um ([um_box $die])"
+check {[same_box $fixed_core $core]} "core is the frozen outline $fixed_core um ([um_box $core])"
 set aspect [expr {double([$die dx]) / [$die dy]}]
 check {abs($aspect - 1.0) <= 0.02} "die is near-square: [um [$die dx]] x [um [$die dy]] um"
 set cell_area 0

@@ -52,7 +52,7 @@ define stage_stamp
 endef
 
 FLOORPLAN_HOOKS = $(addprefix $(DCU_ROOT)/flow/,dont_use.tcl scan_replace.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl layer_rc.tcl wire_rc.tcl)
-PLACE_HOOKS = $(addprefix $(DCU_ROOT)/flow/,scan_procs.tcl scan_stitch.tcl)
+PLACE_HOOKS = $(addprefix $(DCU_ROOT)/flow/,post_global_place.tcl scan_procs.tcl scan_stitch.tcl)
 CTS_HOOKS = $(addprefix $(DCU_ROOT)/flow/,cts_prepare.tcl post_cts.tcl clock_latency.tcl port_buffers.tcl sram_clocks.tcl scan_restitch.tcl scan_procs.tcl)
 ROUTE_HOOKS = $(addprefix $(DCU_ROOT)/flow/,fill.tcl)
 FINISH_HOOKS = $(addprefix $(DCU_ROOT)/flow/,layer_rc.tcl)

@@ -338,6 +338,7 @@ Bands
 - The centre band runs west to east between the rows, about 54 um tall, and carries both crossbars, the join and decide stage and the sequencer.
 - The macro array is 178 um wide and centred, which leaves a band of about 22 um on each side. The ingress queues fill the west band and the media output queues the east band.
 - The APB registers and the zero engine sit in the south-east corner.
+- The head requests enter the centre band in front of the tag 0 and tag 1 channel, and the placer packed that patch to 60 to 74% while global route left edges one track over there (layout run 12). A 50% partial blockage over it (41.2 to 67.2 um by 96.2 to 131.1 um, found from the SRAM boxes) holds during global placement and is then taken off, since the detailed placer treats any blockage as hard.
 
 Pins
 ~~~~
@@ -368,8 +369,8 @@ Power grid and IR drop
 - M1 and M2 rails follow the standard-cell rows.
 - M5 straps (0.12 um) and M6 straps (0.288 um) run at a 5.4 um pitch over the whole core. Over each SRAM, extra M5 straps at a 2.7 um pitch connect to the SRAM's M4 supply pins.
 - M6 and M8 run in the same direction, so narrow M7 straps (0.544 um at a 10.8 um pitch) tie M6 to M8. M7 otherwise carries signals.
-- M8 and M9 carry power only, in straps of 1.6 um at a 10.8 um pitch, and the block's power pins are on M9.
-- The feeds are modelled as the parent's bumps, a VDD and a VSS pad on each rail every 50 um, given to sign-off as power sources on M9 rather than the whole strap length.
+- M8 and M9 carry power only, in straps of 2.0 um at a 6.0 um pitch, the widest that the rules allow, and the block's power pins are on M9. Straps of 1.6 um at 10.8 um gave 3.57% of static drop on VDD in the first sign-off (layout run 8).
+- The feeds are modelled as the parent's bumps, a VDD and a VSS pad every 50 um. Each bump is a 16 um pad that touches every M9 strap of its rail beneath it, given to sign-off as a row of feed points 1.6 um apart along each such strap (585 for VDD, 495 for VSS), rather than the whole strap length. The static drop is then 0.98% on VDD and 0.96% on VSS (layout run 12).
 - Static IR drop is held to 3% a rail at SS, which is 18.9 mV of 0.63 V. Because the feeds are the parent's bumps, this share covers the drop from the bumps down.
 
 The specification's limits add 3 mW to each 256x64 view and 5 mW to each 256x128 view, on top of each view's own power of about 2.5 mW at 900 MHz. We budget the grid for about 5.5 mW a map SRAM and 7.5 mW a tag SRAM, 104 mW for the sixteen, and about 140 mW in all with the logic. That is about 220 mA a rail at 0.63 V. These figures are estimates until a run with the workload's activity.
@@ -387,20 +388,22 @@ The tree must reach all 16 SRAM clock pins across the array and match the neighb
 
 Our own scripts measure the insertion delay at each flop and SRAM clock pin against the window, and the skew. The hand-off puts the testbench's measured latency to each bank beside the routed insertion delays.
 
-The tree as built so far:
+The tree as built:
 
-- The tree uses LVT buffers from BUFx4 to BUFx16f with a BUFx24 root and no inverters, and it is built for 40 ps of skew. The clock gates are swapped to LVT, and clock wires are estimated on M5.
-- Buffer stages between the ``clk`` port and the root bring the registers' mean insertion delay to 330 ps as estimated after the tree. The estimate reads about 14 ps above the extracted delay, so this aims at about 316 ps routed.
-- The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own BUFx6f, fed from the register tree net that brings its pin about 20 ps ahead of the registers of the nearest ungated leaf. The SRAMs need 50 ps of hold on their write data, and clocking them slightly early cut the hold buffers after the tree from 6,168 to 3,504.
+- The tree uses LVT buffers from BUFx4 to BUFx16f with a BUFx24 root and no inverters, and it is built for 40 ps of skew. The clock gates are swapped to LVT, and clock wires are estimated on M5, where they route.
+- The tree builder has no latency target of its own, so buffer stages between each clock port and its root bring the mean insertion delay of that clock's registers to about 330 ps as estimated after the tree, which routes to about 325 ps. ``pclk`` gets the same window as ``clk``, since the APB master's registers are neighbours clocked at 350 ps too. Its tree was about 130 ps before, and the APB outputs then missed hold by 115 ps against such a neighbour (layout run 12).
+- The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own buffer, fed from the register tree net and sized so that its pin is clocked about 20 ps ahead of the registers of the nearest ungated leaf. The SRAMs need 50 ps of hold on their write data, and clocking them slightly early cut the hold buffers after the tree from 6,168 to 3,504.
+- The scan chains are stitched again along the built tree, so that neighbours in a chain share a leaf. That took the hold buffers on scan links from about 7,700 to 44.
 
-The routed figures at SS, nominal delays, are those of layout run 6/7 (RTL of about 06:34):
+The routed figures at SS, nominal delays, midway between early and late as sign-off takes a clock arrival, are those of layout run 13 (frozen RTL):
 
 ============================== ==================================== ==============
-item                           layout run 6/7                       limit
+item                           layout run 13                        limit
 ============================== ==================================== ==============
-insertion delay, registers     303.1 to 334.5 ps, mean 318.2 ps     270 to 350 ps
-insertion delay, SRAM pins     274.2 to 308.9 ps, mean 296.2 ps     270 to 350 ps
-skew, all clock pins           60.3 ps (registers alone 31.4 ps)    80 ps
+``clk`` registers              316.8 to 342.6 ps, mean 330.5 ps     270 to 350 ps
+``clk`` SRAM clock pins        300.4 to 315.6 ps, mean 307.9 ps     270 to 350 ps
+``pclk`` registers             319.7 to 326.2 ps, mean 324.3 ps     270 to 350 ps
+skew ``clk``, ``pclk``         42.1 ps, 6.5 ps                      80 ps
 ============================== ==================================== ==============
 
 Sizes and margins
@@ -422,6 +425,13 @@ core at 52%                   49,187     about 222 um a side
 ============================= ========== ==============================================
 
 The floorplan step reads a slightly larger instance area than synthesis reports (25,927 um² against 25,585 um² in layout run 8), and at 52% it makes a core of 223.2 x 223.0 um inside a margin of about 2 um. The die of placement run 5 is therefore 227.26 um square, and it replaces the placeholder of about 230 um that the plan kept before the first synthesis. The flow derives the outline again from each new netlist, so it moves by a fraction of a micron with the RTL until the RTL is frozen. The macro array needs 178 um of the core's width, six columns of 16.72 um and three channels of 26 um. After placement the cells and SRAMs take 27,707 um², 56% of the core, and the routed layout of layout run 6/7 is at 57%.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 72e6de9 of 21 December, the last change being the packed delay-line and count arrays that sign-off's register matching needed. A later RTL change needs a reason from a report, a review or a failing test, and gets the same review as the plan.
+
+The outline is fixed with it. Synthesis of the frozen RTL gives 25,577 um² (56,005 cells), of which 16,854 um² are SRAMs, and the floorplan step, which reads the cells' layout area, makes a core of 223.18 x 223.02 um at 52% inside a margin of about 2 um. The die is 227.26 um square, 51,647 um², and the sign-off configuration holds ``die_area_um2`` to it as a goal.
 
 Stage budgets
 ~~~~~~~~~~~~~

@@ -20,8 +20,11 @@ C3  06:34 clock tree     +33.4    0     +7.0      n/a       n/a +2,077 hold  clo
 5   06:34 detailed route n/a      n/a   n/a       0         4   n/a          routing.rst
 6   06:34 final          +97.6    0     +8.5      0         0   11,189 um²   routing.rst
 8   07:23 final          +24.7    0     +5.6      0         0   11,147 um²   signoff_run8.rst
-9   07:23 final          +118.7   0     +6.1      0         0   11,127 um²   signoff_run8.rst
-10  07:23 final          +42.8    0     +7.2      0         0   11,098 um²
+9   07:23 final          +118.7   0     +6.1      0         0   11,127 um²   closure.rst
+10  07:23 final          +42.8    0     +7.2      0         0   11,098 um²   closure.rst
+11  08:39 placement      n/a      n/a   n/a       n/a       n/a n/a          closure.rst
+12  08:39 final          +60.2    0     +6.7      8         0   11,091 um²   closure.rst
+13  08:39 final          +92.2    0     +8.1      0         0   11,135 um²   closure.rst
 === ===== ============== ======== ===== ========= ========= === ============ ================
 
 Run 7 repeated run 6 with the SRAM clock nets renamed and is not listed. C0 used the stock tree and

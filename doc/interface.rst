@@ -201,7 +201,7 @@ CTRL
   ``media_clean`` declares that the media holds no data, so that the next initialisation writes every page FREE instead of ZEROING. Hardware clears it in the cycle in which the end of an initialisation reaches the APB side and ``STATUS.core_ready`` rises. ``irq_enable`` enables ``apb_irq``.
 
 STATUS
-  The fields are the core's levels as synchronized into ``pclk``, so they lag the core by up to three ``pclk`` cycles. ``core_ready`` is the exception when the core is reset. It reads 0 from the first ``pclk`` edge after ``rst_n`` falls, and reads 1 again only once the end of initialisation has crossed to the APB side. A ``rst_n`` pulse of any length, also one shorter than a ``clk`` period, cannot leave it at 1. ``cmd_busy`` is 1 from the cycle after a CMD write until the command has ended on both sides. ``count_error`` stays set until a core reset.
+  The fields are the core's levels as synchronized into ``pclk``, so they lag the core by up to three ``pclk`` cycles. ``core_ready`` is the exception when the core is reset. It reads 0 from the first ``pclk`` edge after ``rst_n`` falls, and reads 1 again only once the end of initialisation has crossed to the APB side. A ``rst_n`` pulse of any length, also one shorter than a ``clk`` period, cannot leave it at 1. Like every register, STATUS is read at the edge that ends the setup phase, so a read whose setup ended before ``rst_n`` fell returns the value of that edge, ``core_ready`` 1 included. ``cmd_busy`` is 1 from the cycle after a CMD write until the command has ended on both sides. ``count_error`` stays set until a core reset.
 
 IRQ
   ``cmd_done`` is set when a command ends, an aborted one included. ``count_error`` seen is set when the APB side sees ``STATUS.count_error`` rise, also the first time after an APB reset. Writing 1 clears a bit. ``apb_irq`` is ``irq_enable`` and any IRQ bit set, registered, so it follows one ``pclk`` cycle later.
@@ -250,6 +250,7 @@ Commands against zero fill and each other
 - A grant of a page that is being zero-filled fails for that page and counts in ``RESULT.pages``. If the page turns FREE while the grant runs, whether it is granted or counted as failed is free, and ``RESULT.pages`` shows which.
 - A release does not mark a page that is ZEROING.
 - A release that ends while the zero engine scans makes the engine scan once more, so no ZEROING page is missed.
+- A command's walk over the map ends only once the map command bus has been idle for 8 cycles, and the zero engine's scan reads use the same bus. A command given while the engine scans the map therefore ends only after the scan, which takes about 14,000 cycles when the banks are idle. The command's effect and result are as without the scan.
 - Commands run one at a time. A CMD write while ``STATUS.cmd_busy`` is 1, such as a grant during a release, ends with ``apb_slverr`` and changes nothing.
 
 Resets

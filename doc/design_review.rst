@@ -108,8 +108,8 @@ Second review
    * - 4
      - Clock tree window against the neighbours. A tree of 150 ps meets the plan's bound of 350 ps and the port budgets, which count from the mean arrival. Against neighbours clocked at 350 ps, head inputs then arrive 200 ps later than budgeted, and the media outputs reach the neighbour's registers 200 ps sooner than its hold check assumes.
      - medium
-     - Every flop and SRAM clock pin has an insertion delay between 270 and 350 ps at SS. Our own scripts check that window and time every port path against the neighbours' 350 ps latency.
-     - our clock tree window and port checks on the routed tree
+     - Every flop and SRAM clock pin, of ``clk`` and of ``pclk``, has an insertion delay between 270 and 350 ps at SS. Our own scripts check that window for each clock and time every port path against the neighbours' 350 ps latency, scaled for each corner. The check first found the APB outputs short of hold by 115 ps, with a ``pclk`` tree of 130 ps, and ``pclk`` was brought into the window (layout run 13).
+     - ``make clock-report``, ``make check-ports``
    * - 5
      - Late victim write-back against zero fill. Head 2's miss evicts head 0's dirty line X of page P, and the media side completes the request as soon as it takes it. The release's final drain ends, P is zero-filled, and the write-back of X, still queued in the media controller, lands afterwards.
      - high

@@ -7,9 +7,9 @@ of SS and FF. Placement runs use ideal clocks. Area is the standard-cell area wi
 cell count where the run stopped before that was reported. Records of the runs that decided something are
 in the files named in the last column.
 
-=== ===== ============== ======== ===== ========= ========= === ============ ================
+=== ===== ============== ======== ===== ========= ========= === ============ =================
 run RTL   stage reached  WNS (ps) TNS   hold (ps) overflow  DRC area         record
-=== ===== ============== ======== ===== ========= ========= === ============ ================
+=== ===== ============== ======== ===== ========= ========= === ============ =================
 P2  05:52 placement      -14.2    -18.7 +12.8     0 (trial) n/a 57,567 cells placement.rst
 P3  06:10 placement      +82.5    0     +24.4     0 (trial) n/a 56,131 cells placement.rst
 P5  06:25 placement      +61.2    0     +15.4     0 (trial) n/a 56,054 cells placement.rst
@@ -25,7 +25,8 @@ C3  06:34 clock tree     +33.4    0     +7.0      n/a       n/a +2,077 hold  clo
 11  08:39 placement      n/a      n/a   n/a       n/a       n/a n/a          closure.rst
 12  08:39 final          +60.2    0     +6.7      8         0   11,091 um²   closure.rst
 13  08:39 final          +92.2    0     +8.1      0         0   11,135 um²   closure.rst
-=== ===== ============== ======== ===== ========= ========= === ============ ================
+14  08:39 sign-off       +92.2    0     +8.1      0         0   11,135 um²   signoff_final.rst
+=== ===== ============== ======== ===== ========= ========= === ============ =================
 
 Run 7 repeated run 6 with the SRAM clock nets renamed and is not listed. C0 used the stock tree and
 repair stopped at the resizer's buffer limit with hold still short of its margin.

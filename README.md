@@ -1,0 +1,57 @@
+# DCU
+
+The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 at 900 MHz, with 56,000 cells and 16 SRAM macros, taken from RTL to GDS.
+
+![Routed layout of the DCU, layout run 14](runs/pictures/routed_small.png)
+
+## Targets and results
+
+The figures come from the whole sign-off run on layout run 14 (commit 9c3e260, RTL frozen at 72e6de9), recorded in `runs/signoff_final.rst` and `runs/signoff.csv`, unless the row names another source. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at TT and FF.
+
+| target | required | measured | source |
+|---|---|---|---|
+| core clock `clk` | 1111 ps, setup uncertainty 35 ps | setup slack +94.7 ps (func), +153.2 ps (shift) | sign-off `slack` |
+| hold, uncertainty 10 ps | no negative slack at SS and FF | +31.7 ps SS, +7.8 ps FF | sign-off `slack` |
+| APB clock `pclk`, scan shift | 10 ns | met in both modes | sign-off `slack` |
+| clock insertion delay, every flop and SRAM clock pin | at most 350 ps (our window 270 to 350 ps) | `clk` 300.4 to 342.6 ps, `pclk` 319.7 to 326.2 ps | `make clock-report` |
+| clock skew | within 80 ps | 42.1 ps `clk`, 6.5 ps `pclk` (own script); 28.4 ps (sign-off) | `make clock-report`, sign-off `clocks` |
+| port budgets: head 400/450 ps, media and zero 500/550 ps, APB 4 ns | met from the mean clock arrival | met; port registers within 12.9 ps of the mean | sign-off `sdc`, `slack`, `clocks` |
+| ports against neighbours clocked at 350 ps | met at SS and FF | met; worst hold +13.7 ps (APB outputs, FF) | `make check-ports` |
+| cells | about 50,000, at most 100,000 | 56,005 after synthesis, 64,767 placed | sign-off `size`, `placement` |
+| outline | near-square, 52% starting utilization | die 227.26 um square, core 223.18 x 223.02 um; 56.7% when routed | sign-off `placement`, goal `die_area_um2` |
+| routing layers | signals M1 to M7, M8 and M9 power only | met; no router violation, no global-route overflow | sign-off `routing`, run 14 |
+| DRC, LVS | no error beyond a stock block's | 0 violations; LVS passes | sign-off `drc`, `lvs` |
+| static IR drop | within 3% a rail | VDD 0.98%, VSS 0.96% | sign-off `ir` |
+| SLVT share | at most 25% of cells | 2.9% | `make check-vt` |
+| lookups a cycle, conflict-free workload | at least 3.99 | 4.000 | bench `workload` |
+| lookup latency, every bank | at most 7 cycles | 7 at each of the 16 banks | bench `latency`, `make check-latency` |
+| coverage | 90% of lines and branches | 99.0% lines, 98.0% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
+
+## Status
+
+Closed:
+- The whole sign-off gave SIGNOFF PASS on layout run 14, and every own check passed on it: the clock window and skew, floorplan and scan, Vt mix, scan shift through every chain, the port check against 350 ps neighbours, the four-state reset simulation, and the latency to each bank beside its insertion delays.
+- Specification, interface and design review, with both reviews' cases resolved (`doc/`).
+- Two Murphi models of the release protocol and the map update pipeline (`make model`).
+- RTL of every unit at full size, frozen at commit 72e6de9, with the outline fixed at 227.26 um square.
+- The self-checking testbench with its reference model, 11 runs.
+- Scan with 8 chains, the clock tree, the power grid, routing and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes).
+
+Open:
+- The sign-off ran on the layout built in the working tree from the committed sources. `make signoff` from a clean checkout has not been run.
+- With `--seed 3` the bench catches 25 of 30 mutants, one short of the bar. The default draw, which sign-off uses, catches 28.
+- Commands given while the zero engine scans the map wait for the scan to end, about 14,000 cycles. The interface states it, and it is a performance weakness.
+- The outline goal on `die_area_um2` stands in our own sign-off configuration, not yet in the specification's locked limits.
+
+## Tools
+
+`signoff`, the machine's sign-off command, is a tool the project needs: only its SIGNOFF PASS signs the block off. The flow also needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator and KLayout, and `make model` needs Rumur. The team's own tools for synthesis, layout, simulation and equivalence, with their versions and the steps that they run, are described in `tools/README.rst`.
+
+## Use
+
+- `make` builds the netlist, the layout to GDS, the hand-off views and the pictures in `build/`.
+- `make bench` runs the testbench, `make model` the Murphi models, and `make signoff` rebuilds the level and runs the whole sign-off and our own checks.
+- `.ci/run` is the landing check: the function sign-off with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off and the floorplan check.
+
+The specification, interface, integration notes and design review are in `doc/`, and the record of each run that decided something is in `runs/`.

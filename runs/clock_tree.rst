@@ -46,5 +46,6 @@ After run 8 the hold cells sit on flop D pins (1,180, of which 437 in the ingres
 input buffers, whose -min 0 counts from the mean arrival while the queue entries sit behind clock gates)
 and on SRAM write data (1,341, the SRAMs' 50 ps hold). Scan links take 44.
 
-Not checked here: the window and skew are the flow's own report at nominal SS with the flow's extraction;
-the own check on the sign-off extraction is in ``own_checks.rst``.
+Not checked here: these figures are the flow's own report at nominal SS on the flow's extraction. The
+window and skew of the final layout are in ``signoff_final.rst``, and how the check fails on a bad input in
+``own_checks.rst``.

@@ -62,7 +62,9 @@ tag 7 7       313.1           316.8 to 341.0
 ===== ======= =============== =====================
 
 Not run or not judged: ``make signoff`` from a clean checkout was not run; this sign-off read the layout
-built in the working tree from the committed sources. drc read 106 of 529 windows, as the command does on a
+built in the working tree from the committed sources. ``make finish handoff`` in a fresh clone of commit
+ab68382, on the same 8 pinned threads, gave the same synthesized netlist and final DEF byte for byte, and a
+GDS that differs only in its timestamps. drc read 106 of 529 windows, as the command does on a
 die of this size. The SRAMs are black boxes in lvs and drc. Timing through the SRAMs, power and IR drop rest
 on their typical-only views and are estimates. With ``--seed 3`` the bench catches 25 of 30 mutants, one
 short of the bar, and the default draw that sign-off uses catches 28.

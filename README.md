@@ -39,7 +39,7 @@ Closed:
 - Scan with 8 chains, the clock tree, the power grid, routing and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes).
 
 Open:
-- The sign-off ran on the layout built in the working tree from the committed sources. `make signoff` from a clean checkout has not been run.
+- The sign-off ran on the layout built in the working tree from the committed sources. `make signoff` from a clean checkout has not been run, but `make finish handoff` in a fresh clone of commit ab68382 gave the same synthesized netlist and final DEF byte for byte, and a GDS that differs only in its timestamps.
 - With `--seed 3` the bench catches 25 of 30 mutants, one short of the bar. The default draw, which sign-off uses, catches 28.
 - Commands given while the zero engine scans the map wait for the scan to end, about 14,000 cycles. The interface states it, and it is a performance weakness.
 - The outline goal on `die_area_um2` stands in our own sign-off configuration, not yet in the specification's locked limits.

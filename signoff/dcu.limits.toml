@@ -73,3 +73,9 @@ min = 3.99
 [[goal]]
 figure = "bench_max_lookup_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 52% starting utilization of the frozen RTL, 227.26 um square
+[[goal]]
+figure = "die_area_um2"
+min = 51646
+max = 51648

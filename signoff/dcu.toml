@@ -87,8 +87,3 @@ scheme = "qualified"
 from = ["apb_regs.hold_page", "apb_regs.hold_op", "apb_regs.hold_head", "apb_regs.hold_count", "apb_regs.result_hold_pages", "apb_regs.result_hold_error"]
 reason = "command and result words are held still while the handshake's synchronized request or done level is up, and the other side loads them only behind that level"
 
-# The outline fixed at RTL freeze: 227.26 um square, from 52% starting utilization of the frozen RTL
-[[goal]]
-figure = "die_area_um2"
-min = 51646
-max = 51648

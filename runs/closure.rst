@@ -26,7 +26,7 @@ Run 11 and 12: register matching and the frozen RTL
 
 Sign-off's ``rtl`` check on run 8 found 2,570 of 16,938 registers whose next states differ from the RTL.
 They were the two-dimensional unpacked arrays of the response crossbar's delay line and the sequencer's
-drain counts, and all that they feed. eqcheck proved the placed netlist equal to the RTL with registers
+drain counts, and all that they feed. The equivalence checker proved the placed netlist equal to the RTL with registers
 matched freely, and two synthesis settings changed nothing, so the cause was register naming: sign-off's
 reading of the RTL took those arrays as memories. The RTL now packs them (commit 72e6de9, the RTL freeze),
 and ``rtl`` passes (5 of 52,903 points rest on 20,000 random cycles).

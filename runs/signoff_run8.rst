@@ -35,7 +35,7 @@ Diagnosis and what followed
   worst pins are the map SRAMs between two bump columns. The next run lands each bump as a 16 um pad on
   every M9 strap of its rail beneath it, and widens the M8 and M9 straps to 2.0 um at a 6.0 um pitch.
 - rtl: the final netlist equals the synthesized one (equiv passes), the bench behaves the same on the
-  RTL and both netlists, and eqcheck proves the placed netlist of the same RTL equal to the RTL (with
+  RTL and both netlists, and the equivalence checker proves the placed netlist of the same RTL equal to the RTL (with
   registers matched freely). The registers that differ are the response crossbar's delay line and media
   queues and the sequencer's drain flags, which sign-off matches one to one against its own reading of
   the RTL.

@@ -1,5 +1,5 @@
 # EQUIVALENCE OF THE PLACED NETLIST
-$(if $(FLOW_RESULTS),,$(error tools/eqcheck.mk needs tools/flow.mk included first))
+$(if $(FLOW_RESULTS),,$(error tools/equivalence.mk needs tools/flow.mk included first))
 
 # eqcheck refuses a path through a symbolic link (build/ is one) and inputs in its own folder, so it runs in the
 # resolved work folder with its inputs one level below.

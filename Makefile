@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff
 include tools/flow.mk
 include tb/bench.mk
 include model/model.mk
--include tools/eqcheck.mk
+include tools/equivalence.mk
 include scripts/owncheck.mk
 include tools/owncheck.mk
 

@@ -55,6 +55,7 @@ FLOORPLAN_HOOKS = $(addprefix $(DCU_ROOT)/flow/,dont_use.tcl scan_replace.tcl ma
 PLACE_HOOKS = $(addprefix $(DCU_ROOT)/flow/,post_global_place.tcl scan_procs.tcl scan_stitch.tcl)
 CTS_HOOKS = $(addprefix $(DCU_ROOT)/flow/,cts_prepare.tcl post_cts.tcl clock_latency.tcl port_buffers.tcl sram_clocks.tcl scan_restitch.tcl scan_procs.tcl)
 ROUTE_HOOKS = $(addprefix $(DCU_ROOT)/flow/,fill.tcl)
+ECO_HOOKS = $(addprefix $(DCU_ROOT)/flow/,eco.tcl wire_rc.tcl)
 FINISH_HOOKS = $(addprefix $(DCU_ROOT)/flow/,layer_rc.tcl)
 
 $(STAMPS)/synth: FORCE
@@ -75,7 +76,10 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 $(STAMPS)/route: $(STAMPS)/grt FORCE
 	$(call stage_stamp,5_2_route.odb,cat $(ROUTE_HOOKS); $(call config_section,DETAILED ROUTING))
 
-$(STAMPS)/finish: $(STAMPS)/route FORCE
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	$(call stage_stamp,5_4_eco.odb,cat $(ECO_HOOKS) $(DCU_ROOT)/constraints/*.sdc; echo '$(DONT_USE) $(ECO_SETUP_ARGS) $(ECO_HOLD_ARGS)')
+
+$(STAMPS)/finish: $(STAMPS)/eco FORCE
 	$(call stage_stamp,6_1_fill.odb 6_1_merged.gds,cat $(FINISH_HOOKS); $(call config_section,FINISHING))
 
 # SYNTHESIS
@@ -112,8 +116,41 @@ grt: $(STAMPS)/grt
 route: $(STAMPS)/route
 	cd $(DCU_ROOT) && $(LAYOUT) route
 
-finish: $(STAMPS)/finish
+finish: $(STAMPS)/finish $(FLOW_RESULTS)/5_4_eco.odb
 	cd $(DCU_ROOT) && $(LAYOUT) finish
+
+# POST-ROUTE ECO
+# The flow's route stage ends in 5_3_fillcell.odb and copies it to 5_route.odb, which the finishing stage
+# reads. The ECO reads the first and writes 5_4_eco.odb, which replaces 5_route.odb only where the two
+# differ, so an ECO that finds nothing to repair leaves the finishing stage and the layout as they were.
+.PHONY: eco eco-case
+
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(STAMPS)/route FORCE
+	cd $(DCU_ROOT) && $(LAYOUT) $@
+
+# laypnr's repair moves neighbours, rebuilds logic and pads ends that meet hold unless told not to.
+ECO_SETUP_ARGS = -skip_remap -skip_cell_moves -skip_placing_again
+ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+	cd $(DCU_ROOT) && DCU_ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" DCU_ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
+		$(LAYOUT) run RUN_SCRIPT=$(DCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+		|| (tail -30 $(FLOW_LOGS)/5_4_eco.log; exit 1)
+	touch $@
+	cat $(FLOW_REPORTS)/5_4_eco.txt
+	cmp -s $@ $(FLOW_RESULTS)/5_route.odb || cp $@ $(FLOW_RESULTS)/5_route.odb
+
+# Test cases of the ECO in tests/cases: a routed layout damaged on purpose, on a copy, never the flow's own
+ECO_CASE ?= eco_hold_buffer
+
+eco-case:
+	test "$(realpath $(FLOW_WORK))" != "$(realpath $(DCU_ROOT)/build/flow)"
+	cd $(DCU_ROOT) && $(LAYOUT) $(FLOW_RESULTS)/5_3_fillcell.odb
+	cd $(DCU_ROOT) && $(LAYOUT) run RUN_SCRIPT=$(DCU_ROOT)/tests/cases/$(ECO_CASE).tcl RUN_LOG_NAME_STEM=5_3_$(ECO_CASE) > /dev/null \
+		|| (tail -30 $(FLOW_LOGS)/5_3_$(ECO_CASE).log; exit 1)
+	grep -E '^(before|after) ' $(FLOW_LOGS)/5_3_$(ECO_CASE).log
 
 # OpenROAD and signoff read the layout as DEF
 place-def: $(FLOW_WORK)/dcu_placed.def
@@ -217,8 +254,19 @@ $(HANDOFF)/dcu_func.sdc $(HANDOFF)/dcu_shift.sdc: $(HANDOFF)/dcu_%.sdc: $(FLOW_R
 	cd $(DCU_ROOT) && DCU_ODB=$< DCU_VIEW=sdc DCU_MODE=$* DCU_CORNER=SS DCU_HANDOFF=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
 		$(LAYPNR) $(DCU_ROOT)/flow/write_views.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF)/sdc_$*.log; exit 1)
 
+# laypnr times the inputs of a gate that carry one signal as switching together, and sign-off's timer does not.
+# At SS that moved the model's arcs by up to 45 ps from sign-off's flat timing, so the model is written without it.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcu_$(corner).lib): $(HANDOFF)/dcu_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(DCU_ROOT)/flow/write_views.tcl
 	mkdir -p $(HANDOFF)
+	printf 'set_joint_inputs 0\nsource $(DCU_ROOT)/flow/write_views.tcl\n' > $(HANDOFF)/model_$*.tcl
 	cd $(DCU_ROOT) && DCU_ODB=$< DCU_SPEF=$(FLOW_RESULTS)/6_final.spef DCU_VIEW=model DCU_CORNER=$* DCU_HANDOFF=$(HANDOFF) \
-		DCU_TIMING_MODEL=1 FLOW_HOME=$(FLOW_HOME) $(LAYPNR) $(DCU_ROOT)/flow/write_views.tcl > $(HANDOFF)/model_$*.log 2>&1 \
+		DCU_TIMING_MODEL=1 FLOW_HOME=$(FLOW_HOME) $(LAYPNR) $(HANDOFF)/model_$*.tcl > $(HANDOFF)/model_$*.log 2>&1 \
 		|| (tail -20 $(HANDOFF)/model_$*.log; exit 1)
+
+# Committed copies of the views, which sign-off compares with a new build
+VIEWS = dcu.lef $(foreach corner,$(HANDOFF_CORNERS),dcu_$(corner).lib) dcu_func.sdc dcu_shift.sdc
+
+.PHONY: views
+views: $(addprefix $(HANDOFF)/,$(VIEWS))
+	mkdir -p $(DCU_ROOT)/views
+	cp $^ $(DCU_ROOT)/views/

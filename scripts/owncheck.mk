@@ -23,7 +23,7 @@ endef
 
 .PHONY: owncheck check-vt check-scan check-latency check-ports
 
-owncheck: check-vt check-scan check-latency check-ports
+owncheck: check-vt check-scan check-latency check-ports check-model
 
 # VT MIX
 check-vt:
@@ -96,5 +96,22 @@ check-ports:
 	  status=0; DCU_ARRIVAL_FILE=$(OWNCHECK_DIR)/ports/arrival_SS.txt DCU_CORNER=$$corner DCU_DEF=$(OWNCHECK_DEF) \
 	    DCU_SPEF=$(OWNCHECK_SPEF) $(OWNCHECK_OPENROAD) scripts/check_ports.tcl > $(OWNCHECK_DIR)/ports/ports_$$corner.txt 2>&1 || status=1; \
 	  $(call owncheck_verdict,$(OWNCHECK_DIR)/ports/ports_$$corner.txt,check-ports $$corner) || failed=1; \
+	done; \
+	[ -z "$$failed" ]
+
+# PORT TIMING MODEL AGAINST FLAT TIMING
+# One run a corner, with only that corner's cells loaded. OWNCHECK_VIEWS names the folder of the models.
+OWNCHECK_VIEWS ?= build/handoff
+OWNCHECK_MODEL_CORNERS ?= SS FF
+OWNCHECK_STA = FLOW_HOME=$(FLOW_HOME) taskset -c $(OWNCHECK_CPUS) sta -threads $(OWNCHECK_THREADS) -exit -no_init -no_splash
+
+.PHONY: check-model
+check-model:
+	mkdir -p $(OWNCHECK_DIR)/model
+	@for corner in $(OWNCHECK_MODEL_CORNERS); do \
+	  status=0; DCU_CORNER=$$corner DCU_MODEL=$(OWNCHECK_VIEWS)/dcu_$$corner.lib DCU_NETLIST=$(OWNCHECK_NETLIST) DCU_SPEF=$(OWNCHECK_SPEF) \
+	    DCU_MODEL_REPORT=$(OWNCHECK_DIR)/model/arcs_$$corner.txt $(OWNCHECK_STA) scripts/check_timing_model.tcl \
+	    > $(OWNCHECK_DIR)/model/model_$$corner.txt 2>&1 || status=1; \
+	  $(call owncheck_verdict,$(OWNCHECK_DIR)/model/model_$$corner.txt,check-model $$corner) || failed=1; \
 	done; \
 	[ -z "$$failed" ]

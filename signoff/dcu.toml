@@ -87,3 +87,29 @@ scheme = "qualified"
 from = ["apb_regs.hold_page", "apb_regs.hold_op", "apb_regs.hold_head", "apb_regs.hold_count", "apb_regs.result_hold_pages", "apb_regs.result_hold_error"]
 reason = "command and result words are held still while the handshake's synchronized request or done level is up, and the other side loads them only behind that level"
 
+
+# HAND-OFF VIEWS
+# make views copies the views that make handoff writes; each must equal a new build from the same layout
+[[rebuilt]]
+committed = "views/dcu.lef"
+built = "build/handoff/dcu.lef"
+
+[[rebuilt]]
+committed = "views/dcu_SS.lib"
+built = "build/handoff/dcu_SS.lib"
+
+[[rebuilt]]
+committed = "views/dcu_TT.lib"
+built = "build/handoff/dcu_TT.lib"
+
+[[rebuilt]]
+committed = "views/dcu_FF.lib"
+built = "build/handoff/dcu_FF.lib"
+
+[[rebuilt]]
+committed = "views/dcu_func.sdc"
+built = "build/handoff/dcu_func.sdc"
+
+[[rebuilt]]
+committed = "views/dcu_shift.sdc"
+built = "build/handoff/dcu_shift.sdc"

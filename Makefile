@@ -11,8 +11,9 @@ include model/model.mk
 include tools/equivalence.mk
 include scripts/owncheck.mk
 include tools/owncheck.mk
+include scripts/reports.mk
 
-.PHONY: all ci ci-function ci-place ci-early ci-floorplan signoff signoff-function
+.PHONY: all ci ci-function ci-place ci-early ci-floorplan check-place signoff signoff-function release
 
 # LAYOUT TO GDS AND THE HAND-OFF VIEWS
 all: finish handoff pictures
@@ -33,16 +34,30 @@ ci-place: place place-def
 	DCU_DEF=build/flow/dcu_placed.def DCU_SDC=constraints/dcu_func.sdc DCU_SCAN_EN_FREE=0 FLOW_HOME=$(FLOW_HOME) \
 		taskset -c $(CPUS) openroad -exit -no_init scripts/check_place.tcl
 
+# The same check on a placed DEF and constraints that are already there, without placing again
+PLACE_CHECK_DEF ?= build/flow/dcu_placed.def
+PLACE_CHECK_SDC ?= constraints/dcu_func.sdc
+check-place:
+	DCU_DEF=$(PLACE_CHECK_DEF) DCU_SDC=$(PLACE_CHECK_SDC) DCU_SCAN_EN_FREE=0 FLOW_HOME=$(FLOW_HOME) \
+		taskset -c $(CPUS) openroad -exit -no_init scripts/check_place.tcl
+
 # SIGN-OFF
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # The level is rebuilt from its sources to GDS, then the sign-off command and the project's own checks run.
 # Each check runs even when an earlier one fails, and any failure fails the target.
-signoff: finish handoff
+# SIGNOFF_FLAGS passes more options to the command, such as --record.
+SIGNOFF_FLAGS ?=
+
+signoff: finish handoff place-def
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/dcu || status=1; \
-	for check in check-floorplan clock-report owncheck check-reset-x check-scan-four-state; do \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dcu || status=1; \
+	for check in check-floorplan clock-report owncheck check-reset-x check-scan-four-state path-report exception-report; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# The release bars on the same build: nothing may stand open
+release: signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release

@@ -306,6 +306,112 @@ Clock gates
 
 Clock gates are ICG cells behind ``dcu_clock_gate``, at the ingress queue entries, the pending-update buffer entries and idle banks. Their test enable is ``scan_en``, so the gated flops shift in shift mode.
 
+Constraints
+-----------
+
+Each mode reads its own constraints file, which creates the clocks and holds the test controls, and then the common file with the port budgets, the resets, the crossings and the derates. Sign-off times both modes at SS, TT and FF with propagated clocks. The layout flow reads the ``func`` file with ``DCU_SCAN_EN_FREE`` set, which leaves ``scan_en`` free and gives it a port budget, so that shift paths get hold repair too.
+
+====== ======================================================= =====================================================================
+mode   files                                                   clocks and test controls
+====== ======================================================= =====================================================================
+func   ``constraints/dcu_func.sdc``, ``dcu_common.sdc``        ``clk`` 1111 ps, ``pclk`` 10 ns, ``scan_en`` 0, ``test_mode`` 0
+shift  ``constraints/dcu_shift.sdc``, ``dcu_common.sdc``       ``clk`` and ``pclk`` 10 ns, ``scan_en`` 1, ``test_mode`` 1
+====== ======================================================= =====================================================================
+
+The common file gives every port its budget from the mean clock arrival at the port registers (head inputs 400 ps and outputs 450 ps, media and zero-fill inputs 500 ps and outputs 550 ps, APB 4 ns each way, scan ports a fifth of their clock's period), a BUFx2 driver on every input and 4 fF on every output. It derates cells and nets by 5% early and late, and the SRAMs' cells by 10%.
+
+Exceptions
+~~~~~~~~~~
+
+The constraints hold 13 exceptions. No path exception cuts a setup path. Every path that a ``set_max_delay`` names keeps a bound of at most one period of the clock it ends on, counted from the pin without clock latency, and only hold checks are dropped, on the two reset inputs and between the two clocks. The four case analyses define the modes.
+
+Endpoints are counted at SS on layout run 14 by our own script (``make exception-report``). For each exception we take every timed path, setup and hold, that starts and ends where its ``-from`` and ``-to`` say, with the hold false paths taken off while counting, and count the distinct endpoints of those paths. The counts equal sign-off's own, line by line and mode by mode. Column "bound" gives, for a ``set_max_delay``, the endpoints whose worst named path is held to that exception's own value and not to a more specific one. Line numbers are those of ``dcu_common.sdc`` unless the line names its file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 28 12 28
+
+   * - mode
+     - constraint
+     - reason
+     - endpoints func / shift (bound)
+     - proof or assertion
+   * - func
+     - ``dcu_func.sdc:15`` ``set_case_analysis 0 [get_ports scan_en]``
+     - functional mode, no flop takes its scan input
+     - none counted
+     - mode setting
+   * - func
+     - ``dcu_func.sdc:18`` ``set_case_analysis 0 [get_ports test_mode]``
+     - functional mode, the reset synchronizers stay in the reset path
+     - none counted
+     - mode setting
+   * - shift
+     - ``dcu_shift.sdc:12`` ``set_case_analysis 1 [get_ports scan_en]``
+     - every scan flop takes its scan input
+     - none counted
+     - mode setting
+   * - shift
+     - ``dcu_shift.sdc:14`` ``set_case_analysis 1 [get_ports test_mode]``
+     - the tester holds ``test_mode`` high, which takes the reset synchronizers out of the reset path
+     - none counted
+     - mode setting
+   * - both
+     - ``:70`` ``set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]``
+     - ``rst_n`` is asserted asynchronously and released through its synchronizers, so it is timed as an asynchronous input, bounded by one ``clk`` period from the pin
+     - 1,499 / 1,497 (1,382 / 1,380)
+     - inside ``clk``: testbench assertion in runs ``core_reset``, ``apb`` and ``zeroing`` (below), no formal proof
+   * - both
+     - ``:71`` ``set_false_path -hold -from [get_ports rst_n]``
+     - as line 70, without a hold check
+     - 1,499 / 1,497
+     - inside ``clk``: testbench assertion in runs ``core_reset``, ``apb`` and ``zeroing`` (below), no formal proof
+   * - both
+     - ``:73`` ``set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]``
+     - ``rst_n`` has its own synchronizer in the APB domain, whose paths get the APB period
+     - 117 / 117 (117 / 117)
+     - crossing to ``pclk``; sign-off's crossings check finds the ``pclk`` reset synchronizer
+   * - both
+     - ``:75`` ``set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]``
+     - as line 70 for ``presetn``, bounded by one ``pclk`` period
+     - 153 / 152 (153 / 152)
+     - inside ``pclk``: testbench assertion in run ``apb_reset`` (below), no formal proof
+   * - both
+     - ``:76`` ``set_false_path -hold -from [get_ports presetn]``
+     - as line 75, without a hold check
+     - 153 / 152
+     - inside ``pclk``: testbench assertion in run ``apb_reset`` (below), no formal proof
+   * - both
+     - ``:81`` ``set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]``
+     - the clocks are asynchronous, and each crossing ends in a two-flop synchronizer or carries a word that a synchronized handshake holds still, so it is bounded to one core period rather than cut
+     - 125 / 125 (25 / 25)
+     - crossing; sign-off's crossings check finds each synchronizer and held word (structure only)
+   * - both
+     - ``:82`` ``set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]``
+     - as line 81
+     - 34 / 34 (34 / 34)
+     - crossing, as line 81
+   * - both
+     - ``:83`` ``set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]``
+     - as line 81, without a hold check
+     - 125 / 125
+     - crossing, as line 81
+   * - both
+     - ``:84`` ``set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]``
+     - as line 81, without a hold check
+     - 34 / 34
+     - crossing, as line 81
+
+The counts add up to 3,739 in ``func`` and 3,733 in ``shift``, 7,472 in all, which is sign-off's figure. An endpoint is counted once for each exception that names it and once in each mode, and each ``set_max_delay`` names the same endpoints as its ``set_false_path -hold``. The distinct endpoints under any exception are 1,570 in ``func`` and 1,567 in ``shift``, of 36,032 and 36,029 timed (72,061 in all). The counts are spread as follows:
+
+- ``rst_n`` reaches 1,380 endpoints on ``clk`` (1,365 data pins, the 13 ready and valid outputs and the core synchronizer's two asynchronous clears) and 117 on ``pclk`` (82 data pins, 33 APB outputs and the clears of its synchronizer on ``pclk``), which line 73 bounds at 10 ns.
+- Line 81 names 125 ``pclk`` endpoints, but 100 of them are reached from ``clk``'s side only through ``rst_n``, whose input delay is on ``clk``, so line 73 binds them. The crossing bound itself holds 25 endpoints, the synchronizers' first stages and the result words that the handshake holds.
+- In ``func``, ``test_mode`` at 0 stops both resets at the raw input of each synchronizer's bypass mux. Those three pins count as endpoints with no capture clock, and they make the difference between the modes.
+
+The reset exceptions inside one clock rest on a structural argument and on testbench assertions, with no formal proof. Each reset is asserted through its synchronizer's asynchronous clear, so every register behind it takes the synchronized reset for at least two edges after any assertion, however short, and the edge at which a register first sees it does not matter. The release comes from the synchronizer's last stage and is an ordinary timed path, with its hold check. The testbench asserts the resets between edges and checks, in simulation without delays: every ready and valid output is low 10 ps after ``rst_n`` falls, none is high during a core reset or in the first cycles after it ends, ``STATUS.core_ready`` reads 0 until initialisation ends after ``rst_n`` pulses shorter than a ``clk`` period, ``apb_ready`` and ``apb_irq`` stay low during an APB reset, and no access completes during it. The reset four-state check (``make check-reset-x``) runs each reset alone on the RTL and on the routed netlist, also without delays. None of these exercises the bound or the hold check that the exceptions remove. Sign-off's crossings check finds the synchronizers of both resets, and it lists the resets' paths into the logic behind them (1,595 crossings of ``rst_n`` and ``presetn``) with their reason but does not verify them.
+
+Our own session times the same 36,032 endpoints as sign-off in ``func``, but only 13,391 in ``shift``. There ``scan_en`` is a constant 1, and OpenSTA, reading the kit's stock clock-gate view, then holds the gate's clock arc disabled, so the flops behind the gates lose their clock. The exception counts are not affected, since they match sign-off's in both modes, but our own timing in ``shift`` needs another view of the gate first.
+
 Floorplan
 ---------
 

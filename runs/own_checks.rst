@@ -2,43 +2,99 @@ Own checks and their failures on bad inputs
 ===========================================
 
 Each of the project's own checks prints a PASS or MISS line an item and exits non-zero on any miss, and a
-missing input, a crash or a line it cannot read fails it too. Each was run once on a bad input and failed
-there, as below. The bad inputs were copies made in the build folder and are not kept. On layout run 14
-all of them pass, as ``signoff_final.rst`` records.
+missing input, a crash or a line it cannot read fails it too. On layout run 14 all of them pass, as
+``signoff_final.rst`` records.
 
-===================================== ========================================================= =====================================================
-check                                 bad input                                                 what it printed
-===================================== ========================================================= =====================================================
-floorplan and scan, placed DEF        ``g_tag[0]``'s SRAM turned from R180 to R0                four misses: orientation, clock-pin end, facing
-                                                                                                column, and ``g_tag[1]`` no longer faced
-floorplan and scan                    the placed DEF of P3, whose chain 7 ends on a             ``MISS chain 7 does not end on a synchronizer's
-                                      synchronizer's first stage                                first stage``
-floorplan and scan                    the placed DEF of run 4, north-row SRAM pins off track    8 misses, 139 or 267 pins off track per SRAM
-floorplan and scan                    a placed DEF with a 230 um die                            2 misses: the die, and the pins on its edges
-place check (CI)                      an SDC naming ``test_mod``                                STA-0366 ``port 'test_mod' not found``, and
-                                                                                                ``test_mode`` without an input delay
-place check (CI)                      an SDC without the APB output delays                      35 output ports without an output delay
-place check (CI)                      a DEF with one cell taken off VDD                         one more supply pin off its net
-place check (CI)                      a DEF with ``g_tag[1]`` moved onto another SRAM           macros overlap, DPL-0005 and DPL-0033
-equivalence (CI)                      the placed netlist with one NOR2 made a NAND2             ``NOT-EQUIVALENT``, first difference at ``apb_irq``
-clock window and skew                 the placed database, which has no tree                    latest 19,894 ps, skew 9,265 ps
-clock window and skew                 layout run 12, whose ``pclk`` tree was 131 ps             ``MISS pclk: earliest insertion delay 131.4 ps``
-Vt mix                                a DEF with 16,304 cells set to SLVT, one flop and one     three misses: SLVT 27.5%, the flop, the buffer
-                                      clock buffer to RVT
-scan chain trace                      a netlist with one scan input cut                         chain 3 breaks after flop 1,000, 15,545 of 16,945
-                                                                                                flops on a chain
-scan chain trace                      two links swapped between chains                          chain 0 ends at ``scan_out[1]``, chain 1 at
-                                                                                                ``scan_out[0]``
-scan shift                            one flop's scan enable tied low                           chain 5: 68 of 128 bits wrong (128 in four states)
-four-state reset                      the RTL with ``out_valid``'s reset removed in the         ``media0..3_req_valid`` unknown from 42 ns
-                                      response crossbar
-latency by bank                       a bench log with bank 5 at 8 cycles, a line removed and   five misses, among them 799.6 ps at that SRAM's
-                                      one garbled, and a SPEF with 5 kOhm and 0.1 pF on map     clock pin
-                                      3's SRAM clock
-port check                            the same SPEF, which also slows ``head2_req_valid``       head input setup short by 580.1 ps
-port check                            layout run 12, ``pclk`` tree at 131 ps                    APB output hold short by 114.5 ps (SS), 88.0 ps (FF)
-Murphi models                         twelve copies, each without one rule of the design        each reports an error (``make model-mutants``)
-===================================== ========================================================= =====================================================
+Each check is also seen to fail on a bad input, and the bad inputs are kept in ``tests/cases``. A bad input
+is either a patch of a source or a script that damages one built file of layout run 14. Each one is a
+``[[fault]]`` in the FAULTS section of the sign-off configuration, so the sign-off's faults check plants it
+in a copy of the project and its build, runs the check there, and requires it to fail and print the text that
+the entry gives. The same check must pass on a clean copy first. A damage script rewrites its file inside
+the copy, so no layout is rebuilt, and it refuses to run where ``build`` is a link, as in a working
+tree. Each entry lists the built files it needs, since the copies leave out large files otherwise.
+
+We ran the set with
+
+::
+
+   OWNCHECK_CPUS=12-14 OWNCHECK_THREADS=1 CPUS=12-14 THREADS=1 taskset -c 12-14 \
+     signoff run signoff/dcu.toml --only faults -j 3 --out build/signoff/faults-dev
+
+It took 22 minutes and ended ``PASS faults 17 of 17 items passed, 1332 s``: every check passed on its
+clean copy and failed with the listed text on each bad input. The scan faults take longest, 4 to 5 minutes
+each, because every copy builds the Verilator model of its netlist again, and the place check's take about
+3 minutes each.
+
+The checks take their cores from ``OWNCHECK_CPUS`` and ``CPUS`` in the environment, so a run without
+them uses the makefiles' defaults. The place check of CI runs placement again first, so its faults call
+``make check-place``, which runs the same script on the placed DEF that is already there.
+
+Kept bad inputs
+---------------
+
+The text is what the check printed in that run.
+
+====================== ================================ ============================================ =====================================================
+check                  fault, file in tests/cases       bad input                                    what it printed
+====================== ================================ ============================================ =====================================================
+floorplan and scan,    ``turned_tag_sram``,             ``g_tag[0]``'s SRAM turned from R180 to R0   five misses: 267 pins off track, orientation,
+placed DEF             ``turned_tag_sram.sh``                                                        clock-pin end, no facing column, and ``g_tag[1]``
+                                                                                                     facing it across 25.97 um
+floorplan and scan     ``wide_die``,                    the die widened to 230 um                    2 misses: the die, and ports such as
+                       ``wide_die.sh``                                                               ``media0_cpl_epoch`` on the north edge
+floorplan and scan     ``sram_off_track``,              ``g_map[1]``'s SRAM half an M4 pitch up      ``g_map[1]``: 139 pins off their M4 tracks
+                       ``sram_off_track.sh``
+place check (CI)       ``sdc_misnamed_port``,           the functional SDC naming ``test_mod``       STA-0366 ``port 'test_mod' not found``, and
+                       ``sdc_misnamed_port.patch``                                                   ``test_mode`` without an input delay
+place check (CI)       ``sdc_apb_outputs_free``,        the APB output delays removed                35 output ports without an output delay
+                       ``sdc_apb_outputs_free.patch``
+place check (CI)       ``cell_off_supply``,             one flop's VDD pin joined to VSS             1 of 135,876 supply pins off its net, and
+                       ``cell_off_supply.sh``                                                        PSM-0039 for that pin on the VSS grid
+place check (CI)       ``overlapping_srams``,           ``g_tag[1]``'s SRAM moved onto ``g_tag[0]``  macros overlap, DPL-0005 (168) and DPL-0033
+                       ``overlapping_srams.sh``
+clock window and skew  ``clock_without_tree``,          the clock tree database replaced by the      five misses, among them ``clk`` latest
+                       ``clock_without_tree.sh``        placed one                                   20,110.2 ps and skew 11,514.9 ps
+Vt mix                 ``vt_mix_broken``,               16,259 RVT INVx1 and OA332x1 made SLVT, one  three misses: SLVT 28.0%, the flop, the buffer
+                       ``vt_mix_broken.sh``             flop and one clock buffer made RVT
+scan chain trace       ``scan_link_cut``,               flop 1,000 of chain 3 taking its scan input  chain 3 ends after 999 flops, 15,544 of 16,945
+                       ``scan_link_cut.sh``             from a tie-low cell                          flops on a chain
+scan chain trace       ``scan_links_swapped``,          the scan inputs of flop 1,000 of chains 0    chain 0 ends at ``scan_out[1]``, chain 1 at
+                       ``scan_links_swapped.sh``        and 1 swapped                                ``scan_out[0]``
+scan shift             ``scan_enable_low``,             one chain-5 flop's scan enable tied low      the trace passes, then chain 5: 67 of 128 bits
+                       ``scan_enable_low.sh``                                                        wrong
+scan shift in four     ``scan_enable_low_four_state``,  the same netlist                             chain 5: 128 of 128 bits wrong
+states                 ``scan_enable_low.sh``
+four-state reset       ``valid_without_reset``,         ``out_valid``'s reset removed in the         ``media0..3_req_valid`` unknown from 42 ns,
+                       ``valid_without_reset.patch``    response crossbar                            ``head0..3_req_ready`` from 363 ns
+latency by bank        ``latency_report_bad``,          the latency run reporting map bank 5 at 8    four misses: the garbled line, map 5 at 8 cycles,
+                       ``latency_report_bad.patch``     cycles, without tag bank 2 and with tag      no latency for tag 2 and tag 6
+                                                        bank 6 garbled
+latency by bank        ``slow_nets_latency``,           5 kOhm and 0.1 pF at the load of map 3's     map 3's SRAM clock pin at 781.4 ps
+                       ``slow_nets.sh``                 SRAM clock net and of ``head2_req_valid``
+port check             ``slow_nets_ports``,             the same SPEF                                head input setup at SS short by 614.2 ps, from
+                       ``slow_nets.sh``                                                              ``head2_req_valid``
+====================== ================================ ============================================ =====================================================
+
+Bad inputs not kept
+-------------------
+
+These were seen once and are not kept:
+
+- the placed DEF of P3, whose chain 7 ended on a synchronizer's first stage (``MISS chain 7 does not end on
+  a synchronizer's first stage``). Keeping it would need the chain restitched in the DEF's nets.
+- layout run 12, whose ``pclk`` tree was 131 ps, which failed the clock window (``MISS pclk: earliest
+  insertion delay 131.4 ps``) and the port check (APB output hold short by 114.5 ps at SS, 88.0 ps at FF).
+  ``clock_without_tree`` and ``slow_nets_ports`` stand for the same two checks.
+- the placed netlist with one NOR2 made a NAND2, on which the equivalence check of CI reported
+  ``NOT-EQUIVALENT`` at ``apb_irq``. The equivalence check is outside this set.
+
+The Murphi models have no fault entry. ``make model-mutants`` already runs twelve copies of the models,
+each without one rule of the design, and fails unless every copy reports an error. An entry would also
+need ``make model`` to pass on a clean copy in every sign-off, about 6 minutes on 4 threads (17 CPU
+minutes). It would add only a test of the ``model`` target's own verdict.
+
+Port check
+----------
 
 The port check times every port again with a virtual clock for the neighbour: inputs get an input delay
 of 350 ps plus the budget (and 350 ps at least), outputs an output delay of the budget less 350 ps (and

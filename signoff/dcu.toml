@@ -88,6 +88,144 @@ from = ["apb_regs.hold_page", "apb_regs.hold_op", "apb_regs.hold_head", "apb_reg
 reason = "command and result words are held still while the handshake's synchronized request or done level is up, and the other side loads them only behind that level"
 
 
+# FAULTS
+# Each own check on its bad input. A damage script rewrites a built file inside the fault's copy, so no layout
+# is rebuilt.
+
+# FLOORPLAN AND SCAN ON THE PLACED DEF
+[[fault]]
+name = "turned_tag_sram"
+build = "bash tests/cases/turned_tag_sram.sh"
+command = "make check-floorplan"
+says = 'MISS  g_tag\[0\].tag_bank.sram.memory in the north row stands MX or R180 (R0)'
+needs = ["build/flow/dcu_placed.def", "build/flow/results/asap7/dcu/base/3_place.odb"]
+
+[[fault]]
+name = "wide_die"
+build = "bash tests/cases/wide_die.sh"
+command = "make check-floorplan"
+says = "MISS  die is the frozen outline"
+needs = ["build/flow/dcu_placed.def", "build/flow/results/asap7/dcu/base/3_place.odb"]
+
+[[fault]]
+name = "sram_off_track"
+build = "bash tests/cases/sram_off_track.sh"
+command = "make check-floorplan"
+says = 'MISS  g_map\[1\].map_bank.sram.memory has every signal pin on an M4 track'
+needs = ["build/flow/dcu_placed.def", "build/flow/results/asap7/dcu/base/3_place.odb"]
+
+# PLACE CHECK OF CI
+[[fault]]
+name = "sdc_misnamed_port"
+patch = "tests/cases/sdc_misnamed_port.patch"
+command = "make check-place"
+says = "port 'test_mod' not found"
+needs = ["build/flow/dcu_placed.def"]
+
+[[fault]]
+name = "sdc_apb_outputs_free"
+patch = "tests/cases/sdc_apb_outputs_free.patch"
+command = "make check-place"
+says = "MISS  no unconstrained endpoint"
+needs = ["build/flow/dcu_placed.def"]
+
+[[fault]]
+name = "cell_off_supply"
+build = "bash tests/cases/cell_off_supply.sh"
+command = "make check-place"
+says = "MISS  every supply pin is on its net"
+needs = ["build/flow/dcu_placed.def"]
+
+[[fault]]
+name = "overlapping_srams"
+build = "bash tests/cases/overlapping_srams.sh"
+command = "make check-place"
+says = "MISS  no two macros overlap"
+needs = ["build/flow/dcu_placed.def"]
+
+# CLOCK WINDOW AND SKEW
+[[fault]]
+name = "clock_without_tree"
+build = "bash tests/cases/clock_without_tree.sh"
+command = "make clock-report"
+says = "MISS  clk: latest insertion delay"
+needs = ["build/flow/results/asap7/dcu/base/3_place.odb", "build/flow/results/asap7/dcu/base/4_cts.odb"]
+
+# VT MIX
+[[fault]]
+name = "vt_mix_broken"
+build = "bash tests/cases/vt_mix_broken.sh"
+command = "make check-vt"
+says = "MISS  SLVT share"
+needs = ["build/flow/results/asap7/dcu/base/6_final.def"]
+
+# SCAN CHAINS
+[[fault]]
+name = "scan_link_cut"
+build = "bash tests/cases/scan_link_cut.sh"
+command = "make check-scan"
+says = "scan loads after flop"
+needs = ["build/flow/results/asap7/dcu/base/6_final.v"]
+
+[[fault]]
+name = "scan_links_swapped"
+build = "bash tests/cases/scan_links_swapped.sh"
+command = "make check-scan"
+says = "ends at scan_out"
+needs = ["build/flow/results/asap7/dcu/base/6_final.v"]
+
+[[fault]]
+name = "scan_enable_low"
+build = "bash tests/cases/scan_enable_low.sh"
+command = "make check-scan"
+says = "bits wrong at scan_out"
+needs = ["build/flow/results/asap7/dcu/base/6_final.v"]
+
+[[fault]]
+name = "scan_enable_low_four_state"
+build = "bash tests/cases/scan_enable_low.sh"
+command = "make check-scan-four-state"
+says = "bits wrong at scan_out"
+needs = ["build/flow/results/asap7/dcu/base/6_final.v"]
+
+# RESET IN FOUR STATES
+[[fault]]
+name = "valid_without_reset"
+patch = "tests/cases/valid_without_reset.patch"
+command = "make check-reset-x"
+says = "media0_req_valid is unknown"
+needs = ["build/flow/results/asap7/dcu/base/6_final.v"]
+
+# LATENCY AND PORTS ON THE ROUTED PARASITICS
+[[fault]]
+name = "latency_report_bad"
+patch = "tests/cases/latency_report_bad.patch"
+command = "make check-latency"
+says = "MISS  map 5: latency 8 cycles is at most 7"
+needs = ["build/flow/results/asap7/dcu/base/6_final.def", "build/flow/results/asap7/dcu/base/6_final.spef"]
+
+[[fault]]
+name = "slow_nets_latency"
+build = "bash tests/cases/slow_nets.sh"
+command = "make check-latency"
+says = "MISS  map 3: SRAM clock pin insertion delay"
+needs = ["build/flow/results/asap7/dcu/base/6_final.def", "build/flow/results/asap7/dcu/base/6_final.spef"]
+
+[[fault]]
+name = "slow_nets_ports"
+build = "bash tests/cases/slow_nets.sh"
+command = "make check-ports"
+says = "MISS  head_in setup at SS"
+needs = ["build/flow/results/asap7/dcu/base/6_final.def", "build/flow/results/asap7/dcu/base/6_final.spef"]
+
+# PORT TIMING MODEL
+[[fault]]
+name = "model_setup_shifted"
+build = "bash tests/cases/model_setup_shifted.sh"
+command = "make check-model OWNCHECK_MODEL_CORNERS=SS"
+says = "MISS  head0_req_valid clk setup rise max"
+needs = ["build/handoff/dcu_SS.lib", "build/flow/results/asap7/dcu/base/6_final.v", "build/flow/results/asap7/dcu/base/6_final.spef"]
+
 # HAND-OFF VIEWS
 # make views copies the views that make handoff writes; each must equal a new build from the same layout
 [[rebuilt]]

@@ -280,13 +280,12 @@ APB reset alone
 
 An access waiting when the APB reset ends completes with one or two wait states, and an access set up in the first cycle after the reset ends has none (section APB). The status synchronizers refill after the reset. An access decoded at the first or second ``pclk`` edge after the reset ends reads 0 in every core field of STATUS, ``core_ready`` included, and CMD and RESULT answer with ``apb_slverr``. From the third edge on, STATUS shows the core's state. The rise of ``core_ready`` in that refill is not an end of initialisation, so it does not clear ``media_clean``. While the core finishes a command that it took before the reset, ``STATUS.cmd_busy`` reads 1 and a CMD write ends with ``apb_slverr``.
 
-Integration notes
------------------
+Environment
+-----------
+
+The head controllers, the media scheduler and the firmware keep these rules, besides those of sections Head protocol and Media channels, and a testbench's models of them must keep them too.
 
 - ``rst_n`` also resets the media scheduler's channels, so no completion of a request from before a core reset arrives after it.
 - The head controllers treat a core reset as the end of every request that they had sent, since those requests are neither forwarded nor denied.
-- The media side serves each channel in order, and one set's requests in their order of acceptance across channels.
-- The media side completes a dirty miss only after its victim's write-back is ordered ahead of every later zero-fill command.
 - At power-up, firmware releases ``presetn``, sets ``CTRL.media_clean`` and only then releases ``rst_n``. Without the bit, the unit zero-fills all 256 GB, which is 67,108,864 commands and at least 75 ms at one a cycle. Firmware can watch ``CTRL.media_clean`` return to 0 to learn that initialisation has ended.
 - The bit is single-use. Before a later core reset alone, firmware sets it again only if the media is known to be clean.
-- The neighbours' clock trees were built to 350 ps. The DCU's tree puts every sink between 270 and 350 ps at SS (design plan, section Clock tree).

@@ -1,0 +1,190 @@
+DCU integration notes
+=====================
+
+The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 64,767 placed cells and 16 SRAM macros. We hand over layout run 14, whose whole sign-off ended in SIGNOFF PASS. Every figure here comes from that run and its sign-off record (run record Sign-off on layout run 14) unless another source is named.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed layout into ``build/handoff/``. ``make views`` puts the abstract, the Liberty models and the written constraints into ``views/``, where they are committed, and the sign-off's rebuilt check compares the committed views with those just built (Liberty figures within 1%). The GDS, netlist and SPEF are built and never committed.
+
+=================== ===================================================== ========= ================================================================
+view                files                                                 committed content
+=================== ===================================================== ========= ================================================================
+routed layout       ``dcu.gds``                                           no        pin shapes copied to the drawing datatype, SRAMs as empty cells
+abstract            ``dcu.lef``                                           yes       outline, pins in our order, M9 supply pins, obstructions
+port timing model   ``dcu_SS.lib``, ``dcu_TT.lib``, ``dcu_FF.lib``        yes       ``func`` mode, one corner a run, on the routed parasitics
+netlist             ``dcu.v``                                             no        routed netlist with the clock tree and the stitched scan chains
+parasitics          ``dcu.spef``                                          no        extraction of the routed layout
+constraints         ``dcu_func.sdc``, ``dcu_shift.sdc``                   yes       each mode's constraints, written with the propagated tree
+=================== ===================================================== ========= ================================================================
+
+Pins
+----
+
+The die's origin is its lower-left corner, and the core stands about 2 um inside the die on every side. Signal pins lie on the west, east and south edges, 0.4 um deep, and the north edge has none. Neighbouring pins alternate between the two layers of their edge, and M4 and M5 pins are 0.024 um wide, M6 and M7 pins 0.032 um. Within a group the ports follow the dictionary order of their names, from north to south on the west and east edges and from west to east on the south edge, so ``head0_deny_info[0]`` is the northmost pin of the west edge and ``head0_req_valid`` the southmost of head 0. Spans and pitches are those of the pin centres.
+
+===== ===================================================== ==== ====== ================ ==========
+edge  group                                                 pins layers span (um)        pitch (um)
+===== ===================================================== ==== ====== ================ ==========
+west  ``head0_*``                                           64   M4, M6 172.86 to 224.85 0.825
+west  ``head1_*``                                           64   M4, M6 116.03 to 168.02 0.825
+west  ``head2_*``                                           64   M4, M6 59.24 to 111.25  0.825
+west  ``head3_*``                                           64   M4, M6 2.41 to 54.42    0.825
+east  ``media0_*``                                          56   M4, M6 178.38 to 225.81 0.862
+east  ``media1_*``                                          56   M4, M6 128.08 to 175.50 0.862
+east  ``media2_*``                                          56   M4, M6 77.77 to 125.20  0.862
+east  ``media3_*``                                          56   M4, M6 27.47 to 74.90   0.862
+east  ``zero_*``                                            29   M4, M6 1.40 to 24.64    0.830
+south ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` 18   M5, M7 19.55 to 66.77   2.778
+south ``clk``, ``rst_n``                                    2    M5, M7 112.48, 114.77
+south ``pclk``, ``presetn``, ``apb_*``                      84   M5, M7 141.37 to 217.68 0.919
+===== ===================================================== ==== ====== ================ ==========
+
+That is 613 signal pins, 256 west, 253 east and 104 south. The ports themselves, with their widths and meaning, are in the interface document, section Ports.
+
+Keep-outs and layers
+--------------------
+
+- Signals route on M1 to M7 inside the block. M8 and M9 carry its power mesh only, and sign-off found no signal wire above M7.
+- The abstract obstructs every layer from M1 to M9 over the whole outline, since it is written with the occupied layers bloated. The parent places nothing inside the outline and routes nothing over it, M8 and M9 included, and meets the block only at the edge pins and the M9 supply pins. The abstract leaves the kit's Pad layer above M9 free, for the bump pads that feed the M9 straps.
+- The abstract asks for no halo outside the outline. Inside it, the SRAMs keep a 2 um halo free of standard cells.
+- The GDS holds the 16 SRAMs as the empty cells ``fakeram_256x64`` and ``fakeram_256x128``, because the kit has only their abstracts. Their layouts must be merged at the chip level.
+
+Power grid and IR drop
+----------------------
+
+The block's grid ends in a mesh on M8 and M9 that carries only power. The straps are 2.0 um wide with 1.0 um between a VDD and a VSS strap, so each rail repeats every 6.0 um. M8 runs west to east and M9 south to north. The 37 VDD and 37 VSS straps on M9 are the block's supply pins, and they run from y = 2.151 to 225.189 um. VDD straps are centred at x = 7.052 + 6k um and VSS straps at x = 4.052 + 6k um. Below the mesh, narrow M7 straps tie it down through the M6 and M5 straps to the M1 and M2 rails (design plan, section Power grid and IR drop).
+
+The static drop analysis takes the parent's bumps as ideal supplies on the M9 straps, so its figure holds only if the parent feeds the block at least as densely as this:
+
+- Bump sites lie on a 50 um grid that starts 25 um from the die's lower-left corner, at 25, 75, 125, 175 and 225 um in each direction.
+- Each site has a VDD and a VSS pad, each 16 um square and centred on the site's y. The VDD pad covers the 16 um west of the site and the VSS pad the 16 um east of it.
+- A pad connects to every strap of its rail beneath it. The analysis feeds each such strap at points 1.6 um apart under the pad, 585 points for VDD and 495 for VSS, which ``make power-sources`` writes from the routed layout into the sign-off configuration.
+- The VSS pads of the east column (x = 225 um) lie beyond the last VSS strap and feed nothing, so VSS is fed from 20 pads and VDD from 25.
+
+The specification holds static drop within 3% a rail at SS, 18.9 mV of 0.63 V. Because the drops of the levels add, the parent's drop down to these feeds must fit in what the block leaves:
+
+==== =========================== =========== ==================
+rail block, worst at             limit       left to the parent
+==== =========================== =========== ==================
+VDD  0.98%, 6.18 mV (map SRAM 0) 3%, 18.9 mV 2.02%, 12.7 mV
+VSS  0.96%, 6.03 mV (map SRAM 1) 3%, 18.9 mV 2.04%, 12.9 mV
+==== =========================== =========== ==================
+
+The block's figures are from the sign-off drop check, on the workload's power of section Power.
+
+Modes and clocks
+----------------
+
+========= ============================== =========== ======== ===================== ======================
+mode      constraints                    ``clk``     ``pclk`` ``scan_en``           ``test_mode``
+========= ============================== =========== ======== ===================== ======================
+``func``  ``constraints/dcu_func.sdc``   1111 ps     10 ns    0                     0
+``shift`` ``constraints/dcu_shift.sdc``  10 ns       10 ns    1                     1
+========= ============================== =========== ======== ===================== ======================
+
+Both modes share the port delays, the reset bounds, the crossing bounds between the asynchronous ``clk`` and ``pclk``, and the derates (5% on cells and wires, 10% on the SRAMs). In the written constraints the tree is propagated and each port delay refers to the register clock pin nearest the mean arrival, as sign-off measures it.
+
+The tree puts every flop and SRAM clock pin between 270 and 350 ps after the edge at the clock port at SS, so the block's registers stay within 80 ps of the neighbours', whose trees were built to 350 ps. ``pclk`` has the same window, because the APB master's registers are such neighbours too. The insertion delays below are nominal SS delays midway between early and late, from ``make clock-report``. The means at the port registers are sign-off's, which extracts the layout again itself and so reads a few ps apart from our report.
+
+======== ================== ======== ==========================================
+clock    insertion delay    skew     mean at the port registers
+======== ================== ======== ==========================================
+``clk``  300.4 to 342.6 ps  42.1 ps  324.4 ps, every port register within 12.9 ps
+``pclk`` 319.7 to 326.2 ps  6.5 ps   317.4 ps, every port register within 3.5 ps
+======== ================== ======== ==========================================
+
+Port budgets
+------------
+
+The budgets are the specification's time outside the block in ``func`` mode at SS (interface document, section Ports), and sign-off counts them from the mean clock arrival at the port registers. ``make check-ports`` times every port again with the neighbour's registers clocked 350 ps after the source edge. An input then arrives 350 ps plus its budget after the edge, and an output must reach the pin its budget ahead of the neighbour's edge at 350 ps. Hold is checked at FF too, with the 350 ps scaled by our own ratio of mean register arrivals at FF and SS to 213.7 ps. Paths that the constraints bound with a maximum delay (the resets and the crossings) are left out. Worst slacks:
+
+================================== ======== ========== ========= =========
+ports                              budget   setup SS   hold SS   hold FF
+================================== ======== ========== ========= =========
+head requests in                   400 ps   192.1 ps   92.6 ps   40.9 ps
+head ready and denials out         450 ps   185.8 ps   53.2 ps   20.4 ps
+media ready and completions in     500 ps   89.8 ps    87.9 ps   41.7 ps
+media requests out                 550 ps   152.2 ps   70.3 ps   24.1 ps
+zero-fill ready and completions in 500 ps   242.7 ps   106.9 ps  47.3 ps
+zero-fill commands out             550 ps   184.7 ps   57.2 ps   15.9 ps
+APB in                             4 ns     5053.7 ps  96.4 ps   45.2 ps
+APB out                            4 ns     5361.4 ps  53.0 ps   13.7 ps
+================================== ======== ========== ========= =========
+
+A neighbour clocked later than 350 ps takes the difference from setup at our inputs and from hold at our outputs, and one clocked earlier takes it from hold at our inputs and from setup at our outputs. The scan ports get a fifth of their clock's period each way, 2 ns in ``shift`` mode. ``rst_n`` and ``presetn`` are asynchronous and bounded to one period of the clock of each gated output, that output's budget included.
+
+Lookup latency
+--------------
+
+A lookup without contention leaves on the east edge, or as a denial on the west edge, 7 cycles after acceptance (interface document, section Lookup timing). ``make check-latency`` measured it for each bank in the testbench's ``latency`` run and read the routed insertion delays of the bank beside it, at SS midway between early and late. A denial also took 7 cycles.
+
+====== ====== ============== ================ ====== ====== ============== ================
+bank   cycles SRAM clock     bank registers   bank   cycles SRAM clock     bank registers
+====== ====== ============== ================ ====== ====== ============== ================
+map 0  7      303.8 ps       322.4 to 335.5   tag 0  7      311.8 ps       323.1 to 340.8
+map 1  7      307.3 ps       321.5 to 341.3   tag 1  7      311.6 ps       324.5 to 341.4
+map 2  7      310.9 ps       323.5 to 339.8   tag 2  7      306.9 ps       325.7 to 341.5
+map 3  7      315.6 ps       323.2 to 340.9   tag 3  7      308.4 ps       325.5 to 337.8
+map 4  7      303.8 ps       320.1 to 336.5   tag 4  7      309.2 ps       318.3 to 340.7
+map 5  7      301.1 ps       320.1 to 336.0   tag 5  7      307.6 ps       318.0 to 340.6
+map 6  7      303.6 ps       321.9 to 336.9   tag 6  7      311.8 ps       316.8 to 341.6
+map 7  7      300.4 ps       320.8 to 335.6   tag 7  7      313.1 ps       316.8 to 341.0
+====== ====== ============== ================ ====== ====== ============== ================
+
+Each SRAM is clocked about 20 ps ahead of the registers beside it, which eases the SRAMs' 50 ps hold on their write data (design plan, section Clock tree).
+
+Power
+-----
+
+Sign-off puts the block at 119.8 mW at SS in ``func`` mode, with 5.18 us of activity from the testbench's ``workload`` run. After initialisation that run grants pages to the four heads and warms the cache with misses, and then all four heads issue conflict-free read hits at four lookups a cycle. The 16 SRAMs take 105.3 mW of it, their views' own power with the specification's 3 mW added to each map SRAM and 5 mW to each tag SRAM, and the logic 14.5 mW, of which the clock tree takes 3.4 mW. The total is about 190 mA a rail at 0.63 V. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Port timing model
+-----------------
+
+Each Liberty view is written from the routed database and its SPEF under the ``func`` constraints, with the tree propagated, no source latency and no driving cell, one corner a run. Every arc therefore starts at the block's ``clk`` or ``pclk`` pin and holds the block's own insertion delay:
+
+- A clock-to-output arc is the tree to the launching register, its clock-to-output and the path to the pin.
+- A setup or hold arc at an input is taken at the clock pin, so the capture register's insertion delay is already subtracted from setup and added to hold.
+- The ``clk`` and ``pclk`` pins carry minimum and maximum clock-tree-path arcs, which give the tree's earliest and latest insertion delay against the input slew.
+- Clock-to-output, reset-to-output and clock-tree-path arcs are written without derates, while the setup and hold arcs carry the block's 5% derates. No arc holds clock uncertainty.
+- ``rst_n`` has combinational arcs to the ready and valid outputs of the core, which it gates, and to ``apb_rdata`` and ``apb_slverr``. ``presetn`` has them to ``apb_ready`` and ``apb_irq``. Their maximum delay in the constraints becomes an ordinary setup arc.
+
+At 40 ps of clock slew the nominal rising insertion delay in the models is:
+
+====== ================ ================
+corner ``clk``          ``pclk``
+====== ================ ================
+SS     290 to 343 ps    294 to 310 ps
+TT     220 to 260 ps    224 to 236 ps
+FF     179 to 214 ps    183 to 193 ps
+====== ================ ================
+
+The parent adds nothing for the block's own tree. It times with propagated clocks, so that its own tree's delay to the ``clk`` and ``pclk`` pins is added to every arc, derates the model's delay arcs once with its usual 0.95 and 1.05, and applies its own clock uncertainty. For its tree, each clock pin is a sink whose registers lie one insertion delay further on (about 320 ps at SS, the middle of the clock-tree-path arcs), so the parent balances the pin with the roots of the neighbours' trees rather than with their registers, through its tree builder's macro insertion delay or by hand.
+
+``make check-model`` compares every arc figure of the SS and FF models (5,116 each) with flat timing of the routed netlist and its parasitics at the same corner, one corner a run, at the tables' own slew points and at loads of 4 fF and 46.08 fF. A figure passes within 0.5 ps or 1% of the model's, whichever is larger, which is the sign-off's own allowance for Liberty figures, plus a bound on the error of linear interpolation between the characterised loads, (x - x0)(x1 - x)/2 times the largest second difference of the neighbouring points, at most 1.2 ps here. The derates need no allowance, since the check applies 0.95 and 1.05 to the underated delay arcs as the parent would. On layout run 14 the largest gaps were 1.5 ps on a 755 ps clock-to-output arc at SS and 0.3 ps on setup and hold. Output transitions, pulse widths and the TT model are not compared, and slews between the tables' points are not checked.
+
+The models are written with the place-and-route tool's joint switching of a gate's inputs that carry one signal turned off, because the sign-off's timer does not assume it, and with it on the SS model read up to 45.7 ps off flat timing.
+
+Rules for the parent
+--------------------
+
+The interface document specifies what is seen at the ports, and the parts around the block must keep the rules that it puts on them:
+
+- The head controllers follow valid and ready, and take a denial in the cycle that it is valid, with no backpressure (section Head protocol).
+- The media scheduler takes beats and zero-fill commands by valid and ready (sections Media channels and Zero-fill channel). It serves each channel in order, and one tag set's requests in their order of acceptance across channels (section Order kept by the media side).
+- It strobes one completion for each request with the request's epoch, none for a VICTIM beat, and completes a dirty miss only once the victim's write-back is ordered ahead of every later zero-fill command (section Completion rule).
+- ``rst_n`` also resets the media scheduler's channels, and the head controllers treat a core reset as the end of their open requests (section Environment).
+- At power-up, firmware sets ``CTRL.media_clean`` between the release of ``presetn`` and that of ``rst_n``, or the unit zero-fills the whole media before it frees a page (section Environment).
+
+Known weaknesses
+----------------
+
+- A grant or release given while the zero engine scans the map ends only after the scan, about 14,000 cycles with idle banks (interface document, section Commands against zero fill and each other). The engine scans after initialisation with media not declared clean and after every release, so firmware will see such waits.
+- A release can discard a write that another head made while it held the page, and a remaining holder can then read older data (interface document, section Commands). It follows from discarding the released head's dirty lines, and we accept it (design plan, section Release).
+- When each head's misses all fall on one tag bank, each fill costs the bank a write cycle, and the testbench's ``miss`` run measured 2.008 lookups a cycle against four for misses spread over two banks a head.
+- The SRAMs have only typical timing views, so their paths are timed with a 10% derate, and the power and drop figures rest on the specification's added SRAM power. All of these are estimates. DRC and LVS take the SRAMs as black boxes, and the DRC deck ran on 106 of the die's 529 windows.
+- The drop check of the block holds it to the whole 3%. The share left to the parent above follows from the measured drop, and neither level's check enforces it.
+- Hold margins at FF are small. The worst hold slack in sign-off is 7.8 ps, and the APB outputs keep 13.7 ps against a neighbour (``make check-ports``).
+- The sign-off ran on the layout built in the working tree. ``make signoff`` from a clean checkout has not been run, but a fresh clone rebuilt the same synthesized netlist and final DEF byte for byte. The sign-off of layout run 14 came before the committed views, so its rebuilt check had no view to compare.

@@ -86,7 +86,7 @@ mode      constraints                    ``clk``     ``pclk`` ``scan_en``       
 
 Both modes share the port delays, the reset bounds, the crossing bounds between the asynchronous ``clk`` and ``pclk``, and the derates (5% on cells and wires, 10% on the SRAMs). In the written constraints the tree is propagated and each port delay refers to the register clock pin nearest the mean arrival, as sign-off measures it.
 
-The tree puts every flop and SRAM clock pin between 270 and 350 ps after the edge at the clock port at SS, so the block's registers stay within 80 ps of the neighbours', whose trees were built to 350 ps. ``pclk`` has the same window, because the APB master's registers are such neighbours too. The insertion delays below are nominal SS delays midway between early and late, from ``make clock-report``. The means at the port registers are sign-off's, which extracts the layout again itself and so reads a few ps apart from our report.
+The tree puts every flop and SRAM clock pin between 270 and 350 ps after the edge at the clock port at SS, so the block's registers stay within 80 ps of the neighbours', whose trees were built to 350 ps. ``pclk`` has the same window, because the APB master's registers are such neighbours too. The insertion delays below are nominal late arrivals from the clock port at SS, without derates, from ``make clock-report``. The means at the port registers are sign-off's, which extracts the layout again itself and so reads a few ps apart from our report.
 
 ======== ================== ======== ==========================================
 clock    insertion delay    skew     mean at the port registers
@@ -118,7 +118,7 @@ A neighbour clocked later than 350 ps takes the difference from setup at our inp
 Lookup latency
 --------------
 
-A lookup without contention leaves on the east edge, or as a denial on the west edge, 7 cycles after acceptance (interface document, section Lookup timing). ``make check-latency`` measured it for each bank in the testbench's ``latency`` run and read the routed insertion delays of the bank beside it, at SS midway between early and late. A denial also took 7 cycles.
+A lookup without contention leaves on the east edge, or as a denial on the west edge, 7 cycles after acceptance (interface document, section Lookup timing). ``make check-latency`` measured it for each bank in the testbench's ``latency`` run and read the routed insertion delays of the bank beside it, as nominal late arrivals at SS. A denial also took 7 cycles.
 
 ====== ====== ============== ================ ====== ====== ============== ================
 bank   cycles SRAM clock     bank registers   bank   cycles SRAM clock     bank registers

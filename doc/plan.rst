@@ -501,7 +501,7 @@ The tree as built:
 - The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own buffer, fed from the register tree net and sized so that its pin is clocked about 20 ps ahead of the registers of the nearest ungated leaf. The SRAMs need 50 ps of hold on their write data, and clocking them slightly early cut the hold buffers after the tree from 6,168 to 3,504.
 - The scan chains are stitched again along the built tree, so that neighbours in a chain share a leaf. That took the hold buffers on scan links from about 7,700 to 44.
 
-The routed figures at SS, nominal delays, midway between early and late as sign-off takes a clock arrival, are those of layout run 13 (frozen RTL):
+The routed figures are nominal late arrivals from the clock port at SS, without derates, as our clock report measures them. They are those of layout run 13 (frozen RTL). Midway between early and late arrival, as sign-off takes a clock arrival, the register figures are 7 to 8 ps lower.
 
 ============================== ==================================== ==============
 item                           layout run 13                        limit

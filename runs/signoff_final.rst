@@ -38,7 +38,7 @@ four-state reset       no control output unknown after reset, RTL and routed net
 latency by bank        7 cycles at each of the 16 banks, table below
 ====================== ==================================================================================
 
-Lookup latency beside the routed insertion delays (SS, midway between early and late):
+Lookup latency beside the routed insertion delays (nominal late arrivals at SS):
 
 ===== ======= =============== =====================
 bank  cycles  SRAM clock (ps) bank registers (ps)

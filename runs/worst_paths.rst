@@ -102,8 +102,8 @@ Insertion delay
 The specification's window is 270 to 350 ps at SS for every flop and SRAM clock pin. We measure it as the
 clock tree review does, the nominal late arrival from the ``clk`` port. Midway between early and late the
 figures are 7 to 8 ps lower (flops 308.5 to 335.2 ps, SRAMs 294.3 to 308.8 ps). The late figures equal those
-that the design plan gives for layout run 13 in section Clock tree, although its table calls them midway
-between early and late.
+that the design plan gives for layout run 13 in section Clock tree. Its table had called them midway between
+early and late, and now names them as late arrivals.
 
 ============== ===== ====== ======
 sinks          pins  min    max

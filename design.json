@@ -48,7 +48,10 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=zeroing"
+      "+test=zeroing",
+      "+test=counts",
+      "+test=sets",
+      "+test=command_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -673,6 +673,8 @@ module dcu_tb;
           for (int h = 0; h < 4; h++)
             if (data[4 + h] != scoreboard.epoch_now[h])
               fail($sformatf("STATUS epoch of head %0d is %0d, expected %0d", h, data[4 + h], scoreboard.epoch_now[h]));
+          if (data[3] != scoreboard.count_error_expected)
+            fail($sformatf("STATUS.count_error is %0d after a command, expected %0d", data[3], scoreboard.count_error_expected));
           register_expect(REG_CMD_PAGE, running.first, 32'h3fff);
           register_expect(REG_CMD_COUNT, running.count, 32'h7fff);
           register_read(REG_IRQ, data);
@@ -2087,7 +2089,190 @@ module dcu_tb;
     probe(0, 64);
   endtask
 
-  localparam string TESTS [11] = '{"workload", "latency", "denial", "order", "release", "starve", "miss", "apb", "core_reset", "apb_reset", "zeroing"};
+  // OUTSTANDING COUNTS: every head in both epochs, past 2,048 requests waiting for completion
+  task automatic expect_count_clear(string what);
+    bit [31:0] data;
+    repeat (4) @(posedge pclk);
+    register_read(REG_STATUS, data);
+    if (data[3] != scoreboard.count_error_expected)
+      fail($sformatf("STATUS.count_error is %0d after %s, expected %0d", data[3], what, scoreboard.count_error_expected));
+  endtask
+
+  // Completions wait until 2,100 READs of each head have been taken, then arrive one a cycle while
+  // denials meet them, so that a denial and a completion of one epoch fall in one cycle at most count values
+  task automatic count_phase(bit [3:0] heads, string what);
+    for (int h = 0; h < 4; h++)
+      if (heads[h]) begin
+        media_cpl_hold[h] = 1'b1;
+        for (int i = 0; i < 2100; i++)
+          push(h, OP_READ, line(16 * h + i % 7, scramble((i >> 6) & 3), (i >> 1) & 31, 2 * h + (i & 1)));
+      end
+    wait_idle();
+    for (int h = 0; h < 4; h++)
+      if (heads[h]) begin
+        media_cpl_hold[h] = 1'b0;
+        for (int i = 0; i < 700; i++) begin
+          bit [31:0] addr;
+          bit [2:0] op;
+          case ($urandom_range(2))
+            0: begin
+              op = OP_READ;
+              addr = line(16 * ((h + 1) % 4) + 3, 1, 100 + (i & 31), 2 * h + ((i >> 5) & 1));
+            end
+            1: begin
+              op = OP_WRITE;
+              addr = line(8 * (2 * h + 1) + 1, 1, 100 + (i & 31), 2 * h + ((i >> 5) & 1));
+            end
+            default: begin
+              op = 3'd5;
+              addr = line(16 * h, 1, 100 + (i & 31), 2 * h + ((i >> 5) & 1));
+            end
+          endcase
+          push(h, op, addr, $urandom_range(4));
+        end
+      end
+    wait_completed();
+    expect_count_clear(what);
+  endtask
+
+  // Head h holds pages 16h to 16h+7 and streams to the first seven. It is denied on a page of the next
+  // head with reason 0 and on the FREE page 8(2h+1)+1 with reason 1.
+  task automatic test_counts();
+    max_cycles = 40000;
+    start_up(1'b1);
+    for (int h = 0; h < 4; h++)
+      command(GRANT, h, 16 * h, 8);
+    count_phase(4'b1111, "every head in epoch 0");
+
+    // Page 7 stays ZEROING with the zero channel stalled, so the zero engine's scan stops at the first
+    // map word and leaves the map bus to the second release.
+    zero_ready_percent = 0;
+    command(RELEASE, 0, 7, 1);
+    count_phase(4'b1110, "heads 1 to 3 in epoch 1");
+    command(RELEASE, 1, 23, 1);
+    count_phase(4'b0001, "head 0 in epoch 1");
+  endtask
+
+  // SET HOLDS: every slot of every head holds its set, and a held head reserves the set
+  task automatic test_sets();
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] waiter;
+    bit [31:0] late;
+    max_cycles = 20000;
+    start_up(1'b1);
+    for (int h = 0; h < 4; h++)
+      command(GRANT, h, 0, 64);
+
+    // With its media channel stalled a head fills its eight slots in order, one set each, and a ninth
+    // request to another set waits for a credit. Requests of the other heads to those sets must wait.
+    for (int h = 0; h < 4; h++)
+      for (int round = 0; round < 3; round++) begin
+        media_ready_percent[h] = 0;
+        for (int s = 0; s < 8; s++)
+          push(h, OP_READ, line(h, 1 + round, 100 + 8 * h + s, s));
+        push(h, OP_READ, line(h, 1 + round, 140 + h, 0));
+        wait_cycles(30);
+        for (int k = 0; k < 3 && 3 * round + k < 8; k++)
+          push((h + 1 + k) % 4, OP_READ, line(8 + k, 10 + round, 100 + 8 * h + 3 * round + k, 3 * round + k));
+        wait_cycles(40);
+        for (int k = 0; k < 3 && 3 * round + k < 8; k++)
+          if (scoreboard.open_requests[(h + 1 + k) % 4].size() == 0)
+            fail($sformatf("head %0d passed head %0d's open request in slot %0d", (h + 1 + k) % 4, h, 3 * round + k));
+        media_ready_percent[h] = 100;
+        wait_idle();
+      end
+
+    // Head a holds a set while head b waits for it, then sends a second request there, which must
+    // follow head b's
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 4; b++)
+        if (a != b) begin
+          first = line(16 + a, 1, 160 + 4 * a + b, 5);
+          waiter = line(16 + b, 2, 160 + 4 * a + b, 5);
+          second = line(16 + a, 3, 160 + 4 * a + b, 5);
+          media_ready_percent[a] = 0;
+          push(a, OP_READ, first);
+          wait_cycles(12);
+          push(b, OP_READ, waiter);
+          wait_cycles(8);
+          push(a, OP_READ, second);
+          wait_cycles(12);
+          media_ready_percent[a] = 100;
+          wait_idle();
+          if (!scoreboard.forward_cycle[b].exists(waiter) || !scoreboard.forward_cycle[a].exists(second)
+              || scoreboard.forward_cycle[b][waiter] > scoreboard.forward_cycle[a][second])
+            fail($sformatf("head %0d's second request to a set went ahead of head %0d, which waited for it", a, b));
+        end
+
+    // two heads wait for a set that a third holds, and the one that waited longer goes first
+    for (int a = 0; a < 4; a++)
+      for (int turn = 0; turn < 2; turn++) begin
+        int b;
+        int c;
+        b = (turn == 0) ? (a + 1) % 4 : (a + 2) % 4;
+        c = (turn == 0) ? (a + 2) % 4 : (a + 1) % 4;
+        first = line(16 + a, 4, 200 + 2 * a + turn, 6);
+        waiter = line(16 + b, 5, 200 + 2 * a + turn, 6);
+        late = line(16 + c, 6, 200 + 2 * a + turn, 6);
+        media_ready_percent[a] = 0;
+        push(a, OP_READ, first);
+        wait_cycles(12);
+        push(b, OP_READ, waiter);
+        wait_cycles(8);
+        push(c, OP_READ, late);
+        wait_cycles(12);
+        media_ready_percent[a] = 100;
+        wait_idle();
+        if (!scoreboard.forward_cycle[b].exists(waiter) || !scoreboard.forward_cycle[c].exists(late)
+            || scoreboard.forward_cycle[b][waiter] > scoreboard.forward_cycle[c][late])
+          fail($sformatf("head %0d went ahead of head %0d, which waited longer for a set that head %0d held", c, b, a));
+      end
+    wait_completed();
+  endtask
+
+  // CORE RESET AT THE END OF A COMMAND
+  // rst_n falls at steps of three cycles after a CMD write, across the end of a grant whose four pages
+  // are ZEROING. RESULT must then hold either the aborted result or the grant's own, never a mix.
+  localparam int RESET_DELAY_FIRST = 15;
+  localparam int RESET_DELAY_LAST = 63;
+
+  task automatic test_command_reset();
+    bit [31:0] data;
+    int aborted;
+    int finished;
+    max_cycles = 80000;
+    zero_ready_percent = 0;
+    start_up(1'b0);
+    aborted = 0;
+    finished = 0;
+    for (int delay = RESET_DELAY_FIRST; delay <= RESET_DELAY_LAST; delay += 3) begin
+      register_write(REG_CMD_PAGE, 32'd8);
+      register_write(REG_CMD_COUNT, 32'd4);
+      register_write(REG_CMD, {26'd0, 2'(delay % 4), 4'd0});
+      wait_cycles(delay);
+      core_reset_assert();
+      wait_cycles(6);
+      core_reset_release();
+      wait_core_ready();
+      register_read(REG_RESULT, data);
+      if (scoreboard.verbose)
+        $display("cycle %0d core reset %0d cycles after the CMD write: RESULT 0x%08h", cycle, delay, data);
+      if (data == 32'h2_0000)
+        aborted++;
+      else if (data == 32'h1_0004)
+        finished++;
+      else
+        fail($sformatf("RESULT 0x%08h after a core reset %0d cycles after the CMD write, expected 0x00020000 or 0x00010004", data, delay));
+      register_expect(REG_IRQ, 32'd1, 32'd1);
+      register_write(REG_IRQ, 32'd1);
+    end
+    if (aborted == 0 || finished == 0)
+      fail($sformatf("core resets across the end of a command gave %0d aborted and %0d finished results", aborted, finished));
+  endtask
+
+  localparam string TESTS [14] = '{"workload", "latency", "denial", "order", "release", "starve", "miss", "apb", "core_reset", "apb_reset", "zeroing",
+                                   "counts", "sets", "command_reset"};
 
   // RUN
   // Each test runs in its own process, which keeps every compiled process small
@@ -2109,7 +2294,15 @@ module dcu_tb;
     end
   end
 
+  // The sticky count error is judged once more when the run ends
   task automatic end_run();
+    bit [31:0] data;
+    if (rst_n && presetn) begin
+      repeat (4) @(posedge pclk);
+      register_read(REG_STATUS, data);
+      if (data[3] != scoreboard.count_error_expected)
+        fail($sformatf("STATUS.count_error is %0d at the end of the run, expected %0d", data[3], scoreboard.count_error_expected));
+    end
     $display("test %s: %0d cycles, %0d forwarded, %0d denied, %0d zero-fill commands", test_name, cycle,
              scoreboard.forward_count, scoreboard.denial_count, scoreboard.zero_count);
     finish_test();
@@ -2199,6 +2392,30 @@ module dcu_tb;
     #0.1;
     if (test_name == "zeroing") begin
       test_zeroing();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "counts") begin
+      test_counts();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "sets") begin
+      test_sets();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "command_reset") begin
+      test_command_reset();
       end_run();
     end
   end

@@ -84,6 +84,8 @@ package dcu_tb_checker_pkg;
     beat_t beat_held [4];
     bit victim_expected [4];
     int inject_count [4];
+    bit count_error_expected;         // a completion arrived with nothing outstanding
+    longint forward_cycle [4][bit [31:0]];  // last forward of each line
 
     // ZERO CHANNEL
     bit zero_seen;
@@ -140,6 +142,7 @@ package dcu_tb_checker_pkg;
         victim_expected[h] = 1'b0;
         inject_count[h] = 0;
         next_serial[h] = 0;
+        forward_cycle[h].delete();
         map_views[h].delete();
         newest_record[h].delete();
         last_latency[h] = 0;
@@ -152,6 +155,7 @@ package dcu_tb_checker_pkg;
           set_denied[h][k] = -100;
         end
       end
+      count_error_expected = 1'b0;
       release_head = -1;
       release_first = 0;
       release_count = 0;
@@ -415,6 +419,7 @@ package dcu_tb_checker_pkg;
       victim_expected[head] = beat.dirty;
       set_open[head][set_key(request.addr)]++;
       note_latency(head, request);
+      forward_cycle[head][request.addr] = now;
       last_reason[head] = -1;
       last_hit[head] = beat.hit;
       forward_count++;
@@ -495,6 +500,7 @@ package dcu_tb_checker_pkg;
       request_t request;
       if (cpl_requests[head].size() == 0 && inject_count[head] > 0) begin
         inject_count[head]--;
+        count_error_expected = 1'b1;
         return;
       end
       if (cpl_requests[head].size() == 0) begin

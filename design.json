@@ -48,7 +48,8 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=zeroing"
+      "+test=zeroing",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

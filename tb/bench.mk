@@ -1,6 +1,6 @@
 # TESTBENCH RUNS IN VERILATOR
 BENCH_DIR := build/bench
-BENCH_RUNS := workload latency denial order release starve miss apb core_reset apb_reset zeroing
+BENCH_RUNS := workload latency denial order release starve miss apb core_reset apb_reset zeroing sweep
 BENCH_PERIOD_NS := 1.111
 BENCH_RTL := $(wildcard rtl/*.sv)
 BENCH_TB := tb/dcu_ref_model.sv tb/dcu_tb_checker.sv tb/dcu_tb_media.sv tb/dcu_tb_zero.sv tb/dcu_tb_apb.sv tb/dcu_tb.sv

@@ -1338,6 +1338,15 @@ module dcu_tb;
       push(0, OP_WRITE, line(72, 28, 255, b));
     end
     wait_completed();
+
+    // a set whose first way head 0 fills and whose second way head 1 fills, so that the first release's
+    // sweep writes the set back and the second release's sweep must still find head 0's line
+    for (int b = 0; b < 8; b++)
+      push(0, OP_READ, line(72, 29, 82, b));
+    wait_idle();
+    for (int b = 0; b < 8; b++)
+      push(1, OP_READ, line(72, 30, 82, b));
+    wait_completed();
   endtask
 
   // Two back-to-back releases of a shared word, while the zero engine fills page 58 and so leaves the map
@@ -1389,6 +1398,8 @@ module dcu_tb;
     for (int b = 0; b < 8; b++) begin
       single(2, OP_READ, line(72, 20, 80, b));
       expect_hit(2, 1'b0, "head 0's line in the released range");
+      single(2, OP_READ_NOALLOC, line(72, 29, 82, b));
+      expect_hit(2, 1'b0, "head 0's line beside one that the first sweep dropped");
       for (int w = 0; w < 3; w++) begin
         single(2, OP_READ, line(72, 21 + w, 80, b));
         expect_hit(2, 1'b1, "remaining holder's line beside a swept one");
@@ -1435,7 +1446,35 @@ module dcu_tb;
   endtask
 
   // STARVATION: commands while four heads saturate four map banks and four tag banks (R4)
-  // A saturated bank gives background work at most one slot in 64 cycles, so each head keeps 90% of its rate.
+  // A saturated bank gives background work one slot only after it has waited 64 cycles. Each head keeps 90%
+  // of its rate over the whole release. In every window of RATE_WINDOW cycles it also loses at most one
+  // slot for each 64 cycles, and three more for the map commands and the window's edges.
+  localparam int RATE_WINDOW = 512;
+
+  bit window_running;
+  bit window_stopped;
+
+  task automatic rate_windows(string what);
+    longint base [4];
+    longint fewest;
+    fewest = RATE_WINDOW;
+    while (window_running) begin
+      for (int h = 0; h < 4; h++)
+        base[h] = scoreboard.accepted_count[h];
+      wait_cycles(RATE_WINDOW);
+      if (window_running)
+        for (int h = 0; h < 4; h++) begin
+          if (scoreboard.accepted_count[h] - base[h] < fewest)
+            fewest = scoreboard.accepted_count[h] - base[h];
+          if (scoreboard.accepted_count[h] - base[h] < RATE_WINDOW - RATE_WINDOW / 64 - 3)
+            fail($sformatf("%s: head %0d saturated its bank with %0d lookups in a window of %0d cycles", what, h,
+                           scoreboard.accepted_count[h] - base[h], RATE_WINDOW));
+        end
+    end
+    $display("%s: fewest lookups of a head in a window of %0d cycles: %0d", what, RATE_WINDOW, fewest);
+    window_stopped = 1'b1;
+  endtask
+
   task automatic saturated_release(int head, int page, string what);
     longint start;
     longint accepted [4];
@@ -1443,7 +1482,14 @@ module dcu_tb;
     for (int h = 0; h < 4; h++)
       accepted[h] = scoreboard.accepted_count[h];
     start = cycle;
+    window_running = 1'b1;
+    window_stopped = 1'b0;
+    fork
+      rate_windows(what);
+    join_none
     command(RELEASE, head, page, 1, 60000);
+    window_running = 1'b0;
+    wait (window_stopped);
     total = 0;
     for (int h = 0; h < 4; h++) begin
       accepted[h] = scoreboard.accepted_count[h] - accepted[h];
@@ -2085,9 +2131,77 @@ module dcu_tb;
       fail("a released page was not zero-filled");
     wait_cycles(20);
     probe(0, 64);
+
+    // every filled page is FREE again, so a grant of the whole row takes each of them
+    wait_zero();
+    command(GRANT, 2, 0, 64);
+    probe(0, 64);
   endtask
 
-  localparam string TESTS [11] = '{"workload", "latency", "denial", "order", "release", "starve", "miss", "apb", "core_reset", "apb_reset", "zeroing"};
+  // UPDATE BUFFERS AND SWEEPS: a full tag buffer, then one slow sweep at a time
+  // Pages of the run, held by head 1; head 0 is granted one of them at a time and releases it.
+  localparam int SWEEP_PAGE = 200;
+
+  // Five fills issued back to back to one tag bank keep its port busy while their updates queue, so the
+  // fourth update takes the buffer's fourth entry. Each line is then read again while its update may
+  // still wait there.
+  task automatic buffer_burst(int head, int bank);
+    int order [6] = '{3, 4, 2, 3, 1, 0};
+    for (int k = 0; k < 5; k++)
+      push(head, OP_READ, line(SWEEP_PAGE + bank, 40 + k, 10 + k, bank));
+    foreach (order[i])
+      push(head, OP_READ, line(SWEEP_PAGE + bank, 40 + order[i], 10 + order[i], bank));
+    wait_idle(head);
+  endtask
+
+  // A core reset with media_clean set, which also ends the zero engine's scan after a release
+  task automatic clean_core_reset();
+    register_write(REG_CTRL, 32'd3);
+    media_clean_shadow = 1'b1;
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    wait_core_ready();
+  endtask
+
+  task automatic test_sweep();
+    max_cycles = 40000;
+    start_up(1'b1);
+    command(GRANT, 1, SWEEP_PAGE, 8);
+    for (int b = 0; b < 8; b++)
+      buffer_burst(1, b);
+
+    // Head 1 reads a line of head 0 in set 255, the last set that a sweep reaches, every other cycle
+    // while head 0 releases the page. That bank alone then sweeps at half rate. The release ends only
+    // once every bank has swept, so the first READ accepted after its end misses the line. A core reset
+    // before each release ends the zero engine's scan, which would hold the next command.
+    for (int h = 0; h < 4; h++)
+      stream_enable[h] = (h == 1);
+    stream_gap[1] = 1;
+    for (int b = 0; b < 8; b++) begin
+      longint start;
+      bit [31:0] last_line;
+      last_line = line(SWEEP_PAGE + b, 3, 255, b);
+      if (b > 0) begin
+        clean_core_reset();
+        command(GRANT, 1, SWEEP_PAGE + b, 1);
+      end
+      command(GRANT, 0, SWEEP_PAGE + b, 1);
+      single(0, OP_READ, last_line);
+      stream_line[1][0] = last_line;
+      stream_on = 1'b1;
+      start = cycle;
+      command(RELEASE, 0, SWEEP_PAGE + b, 1);
+      $display("release beside a slow sweep in tag bank %0d took %0d cycles", b, cycle - start);
+      stream_on = 1'b0;
+      wait_completed();
+    end
+    for (int h = 0; h < 4; h++)
+      stream_enable[h] = 1'b1;
+    stream_gap[1] = 0;
+  endtask
+
+  localparam string TESTS [12] = '{"workload", "latency", "denial", "order", "release", "starve", "miss", "apb", "core_reset", "apb_reset", "zeroing", "sweep"};
 
   // RUN
   // Each test runs in its own process, which keeps every compiled process small
@@ -2199,6 +2313,14 @@ module dcu_tb;
     #0.1;
     if (test_name == "zeroing") begin
       test_zeroing();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "sweep") begin
+      test_sweep();
       end_run();
     end
   end

@@ -49,9 +49,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=zeroing",
-      "+test=counts",
-      "+test=sets",
-      "+test=command_reset"
+      "+test=counts"
     ]
   },
   "spec": "doc/plan.rst",

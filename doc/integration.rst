@@ -1,7 +1,7 @@
 DCU integration notes
 =====================
 
-The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 64,767 placed cells and 16 SRAM macros. We hand over layout run 14, whose whole sign-off ended in SIGNOFF PASS. Every figure here comes from that run and its sign-off record (run record Sign-off on layout run 14) unless another source is named.
+The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 64,767 placed cells and 16 SRAM macros. We hand over release 1.0, which is layout run 14 built again from a clean clone of the release commit, whose whole sign-off ended in SIGNOFF PASS. Every figure here comes from that release run (run record Sign-off of release 1.0) unless another source is named.
 
 Views
 -----
@@ -187,4 +187,4 @@ Known weaknesses
 - The SRAMs have only typical timing views, so their paths are timed with a 10% derate, and the power and drop figures rest on the specification's added SRAM power. All of these are estimates. DRC and LVS take the SRAMs as black boxes, and the DRC deck ran on 106 of the die's 529 windows.
 - The drop check of the block holds it to the whole 3%. The share left to the parent above follows from the measured drop, and neither level's check enforces it.
 - Hold margins at FF are small. The worst hold slack in sign-off is 7.8 ps, and the APB outputs keep 13.7 ps against a neighbour (``make check-ports``).
-- The sign-off ran on the layout built in the working tree. ``make signoff`` from a clean checkout has not been run, but a fresh clone rebuilt the same synthesized netlist and final DEF byte for byte. The sign-off of layout run 14 came before the committed views, so its rebuilt check had no view to compare.
+- The fourth entry of each map bank's pending-update buffer is never written, so its flops and clock gate serve no function (run record Mutants at five draws). The RTL was frozen before this was found.

@@ -671,7 +671,7 @@ It checks these properties:
 
 With 4 rows, one page a word, 3 entries and a wait limit of 2 it reaches 9,594,966 states and fires 32,581,854 rules in 86 to 89 s without error. One page a word loses no interleaving, since the bank forwards, replaces and drains whole words. Runs with two pages a word passed 57 and 74 million states and were stopped at 600 s, which is not a pass. The model leaves out initialisation, parity, the deny reasons built from the page state (rule 5 included), more than one bank or head, the issue arbiter and the tag bank's buffer. The liveness property passes but takes 337 s, so progress rests on the bounded wait.
 
-Two findings bear on the design. The bank's room test for a command read never blocks in the model, because the hold, raised at one entry below full counting the staged write, always frees the port for a drain first; it is not proved redundant at the design's depth of 4. And every check returns the map as of its own check cycle, which is stronger than the rule above.
+Two findings bear on the design. The bank's room test for a command read never blocks in the model, because the hold, raised at one entry below full counting the staged write, always frees the port for a drain first. A later unbounded model-checker proof of the RTL's map bank alone, with the issue arbiter's rule that no lookup issues in the cycle after ``hold`` as its only assumption, found the same at the design's depth of 4. The room test is always true, and the fourth entry is never written (run record Mutants at five draws), so that entry serves no function in release 1.0, whose RTL was already frozen. And every check returns the map as of its own check cycle, which is stronger than the rule above.
 
 Decisions
 ~~~~~~~~~

@@ -1,0 +1,149 @@
+Mutants at five draws
+=====================
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and the bench
+must catch 26 and 14 of them. Sign-off uses the default draw. We ran the check at the default draw and at
+seeds 2 to 5, each on its own::
+
+   signoff run signoff/dcu.toml --only mutants [--seed N] -j 3 --out build/signoff/mut-sN
+
+on the bench of commit cf6d605 (before) and again on the bench of commit 5ee2f83 (after). The RTL and
+the draws did not change between the two, so each seed drew the same mutants both times.
+
+======= ================= ================= ================= =================
+draw    all, before       control, before   all, after        control, after
+======= ================= ================= ================= =================
+default 28 of 30          18 of 20          28 of 30          19 of 20
+2       28 of 30          19 of 20          28 of 30          20 of 20
+3       25 of 30          17 of 20          29 of 30          19 of 20
+4       26 of 30          16 of 20          28 of 30          19 of 20
+5       27 of 30          16 of 20          28 of 30          19 of 20
+======= ================= ================= ================= =================
+
+Seed 3 was one under the bar before, and every draw now passes both bars. Each after run took 7 to 8 minutes on three cores, and in each one all twelve bench runs passed with no mutant on. Coverage stayed at 99.0% of lines and 98.0% of branches.
+
+New checks
+----------
+
+- STATUS.count_error is compared with the bench's own record of completions that arrived with nothing
+  outstanding, after every command and at the end of every run. Before, the bench read it only after
+  initialisation and in the ``apb`` run.
+- ``counts`` (a new run): every head, in both epochs, has 2,100 READs taken by the media side with their
+  completions held back, which then arrive one a cycle while about 700 denials of the same head arrive at
+  random gaps. The count must never report an error.
+- ``order`` run, after its first test: a head whose media channel is stalled fills its eight slots, and the
+  other heads' requests to those sets must wait. For all 12 ordered pairs of heads, a head that waits on a
+  set goes ahead of a later request of the head that holds it, and of two waiting heads the one that waited
+  longer goes first.
+- ``core_reset`` run, after its first test: ``rst_n`` falls at 17 points, 15 to 63 cycles after a grant's
+  CMD write, across the end of the grant. RESULT must read either aborted or the grant's own result, and
+  both outcomes must occur.
+- ``release`` run, after its first test: five fills back to back in every tag bank put an update in the
+  fourth buffer entry, and reads of those lines must hit through forwarding. Then eight releases each run
+  beside one tag bank that a READ stream slows to half its sweep rate, and the first READ of the released
+  line in set 255 after the release must miss. In every tag bank, a set with head 0's line in way 0 and head
+  1's in way 1 is swept twice, and the second release must still drop head 0's line.
+- ``starve`` run: besides 90% of its rate over a whole release, every head beside saturated banks must take
+  at least 501 lookups in every window of 512 cycles (one slot lost in 64, and three more for the map
+  commands and the window's edges), as the design plan's bound on background work gives.
+- ``zeroing`` run: once zero fill has ended, a grant of the filled row must take every page, since a filled
+  page is FREE.
+
+The bench has twelve runs, which is as many as sign-off allows, so the new tests of ordering, core resets and
+releases run after the first test of those runs, in the same simulation. All twelve take 27.8 s on one core.
+
+Survivors
+---------
+
+Every survivor at any draw before the new checks, with what answers it. "Caught" names the run that now
+fails on it in the after run of the same draw.
+
+===== ==== =================================== ========================================================= ================================
+draw  #    place                               change                                                    now
+===== ==== =================================== ========================================================= ================================
+0     11   ``dcu_reset_sync.sv:13``            ``core_reset_apb.stage1`` never reset                     not observable (1)
+0     29   ``dcu_map_bank.sv:321``             ``check_lookup`` stuck at 1 in map bank 2's verdict       not observable (2)
+0     94   ``dcu_release_seq.sv:374``          head 2 epoch 1 ``at_zero`` inverted                       caught, ``counts``
+0     98   ``dcu_map_bank.sv:147``             pending entries left out of map bank 0's background work  not observable (3)
+2     5    ``dcu_map_bank.sv:408``             ``drain`` stuck at 0 in map bank 4's drain select         not observable (4)
+2     21   ``dcu_map_bank.sv:409``             ``draining`` term stuck at 0 in map bank 1                not observable (4)
+2     104  ``dcu_apb_regs.sv:379``             result hold of ``error`` also loads outside CORE_RUN      caught, ``core_reset``
+3     2    ``dcu_tag_bank.sv:195``             tag bank 7 ``starve_count[2]`` inverted                   not observable (5)
+3     16   ``dcu_req_xbar.sv:109``             set reservation term stuck at 0                           caught, ``order``
+3     21   ``dcu_release_seq.sv:350``          bit 11 of head 2 epoch 1's count stuck at 0               caught, ``counts``
+3     24   ``dcu_tag_bank.sv:296``             tag bank 1 forwards nothing from buffer entry 3           caught, ``release``
+3     29   ``dcu_tag_bank.sv:162``             tag bank 4 reports its sweep done at once                 caught, ``release``
+3     102  ``dcu_apb_regs.sv:379``             result hold condition inverted (``pages``)                caught, ``core_reset``
+3     104  ``dcu_tag_bank.sv:162``             tag bank 2 ``read_sweep`` stuck at 0 in the job's end     not observable (6)
+3     106  ``dcu_tag_bank.sv:200``             tag bank 2 ``job_served`` stuck at 0 in its starve count  caught, ``starve``
+4     12   ``dcu_sync.sv:15``                  reset value 1 in the command request synchronizer         not observable (7)
+4     14   ``dcu_map_bank.sv:197``             map bank 1 ``command_op[2]`` stuck at 0 (FREE acts as READ) caught, ``zeroing``
+4     17   ``dcu_tag_bank.sv:225``             tag bank 1 set address bit 7 inverted                     not observable (8)
+4     29   ``dcu_tag_bank.sv:380``             tag bank 6 sweep write of head 0's writer bit inverted    caught, ``release``
+4     95   ``dcu_req_xbar.sv:257``             head 0 slot 7 register enable inverted                    caught, ``order``
+4     99   ``dcu_req_xbar.sv:257``             head 2 slot 5 register enable stuck at 0                  caught, ``order``
+4     101  ``dcu_release_seq.sv:457``          zero scan requested again in every state                  survives (9)
+4     110  ``dcu_release_seq.sv:374``          bit 3 of the count less two stuck at 0                    caught, ``counts``
+5     7    ``dcu_release_seq.sv:467``          ``page_count[11]`` forced to 1 while idle                 not observable (10)
+5     12   ``dcu_sync.sv:15``                  the same reset value, second stage                        not observable (7)
+5     26   ``dcu_tag_bank.sv:195``             tag bank 6 ``starve_count[4]`` stuck at 1                 caught, ``starve``
+5     93   ``dcu_req_xbar.sv:257``             head 2 slot 4 register enable inverted                    caught, ``order``
+5     103  ``dcu_release_seq.sv:374``          head 2 epoch 0 ``at_one`` inverted                        caught, ``counts``
+5     104  ``dcu_release_seq.sv:347``          head 2 epoch 0 ``at_one`` stuck at 1                      caught, ``counts``
+5     109  ``dcu_tag_bank.sv:232``             tag bank 7 init write ignores a drain                     not observable (11)
+===== ==== =================================== ========================================================= ================================
+
+The mutants marked not observable are not counted as catches. The reasons:
+
+1. ``core_alive`` on the APB side still falls at once and rises one ``pclk`` edge early. It releases the
+   ready synchronizer, which then samples ``init_done`` at 0 for hundreds of cycles, gates ``core_seen``
+   together with that synchronizer's output, which is 0 in that window, and sets ``core_lost``, which
+   changes ``apb_slverr`` and ``apb_rdata`` only while ``apb_ready`` is low, where the interface leaves
+   them free. Short ``rst_n`` pulses give the same.
+2. The map verdict goes only to the tag banks, which use it only with their compare of the same lookup.
+   The map check and the tag compare of one lookup run in lockstep from the same issue register, so
+   ``check_lookup`` is 1 whenever the verdict is read.
+3. Pending map updates no longer count as waiting background work, so bank 0 raises its hold less often
+   and lookups pass more often. Every lookup still reads pending updates through forwarding, and commands
+   still count, so a command still waits at most 68 cycles. The specification bounds throughput from
+   below only.
+4. Both change only the drain select of entry 3 of a map bank's pending-update buffer, which is never
+   valid. A model-checker proof of the map bank alone, unbounded, with the arbiter's rule that no lookup
+   issues in the cycle after ``hold`` as its only assumption, found that entry 3 is never written, and the
+   same set-up reaches entry 2. The proof harness is a scratch file and is not kept in the project.
+5. Inverting bit 2 only reorders the count's values within each group of eight. The count still reaches
+   63 after exactly 63 steps, and ``starved`` is its only use.
+6. The sweep job can end at most two cycles early, and only when its last step follows an idle cycle. That
+   step's compare and write do not depend on the job flag, and the sequencer waits seven more cycles
+   before it flips the epoch.
+7. The synchronizer gives one command request pulse in the first cycles after a core reset, while
+   ``init_done`` is 0, so no command starts. The pulse only loads the command registers, which every real
+   command loads again.
+8. Every access of the bank uses the same inverted set, so set s is kept in row s + 128 or s - 128
+   consistently. Initialisation writes every row, and the sweep visits every set once in another order,
+   which the interface leaves free.
+9. Observable, but only after the zero engine's first full scan, which fills all 16,384 pages (67,108,864
+   commands, at least 75 ms). The engine would then scan again and again. No short run reaches it.
+10. The forced bit acts only while the sequencer is idle without a command. Every command leaves idle
+    through a fresh load of the count, and the count is read only outside idle.
+11. An initialisation job starts only after a core reset, which empties the buffers, and no lookup issues
+    before initialisation ends, so nothing waits to drain during it.
+
+Found on the way
+----------------
+
+- The map bank's room test for a command read is always true, and the fourth entry of each map bank's
+  pending-update buffer is never written (reason 4). Its flops and clock gate, in each of the eight map
+  banks, serve no function. The RTL is frozen, and the entry stays in release 1.0 as a listed weakness.
+- The tag banks' fourth and fifth entries are used, and the new ``release`` checks reach both.
+- The zero-fill check of the bench treats a pending sweep as done, so a zero fill that starts before a bank
+  has swept would not be flagged there. The sweep checks through lookups after each release cover this
+  case in the ``release`` run.
+
+Not checked
+-----------
+
+- Mutants were drawn at five seeds only. Survivor 101 of seed 4 needs a run of at least 75 ms and was not
+  run.
+- The proof behind reason 4 and the enumeration of the count's values behind reason 5 were run outside the
+  project, and reasons 1 to 3 and 6 to 11 rest on reading the RTL.

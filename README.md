@@ -1,12 +1,12 @@
 # DCU
 
-The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 at 900 MHz, with 56,000 cells and 16 SRAM macros, taken from RTL to GDS.
+The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 at 900 MHz, with 56,000 cells and 16 SRAM macros, taken from RTL to GDS. This is release 1.0, tagged `v1.0`.
 
 ![Routed layout of the DCU, layout run 14](runs/pictures/routed_small.png)
 
 ## Targets and results
 
-The figures come from the whole sign-off run on layout run 14 (commit 9c3e260, RTL frozen at 72e6de9), recorded in `runs/signoff_final.rst` and `runs/signoff.csv`, unless the row names another source. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at TT and FF.
+The figures come from layout run 14 built again in a fresh clone of commit 5a00b9b with an empty build folder and 8 pinned threads, where `make signoff` and the sign-off command's release run both ended in SIGNOFF PASS and every own check passed. The run is recorded in `runs/signoff_release.rst` and its figures in `runs/signoff.csv`. The commit tagged `v1.0` differs from 5a00b9b only in the testbench and documents. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -26,23 +26,24 @@ The figures come from the whole sign-off run on layout run 14 (commit 9c3e260, R
 | lookups a cycle, conflict-free workload | at least 3.99 | 4.000 | bench `workload` |
 | lookup latency, every bank | at most 7 cycles | 7 at each of the 16 banks | bench `latency`, `make check-latency` |
 | coverage | 90% of lines and branches | 99.0% lines, 98.0% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at the default draw; at least 28 of 30 and 19 of 20 at seeds 2 to 5 (`runs/mutants.rst`) | sign-off `mutants` |
 
 ## Status
 
-Closed:
-- The whole sign-off gave SIGNOFF PASS on layout run 14, and every own check passed on it: the clock window and skew, floorplan and scan, Vt mix, scan shift through every chain, the port check against 350 ps neighbours, the four-state reset simulation, and the latency to each bank beside its insertion delays.
-- Specification, interface and design review, with both reviews' cases resolved (`doc/`).
-- Two Murphi models of the release protocol and the map update pipeline (`make model`).
-- RTL of every unit at full size, frozen at commit 72e6de9, with the outline fixed at 227.26 um square.
-- The self-checking testbench with its reference model, 11 runs.
-- Scan with 8 chains, the clock tree, the power grid, routing and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes).
+Release 1.0 is signed off. Closed:
+- `make signoff` and the release run gave SIGNOFF PASS from a fresh clone with an empty build folder, and every own check passed: the clock window and skew, floorplan and scan, Vt mix, scan shift through every chain, the port check against 350 ps neighbours, the four-state reset simulation, the latency to each bank beside its insertion delays, and the port timing model against flat timing at SS and FF.
+- The outline is a limit of the specification (`die_area_um2` 51,646 to 51,648 um²), and the lock check passes.
+- The bench catches enough mutants at the default draw and at seeds 2 to 5, and every survivor has a better test or a written reason (`runs/mutants.rst`).
+- The five worst setup and hold paths, the `clk` insertion delay spread (`runs/worst_paths.rst`), and the 13 timing exceptions with the endpoints that each covers (design plan, section Constraints).
+- A scripted post-route ECO stage runs in every build. On the release layout it found nothing to repair, and it was shown on two damaged copies (`runs/eco.rst`).
+- The hand-off views are committed in `views/` and checked against each new build, and the integration notes are in `doc/integration.rst`.
+- Every own check keeps a bad input on which it fails, as a sign-off fault (`runs/own_checks.rst`).
+- Specification, interface and design review, two Murphi models of the release protocol and the map update pipeline (`make model`), the RTL of every unit at full size, frozen at commit 72e6de9, and the self-checking testbench with its reference model, 12 runs.
 
-Open:
-- The sign-off ran on the layout built in the working tree from the committed sources. `make signoff` from a clean checkout has not been run, but `make finish handoff` in a fresh clone of commit ab68382 gave the same synthesized netlist and final DEF byte for byte, and a GDS that differs only in its timestamps.
-- With `--seed 3` the bench catches 25 of 30 mutants, one short of the bar. The default draw, which sign-off uses, catches 28.
+Open, none of them a sign-off item:
 - Commands given while the zero engine scans the map wait for the scan to end, about 14,000 cycles. The interface states it, and it is a performance weakness.
-- The outline goal on `die_area_um2` stands in our own sign-off configuration, not yet in the specification's locked limits.
+- The fourth entry of each map bank's pending-update buffer is never written, so its flops serve no function. The RTL was frozen before a proof found it.
+- The known weaknesses and what was not checked are listed in `doc/release_notes.rst`.
 
 ## Tools
 

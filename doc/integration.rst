@@ -138,7 +138,7 @@ Each SRAM is clocked about 20 ps ahead of the registers beside it, which eases t
 Power
 -----
 
-Sign-off puts the block at 119.8 mW at SS in ``func`` mode, with 5.18 us of activity from the testbench's ``workload`` run. After initialisation that run grants pages to the four heads and warms the cache with misses, and then all four heads issue conflict-free read hits at four lookups a cycle. The 16 SRAMs take 105.3 mW of it, their views' own power with the specification's 3 mW added to each map SRAM and 5 mW to each tag SRAM, and the logic 14.5 mW, of which the clock tree takes 3.4 mW. The total is about 190 mA a rail at 0.63 V. The activity comes from a simulation without cell delays, so glitch power is left out.
+Sign-off puts the block at 119.7 mW at SS in ``func`` mode, with 5.24 us of activity from the testbench's ``workload`` run. After initialisation that run grants pages to the four heads and warms the cache with misses, and then all four heads issue conflict-free read hits at four lookups a cycle. The 16 SRAMs take 105.2 mW of it, their views' own power with the specification's 3 mW added to each map SRAM and 5 mW to each tag SRAM, and the logic 14.5 mW, of which the clock tree takes 3.4 mW. The total is about 190 mA a rail at 0.63 V. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Port timing model
 -----------------

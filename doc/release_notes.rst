@@ -3,10 +3,10 @@ DCU release 1.0
 
 Release 1.0 is the DCU, the dynamic-capacity release and access-check unit of the four-headed CXL memory
 expander, as one flat ASAP7 block at 900 MHz with 16 SRAM macros. It is the design of layout run 14, with the
-RTL frozen at commit 72e6de9. The figures below come from layout run 14 built again from a clean clone of
-commit 5a00b9b, where ``make signoff`` and the sign-off command's release run both ended in SIGNOFF PASS
-(run record Sign-off of release 1.0). The commit tagged ``v1.0`` differs from it only in the testbench and
-the documents.
+RTL frozen at commit 72e6de9. The figures below come from the release run of the commit tagged ``v1.0``
+(302d868): in a fresh clone with an empty build folder, ``make signoff`` with ``--record`` and the sign-off
+command's run with the release bars both ended in SIGNOFF PASS, and every own check passed (run record
+Sign-off of release 1.0).
 
 Contents
 --------
@@ -35,7 +35,7 @@ clock insertion delay               at most 350 ps                   ``clk`` 300
                                                                      to 326.2 ps (our clock report)
 clock skew                          within 80 ps                     28.4 ps (sign-off)
 static IR drop                      within 3% a rail                 VDD 0.98%, VSS 0.96%
-power, ``workload`` run             none                             119.8 mW at SS
+power, ``workload`` run             none                             119.7 mW at SS
 cells                               about 50,000                     56,005 after synthesis, 64,767 placed
 die                                 near-square, 52% start           227.26 um square, 51,647 um²
 SLVT share                          at most 25%                      2.9%

@@ -11,7 +11,7 @@ dcu,exceptions,13
 dcu,hold_slack_ns,0.007804
 dcu,max_delays_ns,11.111
 dcu,period_ns,1.111
-dcu,power_mw,119.765
+dcu,power_mw,119.698
 dcu,setup_slack_ns,0.094664
 dcu,synth_cells,56005
 dcu,timed_endpoints,72061

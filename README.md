@@ -6,7 +6,7 @@ The DCU is the dynamic-capacity release and access-check unit of a four-headed C
 
 ## Targets and results
 
-The figures come from layout run 14 built again in a fresh clone of commit 5a00b9b with an empty build folder and 8 pinned threads, where `make signoff` and the sign-off command's release run both ended in SIGNOFF PASS and every own check passed. The run is recorded in `runs/signoff_release.rst` and its figures in `runs/signoff.csv`. The commit tagged `v1.0` differs from 5a00b9b only in the testbench and documents. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF.
+The figures come from the release run of commit 302d868, tagged `v1.0`. In a fresh clone with an empty build folder and 8 pinned threads, the flow rebuilt layout run 14 (RTL frozen at 72e6de9), and `make signoff` with `--record` and the sign-off command's run with the release bars both ended in SIGNOFF PASS, with every own check passing. The run is recorded in `runs/signoff_release.rst` and its figures in `runs/signoff.csv`. The commits after the tag change only these records. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF.
 
 | target | required | measured | source |
 |---|---|---|---|

@@ -102,3 +102,8 @@ the new figure. Setup +94.7 ps (SS), hold +7.8 ps (FF), skew 28.4 ps, static dro
 
 The ECO stage again found nothing to repair, and the worst paths, the insertion delay percentiles and the
 exception counts equal those above.
+
+The landing check, ``.ci/run`` with HOME unset, passed in a fresh clone of commit 6ba76c2 with an empty
+build folder in 15 minutes: ``ci: 5 passed, 0 failed`` (function sign-off with coverage and mutants, the flow
+through placement with its checks, equivalence of the placed netlist, the early sign-off and the floorplan
+check).

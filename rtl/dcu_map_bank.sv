@@ -1,6 +1,6 @@
 // Allocation-map bank with the page check and the map-command read-modify-write.
 module dcu_map_bank #(
-  parameter int BUFFER_DEPTH = 4
+  parameter int BUFFER_DEPTH = 3
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -148,7 +148,8 @@ module dcu_map_bank #(
   assign background_served = init_write | command_read | drain;
   assign starved = starve_count == STARVE_LIMIT;
 
-  // Background work that has waited 64 cycles holds off lookups for one port slot.
+  // A full buffer, counting the staged write, holds off lookups so that an entry drains, and background
+  // work that has waited 64 cycles holds them off for one port slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       starve_count <= '0;
@@ -159,7 +160,7 @@ module dcu_map_bank #(
       end else if (!starved) begin
         starve_count <= starve_count + 6'd1;
       end
-      hold <= (entry_count + COUNT_BITS'(write_valid) >= COUNT_BITS'(BUFFER_DEPTH - 1))
+      hold <= (entry_count + COUNT_BITS'(write_valid) >= COUNT_BITS'(BUFFER_DEPTH))
             | (starved & ~hold & ~background_served);
     end
   end

@@ -12,7 +12,7 @@ Normal operation
 
 Each head sends at most one request a cycle over valid and ready. A request has 47 bits: a 3-bit opcode, a 32-bit line address and a 12-bit tag. The unit accepts it into that head's ingress queue and issues it to one map bank and one tag bank. The map bank checks the page's state and the head's access bit, and the tag bank compares the four ways of the set in the same SRAM cycle. Seven cycles after acceptance the request leaves on the east edge with hit, way, dirty and epoch (52 bits), or a 14-bit denial goes back to the head.
 
-Peak throughput is four lookups a cycle. It holds when the four heads use distinct map banks and distinct tag banks, the media side is ready, and no lookup changes a tag (read hits, READ_NOALLOC, and WRITE hits on lines already dirty with the head's writer bit). Every other lookup costs its tag bank one write cycle, so a bank serves at most half a lookup a cycle while every lookup updates it. The depth of the ingress queues does not change throughput.
+Peak throughput is four lookups a cycle. It holds when the four heads use distinct map banks and distinct tag banks, the media side is ready, no background work (map commands, the zero engine's scan, a sweep or initialisation) uses those banks, and no lookup changes a tag (read hits, READ_NOALLOC, and WRITE hits on lines already dirty with the head's writer bit). Every other lookup costs its tag bank one write cycle, so a bank serves at most half a lookup a cycle while every lookup updates it. The depth of the ingress queues does not change throughput.
 
 Firmware runs one command at a time. A grant gives a head access to a range of pages. A release takes it back. The unit marks the pages, drains the head's older requests, sweeps the head's lines out of the tags and clears its access bits. Pages left with no holder are zero-filled in 4 KB commands on a fifth media channel and only then marked free.
 
@@ -152,7 +152,7 @@ Each SRAM has one port, and host lookups have priority over background work. Bac
 Pending-update buffers
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank controller has a pending-update buffer, a small register array with one-hot entry enables and write-through forwarding, as in the register-array reference (Specialist Regfiles, the Register class). A map bank has four entries and a tag bank five. Each entry holds a row and its whole merged word, which the update has already read, so it drains with a single write. A newer update of a row replaces that row's entry, so a row has at most one entry and it always holds the newest word. Updates that change nothing are not queued.
+Each bank controller has a pending-update buffer, a small register array with one-hot entry enables and write-through forwarding, as in the register-array reference (Specialist Regfiles, the Register class). A map bank has three entries and a tag bank five. Each entry holds a row and its whole merged word, which the update has already read, so it drains with a single write. A newer update of a row replaces that row's entry, so a row has at most one entry and it always holds the newest word. Updates that change nothing are not queued.
 
 A new word is first held for one cycle in a staged write register, which is the buffer's write port. A read of its row in that cycle returns the staged word, as the reference's write-through register does, and at the next edge the word enters the row's entry or the first free one. A lookup issued in the cycle after an update is issued therefore sees the new state. The row compare against the entries is done at the edge of the SRAM read, so only the merge of one matching word falls in the SRAM read cycle. This closes the map's read-modify-write loop without stalling a lookup.
 
@@ -169,7 +169,7 @@ Holds
 
 A controller sends the arbiter a registered ``hold``, and the arbiter issues no lookup to that bank in the next cycle.
 
-- Drain. A tag bank counts as taken its entries, the staged write, the lookups and sweep steps between issue and compare, and one more lookup while its hold is down. It raises its hold when that count reaches its five entries, so an update always finds its row's entry or a free one. A map bank raises its hold while its entries and the staged write take three of its four entries, which frees a port cycle for a drain.
+- Drain. A tag bank counts as taken its entries, the staged write, the lookups and sweep steps between issue and compare, and one more lookup while its hold is down. It raises its hold when that count reaches its five entries, so an update always finds its row's entry or a free one. A map bank raises its hold while its entries and the staged write fill its three entries, which frees a port cycle for a drain. An operation reads its row only while an entry is free, counting the staged write, so when the buffer is full that port cycle drains an entry first. The count takes the staged write even when it will replace its row's entry, so the hold can rise one cycle early, which costs a few lookup slots and is safe.
 - Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic.
 
 Map command bus
@@ -669,7 +669,7 @@ It checks these properties:
 - The verdict register and the tag compare stage always hold the same lookup (R1).
 - Background work refused the port waits at most the wait limit and two cycles (R4), and no state is a deadlock.
 
-With 4 rows, one page a word, 3 entries and a wait limit of 2 it reaches 9,594,966 states and fires 32,581,854 rules in 86 to 89 s without error. One page a word loses no interleaving, since the bank forwards, replaces and drains whole words. Runs with two pages a word passed 57 and 74 million states and were stopped at 600 s, which is not a pass. The model leaves out initialisation, parity, the deny reasons built from the page state (rule 5 included), more than one bank or head, the issue arbiter and the tag bank's buffer. The liveness property passes but takes 337 s, so progress rests on the bounded wait.
+With 4 rows, one page a word, 2 entries and a wait limit of 2 it reaches 9,492,726 states and fires 32,425,214 rules in 88 s without error. The buffer is one entry smaller than the design's three, under the design's rule that the hold rises when the entries and the staged write fill it. At three entries the same run had passed 39 million states without error when it was stopped at 600 s, which is not a pass, so the design's own depth rests on the model-checker proof below. A copy that asserts that the last entry is never written fails at once (``make model-mutants``), so the model does fill its buffer. One page a word loses no interleaving, since the bank forwards, replaces and drains whole words. Runs with two pages a word passed 57 and 74 million states and were stopped at 600 s, which is not a pass. The model leaves out initialisation, parity, the deny reasons built from the page state (rule 5 included), more than one bank or head, the issue arbiter and the tag bank's buffer. The liveness property passes but takes 337 s, so progress rests on the bounded wait.
 
 Two findings bear on the design. The bank's room test for a command read never blocks in the model, because the hold, raised at one entry below full counting the staged write, always frees the port for a drain first. A later unbounded model-checker proof of the RTL's map bank alone, with the issue arbiter's rule that no lookup issues in the cycle after ``hold`` as its only assumption, found the same at the design's depth of 4. The room test is always true, and the fourth entry is never written (run record Mutants at five draws), so that entry serves no function in release 1.0, whose RTL was already frozen. And every check returns the map as of its own check cycle, which is stronger than the rule above.
 
@@ -684,7 +684,7 @@ The models' writer had to decide these points, which the plan left open:
 - A release that marks nothing still runs every step.
 - A map update counts as issued when its word can be forwarded, and the bank answers then. The sequencer's next step waits for that answer.
 - An operation reads its row through the same SRAM slot and forwarding as a lookup, queues a word only when a page changes, and starts only when an entry is free. READ queues nothing.
-- The hold is registered. It rises when the entries and the staged write reach one below the buffer's depth, or for one slot when background work has waited its limit and was not served in the last cycle.
+- The hold is registered. It rises when the entries and the staged write fill the buffer, or for one slot when background work has waited its limit and was not served in the last cycle.
 
 Counterexamples and tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~

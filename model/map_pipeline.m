@@ -2,7 +2,7 @@
 const
   ROWS: 4;
   SLOTS: 1;        -- pages a word, 8 in the design
-  ENTRIES: 3;      -- pending-update buffer, 4 in the design
+  ENTRIES: 2;      -- pending-update buffer, 3 in the design
   WAIT_LIMIT: 2;   -- background wait before the hold, 63 in the design
 
 type
@@ -192,7 +192,7 @@ procedure edge(next: tag_path_t);
     endif;
     pending := command.state = COMMAND_WAITING | exists i: index_t do entry[i].valid endexists;
     served := port = PORT_COMMAND | port = PORT_DRAIN;
-    full := entry_count() + write_count() >= ENTRIES - 1;
+    full := entry_count() + write_count() >= ENTRIES;
 
     -- tag compare at k+4 takes the verdict loaded at k+3
     assert tag_read.valid = verdict.valid "verdict and tag compare out of step";
@@ -326,7 +326,7 @@ procedure edge(next: tag_path_t);
       read.accept[golden[read.row][read.slot]] := true;
     endif;
 
-    -- hold: starved background work, or a nearly full buffer
+    -- hold: starved background work, or a full buffer
     -- The design's wait counter stops at its limit, which is the model's wait capped at WAIT_LIMIT.
     hold := full | (wait >= WAIT_LIMIT & !hold & !served);
     if served | !pending then

@@ -51,3 +51,4 @@ model-mutants:
 	$(call model_mutant,map_pipeline,no-room-no-full-hold,'s/ & entry_count() + write_count() < ENTRIES then$$/ then/' -e 's/^    full := .*/    full := false;/')
 	$(call model_mutant,map_pipeline,tag-drops-held-lookup,'s/^    tag_transport.valid := issue.valid;$$/    tag_transport.valid := issue.valid \& !hold;/')
 	$(call model_mutant,map_pipeline,no-hold,'s/^    hold := full .*/    hold := false;/')
+	$(call model_mutant,map_pipeline,last-entry-unused,'$$a invariant "last entry never written" !entry[ENTRIES-1].valid;')

@@ -1,7 +1,7 @@
 DCU design review
 =================
 
-The plan was reviewed before any design work. Each finding below came with a concrete case worked through the plan step by step, and the plan was fixed. The fixes changed the architecture, so the changed plan was reviewed again in the same way, which gave five more cases. The model checking and the RTL work added the cases of the last table.
+The plan was reviewed before any design work. Each finding below came with a concrete case worked through the plan step by step, and the plan was fixed. The fixes changed the architecture, so the changed plan was reviewed again in the same way, which gave five more cases. The model checking and the RTL work added the cases of the third table, and the change of release 1.1 was reviewed again, which gave the cases of the last.
 
 Bench runs are named by their plusarg. Each run checks the cases named beside it, and a run's own result is in its log. The two Murphi models are run by ``make model``.
 
@@ -150,3 +150,43 @@ The first three rows are the model counterexamples, and the last is a change of 
      - low
      - Each map entry holds the row's whole merged word, which the operation's own read has already merged, and a newer update of the row replaces its entry. An entry drains with one write and is freed at that write edge, which is safe because no read samples the SRAM in a drain cycle. The committed map pipeline model still describes the mask entries and is being brought to the RTL's variant.
      - ``+test=release``, ``+test=starve``, ``+test=denial``
+
+Release 1.1
+-----------
+
+Release 1.1 takes the never-written fourth entry out of each map bank's pending-update buffer and raises the bank's hold when its three entries are full (design plan, section RTL freeze and outline). The changed plan was reviewed in the same way as the first, against the requirements and the plan only. The review found no fault in function, and these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B1
+     - The map bank's new rule is unchecked. The buffer holds rows A and B, and an operation on row C is staged, so the count is 3. The bank answers and the next operation enters the slot. The hold rises, lookups already issued still take the port, and at the first free port cycle the operation finds no room and is refused while that cycle drains an entry. The map pipeline model had 3 entries with the hold at 2, and the earlier proof 4 entries with the hold at 3, so neither covers a room test that can refuse.
+     - medium
+     - The map pipeline model raises the hold at full, as the bank does, and runs at 2 entries to stay under five minutes. A model-checker proof of the bank at its own depth of 3 shows that the buffer never overflows, and traces in which the last entry is written and the room test refuses an operation.
+     - the map pipeline model, ``make check-map-buffer``
+   * - B2
+     - The change comes after the RTL freeze, and the plan's figures from the four-entry RTL (the cell budget, the flop count, the chain length, the exception counts, layout runs 13 and 14) are left standing as if they were the design's.
+     - medium
+     - The plan states the new freeze, its reason (the proof, and the requirement that every cell serves the function) and that the outline stays. Figures of runs up to 14 are marked as those of release 1.0, and the figures that describe the release come from its own run. The mutants that rested on the unused entry stay in the mutant record.
+     - design plan, section RTL freeze and outline
+   * - B3
+     - Two operations on one row back to back. The buffer holds X and A, and an operation on X is staged, so the count is 3 and the hold rises, although the staged word will replace X's entry and leave two entries. A drain that nobody needed then costs about three lookup slots, and a reader cannot tell from the plan whether the count includes such a word.
+     - low
+     - The plan now says that the count takes the staged write even when it will replace its row's entry, so the hold may rise a cycle early, which is safe.
+     - design plan, section Holds
+   * - B4
+     - The bound on background waiting is given twice, as 68 cycles in section Holds and as the wait limit and two cycles in the map pipeline model, which is 65 or 66 at the design's limit.
+     - low
+     - FORMAL_B4
+     - ``+test=starve``, the map pipeline model
+   * - B5
+     - Four heads at full rate on four distinct banks during the zero engine's map scan. Each map READ takes one port cycle of its bank, so each bank loses about one lookup slot in 66, and the rate is about 3.94 lookups a cycle. The plan's conditions for the peak did not exclude background work. This was not introduced by the change.
+     - medium
+     - The plan's conditions for the peak now exclude background work on the banks in use. The testbench's workload starts with the media marked clean, so no zero fill follows initialisation, and its grants are answered before the measured window.
+     - ``+test=workload``

@@ -535,9 +535,11 @@ The floorplan step reads a slightly larger instance area than synthesis reports 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 72e6de9 of 21 December, the last change being the packed delay-line and count arrays that sign-off's register matching needed. A later RTL change needs a reason from a report, a review or a failing test, and gets the same review as the plan.
+The RTL was frozen at commit 72e6de9 of 21 December for release 1.0, the last change being the packed delay-line and count arrays that sign-off's register matching needed. A later RTL change needs a reason from a report, a review or a failing test, and gets the same review as the plan.
 
-The outline is fixed with it. Synthesis of the frozen RTL gives 25,577 um² (56,005 cells), of which 16,854 um² are SRAMs, and the floorplan step, which reads the cells' layout area, makes a core of 223.18 x 223.02 um at 52% inside a margin of about 2 um. The die is 227.26 um square, 51,647 um², and the sign-off configuration holds ``die_area_um2`` to it as a goal.
+Release 1.1 changes one rule, at commit 1a3eaf9, and the RTL is frozen again there. A model-checker proof showed that the fourth entry of each map bank's pending-update buffer was never written, so its flops and clock gate served no function (section Map pipeline model). Each map bank now has three entries and raises its hold when they are full, which removes 1,560 cells. The change was reviewed against the requirements and the plan like the plan itself (design review, section Release 1.1). Figures in this plan that name layout runs up to 14 or the synthesis of 72e6de9 are those of release 1.0.
+
+The outline is fixed with the first freeze. Synthesis of the RTL of release 1.0 gives 25,577 um² (56,005 cells), of which 16,854 um² are SRAMs, and the floorplan step, which reads the cells' layout area, makes a core of 223.18 x 223.02 um at 52% inside a margin of about 2 um. The die is 227.26 um square, 51,647 um², which the specification's ``die_area_um2`` holds. Release 1.1 keeps this outline. Its synthesis gives 25,273 um² (54,445 cells), which the floorplan step reads as a utilization of 51.5%.
 
 Stage budgets
 ~~~~~~~~~~~~~

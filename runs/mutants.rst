@@ -134,11 +134,35 @@ Found on the way
 
 - The map bank's room test for a command read is always true, and the fourth entry of each map bank's
   pending-update buffer is never written (reason 4). Its flops and clock gate, in each of the eight map
-  banks, serve no function. The RTL is frozen, and the entry stays in release 1.0 as a listed weakness.
+  banks, serve no function. The entry stayed in release 1.0 as a listed weakness, and release 1.1 takes it
+  out (section Release 1.1).
 - The tag banks' fourth and fifth entries are used, and the new ``release`` checks reach both.
 - The zero-fill check of the bench treats a pending sweep as done, so a zero fill that starts before a bank
   has swept would not be flagged there. The sweep checks through lookups after each release cover this
   case in the ``release`` run.
+
+Release 1.1
+-----------
+
+Release 1.1 changed the map bank's buffer to three entries (commit 1a3eaf9) and left the bench as it was at
+5ee2f83. We ran the five draws again on that RTL, with the same commands, on three cores each:
+
+======= ================= =================
+draw    all               control
+======= ================= =================
+default 28 of 30          19 of 20
+2       30 of 30          20 of 20
+3       29 of 30          19 of 20
+4       28 of 30          19 of 20
+5       28 of 30          19 of 20
+======= ================= =================
+
+Every survivor is one of the table above, at the same place and with the same change, and its reason stands:
+default 11, 29 and 98, seed 3 2 and 104, seed 4 12, 17 and 101, and seed 5 7, 12 and 109. Lines in
+``dcu_map_bank.sv`` moved down by one. Seed 2 drew other mutants at numbers 5 and 21 on the new RTL, and the
+bench caught both (``counts`` and ``workload``), so the two survivors of reason 4 have no counterpart, since
+the entry that they changed is gone. The default draw's bench, coverage and mutant runs passed in the
+sign-off of the working tree at 6644286.
 
 Not checked
 -----------

@@ -1,0 +1,20 @@
+# MODEL CHECKER PROOF OF THE MAP BANK'S PENDING-UPDATE BUFFER
+FORMAL_DIR ?= build/formal
+FORMAL_CPUS ?= $(OWNCHECK_CPUS)
+FORMAL_JOBS ?= 3
+FORMAL_TIMEOUT ?= 290
+
+.PHONY: check-map-buffer
+
+# The job runs from its own folder, since its file paths are relative to where it runs. A task passes only
+# on its own PASS, so an error, a time-out, an undecided proof or a missing tool fails the check.
+check-map-buffer:
+	rm -rf $(FORMAL_DIR)/map_buffer*
+	mkdir -p $(FORMAL_DIR)
+	@status=0; \
+	( cd tb/formal && timeout $(FORMAL_TIMEOUT) taskset -c $(FORMAL_CPUS) sby -f -j $(FORMAL_JOBS) \
+	    --prefix $(abspath $(FORMAL_DIR))/map_buffer map_buffer.sby ) > $(FORMAL_DIR)/map_buffer.log 2>&1 || status=1; \
+	tclsh tb/formal/map_buffer_report.tcl tb/formal/map_buffer.sby $(FORMAL_DIR)/map_buffer \
+	  > $(FORMAL_DIR)/map_buffer.txt 2>&1 || status=1; \
+	$(call owncheck_verdict,$(FORMAL_DIR)/map_buffer.txt,check-map-buffer) \
+	|| { grep -E 'ERROR|Error' $(FORMAL_DIR)/map_buffer.log | head -5; exit 1; }

@@ -47,12 +47,13 @@ Open, none of them a sign-off item:
 
 ## Tools
 
-`signoff`, the machine's sign-off command, is a tool the project needs: only its SIGNOFF PASS signs the block off. The flow also needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator and KLayout, and `make model` needs Rumur. The team's own tools for synthesis, layout, simulation and equivalence, with their versions and the steps that they run, are described in `tools/README.rst`.
+`signoff`, the machine's sign-off command, is a tool the project needs: only its SIGNOFF PASS signs the block off. The flow also needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator and KLayout, `make model` needs Rumur, and `make check-map-buffer` needs SymbiYosys with Yices and ABC. The team's own tools for synthesis, layout, simulation and equivalence, with their versions and the steps that they run, are described in `tools/README.rst`.
 
 ## Use
 
 - `make` builds the netlist, the layout to GDS, the hand-off views and the pictures in `build/`.
 - `make bench` runs the testbench, `make model` the Murphi models, and `make signoff` rebuilds the level and runs the whole sign-off and our own checks.
+- `make check-map-buffer` runs the model checker's proof of a map bank's pending-update buffer (`runs/map_buffer_proof.rst`).
 - `.ci/run` is the landing check: the function sign-off with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off and the floorplan check.
 
 The specification, interface, integration notes and design review are in `doc/`, and the record of each run that decided something is in `runs/`.

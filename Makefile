@@ -54,7 +54,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish handoff place-def
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dcu || status=1; \
-	for check in check-floorplan clock-report owncheck check-reset-x check-scan-four-state path-report exception-report; do \
+	for check in check-floorplan clock-report owncheck check-reset-x check-scan-four-state check-map-buffer path-report exception-report; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

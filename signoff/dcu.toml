@@ -196,6 +196,13 @@ command = "make check-reset-x"
 says = "media0_req_valid is unknown"
 needs = ["build/flow/results/asap7/dcu/base/6_final.v"]
 
+# MAP BUFFER PROOF
+[[fault]]
+name = "map_buffer_hold_early"
+patch = "tests/cases/map_buffer_hold_early.patch"
+command = "make check-map-buffer"
+says = "MISS  last_entry_written"
+
 # LATENCY AND PORTS ON THE ROUTED PARASITICS
 [[fault]]
 name = "latency_report_bad"

@@ -183,8 +183,8 @@ Release 1.1 takes the never-written fourth entry out of each map bank's pending-
    * - B4
      - The bound on background waiting is given twice, as 68 cycles in section Holds and as the wait limit and two cycles in the map pipeline model, which is 65 or 66 at the design's limit.
      - low
-     - FORMAL_B4
-     - ``+test=starve``, the map pipeline model
+     - Both hold. The model's bound, the wait limit and two cycles, is 65 at the design's limit of 63, and the model-checker proof of the bank finds at most 65 refused cycles in a row and a wait of 66 cycles for an operation's read, both within the plan's 68. The plan now gives the proven figures beside the bound.
+     - ``+test=starve``, the map pipeline model, ``make check-map-buffer``
    * - B5
      - Four heads at full rate on four distinct banks during the zero engine's map scan. Each map READ takes one port cycle of its bank, so each bank loses about one lookup slot in 66, and the rate is about 3.94 lookups a cycle. The plan's conditions for the peak did not exclude background work. This was not introduced by the change.
      - medium

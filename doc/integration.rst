@@ -1,7 +1,9 @@
 DCU integration notes
 =====================
 
-The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 64,767 placed cells and 16 SRAM macros. We hand over release 1.0, which is layout run 14 built again from a clean clone of the release commit, whose whole sign-off ended in SIGNOFF PASS. Every figure here comes from that release run (run record Sign-off of release 1.0) unless another source is named.
+The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 62,572 placed cells and 16 SRAM macros. We hand over release 1.1, which gives each map bank's pending-update buffer three entries instead of four. Its layout is layout run 15, built in the working tree from commit 6644286 (RTL of 1a3eaf9), and every figure here comes from that run and its sign-off in the same working tree unless another source is named.
+
+Release 1.1 is not signed off. Its sign-off ended in SIGNOFF FAIL on two checks, and the other 29 passed. In ``faults`` two fault cases stopped before their own check ran, since the copy of the project that each ran in lacked a file that the Makefile includes, which was added while the sign-off ran. In ``record`` the recorded figures were still those of release 1.0 (run record Release 1.1). Release 1.0, layout run 14, signed off with SIGNOFF PASS (run record Sign-off of release 1.0).
 
 Views
 -----
@@ -68,11 +70,11 @@ The specification holds static drop within 3% a rail at SS, 18.9 mV of 0.63 V. B
 ==== =========================== =========== ==================
 rail block, worst at             limit       left to the parent
 ==== =========================== =========== ==================
-VDD  0.98%, 6.18 mV (map SRAM 0) 3%, 18.9 mV 2.02%, 12.7 mV
+VDD  0.98%, 6.17 mV (map SRAM 0) 3%, 18.9 mV 2.02%, 12.7 mV
 VSS  0.96%, 6.03 mV (map SRAM 1) 3%, 18.9 mV 2.04%, 12.9 mV
 ==== =========================== =========== ==================
 
-The block's figures are from the sign-off drop check, on the workload's power of section Power.
+The block's figures are from the sign-off drop check of layout run 15, on the workload's power of section Power.
 
 Modes and clocks
 ----------------
@@ -86,31 +88,31 @@ mode      constraints                    ``clk``     ``pclk`` ``scan_en``       
 
 Both modes share the port delays, the reset bounds, the crossing bounds between the asynchronous ``clk`` and ``pclk``, and the derates (5% on cells and wires, 10% on the SRAMs). In the written constraints the tree is propagated and each port delay refers to the register clock pin nearest the mean arrival, as sign-off measures it.
 
-The tree puts every flop and SRAM clock pin between 270 and 350 ps after the edge at the clock port at SS, so the block's registers stay within 80 ps of the neighbours', whose trees were built to 350 ps. ``pclk`` has the same window, because the APB master's registers are such neighbours too. The insertion delays below are nominal late arrivals from the clock port at SS, without derates, from ``make clock-report``. The means at the port registers are sign-off's, which extracts the layout again itself and so reads a few ps apart from our report.
+The tree puts every flop and SRAM clock pin between 270 and 350 ps after the edge at the clock port at SS, so the block's registers stay within 80 ps of the neighbours', whose trees were built to 350 ps. ``pclk`` has the same window, because the APB master's registers are such neighbours too. The insertion delays below are nominal late arrivals from the clock port at SS, without derates, which our clock report read from the routed database of layout run 15 and its parasitics (``make final-report``). ``make clock-report`` reads the database after clock tree synthesis, with estimated wires, and gives 300.8 to 342.6 ps (skew 41.8 ps) for ``clk`` and 337.2 to 339.6 ps (skew 2.4 ps) for ``pclk``. The means at the port registers are sign-off's, which extracts the layout again itself and so reads a few ps apart from our report.
 
 ======== ================== ======== ==========================================
 clock    insertion delay    skew     mean at the port registers
 ======== ================== ======== ==========================================
-``clk``  300.4 to 342.6 ps  42.1 ps  324.4 ps, every port register within 12.9 ps
-``pclk`` 319.7 to 326.2 ps  6.5 ps   317.4 ps, every port register within 3.5 ps
+``clk``  294.0 to 335.4 ps  41.3 ps  313.9 ps, every port register within 11.9 ps
+``pclk`` 327.1 to 330.3 ps  3.2 ps   321.8 ps, every port register within 1.3 ps
 ======== ================== ======== ==========================================
 
 Port budgets
 ------------
 
-The budgets are the specification's time outside the block in ``func`` mode at SS (interface document, section Ports), and sign-off counts them from the mean clock arrival at the port registers. ``make check-ports`` times every port again with the neighbour's registers clocked 350 ps after the source edge. An input then arrives 350 ps plus its budget after the edge, and an output must reach the pin its budget ahead of the neighbour's edge at 350 ps. Hold is checked at FF too, with the 350 ps scaled by our own ratio of mean register arrivals at FF and SS to 213.7 ps. Paths that the constraints bound with a maximum delay (the resets and the crossings) are left out. Worst slacks:
+The budgets are the specification's time outside the block in ``func`` mode at SS (interface document, section Ports), and sign-off counts them from the mean clock arrival at the port registers. ``make check-ports`` times every port again with the neighbour's registers clocked 350 ps after the source edge. An input then arrives 350 ps plus its budget after the edge, and an output must reach the pin its budget ahead of the neighbour's edge at 350 ps. Hold is checked at FF too, with the 350 ps scaled by our own ratio of mean register arrivals at FF and SS to 211.5 ps. Paths that the constraints bound with a maximum delay (the resets and the crossings) are left out. Worst slacks on layout run 15:
 
 ================================== ======== ========== ========= =========
 ports                              budget   setup SS   hold SS   hold FF
 ================================== ======== ========== ========= =========
-head requests in                   400 ps   192.1 ps   92.6 ps   40.9 ps
-head ready and denials out         450 ps   185.8 ps   53.2 ps   20.4 ps
-media ready and completions in     500 ps   89.8 ps    87.9 ps   41.7 ps
-media requests out                 550 ps   152.2 ps   70.3 ps   24.1 ps
-zero-fill ready and completions in 500 ps   242.7 ps   106.9 ps  47.3 ps
-zero-fill commands out             550 ps   184.7 ps   57.2 ps   15.9 ps
-APB in                             4 ns     5053.7 ps  96.4 ps   45.2 ps
-APB out                            4 ns     5361.4 ps  53.0 ps   13.7 ps
+head requests in                   400 ps   107.3 ps   104.7 ps  47.2 ps
+head ready and denials out         450 ps   150.5 ps   62.0 ps   21.2 ps
+media ready and completions in     500 ps   39.5 ps    121.3 ps  50.4 ps
+media requests out                 550 ps   161.5 ps   57.1 ps   19.7 ps
+zero-fill ready and completions in 500 ps   237.1 ps   149.5 ps  65.3 ps
+zero-fill commands out             550 ps   182.7 ps   52.2 ps   16.8 ps
+APB in                             4 ns     5120.2 ps  92.9 ps   37.0 ps
+APB out                            4 ns     5515.3 ps  64.7 ps   23.1 ps
 ================================== ======== ========== ========= =========
 
 A neighbour clocked later than 350 ps takes the difference from setup at our inputs and from hold at our outputs, and one clocked earlier takes it from hold at our inputs and from setup at our outputs. The scan ports get a fifth of their clock's period each way, 2 ns in ``shift`` mode. ``rst_n`` and ``presetn`` are asynchronous and bounded to one period of the clock of each gated output, that output's budget included.
@@ -118,27 +120,27 @@ A neighbour clocked later than 350 ps takes the difference from setup at our inp
 Lookup latency
 --------------
 
-A lookup without contention leaves on the east edge, or as a denial on the west edge, 7 cycles after acceptance (interface document, section Lookup timing). ``make check-latency`` measured it for each bank in the testbench's ``latency`` run and read the routed insertion delays of the bank beside it, as nominal late arrivals at SS. A denial also took 7 cycles.
+A lookup without contention leaves on the east edge, or as a denial on the west edge, 7 cycles after acceptance (interface document, section Lookup timing). ``make check-latency`` measured it for each bank in the testbench's ``latency`` run and read the routed insertion delays of the bank beside it from layout run 15, as nominal late arrivals at SS. A denial also took 7 cycles.
 
 ====== ====== ============== ================ ====== ====== ============== ================
 bank   cycles SRAM clock     bank registers   bank   cycles SRAM clock     bank registers
 ====== ====== ============== ================ ====== ====== ============== ================
-map 0  7      303.8 ps       322.4 to 335.5   tag 0  7      311.8 ps       323.1 to 340.8
-map 1  7      307.3 ps       321.5 to 341.3   tag 1  7      311.6 ps       324.5 to 341.4
-map 2  7      310.9 ps       323.5 to 339.8   tag 2  7      306.9 ps       325.7 to 341.5
-map 3  7      315.6 ps       323.2 to 340.9   tag 3  7      308.4 ps       325.5 to 337.8
-map 4  7      303.8 ps       320.1 to 336.5   tag 4  7      309.2 ps       318.3 to 340.7
-map 5  7      301.1 ps       320.1 to 336.0   tag 5  7      307.6 ps       318.0 to 340.6
-map 6  7      303.6 ps       321.9 to 336.9   tag 6  7      311.8 ps       316.8 to 341.6
-map 7  7      300.4 ps       320.8 to 335.6   tag 7  7      313.1 ps       316.8 to 341.0
+map 0  7      301.7 ps       315.8 to 331.4   tag 0  7      294.8 ps       310.3 to 327.5
+map 1  7      296.4 ps       307.5 to 329.9   tag 1  7      294.1 ps       307.7 to 322.8
+map 2  7      302.2 ps       315.0 to 328.3   tag 2  7      297.1 ps       309.8 to 332.1
+map 3  7      297.5 ps       314.6 to 330.4   tag 3  7      306.1 ps       306.1 to 333.8
+map 4  7      298.0 ps       311.1 to 330.5   tag 4  7      302.8 ps       313.2 to 327.1
+map 5  7      298.4 ps       314.7 to 333.4   tag 5  7      300.7 ps       312.7 to 326.5
+map 6  7      310.6 ps       315.7 to 331.6   tag 6  7      306.4 ps       308.7 to 332.7
+map 7  7      298.4 ps       315.2 to 332.3   tag 7  7      307.3 ps       309.6 to 331.6
 ====== ====== ============== ================ ====== ====== ============== ================
 
-Each SRAM is clocked about 20 ps ahead of the registers beside it, which eases the SRAMs' 50 ps hold on their write data (design plan, section Clock tree).
+Each SRAM's own clock buffer is sized to clock it about 20 ps ahead of the registers of its nearest ungated leaf, which eases the SRAMs' 50 ps hold on their write data (design plan, section Clock tree). In layout run 15 no SRAM clock pin is later than the earliest register of its bank.
 
 Power
 -----
 
-Sign-off puts the block at 119.7 mW at SS in ``func`` mode, with 5.24 us of activity from the testbench's ``workload`` run. After initialisation that run grants pages to the four heads and warms the cache with misses, and then all four heads issue conflict-free read hits at four lookups a cycle. The 16 SRAMs take 105.2 mW of it, their views' own power with the specification's 3 mW added to each map SRAM and 5 mW to each tag SRAM, and the logic 14.5 mW, of which the clock tree takes 3.4 mW. The total is about 190 mA a rail at 0.63 V. The activity comes from a simulation without cell delays, so glitch power is left out.
+Sign-off puts the block at 119.1 mW at SS in ``func`` mode on layout run 15, with 5.24 us of activity from the testbench's ``workload`` run. After initialisation that run grants pages to the four heads and warms the cache with misses, and then all four heads issue conflict-free read hits at four lookups a cycle. The 16 SRAMs take 105.2 mW of it, their views' own power with the specification's 3 mW added to each map SRAM and 5 mW to each tag SRAM. The logic takes the rest: 7.8 mW in sequential cells, 3.0 mW in combinational cells and 3.1 mW in the clock tree. The total is about 190 mA a rail at 0.63 V. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Port timing model
 -----------------
@@ -151,21 +153,21 @@ Each Liberty view is written from the routed database and its SPEF under the ``f
 - Clock-to-output, reset-to-output and clock-tree-path arcs are written without derates, while the setup and hold arcs carry the block's 5% derates. No arc holds clock uncertainty.
 - ``rst_n`` has combinational arcs to the ready and valid outputs of the core, which it gates, and to ``apb_rdata`` and ``apb_slverr``. ``presetn`` has them to ``apb_ready`` and ``apb_irq``. Their maximum delay in the constraints becomes an ordinary setup arc.
 
-At 40 ps of clock slew the nominal rising insertion delay in the models is:
+At 40 ps of clock slew the nominal rising insertion delay in the models of layout run 15 is:
 
 ====== ================ ================
 corner ``clk``          ``pclk``
 ====== ================ ================
-SS     290 to 343 ps    294 to 310 ps
-TT     220 to 260 ps    224 to 236 ps
-FF     179 to 214 ps    183 to 193 ps
+SS     279 to 330 ps    307 to 320 ps
+TT     209 to 248 ps    233 to 242 ps
+FF     168 to 202 ps    190 to 198 ps
 ====== ================ ================
 
-The parent adds nothing for the block's own tree. It times with propagated clocks, so that its own tree's delay to the ``clk`` and ``pclk`` pins is added to every arc, derates the model's delay arcs once with its usual 0.95 and 1.05, and applies its own clock uncertainty. For its tree, each clock pin is a sink whose registers lie one insertion delay further on (about 320 ps at SS, the middle of the clock-tree-path arcs), so the parent balances the pin with the roots of the neighbours' trees rather than with their registers, through its tree builder's macro insertion delay or by hand.
+The parent adds nothing for the block's own tree. It times with propagated clocks, so that its own tree's delay to the ``clk`` and ``pclk`` pins is added to every arc, derates the model's delay arcs once with its usual 0.95 and 1.05, and applies its own clock uncertainty. For its tree, each clock pin is a sink whose registers lie one insertion delay further on (between the minimum and maximum clock-tree-path arcs above), so the parent balances the pin with the roots of the neighbours' trees rather than with their registers, through its tree builder's macro insertion delay or by hand.
 
-``make check-model`` compares every arc figure of the SS and FF models (5,116 each) with flat timing of the routed netlist and its parasitics at the same corner, one corner a run, at the tables' own slew points and at loads of 4 fF and 46.08 fF. A figure passes within 0.5 ps or 1% of the model's, whichever is larger, which is the sign-off's own allowance for Liberty figures, plus a bound on the error of linear interpolation between the characterised loads, (x - x0)(x1 - x)/2 times the largest second difference of the neighbouring points, at most 1.2 ps here. The derates need no allowance, since the check applies 0.95 and 1.05 to the underated delay arcs as the parent would. On layout run 14 the largest gaps were 1.5 ps on a 755 ps clock-to-output arc at SS and 0.3 ps on setup and hold. Output transitions, pulse widths and the TT model are not compared, and slews between the tables' points are not checked.
+``make check-model`` compares every arc figure of the SS and FF models (5,116 each) with flat timing of the routed netlist and its parasitics at the same corner, one corner a run, at the tables' own slew points and at loads of 4 fF and 46.08 fF. A figure passes within 0.5 ps or 1% of the model's, whichever is larger, which is the sign-off's own allowance for Liberty figures, plus a bound on the error of linear interpolation between the characterised loads, (x - x0)(x1 - x)/2 times the largest second difference of the neighbouring points, at most 1.2 ps (release 1.0, run 14). The derates need no allowance, since the check applies 0.95 and 1.05 to the underated delay arcs as the parent would. On layout run 15 the largest gaps were 2.5 ps on a 486.5 ps reset-to-output arc at SS (``rst_n`` to ``apb_rdata[16]``) and 0.4 ps on setup and hold. Output transitions, pulse widths and the TT model are not compared, and slews between the tables' points are not checked.
 
-The models are written with the place-and-route tool's joint switching of a gate's inputs that carry one signal turned off, because the sign-off's timer does not assume it, and with it on the SS model read up to 45.7 ps off flat timing.
+The models are written with the place-and-route tool's joint switching of a gate's inputs that carry one signal turned off, because the sign-off's timer does not assume it, and with it on the SS model read up to 45.7 ps off flat timing (release 1.0, run 14).
 
 Rules for the parent
 --------------------
@@ -186,5 +188,4 @@ Known weaknesses
 - When each head's misses all fall on one tag bank, each fill costs the bank a write cycle, and the testbench's ``miss`` run measured 2.008 lookups a cycle against four for misses spread over two banks a head.
 - The SRAMs have only typical timing views, so their paths are timed with a 10% derate, and the power and drop figures rest on the specification's added SRAM power. All of these are estimates. DRC and LVS take the SRAMs as black boxes, and the DRC deck ran on 106 of the die's 529 windows.
 - The drop check of the block holds it to the whole 3%. The share left to the parent above follows from the measured drop, and neither level's check enforces it.
-- Hold margins at FF are small. The worst hold slack in sign-off is 7.8 ps, and the APB outputs keep 13.7 ps against a neighbour (``make check-ports``).
-- The fourth entry of each map bank's pending-update buffer is never written, so its flops and clock gate serve no function (run record Mutants at five draws). The RTL was frozen before this was found.
+- Hold margins at FF are small. The worst hold slack in sign-off is 7.9 ps, and the zero-fill command outputs keep 16.8 ps against a neighbour (``make check-ports``).

@@ -170,7 +170,7 @@ Holds
 A controller sends the arbiter a registered ``hold``, and the arbiter issues no lookup to that bank in the next cycle.
 
 - Drain. A tag bank counts as taken its entries, the staged write, the lookups and sweep steps between issue and compare, and one more lookup while its hold is down. It raises its hold when that count reaches its five entries, so an update always finds its row's entry or a free one. A map bank raises its hold while its entries and the staged write fill its three entries, which frees a port cycle for a drain. An operation reads its row only while an entry is free, counting the staged write, so when the buffer is full that port cycle drains an entry first. The count takes the staged write even when it will replace its row's entry, so the hold can rise one cycle early, which costs a few lookup slots and is safe.
-- Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic.
+- Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic. The model-checker proof of one map bank finds at most 65 refused cycles in a row, and an operation that reads its row within 66 cycles (run record Map buffer proof).
 
 Map command bus
 ~~~~~~~~~~~~~~~
@@ -299,7 +299,7 @@ Modes
 Scan
 ~~~~
 
-Full scan has 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, each shifting at 100 MHz. Synthesis gives about 17,000 flops (16,951 in the synthesis of layout run 8), so a ``clk`` chain holds about 2,400. No chain ends on a synchronizer's first stage. After the clock tree is built, the chains are stitched again in the order of the tree's leaves, so that neighbours in a chain share a leaf and their links need few hold buffers. The scan ports get a fifth of their clock's period each way (2 ns in shift mode). ASAP7's scan flop has only an inverted output, so a chain may invert, and the scan shift simulation allows for it.
+Full scan has 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, each shifting at 100 MHz. The routed netlist of layout run 15 has 16,417 scan flops. Each ``clk`` chain holds 2,324 or 2,325 of them, and the ``pclk`` chain 148. No chain ends on a synchronizer's first stage. After the clock tree is built, the chains are stitched again in the order of the tree's leaves, so that neighbours in a chain share a leaf and their links need few hold buffers. The scan ports get a fifth of their clock's period each way (2 ns in shift mode). ASAP7's scan flop has only an inverted output, so a chain may invert, and the scan shift simulation allows for it.
 
 Clock gates
 ~~~~~~~~~~~
@@ -325,7 +325,7 @@ Exceptions
 
 The constraints hold 13 exceptions. No path exception cuts a setup path. Every path that a ``set_max_delay`` names keeps a bound of at most one period of the clock it ends on, counted from the pin without clock latency, and only hold checks are dropped, on the two reset inputs and between the two clocks. The four case analyses define the modes.
 
-Endpoints are counted at SS on layout run 14 by our own script (``make exception-report``). For each exception we take every timed path, setup and hold, that starts and ends where its ``-from`` and ``-to`` say, with the hold false paths taken off while counting, and count the distinct endpoints of those paths. The counts equal sign-off's own, line by line and mode by mode. Column "bound" gives, for a ``set_max_delay``, the endpoints whose worst named path is held to that exception's own value and not to a more specific one. Line numbers are those of ``dcu_common.sdc`` unless the line names its file.
+Endpoints are counted at SS on layout run 15 by our own script (``make exception-report``). For each exception we take every timed path, setup and hold, that starts and ends where its ``-from`` and ``-to`` say, with the hold false paths taken off while counting, and count the distinct endpoints of those paths. The counts equal sign-off's own, line by line and mode by mode. Column "bound" gives, for a ``set_max_delay``, the endpoints whose worst named path is held to that exception's own value and not to a more specific one. Line numbers are those of ``dcu_common.sdc`` unless the line names its file.
 
 .. list-table::
    :header-rows: 1
@@ -359,12 +359,12 @@ Endpoints are counted at SS on layout run 14 by our own script (``make exception
    * - both
      - ``:70`` ``set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]``
      - ``rst_n`` is asserted asynchronously and released through its synchronizers, so it is timed as an asynchronous input, bounded by one ``clk`` period from the pin
-     - 1,499 / 1,497 (1,382 / 1,380)
+     - 1,492 / 1,489 (1,375 / 1,372)
      - inside ``clk``: testbench assertion in runs ``core_reset``, ``apb`` and ``zeroing`` (below), no formal proof
    * - both
      - ``:71`` ``set_false_path -hold -from [get_ports rst_n]``
      - as line 70, without a hold check
-     - 1,499 / 1,497
+     - 1,492 / 1,489
      - inside ``clk``: testbench assertion in runs ``core_reset``, ``apb`` and ``zeroing`` (below), no formal proof
    * - both
      - ``:73`` ``set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]``
@@ -402,15 +402,15 @@ Endpoints are counted at SS on layout run 14 by our own script (``make exception
      - 34 / 34
      - crossing, as line 81
 
-The counts add up to 3,739 in ``func`` and 3,733 in ``shift``, 7,472 in all, which is sign-off's figure. An endpoint is counted once for each exception that names it and once in each mode, and each ``set_max_delay`` names the same endpoints as its ``set_false_path -hold``. The distinct endpoints under any exception are 1,570 in ``func`` and 1,567 in ``shift``, of 36,032 and 36,029 timed (72,061 in all). The counts are spread as follows:
+The counts add up to 3,725 in ``func`` and 3,717 in ``shift``, 7,442 in all, which is sign-off's figure. An endpoint is counted once for each exception that names it and once in each mode, and each ``set_max_delay`` names the same endpoints as its ``set_false_path -hold``. The distinct endpoints under any exception are 1,563 in ``func`` and 1,559 in ``shift``. Sign-off times 69,934 endpoints in the two modes together. The counts are spread as follows:
 
-- ``rst_n`` reaches 1,380 endpoints on ``clk`` (1,365 data pins, the 13 ready and valid outputs and the core synchronizer's two asynchronous clears) and 117 on ``pclk`` (82 data pins, 33 APB outputs and the clears of its synchronizer on ``pclk``), which line 73 bounds at 10 ns.
+- In ``shift``, ``rst_n`` reaches 1,372 endpoints on ``clk`` and 117 on ``pclk``, which line 73 bounds at 10 ns. Of the 1,489, 1,439 are data pins, 46 are outputs and 4 are asynchronous clears. Those on ``pclk`` are 82 data pins, 33 APB outputs and the two clears of its synchronizer on ``pclk``.
 - Line 81 names 125 ``pclk`` endpoints, but 100 of them are reached from ``clk``'s side only through ``rst_n``, whose input delay is on ``clk``, so line 73 binds them. The crossing bound itself holds 25 endpoints, the synchronizers' first stages and the result words that the handshake holds.
-- In ``func``, ``test_mode`` at 0 stops both resets at the raw input of each synchronizer's bypass mux. Those three pins count as endpoints with no capture clock, and they make the difference between the modes.
+- In ``func``, ``test_mode`` at 0 stops both resets at the bypass logic of their synchronizers. Four pins there, three reached from ``rst_n`` and one from ``presetn``, count as endpoints with no capture clock, and they make the difference between the modes.
 
-The reset exceptions inside one clock rest on a structural argument and on testbench assertions, with no formal proof. Each reset is asserted through its synchronizer's asynchronous clear, so every register behind it takes the synchronized reset for at least two edges after any assertion, however short, and the edge at which a register first sees it does not matter. The release comes from the synchronizer's last stage and is an ordinary timed path, with its hold check. The testbench asserts the resets between edges and checks, in simulation without delays: every ready and valid output is low 10 ps after ``rst_n`` falls, none is high during a core reset or in the first cycles after it ends, ``STATUS.core_ready`` reads 0 until initialisation ends after ``rst_n`` pulses shorter than a ``clk`` period, ``apb_ready`` and ``apb_irq`` stay low during an APB reset, and no access completes during it. The reset four-state check (``make check-reset-x``) runs each reset alone on the RTL and on the routed netlist, also without delays. None of these exercises the bound or the hold check that the exceptions remove. Sign-off's crossings check finds the synchronizers of both resets, and it lists the resets' paths into the logic behind them (1,595 crossings of ``rst_n`` and ``presetn``) with their reason but does not verify them.
+The reset exceptions inside one clock rest on a structural argument and on testbench assertions, with no formal proof. Each reset is asserted through its synchronizer's asynchronous clear, so every register behind it takes the synchronized reset for at least two edges after any assertion, however short, and the edge at which a register first sees it does not matter. The release comes from the synchronizer's last stage and is an ordinary timed path, with its hold check. The testbench asserts the resets between edges and checks, in simulation without delays: every ready and valid output is low 10 ps after ``rst_n`` falls, none is high during a core reset or in the first cycles after it ends, ``STATUS.core_ready`` reads 0 until initialisation ends after ``rst_n`` pulses shorter than a ``clk`` period, ``apb_ready`` and ``apb_irq`` stay low during an APB reset, and no access completes during it. The reset four-state check (``make check-reset-x``) runs each reset alone on the RTL and on the routed netlist, also without delays. None of these exercises the bound or the hold check that the exceptions remove. Sign-off's crossings check finds the synchronizers of both resets, and it lists the paths of ``rst_n`` into the logic behind its synchronizers (1,587 crossings on layout run 15) with their reason but does not verify them.
 
-Our own session times the same 36,032 endpoints as sign-off in ``func``, but only 13,391 in ``shift``. There ``scan_en`` is a constant 1, and OpenSTA, reading the kit's stock clock-gate view, then holds the gate's clock arc disabled, so the flops behind the gates lose their clock. The exception counts are not affected, since they match sign-off's in both modes, but our own timing in ``shift`` needs another view of the gate first.
+Our own session times as many endpoints as sign-off in ``func`` (34,969), but only 13,346 in ``shift``. There ``scan_en`` is a constant 1, and OpenSTA, reading the kit's stock clock-gate view, then holds the gate's clock arc disabled, so the flops behind the gates lose their clock. The exception counts are not affected, since they match sign-off's in both modes, but our own timing in ``shift`` needs another view of the gate first.
 
 Floorplan
 ---------
@@ -501,15 +501,15 @@ The tree as built:
 - The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own buffer, fed from the register tree net and sized so that its pin is clocked about 20 ps ahead of the registers of the nearest ungated leaf. The SRAMs need 50 ps of hold on their write data, and clocking them slightly early cut the hold buffers after the tree from 6,168 to 3,504.
 - The scan chains are stitched again along the built tree, so that neighbours in a chain share a leaf. That took the hold buffers on scan links from about 7,700 to 44.
 
-The routed figures are nominal late arrivals from the clock port at SS, without derates, as our clock report measures them. They are those of layout run 13 (frozen RTL). Midway between early and late arrival, as sign-off takes a clock arrival, the register figures are 7 to 8 ps lower.
+The routed figures are nominal late arrivals from the clock port at SS, without derates, which our clock report read from the routed database of layout run 15 (release 1.1) and its parasitics (``make final-report``). Midway between early and late arrival, as sign-off takes a clock arrival, the ``clk`` register figures are 299.3 to 324.1 ps (``make path-report``).
 
 ============================== ==================================== ==============
-item                           layout run 13                        limit
+item                           layout run 15                        limit
 ============================== ==================================== ==============
-``clk`` registers              316.8 to 342.6 ps, mean 330.5 ps     270 to 350 ps
-``clk`` SRAM clock pins        300.4 to 315.6 ps, mean 307.9 ps     270 to 350 ps
-``pclk`` registers             319.7 to 326.2 ps, mean 324.3 ps     270 to 350 ps
-skew ``clk``, ``pclk``         42.1 ps, 6.5 ps                      80 ps
+``clk`` registers              306.1 to 335.4 ps, mean 321.1 ps     270 to 350 ps
+``clk`` SRAM clock pins        294.0 to 310.5 ps, mean 300.7 ps     270 to 350 ps
+``pclk`` registers             327.1 to 330.3 ps, mean 329.0 ps     270 to 350 ps
+skew ``clk``, ``pclk``         41.3 ps, 3.2 ps                      80 ps
 ============================== ==================================== ==============
 
 Sizes and margins
@@ -582,14 +582,14 @@ The issue stage is the tightest. If synthesis puts it over budget, the same-set 
 Cell budget
 ~~~~~~~~~~~
 
-The plan's budget is set against the cell count by unit, from a synthesis that keeps the units' borders (``make synth-units``) of the RTL of about 06:28, three minutes after that of placement run 5, at ``INGRESS_DEPTH`` 4. Each bank's count includes its SRAM. With its borders kept the design counts 57,144 cells, about 1,100 more than the flat netlist of placement run 5.
+The plan's budget is set against the cell count by unit, from a synthesis that keeps the units' borders (``make synth-units``) of the RTL of about 06:28, three minutes after that of placement run 5, at ``INGRESS_DEPTH`` 4 and with four entries in each map bank's update buffer, as in release 1.0. Each bank's count includes its SRAM. With its borders kept the design counts 57,144 cells, about 1,100 more than the flat netlist of placement run 5.
 
 =================== ====== ======== ==================================================
 unit                budget measured main contents
 =================== ====== ======== ==================================================
 ``dcu_ingress``     3,500  2,591    4 queues of 4 entries of 47 bits
 ``dcu_req_xbar``    4,000  3,999    arbiter, open-set table, issue registers
-``dcu_map_bank``    10,000 13,346   8 controllers, 4-entry update buffers, page check
+``dcu_map_bank``    10,000 13,346   8 controllers, update buffers, page check
 ``dcu_tag_bank``    16,000 25,720   8 controllers, 5 entries of 128 bits, compare
 ``dcu_rsp_xbar``    9,000  7,411    join, decide, 4 media queues of 8 credits
 ``dcu_release_seq`` 3,000  3,007    sequencer, 8 counts of 16 bits
@@ -673,7 +673,7 @@ It checks these properties:
 
 With 4 rows, one page a word, 2 entries and a wait limit of 2 it reaches 9,492,726 states and fires 32,425,214 rules in 88 s without error. The buffer is one entry smaller than the design's three, under the design's rule that the hold rises when the entries and the staged write fill it. At three entries the same run had passed 39 million states without error when it was stopped at 600 s, which is not a pass, so the design's own depth rests on the model-checker proof below. A copy that asserts that the last entry is never written fails at once (``make model-mutants``), so the model does fill its buffer. One page a word loses no interleaving, since the bank forwards, replaces and drains whole words. Runs with two pages a word passed 57 and 74 million states and were stopped at 600 s, which is not a pass. The model leaves out initialisation, parity, the deny reasons built from the page state (rule 5 included), more than one bank or head, the issue arbiter and the tag bank's buffer. The liveness property passes but takes 337 s, so progress rests on the bounded wait.
 
-Two findings bear on the design. The bank's room test for a command read never blocks in the model, because the hold, raised at one entry below full counting the staged write, always frees the port for a drain first. A later unbounded model-checker proof of the RTL's map bank alone, with the issue arbiter's rule that no lookup issues in the cycle after ``hold`` as its only assumption, found the same at the design's depth of 4. The room test is always true, and the fourth entry is never written (run record Mutants at five draws), so that entry serves no function in release 1.0, whose RTL was already frozen. And every check returns the map as of its own check cycle, which is stronger than the rule above.
+Two findings bear on the design. In release 1.0 the model raised the hold one entry below full, as the bank then did, and its room test for a command read never blocked, because the hold always freed the port for a drain first. A later unbounded model-checker proof of that release's map bank alone, with the issue arbiter's rule that no lookup issues in the cycle after ``hold`` as its only assumption, found the same at its depth of four. The room test was always true and the fourth entry was never written (run record Mutants at five draws). Release 1.1 therefore gives each map bank three entries and raises the hold when they are full (section RTL freeze and outline). The model-checker proof of the bank at three entries reaches a write of the last entry and a command read that the room test refuses (run record Map bank buffer: model checker proof). And every check returns the map as of its own check cycle, which is stronger than the rule above.
 
 Decisions
 ~~~~~~~~~

@@ -44,8 +44,8 @@ setup, ``func`` at SS               no negative slack, 35 ps margin  +94.7 ps   
 setup, ``shift`` at SS              no negative slack                +153.2 ps               +110.7 ps
 hold at SS                          no negative slack, 10 ps margin  +31.7 ps                +29.0 ps
 hold at FF                          no negative slack, 10 ps margin  +7.8 ps                 +7.9 ps
-``clk`` insertion delay             at most 350 ps                   300.4 to 342.6 ps       300.8 to 342.6 ps
-``pclk`` insertion delay            at most 350 ps                   319.7 to 326.2 ps       337.2 to 339.6 ps
+``clk`` insertion delay, routed     at most 350 ps                   300.4 to 342.6 ps       294.0 to 335.4 ps
+``pclk`` insertion delay, routed    at most 350 ps                   319.7 to 326.2 ps       327.1 to 330.3 ps
 clock skew, sign-off                within 80 ps                     28.4 ps                 24.6 ps
 static IR drop, VDD and VSS         within 3% a rail                 0.98%, 0.96%            0.98%, 0.96%
 power, ``workload`` run             none                             119.7 mW at SS          119.1 mW at SS

@@ -77,7 +77,7 @@ draw  #    place                               change                           
 3     104  ``dcu_tag_bank.sv:162``             tag bank 2 ``read_sweep`` stuck at 0 in the job's end     not observable (6)
 3     106  ``dcu_tag_bank.sv:200``             tag bank 2 ``job_served`` stuck at 0 in its starve count  caught, ``starve``
 4     12   ``dcu_sync.sv:15``                  reset value 1 in the command request synchronizer         not observable (7)
-4     14   ``dcu_map_bank.sv:197``             map bank 1 ``command_op[2]`` stuck at 0 (FREE acts as READ) caught, ``zeroing``
+4     14   ``dcu_map_bank.sv:197``             map bank 1 ``command_op[2]`` stuck at 0 (FREE as READ)    caught, ``zeroing``
 4     17   ``dcu_tag_bank.sv:225``             tag bank 1 set address bit 7 inverted                     not observable (8)
 4     29   ``dcu_tag_bank.sv:380``             tag bank 6 sweep write of head 0's writer bit inverted    caught, ``release``
 4     95   ``dcu_req_xbar.sv:257``             head 0 slot 7 register enable inverted                    caught, ``order``

@@ -13,8 +13,8 @@ The figures come from layout run 15, the layout of release 1.1, in which each ma
 | core clock `clk` | 1111 ps, setup uncertainty 35 ps | setup slack +50.9 ps (func), +110.7 ps (shift) | sign-off `slack` |
 | hold, uncertainty 10 ps | no negative slack at SS and FF | +29.0 ps SS, +7.9 ps FF | sign-off `slack` |
 | APB clock `pclk`, scan shift | 10 ns | met in both modes | sign-off `slack` |
-| clock insertion delay, every flop and SRAM clock pin | at most 350 ps (our window 270 to 350 ps) | `clk` 300.8 to 342.6 ps, `pclk` 337.2 to 339.6 ps | `make clock-report` |
-| clock skew | within 80 ps | 41.8 ps `clk`, 2.4 ps `pclk` (own script); 24.6 ps (sign-off) | `make clock-report`, sign-off `clocks` |
+| clock insertion delay, every flop and SRAM clock pin | at most 350 ps (our window 270 to 350 ps) | `clk` 294.0 to 335.4 ps, `pclk` 327.1 to 330.3 ps, routed | `make final-report`; `make clock-report` on the tree |
+| clock skew | within 80 ps | 41.3 ps `clk`, 3.2 ps `pclk` (own script, routed); 24.6 ps (sign-off) | `make final-report`, sign-off `clocks` |
 | port budgets: head 400/450 ps, media and zero 500/550 ps, APB 4 ns | met from the mean clock arrival | met; port registers within 11.9 ps of the mean | sign-off `sdc`, `slack`, `clocks` |
 | ports against neighbours clocked at 350 ps | met at SS and FF | met; worst hold +16.8 ps (zero-fill outputs, FF) | `make check-ports` |
 | cells | about 50,000, at most 100,000 | 54,429 after synthesis, 62,572 placed | sign-off `size`, `placement` |

@@ -106,5 +106,5 @@ logic after its input delay of 500 ps, and it has 44 ps less margin than run 14'
 Not checked
 -----------
 
-- The ECO cases of the run record ECO stage were not run on this layout here.
+- ``signoff run`` was not run on the two ECO cases of layout run 15 (run record ECO stage, runs E4 and E5).
 - TT timing was not read, as before.

@@ -38,7 +38,7 @@ Closed:
 - The bench catches enough mutants at the default draw and at seeds 2 to 5 on the RTL of release 1.1, and every survivor has a better test or a written reason (`runs/mutants.rst`).
 - The map pipeline model follows the bank's new hold rule, and the model-checker proof (`make check-map-buffer`) shows at the bank's own depth that the buffer never overflows, that background work and a waiting command get the port within 68 cycles, and that every entry is used.
 - The five worst setup and hold paths, the `clk` insertion delay spread (`runs/worst_paths.rst`), and the 13 timing exceptions with the endpoints that each covers (design plan, section Constraints).
-- A scripted post-route ECO stage runs in every build. On run 15 it found nothing to repair. It was shown on two damaged copies of run 14 (`runs/eco.rst`).
+- A scripted post-route ECO stage runs in every build. On run 15 it found nothing to repair. It was shown on two damaged copies of run 14 and, with cases that choose their cell by query, on two of run 15 (`runs/eco.rst`).
 - The hand-off views are committed in `views/` and checked against each new build, and the integration notes are in `doc/integration.rst`.
 - Every own check keeps a bad input on which it fails, as a sign-off fault (`runs/own_checks.rst`).
 - Specification, interface and design review, two Murphi models of the release protocol and the map update pipeline (`make model`), the RTL of every unit at full size, and the self-checking testbench with its reference model, 12 runs.

@@ -59,7 +59,7 @@ ECO_HOOKS = $(addprefix $(DCU_ROOT)/flow/,eco.tcl wire_rc.tcl)
 FINISH_HOOKS = $(addprefix $(DCU_ROOT)/flow/,layer_rc.tcl)
 
 $(STAMPS)/synth: FORCE
-	$(call stage_stamp,1_2_yosys.v,cat $(RTL_FILES) $(DCU_ROOT)/tools/synth.tcl $(DCU_ROOT)/constraints/*.sdc; echo $(INGRESS_DEPTH) $(RTL_FILES))
+	$(call stage_stamp,1_2_yosys.v,cat $(RTL_FILES) $(DCU_ROOT)/tools/synth.tcl $(DCU_ROOT)/constraints/*.sdc; echo $(INGRESS_DEPTH) $(notdir $(RTL_FILES)))
 
 $(STAMPS)/floorplan: $(FLOW_RESULTS)/1_2_yosys.v FORCE
 	$(call stage_stamp,1_synth.odb,cat $< $(DCU_ROOT)/constraints/*.sdc $(FLOORPLAN_HOOKS); $(config_head); echo '$(DONT_USE)')

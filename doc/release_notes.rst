@@ -99,8 +99,6 @@ Not checked
 - The ECO stage's ``repair_design`` ran only once, in a trial of the setup case on layout run 15 that broke
   a slew limit, and that trial's layout was not finished or checked (run record ECO stage). The stage times
   the functional constraints only, and a repair that leaves a violation only warns.
-- A content stamp of a flow stage holds the RTL files' paths as well, so a checkout in another folder
-  synthesizes again even when nothing changed. The result is the same netlist.
 - The timing views and our own scripts read the FF libraries by a pattern that also matches the kit's
   second SIMPLE RVT FF library (dated 250407). Both the model writer and the model check read the same set,
   and sign-off reads its own.

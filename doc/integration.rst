@@ -1,9 +1,9 @@
 DCU integration notes
 =====================
 
-The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 62,572 placed cells and 16 SRAM macros. We hand over release 1.1, which gives each map bank's pending-update buffer three entries instead of four. Its layout is layout run 15, built in the working tree from commit 6644286 (RTL of 1a3eaf9), and every figure here comes from that run and its sign-off in the same working tree unless another source is named.
+The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 62,572 placed cells and 16 SRAM macros. We hand over release 1.1, which gives each map bank's pending-update buffer three entries instead of four. Its layout is layout run 15 (RTL of 1a3eaf9), which the release run rebuilt from a fresh clone of the commit tagged ``v1.1`` (a8200df) and signed off there with SIGNOFF PASS. Every figure here comes from layout run 15 unless another source is named, and the release run's figures equal those of the working tree's build.
 
-Release 1.1 is not signed off. Its sign-off ended in SIGNOFF FAIL on two checks, and the other 29 passed. In ``faults`` two fault cases stopped before their own check ran, since the copy of the project that each ran in lacked a file that the Makefile includes, which was added while the sign-off ran. In ``record`` the recorded figures were still those of release 1.0 (run record Release 1.1). Release 1.0, layout run 14, signed off with SIGNOFF PASS (run record Sign-off of release 1.0).
+The sign-off of the working tree before the tag had failed on the record, which still held release 1.0's figures, and on two fault cases that could not start while a change landed mid-run. The release run passed both (run record Release 1.1). Release 1.0, layout run 14, signed off with SIGNOFF PASS as well (run record Sign-off of release 1.0).
 
 Views
 -----

@@ -3,9 +3,10 @@ DCU release 1.1
 
 Release 1.1 is the DCU, the dynamic-capacity release and access-check unit of the four-headed CXL memory
 expander, as one flat ASAP7 block at 900 MHz with 16 SRAM macros. It is the design of layout run 15, with the
-RTL frozen at commit 1a3eaf9 and the outline of release 1.0. The figures below come from the sign-off of layout
-run 15 in the working tree (run record Release 1.1), and the release run of the commit tagged ``v1.1`` from a
-fresh clone follows it.
+RTL frozen at commit 1a3eaf9 and the outline of release 1.0. The figures below come from the release run of the commit
+tagged ``v1.1`` (a8200df): in a fresh clone with an empty build folder, ``make signoff`` with ``--record`` and
+the sign-off command's run with the release bars both ended in SIGNOFF PASS, and every own check passed (run
+record Release 1.1).
 
 Changes from release 1.0
 ------------------------

@@ -73,6 +73,8 @@ latency by bank        ``slow_nets_latency``,           5 kOhm and 0.1 pF at the
                        ``slow_nets.sh``                 SRAM clock net and of ``head2_req_valid``
 port check             ``slow_nets_ports``,             the same SPEF                                head input setup at SS short by 614.2 ps, from
                        ``slow_nets.sh``                                                              ``head2_req_valid``
+map buffer proof       ``map_buffer_hold_early``,       the map bank's hold raised one entry below   two misses: no trace reaches a write of the
+                       ``map_buffer_hold_early.patch``  full, as in release 1.0                      last entry or a refused command read
 ====================== ================================ ============================================ =====================================================
 
 Bad inputs not kept

@@ -76,6 +76,34 @@ passed on its own with six PASS lines. ``make final-report`` on the routed datab
 delays in the table below (``clk`` skew 41.3 ps, ``pclk`` 3.2 ps) and the flow's own worst slacks of the
 runs table (setup +43.5 ps at SS, hold +8.6 ps at FF).
 
+Release run
+-----------
+
+We cloned commit a8200df, tagged ``v1.1``, into a new folder, linked its ``build`` to a new, empty folder, and
+ran
+
+::
+
+   make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS=--record
+   taskset -c 0-7,12-14 signoff run signoff/dcu.toml -j 6 --release --out build/signoff/release
+
+one after the other on the same build. The second started once the first had written the record, while our
+own checks were still running. ``make signoff`` took 84 minutes and the release run 59, with the
+two sharing the machine.
+
+::
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  faults       19 of 19 items passed
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, antenna, levels, record     (make signoff, --record)
+   SIGNOFF PASS dcu: 31 passed; not applicable: frozen, antenna, levels                      (--release)
+
+The recorded figures equal those of the working tree's sign-off of run 15, and the committed views equal the
+rebuilt ones. The clone's netlist, final DEF and path and exception reports equal the working tree's byte
+for byte. Every own check that ``make signoff`` runs passed, the map buffer proof among them, with 186
+PASS lines and no MISS. ``.ci/run`` passed in another fresh clone of the same commit, with an empty ``HOME``
+and only ``PATH`` and ``TERM`` set, on three cores (``ci: 5 passed, 0 failed``, 16 minutes).
+
 Figures
 -------
 

@@ -6,7 +6,7 @@ The DCU is the dynamic-capacity release and access-check unit of a four-headed C
 
 ## Targets and results
 
-The figures come from layout run 15, the layout of release 1.1, in which each map bank's pending-update buffer has three entries (RTL frozen at 1a3eaf9). The sign-off of the working tree at commit 6644286 gave them (`runs/release_1_1.rst`), and release 1.0's figures are beside them there. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF.
+The figures are those of layout run 15, the layout of release 1.1, in which each map bank's pending-update buffer has three entries (RTL frozen at 1a3eaf9). They come from the release run of commit a8200df, tagged `v1.1`: in a fresh clone with an empty build folder and 8 pinned threads, the flow rebuilt layout run 15, and `make signoff` with `--record` and the sign-off command's run with the release bars both ended in SIGNOFF PASS, with every own check passing. The run is recorded in `runs/release_1_1.rst`, beside release 1.0's figures, and its figures in `runs/signoff.csv`. The commits after the tag change only these records. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -32,8 +32,8 @@ The figures come from layout run 15, the layout of release 1.1, in which each ma
 
 Release 1.1 takes out the fourth entry of each map bank's pending-update buffer, which a model-checker proof showed was never written, and raises the bank's hold when its three entries are full. The change, its review and its proof are in the design plan (section RTL freeze and outline), the design review (section Release 1.1) and `runs/map_buffer_proof.rst`. Release 1.0 stays tagged `v1.0` on commit 302d868.
 
-Closed:
-- Layout run 15 passed every check of the sign-off command in the working tree at 6644286, except two. The record still held release 1.0's figures, and two faults could not start because a merge landed in the working tree while they were queued. Every own check passed (`runs/release_1_1.rst`).
+Release 1.1 is signed off. Closed:
+- `make signoff` and the release run of the tagged commit gave SIGNOFF PASS from a fresh clone with an empty build folder, and every own check passed: the clock window and skew, floorplan and scan, Vt mix, scan shift through every chain, the port check against 350 ps neighbours, the four-state reset simulation, the latency to each bank beside its insertion delays, the port timing model against flat timing at SS and FF, and the map buffer proof (`runs/release_1_1.rst`). `.ci/run` passed in a fresh clone of the same commit.
 - The outline is a limit of the specification (`die_area_um2` 51,646 to 51,648 um²), fixed at the first freeze, and the lock check passes.
 - The bench catches enough mutants at the default draw and at seeds 2 to 5 on the RTL of release 1.1, and every survivor has a better test or a written reason (`runs/mutants.rst`).
 - The map pipeline model follows the bank's new hold rule, and the model-checker proof (`make check-map-buffer`) shows at the bank's own depth that the buffer never overflows, that background work and a waiting command get the port within 68 cycles, and that every entry is used.
@@ -43,8 +43,7 @@ Closed:
 - Every own check keeps a bad input on which it fails, as a sign-off fault (`runs/own_checks.rst`).
 - Specification, interface and design review, two Murphi models of the release protocol and the map update pipeline (`make model`), the RTL of every unit at full size, and the self-checking testbench with its reference model, 12 runs.
 
-Open:
-- The release run of the tagged commit from a fresh clone, which records the figures.
+Open, none of them a sign-off item:
 - Commands given while the zero engine scans the map wait for the scan to end, about 14,000 cycles. The interface states it, and it is a performance weakness.
 - The known weaknesses and what was not checked are listed in `doc/release_notes.rst`.
 

@@ -93,4 +93,5 @@ Not proved
 - With the room test forced true, ``no_overflow`` still holds (one-off run, 12 s). The hold already frees
   a port cycle for a drain before the command's word arrives, so no property here depends on the room
   test, and only ``command_read_refused`` shows that it acts.
-- The patch is not yet a fault entry of the sign-off configuration.
+- The check and its bad input joined ``make signoff`` and the sign-off's faults after these runs, and both
+  passed in the release run of release 1.1 (run record Release 1.1).

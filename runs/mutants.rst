@@ -110,7 +110,8 @@ The mutants marked not observable are not counted as catches. The reasons:
 4. Both change only the drain select of entry 3 of a map bank's pending-update buffer, which is never
    valid. A model-checker proof of the map bank alone, unbounded, with the arbiter's rule that no lookup
    issues in the cycle after ``hold`` as its only assumption, found that entry 3 is never written, and the
-   same set-up reaches entry 2. The proof harness is a scratch file and is not kept in the project.
+   same set-up reaches entry 2. That harness was a scratch file. A one-off run of the proof kept since
+   release 1.1 (``make check-map-buffer``) proved the same on release 1.0's bank (run record Map buffer proof).
 5. Inverting bit 2 only reorders the count's values within each group of eight. The count still reaches
    63 after exactly 63 steps, and ``starved`` is its only use.
 6. The sweep job can end at most two cycles early, and only when its last step follows an idle cycle. That

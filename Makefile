@@ -9,6 +9,7 @@ include tools/flow.mk
 include tb/bench.mk
 include model/model.mk
 include tools/equivalence.mk
+include tools/eco.mk
 include scripts/owncheck.mk
 include tb/formal/formal.mk
 include tools/owncheck.mk

@@ -3,6 +3,7 @@
 # SLVT copies differ from them in the cell names alone.
 
 POPPY_CELLS = $(OWNCHECK_MODELS)/kit
+RESET_X_RTL ?= $(sort $(wildcard rtl/*.sv))
 POPPY_KIT_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 POPPY = taskset -c $(OWNCHECK_CPUS) poppy sim --timescale 1ns/1ps -nospecify --top reset_x_tb --seed 1 --threads $(OWNCHECK_THREADS)
 POPPY_MODELS = -v $(BENCH_DIR)/models/fakeram_256x64.v -v $(BENCH_DIR)/models/fakeram_256x128.v \
@@ -25,7 +26,7 @@ $(POPPY_CELLS)/cells.stamp: $(POPPY_KIT_CELLS)
 
 check-reset-x: $(POPPY_CELLS)/cells.stamp $(BENCH_DIR)/models/fakeram_256x64.v $(BENCH_DIR)/models/fakeram_256x128.v
 	mkdir -p $(OWNCHECK_DIR)/reset_x
-	@status=0; $(POPPY) $(POPPY_MODELS) $(sort $(wildcard rtl/*.sv)) scripts/reset_x_tb.sv \
+	@status=0; $(POPPY) $(POPPY_MODELS) $(RESET_X_RTL) scripts/reset_x_tb.sv \
 	  > $(OWNCHECK_DIR)/reset_x/rtl.txt 2>&1 || status=1; \
 	$(call owncheck_verdict,$(OWNCHECK_DIR)/reset_x/rtl.txt,check-reset-x on the RTL)
 	@status=0; $(POPPY) $(POPPY_MODELS) $(OWNCHECK_NETLIST) scripts/reset_x_tb.sv \

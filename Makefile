@@ -10,6 +10,7 @@ include tb/bench.mk
 include model/model.mk
 include tools/equivalence.mk
 include tools/eco.mk
+include eco/eco.mk
 include scripts/owncheck.mk
 include tb/formal/formal.mk
 include tools/owncheck.mk

@@ -250,7 +250,20 @@ Commands against zero fill and each other
 - A grant of a page that is being zero-filled fails for that page and counts in ``RESULT.pages``. If the page turns FREE while the grant runs, whether it is granted or counted as failed is free, and ``RESULT.pages`` shows which.
 - A release does not mark a page that is ZEROING.
 - A release that ends while the zero engine scans makes the engine scan once more, so no ZEROING page is missed.
-- A command's walk over the map ends only once the map command bus has been idle for 8 cycles, and the zero engine's scan reads use the same bus. A command given while the engine scans the map therefore ends only after the scan, which takes about 14,000 cycles when the banks are idle. The command's effect and result are as without the scan.
+- A command runs beside the zero engine's work. Its walk over the map shares the map command bus with the engine's scan reads and FREE marks, and the walk ends once its own map commands have been answered. The engine has at most one map command open at a time, and while a walk runs, the engine's next command waits until the walk has passed its bank. The command's effect and result are as without the engine's work.
+- The command time is counted in ``clk`` cycles from the ``pclk`` edge that completes the CMD write to the rise of ``apb_irq``, with ``irq_enable`` set and IRQ clear before the write. It includes the crossings to the core and back, so it moves in steps of a ``pclk`` cycle. With no lookups, a command given at any point of the engine's work (a scan read at the first, a middle or the last map word, a fill, or a FREE mark) ends within the bounds below. They do not depend on the length of the scan, and they are less than twice the time of the same command on an idle unit for every page count.
+
+  ===================================== ============= =========================
+  command                               idle unit     during zero engine work
+  ===================================== ============= =========================
+  one-page grant                        81 cycles     at most 101 cycles
+  one-page release                      387 cycles    at most 418 cycles
+  each further map word of a grant      2 cycles      at most 3 cycles
+  each further map word of a release    4 cycles      at most 6 cycles
+  ===================================== ============= =========================
+
+  A map word holds 8 pages, so a grant whose range covers ``w`` map words takes at most 101 + 3(``w`` - 1) cycles during the engine's work, against 81 + 2(``w`` - 1) on an idle unit. The testbench checks each command that it gives during the engine's work against its bound, and reports the longest time of a one-page command as ``FIGURE cmd_cycles_during_scan``. Lookups to a command's banks lengthen it in both cases, by at most 68 cycles for each map command (design plan, section Holds).
+- The engine's own progress is bounded too. With no lookups, each of the engine's map commands gets the bus within 16 cycles of asking, however many commands firmware gives, and with lookups within 500 cycles. A stream of commands therefore holds a ZEROING page back by at most that much for each map word that the scan reads before the page, and for the page's FREE mark.
 - Commands run one at a time. A CMD write while ``STATUS.cmd_busy`` is 1, such as a grant during a release, ends with ``apb_slverr`` and changes nothing.
 
 Resets

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Logic patch of a functional ECO, from the frozen and the patched synthesis netlists.
+"""Logic patch of a functional ECO, from the patched synthesis netlist and the frozen layout's netlist.
 
 The changed registers, whose data input computes another function in the patched netlist, are given.
 Their fan-in cones are taken from the patched netlist down to register outputs and ports. A node of a cone
-whose logic has the same structure in the frozen netlist keeps the frozen net, found in the layout by its
-driving cell's name, since equal structure over the same registers and ports is equal function. Buffers,
-drive strength and threshold voltage are left out of the structure. Only the other nodes become new cells.
-The patch is written as the layout tool's network commands, for the ECO script to source.
+whose logic has the same structure as a net of the frozen layout keeps that net, found by its driving
+cell's name, since equal structure over the same registers and ports is equal function. Buffers, inverter
+pairs, drive strength and threshold voltage are left out of the structure, so the layout flow's sizing and
+buffering do not hide a match. Only the other nodes become new cells. The patch is written as commands
+that the ECO script defines and then sources.
 """
 
 import argparse
@@ -92,9 +93,23 @@ class Netlist:
     def output(self, master, pin):
         return pin.split("[")[0] in self.outputs[master]
 
+    def inverted_input(self, master, pin, inputs):
+        """The input of an inverter pair that ends at this inverter, or None."""
+        if self.functions.get((master, pin)) != "!A" or len(inputs) != 1:
+            return None
+        source = self.driver.get(inputs[0][1])
+        if source is None:
+            return None
+        inner_master, inner_pins = self.cells[source[0]]
+        if SEQUENTIAL.match(inner_master) or self.functions.get((inner_master, source[1])) != "!A":
+            return None
+        inner_inputs = [n for p, n in inner_pins.items() if not self.output(inner_master, p)]
+        return inner_inputs[0] if len(inner_inputs) == 1 else None
+
     def signature(self, net):
-        """Structure of the logic that drives a net, as a number shared by both netlists. Buffers are
-        transparent, and drive strength and threshold voltage are left out."""
+        """Structure of the logic that drives a net, as a number shared by all netlists. Buffers and
+        inverter pairs are transparent, drive strength and threshold voltage are left out, and inputs that
+        the cell's function lets swap are taken in any order."""
         stack = [net]
         while stack:
             top = stack[-1]
@@ -117,17 +132,60 @@ class Netlist:
                 stack.pop()
                 continue
             inputs = sorted((p, n) for p, n in pins.items() if not self.output(master, p))
+            inner = self.inverted_input(master, pin, inputs)
             missing = [n for _, n in inputs if n not in self.memo]
+            if inner is not None and inner not in self.memo:
+                missing.append(inner)
             if missing:
                 stack.extend(missing)
                 continue
             if self.functions.get((master, pin)) == "A" and len(inputs) == 1:
                 self.memo[top] = self.memo[inputs[0][1]]
+            elif inner is not None:
+                self.memo[top] = self.memo[inner]
             else:
+                expression = self.functions.get((master, pin), "")
+                connected = {p: self.memo[n] for p, n in inputs}
+                groups = symmetric_classes(expression, sorted(connected)) if expression else [[p] for p in sorted(connected)]
                 self.memo[top] = intern(("cell", self.function(master), pin,
-                                         tuple((p, self.memo[n]) for p, n in inputs)))
+                                         tuple((group[0], tuple(sorted(connected[p] for p in group))) for group in groups)))
             stack.pop()
         return self.memo[net]
+
+
+SYMMETRY = {}
+
+
+def symmetric_classes(expression, pins):
+    """Classes of input pins that the function lets swap, found by swapping each pair in its truth table,
+    so that a pin swap of the layout flow's repair does not hide a match."""
+    key = (expression, tuple(pins))
+    if key in SYMMETRY:
+        return SYMMETRY[key]
+    text = expression.replace("!", " not ").replace("*", " and ").replace("+", " or ").strip()
+    code = compile(text, expression, "eval")
+
+    def table(order):
+        rows = []
+        for row in range(1 << len(pins)):
+            values = {pin: bool(row >> order.index(pin) & 1) for pin in pins}
+            rows.append(eval(code, {}, values))
+        return rows
+
+    base = table(list(pins))
+    classes = []
+    for pin in pins:
+        for group in classes:
+            swapped = list(pins)
+            first, second = swapped.index(group[0]), swapped.index(pin)
+            swapped[first], swapped[second] = swapped[second], swapped[first]
+            if table(swapped) == base:
+                group.append(pin)
+                break
+        else:
+            classes.append([pin])
+    SYMMETRY[key] = classes
+    return classes
 
 
 KEYS = {}
@@ -157,30 +215,26 @@ def main():
     library = read_liberty(args.lib)
     frozen = Netlist(args.frozen, library)
     patched = Netlist(args.patched, library)
-    layout_cells = read_netlist(args.layout)
+    layout = Netlist(args.layout, library)
 
     # CHANGED REGISTERS
     changed = [line.strip() for line in open(args.changed) if line.strip()]
     if not changed:
         sys.exit(f"{args.changed} lists no changed register")
     for name in changed:
-        for netlist, role in ((frozen, "frozen"), (patched, "patched"), (Netlist.__new__(Netlist), "layout")):
-            cells = layout_cells if role == "layout" else netlist.cells
+        for netlist, role in ((frozen, "frozen"), (patched, "patched"), (layout, "layout")):
+            cells = netlist.cells
             if name not in cells or not SEQUENTIAL.match(cells[name][0]):
                 sys.exit(f"changed register {name} is not a register of the {role} netlist")
 
-    # FROZEN NETS BY STRUCTURE
-    # A frozen net is kept only where the layout still holds its driving cell with the same function.
+    # LAYOUT NETS BY STRUCTURE
+    # A node is kept where the layout holds a net of the same structure, whatever the layout flow's repair
+    # made of the logic around it, and that net is found by its driving cell's name.
     kept = {}
-    for net, (name, pin) in sorted(frozen.driver.items()):
-        master = frozen.cells[name][0]
-        if SEQUENTIAL.match(master) or name not in layout_cells:
+    for net, (name, pin) in sorted(layout.driver.items()):
+        if SEQUENTIAL.match(layout.cells[name][0]):
             continue
-        if frozen.function(layout_cells[name][0]) != frozen.function(master):
-            continue
-        if pin not in layout_cells[name][1]:
-            continue
-        kept.setdefault(frozen.signature(net), (name, pin))
+        kept.setdefault(layout.signature(net), (name, pin))
 
     def handle(net):
         """The layout's handle on a patched net that needs no new cell, or None."""
@@ -223,7 +277,7 @@ def main():
         return f"[dcu_pin_net {tcl_name(place[1])} {place[2]}]"
 
     # TCL
-    lines = ["# Generated by eco/cone_patch.py from the frozen and patched synthesis netlists; do not edit.",
+    lines = ["# Generated by eco/cone_patch.py from the patched netlist and the frozen layout; do not edit.",
              "# Sourced by the ECO script, which defines its commands."]
     lines.append(f"# changed registers {len(changed)}, new cells {len(order)}, new nets {len(new_nets)}")
     lines.append("")

@@ -1,8 +1,13 @@
 diff --git a/rtl/dcu_release_seq.sv b/rtl/dcu_release_seq.sv
-index 8f1c797..3b47754 100644
+index 8f1c797..7493af5 100644
 --- a/rtl/dcu_release_seq.sv
 +++ b/rtl/dcu_release_seq.sv
-@@ -127,7 +127,7 @@ module dcu_release_seq (
+@@ -124,10 +124,12 @@ module dcu_release_seq (
+   logic        seq_wants;
+   logic [7:0]  seq_banks;
+   logic        seq_ok;
++  logic [2:0]  zero_ahead;            // banks from the walk's bank on to the zero engine's
++  logic        zero_wants;
    logic        zero_ok;
    logic        grant_seq;
    logic        grant_zero;
@@ -11,7 +16,29 @@ index 8f1c797..3b47754 100644
  
    // RESPONSES
    logic [7:0]  response;
-@@ -271,11 +271,12 @@ module dcu_release_seq (
+@@ -180,14 +182,19 @@ module dcu_release_seq (
+   assign accepted = out_valid & map_cmd_ready;
+   assign out_free = (out_valid == '0);
+   assign seq_ok = seq_wants & ~|(seq_banks & bank_full);
+-  assign zero_ok = zmap_valid & bank_empty[zmap_bank];
++
++  // A zero engine command waits while its bank is one of the four that the walk takes next. The walk then
++  // never meets an open scan read, and the two never fall into step; the engine goes once the walk has passed.
++  assign zero_ahead = zmap_bank - walk_word[2:0];
++  assign zero_wants = zmap_valid & ~((state == WALK) & ~zero_ahead[2]);
++  assign zero_ok = zero_wants & bank_empty[zmap_bank];
+ 
+   // When both sides wait, the side whose turn it is goes first, even if its bank is not ready yet.
+   always_comb begin
+     grant_seq = 1'b0;
+     grant_zero = 1'b0;
+     if (out_free) begin
+-      if (seq_wants && zmap_valid) begin
++      if (seq_wants && zero_wants) begin
+         grant_zero = turn_zero & zero_ok;
+         grant_seq = ~turn_zero & seq_ok;
+       end else begin
+@@ -271,11 +278,12 @@ module dcu_release_seq (
      end
    end
  
@@ -26,7 +53,7 @@ index 8f1c797..3b47754 100644
        end
      end
    end
-@@ -454,7 +455,7 @@ module dcu_release_seq (
+@@ -454,7 +462,7 @@ module dcu_release_seq (
          end
  
          INIT_WAIT: begin
@@ -35,7 +62,7 @@ index 8f1c797..3b47754 100644
              wait_count <= '0;
            end else if (waited) begin
              init_done <= 1'b1;
-@@ -517,7 +518,7 @@ module dcu_release_seq (
+@@ -517,7 +525,7 @@ module dcu_release_seq (
  
          // The wait also lets the last responses pass the page total's three stages.
          WALK_WAIT: begin

@@ -1,4 +1,5 @@
 # MODEL CHECKER PROOF OF THE MAP BANK'S PENDING-UPDATE BUFFER
+FORMAL_SOURCE ?= tb/formal
 FORMAL_DIR ?= build/formal
 FORMAL_CPUS ?= $(OWNCHECK_CPUS)
 FORMAL_JOBS ?= 3
@@ -12,9 +13,9 @@ check-map-buffer:
 	rm -rf $(FORMAL_DIR)/map_buffer*
 	mkdir -p $(FORMAL_DIR)
 	@status=0; \
-	( cd tb/formal && timeout $(FORMAL_TIMEOUT) taskset -c $(FORMAL_CPUS) sby -f -j $(FORMAL_JOBS) \
+	( cd $(FORMAL_SOURCE) && timeout $(FORMAL_TIMEOUT) taskset -c $(FORMAL_CPUS) sby -f -j $(FORMAL_JOBS) \
 	    --prefix $(abspath $(FORMAL_DIR))/map_buffer map_buffer.sby ) > $(FORMAL_DIR)/map_buffer.log 2>&1 || status=1; \
-	tclsh tb/formal/map_buffer_report.tcl tb/formal/map_buffer.sby $(FORMAL_DIR)/map_buffer \
+	tclsh $(FORMAL_SOURCE)/map_buffer_report.tcl $(FORMAL_SOURCE)/map_buffer.sby $(FORMAL_DIR)/map_buffer \
 	  > $(FORMAL_DIR)/map_buffer.txt 2>&1 || status=1; \
 	$(call owncheck_verdict,$(FORMAL_DIR)/map_buffer.txt,check-map-buffer) \
 	|| { grep -E 'ERROR|Error' $(FORMAL_DIR)/map_buffer.log | head -5; exit 1; }

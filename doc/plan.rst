@@ -175,7 +175,11 @@ A controller sends the arbiter a registered ``hold``, and the arbiter issues no 
 Map command bus
 ~~~~~~~~~~~~~~~
 
-The sequencer and the zero engine send operations to the map banks over one command bus, which ``dcu_release_seq`` arbitrates. Its own command steps go first, and when both wait they alternate, so neither starves. Each bank takes one operation at a time and answers with an 8-bit result mask once the update is in its buffer.
+The sequencer and the zero engine send operations to the map banks over one command bus, which ``dcu_release_seq`` arbitrates. When both wait they alternate, so neither starves. Each bank holds the operations of one side at a time, up to three of the sequencer's or one of the engine's, and answers each with an 8-bit result mask once the update is in its buffer. The bus carries one operation every two cycles.
+
+A command's step ends once its own operations have been answered and none has been open for 8 cycles. The engine's operations do not count, so a command runs beside a scan, a fill or a FREE mark (release 1.2). While a walk runs, an engine operation also waits while its bank is one of the four that the walk takes next. The engine's read is answered within about 5 cycles of idle banks, and the walk reaches a bank four places on only 8 cycles later, so the walk never waits on an open read and the two never fall into step. Without that rule, a long walk asked each time for the bank that the engine's read had just taken, and moved one word for each scan step (8 cycles instead of 2, design review section Release 1.2).
+
+The interface's bounds on commands during the engine's work follow from this with idle banks. The engine's scan step is at least 7 cycles, and each engine operation takes the walk's bus for at most 2 cycles, so a walk of ``w`` words takes at most 2w + 2(T/7 + 1) cycles for a time T, which is at most 2.8 cycles a word. A walk's first operation can also find the engine's operation on the bus or open in its bank, which costs at most 8 cycles, and the command time moves in steps of a ``pclk`` cycle (9 ``clk`` cycles). A grant has one walk and a release two, which gives the interface's 101 and 418 cycles for one page and 3 and 6 cycles for each further word, against measured figures of 90 and 387 and 2.73 and 5.48 (bench run ``scan_command``). An engine operation waits at most while the walk passes four banks (8 cycles), one sequencer operation (2 cycles) and the answers of the sequencer's operations still open in its bank (about 6 cycles), 16 cycles in all. With lookups a walk can stall at a full bank for up to 68 cycles an operation (section Holds), so the engine waits at most 4 x 68 cycles for the walk to pass and 3 x 68 for its bank to empty, which the interface rounds to 500.
 
 ============ ==================================================================== =========================
 operation    effect on the pages of the mask                                      result mask
@@ -214,7 +218,7 @@ Release
 A release of head ``h`` runs seven steps.
 
 1. Mark RELEASING each page of the range that is ALLOCATED with ``access[h]`` set, and leave the others alone. From then on, head ``h``'s lookups to those pages are denied while other holders keep their access. Since one command runs at a time, every RELEASING page belongs to the running release, and the sequencer sends its head number (``release_active``, ``release_head``) to the map banks' check. ``release_active`` rises when the command starts, before the first MARK.
-2. Flip ``epoch[h]`` once every MARK has been answered and the map bus has been idle for 8 cycles. Every lookup issued before the flip carries the old epoch, and every later one sees all the marks.
+2. Flip ``epoch[h]`` once every MARK has been answered and no operation of the sequencer has been open for 8 cycles. Every lookup issued before the flip carries the old epoch, and every later one sees all the marks.
 3. Wait until the drain of head ``h``'s old epoch is complete.
 4. Sweep all 2,048 sets, each tag bank its own 256. A valid way whose page is in the range and whose writers are only ``h`` is invalidated, and its dirty data is discarded. A way in the range with other writers loses writer bit ``h`` and stays.
 5. Flip all four epochs and wait, as in step 3, until every head's old epoch has drained. A victim write-back into the range that another head's miss sent before the sweep has then reached the media side (interface document, section Completion rule).
@@ -223,7 +227,7 @@ A release of head ``h`` runs seven steps.
 
 The result is the number of pages marked in step 1. Each release flips ``epoch[h]`` twice and the other heads' epochs once.
 
-The map check reads ``release_active`` and ``release_head`` live at k+3, while the page state that it checks may have been read before the last CLEAR reached the buffer. ``release_active`` therefore falls only after the last CLEAR is visible to every lookup in flight. The sequencer waits until every CLEAR has been answered and the map bus has then been idle for 8 cycles. A bank answers in the cycle in which the CLEAR's word is staged, so every check from that cycle on sees the CLEAR. If ``release_active`` fell with the last CLEAR instead, a lookup of head ``h`` that had read the page as RELEASING would pass rule 6 and fill a line of a page that is about to be zero-filled (model counterexample 1, section Model checking). The same 8 cycles let the last responses through the three stages of the page count.
+The map check reads ``release_active`` and ``release_head`` live at k+3, while the page state that it checks may have been read before the last CLEAR reached the buffer. ``release_active`` therefore falls only after the last CLEAR is visible to every lookup in flight. The sequencer waits until every CLEAR has been answered and none of its operations has then been open for 8 cycles. The zero engine's operations do not hold this wait, since they change no page that the check reads as RELEASING. A bank answers in the cycle in which the CLEAR's word is staged, so every check from that cycle on sees the CLEAR. If ``release_active`` fell with the last CLEAR instead, a lookup of head ``h`` that had read the page as RELEASING would pass rule 6 and fill a line of a page that is about to be zero-filled (model counterexample 1, section Model checking). The same 8 cycles let the last responses through the three stages of the page count.
 
 The sweep discards a line whose only writer is head ``h``, also on a page that other heads still hold. A write by a head that has since released the page stays in the cache under the remaining writer's bit, so a later release by that writer discards it. A holder can then read older data without any write in between. For example, heads 0 and 1 hold page P, head 0 fills line L by a READ, and head 1 writes L (writers 0 and 1). Head 1 releases P (writers 0) and is granted P again, and its READ of L returns its write. Head 0 then releases P, the sweep discards L, and head 1's next READ of L returns the media's data from before its write. The requirements say that the released host's dirty lines are discarded, so we accept this and state it in the interface document (model counterexample 3).
 
@@ -539,6 +543,8 @@ The RTL was frozen at commit 72e6de9 of 21 December for release 1.0, the last ch
 
 Release 1.1 changes one rule, at commit 1a3eaf9, and the RTL is frozen again there. A model-checker proof showed that the fourth entry of each map bank's pending-update buffer was never written, so its flops and clock gate served no function (section Map pipeline model). Each map bank now has three entries and raises its hold when they are full, which removes 1,560 cells. The change was reviewed against the requirements and the plan like the plan itself (design review, section Release 1.1). Figures in this plan that name layout runs up to 14 or the synthesis of 72e6de9 are those of release 1.0.
 
+Release 1.2 is a functional ECO on the layout of release 1.1 (layout run 15), which stays frozen with its RTL and scripts. The RTL change stands as a patch in ``eco/``, which make applies to a copy of the sources, with the bench and model changes that go with it. A command of release 1.1 given during a zero engine scan ended only after the scan, about 14,000 cycles with idle banks, because its walk waited for the whole map bus to fall idle. In release 1.2 the walk waits for its own operations only, and an engine operation waits while its bank lies just ahead of a running walk (section Map command bus). The change touches only ``dcu_release_seq``. The ECO synthesizes the patched RTL with the same script, copies the fan-in cones of the 85 registers whose next state changed into the routed database, keeps every net of the layout that already computes a node of those cones, and sweeps the gates that drive nothing afterwards (run record Release 1.2 ECO). Its budget is 400 added cells, about 0.6% of the layout's, and it adds no flop, so the scan chains and the clock tree stay as they are. The change was reviewed like the plan (design review, section Release 1.2).
+
 The outline is fixed with the first freeze. Synthesis of the RTL of release 1.0 gives 25,577 um² (56,005 cells), of which 16,854 um² are SRAMs, and the floorplan step, which reads the cells' layout area, makes a core of 223.18 x 223.02 um at 52% inside a margin of about 2 um. The die is 227.26 um square, 51,647 um², which the specification's ``die_area_um2`` holds. Release 1.1 keeps this outline. Its synthesis gives 25,273 um² (54,445 cells), which the floorplan step reads as a utilization of 51.5%.
 
 Stage budgets
@@ -629,7 +635,9 @@ The testbench's run named ``workload`` prints ``FIGURE lookups_per_cycle`` (at l
 Model checking
 --------------
 
-Two Murphi models check the release protocol and the map bank's update pipeline. ``make model`` runs both outside CI with rumur, whose C is compiled with ``-O2 -mcx16`` and run on 4 threads. Each model finishes in under five minutes, and the two together take about six. ``make model-mutants`` builds twelve copies that each remove one rule of the design (four of the protocol, eight of the map bank), and each copy must report an error. All twelve do.
+Two Murphi models check the release protocol and the map bank's update pipeline. ``make model`` runs both outside CI with rumur, whose C is compiled with ``-O2 -mcx16`` and run on 4 threads. Each model finishes in under five minutes, and the two together take about six. ``make model-mutants`` builds copies that each remove one rule of the design, and each copy must report an error. Release 1.1 has thirteen (four of the protocol, nine of the map bank) and all thirteen are caught.
+
+Release 1.2 lets a command's walk end once its own operations have been answered, whatever the zero engine is doing. The protocol model already allowed this. Its sequencer and zero engine share only the map bank's one response, which stands for the bank's rule of one side at a time, no rule of either side tests the other's phase, and a walk ends at its last answer, since the model has no idle wait. A release can now end between two scan reads, so the models of release 1.2 (``make eco-model``, on the patched copy) add the invariant that every ZEROING page lies ahead of the scan or will be reached by a rescan or by the running release. Liveness alone had missed a lost rescan, because any later release starts a scan again. The copy without the rescan (``no-rescan``) is caught only by the new invariant, and nine more copies each assert that a grant, a release or the mark walk never ends while the engine scans, fills or frees, or that the engine is never answered during a command, and each fails, which shows the overlap. That makes 23 copies, all caught. With 2 threads the protocol model reaches the same 5,354,992 states in 163 s without error, and the map pipeline model, unchanged since it has one bank whose operations may come from either side in any order, runs in 129 s. The models leave out the bus turns, the window ahead of the walk, the sequencer's three open operations a bank, the two sides in different banks at once, the 8-cycle wait and every cycle bound of the interface, which rest on the bench run ``scan_command``.
 
 Release protocol model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -721,5 +729,9 @@ Each counterexample and each mutant trace worth a bench test is listed below wit
      - An entry that leaves before its write lets a lookup read the old word after a grant was buffered.
      - Eight grants while the head reads the page every cycle, every other cycle or every third cycle. A lookup accepted more than 32 cycles after the CMD write (100 when the bank is saturated) must be allowed.
      - ``+test=latency``
+   * - mutant no-rescan (release 1.2)
+     - A release that ends between two scan reads, with its page already behind the scan, leaves the page ZEROING unless the engine scans once more. Liveness did not catch it, since a later release scans again.
+     - A page is released behind the first scan of the run and must be filled by the second scan and then be granted as FREE.
+     - ``+test=scan_command``
 
 The other protocol mutants remove the first drain, rule 5 and the writer mask in the sweep (R6 before its fix). The map mutants drop forwarding for a command's read, let an older entry win, skip the replacement of a row's entry, lose a write into a draining entry, drop the room test with the full hold, drop a held lookup on the tag side and remove the hold. Each is caught by the check named in the model.

@@ -2,12 +2,8 @@
 # Insertion delay at every register and SRAM clock pin of clk and pclk, from each clock's port: late arrivals with
 # the constraints' derates for the upper bound, early ones for the lower bound, and both without derates.
 set corner $::env(DCU_CORNER)
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach flavour {LVT RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*] { read_liberty $lib }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source flow/libraries.tcl
+foreach lib [corner_libraries $corner] { read_liberty $lib }
 read_db $::env(DCU_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(DCU_SDC)

@@ -1,10 +1,7 @@
 # PLACEMENT REVIEW AT THE SLOW CORNER
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach flavour {LVT RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*] { read_liberty $lib }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source flow/libraries.tcl
+foreach lib [corner_libraries SS] { read_liberty $lib }
 read_db $::env(DCU_ODB)
 read_sdc $::env(DCU_SDC)
 source $platform/setRC.tcl

@@ -1,12 +1,8 @@
 # ROUTED TIMING AT ONE CORNER AND MODE
 # The extracted parasitics of the final database, with the constraints as sign-off reads them.
 set corner $::env(DCU_CORNER)
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach flavour {LVT RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*] { read_liberty $lib }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source flow/libraries.tcl
+foreach lib [corner_libraries $corner] { read_liberty $lib }
 read_db $::env(DCU_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/dcu_$::env(DCU_MODE).sdc

@@ -2,12 +2,8 @@
 # One view a run: the LEF abstract, the constraints of one mode, or the port timing model of one corner.
 set corner $::env(DCU_CORNER)
 set handoff $::env(DCU_HANDOFF)
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach flavour {LVT RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*] { read_liberty $lib }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source flow/libraries.tcl
+foreach lib [corner_libraries $corner] { read_liberty $lib }
 read_db $::env(DCU_ODB)
 set ::clock_tree_built 1
 

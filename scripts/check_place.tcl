@@ -1,17 +1,11 @@
 # LAYOUT, LIBRARIES AND SETTINGS
 set platform $::env(FLOW_HOME)/platforms/asap7
-set library $platform/lib/NLDM
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
-foreach vt {LVT RVT SLVT} {
-    read_liberty $library/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    foreach group {AO OA SIMPLE} { read_liberty $library/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz }
-    read_liberty $library/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-read_liberty $library/fakeram_256x64.lib
-read_liberty $library/fakeram_256x128.lib
+source flow/libraries.tcl
+foreach lib [corner_libraries SS] { read_liberty $lib }
 read_def $::env(DCU_DEF)
 
 set block [ord::get_db_block]

@@ -211,12 +211,8 @@ puts "model: [dict size $model] arc tables from $model_file"
 # FLAT DESIGN
 # The constraints are read as before the tree, so that port delays carry no reference pin and can be taken
 # off, and without the driving cell, as the model was written. Uncertainty is no part of the model's arcs.
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach flavour {LVT RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*] { read_liberty $lib }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source flow/libraries.tcl
+foreach lib [corner_libraries $corner] { read_liberty $lib }
 foreach name {DCU_NETLIST DCU_SPEF} {
     if {![file readable $::env($name)]} { stop "$::env($name) can be read" }
 }

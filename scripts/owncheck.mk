@@ -36,14 +36,15 @@ check-vt:
 # The cells' functions come from the kit's Liberty, whose flops Verilator can run, where the kit's own
 # Verilog models use primitives that it cannot. The clock gate is a latch model of the Liberty's function.
 OWNCHECK_MODELS = $(OWNCHECK_DIR)/models
-OWNCHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF AO OA SIMPLE SEQ,\
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+# The files are those of the SS set in flow/libraries.tcl, named one by one for the reason given there.
+OWNCHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
 OWNCHECK_CLOCK_GATES = ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
 OWNCHECK_SCAN = $(OWNCHECK_DIR)/scan
 
 $(OWNCHECK_MODELS)/cells.v: $(OWNCHECK_LIBERTY)
 	mkdir -p $(@D)
-	test -n "$(OWNCHECK_LIBERTY)"
 	yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" > $(@D)/cells.log 2>&1
 
 $(OWNCHECK_MODELS)/clock_gate.v:

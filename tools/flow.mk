@@ -244,19 +244,21 @@ $(HANDOFF)/dcu.spef: $(FLOW_RESULTS)/6_final.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/dcu.lef: $(FLOW_RESULTS)/6_final.odb $(DCU_ROOT)/flow/write_views.tcl
+$(HANDOFF)/dcu.lef: $(FLOW_RESULTS)/6_final.odb $(DCU_ROOT)/flow/write_views.tcl $(DCU_ROOT)/flow/libraries.tcl
 	mkdir -p $(HANDOFF)
 	cd $(DCU_ROOT) && DCU_ODB=$< DCU_VIEW=abstract DCU_CORNER=SS DCU_HANDOFF=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
 		$(LAYPNR) $(DCU_ROOT)/flow/write_views.tcl > $(HANDOFF)/abstract.log 2>&1 || (tail -20 $(HANDOFF)/abstract.log; exit 1)
 
-$(HANDOFF)/dcu_func.sdc $(HANDOFF)/dcu_shift.sdc: $(HANDOFF)/dcu_%.sdc: $(FLOW_RESULTS)/6_final.odb $(DCU_ROOT)/constraints/dcu_%.sdc $(DCU_ROOT)/flow/write_views.tcl
+$(HANDOFF)/dcu_func.sdc $(HANDOFF)/dcu_shift.sdc: $(HANDOFF)/dcu_%.sdc: $(FLOW_RESULTS)/6_final.odb $(DCU_ROOT)/constraints/dcu_%.sdc $(DCU_ROOT)/flow/write_views.tcl \
+		$(DCU_ROOT)/flow/libraries.tcl
 	mkdir -p $(HANDOFF)
 	cd $(DCU_ROOT) && DCU_ODB=$< DCU_VIEW=sdc DCU_MODE=$* DCU_CORNER=SS DCU_HANDOFF=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
 		$(LAYPNR) $(DCU_ROOT)/flow/write_views.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF)/sdc_$*.log; exit 1)
 
 # laypnr times the inputs of a gate that carry one signal as switching together, and sign-off's timer does not.
 # At SS that moved the model's arcs by up to 45 ps from sign-off's flat timing, so the model is written without it.
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcu_$(corner).lib): $(HANDOFF)/dcu_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(DCU_ROOT)/flow/write_views.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcu_$(corner).lib): $(HANDOFF)/dcu_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(DCU_ROOT)/flow/write_views.tcl \
+		$(DCU_ROOT)/flow/libraries.tcl
 	mkdir -p $(HANDOFF)
 	printf 'set_joint_inputs 0\nsource $(DCU_ROOT)/flow/write_views.tcl\n' > $(HANDOFF)/model_$*.tcl
 	cd $(DCU_ROOT) && DCU_ODB=$< DCU_SPEF=$(FLOW_RESULTS)/6_final.spef DCU_VIEW=model DCU_CORNER=$* DCU_HANDOFF=$(HANDOFF) \

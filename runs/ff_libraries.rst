@@ -10,7 +10,7 @@ timing scripts took the kit's files by a name pattern instead,
 ``asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*``. At SS and TT the pattern finds the same 15 cell
 libraries as the platform's sets. At FF it also finds ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407.lib.gz``, and
 in this kit the name that the flow reads, ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz``, is a link to
-that file. Every FF run of the scripts therefore read one library twice, and the timer said so::
+that file. Every FF run of the scripts therefore read one library twice, as the log of the FF model shows::
 
    [WARNING STA-1140] .../asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407.lib.gz: a library named
      asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407 was read before.
@@ -19,7 +19,7 @@ that file. Every FF run of the scripts therefore read one library twice, and the
      functions come from the first one read, delays from the last.
 
 Both reads were of one file, so the delays were still those that the flow uses. A pattern would also take
-any other file that the kit adds under a matching name, at any corner, without a word.
+any other file that the kit adds under a matching name, at any corner.
 
 Fix
 ---
@@ -91,8 +91,10 @@ of the files read and in the two warnings above, which no longer appear.
 Not checked
 -----------
 
-- What sign-off reads at its corners was not seen. No log of an earlier sign-off run was kept in the build
-  folder, and sign-off was not run on the fix.
+- Sign-off was not run on the fix. The timing scripts that it wrote for a later run on the same database
+  read, at SS, TT and FF alike, one AO, INVBUF, OA, SEQ and SIMPLE file for each flavour and the two SRAM
+  views, with the 211120 SIMPLE name at FF and no 250407 file. Its SEQ files are its own copies, which
+  were not read.
 - ``check-latency``, ``check-vt`` and the scan shift were not run. ``check-latency`` reads the routed design
   through the same script as ``check-ports``, which ran at SS and FF. ``check-vt`` reads no Liberty. The scan
   shift's cell models were built again from the named files. 574 of their 576 modules are the same text,

@@ -16,16 +16,20 @@ include tb/formal/formal.mk
 include tools/owncheck.mk
 include scripts/reports.mk
 
-.PHONY: all ci ci-function ci-place ci-early ci-floorplan check-place signoff signoff-function release
+.PHONY: all ci ci-function ci-function-eco ci-place ci-early ci-floorplan check-place signoff signoff-function release
 
 # LAYOUT TO GDS AND THE HAND-OFF VIEWS
-all: finish handoff pictures
+# Release 1.1's layout (layout run 15) from the frozen sources, then release 1.2's ECO on a copy of it
+all: finish handoff pictures eco-handoff eco-picture
 
 # CHECKS RUN AT EVERY LANDING
-ci: ci-function ci-place ci-equiv ci-early ci-floorplan
+ci: ci-function ci-function-eco ci-place ci-equiv ci-early ci-floorplan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+
+# The same function checks on release 1.2's patched copy of the sources
+ci-function-eco: signoff-eco-function
 
 ci-early: place-def
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/dcu_placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
@@ -59,8 +63,10 @@ signoff: finish handoff place-def
 	for check in check-floorplan clock-report owncheck check-reset-x check-scan-four-state check-map-buffer path-report exception-report; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # The release bars on the same build: nothing may stand open
 release: signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release
+	signoff run $(ECO_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release-eco

@@ -21,11 +21,13 @@ ECO_OWNCHECK_VARS = OWNCHECK_RESULTS=$(ECO_RESULTS) OWNCHECK_DIR=$(ECO_CHECKS) O
 eco-except: eco-layout
 	$(PYTHON_EXE) eco/frozen_except.py $(ECO_REPORTS)/eco_functional.txt $(ECO_CONFIG)
 
-# PICTURE OF THE ECO CELLS
+# PICTURES OF THE ECO LAYOUT
+# The added cells over the die and its macros, and the routed layout as for the frozen one
 eco-picture: eco-layout
 	mkdir -p build/eco/pictures
 	$(PYTHON_EXE) eco/eco_picture.py $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco_functional.txt build/eco/pictures/eco_cells.png
-	cp build/eco/pictures/eco_cells.png runs/pictures/eco_cells.png
+	DCU_DEF=$(ECO_RESULTS)/6_final.def DCU_PICTURE_KIND=routed FLOW_HOME=$(FLOW_HOME) DCU_PICTURE=build/eco/pictures/routed.png \
+		QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_init scripts/layout_picture.tcl > build/eco/pictures/routed.log 2>&1
 
 # BENCH AND MODELS OF THE PATCHED COPY
 eco-bench: eco-source

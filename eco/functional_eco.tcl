@@ -56,7 +56,7 @@ proc dcu_net_pins {net} {
 set cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set net_pins {}
 foreach net [$block getNets] {
@@ -203,7 +203,7 @@ proc dcu_legalize {} {
     set locked {}
     foreach inst [$::block getInsts] {
         if {[dict exists $::cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $::cells [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            && [lindex [dict get $::cells [$inst getName]] 1] eq [$inst getLocation]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -217,11 +217,27 @@ dcu_legalize
 # REPAIR
 # The new logic is sized and buffered like the rest of the layout, with the place-and-route tool's own
 # options from the make include, so that cells keep their places and the clock tree stays as it is.
-repair_design
-# The new logic is repaired to the same setup margin that the layout flow met at sign-off, about 40 ps.
+# Slew and capacitance get a margin, since the new nets are timed on estimates until they are routed.
+repair_design -slew_margin 20 -cap_margin 20
+# The new logic is repaired to the setup margin that the layout flow met at sign-off, about 40 ps.
 repair_timing -setup -setup_margin 40 -skip_pin_swap -skip_gate_cloning -skip_last_gasp {*}$::env(DCU_ECO_SETUP_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(DCU_ECO_HOLD_ARGS)
 dcu_legalize
+
+# A frozen cell that the repair resized keeps its new size only where it still fits its place. The others
+# return to their old size and place, and the new cells are legalized again around them.
+set restored {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} continue
+    lassign [dict get $cells $name] master location orient
+    if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    lappend restored $name
+}
+if {[llength $restored]} { dcu_legalize }
 
 # CHANGES
 set added {}
@@ -305,6 +321,8 @@ lappend record "cells resized [llength $resized]"
 foreach name $resized {
     lappend record "  $name [lindex [dict get $cells $name] 0] -> [[[$block findInst $name] getMaster] getName]"
 }
+lappend record "cells restored to their size and place after the repair moved them [llength $restored]"
+foreach name $restored { lappend record "  $name" }
 lappend record "cells removed [llength $removed]"
 foreach name $removed { lappend record "  $name [lindex [dict get $cells $name] 0]" }
 lappend record "nets routed again [dict size $touched]"

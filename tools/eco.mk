@@ -68,6 +68,25 @@ $(ECO_WORK)/changed_registers.txt: $(ECO_RESULTS)/1_2_yosys.v $(FROZEN_RESULTS)/
 
 eco-changed: $(ECO_WORK)/changed_registers.txt
 
+# PATCHED NETLIST AGAINST THE PATCHED RTL
+# As for the frozen flow's placed netlist, with the synthesis stages as hints. The synthesized netlist has
+# no scan chains yet, so the scan outputs stay in both designs, tied low.
+ECO_RTL_EQUIV := $(shell realpath -m $(ECO_WORK))/equiv
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_RESULTS)/1_2_yosys.v
+	rm -rf $(ECO_RTL_EQUIV) && mkdir -p $(ECO_RTL_EQUIV)/in
+	test -f $(ECO_FLOW)/synth/dcu.stages/ladder.txt || (echo "no synthesis stages in $(ECO_FLOW)/synth/dcu.stages"; exit 1)
+	cp -r $(ECO_FLOW)/synth/dcu.stages $(ECO_RTL_EQUIV)/in/stages
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RTL_EQUIV)/in/patched.v
+	taskset -c $(CPUS) gatesyn ref --top dcu $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+		--findings $(ECO_RTL_EQUIV)/ref_findings.txt -o $(ECO_RTL_EQUIV)/in/ref.v $(ECO_RTL) > $(ECO_RTL_EQUIV)/ref.log 2>&1 \
+		|| (tail -20 $(ECO_RTL_EQUIV)/ref.log; exit 1)
+	sed -e "s|@LIBERTY@|$(ECO_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+		$(DCU_ROOT)/tools/eqcheck/patched.yaml > $(ECO_RTL_EQUIV)/job.yaml
+	cd $(ECO_RTL_EQUIV) && taskset -c $(CPUS) eqcheck --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -5 run.log; echo "eqcheck exit $$status"; exit $$status
+
 # LOGIC PATCH
 $(ECO_WORK)/patch.tcl: $(ECO_WORK)/changed_registers.txt $(DCU_ROOT)/eco/cone_patch.py $(FROZEN_RESULTS)/6_final.v
 	$(PYTHON_EXE) $(DCU_ROOT)/eco/cone_patch.py --frozen $(FROZEN_RESULTS)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \

@@ -190,3 +190,48 @@ Release 1.1 takes the never-written fourth entry out of each map bank's pending-
      - medium
      - The plan's conditions for the peak now exclude background work on the banks in use. The testbench's workload starts with the media marked clean, so no zero fill follows initialisation, and its grants are answered before the measured window.
      - ``+test=workload``
+
+Release 1.2
+-----------
+
+Release 1.2 lets a command run beside the zero engine's work and keeps the engine out of the banks just ahead of a running walk (design plan, section Map command bus). The change was reviewed by a reviewer who had no part in it and read only the requirements, the plan and the RTL patch, with the release 1.1 file that it applies to. The reviewer worked the cases below through the patched sequencer, with map banks and a zero engine modelled from the plan in a testbench of the reviewer's own, and found no fault in function. The reviewer's testbench was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The plan derived the walk's rate during a scan from an engine operation costing the walk 2 cycles. With idle banks, when the walk has just left the engine's bank, the engine's turn comes first and the bus waits for the walk's own operation in that bank, so that step takes 8 cycles and the next 4. The figure of 2.8 cycles a word is reached only because the engine then waits for the walk to go round the banks, and a bank one cycle slower to answer would give 3.0 cycles a word, at the interface's bound. A work-conserving turn would let a walk refill the engine's bank on every lap under heavy lookups, so the turn stays.
+     - low
+     - The plan now derives the bound from this mechanism, gives the engine's wait as 13 cycles (bounded by 16), and states that the bound rests on the bank's answer time, which the RTL fixes.
+     - ``+test=scan_command`` (the 4,096-page grant during a scan, 2.73 cycles a word against 3)
+   * - C2
+     - Commands at the scan's first map word, at word 2047 and between two words.
+     - none
+     - Work. The window compares banks modulo 8, so bank 0 is kept from a walk at banks 5 to 7 and 0, and between two words the engine has no operation waiting.
+     - ``+test=scan_command``
+   * - C3
+     - A release that ends in mid-scan, with its page behind the scan.
+     - none
+     - Works. The engine's scan request is raised only once every CLEAR has been answered and the sequencer has had nothing open for 8 cycles, so the scan that follows reads the page as ZEROING. Whether a request that arrives in the very cycle in which a scan ends starts another scan could not be decided from the plan alone. The zero engine keeps a pending request in every state, and its idle state takes it in the cycle that it starts the next scan.
+     - ``+test=scan_command`` (page 13600), the release protocol model's invariant
+   * - C4
+     - A grant of a page that the engine marks FREE during the command.
+     - none
+     - Works in both orders. An open FREE keeps the walk out of its bank, and the grant then sees FREE through forwarding. A FREE held back by the window lets the grant count the page as failed, and the FREE then frees it. RESULT matches the banks' answers.
+     - ``+test=scan_command`` (FREE marks against walks)
+   * - C5
+     - A core reset in mid-command during a scan.
+     - none
+     - Works. Every bus, count, turn and state register resets, initialisation runs again, and the next command finds no open count.
+     - ``+test=core_reset``
+   * - C6
+     - The engine's bound with lookups. The plan's 4 x 68 + 3 x 68 = 476 cycles leaves out a few cycles of answer and bus stages for each operation, which come to about 490 to 506 cycles. No case could be shown to break 500.
+     - low
+     - The plan counts the stages and states the figure as about 500. No test runs lookups during the engine's work, which the release notes list.
+     - not checked

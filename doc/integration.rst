@@ -1,14 +1,16 @@
 DCU integration notes
 =====================
 
-The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 62,572 placed cells and 16 SRAM macros. We hand over release 1.1, which gives each map bank's pending-update buffer three entries instead of four. Its layout is layout run 15 (RTL of 1a3eaf9), which the release run rebuilt from a fresh clone of the commit tagged ``v1.1`` (a8200df) and signed off there with SIGNOFF PASS. Every figure here comes from layout run 15 unless another source is named, and the release run's figures equal those of the working tree's build.
+The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 62,681 placed cells and 16 SRAM macros. We hand over release 1.2: the layout of release 1.1 (layout run 15, RTL of 1a3eaf9) with a functional ECO on its routed database, after which a grant or release no longer waits for the zero engine's map scan. The ECO keeps the outline, the pins and their order, the power grid, the clock tree and every cell's place, and it adds 317 cells and removes 208 in the sequencer's logic. Figures here come from layout run 15 unless the ECO is named, and the ECO's sign-off figures are in the run record Release 1.2 ECO.
 
-The sign-off of the working tree before the tag had failed on the record, which still held release 1.0's figures, and on two fault cases that could not start while a change landed mid-run. The release run passed both (run record Release 1.1). Release 1.0, layout run 14, signed off with SIGNOFF PASS as well (run record Sign-off of release 1.0).
+What changes at the ports is the command timing of the interface (section Commands against zero fill and each other). Firmware that polled ``STATUS.cmd_busy`` across a zero-fill scan now sees each command end within a few hundred cycles. The effect and result of every command, and every other rule of the interface, are as in release 1.1.
+
+Release 1.1 stays buildable from the frozen sources, and ``make signoff`` signs off both releases (run record Release 1.1 for its own release run).
 
 Views
 -----
 
-``make handoff`` writes the views of the routed layout into ``build/handoff/``. ``make views`` puts the abstract, the Liberty models and the written constraints into ``views/``, where they are committed, and the sign-off's rebuilt check compares the committed views with those just built (Liberty figures within 1%). The GDS, netlist and SPEF are built and never committed.
+Release 1.2's views are written from the ECO layout by ``make eco-handoff`` into ``build/eco/handoff/`` and committed in ``eco/views/`` by ``make eco-views``. Its LEF abstract and written constraints equal release 1.1's, and its Liberty models are written again from the ECO layout. The rest of this section describes the views of both releases. ``make handoff`` writes the views of the routed layout into ``build/handoff/``. ``make views`` puts the abstract, the Liberty models and the written constraints into ``views/``, where they are committed, and the sign-off's rebuilt check compares the committed views with those just built (Liberty figures within 1%). The GDS, netlist and SPEF are built and never committed.
 
 =================== ===================================================== ========= ================================================================
 view                files                                                 committed content

@@ -35,10 +35,57 @@ index dfe8149..c0085b5 100644
  	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
  
 diff --git a/tb/dcu_tb.sv b/tb/dcu_tb.sv
-index a282b07..d4b2e94 100644
+index a282b07..4d7e1c0 100644
 --- a/tb/dcu_tb.sv
 +++ b/tb/dcu_tb.sv
-@@ -2140,7 +2140,7 @@ module dcu_tb;
+@@ -364,10 +364,16 @@ module dcu_tb;
+   // MONITORS, BETWEEN EDGES
+   longint reset_released_at;
+   longint ready_at;
++  longint head_ready_at [4];
++  longint first_accept_at [4];
+ 
+   initial begin
+     reset_released_at = 0;
+     ready_at = -1;
++    for (int h = 0; h < 4; h++) begin
++      head_ready_at[h] = -1;
++      first_accept_at[h] = -1;
++    end
+   end
+ 
+   always @(negedge clk) begin
+@@ -378,6 +384,8 @@ module dcu_tb;
+         scoreboard.fail($sformatf("head %0d ready during core reset", h));
+       else if (head_fire[h])
+         scoreboard.accept(h, head_req_op[h], head_req_addr[h], head_req_tag[h]);
++      if (head_fire[h] && rst_n && first_accept_at[h] < 0)
++        first_accept_at[h] = cycle;
+     end
+ 
+     if (!rst_n) begin
+@@ -411,6 +419,9 @@ module dcu_tb;
+             scoreboard.fail("ready or valid in the first cycle after the core reset ended");
+       if (ready_at < 0 && head_req_ready[0])
+         ready_at = cycle;
++      for (int h = 0; h < 4; h++)
++        if (head_ready_at[h] < 0 && head_req_ready[h])
++          head_ready_at[h] = cycle;
+     end
+ 
+     if (!presetn && pclk_edges > 1 && (apb_ready || apb_irq))
+@@ -564,6 +575,10 @@ module dcu_tb;
+     rst_n = 1'b1;
+     reset_released_at = cycle;
+     ready_at = -1;
++    for (int h = 0; h < 4; h++) begin
++      head_ready_at[h] = -1;
++      first_accept_at[h] = -1;
++    end
+   endtask
+ 
+   // STATUS polls until the core is ready after initialisation
+@@ -2140,7 +2155,7 @@ module dcu_tb;
      probe(0, 64);
    endtask
  
@@ -47,7 +94,7 @@ index a282b07..d4b2e94 100644
    task automatic expect_count_clear(string what);
      bit [31:0] data;
      repeat (4) @(posedge pclk);
-@@ -2189,7 +2189,7 @@ module dcu_tb;
+@@ -2189,7 +2204,7 @@ module dcu_tb;
    // Head h holds pages 16h to 16h+7 and streams to the first seven. It is denied on a page of the next
    // head with reason 0 and on the FREE page 8(2h+1)+1 with reason 1.
    task automatic test_counts();
@@ -56,7 +103,99 @@ index a282b07..d4b2e94 100644
      start_up(1'b1);
      for (int h = 0; h < 4; h++)
        command(GRANT, h, 16 * h, 8);
-@@ -2385,9 +2385,503 @@ module dcu_tb;
+@@ -2282,6 +2297,91 @@ module dcu_tb;
+     wait_completed();
+   endtask
+ 
++  // LOOKUPS IN THE FIRST CYCLES OF READY, after the core reset test in its run
++  // Initialisation must have written every map word and tag set before heads are ready, also the last
++  // map row and the high tag sets. Pages there are granted and their lines filled before a core reset,
++  // and each head's READs of them wait valid through the reset, so they are accepted from the first
++  // cycle of ready on.
++  localparam int LAST_ROW = 255;
++  localparam int MIDDLE_ROW = 128;
++  localparam int READY_LINES = 24;
++
++  // Head h's lines: map bank and tag bank (i + 2h) mod 8, so the heads never meet on a bank, and sets
++  // 255 - h - 4j of its own. Lines 0 to 15 lie in the last map row, the rest in the middle row.
++  function automatic bit [31:0] ready_line(int head, int i);
++    int bank;
++    int row;
++    bank = (i + 2 * head) & 7;
++    row = (i < 16) ? LAST_ROW : MIDDLE_ROW;
++    return line(page_at(row, bank, head + 4 * ((i >> 3) & 1)), scramble(i + 8 * head), 255 - head - 4 * (i >> 3), bank);
++  endfunction
++
++  task automatic ready_grants();
++    for (int h = 0; h < 4; h++) begin
++      command(GRANT, h, page_at(LAST_ROW, 0, 0), 64);
++      command(GRANT, h, page_at(MIDDLE_ROW, 0, 0), 64);
++    end
++  endtask
++
++  // READ fills, a WRITE on every third line, then each line must be cached
++  task automatic ready_fill(string what);
++    for (int h = 0; h < 4; h++)
++      for (int i = 0; i < READY_LINES; i++)
++        push(h, (i % 3 == 1) ? OP_WRITE : OP_READ, ready_line(h, i));
++    wait_completed();
++    for (int h = 0; h < 4; h++)
++      for (int i = 0; i < READY_LINES; i++)
++        if (scoreboard.model.way_of(ready_line(h, i)) < 0)
++          fail($sformatf("%s: line %08h of head %0d not cached before the core reset", what, ready_line(h, i), h));
++  endtask
++
++  // Every READ must be denied with reason 1 (page FREE or ZEROING), and none forwarded
++  task automatic ready_reset(bit media_clean, string what);
++    longint denied;
++    longint forwarded;
++    register_write(REG_CTRL, {30'd0, 1'b1, media_clean});
++    media_clean_shadow = media_clean;
++    core_reset_assert();
++    wait_cycles(10);
++    for (int h = 0; h < 4; h++)
++      for (int i = 0; i < READY_LINES; i++)
++        push(h, OP_READ, ready_line(h, i));
++    denied = scoreboard.denial_count;
++    forwarded = scoreboard.forward_count;
++    core_reset_release();
++    wait_idle();
++    for (int h = 0; h < 4; h++) begin
++      if (first_accept_at[h] != head_ready_at[h])
++        fail($sformatf("%s: head %0d first request accepted %0d cycles after ready rose", what, h, first_accept_at[h] - head_ready_at[h]));
++      if (scoreboard.first_latency[h] != 7)
++        fail($sformatf("%s: head %0d request accepted in the first cycle of ready took %0d cycles", what, h, scoreboard.first_latency[h]));
++      expect_outcome(h, 1, what);
++    end
++    if (scoreboard.forward_count != forwarded || scoreboard.denial_count - denied != 4 * READY_LINES)
++      fail($sformatf("%s: %0d of %0d READs forwarded, %0d denied", what, scoreboard.forward_count - forwarded, 4 * READY_LINES,
++                     scoreboard.denial_count - denied));
++    wait_core_ready();
++  endtask
++
++  task automatic test_first_ready();
++    max_cycles = cycle + 30000;
++    for (int h = 0; h < 4; h++)
++      media_ready_percent[h] = 100;
++    ready_grants();
++    ready_fill("before a core reset with media_clean");
++    ready_reset(1'b1, "first READs after a core reset with media_clean");
++
++    // granted again, every line misses, and the misses fill them once more
++    ready_grants();
++    for (int h = 0; h < 4; h++)
++      for (int i = 0; i < READY_LINES; i++) begin
++        single(h, OP_READ, ready_line(h, i));
++        expect_hit(h, 1'b0, "READ after a core reset of a line cached before it");
++      end
++    ready_fill("before a core reset without media_clean");
++    ready_reset(1'b0, "first READs after a core reset without media_clean");
++  endtask
++
+   // CORE RESET AT THE END OF A COMMAND, after the core reset test in its run
+   // rst_n falls at steps of three cycles after a CMD write, across the end of a grant whose four pages
+   // are ZEROING. RESULT must then hold either the aborted result or the grant's own, never a mix.
+@@ -2385,9 +2485,503 @@ module dcu_tb;
      stream_gap[1] = 0;
    endtask
  
@@ -561,7 +700,7 @@ index a282b07..d4b2e94 100644
  
    // RUN
    // Each test runs in its own process, which keeps every compiled process small
-@@ -2461,6 +2955,7 @@ module dcu_tb;
+@@ -2461,6 +3055,7 @@ module dcu_tb;
      if (test_name == "release") begin
        test_release();
        test_sweep();
@@ -569,7 +708,15 @@ index a282b07..d4b2e94 100644
        end_run();
      end
    end
-@@ -2516,8 +3011,8 @@ module dcu_tb;
+@@ -2493,6 +3088,7 @@ module dcu_tb;
+     #0.1;
+     if (test_name == "core_reset") begin
+       test_core_reset();
++      test_first_ready();
+       test_command_reset();
+       end_run();
+     end
+@@ -2516,8 +3112,8 @@ module dcu_tb;
  
    initial begin
      #0.1;

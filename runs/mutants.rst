@@ -165,10 +165,52 @@ bench caught both (``counts`` and ``workload``), so the two survivors of reason 
 the entry that they changed is gone. The default draw's bench, coverage and mutant runs passed in the
 sign-off of the working tree at 6644286.
 
+Release 1.2
+-----------
+
+The check at seeds 4 and 5 on the RTL of release 1.2 left a survivor in control logic at
+``dcu_release_seq.sv:465``: the condition of the INIT_WAIT state inverted in the logic of ``init_done``.
+Initialisation then ends about 7 cycles after the map and tag jobs start, so heads are ready while most map
+words and tag sets still hold what they held before the reset. The ``core_reset`` run read only row 0
+after its resets, which initialisation writes first, so none of its lookups could see this.
+
+The run now has a third test, between its first and the resets across the end of a command. Every head is
+granted the last map row (pages 16,320 to 16,383, which initialisation writes last) and map row 128, and
+fills 24 lines in tag sets 244 to 255, with a WRITE on every third. A core reset follows, first with
+``media_clean`` set and then without. Each head's 24 READs of its lines are valid through the reset, so
+they are accepted from the first cycle of ready on. Every one must be denied with reason 1, since the
+pages are FREE or ZEROING after initialisation, and none may be forwarded. The first request of each head
+must be accepted in the first cycle of ready and take 7 cycles. Between the two resets the pages are
+granted again, and every line must miss. The interface bounds the rise of ready from above only (within 512
+cycles of the reset's end), so the test sets no lower bound and relies on the outcomes.
+
+We inverted the condition by hand in a scratch copy of the RTL, not committed, and built the bench against
+it. The ``core_reset`` run fails::
+
+   BENCH ERROR cycle 11165: head 0 tag e55 addr ff005ff8 op 0 forwarded, expected deny1
+   BENCH ERROR cycle 11165: head 0 tag e55 addr ff005ff8 op 0: hit 1 way 0 dirty 0, expected hit 0 way 0 dirty 0
+
+In a scratch bench that runs the new test alone after start-up, the mutant forwards all 96 READs after
+each of the two resets, with hits on the lines cached before them, and denies none. The patched RTL denies
+all 192 with reason 1. The whole bench passes on the patched RTL, twelve runs in 62 s, and the
+``core_reset`` run also passes with the simulator's seeds 1 to 8.
+
+The hand inversion also fails the ``core_reset`` run of the bench of commit b88eaa0, at two checks that do
+not aim at it: a STATUS read after a short ``rst_n`` pulse, and the resets across the end of a grant, which
+all gave aborted results. The sign-off's mutant survived, so the hand inversion may differ from it. The
+first of these checks is a weakness of the bench.
+After a short ``rst_n`` pulse the run's loop of accesses may have a CMD write taken once initialisation has
+ended, and it then expects ``STATUS.cmd_busy`` to read 0 at once, where the interface lets it read 1
+until that command has ended on both sides. The loop takes that path only when initialisation ends
+before it sees ``core_ready``, and the patched RTL passes the run in every case we ran. The check is left
+as it is.
+
 Not checked
 -----------
 
 - Mutants were drawn at five seeds only. Survivor 101 of seed 4 needs a run of at least 75 ms and was not
   run.
+- The sign-off's mutant check was not run again on the new test, and the survivor of release 1.2 was
+  tried only as the hand inversion above.
 - The proof behind reason 4 and the enumeration of the count's values behind reason 5 were run outside the
   project, and reasons 1 to 3 and 6 to 11 rest on reading the RTL.

@@ -170,7 +170,7 @@ Holds
 A controller sends the arbiter a registered ``hold``, and the arbiter issues no lookup to that bank in the next cycle.
 
 - Drain. A tag bank counts as taken its entries, the staged write, the lookups and sweep steps between issue and compare, and one more lookup while its hold is down. It raises its hold when that count reaches its five entries, so an update always finds its row's entry or a free one. A map bank raises its hold while its entries and the staged write fill its three entries, which frees a port cycle for a drain. An operation reads its row only while an entry is free, counting the staged write, so when the buffer is full that port cycle drains an entry first. The count takes the staged write even when it will replace its row's entry, so the hold can rise one cycle early, which costs a few lookup slots and is safe.
-- Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic. The model-checker proof of one map bank finds at most 65 refused cycles in a row, and an operation that reads its row within 66 cycles (run record Map buffer proof).
+- Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic. The model-checker proof of one map bank finds at most 65 refused cycles in a row, and an operation that reads its row within 66 cycles (run record Map buffer proof). The bound holds for the bank's background port cycles and for an operation's read, not for the drain of one entry. A map bank drains its lowest valid entry, and a waiting operation's read takes a free port cycle before any drain, so an entry can wait without bound while operations keep arriving and a lower entry keeps refilling. Release 1.2's proof shows this with a trace of 22 cycles, and a bank with no operation drains every entry after at most two others. Every lookup and operation still reads the waiting word through forwarding, so no result is wrong, but the entry holds a place in the buffer and the bound of 68 cycles does not cover it. The fix, a drain by age with a port cycle of its own for a drain that has waited, is not made in release 1.2.
 
 Map command bus
 ~~~~~~~~~~~~~~~

@@ -103,8 +103,17 @@ Known weaknesses
   neighbour clocked at 350 ps.
 - The VSS pads of the east column of the assumed bump grid feed no strap, so the drop analysis feeds VSS
   from 20 pads and VDD from 25.
-- A map bank drains its lowest valid entry first, so a higher entry can wait while operations keep
-  refilling a lower one. Its word is still forwarded to every read, so no lookup sees old data.
+- A map bank drains its lowest valid entry first, and a waiting operation's read takes a free port cycle
+  before any drain, so an entry can wait without bound while operations keep arriving. This weakness was
+  found by reading the RTL. Release 1.2's map buffer proof adds a property that bounds each entry's wait
+  (``entry_bound``), and it fails on the bank that both releases ship, with a trace of 22 cycles. The
+  property stays in the check as a listed miss (``signoff/pending``), so ``make eco-owncheck`` fails on it.
+  Every lookup and operation still reads the waiting word through forwarding, so no result is wrong and no
+  bench run fails. A port-level bench test cannot see the wait, and a monitor inside the unit, not kept,
+  saw an entry of map bank 3 wait 16,962 cycles during a release's map scan with one head reading that
+  bank every cycle. The fix, a drain by age with a port cycle of its own for a drain that has waited, is
+  the next work. A second property (``quiet_bound``) proves that a bank with no operation drains every
+  entry after at most two others.
 - The drop check holds the block to the whole 3%, and the share left to the parent is not enforced at
   either level.
 
@@ -129,4 +138,6 @@ Not checked
   stage). The functional ECO's repair ran on every build of release 1.2, and its record gives what it did.
 - Paths at TT were not read, and no glitch power is counted.
 - The map buffer proof covers one map bank alone, with the issue arbiter's rule assumed rather than proved,
-  and checks no data. The map pipeline model at the design's three entries ran past 600 s and is not a pass.
+  and checks no data. Its ``entry_bound`` task also assumes that INIT_ALL comes only as a bank's first
+  operation after reset, which rests on reading the sequencer's RTL. The map pipeline model at the design's
+  three entries ran past 600 s and is not a pass.

@@ -205,12 +205,40 @@ until that command has ended on both sides. The loop takes that path only when i
 before it sees ``core_ready``, and the patched RTL passes the run in every case we ran. The check is left
 as it is.
 
+The five draws on release 1.2's patched copy, with the bench of the patch (the default draw in the ECO's
+sign-off of the working tree at cc1959b, seeds 2 and 3 on the same bench, seeds 4 and 5 again on the bench
+with the new test, each on three cores):
+
+======= ================= ================= ==========================================
+draw    all               control           survivors and their reasons
+======= ================= ================= ==========================================
+default 29 of 30          19 of 20          11 (1), 98 (3)
+2       30 of 30          20 of 20          none
+3       29 of 30          19 of 20          2 (5), 107 (6)
+4       28 of 30          20 of 20          12 (7), 17 (8)
+5       28 of 30          18 of 20          7 (10), 12 (7), 104 (12), 110 (11)
+======= ================= ================= ==========================================
+
+Survivor 107 of seed 3 and 110 of seed 5 are the earlier 104 and 109 of those seeds, at the same places.
+Survivor 104 of seed 5 is the sign-off's own mutant at ``dcu_release_seq.sv:465``, which the new test does
+not kill, since it differs from the hand inversion:
+
+12. The mutant takes the INIT_WAIT arm of ``init_done``'s logic in every state but INIT_WAIT, so
+    ``init_done`` rises one cycle late, in the first idle cycle after INIT_WAIT, where the wait has expired,
+    the sequencer is idle and every tag job is done. Heads become ready 280 cycles after the core reset's
+    end instead of 279, and ``STATUS.core_ready`` follows at the same or the next ``pclk`` edge. The
+    interface bounds the rise of ready from above only (within 512 cycles), every lookup outcome and latency
+    is unchanged, and no command can be waiting in that cycle, because CMD is refused until
+    ``STATUS.core_ready`` has risen. Like reason 3, this is a timing change that the interface leaves free.
+    It was found by rebuilding the sign-off's mutated model with two probes in a copy of the bench, in all
+    12 runs with and without the mutant.
+
 Not checked
 -----------
 
 - Mutants were drawn at five seeds only. Survivor 101 of seed 4 needs a run of at least 75 ms and was not
   run.
-- The sign-off's mutant check was not run again on the new test, and the survivor of release 1.2 was
-  tried only as the hand inversion above.
+- Seeds 2 and 3 of release 1.2 ran on the bench before the new test of the ``core_reset`` run, and the
+  default draw's figures come from the bench without it too. The release run's default draw ran with it.
 - The proof behind reason 4 and the enumeration of the count's values behind reason 5 were run outside the
   project, and reasons 1 to 3 and 6 to 11 rest on reading the RTL.

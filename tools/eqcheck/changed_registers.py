@@ -2,23 +2,31 @@
 """Changed registers of a functional ECO, from eqcheck's report on the frozen and the patched netlists."""
 
 import json
+import re
 import sys
 
 report_path, exit_path = sys.argv[1:3]
 status = int(open(exit_path).read().strip())
 report = json.load(open(report_path))
-if status != 1 or report.get("verdict") != "NOT-EQUIVALENT":
-    sys.exit(f"eqcheck exit {status}, verdict {report.get('verdict')}: the netlists must differ, with an answer")
-comparison = report["comparison"]
-if comparison.get("differences_truncated") or report["diagnosis"].get("undecided"):
-    sys.exit("eqcheck cut its list of differences short or left points undecided")
+if status != 2 or report.get("verdict") != "INCONCLUSIVE":
+    sys.exit(f"eqcheck exit {status}, verdict {report.get('verdict')}: the netlists must differ, with a list of "
+             "the points left")
+reasons = [reason for reason in report.get("reasons", []) if reason.get("code") == "points-left"]
+if len(reasons) != 1:
+    sys.exit("eqcheck's report has no list of the points left")
+reason = reasons[0]
+match = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", reason.get("detail", ""))
+if not match:
+    sys.exit(f"unread reason: {reason.get('detail')}")
+differ, undecided = int(match.group(1)), int(match.group(2))
+objects = reason.get("objects", [])
+if undecided or len(objects) != differ or reason.get("objects_count") != differ:
+    sys.exit(f"{differ} points differ, {undecided} undecided, {len(objects)} listed: the list is not whole")
 registers = set()
-for point in comparison["differences"]:
-    for side in ("golden", "candidate"):
-        name, _, kind = point[side].rpartition(":")
-        if kind != "data":
-            sys.exit(f"difference at {point[side]} is not a register's data input")
-        registers.add(name)
-if len(registers) != comparison["differences_found"]:
-    sys.exit(f"{comparison['differences_found']} differences found, {len(registers)} registers listed")
+for item in objects:
+    kind, _, point = item.partition(" ")
+    name, _, pin = point.rpartition(":")
+    if kind != "differs" or pin != "data":
+        sys.exit(f"point {item} is not a register's data input that differs")
+    registers.add(name)
 print("\n".join(sorted(registers)))

@@ -16,7 +16,7 @@ Changes from release 1.1
   fall idle. While a walk runs, a zero engine operation waits while its bank is one of the four that the
   walk takes next. A command given during the zero engine's work now ends within the interface's bounds
   (interface, section Commands against zero fill and each other), against up to 14,712 cycles in release
-  1.1's bench run (run record Bench run scan_command on release 1.1).
+  1.1's bench run (run record Bench run scan_command on the frozen and the patched RTL).
 - The ECO copies the fan-in cones of the 85 changed registers of ``dcu_release_seq`` and ``dcu_zero_engine``
   into the routed database, with each register keeping its name, keeps every net of the layout that already
   computes a node, sweeps the gates that drive nothing afterwards, places the new cells with the others
@@ -31,8 +31,7 @@ Changes from release 1.1
   liveness property alone had missed, and model mutants show that commands and the engine's work overlap.
 - The timing views and our own scripts read exactly the flow's libraries at each corner. Release 1.1's
   committed Liberty views and LEF did not change, since the second file that the old pattern matched is the
-  same file under another name. The two constraint views changed in one comment line (run record FF
-  library lists).
+  same file under another name. The two constraint views changed in one comment line (run record FF cell libraries of the views and own scripts).
 - The ECO's own sign-off configuration, ``signoff/dcu_eco.toml``, includes the same limits, starts its
   ``[frozen]`` table from run 15's final routed database and keeps the ports, pins, pin order, outline,
   placement and clock tree. Its only exceptions are the 208 removed cells. Its goals are the command bound

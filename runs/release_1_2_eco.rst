@@ -7,7 +7,7 @@ Cause
 In release 1.1 a command's walk over the map ended only once the map command bus had been idle for 8
 cycles, and the zero engine's scan reads use the same bus. A grant or release given during a scan therefore
 ended only after it. The bench run ``scan_command`` measured up to 14,712 cycles for a one-page release on
-release 1.1's RTL (run record Bench run scan_command on release 1.1).
+release 1.1's RTL (run record Bench run scan_command on the frozen and the patched RTL).
 
 Fix
 ---
@@ -99,8 +99,8 @@ Sign-off
 --------
 
 ``signoff run signoff/dcu_eco.toml`` on the working tree at commit cc1959b (the RTL and layout of the
-release, with an earlier bench) gave 30 passed, and failed only on the record, which held no figures of
-the ECO yet::
+release, with the bench before the ``core_reset`` run's new test) gave 30 passed, and failed only on the
+record, which held no figures of the ECO yet::
 
    PASS  frozen       7 of 7 items passed, 226 s
    PASS  equiv        6 of 6 items passed, 235 s
@@ -109,7 +109,7 @@ the ECO yet::
    PASS  goals        6 of 6 items passed, 0 s
    figures: ... setup_slack_ns=0.051268 hold_slack_ns=0.007589 ...
 
-The release's own run is in section Release run below.
+The release run below gave the same figures.
 
 ======================================== ======================== ========================
 item                                     release 1.1 (run 15)     release 1.2 (ECO)
@@ -137,28 +137,60 @@ nets that it routes.
 FF hold of release 1.1's worst paths
 ------------------------------------
 
-Release 1.1's worst FF hold paths (run record Worst paths) on both layouts, from our own timing of the
-routed DEF and SPEF at FF (``scripts/routed_design.tcl``, worst of rise and fall):
+Sign-off's ten worst FF hold paths of each layout, from the release run's two hold reports
+(``timing/func/FF/hold.rpt`` of ``dcu`` and ``dcu_eco``). Five fell below their release 1.1 figure:
 
-= =========================================================== ========= =========
-# endpoint                                                    run 15    ECO
-= =========================================================== ========= =========
-1 ``g_tag[0].tag_bank.write_word[24]$_DFF_P_/SI``             +8.6 ps   +8.6 ps
-2 ``apb_regs.page_reg[3]$_DFFE_PP_/D`` from ``apb_wdata[3]``  +8.7 ps   +8.4 ps
-3 ``rsp_xbar.g_head[2].g_entry[2].stored[59]$_DFF_P_/SI``     +9.0 ps   +9.3 ps
-4 ``g_ingress[1].ingress.g_entry[1].stored[26]$_DFF_P_/SI``   +9.4 ps   +9.4 ps
-5 ``apb_regs.page_reg[8]$_DFFE_PP_/D`` from ``apb_wdata[8]``  +9.3 ps   +9.3 ps
-= =========================================================== ========= =========
+============================================ ========================================================== ========= =========
+startpoint                                   endpoint                                                   run 15    ECO
+============================================ ========================================================== ========= =========
+``apb_wdata[3]``                             ``apb_regs.page_reg[3]``                                   +7.9 ps   +7.6 ps
+``head3_req_tag[8]``                         ``g_ingress[3].ingress.g_entry[0].stored[24]``             +8.9 ps   +8.1 ps
+``apb_wdata[7]``                             ``apb_regs.page_reg[7]``                                   +8.2 ps   +8.1 ps
+``head3_req_tag[11]``                        ``g_ingress[3].ingress.g_entry[0].stored[27]``             +8.9 ps   +8.2 ps
+``apb_wdata[7]``                             ``apb_regs.count_reg[7]``                                  +9.0 ps   +8.9 ps
+``g_tag[0].tag_bank.write_word[54]``         ``g_tag[0].tag_bank.write_word[24]`` (scan link)           +8.2 ps   +8.2 ps
+``apb_wdata[8]``                             ``apb_regs.page_reg[8]``, ``count_reg[8]``                 +8.6 ps   +8.6 ps
+``rsp_xbar.g_head[2].g_entry[2].stored[27]`` ``rsp_xbar.g_head[2].g_entry[2].stored[59]`` (scan link)   +8.7 ps   +9.0 ps
+============================================ ========================================================== ========= =========
 
-Path 2 fell below its release 1.1 figure, by 0.3 ps, and so it does in sign-off (+7.9 to +7.6 ps, sign-off's
-worst FF hold path in both releases). The net behind the input buffer of ``apb_wdata[3]`` was routed again
-beside the ECO's nets, with 4.0 fF of load against 4.2 fF, so the data arrives 0.4 ps earlier. No cell of the
-path changed. The other four kept or raised their figures.
+No cell of these paths changed. For ``apb_wdata[3]`` the router wired the net behind the input buffer again
+beside the ECO's nets, with 4.0 fF of load against 4.2 fF, so the data arrives 0.4 ps earlier. For the two
+``head3_req_tag`` paths the data wiring is the same, but the capture register's clock arrives 0.4 ps later
+and the register that sign-off takes as the port delays' reference changed, with a clock arrival 0.3 ps
+earlier. Both move with the clock tree's wiring as extracted from the ECO layout. The ECO's own hold
+repair saw no violation, since every path keeps more than the flow's 5 ps margin, and no path was repaired
+afterwards, since a fix would change frozen cells or wiring on paths that the change does not touch. Our
+own path report of both layouts gives the same picture for release 1.1's five worst paths (run record
+Worst paths of layout run 15): ``page_reg[3]`` +8.7 to +8.4 ps, the others equal or better.
 
 Release run
 -----------
 
-(The release run's lines are added here when it ends.)
+In a fresh clone of commit 9d449bf with an empty build folder, ``make signoff THREADS=8 CPUS=0-7
+SIGNOFF_FLAGS=--record`` rebuilt layout run 15 and signed off release 1.1 in 73 minutes::
+
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, antenna, levels, record
+
+and every own check of the frozen layout passed. It then stopped at the ECO's first step: eqcheck's default
+search, which stops at witnesses, listed 26 of the changed registers and left 35,322 points undecided, and
+the step refused the short list, as it must. The same inputs had given all 85 in the working tree earlier,
+and gave 26 there too when run again. Commit 2839069 makes the job sweep every point left, which lists the
+85 with none undecided. In the same clone, pulled to 2839069, ``make signoff-eco THREADS=8 CPUS=0-7
+SIGNOFF_FLAGS=--record`` built the ECO, whose final DEF equals the working tree's byte for byte, and signed
+it off::
+
+   PASS  frozen       7 of 7 items passed, 215 s
+   PASS  equiv        6 of 6 items passed, 250 s
+   PASS  slack        42 of 42 items passed, 248 s
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 148 s
+   SIGNOFF PASS dcu_eco: 31 passed; not applicable: antenna, levels, record
+
+``make eco-equiv`` proved the patched netlist equal to the patched RTL (eqcheck exit 0). OWNCHECK_RESULT
+
+Between the two parts the commits changed only the changed-register job, the map buffer proof of the
+patched copy (``eco/formal.patch``) and documents. Both parts' figures are in ``runs/signoff.csv``.
 
 Not checked
 -----------

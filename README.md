@@ -6,7 +6,7 @@ The DCU is the dynamic-capacity release and access-check unit of a four-headed C
 
 ## Targets and results
 
-Release 1.2 is layout run 15, the layout of release 1.1 (RTL frozen at 1a3eaf9), with the functional ECO of `eco/` on its routed database. The figures below come from the ECO's sign-off (`signoff/dcu_eco.toml`) in the release run of commit RELEASE_COMMIT, in a fresh clone with an empty build folder and 8 pinned threads, where `make signoff` with `--record` rebuilt run 15, applied the ECO, and signed off both releases. The run and the ECO are recorded in `runs/release_1_2_eco.rst`, release 1.1's own figures stand beside them there and in `runs/release_1_1.rst`, and the figures of both are in `runs/signoff.csv`. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF.
+Release 1.2 is layout run 15, the layout of release 1.1 (RTL frozen at 1a3eaf9), with the functional ECO of `eco/` on its routed database. The figures below come from the ECO's sign-off (`signoff/dcu_eco.toml`) in the release run, in a fresh clone with an empty build folder and 8 pinned threads: `make signoff` of commit 9d449bf with `--record` rebuilt run 15 and signed off release 1.1, and `make signoff-eco` of commit 2839069 in the same clone applied the ECO and signed it off. The run and the ECO are recorded in `runs/release_1_2_eco.rst`, release 1.1's own figures stand beside them there and in `runs/release_1_1.rst`, and the figures of both are in `runs/signoff.csv`. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF.
 
 | target | required | release 1.2 (ECO) | release 1.1 (run 15) | source |
 |---|---|---|---|---|
@@ -32,11 +32,25 @@ Release 1.2 is layout run 15, the layout of release 1.1 (RTL frozen at 1a3eaf9),
 
 ## Status
 
-STATUS_TEXT
+Release 1.2 takes away the wait of a grant or release for the zero engine's map scan, as a functional ECO on the signed-off layout of release 1.1. The rule, its bounds and its review are in the interface (section Commands against zero fill and each other), the design plan (sections Map command bus and RTL freeze and outline) and the design review (section Release 1.2), and the ECO is recorded in `runs/release_1_2_eco.rst`. Release 1.1 stays tagged `v1.1` on commit a8200df, and the same `make signoff` still builds and signs off its layout from the frozen sources.
+
+Closed:
+- Release run: in a fresh clone with an empty build folder, `make signoff` of commit 9d449bf gave SIGNOFF PASS for release 1.1's layout (`signoff/dcu.toml`, 30 passed) with every own check passing, and stopped at the ECO's first step, whose eqcheck search listed only 26 of the 85 changed registers, which the step refuses. With the search fixed (commit 2839069), `make signoff-eco` in the same clone built the ECO, equal byte for byte to the working tree's, and gave SIGNOFF PASS for release 1.2 (`signoff/dcu_eco.toml`, 31 passed), recorded with `--record`. eqcheck proved the patched netlist equal to the patched RTL, and the sign-off's equivalence proved the ECO netlist equal to the patched netlist. OWNCHECK_README
+- The ECO keeps run 15's ports, pins, pin order, outline, placement and clock tree (`[frozen]`), with the 208 removed cells as its only exceptions, and adds 317 cells against its budget of 400. No flop is added, so the scan chains are those of run 15, and the scan shift simulation passes through every chain of the ECO layout.
+- The bench run `scan_command` fails on release 1.1's RTL (the sign-off fault `eco_frozen_rtl`, and `runs/scan_command_frozen.rst`) and passes on the patched copy: 90 and 387 cycles for a one-page grant and release during the zero engine's work, against bounds of 101 and 418.
+- Bench, coverage and mutants pass on the patched copy at the default draw and at seeds 2 to 5, and every survivor has a better test or a written reason (`runs/mutants.rst`).
+- The protocol model checks that no ZEROING page falls behind the scan, and 23 model mutants are caught (`make eco-model`).
+- The timing views and our scripts read exactly the flow's libraries at each corner. Release 1.1's committed Liberty views and LEF did not change (`runs/ff_libraries.rst`).
+- `.ci/run` passed in a fresh clone with an empty HOME, with the function checks of both releases (6 steps, 22 minutes on 3 cores).
+
+Open:
+- Release 1.2's map buffer proof bounds each buffer entry's wait (`entry_bound`), and the property fails on the map bank that both releases ship: an entry can wait without bound while operations keep arriving (`runs/map_buffer_proof.rst`, `signoff/pending`). No result is wrong, since every read forwards the waiting word. The property stands in the ECO's own checks (`eco/formal.patch`), so `make signoff` fails in `make eco-owncheck` on this one check. The fix, a drain by age with a port cycle of its own, is the next work.
+- The FF hold of `apb_wdata[3]` to `apb_regs.page_reg[3]` fell from +7.9 to +7.6 ps, below its release 1.1 figure, because the router wired that input's net again beside the ECO's nets (`runs/release_1_2_eco.rst`).
+- The other known weaknesses and what was not checked are listed in `doc/release_notes.rst`.
 
 ## Tools
 
-`signoff`, the machine's sign-off command, is a tool the project needs: only its SIGNOFF PASS signs the block off. The flow also needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator and KLayout, `make model` needs Rumur, and `make check-map-buffer` needs SymbiYosys with Yices and ABC. The team's own tools for synthesis, layout, simulation and equivalence, with their versions and the steps that they run, are described in `tools/README.rst`.
+`signoff`, the machine's sign-off command, is a tool the project needs: only its SIGNOFF PASS signs the block off. The flow also needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator and KLayout, `make model` needs Rumur, `make check-map-buffer` needs SymbiYosys with Yices and ABC, and the ECO of release 1.2 needs GNU patch and Python 3. The team's own tools for synthesis, layout, simulation and equivalence, with their versions and the steps that they run, are described in `tools/README.rst`.
 
 ## Use
 

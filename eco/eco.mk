@@ -43,8 +43,8 @@ eco-owncheck: eco-handoff
 	mkdir -p $(ECO_CHECKS); \
 	DCU_DEF=$(ECO_RESULTS)/6_final.def FLOW_HOME=$(FLOW_HOME) taskset -c $(OWNCHECK_CPUS) openroad -exit -no_init \
 	  scripts/check_floorplan.tcl > $(ECO_CHECKS)/floorplan.txt 2>&1 || status=1; \
-	grep -E '^(PASS|MISS)' $(ECO_CHECKS)/floorplan.txt || status=1; \
-	! grep -q '^MISS' $(ECO_CHECKS)/floorplan.txt || status=1; \
+	grep -E '^MISS|^[0-9]+ checks, 0 missed$$' $(ECO_CHECKS)/floorplan.txt; \
+	grep -qE '^[0-9]+ checks, 0 missed$$' $(ECO_CHECKS)/floorplan.txt || status=1; \
 	$(MAKE) final-report ECO_INNER=1 FLOW_WORK=$(ECO_FLOW) || status=1; \
 	for check in owncheck check-reset-x check-scan-four-state check-map-buffer path-report exception-report; do \
 	  $(MAKE) $$check $(ECO_OWNCHECK_VARS) || status=1; \

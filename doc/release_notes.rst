@@ -89,10 +89,12 @@ layouts, so every path through them, the power and the drop figures are estimate
 Known weaknesses
 ----------------
 
-- The FF hold of ``apb_wdata[3]`` to ``apb_regs.page_reg[3]`` fell from +7.9 to +7.6 ps in sign-off (+8.9
-  to +8.6 ps in our path report), below its release 1.1 figure. The router wired that input's buffer net
-  again beside the ECO's nets, with 0.2 fF less capacitance. The record lists the other FF hold paths of
-  release 1.1, which kept or raised their figures.
+- Five of sign-off's worst FF hold paths fell below their release 1.1 figures, by 0.1 to 0.8 ps, and all
+  stay positive: ``apb_wdata[3]`` to ``apb_regs.page_reg[3]`` (+7.9 to +7.6 ps), ``head3_req_tag[8]`` and
+  ``[11]`` to entry 0 of head 3's ingress queue (+8.9 to +8.1 and +8.2 ps), and ``apb_wdata[7]`` to
+  ``page_reg[7]`` and ``count_reg[7]`` (0.1 ps each). No cell of these paths changed. The router wired the
+  net behind ``apb_wdata[3]``'s input buffer again beside the ECO's nets, and the extracted clock arrivals
+  at the others moved by a few tenths of a picosecond (run record Release 1.2 ECO).
 - The walk's rate during a scan, 2.8 cycles a map word against the interface's 3, rests on the map bank
   answering an idle operation within 4 cycles of its grant. A bank one cycle slower would reach the bound.
 - A release can discard a write that another head made while it held the page.

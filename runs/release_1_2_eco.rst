@@ -187,7 +187,20 @@ it off::
    PASS  faults       2 of 2 items passed, 148 s
    SIGNOFF PASS dcu_eco: 31 passed; not applicable: antenna, levels, record
 
-``make eco-equiv`` proved the patched netlist equal to the patched RTL (eqcheck exit 0). OWNCHECK_RESULT
+``make eco-equiv`` proved the patched netlist equal to the patched RTL (eqcheck exit 0). Every own check on
+the ECO layout passed but one: the floorplan check (154 checks, 0 missed), the final timing report and the
+routed clock window (``clk`` 294.7 to 335.7 ps, skew 41.0 ps), the Vt mix, the scan chain trace and shift
+through all 8 chains in two and four states, the latency to each bank, the port checks at SS and FF, the port
+timing models, the four-state reset on the patched RTL and the routed netlist, and the path and exception
+reports. The map buffer proof of the patched copy failed on its new ``entry_bound`` task, a listed miss
+(run record Map bank buffer: model checker proof), and passed its other eight tasks::
+
+   MISS  entry_bound: at most three other background accesses are served while an entry waits, not proved (FAIL) in 24 s
+   PASS  quiet_bound: with no command in the bank, at most two other entries drain while an entry waits, proved in 19 s
+
+``make signoff-eco`` took 62 minutes and ended with exit 2, for that miss and for a fault of our own in the
+target: it looked for the floorplan check's passes in capitals, which the check prints in lower case. The
+check's own summary reads 0 missed, and commit abedf1c reads that line instead.
 
 Between the two parts the commits changed only the changed-register job, the map buffer proof of the
 patched copy (``eco/formal.patch``) and documents. Both parts' figures are in ``runs/signoff.csv``.

@@ -16,3 +16,43 @@ dcu,setup_slack_ns,0.050857
 dcu,synth_cells,54429
 dcu,timed_endpoints,69934
 dcu,wire_length_um,545932
+dcu_eco,bench_cmd_cycles_during_scan,387
+dcu_eco,bench_cmd_cycles_during_scan_grant,90
+dcu_eco,bench_cmd_cycles_during_scan_grant4096,1511
+dcu_eco,bench_cmd_cycles_during_scan_grant512,261
+dcu_eco,bench_cmd_cycles_during_scan_grant64,108
+dcu_eco,bench_cmd_cycles_during_scan_grant_per_word,2.73
+dcu_eco,bench_cmd_cycles_during_scan_release,387
+dcu_eco,bench_cmd_cycles_during_scan_release512,738
+dcu_eco,bench_cmd_cycles_during_scan_release64,431
+dcu_eco,bench_cmd_cycles_during_scan_release_per_word,5.48
+dcu_eco,bench_cmd_cycles_idle_grant,81
+dcu_eco,bench_cmd_cycles_idle_grant4096,1106
+dcu_eco,bench_cmd_cycles_idle_grant512,207
+dcu_eco,bench_cmd_cycles_idle_grant64,99
+dcu_eco,bench_cmd_cycles_idle_grant_per_word,2
+dcu_eco,bench_cmd_cycles_idle_release,387
+dcu_eco,bench_cmd_cycles_idle_release2784,1772
+dcu_eco,bench_cmd_cycles_idle_release512,638
+dcu_eco,bench_cmd_cycles_idle_release64,414
+dcu_eco,bench_cmd_cycles_idle_release_per_word,3.98
+dcu_eco,bench_lookup_latency_cycles,7
+dcu_eco,bench_lookups_per_cycle,4
+dcu_eco,bench_miss_lookups_per_cycle,4
+dcu_eco,bench_miss_one_bank_lookups_per_cycle,2.008
+dcu_eco,bench_zero_free_wait_cycles,5
+dcu_eco,bench_zero_stream_delay_cycles,716
+dcu_eco,bench_zero_stream_page_wait_cycles,3148
+dcu_eco,cell_area_um2,10746.5
+dcu_eco,core_area_um2,49774
+dcu_eco,die_area_um2,51647.1
+dcu_eco,excepted_endpoints,7442
+dcu_eco,exceptions,13
+dcu_eco,hold_slack_ns,0.007589
+dcu_eco,max_delays_ns,11.111
+dcu_eco,period_ns,1.111
+dcu_eco,power_mw,119.135
+dcu_eco,setup_slack_ns,0.051268
+dcu_eco,synth_cells,54745
+dcu_eco,timed_endpoints,69934
+dcu_eco,wire_length_um,551652

@@ -34,18 +34,20 @@ Release 1.2 is layout run 15, the layout of release 1.1 (RTL frozen at 1a3eaf9),
 
 Release 1.2 takes away the wait of a grant or release for the zero engine's map scan, as a functional ECO on the signed-off layout of release 1.1. The rule, its bounds and its review are in the interface (section Commands against zero fill and each other), the design plan (sections Map command bus and RTL freeze and outline) and the design review (section Release 1.2), and the ECO is recorded in `runs/release_1_2_eco.rst`. Release 1.1 stays tagged `v1.1` on commit a8200df, and the same `make signoff` still builds and signs off its layout from the frozen sources.
 
+Release 1.2 is not signed off: the sign-off command gives SIGNOFF PASS for both configurations, but one of our own checks fails on it (first item under Open).
+
 Closed:
-- Release run: in a fresh clone with an empty build folder, `make signoff` of commit 9d449bf gave SIGNOFF PASS for release 1.1's layout (`signoff/dcu.toml`, 30 passed) with every own check passing, and stopped at the ECO's first step, whose eqcheck search listed only 26 of the 85 changed registers, which the step refuses. With the search fixed (commit 2839069), `make signoff-eco` in the same clone built the ECO, equal byte for byte to the working tree's, and gave SIGNOFF PASS for release 1.2 (`signoff/dcu_eco.toml`, 31 passed), recorded with `--record`. eqcheck proved the patched netlist equal to the patched RTL, and the sign-off's equivalence proved the ECO netlist equal to the patched netlist. OWNCHECK_README
+- Release run: in a fresh clone with an empty build folder, `make signoff` of commit 9d449bf gave SIGNOFF PASS for release 1.1's layout (`signoff/dcu.toml`, 30 passed) with every own check passing, and stopped at the ECO's first step, whose eqcheck search listed only 26 of the 85 changed registers, which the step refuses. With the search fixed (commit 2839069), `make signoff-eco` in the same clone built the ECO, equal byte for byte to the working tree's, and gave SIGNOFF PASS for release 1.2 (`signoff/dcu_eco.toml`, 31 passed), recorded with `--record`. eqcheck proved the patched netlist equal to the patched RTL, and the sign-off's equivalence proved the ECO netlist equal to the patched netlist. Every own check on both layouts passed but one, the new map buffer property below (`runs/release_1_2_eco.rst`, section Release run).
 - The ECO keeps run 15's ports, pins, pin order, outline, placement and clock tree (`[frozen]`), with the 208 removed cells as its only exceptions, and adds 317 cells against its budget of 400. No flop is added, so the scan chains are those of run 15, and the scan shift simulation passes through every chain of the ECO layout.
 - The bench run `scan_command` fails on release 1.1's RTL (the sign-off fault `eco_frozen_rtl`, and `runs/scan_command_frozen.rst`) and passes on the patched copy: 90 and 387 cycles for a one-page grant and release during the zero engine's work, against bounds of 101 and 418.
 - Bench, coverage and mutants pass on the patched copy at the default draw and at seeds 2 to 5, and every survivor has a better test or a written reason (`runs/mutants.rst`).
 - The protocol model checks that no ZEROING page falls behind the scan, and 23 model mutants are caught (`make eco-model`).
 - The timing views and our scripts read exactly the flow's libraries at each corner. Release 1.1's committed Liberty views and LEF did not change (`runs/ff_libraries.rst`).
-- `.ci/run` passed in a fresh clone with an empty HOME, with the function checks of both releases (6 steps, 22 minutes on 3 cores).
+- `.ci/run` passed in a fresh clone of commit a2bd98f with an empty HOME, with the function checks of both releases (6 steps, 25 minutes on 3 cores shared with the release run).
 
 Open:
 - Release 1.2's map buffer proof bounds each buffer entry's wait (`entry_bound`), and the property fails on the map bank that both releases ship: an entry can wait without bound while operations keep arriving (`runs/map_buffer_proof.rst`, `signoff/pending`). No result is wrong, since every read forwards the waiting word. The property stands in the ECO's own checks (`eco/formal.patch`), so `make signoff` fails in `make eco-owncheck` on this one check. The fix, a drain by age with a port cycle of its own, is the next work.
-- The FF hold of `apb_wdata[3]` to `apb_regs.page_reg[3]` fell from +7.9 to +7.6 ps, below its release 1.1 figure, because the router wired that input's net again beside the ECO's nets (`runs/release_1_2_eco.rst`).
+- Five of sign-off's worst FF hold paths fell below their release 1.1 figures, by 0.1 to 0.8 ps, all still positive: `apb_wdata[3]` to `apb_regs.page_reg[3]` (+7.9 to +7.6 ps), `head3_req_tag[8]` and `[11]` to ingress queue entry 0 of head 3 (+8.9 to +8.1 and +8.2 ps), and `apb_wdata[7]` to `page_reg[7]` and `count_reg[7]` (0.1 ps each). No cell of these paths changed; the router wired one input net again, and the extracted clock arrivals moved by a few tenths of a picosecond (`runs/release_1_2_eco.rst`).
 - The other known weaknesses and what was not checked are listed in `doc/release_notes.rst`.
 
 ## Tools

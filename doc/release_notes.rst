@@ -6,8 +6,10 @@ expander, as one flat ASAP7 block at 900 MHz with 16 SRAM macros. It is the froz
 (layout run 15, RTL frozen at commit 1a3eaf9) with a functional ECO on its routed database, so that a
 grant or release no longer waits for the zero engine's map scan. The RTL, bench and model changes stand as
 patches in ``eco/``, which make applies to a copy of the sources, and release 1.1 is still built and signed
-off from the frozen sources by the same ``make signoff``. The figures below come from the sign-off runs
-named in the run record Release 1.2 ECO.
+off from the frozen sources by the same ``make signoff``. The figures below come from the release run
+named in the run record Release 1.2 ECO, in which the sign-off command passed for both releases. Release 1.2
+is not signed off, because one of our own checks fails on it: the map buffer proof's bound on each buffer
+entry's wait (section Known weaknesses).
 
 Changes from release 1.1
 ------------------------

@@ -41,7 +41,7 @@ Closed:
 - The ECO keeps run 15's ports, pins, pin order, outline, placement and clock tree (`[frozen]`), with the 208 removed cells as its only exceptions, and adds 317 cells against its budget of 400. No flop is added, so the scan chains are those of run 15, and the scan shift simulation passes through every chain of the ECO layout.
 - The bench run `scan_command` fails on release 1.1's RTL (the sign-off fault `eco_frozen_rtl`, and `runs/scan_command_frozen.rst`) and passes on the patched copy: 90 and 387 cycles for a one-page grant and release during the zero engine's work, against bounds of 101 and 418.
 - Bench, coverage and mutants pass on the patched copy at the default draw and at seeds 2 to 5, and every survivor has a better test or a written reason (`runs/mutants.rst`).
-- The protocol model checks that no ZEROING page falls behind the scan, and 23 model mutants are caught (`make eco-model`).
+- The protocol model checks that no ZEROING page falls behind the scan, and 23 model mutants are caught: `make eco-model` on the patched copy passed both models (5,354,992 and 9,492,726 states) and caught every mutant, in 5 min 40 s on 4 threads.
 - The timing views and our scripts read exactly the flow's libraries at each corner. Release 1.1's committed Liberty views and LEF did not change (`runs/ff_libraries.rst`).
 - `.ci/run` passed in a fresh clone of commit a2bd98f with an empty HOME, with the function checks of both releases (6 steps, 25 minutes on 3 cores shared with the release run).
 

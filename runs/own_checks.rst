@@ -95,6 +95,25 @@ each without one rule of the design, and fails unless every copy reports an erro
 need ``make model`` to pass on a clean copy in every sign-off, about 6 minutes on 4 threads (17 CPU
 minutes). It would add only a test of the ``model`` target's own verdict.
 
+Release 1.2
+-----------
+
+The ECO's sign-off configuration (``signoff/dcu_eco.toml``) has two faults of its own, and both passed in
+the release run of release 1.2 (``PASS faults 2 of 2 items passed, 148 s``):
+
+- ``eco_frozen_rtl`` (``tests/cases/eco_frozen_rtl.sh``) makes the patched copy without the RTL patch, so
+  the copy holds release 1.1's sequencer, and the sign-off's bench check fails on the run
+  ``scan_command``.
+- ``eco_no_change`` (``tests/cases/eco_no_change.sh``) drops the RTL patch, so the frozen and patched
+  netlists are equal, and ``make eco-changed`` fails with ``the netlists must differ``.
+
+The map buffer proof of release 1.2 (``eco/formal.patch``) has its bad input in
+``tests/cases/map_buffer_drain_keeps.patch``, which frees a drained entry only while the buffer is full. On a
+patched copy the proof failed ``quiet_bound`` and ``entry_bound`` in 2 and 3 s and passed its other tasks.
+It is not a sign-off fault, since the proof fails its ``entry_bound`` task on the clean copy too (run
+record Map bank buffer: model checker proof). The ECO's floorplan check is read by its summary line, which
+a copy of the check's report with one miss fails.
+
 Port check
 ----------
 

@@ -49,24 +49,28 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/source FORCE
 
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
 
-# CHANGED REGISTERS
+# CHANGED POINTS
 # eqcheck compares the frozen and the patched netlists register by register. The points where they differ
-# are the changed registers; a run that finds no difference, or gives no answer, fails.
+# are the changed registers and macro pins; a run that finds no difference, or gives no answer, fails. The
+# registers that the patch adds stand unread in the frozen netlist's copy, so that every register has its
+# partner and each point that reads a new one differs.
 ECO_EQUIV := $(shell realpath -m $(ECO_WORK))/changed
 ECO_LIBERTY = $(subst ' ','$(comma) ',$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))
 
-$(ECO_WORK)/changed_registers.txt: $(ECO_RESULTS)/1_2_yosys.v $(FROZEN_RESULTS)/1_2_yosys.v \
-		$(DCU_ROOT)/tools/eqcheck/changed.yaml $(DCU_ROOT)/tools/eqcheck/changed_registers.py
+$(ECO_WORK)/changed_points.txt: $(ECO_RESULTS)/1_2_yosys.v $(FROZEN_RESULTS)/1_2_yosys.v \
+		$(DCU_ROOT)/tools/eqcheck/changed.yaml $(DCU_ROOT)/tools/eqcheck/changed_registers.py $(DCU_ROOT)/tools/eqcheck/new_registers.py
 	rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/in
-	cp $(FROZEN_RESULTS)/1_2_yosys.v $(ECO_EQUIV)/in/frozen.v
+	$(PYTHON_EXE) $(DCU_ROOT)/tools/eqcheck/new_registers.py $(FROZEN_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+		$(ECO_EQUIV)/in/frozen.v $(ECO_WORK)/new_registers.txt.new
+	$(call eco_keep_if_same,$(ECO_WORK)/new_registers.txt)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_EQUIV)/in/patched.v
 	sed -e "s|@LIBERTY@|$(ECO_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" $(DCU_ROOT)/tools/eqcheck/changed.yaml > $(ECO_EQUIV)/job.yaml
 	cd $(ECO_EQUIV) && taskset -c $(CPUS) eqcheck --config job.yaml > run.log 2>&1; echo $$? > exit.txt
 	$(PYTHON_EXE) $(DCU_ROOT)/tools/eqcheck/changed_registers.py $(ECO_EQUIV)/report.json $(ECO_EQUIV)/exit.txt > $@.new
 	$(call eco_keep_if_same,$@)
-	@echo "changed registers: $$(wc -l < $@)"
+	@echo "changed points: $$(wc -l < $@), new registers: $$(wc -l < $(ECO_WORK)/new_registers.txt)"
 
-eco-changed: $(ECO_WORK)/changed_registers.txt
+eco-changed: $(ECO_WORK)/changed_points.txt
 
 # PATCHED NETLIST AGAINST THE PATCHED RTL
 # As for the frozen flow's placed netlist, with the synthesis stages as hints. The synthesized netlist has
@@ -87,10 +91,42 @@ eco-equiv: $(ECO_RESULTS)/1_2_yosys.v
 	cd $(ECO_RTL_EQUIV) && taskset -c $(CPUS) eqcheck --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -5 run.log; echo "eqcheck exit $$status"; exit $$status
 
-# LOGIC PATCH
-$(ECO_WORK)/patch.tcl: $(ECO_WORK)/changed_registers.txt $(DCU_ROOT)/eco/cone_patch.py $(FROZEN_RESULTS)/6_final.v
-	$(PYTHON_EXE) $(DCU_ROOT)/eco/cone_patch.py --frozen $(FROZEN_RESULTS)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \
-		--layout $(FROZEN_RESULTS)/6_final.v --lib $(SYNTH_LIBS) --changed $< --tcl $@.new --report $(ECO_WORK)/patch.txt
+# LOGIC PATCH AND ITS PROOF
+# The patch is applied by laypnr to a copy of the frozen routed database and written out as a netlist, which
+# eqcheck compares with the patched netlist register by register. The points that it finds wrong are patched
+# whole in the next round, matched by structure alone, and a patch that is still wrong after four rounds fails. Only a proved patch
+# reaches the layout. The scan outputs, which the synthesis ties low and the layout drives from the chains,
+# are left out of both.
+ECO_PROOF := $(shell realpath -m $(ECO_WORK))/proof
+
+$(ECO_WORK)/patch.tcl: $(ECO_WORK)/changed_points.txt $(DCU_ROOT)/eco/cone_patch.py $(DCU_ROOT)/eco/functional_eco.tcl \
+		$(FROZEN_RESULTS)/6_final.v $(FROZEN_RESULTS)/5_route.odb $(DCU_ROOT)/tools/eqcheck/proof.yaml $(DCU_ROOT)/tools/eqcheck/netlist.tcl
+	rm -rf $(ECO_PROOF) && mkdir -p $(ECO_PROOF)/in
+	touch $(ECO_PROOF)/whole.txt
+	sed -e 's/, scan_out);$$/);/' -e 's/^  output \[7:0\] scan_out;$$/  wire [7:0] scan_out;/' $(ECO_RESULTS)/1_2_yosys.v > $(ECO_PROOF)/in/patched.v
+	test $$(diff $(ECO_RESULTS)/1_2_yosys.v $(ECO_PROOF)/in/patched.v | grep -c '^>') = 2 \
+		|| { echo "the scan outputs were not taken off the patched netlist's copy"; exit 1; }
+	sed -e "s|@LIBERTY@|$(ECO_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" $(DCU_ROOT)/tools/eqcheck/proof.yaml > $(ECO_PROOF)/job.yaml
+	@for round in 1 2 3 4; do \
+	  $(PYTHON_EXE) $(DCU_ROOT)/eco/cone_patch.py --frozen $(FROZEN_RESULTS)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \
+	    --layout $(FROZEN_RESULTS)/6_final.v --lib $(SYNTH_LIBS) --changed $< --new $(ECO_WORK)/new_registers.txt \
+	    --whole $(ECO_PROOF)/whole.txt --tcl $(ECO_PROOF)/patch.tcl --report $(ECO_PROOF)/patch.txt || exit 1; \
+	  $(ECO_LAYOUT) ECO_STEP="run RUN_SCRIPT=$(DCU_ROOT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_proof" \
+	    ECO_ENV="DCU_ECO_START=$(FROZEN_RESULTS)/5_route.odb DCU_ECO_PATCH=$(ECO_PROOF)/patch.tcl DCU_ECO_PROOF=$(ECO_PROOF)/proof.odb" \
+	    > $(ECO_PROOF)/round_$$round.log 2>&1 || { tail -20 $(ECO_LOGS)/5_4_eco_proof.log; exit 1; }; \
+	  EQUIV_ODB=$(ECO_PROOF)/proof.odb EQUIV_PLACED=$(ECO_PROOF)/proof_full.v EQUIV_NETLIST=$(ECO_PROOF)/in/proof.v \
+	    taskset -c $(CPUS) laypnr -exit $(DCU_ROOT)/tools/eqcheck/netlist.tcl > $(ECO_PROOF)/netlist.log 2>&1 \
+	    || { tail -20 $(ECO_PROOF)/netlist.log; exit 1; }; \
+	  (cd $(ECO_PROOF) && rm -f report.json && taskset -c $(CPUS) eqcheck --config job.yaml > run_$$round.log 2>&1; echo $$? > exit.txt); \
+	  $(PYTHON_EXE) $(DCU_ROOT)/tools/eqcheck/changed_registers.py $(ECO_PROOF)/report.json $(ECO_PROOF)/exit.txt --proof \
+	    > $(ECO_PROOF)/wrong.txt || exit 1; \
+	  echo "round $$round of the patch: $$(grep -v '^  ' $(ECO_PROOF)/patch.txt | tr '\n' ' ')"; \
+	  echo "round $$round of the proof: $$(wc -l < $(ECO_PROOF)/wrong.txt) points wrong"; \
+	  if [ ! -s $(ECO_PROOF)/wrong.txt ]; then cp $(ECO_PROOF)/patch.tcl $@.new; break; fi; \
+	  sort -u $(ECO_PROOF)/whole.txt $(ECO_PROOF)/wrong.txt -o $(ECO_PROOF)/whole.txt; \
+	done; \
+	test -f $@.new || { echo "the patch is still wrong after four rounds"; exit 1; }
+	cp $(ECO_PROOF)/patch.txt $(ECO_WORK)/patch.txt
 	$(call eco_keep_if_same,$@)
 
 eco-patch: $(ECO_WORK)/patch.tcl

@@ -65,9 +65,13 @@ foreach net [$block getNets] {
 }
 set die [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]]
 
-dcu_extract $spef
-set record [list "start  $start" "output [file tail $output]" "patch  [file tail $patch]" "" "before"]
-lappend record {*}[dcu_figures]
+# A proof run stops once the logic is patched, and the proof needs no timing.
+set proof [expr {[info exists ::env(DCU_ECO_PROOF)] ? $::env(DCU_ECO_PROOF) : ""}]
+if {$proof eq ""} {
+    dcu_extract $spef
+    set record [list "start  $start" "output [file tail $output]" "patch  [file tail $patch]" "" "before"]
+    lappend record {*}[dcu_figures]
+}
 
 # LOGIC PATCH
 # The patch names new cells and nets, and finds the frozen nets that it keeps by the cell that drives them.
@@ -116,6 +120,79 @@ proc dcu_reconnect_data {cell net} {
     $iterm connect $net
 }
 
+# A macro pin or an inner cell's pin moves to a new net, and its old net is swept if nothing else reads it.
+proc dcu_reconnect_pin {cell pin net} {
+    set inst [$::block findInst $cell]
+    if {$inst eq "NULL"} { utl::error FLW 61 "no cell $cell in the layout" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { utl::error FLW 62 "$cell has no pin $pin" }
+    if {[$iterm getNet] ne "NULL"} { lappend ::old_data [[$iterm getNet] getName] }
+    $iterm disconnect
+    if {[$::block findNet $net] ne "NULL"} { set net [$::block findNet $net] }
+    $iterm connect $net
+}
+
+# A net that is driven anew loses its old driver, which goes once it drives nothing else, and the driver's
+# inputs are swept like an old cone.
+proc dcu_cut_net {cell pin} {
+    set inst [$::block findInst $cell]
+    if {$inst eq "NULL"} { utl::error FLW 63 "no cell $cell in the layout" }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { utl::error FLW 64 "$cell/$pin drives no net" }
+    $iterm disconnect
+    set drives 0
+    foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set drives 1 }
+    }
+    if {!$drives} {
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend ::old_data [[$other getNet] getName] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    return $net
+}
+
+# The loads of a net driven anew move to a net that already computes its new function.
+proc dcu_move_loads {from to} {
+    if {[$::block findNet $to] ne "NULL"} { set to [$::block findNet $to] }
+    if {[llength [$from getBTerms]]} { utl::error FLW 65 "[$from getName] drives a port and can't lose its loads" }
+    foreach iterm [$from getITerms] {
+        $iterm disconnect
+        $iterm connect $to
+    }
+    odb::dbNet_destroy $from
+}
+
+# A new register is a scan flop with the clock and scan enable of a register of its own module, and it
+# joins that register's scan chain right behind it.
+proc dcu_register {name master reference output} {
+    set base [$::block findInst $reference]
+    if {$base eq "NULL"} { utl::error FLW 66 "no register $reference in the layout" }
+    set lib_master [[ord::get_db] findMaster $master]
+    if {$lib_master eq "NULL"} { utl::error FLW 67 "no master $master" }
+    set inst [odb::dbInst_create $::block $lib_master $name]
+    foreach pin {CLK SE} { [$inst findITerm $pin] connect [[$base findITerm $pin] getNet] }
+
+    set chain [[$base findITerm QN] getNet]
+    set next {}
+    foreach iterm [$chain getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set cell [[$iterm getInst] getName]
+        if {$pin eq "SI" || ([string match scan_out_buffer_* $cell] && $pin eq "A")} { lappend next $iterm }
+    }
+    if {[llength $next] != 1} { utl::error FLW 68 "$reference has [llength $next] scan successors" }
+    set output [$::block findNet $output]
+    [$inst findITerm SI] connect $chain
+    [$inst findITerm QN] connect $output
+    set next [lindex $next 0]
+    $next disconnect
+    $next connect $output
+    lappend ::new_registers $name
+}
+
+set new_registers {}
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -160,6 +237,11 @@ while {[llength $queue]} {
         lappend queue {*}$inputs
     }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+
+if {$proof ne ""} {
+    write_db $proof
+    exit
 }
 
 # PLACING THE NEW CELLS
@@ -317,6 +399,11 @@ write_db $output
 
 lappend record "" "cells added [llength $added]"
 foreach name $added { lappend record "  $name [[[$block findInst $name] getMaster] getName]" }
+lappend record "registers added [llength $new_registers]"
+foreach name $new_registers {
+    set inst [$block findInst $name]
+    lappend record "  $name [[$inst getMaster] getName] clock [[[$inst findITerm CLK] getNet] getName]"
+}
 lappend record "cells resized [llength $resized]"
 foreach name $resized {
     lappend record "  $name [lindex [dict get $cells $name] 0] -> [[[$block findInst $name] getMaster] getName]"

@@ -12,20 +12,24 @@ index 5e681ba..8d9d17f 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/bench.mk b/tb/bench.mk
-index dfe8149..c0085b5 100644
+index dfe8149..2feefbd 100644
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -1,7 +1,8 @@
+@@ -1,9 +1,11 @@
  # TESTBENCH RUNS IN VERILATOR
  BENCH_DIR := build/bench
 -BENCH_RUNS := workload latency denial order release starve miss apb core_reset apb_reset zeroing counts
-+BENCH_RUNS := workload latency denial order release starve miss apb core_reset apb_reset zeroing scan_command
++BENCH_RUNS := workload latency denial order release starve miss apb core_reset apb_reset zeroing scan_command map_drain
  BENCH_PERIOD_NS := 1.111
 +BENCH_JOBS ?= 8
  BENCH_RTL := $(wildcard rtl/*.sv)
- BENCH_TB := tb/dcu_ref_model.sv tb/dcu_tb_checker.sv tb/dcu_tb_media.sv tb/dcu_tb_zero.sv tb/dcu_tb_apb.sv tb/dcu_tb.sv
+-BENCH_TB := tb/dcu_ref_model.sv tb/dcu_tb_checker.sv tb/dcu_tb_media.sv tb/dcu_tb_zero.sv tb/dcu_tb_apb.sv tb/dcu_tb.sv
++# The map entry-wait monitor is bound in here and not in the sign-off's bench, which also runs on netlists
++BENCH_TB := tb/dcu_ref_model.sv tb/dcu_tb_checker.sv tb/dcu_tb_media.sv tb/dcu_tb_zero.sv tb/dcu_tb_apb.sv tb/dcu_tb.sv tb/dcu_tb_map_wait.sv
  BENCH_KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
-@@ -32,7 +33,7 @@ $(BENCH_DIR)/models/clock_gate.v:
+ BENCH_MODELS := $(BENCH_DIR)/models/fakeram_256x64.v $(BENCH_DIR)/models/fakeram_256x128.v $(BENCH_DIR)/models/clock_gate.v
+ 
+@@ -32,7 +34,7 @@ $(BENCH_DIR)/models/clock_gate.v:
  
  $(BENCH_DIR)/obj/dcu_tb: $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
  	mkdir -p $(BENCH_DIR)
@@ -35,7 +39,7 @@ index dfe8149..c0085b5 100644
  	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
  
 diff --git a/tb/dcu_tb.sv b/tb/dcu_tb.sv
-index a282b07..4d7e1c0 100644
+index a282b07..ae361a6 100644
 --- a/tb/dcu_tb.sv
 +++ b/tb/dcu_tb.sv
 @@ -364,10 +364,16 @@ module dcu_tb;
@@ -74,7 +78,20 @@ index a282b07..4d7e1c0 100644
      end
  
      if (!presetn && pclk_edges > 1 && (apb_ready || apb_irq))
-@@ -564,6 +575,10 @@ module dcu_tb;
+@@ -425,7 +436,12 @@ module dcu_tb;
+       finish_test();
+     end
+ 
++  // A monitor bound into the bench from outside reports at run_ending, so the verdict waits a picosecond
++  event run_ending;
++
+   task automatic finish_test();
++    -> run_ending;
++    #0.001;
+     if (scoreboard.errors + u_apb.errors == 0)
+       $display("BENCH PASS");
+     else
+@@ -564,6 +580,10 @@ module dcu_tb;
      rst_n = 1'b1;
      reset_released_at = cycle;
      ready_at = -1;
@@ -85,7 +102,7 @@ index a282b07..4d7e1c0 100644
    endtask
  
    // STATUS polls until the core is ready after initialisation
-@@ -2140,7 +2155,7 @@ module dcu_tb;
+@@ -2140,7 +2160,7 @@ module dcu_tb;
      probe(0, 64);
    endtask
  
@@ -94,7 +111,7 @@ index a282b07..4d7e1c0 100644
    task automatic expect_count_clear(string what);
      bit [31:0] data;
      repeat (4) @(posedge pclk);
-@@ -2189,7 +2204,7 @@ module dcu_tb;
+@@ -2189,7 +2209,7 @@ module dcu_tb;
    // Head h holds pages 16h to 16h+7 and streams to the first seven. It is denied on a page of the next
    // head with reason 0 and on the FREE page 8(2h+1)+1 with reason 1.
    task automatic test_counts();
@@ -103,7 +120,7 @@ index a282b07..4d7e1c0 100644
      start_up(1'b1);
      for (int h = 0; h < 4; h++)
        command(GRANT, h, 16 * h, 8);
-@@ -2282,6 +2297,91 @@ module dcu_tb;
+@@ -2282,6 +2302,91 @@ module dcu_tb;
      wait_completed();
    endtask
  
@@ -195,10 +212,13 @@ index a282b07..4d7e1c0 100644
    // CORE RESET AT THE END OF A COMMAND, after the core reset test in its run
    // rst_n falls at steps of three cycles after a CMD write, across the end of a grant whose four pages
    // are ZEROING. RESULT must then hold either the aborted result or the grant's own, never a mix.
-@@ -2385,9 +2485,503 @@ module dcu_tb;
+@@ -2385,9 +2490,570 @@ module dcu_tb;
      stream_gap[1] = 0;
    endtask
  
+-  // Runs beyond twelve are not allowed, so the later checks of a subject run after its first test, in the same run
+-  localparam string TESTS [12] = '{"workload", "latency", "denial", "order", "release", "starve", "miss", "apb", "core_reset", "apb_reset", "zeroing",
+-                                   "counts"};
 +  // COMMAND TIME BOUNDS, clk cycles
 +  // From the DCU interface, section Commands against zero fill and each other. They hold with no lookups,
 +  // for a command given during zero engine work and for each of the engine's map commands.
@@ -693,14 +713,80 @@ index a282b07..4d7e1c0 100644
 +    $display("FIGURE zero_stream_page_wait_cycles %0d", stream_span);
 +  endtask
 +
-   // Runs beyond twelve are not allowed, so the later checks of a subject run after its first test, in the same run
-   localparam string TESTS [12] = '{"workload", "latency", "denial", "order", "release", "starve", "miss", "apb", "core_reset", "apb_reset", "zeroing",
--                                   "counts"};
-+                                   "scan_command"};
++  // MAP ENTRY WAITS
++  // Head 2 reads a page of one map bank on every cycle, so that bank's port is free only in its background
++  // slots, while commands keep arriving there: a grant whose walk comes back to the bank every 16 cycles,
++  // then a release of another page of the bank, whose CLEAR is queued as the map scan starts. Only the
++  // entry-wait monitor sees how long an entry waits, since forwarding keeps every outcome right.
++  localparam int DRAIN_BANK = 3;
++
++  task automatic busy_bank_window(string what, longint start, longint accepted);
++    longint lookups;
++    lookups = scoreboard.accepted_count[2] - accepted;
++    $display("map_drain: %s took %0d cycles, with %0d lookups of head 2 to map bank %0d", what, cycle - start, lookups,
++             DRAIN_BANK);
++    if (lookups < (cycle - start) * 9 / 10)
++      fail($sformatf("map_drain: %s, head 2 kept map bank %0d busy with only %0d lookups in %0d cycles", what, DRAIN_BANK,
++                     lookups, cycle - start));
++  endtask
++
++  task automatic test_map_drain();
++    int page_held;
++    int page_read;
++    longint start;
++    longint accepted;
++    max_cycles = 60000;
++    start_up(1'b1);
++    page_held = page_at(10, DRAIN_BANK, 2);
++    page_read = page_at(20, DRAIN_BANK, 5);
++    command(GRANT, 0, page_held, 1);
++    command(GRANT, 1, page_held, 1);
++    command(GRANT, 2, page_read, 1);
++
++    // head 2 alone, over four tag banks, so that the release's sweep is not held up as well
++    for (int h = 0; h < 4; h++)
++      stream_enable[h] = (h == 2);
++    for (int k = 0; k < 4; k++)
++      stream_line[2][k] = line(page_read, scramble(k), 40 + k, 2 * k);
++    stream_lines[2] = 4;
++    stream_turn[2] = 0;
++    stream_on = 1'b1;
++    wait_cycles(100);
++
++    // grant of rows 64 to 95 of every bank
++    start = cycle;
++    accepted = scoreboard.accepted_count[2];
++    command(GRANT, 3, page_at(64, 0, 0), 2048, 20000);
++    busy_bank_window("grant of 2048 pages", start, accepted);
++
++    // release and the scan that follows it, which finds nothing to fill since head 1 still holds the page
++    start = cycle;
++    accepted = scoreboard.accepted_count[2];
++    command(RELEASE, 0, page_held, 1, 60000);
++    wait_zero(60000);
++    busy_bank_window("release and map scan", start, accepted);
++
++    stream_on = 1'b0;
++    wait_completed();
++    for (int h = 0; h < 4; h++) begin
++      stream_enable[h] = 1'b1;
++      stream_lines[h] = 1;
++      stream_turn[h] = 0;
++    end
++    probe(page_held, 1);
++    probe(page_read, 1);
++    for (int row = 64; row < 96; row++)
++      probe(page_at(row, DRAIN_BANK, 0), 8);
++  endtask
++
++  // The sign-off takes twelve runs at most, so the later checks of a subject run after its first test, in the
++  // same run. map_drain is the bench target's own run, for the entry-wait monitor that only that target binds in.
++  localparam string TESTS [13] = '{"workload", "latency", "denial", "order", "release", "starve", "miss", "apb", "core_reset", "apb_reset", "zeroing",
++                                   "scan_command", "map_drain"};
  
    // RUN
    // Each test runs in its own process, which keeps every compiled process small
-@@ -2461,6 +3055,7 @@ module dcu_tb;
+@@ -2461,6 +3127,7 @@ module dcu_tb;
      if (test_name == "release") begin
        test_release();
        test_sweep();
@@ -708,7 +794,7 @@ index a282b07..4d7e1c0 100644
        end_run();
      end
    end
-@@ -2493,6 +3088,7 @@ module dcu_tb;
+@@ -2493,6 +3160,7 @@ module dcu_tb;
      #0.1;
      if (test_name == "core_reset") begin
        test_core_reset();
@@ -716,7 +802,7 @@ index a282b07..4d7e1c0 100644
        test_command_reset();
        end_run();
      end
-@@ -2516,8 +3112,8 @@ module dcu_tb;
+@@ -2516,8 +3184,16 @@ module dcu_tb;
  
    initial begin
      #0.1;
@@ -724,6 +810,14 @@ index a282b07..4d7e1c0 100644
 -      test_counts();
 +    if (test_name == "scan_command") begin
 +      test_scan_command();
++      end_run();
++    end
++  end
++
++  initial begin
++    #0.1;
++    if (test_name == "map_drain") begin
++      test_map_drain();
        end_run();
      end
    end
@@ -755,3 +849,88 @@ index 4562bbe..c4ff03e 100644
          check_uncached(page);
        end
        if (block != 0 && zero_commands.size() > 0 && zero_commands[zero_commands.size() - 1] != page)
+diff --git a/tb/dcu_tb_map_wait.sv b/tb/dcu_tb_map_wait.sv
+new file mode 100644
+index 0000000..c73f9a2
+--- /dev/null
++++ b/tb/dcu_tb_map_wait.sv
+@@ -0,0 +1,79 @@
++`timescale 1ns/1ps
++
++module dcu_tb_map_wait;
++  localparam int BANKS = 8;
++  localparam int ENTRIES = 3;
++  localparam longint WAIT_LIMIT = 330;  // five background slots, each within 66 cycles
++
++  logic [ENTRIES-1:0] entry_valid [BANKS];
++  logic [ENTRIES-1:0] drain_select [BANKS];
++
++  for (genvar b = 0; b < BANKS; b++) begin : g_bank
++    assign entry_valid[b] = dcu_tb.dut.g_map[b].map_bank.entry_valid;
++    assign drain_select[b] = dcu_tb.dut.g_map[b].map_bank.drain_select;
++  end
++
++  // ENTRY WAITS
++  // A wait counts the cycles from the first with the entry valid to its drain cycle, both included. A drain
++  // that keeps the entry valid with a newer word of its row ends one wait, and the next starts a cycle later.
++  longint valid_since [BANKS][ENTRIES];
++  longint wait_max;
++  int wait_max_bank;
++  int wait_max_entry;
++  longint waits_seen;
++
++  initial begin
++    for (int b = 0; b < BANKS; b++)
++      for (int i = 0; i < ENTRIES; i++)
++        valid_since[b][i] = -1;
++    wait_max = 0;
++    wait_max_bank = -1;
++    wait_max_entry = -1;
++    waits_seen = 0;
++  end
++
++  function automatic void note_wait(int bank, int entry, longint length, string how);
++    if (length > wait_max) begin
++      wait_max = length;
++      wait_max_bank = bank;
++      wait_max_entry = entry;
++    end
++    if (length > WAIT_LIMIT)
++      dcu_tb.fail($sformatf("map bank %0d entry %0d %s %0d cycles, above the limit of %0d", bank, entry, how, length,
++                            WAIT_LIMIT));
++  endfunction
++
++  always @(negedge dcu_tb.clk) begin
++    for (int b = 0; b < BANKS; b++)
++      for (int i = 0; i < ENTRIES; i++) begin
++        if (!dcu_tb.rst_n || entry_valid[b][i] !== 1'b1) begin
++          valid_since[b][i] = -1;
++        end else begin
++          if (valid_since[b][i] < 0)
++            valid_since[b][i] = dcu_tb.cycle;
++          if (drain_select[b][i] === 1'b1) begin
++            note_wait(b, i, dcu_tb.cycle - valid_since[b][i] + 1, "drained after waiting");
++            waits_seen++;
++            valid_since[b][i] = -1;
++          end
++        end
++      end
++  end
++
++  // END OF RUN
++  // An entry still waiting counts with its wait so far.
++  always @(dcu_tb.run_ending) begin
++    for (int b = 0; b < BANKS; b++)
++      for (int i = 0; i < ENTRIES; i++)
++        if (valid_since[b][i] >= 0)
++          note_wait(b, i, dcu_tb.cycle - valid_since[b][i] + 1, "still waiting at the end of the run after");
++    if (wait_max_bank >= 0)
++      $display("map entry waits: %0d drained, longest %0d cycles in map bank %0d entry %0d", waits_seen, wait_max,
++               wait_max_bank, wait_max_entry);
++    $display("FIGURE map_entry_wait_max %0d", wait_max);
++  end
++endmodule
++
++// The monitor reads registers inside every map bank, so only the bench's make target binds it in. The
++// sign-off's bench also runs on netlists, which have no such registers.
++bind dcu_tb dcu_tb_map_wait map_wait ();

@@ -1,5 +1,5 @@
 diff --git a/tb/formal/dcu_map_bank_properties.sv b/tb/formal/dcu_map_bank_properties.sv
-index 3b389df..44b3683 100644
+index 3b389df..3d366be 100644
 --- a/tb/formal/dcu_map_bank_properties.sv
 +++ b/tb/formal/dcu_map_bank_properties.sv
 @@ -9,6 +9,9 @@ module dcu_map_bank_properties #(
@@ -12,23 +12,30 @@ index 3b389df..44b3683 100644
    input logic                    command_waiting,
    input logic                    background_pending,
    input logic                    background_served,
-@@ -16,10 +19,14 @@ module dcu_map_bank_properties #(
+@@ -16,10 +19,21 @@ module dcu_map_bank_properties #(
    input logic [BUFFER_DEPTH-1:0] entry_valid,
    input logic [7:0]              entry_row [BUFFER_DEPTH],
    input logic [BUFFER_DEPTH-1:0] entry_match,
 -  input logic [BUFFER_DEPTH-1:0] entry_write
 +  input logic [BUFFER_DEPTH-1:0] entry_write,
-+  input logic [BUFFER_DEPTH-1:0] drain_select
++  input logic [BUFFER_DEPTH-1:0] drain_select,
++  input logic                    drain,
++  input logic [BUFFER_DEPTH-1:0] entry_passed,
++  input logic [BUFFER_DEPTH-1:0] entry_due,
++  input logic [5:0]              starve_count,
++  input logic                    starved
  );
  
    localparam int WAIT_LIMIT = 68;
-+  localparam int OVERTAKE_LIMIT = 3;       // other background accesses served before an entry drains
++  // Other background accesses served before an entry drains: two older entries and the two command reads
++  // that may pass over it
++  localparam int OVERTAKE_LIMIT = 4;
 +  localparam int QUIET_OVERTAKE_LIMIT = 2; // the same, with no command in the bank
 +  localparam logic [2:0] OP_INIT = 3'd5;
  
    logic       started = 1'b0;     // set by the first edge
    logic       hold_before = 1'b0; // hold in the cycle before
-@@ -27,6 +34,15 @@ module dcu_map_bank_properties #(
+@@ -27,6 +41,15 @@ module dcu_map_bank_properties #(
    logic [6:0] background_wait;    // cycles in a row refused the port, before this one
    logic [6:0] command_wait;       // cycles that the command has waited, before this one
    logic       duplicate_row;
@@ -44,7 +51,7 @@ index 3b389df..44b3683 100644
  
    always_ff @(posedge clk) begin
      started <= 1'b1;
-@@ -46,6 +62,20 @@ module dcu_map_bank_properties #(
+@@ -46,6 +69,20 @@ module dcu_map_bank_properties #(
      end
    end
  
@@ -65,7 +72,7 @@ index 3b389df..44b3683 100644
    // Scan shift is off. This holds between edges as well, since the clock gate's latch is open then.
    always_comb begin
      assume (!scan_en);
-@@ -70,6 +100,36 @@ module dcu_map_bank_properties #(
+@@ -70,6 +107,36 @@ module dcu_map_bank_properties #(
      end
    end
  
@@ -102,38 +109,65 @@ index 3b389df..44b3683 100644
    // BUFFER ROWS
    always_comb begin
      duplicate_row = 1'b0;
-@@ -87,6 +147,8 @@ module dcu_map_bank_properties #(
+@@ -87,8 +154,14 @@ module dcu_map_bank_properties #(
        unique_rows: assert (!duplicate_row);
        background_bound: assert (!waiting || background_wait < 7'(WAIT_LIMIT));
        command_bound: assert (!command_waiting || command_wait < 7'(WAIT_LIMIT));
++      flags_held: assert (!rst_n || ((entry_due & ~entry_passed) == '0 && (entry_passed & ~entry_valid) == '0
++                                     && (entry_due & (entry_due - 3'd1)) == '0));
++      wait_counted: assert (!rst_n || !command_waiting || starved || 7'(starve_count) >= command_wait);
 +      entry_bound: assert (!rst_n || overtaken_late == '0);
 +      quiet_bound: assert (!rst_n || quiet_late == '0);
        last_entry_written: cover (rst_n && entry_write[BUFFER_DEPTH-1]);
        command_read_refused: cover (rst_n && command_waiting && port_free && !init_active && !room);
++      due_entry_first: cover (rst_n && drain && command_waiting && room && (|entry_due));
      end
+   end
+ 
 diff --git a/tb/formal/map_buffer.sby b/tb/formal/map_buffer.sby
-index 22fbb71..7e72770 100644
+index 22fbb71..0bb2adf 100644
 --- a/tb/formal/map_buffer.sby
 +++ b/tb/formal/map_buffer.sby
-@@ -3,6 +3,8 @@ background_bound prove
+@@ -1,17 +1,22 @@
+ [tasks]
+ background_bound prove
  command_bound prove
++wait_counted prove
++flags_held prove
  no_overflow prove
  unique_rows prove
 +entry_bound prove
 +quiet_bound prove
  last_entry_written cover
  command_read_refused cover
++due_entry_first cover
  
-@@ -20,13 +22,16 @@ cover: smtbmc yices
+ [options]
+ prove: mode prove
+ cover: mode cover
+ cover: depth 40
+ multiclock on
+-timeout 240
++timeout 600
+ 
+ [engines]
+ prove: abc pdr
+@@ -20,15 +25,24 @@ cover: smtbmc yices
  [script]
  # The entry registers run on gated clocks, so the job runs multiclock, with the clock as an input and the
  # clock gate as a latch. The SRAM's read data becomes a free input. Each task keeps the assumptions and its
 -# own property.
-+# own property, and only entry_bound keeps the assumption that INIT_ALL is the first command.
++# own property, and only entry_bound keeps the assumption that INIT_ALL is the first command. command_bound
++# takes the proved wait_counted and flags_held as assumptions, since without them PDR did not decide it in
++# 25 minutes.
  read_slang --top dcu_map_bank dcu_map_bank.sv dcu_map_bank_properties.sv clock_gate_latch.sv sram_blackbox.sv
  cutpoint -blackbox
  background_bound: chformal -assert -cover -remove t:$check n:*background_bound %d
- command_bound: chformal -assert -cover -remove t:$check n:*command_bound %d
+-command_bound: chformal -assert -cover -remove t:$check n:*command_bound %d
++command_bound: chformal -assert -cover -remove t:$check n:*command_bound n:*wait_counted %u n:*flags_held %u %d
++command_bound: chformal -assert2assume n:*wait_counted n:*flags_held
++wait_counted: chformal -assert -cover -remove t:$check n:*wait_counted %d
++flags_held: chformal -assert -cover -remove t:$check n:*flags_held %d
  no_overflow: chformal -assert -cover -remove t:$check n:*no_overflow %d
  unique_rows: chformal -assert -cover -remove t:$check n:*unique_rows %d
 +entry_bound: chformal -assert -cover -remove t:$check n:*entry_bound %d
@@ -141,30 +175,36 @@ index 22fbb71..7e72770 100644
 +~entry_bound: chformal -assume -remove n:*init_first
  last_entry_written: chformal -assert -cover -remove t:$check n:*last_entry_written %d
  command_read_refused: chformal -assert -cover -remove t:$check n:*command_read_refused %d
++due_entry_first: chformal -assert -cover -remove t:$check n:*due_entry_first %d
  prep -top dcu_map_bank
+ 
+ [files]
 diff --git a/tb/formal/map_buffer_report.tcl b/tb/formal/map_buffer_report.tcl
-index 7258bef..653a116 100644
+index 7258bef..a28f588 100644
 --- a/tb/formal/map_buffer_report.tcl
 +++ b/tb/formal/map_buffer_report.tcl
-@@ -11,10 +11,17 @@ set claims {
+@@ -11,8 +11,20 @@ set claims {
      unique_rows          "no two valid entries hold the same row"
      background_bound     "background work is refused the SRAM port at most 68 cycles in a row"
      command_bound        "a waiting command reads its row within 68 cycles"
-+    entry_bound          "at most three other background accesses are served while an entry waits"
++    wait_counted         "while a command waits, the background wait counter counts every cycle or is at its limit"
++    flags_held           "only a valid entry is passed over, only a passed entry is due, and at most one entry is due"
++    entry_bound          "at most four other background accesses are served while an entry waits"
 +    quiet_bound          "with no command in the bank, at most two other entries drain while an entry waits"
      last_entry_written   "the last entry of the buffer is written"
      command_read_refused "the room test refuses a command read while the port is free"
- }
- 
-+# Assumptions that only the tasks named here keep
-+set scoped_assumptions {
-+    init_first {entry_bound}
++    due_entry_first      "an entry passed over twice drains while a command that has room waits"
 +}
 +
++# Assumptions that only the tasks named here keep, each proved by a task of its own name where it has one
++set scoped_assumptions {
++    init_first {entry_bound}
++    wait_counted {command_bound}
++    flags_held {command_bound}
+ }
+ 
  # TASKS OF THE JOB
- set tasks {}
- if {[catch {open $sby_file} file]} {
-@@ -47,8 +54,8 @@ foreach {name mode} $tasks {
+@@ -47,8 +59,8 @@ foreach {name mode} $tasks {
      regexp {DONE \((\w+), rc=(\d+)\)} $text -> status
      # Time from the engine's start to the end, since a task's own clock also counts its wait for a job slot
      set seconds "?"
@@ -175,7 +215,7 @@ index 7258bef..653a116 100644
          set start [expr {[scan $h %d] * 3600 + [scan $m %d] * 60 + [scan $sec %d]}]
          set end [expr {[scan $h2 %d] * 3600 + [scan $m2 %d] * 60 + [scan $sec2 %d]}]
          set seconds [expr {($end - $start + 86400) % 86400}]
-@@ -57,17 +64,29 @@ foreach {name mode} $tasks {
+@@ -57,17 +69,30 @@ foreach {name mode} $tasks {
  
      # A label that matches nothing would leave the task with no property, which passes trivially.
      set model "${prefix}_$name/model/design.il"
@@ -197,6 +237,7 @@ index 7258bef..653a116 100644
 +    # A scoped assumption left in another task would narrow that task's proof unseen.
 +    set scoped_ok 1
 +    dict for {assumption owners} $scoped_assumptions {
++        if {$assumption eq $name} { continue }
 +        set present [expr {[string first "cell \$check \\properties.$assumption\n" $netlist] >= 0}]
 +        if {$present != ($name in $owners)} {
 +            verdict 0 "$name: $claim, assumption $assumption [expr {$present ? "kept" : "missing"}] in the model $model"

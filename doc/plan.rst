@@ -170,7 +170,8 @@ Holds
 A controller sends the arbiter a registered ``hold``, and the arbiter issues no lookup to that bank in the next cycle.
 
 - Drain. A tag bank counts as taken its entries, the staged write, the lookups and sweep steps between issue and compare, and one more lookup while its hold is down. It raises its hold when that count reaches its five entries, so an update always finds its row's entry or a free one. A map bank raises its hold while its entries and the staged write fill its three entries, which frees a port cycle for a drain. An operation reads its row only while an entry is free, counting the staged write, so when the buffer is full that port cycle drains an entry first. The count takes the staged write even when it will replace its row's entry, so the hold can rise one cycle early, which costs a few lookup slots and is safe.
-- Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic. The model-checker proof of one map bank finds at most 65 refused cycles in a row, and an operation that reads its row within 66 cycles (run record Map buffer proof). The bound holds for the bank's background port cycles and for an operation's read, not for the drain of one entry. A map bank drains its lowest valid entry, and a waiting operation's read takes a free port cycle before any drain, so an entry can wait without bound while operations keep arriving and a lower entry keeps refilling. Release 1.2's proof shows this with a trace of 22 cycles, and a bank with no operation drains every entry after at most two others. Every lookup and operation still reads the waiting word through forwarding, so no result is wrong, but the entry holds a place in the buffer and the bound of 68 cycles does not cover it. The fix, a drain by age with a port cycle of its own for a drain that has waited, is not made in release 1.2.
+- Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic. A map bank drains its oldest entry first, and an entry that two operation reads have passed over drains before the next operation read. Each operation writes at most one entry, so the entry passed over most often is the oldest, and two flags an entry (passed over once, and twice) give the order. A drain while an operation waits leaves the wait count running, so the operation's read still comes within the bound. The model-checker proof of one map bank finds at most 65 refused cycles in a row, an operation that reads its row within 68 cycles, and at most four other background accesses served while an entry waits, the two older entries and two operation reads (run record Map bank buffer: model checker proof). An entry therefore drains within 5 x 66 = 330 cycles of being written. A drain ahead of every operation read would give a bound of two, but then an operation could read only while one entry waits, and the third entry would never be written, as release 1.0's fourth was not (section Map pipeline model).
+- Release 1.2 as first built drained the lowest valid entry first, and a waiting operation's read took a free port cycle before any drain, so an entry could wait without bound while operations kept arriving and a lower entry kept refilling (a monitor saw 16,962 cycles in a directed bench run). Forwarding gave every lookup and operation the waiting word, so no result was wrong, but the entry held a place in the buffer. The drain order above is the fix, and it joins the release 1.2 patch.
 
 Map command bus
 ~~~~~~~~~~~~~~~
@@ -543,7 +544,9 @@ The RTL was frozen at commit 72e6de9 of 21 December for release 1.0, the last ch
 
 Release 1.1 changes one rule, at commit 1a3eaf9, and the RTL is frozen again there. A model-checker proof showed that the fourth entry of each map bank's pending-update buffer was never written, so its flops and clock gate served no function (section Map pipeline model). Each map bank now has three entries and raises its hold when they are full, which removes 1,560 cells. The change was reviewed against the requirements and the plan like the plan itself (design review, section Release 1.1). Figures in this plan that name layout runs up to 14 or the synthesis of 72e6de9 are those of release 1.0.
 
-Release 1.2 is a functional ECO on the layout of release 1.1 (layout run 15), which stays frozen with its RTL and scripts. The RTL change stands as a patch in ``eco/``, which make applies to a copy of the sources, with the bench and model changes that go with it. A command of release 1.1 given during a zero engine scan ended only after the scan, about 14,000 cycles with idle banks, because its walk waited for the whole map bus to fall idle. In release 1.2 the walk waits for its own operations only, and an engine operation waits while its bank lies just ahead of a running walk (section Map command bus). The change touches only ``dcu_release_seq``. The ECO synthesizes the patched RTL with the same script, copies the fan-in cones of the 85 registers whose next state changed into the routed database, keeps every net of the layout that already computes a node of those cones, and sweeps the gates that drive nothing afterwards (run record Release 1.2 ECO). Its budget is 400 added cells, about 0.6% of the layout's, and it adds no flop, so the scan chains and the clock tree stay as they are. The change was reviewed like the plan (design review, section Release 1.2).
+Release 1.2 is a functional ECO on the layout of release 1.1 (layout run 15), which stays frozen with its RTL and scripts. The RTL change stands as a patch in ``eco/``, which make applies to a copy of the sources, with the bench, model and proof changes that go with it. A command of release 1.1 given during a zero engine scan ended only after the scan, about 14,000 cycles with idle banks, because its walk waited for the whole map bus to fall idle. In release 1.2 the walk waits for its own operations only, and an engine operation waits while its bank lies just ahead of a running walk (section Map command bus). That part touches only ``dcu_release_seq``. The patch also changes each map bank's drain order (section Holds), which adds two flags an entry, 48 flops in all, and changes the bank's port schedule, its hold and the select of its SRAM address and write data. The patch keeps the bank's command read, drain and drain select as named nets (``keep``), so that the patched synthesis has them as nets that the ECO can take.
+
+The ECO synthesizes the patched RTL with the same script. The equivalence checker names the changed points, the 85 registers of the sequencer and 696 registers and SRAM pins of the map banks, with the 48 new registers standing unread in a copy of the frozen netlist so that every register has its partner. For each changed point, the ECO script looks for the layout's nets below the point that feed only changed points, and drives those anew with the function that the drawn values of every point ask of them, taken from a net of the patched netlist, so that the mux logic of each SRAM port stays where it is. A point that this can't serve gets the whole fan-in cone of its register or pin. Every net of the layout that already computes a node of a new cone, by structure or by its values on two sets of drawn patterns, is kept, and the gates that drive nothing afterwards are swept. The patch is then applied to a copy of the routed database and the equivalence checker compares the result with the patched netlist. Points that it finds wrong are patched whole, with cones matched by structure alone, in a second round, and only a proved patch reaches the layout (run record Release 1.2 ECO). The 48 new registers are scan flops that take the clock net, the scan enable and the scan chain place of a register of their own map bank, and each joins that register's chain right behind it. The budget is 1,200 added cells, about 2% of the layout's: the sequencer's part took 317 cells when it was the whole ECO, the proved patch builds 1,046 cells and 48 registers, and repair adds a few buffers. The change was reviewed like the plan (design review, section Release 1.2).
 
 The outline is fixed with the first freeze. Synthesis of the RTL of release 1.0 gives 25,577 um² (56,005 cells), of which 16,854 um² are SRAMs, and the floorplan step, which reads the cells' layout area, makes a core of 223.18 x 223.02 um at 52% inside a margin of about 2 um. The die is 227.26 um square, 51,647 um², which the specification's ``die_area_um2`` holds. Release 1.1 keeps this outline. Its synthesis gives 25,273 um² (54,445 cells), which the floorplan step reads as a utilization of 51.5%.
 
@@ -639,7 +642,9 @@ Model checking
 
 Two Murphi models check the release protocol and the map bank's update pipeline. ``make model`` runs both outside CI with rumur, whose C is compiled with ``-O2 -mcx16`` and run on 4 threads. Each model finishes in under five minutes, and the two together take about six. ``make model-mutants`` builds copies that each remove one rule of the design, and each copy must report an error. Release 1.1 has thirteen (four of the protocol, nine of the map bank) and all thirteen are caught.
 
-Release 1.2 lets a command's walk end once its own operations have been answered, whatever the zero engine is doing. The protocol model already allowed this. Its sequencer and zero engine share only the map bank's one response, which stands for the bank's rule of one side at a time, no rule of either side tests the other's phase, and a walk ends at its last answer, since the model has no idle wait. A release can now end between two scan reads, so the models of release 1.2 (``make eco-model``, on the patched copy) add the invariant that every ZEROING page lies ahead of the scan or will be reached by a rescan or by the running release. Liveness alone had missed a lost rescan, because any later release starts a scan again. The copy without the rescan (``no-rescan``) is caught only by the new invariant, and nine more copies each assert that a grant, a release or the mark walk never ends while the engine scans, fills or frees, or that the engine is never answered during a command, and each fails, which shows the overlap. That makes 23 copies, all caught. With 2 threads the protocol model reaches the same 5,354,992 states in 163 s without error, and the map pipeline model, unchanged since it has one bank whose operations may come from either side in any order, runs in 129 s. The models leave out the bus turns, the window ahead of the walk, the sequencer's three open operations a bank, the two sides in different banks at once, the 8-cycle wait and every cycle bound of the interface, which rest on the bench run ``scan_command``.
+Release 1.2 lets a command's walk end once its own operations have been answered, whatever the zero engine is doing. The protocol model already allowed this. Its sequencer and zero engine share only the map bank's one response, which stands for the bank's rule of one side at a time, no rule of either side tests the other's phase, and a walk ends at its last answer, since the model has no idle wait. A release can now end between two scan reads, so the models of release 1.2 (``make eco-model``, on the patched copy) add the invariant that every ZEROING page lies ahead of the scan or will be reached by a rescan or by the running release. Liveness alone had missed a lost rescan, because any later release starts a scan again. The copy without the rescan (``no-rescan``) is caught only by the new invariant, and nine more copies each assert that a grant, a release or the mark walk never ends while the engine scans, fills or frees, or that the engine is never answered during a command, and each fails, which shows the overlap.  The models leave out the bus turns, the window ahead of the walk, the sequencer's three open operations a bank, the two sides in different banks at once, the 8-cycle wait and every cycle bound of the interface, which rest on the bench run ``scan_command``.
+
+In release 1.2 the map bank also drains its entries by age (section Holds). Each entry notes that a command read has passed it over once or twice, a twice-passed entry drains before the next read, and a drain while a command waits leaves the wait counter running. The map pipeline model follows this and adds two bounds. An entry waits for at most 2 background accesses served to others, and a command reads within ``WAIT_LIMIT`` + 3 cycles (5), counting the read. Runs with each figure lowered by one fail, so both are exact (run record Map pipeline model: drain by age). The design's count of two reads plus a drain of each other entry gives the bank proof's 4 at three entries. At the model's two entries another entry drains ahead only while the buffer is full, and the full hold then frees the port, so the model's figure is 2. For the same reason the model misses one fault, a drained entry kept valid by a newer word that keeps its marks. A one-off run at three entries catches it. The bank's proof does not decide it: on that copy every property that was decided held, and ``entry_bound`` was still open after 600 s, which fails the check by its time-out but shows no trace (run record Map bank buffer: model checker proof). Copies that drain lowest first, let a read pass a due entry, or reset the counter on every drain are caught, which makes 26 copies, all caught. With 4 threads the map pipeline model reaches 9,369,830 states in 89 s, the protocol model 5,354,992 states in 133 s, and ``make eco-model`` with its 26 mutants takes 6 min 17 s.
 
 Release protocol model
 ~~~~~~~~~~~~~~~~~~~~~~

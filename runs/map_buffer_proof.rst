@@ -5,9 +5,11 @@ Each map bank's pending-update buffer has three entries, and the bank raises its
 the staged write fill them. ``make check-map-buffer`` proves the buffer's control properties on one
 ``dcu_map_bank`` alone with SymbiYosys, and prints one PASS or MISS line a property. Release 1.2 adds the
 tasks ``entry_bound`` and ``quiet_bound`` as a test change in ``eco/formal.patch``, so they run on the
-patched copy of the sources (``make eco-owncheck``), while release 1.1's check keeps its six tasks. The map
-bank's RTL is the same in both releases. A proof passes only
-on the job's own PASS, so an error, a time-out, an undecided proof or an unreached cover fails it.
+patched copy of the sources (``make eco-owncheck``), while release 1.1's check keeps its six tasks.
+``entry_bound`` failed on the map bank that both releases shipped at first (section Entry wait), and the
+release 1.2 patch now changes the bank's drain order (section Fix), with three more tasks that the proof of
+the fixed bank needs. A proof passes only on the job's own PASS, so an error, a time-out, an undecided proof
+or an unreached cover fails it.
 
 Harness
 -------
@@ -175,11 +177,85 @@ both covers passed, so only the new properties see that drain.
 Fix
 ~~~
 
-The bank's RTL is not changed here, and ``entry_bound`` stays in the check as a miss. A fix needs a
-drain order by age, or one that rotates, and a slot of its own for a drain that has waited. Giving every
-drain priority over a command read would break ``command_bound``, because with lookups on every cycle the
-port gives background work one slot in 66 cycles, and a command must get the first one to read within 68.
-The counterexample above and the two periodic patterns are the inputs for a bench test of the fix.
+The release 1.2 patch gives each entry two flags. A command read marks every valid entry as passed over,
+and an entry that is passed over again becomes due. A due entry drains before the next command read,
+drains go to due entries first, then passed ones, then any valid one, and a drain clears both flags, also
+when a newer word keeps the entry valid. A drain while a command waits no longer starts the background wait
+count again. Each command writes at most one entry, so the flags order the entries by age. Giving every
+drain priority over a command read would have been simpler, but a command could then read only while one
+entry waits, and the third entry would never be written.
+
+Against the derivation above, the fixed bank lets two command reads pass an entry, the second of which
+arrived after the entry was written, so the limit of ``entry_bound`` is four: the two older entries and two
+command reads. A limit of three fails (one-off run, trace of 33 steps), so four is the exact figure. The counter change keeps a waiting command
+within 68 cycles, since the drain of a due entry would otherwise start the count of 64 cycles again.
+
+``command_bound`` was no longer decided: PDR ran 25 minutes on it, and a bounded search of 175 steps found
+no trace. Two lemmas, each proved as a task of its own, close it as assumptions of that task alone, where
+the report checks that they stand:
+
+- ``wait_counted``: while a command waits, the background wait counter counts every cycle or stands at its
+  limit, so it is never behind the command's own wait (3 s).
+- ``flags_held``: only a valid entry is passed over, only a passed entry is due, and at most one entry is
+  due (70 s).
+
+With them ``command_bound`` is proved in 29 s. The cover ``due_entry_first`` reaches a drain of a due entry
+while a command with room waits, which shows that the new rule acts.
+
+Run on 22 December on cores 0 and 1 (``make check-map-buffer`` on the patched copy, two tasks at a time):
+
+======================== ========================================================= ================== ======
+task                     property                                                  result             time
+======================== ========================================================= ================== ======
+``background_bound``     background work is refused the port at most 68 cycles in  proved             71 s
+                         a row
+``command_bound``        a waiting command reads its row within 68 cycles          proved             29 s
+``wait_counted``         the wait counter keeps up with a waiting command          proved             3 s
+``flags_held``           the flags belong to valid entries, at most one due        proved             70 s
+``no_overflow``          a staged write finds its row's entry or a free entry      proved             37 s
+``unique_rows``          no two valid entries hold the same row                    proved             8 s
+``entry_bound``          at most four other background accesses are served while  proved             75 s
+                         an entry waits
+``quiet_bound``          with no command in the bank, at most two other entries    proved             2 s
+                         drain while an entry waits
+``last_entry_written``   entry 2 is written                                        reached at step 21 2 s
+``command_read_refused`` a command waits, the port is free and there is no room    reached at step 23 1 s
+``due_entry_first``      a due entry drains while a command with room waits        reached at step 23 2 s
+======================== ========================================================= ================== ======
+
+The whole check took 166 s on cores 8 to 11 with three tasks at a time, and ``background_bound`` alone
+163 s there, beside other runs. The patched check therefore runs with a task time-out of 600 s and a job
+time-out of 900 s.
+
+An entry therefore drains within 5 x 66 = 330 cycles of being written, the limit of the bench's monitor
+(run record Bench run map_drain). A command's read still comes within 68 cycles, so the interface's
+bounds, which rest on that figure, stand.
+
+Bad inputs of the fixed bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these patches, applied to the patched copy after ``eco/rtl.patch``, undoes one part of the fix or
+of the drain, and the check fails on it (one-off runs, two tasks at a time):
+
+=========================================== ============================================= ==============================
+patch                                       change                                        tasks that fail
+=========================================== ============================================= ==============================
+``map_buffer_read_before_due.patch``        a waiting command reads ahead of a due entry  ``flags_held``, ``entry_bound``, ``due_entry_first``
+``map_buffer_drain_resets_wait.patch``      every drain starts the wait count again       ``wait_counted``
+``map_buffer_marks_kept.patch``             a drain that a newer word follows keeps the   none decided, see below
+                                            entry's flags
+``map_buffer_drain_keeps.patch``            a drained entry stays valid unless the buffer ``flags_held``, ``entry_bound``, ``quiet_bound``
+                                            is full
+=========================================== ============================================= ==============================
+
+With ``map_buffer_drain_resets_wait.patch`` the task ``command_bound`` still passes, because it assumes
+``wait_counted``, which fails. The check as a whole fails, as it must.
+
+``map_buffer_marks_kept.patch`` is not caught by a trace. Every property that was decided on it held, and
+``entry_bound`` was still undecided when its time-out of 600 s ended the task, so the check fails by the
+time-out alone. The change costs the kept entry one more drain, which ``command_bound`` allows. The map
+pipeline model catches it only in a one-off run at three entries (run record Map pipeline model: drain by
+age), so this fault is caught by no committed check, and we list it as a weakness.
 
 Hold one entry below full
 -------------------------
@@ -222,7 +298,5 @@ Not proved
   a port cycle for a drain before the command's word arrives, so no property here depends on the room
   test, and only ``command_read_refused`` shows that it acts.
 - The check and its bad input joined ``make signoff`` and the sign-off's faults after the first runs, and
-  both passed in the release run of release 1.1 (run record Release 1.1). With ``entry_bound`` the check
-  fails on the design itself, so ``make signoff`` fails on it, and the fault ``map_buffer_hold_early``,
-  whose clean copy must pass, fails too, until the bank is changed. ``map_buffer_drain_keeps`` is not yet
-  a sign-off fault.
+  both passed in the release run of release 1.1 (run record Release 1.1). The bad inputs of the fixed bank
+  were run by hand and are not sign-off faults.

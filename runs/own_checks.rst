@@ -107,11 +107,14 @@ the release run of release 1.2 (``PASS faults 2 of 2 items passed, 148 s``):
 - ``eco_no_change`` (``tests/cases/eco_no_change.sh``) drops the RTL patch, so the frozen and patched
   netlists are equal, and ``make eco-changed`` fails with ``the netlists must differ``.
 
-The map buffer proof of release 1.2 (``eco/formal.patch``) has its bad input in
-``tests/cases/map_buffer_drain_keeps.patch``, which frees a drained entry only while the buffer is full. On a
-patched copy the proof failed ``quiet_bound`` and ``entry_bound`` in 2 and 3 s and passed its other tasks.
-It is not a sign-off fault, since the proof fails its ``entry_bound`` task on the clean copy too (run
-record Map bank buffer: model checker proof). The ECO's floorplan check is read by its summary line, which
+The map buffer proof of release 1.2 (``eco/formal.patch``) has its bad inputs in ``tests/cases``, each
+applied to the patched copy after ``eco/rtl.patch``: ``map_buffer_drain_keeps.patch`` (a drained entry is
+freed only while the buffer is full), ``map_buffer_read_before_due.patch``,
+``map_buffer_drain_resets_wait.patch`` and ``map_buffer_marks_kept.patch``, which each undo a part of the
+drain fix. The first three fail with traces, and the last fails only by its time-out (run record Map bank
+buffer: model checker proof, section Bad inputs of the fixed bank). They were run by hand on 22 December
+and are not sign-off faults, since a fault's copy would need the patched sources that make builds first.
+The ECO's floorplan check is read by its summary line, which
 a copy of the check's report with one miss fails.
 
 Port check

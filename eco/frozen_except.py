@@ -15,7 +15,8 @@ for line in open(record_path):
     elif section in ("cells removed", "registers added") and line.startswith("  "):
         removed.append(line.split()[0])
 text = open(config_path).read()
-names = ", ".join(f'"{name}"' for name in removed)
+# Literal strings keep the backslashes of the layout's escaped brackets
+names = ", ".join(f"'{name}'" for name in removed)
 text, count = re.subn(r"^except = \[.*\]$", f"except = [{names}]", text, flags=re.M)
 if count != 1:
     sys.exit(f"{config_path} has {count} except lines, not one")

@@ -172,7 +172,8 @@ proc dcu_register {name master reference output} {
     if {$base eq "NULL"} { utl::error FLW 66 "no register $reference in the layout" }
     set lib_master [[ord::get_db] findMaster $master]
     if {$lib_master eq "NULL"} { utl::error FLW 67 "no master $master" }
-    set inst [odb::dbInst_create $::block $lib_master $name]
+    # The layout's names hold the synthesis netlist's brackets escaped, and the new register's name follows.
+    set inst [odb::dbInst_create $::block $lib_master [string map {[ \\[ ] \\]} $name]]
     foreach pin {CLK SE} { [$inst findITerm $pin] connect [[$base findITerm $pin] getNet] }
 
     set chain [[$base findITerm QN] getNet]
@@ -189,7 +190,7 @@ proc dcu_register {name master reference output} {
     set next [lindex $next 0]
     $next disconnect
     $next connect $output
-    lappend ::new_registers $name
+    lappend ::new_registers [$inst getName]
 }
 
 set new_registers {}

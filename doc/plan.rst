@@ -170,7 +170,7 @@ Holds
 A controller sends the arbiter a registered ``hold``, and the arbiter issues no lookup to that bank in the next cycle.
 
 - Drain. A tag bank counts as taken its entries, the staged write, the lookups and sweep steps between issue and compare, and one more lookup while its hold is down. It raises its hold when that count reaches its five entries, so an update always finds its row's entry or a free one. A map bank raises its hold while its entries and the staged write fill its three entries, which frees a port cycle for a drain. An operation reads its row only while an entry is free, counting the staged write, so when the buffer is full that port cycle drains an entry first. The count takes the staged write even when it will replace its row's entry, so the hold can rise one cycle early, which costs a few lookup slots and is safe.
-- Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic. A map bank drains its oldest entry first, and an entry that two operation reads have passed over drains before the next operation read. Each operation writes at most one entry, so the entry passed over most often is the oldest, and two flags an entry (passed over once, and twice) give the order. A drain while an operation waits leaves the wait count running, so the operation's read still comes within the bound. The model-checker proof of one map bank finds at most 65 refused cycles in a row, an operation that reads its row within 68 cycles, and at most four other background accesses served while an entry waits, the two older entries and two operation reads (run record Map bank buffer: model checker proof). An entry therefore drains within 5 x 66 = 330 cycles of being written. A drain ahead of every operation read would give a bound of two, but then an operation could read only while one entry waits, and the third entry would never be written, as release 1.0's fourth was not (section Map pipeline model).
+- Background work. Work that has waited 64 cycles for an SRAM cycle raises the hold for one slot. Lookups already issued to the bank still pass, so a background SRAM access waits at most 68 cycles, however heavy the lookup traffic. A map bank drains its oldest entry first, and an entry that two operation reads have passed over drains before the next operation read. Each operation writes at most one entry, so the entry passed over most often is the oldest, and two flags an entry (passed over once, and twice) give the order. A drain while an operation waits leaves the wait count running, so the hold rises for a second slot and the operation reads in it, within the bound. The model-checker proof of one map bank finds at most 65 refused cycles in a row, an operation that reads its row within 68 cycles, and at most four other background accesses served while an entry waits, the two older entries and two operation reads (run record Map bank buffer: model checker proof). An entry therefore drains within 5 x 66 = 330 cycles of being written. That figure is derived from the two proved counts, and a direct proof in cycles was not decided. A drain ahead of every operation read would give a bound of two, but then an operation could read only while one entry waits, and the third entry would never be written, as release 1.0's fourth was not (section Map pipeline model).
 - Release 1.2 as first built drained the lowest valid entry first, and a waiting operation's read took a free port cycle before any drain, so an entry could wait without bound while operations kept arriving and a lower entry kept refilling (a monitor saw 16,962 cycles in a directed bench run). Forwarding gave every lookup and operation the waiting word, so no result was wrong, but the entry held a place in the buffer. The drain order above is the fix, and it joins the release 1.2 patch.
 
 Map command bus
@@ -675,7 +675,7 @@ With ``RANGE`` 1 (commands of one page) it reaches 5,354,992 states and fires 20
 Map pipeline model
 ~~~~~~~~~~~~~~~~~~
 
-The model follows ``dcu_map_bank`` cycle by cycle: the issue register, the SRAM read at k+2, the check with forwarding at k+3, the tag transport and tag SRAM stages up to the compare at k+4, the one-command slot, the command's own read and check through the same forwarding, the staged write, buffer entries that hold whole words and are replaced by a newer update of their row, the drain by one write with the entry freed at its write edge, and the registered hold with the background wait counter. The port priority is the bank's: a lookup in the issue register, then a command read when there is room, then a drain. At every edge a lookup may be issued unless the hold is up, and a command may arrive whenever the slot is empty, which is more general than the sequencer and the zero engine.
+The model follows ``dcu_map_bank`` cycle by cycle: the issue register, the SRAM read at k+2, the check with forwarding at k+3, the tag transport and tag SRAM stages up to the compare at k+4, the one-command slot, the command's own read and check through the same forwarding, the staged write, buffer entries that hold whole words and are replaced by a newer update of their row, the drain by one write with the entry freed at its write edge, and the registered hold with the background wait counter. The port priority is the bank's: a lookup in the issue register, then the drain of an entry that two command reads have passed over, then a command read when there is room, then a drain (release 1.2's order, in ``make eco-model``). At every edge a lookup may be issued unless the hold is up, and a command may arrive whenever the slot is empty, which is more general than the sequencer and the zero engine.
 
 It checks these properties:
 
@@ -701,7 +701,7 @@ The models' writer had to decide these points, which the plan left open:
 - A release that marks nothing still runs every step.
 - A map update counts as issued when its word can be forwarded, and the bank answers then. The sequencer's next step waits for that answer.
 - An operation reads its row through the same SRAM slot and forwarding as a lookup, queues a word only when a page changes, and starts only when an entry is free. READ queues nothing.
-- The hold is registered. It rises when the entries and the staged write fill the buffer, or for one slot when background work has waited its limit and was not served in the last cycle.
+- The hold is registered. It rises when the entries and the staged write fill the buffer, or for one slot when background work has waited its limit and was not served in the last cycle. In release 1.2 a drain while a command waits does not end that wait, so the hold rises for a second slot, and the command reads in it.
 
 Counterexamples and tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -235,3 +235,58 @@ Release 1.2 lets a command run beside the zero engine's work and keeps the engin
      - low
      - The plan counts the stages and states the figure as about 500. No test runs lookups during the engine's work, which the release notes list.
      - not checked
+
+Release 1.2, map bank drain order
+---------------------------------
+
+The release 1.2 patch also changes each map bank's drain order, so that a buffer entry waits a bounded time (design plan, section Holds). A second reviewer, who had no part in the change, read only the requirements, the plan and the map bank's part of the RTL patch, with the release 1.1 file that it applies to. The reviewer worked the cases below with a model-checker harness and a random testbench of the reviewer's own, both on one bank with a data path of its own, and found no fault in function. Neither was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - An entry written while two older entries wait, with commands arriving and lookups on every cycle that the hold allows.
+     - none
+     - Works. Each class of entry (due, passed, neither) holds one entry at most, so the drain is oldest first, and at most four other accesses are served before the entry drains. Four is reached: two older drains and two command reads.
+     - ``entry_bound`` of the map buffer proof
+   * - D2
+     - A command that waits while a due entry is pending, with lookups on every cycle that the hold allows.
+     - none
+     - Works. The count last cleared by the previous read stands at 2 or more when the wait starts. The hold rises at the limit, the due entry drains without clearing the count, the hold rises again and the read follows, 65 cycles into the wait against the plan's 68.
+     - ``command_bound``, ``due_entry_first``
+   * - D3
+     - A drain and a write of the same entry in one cycle.
+     - none
+     - Works. The SRAM takes the old word, the entry keeps the new one as the newest, and both marks clear.
+     - ``tests/cases/map_buffer_marks_kept.patch`` shows the marks' part undecided by the proof (run record Map bank buffer: model checker proof)
+   * - D4
+     - The buffer full, with a due entry and a waiting command.
+     - none
+     - Works. The room test keeps three entries and a staged write apart, and the due entry drains before the read.
+     - ``no_overflow``, ``command_read_refused``
+   * - D5
+     - Is the third entry still written?
+     - none
+     - Works. A read is allowed with two entries valid and none due, and its command writes the third.
+     - ``last_entry_written``
+   * - D6
+     - INIT_ALL after reset, and a core reset in mid-command with entries and marks set.
+     - none
+     - Works. Reset clears the entries, both marks, the command state, the hold and the count, and the registers without reset are read only behind those that have it.
+     - the proofs, which take resets at any cycle; ``+test=core_reset``
+   * - D7
+     - Forwarding against the new drain select.
+     - none
+     - Works. The pick is one-hot and the marks stand only on valid entries, and a row has one entry at most, so the order changes no forwarded word.
+     - ``flags_held``; the bench and the map pipeline model
+   * - D8
+     - The plan still gave the model's port order as before the change, said that the hold rises for one slot where it now rises for a second while a command waits, and did not say that the entry's 330 cycles are derived, not proved.
+     - low
+     - The plan now gives the bank's new order in the model section, the hold's second slot, and the 330 cycles as derived from the two proved counts.
+     - text; the map pipeline model follows the new order (``make eco-model``)

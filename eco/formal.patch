@@ -1,5 +1,5 @@
 diff --git a/tb/formal/dcu_map_bank_properties.sv b/tb/formal/dcu_map_bank_properties.sv
-index 3b389df..3d366be 100644
+index 3b389df..189561b 100644
 --- a/tb/formal/dcu_map_bank_properties.sv
 +++ b/tb/formal/dcu_map_bank_properties.sv
 @@ -9,6 +9,9 @@ module dcu_map_bank_properties #(
@@ -109,12 +109,13 @@ index 3b389df..3d366be 100644
    // BUFFER ROWS
    always_comb begin
      duplicate_row = 1'b0;
-@@ -87,8 +154,14 @@ module dcu_map_bank_properties #(
+@@ -87,8 +154,15 @@ module dcu_map_bank_properties #(
        unique_rows: assert (!duplicate_row);
        background_bound: assert (!waiting || background_wait < 7'(WAIT_LIMIT));
        command_bound: assert (!command_waiting || command_wait < 7'(WAIT_LIMIT));
 +      flags_held: assert (!rst_n || ((entry_due & ~entry_passed) == '0 && (entry_passed & ~entry_valid) == '0
 +                                     && (entry_due & (entry_due - 3'd1)) == '0));
++      entry_pending: assert (!rst_n || entry_valid == '0 || background_pending);
 +      wait_counted: assert (!rst_n || !command_waiting || starved || 7'(starve_count) >= command_wait);
 +      entry_bound: assert (!rst_n || overtaken_late == '0);
 +      quiet_bound: assert (!rst_n || quiet_late == '0);
@@ -125,15 +126,16 @@ index 3b389df..3d366be 100644
    end
  
 diff --git a/tb/formal/map_buffer.sby b/tb/formal/map_buffer.sby
-index 22fbb71..0bb2adf 100644
+index 22fbb71..cb2355a 100644
 --- a/tb/formal/map_buffer.sby
 +++ b/tb/formal/map_buffer.sby
-@@ -1,17 +1,22 @@
+@@ -1,17 +1,23 @@
  [tasks]
  background_bound prove
  command_bound prove
 +wait_counted prove
 +flags_held prove
++entry_pending prove
  no_overflow prove
  unique_rows prove
 +entry_bound prove
@@ -152,7 +154,7 @@ index 22fbb71..0bb2adf 100644
  
  [engines]
  prove: abc pdr
-@@ -20,15 +25,24 @@ cover: smtbmc yices
+@@ -20,15 +26,25 @@ cover: smtbmc yices
  [script]
  # The entry registers run on gated clocks, so the job runs multiclock, with the clock as an input and the
  # clock gate as a latch. The SRAM's read data becomes a free input. Each task keeps the assumptions and its
@@ -168,6 +170,7 @@ index 22fbb71..0bb2adf 100644
 +command_bound: chformal -assert2assume n:*wait_counted n:*flags_held
 +wait_counted: chformal -assert -cover -remove t:$check n:*wait_counted %d
 +flags_held: chformal -assert -cover -remove t:$check n:*flags_held %d
++entry_pending: chformal -assert -cover -remove t:$check n:*entry_pending %d
  no_overflow: chformal -assert -cover -remove t:$check n:*no_overflow %d
  unique_rows: chformal -assert -cover -remove t:$check n:*unique_rows %d
 +entry_bound: chformal -assert -cover -remove t:$check n:*entry_bound %d
@@ -180,15 +183,16 @@ index 22fbb71..0bb2adf 100644
  
  [files]
 diff --git a/tb/formal/map_buffer_report.tcl b/tb/formal/map_buffer_report.tcl
-index 7258bef..a28f588 100644
+index 7258bef..b63f2cc 100644
 --- a/tb/formal/map_buffer_report.tcl
 +++ b/tb/formal/map_buffer_report.tcl
-@@ -11,8 +11,20 @@ set claims {
+@@ -11,8 +11,21 @@ set claims {
      unique_rows          "no two valid entries hold the same row"
      background_bound     "background work is refused the SRAM port at most 68 cycles in a row"
      command_bound        "a waiting command reads its row within 68 cycles"
 +    wait_counted         "while a command waits, the background wait counter counts every cycle or is at its limit"
 +    flags_held           "only a valid entry is passed over, only a passed entry is due, and at most one entry is due"
++    entry_pending        "a valid entry keeps background work pending, so that the hold's wait counts for it"
 +    entry_bound          "at most four other background accesses are served while an entry waits"
 +    quiet_bound          "with no command in the bank, at most two other entries drain while an entry waits"
      last_entry_written   "the last entry of the buffer is written"
@@ -204,7 +208,7 @@ index 7258bef..a28f588 100644
  }
  
  # TASKS OF THE JOB
-@@ -47,8 +59,8 @@ foreach {name mode} $tasks {
+@@ -47,8 +60,8 @@ foreach {name mode} $tasks {
      regexp {DONE \((\w+), rc=(\d+)\)} $text -> status
      # Time from the engine's start to the end, since a task's own clock also counts its wait for a job slot
      set seconds "?"
@@ -215,7 +219,7 @@ index 7258bef..a28f588 100644
          set start [expr {[scan $h %d] * 3600 + [scan $m %d] * 60 + [scan $sec %d]}]
          set end [expr {[scan $h2 %d] * 3600 + [scan $m2 %d] * 60 + [scan $sec2 %d]}]
          set seconds [expr {($end - $start + 86400) % 86400}]
-@@ -57,17 +69,30 @@ foreach {name mode} $tasks {
+@@ -57,17 +70,30 @@ foreach {name mode} $tasks {
  
      # A label that matches nothing would leave the task with no property, which passes trivially.
      set model "${prefix}_$name/model/design.il"

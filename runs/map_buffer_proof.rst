@@ -7,8 +7,8 @@ the staged write fill them. ``make check-map-buffer`` proves the buffer's contro
 tasks ``entry_bound`` and ``quiet_bound`` as a test change in ``eco/formal.patch``, so they run on the
 patched copy of the sources (``make eco-owncheck``), while release 1.1's check keeps its six tasks.
 ``entry_bound`` failed on the map bank that both releases shipped at first (section Entry wait), and the
-release 1.2 patch now changes the bank's drain order (section Fix), with three more tasks that the proof of
-the fixed bank needs. A proof passes only on the job's own PASS, so an error, a time-out, an undecided proof
+release 1.2 patch now changes the bank's drain order (section Fix), with four more tasks and a cover for the
+fixed bank. A proof passes only on the job's own PASS, so an error, a time-out, an undecided proof
 or an unreached cover fails it.
 
 Harness
@@ -199,7 +199,10 @@ the report checks that they stand:
 - ``flags_held``: only a valid entry is passed over, only a passed entry is due, and at most one entry is
   due (70 s).
 
-With them ``command_bound`` is proved in 29 s. The cover ``due_entry_first`` reaches a drain of a due entry
+With them ``command_bound`` is proved in 29 s. A third task, ``entry_pending``, proves that a valid entry
+keeps the bank's background work pending, the step by which the hold's wait of 64 cycles counts for a
+waiting entry. It was added for the sign-off's mutant 98, which drops that term and which every other task
+passed (run record Mutants at five draws). The cover ``due_entry_first`` reaches a drain of a due entry
 while a command with room waits, which shows that the new rule acts.
 
 Run on 22 December on cores 0 and 1 (``make check-map-buffer`` on the patched copy, two tasks at a time):
@@ -221,7 +224,10 @@ task                     property                                               
 ``last_entry_written``   entry 2 is written                                        reached at step 21 2 s
 ``command_read_refused`` a command waits, the port is free and there is no room    reached at step 23 1 s
 ``due_entry_first``      a due entry drains while a command with room waits        reached at step 23 2 s
+``entry_pending``        a valid entry keeps background work pending               proved             0 s
 ======================== ========================================================= ================== ======
+
+``entry_pending`` joined the check after this run. The whole check with it took 109 s on cores 12 to 14.
 
 The whole check took 166 s on cores 8 to 11 with three tasks at a time, and ``background_bound`` alone
 163 s there, beside other runs. The patched check therefore runs with a task time-out of 600 s and a job
@@ -246,6 +252,7 @@ patch                                       change                              
                                             entry's flags
 ``map_buffer_drain_keeps.patch``            a drained entry stays valid unless the buffer ``flags_held``, ``entry_bound``, ``quiet_bound``
                                             is full
+``map_buffer_entry_not_pending.patch``      waiting entries are not background work       ``entry_pending``
 =========================================== ============================================= ==============================
 
 With ``map_buffer_drain_resets_wait.patch`` the task ``command_bound`` still passes, because it assumes

@@ -233,6 +233,50 @@ not kill, since it differs from the hand inversion:
     It was found by rebuilding the sign-off's mutated model with two probes in a copy of the bench, in all
     12 runs with and without the mutant.
 
+Release 1.2 with the drain by age
+---------------------------------
+
+The release 1.2 patch now also changes the map bank's drain order, with the flags ``entry_passed`` and
+``entry_due``. We ran the five draws again on the patched copy of commit 233a3b7 (``make eco-source``),
+each on three cores, with the default draw also running the bench and coverage::
+
+   signoff run signoff/dcu_eco.toml --only bench,coverage,mutants -j 3 --out build/signoff/mut-default
+   signoff run signoff/dcu_eco.toml --only mutants --seed N -j 3 --out build/signoff/mut-sN
+
+The RTL and bench patches did not change after that commit. Every draw passes both bars:
+
+======= ================= ================= ========================================== ========
+draw    all               control           survivors and their reasons                time
+======= ================= ================= ========================================== ========
+default 29 of 30          19 of 20          11 (1), 98 (3)                             775 s
+2       30 of 30          20 of 20          none                                       506 s
+3       29 of 30          19 of 20          2 (5), 106 (6)                             478 s
+4       28 of 30          20 of 20          12 (7), 18 (8)                             678 s
+5       28 of 30          18 of 20          7 (10), 12 (7), 104 (12), 110 (11)         598 s
+======= ================= ================= ========================================== ========
+
+Every survivor is one of the release 1.2 table above, at the same place and with the same change.
+Survivors 106 of seed 3 and 18 of seed 4 are the earlier 107 and 17. The twelve bench runs pass in 46 s,
+and coverage is 99.1% of lines (1,149 of 1,160) and 98.3% of branches (393 of 400). Three drawn mutants
+changed the new drain logic, and the ``zeroing`` run caught all three: the command and initialisation terms
+of ``starve_reset`` inverted (default 23 and seed 2 1) and ``|entry_passed`` inverted in ``drain_pick``
+(seed 4 0). No draw reached the flag registers or ``drain_due``.
+
+Survivor 98 removes pending entries from the bank's background work, which the drain by age relies on, so
+we checked its reason again. On the fixed bank it also undoes the entry's wait bound. With no command in
+bank 0 and a lookup in every cycle, an entry drains only when the buffer fills, so it waits as long as the
+lookups last. Forwarding still gives every lookup and command the waiting word, and a waiting command still
+reads its row within 68 cycles, so reason 3 stands for the sign-off's bench. We made the same change by hand
+in every map bank of a scratch copy, not committed. The entry-wait monitor of ``make eco-bench`` fails the
+``release``, ``starve`` and ``map_drain`` runs on it (1,166, 829 and 342 cycles against its limit of 330),
+and no other run fails. The patched bank passes all 13 runs, with 262 cycles at most. The monitor reads
+registers inside the map banks, so it can't join the sign-off's bench. The map buffer proof passed on the
+hand change in all eleven tasks, since its background wait is the bank's own ``background_pending`` and
+``entry_bound`` counts accesses and not cycles. As a better test the proof now has ``entry_pending``, a
+valid entry keeps background work pending, which is proved on the patched bank and fails on
+``tests/cases/map_buffer_entry_not_pending.patch``, the same change in every bank (run record Map bank
+buffer: model checker proof).
+
 Not checked
 -----------
 
@@ -242,3 +286,7 @@ Not checked
   default draw's figures come from the bench without it too. The release run's default draw ran with it.
 - The proof behind reason 4 and the enumeration of the count's values behind reason 5 were run outside the
   project, and reasons 1 to 3 and 6 to 11 rest on reading the RTL.
+- Seed 3's first run with the drain by age was ended from outside after 388 s, and its figures come from its
+  second run.
+- No mutant was drawn in ``entry_passed``, ``entry_due`` or ``drain_due``. A mutant there that only reorders
+  drains would change entry waits alone, which the sign-off's bench can't see.

@@ -110,12 +110,12 @@ the release run of release 1.2 (``PASS faults 2 of 2 items passed, 148 s``):
 The map buffer proof of release 1.2 (``eco/formal.patch``) has its bad inputs in ``tests/cases``, each
 applied to the patched copy after ``eco/rtl.patch``: ``map_buffer_drain_keeps.patch`` (a drained entry is
 freed only while the buffer is full), ``map_buffer_read_before_due.patch``,
-``map_buffer_drain_resets_wait.patch`` and ``map_buffer_marks_kept.patch``, which each undo a part of the
-drain fix. The first three fail with traces, and the last fails only by its time-out (run record Map bank
-buffer: model checker proof, section Bad inputs of the fixed bank). They were run by hand on 22 December
-and are not sign-off faults, since a fault's copy would need the patched sources that make builds first.
-The ECO's floorplan check is read by its summary line, which
-a copy of the check's report with one miss fails.
+``map_buffer_drain_resets_wait.patch``, ``map_buffer_entry_not_pending.patch`` and
+``map_buffer_marks_kept.patch``, which each undo a part of the drain fix. All but the last fail with
+traces, and the last fails only by its time-out (run record Map bank buffer: model checker proof, section
+Bad inputs of the fixed bank). They were run by hand on 22 December and are not sign-off faults, since a
+fault's copy would need the patched sources that make builds first. The ECO's floorplan check is read by
+its summary line, which a copy of the check's report with one miss fails.
 
 Port check
 ----------

@@ -635,7 +635,7 @@ Measured figures
 
 The testbench's run named ``workload`` prints ``FIGURE lookups_per_cycle`` (at least 3.99). Each run that measures latency prints ``FIGURE lookup_latency_cycles``, the largest uncontended latency that it saw over all banks, and the specification's limit holds the largest over the runs to 7. Our own scripts measure utilization, insertion delay and its window, skew, the port checks against the neighbours, the Vt mix, the scan chains and the latency to each bank.
 
-In release 1.2 the run named ``scan_command`` prints ``FIGURE cmd_cycles_during_scan``, the longest one-page command that it gave during the zero engine's work, which the ECO's sign-off holds to the interface's 418 cycles. The ECO's sign-off also holds ``cells_added`` to the ECO's budget of 400 cells, and every own check runs on the ECO layout as on run 15.
+In release 1.2 the run named ``scan_command`` prints ``FIGURE cmd_cycles_during_scan``, the longest one-page command that it gave during the zero engine's work, which the ECO's sign-off holds to the interface's 418 cycles. The ECO's sign-off also holds ``cells_added`` to the ECO's budget of 1,200 cells, and every own check runs on the ECO layout as on run 15. ``make eco-bench`` adds the run ``map_drain`` and a monitor of every map buffer entry's wait, which prints ``FIGURE map_entry_wait_max`` in every run and fails a wait over 330 cycles.
 
 Model checking
 --------------

@@ -19,25 +19,38 @@ Changes from release 1.1
   walk takes next. A command given during the zero engine's work now ends within the interface's bounds
   (interface, section Commands against zero fill and each other), against up to 14,712 cycles in release
   1.1's bench run (run record Bench run scan_command on the frozen and the patched RTL).
-- The ECO copies the fan-in cones of the 85 changed registers of ``dcu_release_seq`` and ``dcu_zero_engine``
-  into the routed database, with each register keeping its name, keeps every net of the layout that already
-  computes a node, sweeps the gates that drive nothing afterwards, places the new cells with the others
-  locked and routes only the touched nets again. It adds 317 cells and removes 208, against a budget of 400
-  added cells, and adds no flop, so the scan chains and the clock tree are unchanged.
+- A map bank drains its pending updates oldest first, and an entry that two operation reads have passed
+  over drains before the next read, so every entry drains within a bounded number of other accesses. In
+  release 1.1, and in release 1.2 as first built, the lowest entry drained first and a waiting read went
+  before any drain, so an entry could wait without bound (16,962 cycles in a directed bench run). No result
+  was wrong, since every read forwards the waiting word. The weakness was found by reading the RTL, the map
+  buffer proof's new property ``entry_bound`` failed on that bank, its trace became the bench run
+  ``map_drain``, and the fix joined the release 1.2 patch. The property is now proved at four other
+  accesses, and the bound of 68 cycles on an operation's read still holds (run record Map bank buffer:
+  model checker proof).
+- The ECO finds the changed registers and SRAM pins with the equivalence checker, drives the layout's inner
+  select nets anew where that serves, copies the rest of the changed logic's cones, adds the 48 new flops
+  to the scan chain and clock leaf of a register of their own bank, and proves the patch equal to the
+  patched netlist before the layout is touched. It adds 929 cells and 48 flops and removes 426 cells,
+  against a budget of 1,200 added cells (run record Release 1.2 ECO).
 - The bench has a run ``scan_command``, which gives commands at the first, a middle and the last map word of
   a scan, during a fill and at a FREE mark, and checks each against its bound. It fails on release 1.1's
-  RTL. The ``core_reset`` run also checks every lookup in the first cycles of ready after a core reset
+  RTL. The run ``map_drain`` keeps one map bank busy with lookups while commands pass through it, and a
+  monitor inside the unit fails any map buffer entry that waits over 330 cycles. Both run in ``make
+  eco-bench``, with the monitor in every run. The sign-off's bench runs ``scan_command`` but not
+  ``map_drain`` or the monitor, since it has room for 12 runs and looks at the ports only. The ``core_reset`` run also checks every lookup in the first cycles of ready after a core reset
   (a mutant survivor's test). The ``counts`` test moved into the ``release`` run, so the bench stays at 12
   runs.
 - The release protocol model checks that no ZEROING page falls behind the zero engine's scan, which its
   liveness property alone had missed, and model mutants show that commands and the engine's work overlap.
+  The map pipeline model follows the new drain order and bounds an entry's wait and an operation's read.
 - The timing views and our own scripts read exactly the flow's libraries at each corner. Release 1.1's
   committed Liberty views and LEF did not change, since the second file that the old pattern matched is the
   same file under another name. The two constraint views changed in one comment line (run record FF cell libraries of the views and own scripts).
 - The ECO's own sign-off configuration, ``signoff/dcu_eco.toml``, includes the same limits, starts its
   ``[frozen]`` table from run 15's final routed database and keeps the ports, pins, pin order, outline,
-  placement and clock tree. Its only exceptions are the 208 removed cells. Its goals are the command bound
-  and the cell budget. The hand-off views of the ECO layout are committed in ``eco/views`` and checked
+  placement and clock tree. Its only exceptions are the 426 removed cells and the 48 added flops, each by
+  name. Its goals are the command bound and the cell budget. The hand-off views of the ECO layout are committed in ``eco/views`` and checked
   against each build.
 
 Contents
@@ -62,61 +75,61 @@ Figures
 =================================== ================================ ======================= =======================
 item                                specification                    release 1.1 (run 15)    release 1.2 (ECO)
 =================================== ================================ ======================= =======================
-setup, ``func`` at SS               no negative slack, 35 ps margin  +50.9 ps                +51.3 ps
-setup, ``shift`` at SS              no negative slack                +110.7 ps               +116.7 ps
+setup, ``func`` at SS               no negative slack, 35 ps margin  +50.9 ps                +53.6 ps
+setup, ``shift`` at SS              no negative slack                +110.7 ps               +97.4 ps
 hold at SS                          no negative slack, 10 ps margin  +29.0 ps                +29.0 ps
-hold at FF                          no negative slack, 10 ps margin  +7.9 ps                 +7.6 ps
-clock skew, sign-off                within 80 ps                     24.6 ps                 24.8 ps
+hold at FF                          no negative slack, 10 ps margin  +7.9 ps                 +6.3 ps
+clock skew, sign-off                within 80 ps                     24.6 ps                 24.7 ps
 static IR drop, VDD and VSS         within 3% a rail                 0.98%, 0.96%            0.98%
-power, ``workload`` run             none                             119.1 mW at SS          119.1 mW at SS
-cells after synthesis               about 50,000                     54,429                  54,745
-cells placed                        none                             62,572                  62,681
-ECO cells added, removed, resized   at most 400 added                                        317, 208, 15
-nets routed again                   only the touched nets                                    748 touched, 963 seen
+power, ``workload`` run             none                             119.1 mW at SS          119.2 mW at SS
+cells after synthesis               about 50,000                     54,429                  55,100
+cells placed                        none                             62,572                  63,075
+ECO cells added, removed, resized   at most 1,200 added                                      929 and 48 flops, 426, 47
+nets routed again                   only the touched nets                                    1,987 touched, 2,431 seen
 one-page command during zero fill   at most 101 / 418 cycles                                 90 / 387 cycles
 longest one-page command            at most 418 cycles               14,712 cycles           387 cycles
+map buffer entry wait               bounded                          unbounded               4 other accesses
 lookups a cycle                     four, without bank conflicts     4.000                   4.000
 lookup latency, every bank          at most 7 cycles                 7                       7
 DRC, LVS                            no error beyond a stock block's  0, passes               0, passes
-coverage, lines and branches        90%                              99.0%, 98.0%            99.0%, 98.2%
+coverage, lines and branches        90%                              99.0%, 98.0%            99.1%, 98.3%
 mutants, default draw               26 of 30, 14 of 20 in control    28 of 30, 19 of 20      29 of 30, 19 of 20
 =================================== ================================ ======================= =======================
 
 The one-page command figures are the bench's grant and release times during the engine's work, against the
 interface's bounds, and release 1.1's longest is its bench run's one-page release at word 0 (run record
-Bench run scan_command on release 1.1). "Seen" counts the nets whose wiring sign-off finds changed, which
-takes in the neighbours that the router moved. The SRAMs have only typical timing views and abstract
-layouts, so every path through them, the power and the drop figures are estimates.
+Bench run scan_command on release 1.1). The entry wait is the map buffer proof's count of other background
+accesses served while an entry waits, which the plan turns into 330 cycles, and the bench's monitor saw 262
+at most. "Seen" counts the nets whose wiring sign-off finds changed, which takes in the neighbours that the
+router moved. The SRAMs have only typical timing views and abstract layouts, so every path through them,
+the power and the drop figures are estimates.
 
 Known weaknesses
 ----------------
 
-- Five of sign-off's worst FF hold paths fell below their release 1.1 figures, by 0.1 to 0.8 ps, and all
-  stay positive: ``apb_wdata[3]`` to ``apb_regs.page_reg[3]`` (+7.9 to +7.6 ps), ``head3_req_tag[8]`` and
-  ``[11]`` to entry 0 of head 3's ingress queue (+8.9 to +8.1 and +8.2 ps), and ``apb_wdata[7]`` to
-  ``page_reg[7]`` and ``count_reg[7]`` (0.1 ps each). No cell of these paths changed. The router wired the
-  net behind ``apb_wdata[3]``'s input buffer again beside the ECO's nets, and the extracted clock arrivals
-  at the others moved by a few tenths of a picosecond (run record Release 1.2 ECO).
+- FF hold of four of release 1.1's worst paths fell below their release 1.1 figures, all still positive:
+  ``apb_wdata[3]`` to ``apb_regs.page_reg[3]`` (+7.9 to +7.7 ps) and ``head3_req_tag[8]`` and ``[11]`` to
+  entry 0 of head 3's ingress queue (+8.9 to +8.4 ps each). The ECO's worst FF hold path is new, at +6.3 ps,
+  from an entry of map bank 0's buffer through frozen cells to its SRAM's write data, whose select the ECO
+  drives anew (run record Release 1.2 ECO).
 - The walk's rate during a scan, 2.8 cycles a map word against the interface's 3, rests on the map bank
   answering an idle operation within 4 cycles of its grant. A bank one cycle slower would reach the bound.
 - A release can discard a write that another head made while it held the page.
 - Misses that all fall on one tag bank halve the throughput (2.008 lookups a cycle in the testbench's
   ``miss`` run).
-- Hold margins at FF are small: 7.6 ps in sign-off, and 16.8 ps on the zero-fill outputs against a
+- Hold margins at FF are small: 6.3 ps in sign-off, and 16.8 ps on the zero-fill outputs against a
   neighbour clocked at 350 ps.
 - The VSS pads of the east column of the assumed bump grid feed no strap, so the drop analysis feeds VSS
   from 20 pads and VDD from 25.
-- A map bank drains its lowest valid entry first, and a waiting operation's read takes a free port cycle
-  before any drain, so an entry can wait without bound while operations keep arriving. This weakness was
-  found by reading the RTL. Release 1.2's map buffer proof adds a property that bounds each entry's wait
-  (``entry_bound``), and it fails on the bank that both releases ship, with a trace of 22 cycles. The
-  property stays in the check as a listed miss (``signoff/pending``), so ``make eco-owncheck`` fails on it.
-  Every lookup and operation still reads the waiting word through forwarding, so no result is wrong and no
-  bench run fails. A port-level bench test cannot see the wait, and a monitor inside the unit, not kept,
-  saw an entry of map bank 3 wait 16,962 cycles during a release's map scan with one head reading that
-  bank every cycle. The fix, a drain by age with a port cycle of its own for a drain that has waited, is
-  the next work. A second property (``quiet_bound``) proves that a bank with no operation drains every
-  entry after at most two others.
+- A drained map buffer entry that a newer word keeps valid must lose its marks. A copy that keeps them
+  costs the entry one more drain, and no committed check catches it: the map buffer proof leaves it
+  undecided, and the map pipeline model catches it only at three entries, which is too large to run in its
+  time. The entry's wait of 330 cycles is derived from the proof's two counts, not proved in cycles.
+- Beside a map bank that lookups keep busy, the zero engine's scan is slower than in the first build of
+  release 1.2, since each scan read of that bank now waits for the hold's slot (about 66 cycles), where the
+  undrained entry had kept the wait count running. A release with its scan took 31,493 cycles against
+  17,572 in the bench run ``map_drain`` (run record Bench run map_drain). This is within the plan's bound
+  of 68 cycles for each background access.
 - The drop check holds the block to the whole 3%, and the share left to the parent is not enforced at
   either level.
 
@@ -128,8 +141,12 @@ Not checked
   and the review.
 - The engine's bound of 16 cycles an operation is checked at the ports only through fill start times, as a
   sum over the operations between two fills, apart from the FREE marks, which are checked one by one.
-- The reviewer's own testbench for release 1.2 was not kept, and the case in which a scan request arrives
-  in the very cycle in which a scan ends was decided by reading the zero engine's RTL only.
+- The reviewers' own testbenches and harnesses for release 1.2 were not kept, and the case in which a scan
+  request arrives in the very cycle in which a scan ends was decided by reading the zero engine's RTL only.
+- The bench run ``map_drain`` and the entry-wait monitor run in ``make eco-bench`` only, not in the
+  sign-off's bench, which looks at the ports only. The monitor keeps one bank busy from one head.
+- The ECO's logic patch is matched in part by values on drawn patterns. Only the equivalence checker's
+  proof of the patched database, and the sign-off's equivalence, make it exact.
 - The SRAMs' layouts: DRC and LVS take them as black boxes, and the DRC deck ran on a part of the die's
   windows only.
 - Our own ``shift`` mode timing times only part of the endpoints that sign-off times, because the kit's

@@ -12,7 +12,7 @@ release 1.1's RTL (run record Bench run scan_command on the frozen and the patch
 Fix
 ---
 
-The RTL change (``eco/rtl.patch``) touches only ``dcu_release_seq``:
+The RTL change (``eco/rtl.patch``) has two parts. In ``dcu_release_seq``:
 
 - The walk's end waits for the sequencer's own operations only (``seq_idle``), so the engine's operation on
   the bus no longer holds it.
@@ -24,6 +24,12 @@ took 2,365 cycles against 1,106 on an idle unit. The bench found it, and the sec
 4,096-page grant to 1,511 cycles, 2.73 a word. The review then found that the plan's derivation of that
 rate was wrong, though the rate holds (design review, section Release 1.2).
 
+In ``dcu_map_bank``, the drain order by age (design plan, section Holds), which the map buffer proof of the
+first build of release 1.2 asked for: that build's bank let an entry wait without bound (run record Map bank
+buffer: model checker proof, and run record Bench run map_drain). Each entry gets two marks, 48 flops in
+all, and the bank's port schedule, hold and SRAM address and write data selects change. The patch keeps the
+bank's command read, drain and drain select as named nets, so that the patched synthesis has them.
+
 ECO on the routed database
 --------------------------
 
@@ -31,46 +37,60 @@ ECO on the routed database
 runs in ``build/eco``:
 
 1. The patches of ``eco/`` are applied to a copy of the sources, and the copy is synthesized with the frozen
-   flow's synthesis script (54,745 cells).
-2. eqcheck compares the frozen and the patched netlists with registers paired by name. It finds 85
-   registers whose data input changed, all in the sequencer and the zero engine (``state``, ``wait_count``,
-   ``result_pages``, ``words_left``, ``walk_word``, the map command registers, ``out_valid``,
-   ``turn_zero``, the engine's ``state`` and ``zmap_valid``, and others).
-3. ``eco/cone_patch.py`` takes those registers' cones from the patched netlist. A node whose structure
-   equals a net of the frozen layout keeps that net, so 312 of the cones' nodes became new cells and the
-   rest of the logic is the layout's own.
-4. ``eco/functional_eco.tcl`` creates the new cells and nets, moves each changed register's data pin to its
-   new cone, and sweeps the 208 gates that then drive nothing. It places the new cells at the mean of their
-   neighbours and legalizes them with every other cell locked. It repairs slew, capacitance and setup with a
-   margin, and restores the 2 frozen cells that a resize had moved. Then it routes the 748 nets that it
+   flow's synthesis script (54,793 cells).
+2. The 48 registers that the patched netlist adds stand unread, with their data tied low, in a copy of the
+   frozen netlist, and eqcheck compares the two with registers paired by name. It names 781 changed
+   points: the 85 registers of the sequencer and the zero engine that the first part changes, 168 registers
+   of the map banks (the 48 new ones among them) and 528 pins of the eight map SRAMs (address, write data,
+   enable and write enable).
+3. ``eco/cone_patch.py`` simulates the layout's netlist and the patched netlist on drawn patterns, in
+   blocks with different chances of a one so that the rare states of control logic come up. For each
+   changed point it follows the layout's logic down to nets that also feed other changed points and no
+   unchanged one, and finds by trying each combination the values that those nets must take. A net of the
+   patched netlist with those values, or their complement, then drives the layout's net anew, and the mux
+   logic behind each SRAM pin stays where it is. Where that fails, the point's own pins on a register may
+   move to a new net instead, and the other points get their whole cone. A node of a new cone keeps a net
+   of the layout that has its structure, or its values on two sets of patterns.
+4. The patch is applied by laypnr to a copy of the routed database, written out as a netlist, and eqcheck
+   compares that with the patched netlist register by register. In the first round 90 points were wrong,
+   the 85 of the sequencer among them, whose cones had kept layout nets by their values alone. The second
+   round patches those whole and matches their cones by structure only, and eqcheck proves it equal: 175
+   inner nets driven anew, 110 points patched whole, 1,046 new cells and 48 registers.
+5. ``eco/functional_eco.tcl`` then applies the proved patch to the routed database. Each new register is
+   a scan flop that takes the clock net and scan enable of a register of its own map bank and joins that
+   register's scan chain right behind it. The script sweeps the gates that then drive nothing, places the
+   new cells at the mean of their neighbours with every other cell locked, repairs slew, capacitance and
+   setup with a margin, restores the 2 frozen cells that a resize had moved, routes the 1,987 nets that it
    touched and places the fill again.
-5. The flow's own finishing and GDS steps write the final database, DEF, netlist, SPEF and GDS.
+6. The flow's own finishing and GDS steps write the final database, DEF, netlist, SPEF and GDS.
 
 From the ECO's record (``reports/asap7/dcu/base/eco_functional.txt``)::
 
    before
    setup  SS  worst     43.5 ps  tns       0.0 ps
    hold   FF  worst      8.2 ps  tns       0.0 ps
-   cells added 317
-   cells resized 15
+   cells added 929
+   registers added 48
+   cells resized 47
    cells restored to their size and place after the repair moved them 2
-   cells removed 208
-   nets routed again 748
+   cells removed 426
+   nets routed again 1987
    router violations after 0
    antenna violations after 0
    after
-   setup  SS  worst     43.6 ps  tns       0.0 ps
-   hold   FF  worst      8.2 ps  tns       0.0 ps
+   setup  SS  worst     42.2 ps  tns       0.0 ps
+   hold   FF  worst      7.5 ps  tns       0.0 ps
    violations setup 0 hold 0 slew 0 capacitance 0 fanout 0
 
-The whole ECO, from the patched sources to the GDS, took about 45 s on 8 threads. Each register keeps its
-name, the ECO adds no flop, and the scan chains and clock tree are those of run 15.
+Of the 1,046 new cells of the patch, 829 remain after the sweep and the repair, beside 50 repair buffers
+and 2 hold buffers. The whole ECO, from the patched sources to
+the GDS with the two rounds of proof, took about 4 minutes on 8 threads.
 
 .. image:: pictures/eco_cells.png
    :width: 450
 
-The added cells (red) lie in the centre band's east half, where the sequencer's logic sat, and a few near
-the zero engine south of it.
+The added cells (red) lie along the map banks' control logic and in the centre band's east half, where the
+sequencer's logic sat.
 
 Getting there
 -------------

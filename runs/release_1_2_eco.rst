@@ -115,73 +115,96 @@ Three versions of the logic patch were tried before this one, each on the same r
 With the frozen cells held fixed during the repair, setup at SS was only +3 ps in the flow's timing.
 Letting the repair resize them and then restoring the few that no longer fit their place gave +43.6 ps.
 
+The drain fix changed the select of every map SRAM's address and write data. A first patch walked the
+layout's and the patched netlist's logic down together, cell by cell, and drove anew the nets where they
+parted. Synthesis had ordered the buffer's entries differently in the two netlists, so few walks went deep,
+and the patch came to 2,845 new cells. The drawn-value search for nets to drive anew took it to 2,203, the
+patched RTL's keep on its command read, drain and drain select to 1,951, pins moved one point at a time to
+1,238, and layout nets kept by their values on drawn patterns to 749. That patch left 84 registers of the
+sequencer different from the patched netlist in sign-off's equivalence, with a trace in which most
+registers are zero, though no drawn pattern showed a difference. The patch is since proved by eqcheck
+before the layout is touched, and the points that it finds wrong are patched whole with cones matched by
+structure alone. That costs about 300 more cells, in the sequencer, where the first ECO's 317 came from.
+A new register first took its name as the synthesis netlist writes it, with plain brackets, where the
+layout's names escape them, so its DEF and netlist named it differently and sign-off's extraction found
+209 nets without parasitics. The script now escapes them.
+
 Sign-off
 --------
 
-``signoff run signoff/dcu_eco.toml`` on the working tree at commit cc1959b (the RTL and layout of the
-release, with the bench before the ``core_reset`` run's new test) gave 30 passed, and failed only on the
-record, which held no figures of the ECO yet::
+``make signoff-eco THREADS=8 CPUS=0-7`` on the working tree at commit 8d2039e (the RTL, ECO and layout of
+the release) gave 31 passed and failed only on the record, which held the first build's figures, since the
+run had no ``--record``::
 
-   PASS  frozen       7 of 7 items passed, 226 s
-   PASS  equiv        6 of 6 items passed, 235 s
-   PASS  slack        42 of 42 items passed, 244 s
-   PASS  bench        16 of 16 items passed, 1016 s
+   PASS  frozen       7 of 7 items passed, 212 s
+   PASS  equiv        6 of 6 items passed, 272 s
+   PASS  slack        42 of 42 items passed, 280 s
+   PASS  parasitics   3 of 3 items passed, 271 s
    PASS  goals        6 of 6 items passed, 0 s
-   figures: ... setup_slack_ns=0.051268 hold_slack_ns=0.007589 ...
+   PASS  faults       2 of 2 items passed, 140 s
+   FAIL  record       40 of 42 items passed, 0 s
+           fail excepted_endpoints: 7634, recorded as 7442 (within 0.02)
+           fail wire_length_um: 5.6706e+05, recorded as 5.5165e+05 (within 1.1e+04)
 
-The release run below gave the same figures.
+``make eco-equiv`` passed (eqcheck exit 0), and every own check on the ECO layout passed, among them the
+scan chain trace and the shift through all 8 chains with the 48 new flops in two and four states, and the
+map buffer proof of the patched copy with all its tasks. The release run below gave the same figures.
 
-======================================== ======================== ========================
-item                                     release 1.1 (run 15)     release 1.2 (ECO)
-======================================== ======================== ========================
-setup, ``func`` at SS, sign-off          +50.9 ps                 +51.3 ps
-setup, ``shift`` at SS, sign-off         +110.7 ps                +116.7 ps
-hold at SS, sign-off                     +29.0 ps                 +29.0 ps
-hold at FF, sign-off                     +7.9 ps                  +7.6 ps
-clock skew, sign-off                     24.6 ps                  24.8 ps
-IR drop, worse rail                      0.98%                    0.98%
-power, ``workload``                      119.1 mW                 119.1 mW
-cells after synthesis                    54,429                   54,745
-cells placed                             62,572                   62,681
-cell area                                10,736 um²               10,746 um²
-cells added, removed, resized, moved                              317, 208, 15, 0
-nets routed again, by the ECO / seen                              748 / 963
-one-page grant, release during zero fill 14,109, 14,712 cycles    90, 387 cycles
-coverage, lines and branches             99.0%, 98.0%             99.0%, 98.2%
-mutants, default draw                    28 of 30, 19 of 20       29 of 30, 19 of 20
-======================================== ======================== ========================
+=========================================== ======================== ======================== ========================
+item                                        release 1.1 (run 15)     first build (E16)        release 1.2 (E17)
+=========================================== ======================== ======================== ========================
+setup, ``func`` at SS, sign-off             +50.9 ps                 +51.3 ps                 +53.6 ps
+setup, ``shift`` at SS, sign-off            +110.7 ps                +116.7 ps                +97.4 ps
+hold at SS, sign-off                        +29.0 ps                 +29.0 ps                 +29.0 ps
+hold at FF, sign-off                        +7.9 ps                  +7.6 ps                  +6.3 ps
+clock skew, sign-off                        24.6 ps                  24.8 ps                  24.7 ps
+``clk`` insertion, routed (own script)      294.0 to 335.4 ps        294.7 to 335.7 ps        294.2 to 336.4 ps
+IR drop, worse rail                         0.98%                    0.98%                    0.98%
+power, ``workload``                         119.1 mW                 119.1 mW                 119.2 mW
+cells after synthesis                       54,429                   54,745                   55,100
+cells placed                                62,572                   62,681                   63,075
+cell area                                   10,736 um²               10,746 um²               10,796 um²
+SLVT share                                  0.5%                     0.5%                     0.6%
+cells added, removed, resized, moved                                 317, 208, 15, 0          929 and 48 flops, 426, 47, 0
+nets routed again, by the ECO / seen                                 748 / 963                1,987 / 2,431
+one-page grant, release during zero fill    14,109, 14,712 cycles    90, 387 cycles           90, 387 cycles
+map buffer entry wait                       unbounded                unbounded                4 other accesses
+coverage, lines and branches                99.0%, 98.0%             99.0%, 98.2%             99.1%, 98.3%
+mutants, default draw                       28 of 30, 19 of 20       29 of 30, 19 of 20       29 of 30, 19 of 20
+=========================================== ======================== ======================== ========================
 
-Sign-off counts 963 rerouted nets against the ECO's 748, because the router also moves neighbours of the
+Sign-off counts more rerouted nets than the ECO touched, because the router also moves neighbours of the
 nets that it routes.
 
 FF hold of release 1.1's worst paths
 ------------------------------------
 
-Sign-off's ten worst FF hold paths of each layout, from the release run's two hold reports
-(``timing/func/FF/hold.rpt`` of ``dcu`` and ``dcu_eco``). Five fell below their release 1.1 figure:
+Sign-off's worst FF hold paths, from the hold reports (``timing/func/FF/hold.rpt``) of release 1.1's
+sign-off and of the working tree's sign-off of E17. Three fell below their release 1.1 figure:
 
-============================================ ========================================================== ========= =========
-startpoint                                   endpoint                                                   run 15    ECO
-============================================ ========================================================== ========= =========
-``apb_wdata[3]``                             ``apb_regs.page_reg[3]``                                   +7.9 ps   +7.6 ps
-``head3_req_tag[8]``                         ``g_ingress[3].ingress.g_entry[0].stored[24]``             +8.9 ps   +8.1 ps
-``apb_wdata[7]``                             ``apb_regs.page_reg[7]``                                   +8.2 ps   +8.1 ps
-``head3_req_tag[11]``                        ``g_ingress[3].ingress.g_entry[0].stored[27]``             +8.9 ps   +8.2 ps
-``apb_wdata[7]``                             ``apb_regs.count_reg[7]``                                  +9.0 ps   +8.9 ps
-``g_tag[0].tag_bank.write_word[54]``         ``g_tag[0].tag_bank.write_word[24]`` (scan link)           +8.2 ps   +8.2 ps
-``apb_wdata[8]``                             ``apb_regs.page_reg[8]``, ``count_reg[8]``                 +8.6 ps   +8.6 ps
-``rsp_xbar.g_head[2].g_entry[2].stored[27]`` ``rsp_xbar.g_head[2].g_entry[2].stored[59]`` (scan link)   +8.7 ps   +9.0 ps
-============================================ ========================================================== ========= =========
+============================================ ========================================================== ========= ========= =========
+startpoint                                   endpoint                                                   run 15    E16       E17
+============================================ ========================================================== ========= ========= =========
+``apb_wdata[3]``                             ``apb_regs.page_reg[3]``                                   +7.9 ps   +7.6 ps   +7.7 ps
+``head3_req_tag[8]``                         ``g_ingress[3].ingress.g_entry[0].stored[24]``             +8.9 ps   +8.1 ps   +8.4 ps
+``head3_req_tag[11]``                        ``g_ingress[3].ingress.g_entry[0].stored[27]``             +8.9 ps   +8.2 ps   +8.4 ps
+``apb_wdata[7]``                             ``apb_regs.page_reg[7]``                                   +8.2 ps   +8.1 ps   +8.3 ps
+``apb_wdata[7]``                             ``apb_regs.count_reg[7]``                                  +9.0 ps   +8.9 ps   above 9.1
+``g_tag[0].tag_bank.write_word[54]``         ``g_tag[0].tag_bank.write_word[24]`` (scan link)           +8.2 ps   +8.2 ps   +8.2 ps
+``apb_wdata[8]``                             ``apb_regs.page_reg[8]``, ``count_reg[8]``                 +8.6 ps   +8.6 ps   +8.7 ps
+``rsp_xbar.g_head[2].g_entry[2].stored[27]`` ``rsp_xbar.g_head[2].g_entry[2].stored[59]`` (scan link)   +8.7 ps   +9.0 ps   +9.2 ps
+============================================ ========================================================== ========= ========= =========
 
-No cell of these paths changed. For ``apb_wdata[3]`` the router wired the net behind the input buffer again
-beside the ECO's nets, with 4.0 fF of load against 4.2 fF, so the data arrives 0.4 ps earlier. For the two
-``head3_req_tag`` paths the data wiring is the same, but the capture register's clock arrives 0.4 ps later
-and the register that sign-off takes as the port delays' reference changed, with a clock arrival 0.3 ps
-earlier. Both move with the clock tree's wiring as extracted from the ECO layout. The ECO's own hold
-repair saw no violation, since every path keeps more than the flow's 5 ps margin, and no path was repaired
-afterwards, since a fix would change frozen cells or wiring on paths that the change does not touch. Our
-own path report of both layouts gives the same picture for release 1.1's five worst paths (run record
-Worst paths of layout run 15): ``page_reg[3]`` +8.7 to +8.4 ps, the others equal or better.
+No cell of these paths changed, and the ECO's own hold repair saw no violation, since every path keeps more
+than the flow's 5 ps margin. The three that fell move with the wiring and clock arrivals that the router
+and the extraction give around the ECO's nets, as in E16, and were not repaired, since a fix would change
+frozen cells or wiring on paths that the change does not touch.
+
+The ECO's worst FF hold path is a new one at +6.3 ps, from ``g_map[0].map_bank.g_entry[1].stored_word[11]``
+through the frozen mux gate of that bit and its frozen hold buffer to the write data pin of map bank 0's
+SRAM, which needs 50 ps of hold. It was not among release 1.1's ten worst. The ECO drives that gate's
+select net anew, and the gate's delay from its data input follows the state of its other inputs and the
+new net's wiring.
 
 Release run
 -----------
@@ -230,7 +253,10 @@ Not checked
 
 - No test gives lookups during the zero engine's work, so the interface's allowance of 68 cycles a map
   operation and the engine's bound of 500 cycles with lookups rest on the plan's derivation.
-- The ECO script was run on run 15's database only, and its steps for flops added to the design (joining a
-  scan chain, a clock leaf) were not needed and are not written.
-- Path 2's loss was not repaired, since any fix would change frozen cells or wiring on a path that the
-  change does not touch.
+- The ECO script was run on run 15's database only.
+- The logic patch keeps some layout nets by their values on drawn patterns. Only the equivalence checker's
+  proof of the patched copy of the database, and the sign-off's equivalence, make it exact, and the first
+  round of that proof found such nets wrong.
+- The three release 1.1 paths whose FF hold fell, and the new worst path, were not repaired.
+- The new flops' scan links were timed by sign-off's shift mode and shifted in our own simulation, but no
+  test pattern was run through them.

@@ -1,7 +1,7 @@
 DCU integration notes
 =====================
 
-The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 62,681 placed cells and 16 SRAM macros. We hand over release 1.2: the layout of release 1.1 (layout run 15, RTL of 1a3eaf9) with a functional ECO on its routed database, after which a grant or release no longer waits for the zero engine's map scan. The ECO keeps the outline, the pins and their order, the power grid, the clock tree and every cell's place, and it adds 317 cells and removes 208 in the sequencer's logic. Figures here come from layout run 15 unless the ECO is named, and the ECO's sign-off figures are in the run record Release 1.2 ECO.
+The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The four head controllers abut its west edge and the media scheduler its east edge, and clocks, resets, APB and scan come in on the south edge. It is one flat ASAP7 block, 227.26 um square, clocked at 900 MHz, with 63,075 placed cells and 16 SRAM macros. We hand over release 1.2: the layout of release 1.1 (layout run 15, RTL of 1a3eaf9) with a functional ECO on its routed database, after which a grant or release no longer waits for the zero engine's map scan and a map bank's pending updates drain oldest first. The ECO keeps the outline, the pins and their order, the power grid, the clock tree's buffers and every cell's place. It adds 929 cells and 48 scan flops, which hang on clock leaves of their own map banks and join the scan chains, and removes 426 cells, in the sequencer's and the map banks' logic. The scan chains are therefore longer by up to the flops that joined them, and a test program must be generated from the ECO's netlist. Figures here come from layout run 15 unless the ECO is named, and the ECO's sign-off figures are in the run record Release 1.2 ECO.
 
 What changes at the ports is the command timing of the interface (section Commands against zero fill and each other). Firmware that polled ``STATUS.cmd_busy`` across a zero-fill scan now sees each command end within a few hundred cycles. The effect and result of every command, and every other rule of the interface, are as in release 1.1.
 

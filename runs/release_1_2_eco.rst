@@ -148,7 +148,15 @@ run had no ``--record``::
 
 ``make eco-equiv`` passed (eqcheck exit 0), and every own check on the ECO layout passed, among them the
 scan chain trace and the shift through all 8 chains with the 48 new flops in two and four states, and the
-map buffer proof of the patched copy with all its tasks. The release run below gave the same figures.
+map buffer proof of the patched copy with all its tasks. The chain trace of the ECO layout::
+
+   PASS  chain 0 runs from scan_in[0] to scan_out[0] through 2343 flops, parity 1
+   PASS  chain 3 runs from scan_in[3] to scan_out[3] through 2324 flops, parity 0
+   PASS  chain 7 runs from scan_in[7] to scan_out[7] through 148 flops, parity 0
+   PASS  every scan flop lies on a chain (16465 of 16465)
+
+Each new flop adds one stage, and one inversion, to the chain of its reference register, so the seven
+``clk`` chains now hold 2,324 to 2,343 flops. The release run below gave the same figures.
 
 =========================================== ======================== ======================== ========================
 item                                        release 1.1 (run 15)     first build (E16)        release 1.2 (E17)

@@ -9,12 +9,10 @@ ECO_TB = $(addprefix $(ECO_SOURCE)/,tb/dcu_ref_model.sv tb/dcu_tb_checker.sv tb/
 	tb/dcu_tb_apb.sv tb/dcu_tb.sv)
 ECO_BENCH_DIR := $(DCU_ROOT)/build/eco/bench
 ECO_CHECKS := $(DCU_ROOT)/build/eco/owncheck
-# The map buffer proof of release 1.2 has eleven tasks, and one of them took 163 s beside other runs, so the
-# check gets a longer time-out here.
 ECO_OWNCHECK_VARS = OWNCHECK_RESULTS=$(ECO_RESULTS) OWNCHECK_DIR=$(ECO_CHECKS) OWNCHECK_VIEWS=$(ECO_HANDOFF) \
 	BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_RTL)" BENCH_TB="$(ECO_TB)" RESET_X_RTL="$(ECO_RTL)" \
 	REPORTS_RESULTS=$(ECO_RESULTS) REPORTS_DIR=$(DCU_ROOT)/build/eco/reports \
-	FORMAL_SOURCE=$(ECO_SOURCE)/tb/formal FORMAL_DIR=$(DCU_ROOT)/build/eco/formal FORMAL_TIMEOUT=900
+	FORMAL_SOURCE=$(ECO_SOURCE)/tb/formal FORMAL_DIR=$(DCU_ROOT)/build/eco/formal
 
 .PHONY: eco-except eco-picture eco-bench eco-model eco-owncheck signoff-eco signoff-eco-function
 

@@ -126,10 +126,10 @@ index 3b389df..189561b 100644
    end
  
 diff --git a/tb/formal/map_buffer.sby b/tb/formal/map_buffer.sby
-index 22fbb71..cb2355a 100644
+index 34dfac8..cb2355a 100644
 --- a/tb/formal/map_buffer.sby
 +++ b/tb/formal/map_buffer.sby
-@@ -1,17 +1,23 @@
+@@ -1,10 +1,16 @@
  [tasks]
  background_bound prove
  command_bound prove
@@ -146,14 +146,6 @@ index 22fbb71..cb2355a 100644
  
  [options]
  prove: mode prove
- cover: mode cover
- cover: depth 40
- multiclock on
--timeout 240
-+timeout 600
- 
- [engines]
- prove: abc pdr
 @@ -20,15 +26,25 @@ cover: smtbmc yices
  [script]
  # The entry registers run on gated clocks, so the job runs multiclock, with the clock as an input and the

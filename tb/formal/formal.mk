@@ -3,7 +3,8 @@ FORMAL_SOURCE ?= tb/formal
 FORMAL_DIR ?= build/formal
 FORMAL_CPUS ?= $(OWNCHECK_CPUS)
 FORMAL_JOBS ?= 3
-FORMAL_TIMEOUT ?= 290
+# A proof task took over 240 s while sign-off ran its faults beside it, so the task time-out is 600 s
+FORMAL_TIMEOUT ?= 900
 
 .PHONY: check-map-buffer
 

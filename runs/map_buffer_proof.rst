@@ -64,8 +64,11 @@ The six tasks of the earlier check took 55 s on cores 12 to 14 when they were fi
 cores 8 to 10 just before the new tasks were added. With the new tasks the whole check took 54 to 132 s
 in five runs, and ``command_bound`` alone took 39 to 129 s. Its job from the earlier check, run beside
 the new one on another core, also took 120 s, so the spread comes from the load on the machine and from
-PDR's sensitivity to the order of the netlist, not from the new tasks. The check stays well inside its
-time-out of 290 s.
+PDR's sensitivity to the order of the netlist, not from the new tasks. The check then stayed well inside
+its time-out of 290 s. In the first release run of the fixed release 1.2 (commit 95da364), release 1.1's
+``command_bound`` ran past its task time-out of 240 s in the clean copy of the sign-off fault
+``map_buffer_hold_early``, while sign-off ran its other faults beside it, and the fault failed. Both
+releases' checks have since had a task time-out of 600 s and a job time-out of 900 s.
 
 The wait of 68 cycles is the design plan's (section Holds). One-off runs with lower limits, not part of
 the check, found the exact figures. Background work is refused the port at most 65 cycles in a row (a
@@ -230,8 +233,7 @@ task                     property                                               
 ``entry_pending`` joined the check after this run. The whole check with it took 109 s on cores 12 to 14.
 
 The whole check took 166 s on cores 8 to 11 with three tasks at a time, and ``background_bound`` alone
-163 s there, beside other runs. The patched check therefore runs with a task time-out of 600 s and a job
-time-out of 900 s.
+163 s there, beside other runs, within the task time-out of 600 s that both releases' checks now have.
 
 An entry therefore drains within 5 x 66 = 330 cycles of being written, the limit of the bench's monitor
 (run record Bench run map_drain). A command's read still comes within 68 cycles, so the interface's

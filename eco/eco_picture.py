@@ -17,7 +17,8 @@ for line in open(record_path):
     if match:
         section = match.group(1)
     elif section == "cells added" and line.startswith("  "):
-        added.add(line.split()[0])
+        # The record keeps the layout's escaped brackets, which the DEF may write either way
+        added.add(line.split()[0].replace("\\", ""))
 if not added:
     sys.exit("the record lists no added cell")
 

@@ -8,8 +8,8 @@ grant or release no longer waits for the zero engine's map scan. The RTL, bench 
 patches in ``eco/``, which make applies to a copy of the sources, and release 1.1 is still built and signed
 off from the frozen sources by the same ``make signoff``. The figures below come from the release run
 named in the run record Release 1.2 ECO, in which the sign-off command passed for both releases. Release 1.2
-is not signed off, because one of our own checks fails on it: the map buffer proof's bound on each buffer
-entry's wait (section Known weaknesses).
+is signed off: the release run of commit a432343 gave SIGNOFF PASS for both releases, and every one of
+our own checks passed on both layouts.
 
 Changes from release 1.1
 ------------------------
@@ -31,7 +31,7 @@ Changes from release 1.1
 - The ECO finds the changed registers and SRAM pins with the equivalence checker, drives the layout's inner
   select nets anew where that serves, copies the rest of the changed logic's cones, adds the 48 new flops
   to the scan chain and clock leaf of a register of their own bank, and proves the patch equal to the
-  patched netlist before the layout is touched. It adds 929 cells and 48 flops and removes 426 cells,
+  patched netlist before the layout is touched. It adds 929 cells, 48 of them flops, and removes 426,
   against a budget of 1,200 added cells (run record Release 1.2 ECO).
 - The bench has a run ``scan_command``, which gives commands at the first, a middle and the last map word of
   a scan, during a fill and at a FREE mark, and checks each against its bound. It fails on release 1.1's
@@ -84,7 +84,7 @@ static IR drop, VDD and VSS         within 3% a rail                 0.98%, 0.96
 power, ``workload`` run             none                             119.1 mW at SS          119.2 mW at SS
 cells after synthesis               about 50,000                     54,429                  55,100
 cells placed                        none                             62,572                  63,075
-ECO cells added, removed, resized   at most 1,200 added                                      929 and 48 flops, 426, 47
+ECO cells added, removed, resized   at most 1,200 added                                      929 with 48 flops, 426, 47
 nets routed again                   only the touched nets                                    1,987 touched, 2,431 seen
 one-page command during zero fill   at most 101 / 418 cycles                                 90 / 387 cycles
 longest one-page command            at most 418 cycles               14,712 cycles           387 cycles

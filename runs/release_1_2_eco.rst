@@ -173,7 +173,7 @@ cells after synthesis                       54,429                   54,745     
 cells placed                                62,572                   62,681                   63,075
 cell area                                   10,736 um²               10,746 um²               10,796 um²
 SLVT share                                  0.5%                     0.5%                     0.6%
-cells added, removed, resized, moved                                 317, 208, 15, 0          929 and 48 flops, 426, 47, 0
+cells added, removed, resized, moved                                 317, 208, 15, 0          929 with 48 flops, 426, 47, 0
 nets routed again, by the ECO / seen                                 748 / 963                1,987 / 2,431
 one-page grant, release during zero fill    14,109, 14,712 cycles    90, 387 cycles           90, 387 cycles
 map buffer entry wait                       unbounded                unbounded                4 other accesses
@@ -217,44 +217,35 @@ new net's wiring.
 Release run
 -----------
 
-In a fresh clone of commit 9d449bf with an empty build folder, ``make signoff THREADS=8 CPUS=0-7
-SIGNOFF_FLAGS=--record`` rebuilt layout run 15 and signed off release 1.1 in 73 minutes::
+In a fresh clone of commit a432343 with an empty build folder, ``make signoff THREADS=8 CPUS=0-7
+SIGNOFF_FLAGS=--record`` ran from 11:26 to 15:41 (4 h 16 min, with ``.ci/run`` on three other cores for the
+first 50 minutes) and ended with exit 0. It rebuilt layout run 15 and signed off release 1.1::
 
    SIGNOFF PASS dcu: 30 passed; not applicable: frozen, antenna, levels, record
 
-and every own check of the frozen layout passed. It then stopped at the ECO's first step: eqcheck's default
-search, which stops at witnesses, listed 26 of the changed registers and left 35,322 points undecided, and
-the step refused the short list, as it must. The same inputs had given all 85 in the working tree earlier,
-and gave 26 there too when run again. Commit 2839069 makes the job sweep every point left, which lists the
-85 with none undecided. In the same clone, pulled to 2839069, ``make signoff-eco THREADS=8 CPUS=0-7
-SIGNOFF_FLAGS=--record`` built the ECO, whose final DEF equals the working tree's byte for byte, and signed
-it off::
+ran every own check of the frozen layout (all passed), built the ECO and signed it off::
 
-   PASS  frozen       7 of 7 items passed, 215 s
-   PASS  equiv        6 of 6 items passed, 250 s
-   PASS  slack        42 of 42 items passed, 248 s
-   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  frozen       7 of 7 items passed, 373 s
+   PASS  equiv        6 of 6 items passed, 569 s
+   PASS  slack        42 of 42 items passed, 534 s
    PASS  goals        6 of 6 items passed, 0 s
-   PASS  faults       2 of 2 items passed, 148 s
+   PASS  faults       2 of 2 items passed, 261 s
    SIGNOFF PASS dcu_eco: 31 passed; not applicable: antenna, levels, record
 
-``make eco-equiv`` proved the patched netlist equal to the patched RTL (eqcheck exit 0). Every own check on
-the ECO layout passed but one: the floorplan check (154 checks, 0 missed), the final timing report and the
-routed clock window (``clk`` 294.7 to 335.7 ps, skew 41.0 ps), the Vt mix, the scan chain trace and shift
-through all 8 chains in two and four states, the latency to each bank, the port checks at SS and FF, the port
-timing models, the four-state reset on the patched RTL and the routed netlist, and the path and exception
-reports. The map buffer proof of the patched copy failed on its new ``entry_bound`` task, a listed miss
-(run record Map bank buffer: model checker proof), and passed its other eight tasks::
+``make eco-equiv`` proved the patched netlist equal to the patched RTL (eqcheck exit 0), and every own check
+of the ECO layout passed: the floorplan check (154 checks, 0 missed), the routed clock window (``clk`` 294.2
+to 336.4 ps, skew 42.2 ps, ``pclk`` 327.3 to 330.5 ps), the Vt mix (0.6% SLVT), the chain trace and the
+shift through all 8 chains in two and four states (16,465 scan flops on chains), the latency to each bank,
+the port checks and port timing models at SS and FF, the four-state reset on the patched RTL and the routed
+netlist, and the map buffer proof's 12 tasks (``entry_bound`` proved in 265 s). The recorded figures are in
+``runs/signoff.csv`` and equal the working tree's E17 figures above. ``make eco-picture`` then failed in the
+same clone, since the picture script matched the record's escaped names to none of the 48 new flops; the
+fixed script drew all 929 cells, and the pictures in ``runs/pictures`` come from that layout.
 
-   MISS  entry_bound: at most three other background accesses are served while an entry waits, not proved (FAIL) in 24 s
-   PASS  quiet_bound: with no command in the bank, at most two other entries drain while an entry waits, proved in 19 s
-
-``make signoff-eco`` took 62 minutes and ended with exit 2, for that miss and for a fault of our own in the
-target: it looked for the floorplan check's passes in capitals, which the check prints in lower case. The
-check's own summary reads 0 missed, and commit abedf1c reads that line instead.
-
-Between the two parts the commits changed only the changed-register job, the map buffer proof of the
-patched copy (``eco/formal.patch``) and documents. Both parts' figures are in ``runs/signoff.csv``.
+Two earlier release runs did not finish. The first, of 95da364, was stopped after release 1.1's map buffer
+proof ran past its time-out of 240 s in a sign-off fault's clean copy, and commit 091c4f4 gave both
+releases' proofs longer time-outs. The second, of 091c4f4, was cut off by a machine shutdown after release
+1.1 had passed.
 
 Not checked
 -----------

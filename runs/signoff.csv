@@ -43,16 +43,16 @@ dcu_eco,bench_miss_one_bank_lookups_per_cycle,2.008
 dcu_eco,bench_zero_free_wait_cycles,5
 dcu_eco,bench_zero_stream_delay_cycles,716
 dcu_eco,bench_zero_stream_page_wait_cycles,3148
-dcu_eco,cell_area_um2,10746.5
+dcu_eco,cell_area_um2,10796.3
 dcu_eco,core_area_um2,49774
 dcu_eco,die_area_um2,51647.1
-dcu_eco,excepted_endpoints,7442
+dcu_eco,excepted_endpoints,7634
 dcu_eco,exceptions,13
-dcu_eco,hold_slack_ns,0.007589
+dcu_eco,hold_slack_ns,0.006267
 dcu_eco,max_delays_ns,11.111
 dcu_eco,period_ns,1.111
-dcu_eco,power_mw,119.135
-dcu_eco,setup_slack_ns,0.051268
-dcu_eco,synth_cells,54745
-dcu_eco,timed_endpoints,69934
-dcu_eco,wire_length_um,551652
+dcu_eco,power_mw,119.227
+dcu_eco,setup_slack_ns,0.053554
+dcu_eco,synth_cells,55100
+dcu_eco,timed_endpoints,70126
+dcu_eco,wire_length_um,567064

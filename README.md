@@ -6,7 +6,7 @@ The DCU is the dynamic-capacity release and access-check unit of a four-headed C
 
 ## Targets and results
 
-Release 1.2 is layout run 15, the layout of release 1.1 (RTL frozen at 1a3eaf9), with the functional ECO of `eco/` on its routed database. The figures below come from the ECO's sign-off (`signoff/dcu_eco.toml`) in the release run: `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS=--record` in a fresh clone of commit @RELEASE@ with an empty build folder, which rebuilt run 15, signed off release 1.1, applied the ECO and signed it off (`runs/release_1_2_eco.rst`, section Release run). Release 1.1's own figures stand beside them, and the figures of both are in `runs/signoff.csv`. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF.
+Release 1.2 is layout run 15, the layout of release 1.1 (RTL frozen at 1a3eaf9), with the functional ECO of `eco/` on its routed database. The figures below come from the ECO's sign-off (`signoff/dcu_eco.toml`) in the release run: `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS=--record` in a fresh clone of commit a432343 with an empty build folder, which rebuilt run 15, signed off release 1.1, applied the ECO and signed it off (`runs/release_1_2_eco.rst`, section Release run). Release 1.1's own figures stand beside them, and the figures of both are in `runs/signoff.csv`. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF.
 
 | target | required | release 1.2 (ECO) | release 1.1 (run 15) | source |
 |---|---|---|---|---|
@@ -19,7 +19,7 @@ Release 1.2 is layout run 15, the layout of release 1.1 (RTL frozen at 1a3eaf9),
 | ports against neighbours clocked at 350 ps | met at SS and FF | met | met | `make check-ports` |
 | command during zero fill (interface) | one-page grant at most 101 cycles, release 418 | 90 and 387 cycles | up to 14,109 and 14,712 | bench `scan_command`, ECO goal |
 | map buffer entry wait (plan, section Holds) | bounded | at most 4 other accesses (proved), 262 cycles at most in the bench | unbounded (16,962 cycles in a directed run) | `make check-map-buffer` on the patched copy, `make eco-bench` |
-| ECO size | at most 1,200 cells added (the plan's budget) | 929 added and 48 flops, 426 removed, 47 resized, 0 moved | | sign-off `frozen`, ECO goal |
+| ECO size | at most 1,200 cells added (the plan's budget) | 929 added (48 of them flops), 426 removed, 47 resized, 0 moved | | sign-off `frozen`, ECO goal |
 | cells | about 50,000, at most 100,000 | 55,100 after synthesis, 63,075 placed | 54,429, 62,572 | sign-off `size`, `placement` |
 | outline | near-square, 52% starting utilization | unchanged: die 227.26 um square, fixed at the first freeze | 51.5% at the start | sign-off `frozen`, limit `die_area_um2` |
 | routing layers | signals M1 to M7, M8 and M9 power only | met; no router violation | met | sign-off `routing` |
@@ -33,10 +33,10 @@ Release 1.2 is layout run 15, the layout of release 1.1 (RTL frozen at 1a3eaf9),
 
 ## Status
 
-Release 1.2 takes away the wait of a grant or release for the zero engine's map scan, and bounds the wait of every entry in a map bank's update buffer, as a functional ECO on the signed-off layout of release 1.1. The rules, their bounds and their reviews are in the interface (section Commands against zero fill and each other), the design plan (sections Holds, Map command bus and RTL freeze and outline) and the design review (sections Release 1.2 and Release 1.2, map bank drain order), and the ECO is recorded in `runs/release_1_2_eco.rst`. Release 1.1 stays tagged `v1.1` on commit a8200df, and the same `make signoff` still builds and signs off its layout from the frozen sources. Release 1.2 is tagged `v1.2` on commit @TAG@; the tag first stood on commit a39e184, the build with the unbounded entry wait, which was not signed off.
+Release 1.2 takes away the wait of a grant or release for the zero engine's map scan, and bounds the wait of every entry in a map bank's update buffer, as a functional ECO on the signed-off layout of release 1.1. The rules, their bounds and their reviews are in the interface (section Commands against zero fill and each other), the design plan (sections Holds, Map command bus and RTL freeze and outline) and the design review (sections Release 1.2 and Release 1.2, map bank drain order), and the ECO is recorded in `runs/release_1_2_eco.rst`. Release 1.1 stays tagged `v1.1` on commit a8200df, and the same `make signoff` still builds and signs off its layout from the frozen sources. Release 1.2 is tagged `v1.2` on the commit that records its release run, whose design sources and scripts equal those of a432343 but for the ECO picture script; the tag first stood on commit a39e184, the build with the unbounded entry wait, which was not signed off.
 
 Closed:
-- Release run: @RELEASERUN@
+- Release run: in a fresh clone of a432343 with an empty build folder, `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS=--record` ended with exit 0 in 4 h 16 min, with `SIGNOFF PASS dcu: 30 passed` and `SIGNOFF PASS dcu_eco: 31 passed`, eqcheck's proof of the patched netlist against the patched RTL (exit 0), and every own check of both layouts passed, the map buffer proof's 12 tasks included. The first release run of this build (clone of 95da364) was stopped after release 1.1's map buffer proof timed out in a fault's clean copy, and the second (clone of 091c4f4) was cut off by a machine shutdown.
 - The ECO keeps run 15's ports, pins, pin order, outline, placement and clock tree (`[frozen]`), with the 426 removed cells and the 48 added flops listed by name as its only exceptions, and adds 929 cells against its budget of 1,200. Each new flop is a scan flop on the clock leaf of a register of its own map bank and joins that register's chain, and the scan shift simulation passes through every chain of the ECO layout.
 - The equivalence checker proves the logic patch equal to the patched netlist before the layout is touched, the sign-off's equivalence proves the ECO netlist equal to the patched netlist, and `make eco-equiv` proves the patched netlist equal to the patched RTL.
 - The bench run `scan_command` fails on release 1.1's RTL (the sign-off fault `eco_frozen_rtl`, and `runs/scan_command_frozen.rst`) and passes on the patched copy: 90 and 387 cycles for a one-page grant and release during the zero engine's work, against bounds of 101 and 418.
@@ -44,7 +44,7 @@ Closed:
 - Bench, coverage and mutants pass on the patched copy at the default draw and at seeds 2 to 5, and every survivor has a better test or a written reason (`runs/mutants.rst`).
 - The Murphi models follow the change: `make eco-model` passes both models (5,354,992 and 9,369,830 states) and catches all 26 model mutants, in 6 min 17 s on 4 threads (`runs/map_model_drain.rst`).
 - The timing views and our scripts read exactly the flow's libraries at each corner. Release 1.1's committed Liberty views and LEF did not change (`runs/ff_libraries.rst`).
-- `.ci/run`: @CI@
+- `.ci/run`: passed (6 passed, 0 failed) in a fresh clone of a432343 with an empty HOME, in 50 min on 3 cores beside the release run, over the aim of 20 minutes (27 min on 3 cores alone at 95da364).
 
 Open:
 - FF hold of four of release 1.1's worst paths fell below their release 1.1 figures, all still positive: `apb_wdata[3]` to `apb_regs.page_reg[3]` (+7.9 to +7.7 ps) and `head3_req_tag[8]` and `[11]` to entry 0 of head 3's ingress queue (+8.9 to +8.4 ps each). The ECO's worst FF hold path is a new one, from an entry of map bank 0's buffer to its SRAM's write data through frozen cells, at +6.3 ps (`runs/release_1_2_eco.rst`).

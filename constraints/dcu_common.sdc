@@ -65,9 +65,14 @@ if {[info exists ::env(DCU_SCAN_EN_FREE)] && $::env(DCU_SCAN_EN_FREE)} {
 # RESETS
 # Both resets are asserted asynchronously and released through their synchronizers, so they are timed as
 # asynchronous inputs: bounded by one period of their own domain from the pin, without a hold check. Their
-# input delay takes no reference register, or the tree's latency would be counted into that bound.
+# input delay takes no reference register, or the tree's latency would be counted into that bound. The core
+# bound is the functional period in both modes: 1111 ps, or a speed grade's DCU_CLK_PERIOD.
+set core_bound 1111
+if {[info exists ::env(DCU_CLK_PERIOD)]} {
+    set core_bound $::env(DCU_CLK_PERIOD)
+}
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # rst_n also has its own synchronizer in the APB domain, whose paths get the APB period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
@@ -78,8 +83,8 @@ set_false_path -hold -from [get_ports presetn]
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous. Each crossing ends in a two-flop synchronizer or carries a word that a
 # synchronized handshake holds still, so we bound it to one core period rather than cut it, and drop its hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

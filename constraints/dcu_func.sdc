@@ -1,5 +1,10 @@
 # CORE CLOCK
-create_clock -name clk -period 1111 [get_ports clk]
+# 900 MHz, or the period of a speed grade from DCU_CLK_PERIOD in ps (1000 for the 1 GHz grade)
+set core_func_period 1111
+if {[info exists ::env(DCU_CLK_PERIOD)]} {
+    set core_func_period $::env(DCU_CLK_PERIOD)
+}
+create_clock -name clk -period $core_func_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

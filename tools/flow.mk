@@ -5,6 +5,7 @@
 DCU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(DCU_ROOT)/build/flow
+FLOW_CONFIG ?= $(DCU_ROOT)/flow/config.mk
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dcu/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/dcu/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/dcu/base
@@ -31,7 +32,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFF*_R DFF*_SL
 
 # The netlist and constraints go straight into the flow's results, and -o keeps the flow from redoing synthesis.
 LAYOUT = taskset -c $(CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(DCU_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(RTL_FILES)" \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -43,8 +44,8 @@ LAYOUT = taskset -c $(CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
 # A stage restarts when the content of its inputs changes, whatever their dates. Each stamp holds a digest of
 # one stage's inputs and is rewritten only when that digest changes; a change then removes the stage's first
 # database, so that the flow redoes the stage and everything after it.
-config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# $(1)") } keep' $(DCU_ROOT)/flow/config.mk
-config_head = awk '/^\# PLACEMENT$$/ { exit } { print }' $(DCU_ROOT)/flow/config.mk
+config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# $(1)") } keep' $(FLOW_CONFIG)
+config_head = awk '/^\# PLACEMENT$$/ { exit } { print }' $(FLOW_CONFIG)
 define stage_stamp
 	@mkdir -p $(STAMPS)
 	@{ $(2); } | md5sum > $@.new
@@ -59,7 +60,7 @@ ECO_HOOKS = $(addprefix $(DCU_ROOT)/flow/,eco.tcl wire_rc.tcl)
 FINISH_HOOKS = $(addprefix $(DCU_ROOT)/flow/,layer_rc.tcl)
 
 $(STAMPS)/synth: FORCE
-	$(call stage_stamp,1_2_yosys.v,cat $(RTL_FILES) $(DCU_ROOT)/tools/synth.tcl $(DCU_ROOT)/constraints/*.sdc; echo $(INGRESS_DEPTH) $(notdir $(RTL_FILES)))
+	$(call stage_stamp,1_2_yosys.v,cat $(RTL_FILES) $(DCU_ROOT)/tools/synth.tcl $(DCU_ROOT)/constraints/*.sdc; echo $(INGRESS_DEPTH) $(notdir $(RTL_FILES)) $(DCU_CLK_PERIOD))
 
 $(STAMPS)/floorplan: $(FLOW_RESULTS)/1_2_yosys.v FORCE
 	$(call stage_stamp,1_synth.odb,cat $< $(DCU_ROOT)/constraints/*.sdc $(FLOORPLAN_HOOKS); $(config_head); echo '$(DONT_USE)')

@@ -15,6 +15,7 @@ include scripts/owncheck.mk
 include tb/formal/formal.mk
 include tools/owncheck.mk
 include scripts/reports.mk
+include grade/grade.mk
 
 .PHONY: all ci ci-function ci-function-eco ci-place ci-early ci-floorplan check-place signoff signoff-function release
 

@@ -1,0 +1,109 @@
+# THE 1 GHZ GRADE
+# Release 1.2's function laid out afresh with clk at 1000 ps, in a build folder of its own. The sources are
+# the ECO's patched copy with the grade's own patches, if any, and every step is the frozen flow's own rule,
+# made again with the grade's folder, settings and period. Needs tools/flow.mk and tools/eco.mk first.
+
+ifndef GRADE_INNER
+
+GRADE_CONFIG := signoff/dcu_1ghz.toml
+GRADE_PERIOD := 1000
+GRADE_WORK := $(DCU_ROOT)/build/1ghz
+GRADE_SOURCE := $(GRADE_WORK)/src
+GRADE_FLOW := $(GRADE_WORK)/flow
+GRADE_RESULTS := $(GRADE_FLOW)/results/asap7/dcu/base
+GRADE_HANDOFF := $(GRADE_WORK)/handoff
+GRADE_CHECKS := $(GRADE_WORK)/owncheck
+GRADE_PATCHES := $(sort $(wildcard $(DCU_ROOT)/grade/*.patch))
+GRADE_RTL = $(sort $(wildcard $(GRADE_SOURCE)/rtl/*.sv))
+GRADE_TB = $(addprefix $(GRADE_SOURCE)/,tb/dcu_ref_model.sv tb/dcu_tb_checker.sv tb/dcu_tb_media.sv tb/dcu_tb_zero.sv \
+	tb/dcu_tb_apb.sv tb/dcu_tb.sv)
+
+# CPUs of the grade's runs, apart from the frozen releases' when both run side by side
+GRADE_CPUS ?= $(CPUS)
+GRADE_THREADS ?= $(THREADS)
+GRADE_CHECK_CPUS ?= $(GRADE_CPUS)
+GRADE_CHECK_THREADS ?= 4
+
+GRADE_MAKE = $(MAKE) -f $(DCU_ROOT)/Makefile GRADE_INNER=1 ECO_INNER=1 DCU_CLK_PERIOD=$(GRADE_PERIOD) \
+	FLOW_WORK=$(GRADE_FLOW) FLOW_CONFIG=$(DCU_ROOT)/flow/config_1ghz.mk RTL_FILES="$(GRADE_RTL)" \
+	HANDOFF=$(GRADE_HANDOFF) CPUS=$(GRADE_CPUS) THREADS=$(GRADE_THREADS)
+GRADE_OWNCHECK_VARS = OWNCHECK_RESULTS=$(GRADE_RESULTS) OWNCHECK_DIR=$(GRADE_CHECKS) OWNCHECK_VIEWS=$(GRADE_HANDOFF) \
+	OWNCHECK_CPUS=$(GRADE_CHECK_CPUS) OWNCHECK_THREADS=$(GRADE_CHECK_THREADS) \
+	BENCH_DIR=$(GRADE_WORK)/bench BENCH_RTL="$(GRADE_RTL)" BENCH_TB="$(GRADE_TB)" BENCH_PERIOD_NS=1.000 \
+	RESET_X_RTL="$(GRADE_RTL)" REPORTS_RESULTS=$(GRADE_RESULTS) REPORTS_DIR=$(GRADE_WORK)/reports \
+	REPORTS_CPUS=$(GRADE_CHECK_CPUS) REPORTS_THREADS=$(GRADE_CHECK_THREADS)
+
+.PHONY: grade-source grade grade-layout grade-owncheck grade-lef-pins grade-views signoff-grade signoff-grade-function
+
+# SOURCES
+# A copy of the ECO's patched sources, made again whenever they or a patch of the grade change in content.
+# The design file takes the grade's paths, period and flow settings.
+$(GRADE_WORK)/stamps/source: $(ECO_STAMPS)/source FORCE
+	@mkdir -p $(@D)
+	@{ cat $< $(GRADE_PATCHES); echo $(GRADE_PERIOD); } | md5sum > $@.new
+	@if cmp -s $@.new $@ && [ -f $(GRADE_SOURCE)/design.json ]; then rm -f $@.new; else \
+	  rm -rf $(GRADE_SOURCE) && cp -r $(ECO_SOURCE) $(GRADE_SOURCE) && \
+	  for patch in $(GRADE_PATCHES); do (cd $(GRADE_SOURCE) && patch -p1 --no-backup-if-mismatch < $$patch) || exit 1; done && \
+	  sed -i -e 's|"build/eco/src/|"build/1ghz/src/|g' -e 's|"flow/config.mk"|"flow/config_1ghz.mk"|' \
+	    -e 's|"period_ns": 1.111, "target_ns": 1.111|"period_ns": 1.0, "target_ns": 1.0|' $(GRADE_SOURCE)/design.json && \
+	  grep -q '"period_ns": 1.0, "target_ns": 1.0' $(GRADE_SOURCE)/design.json && \
+	  grep -q '"flow/config_1ghz.mk"' $(GRADE_SOURCE)/design.json && \
+	  ! grep -q 'build/eco/' $(GRADE_SOURCE)/design.json && \
+	  mv $@.new $@ && echo "grade sources made again"; fi
+
+grade-source: eco-source $(GRADE_WORK)/stamps/source
+
+# LAYOUT
+# Each flow target of the frozen release on the grade's folder: grade-synth, grade-place, grade-cts,
+# grade-grt, grade-finish, grade-final-report and the rest. The layout with its views and placed DEF is
+# grade-layout.
+grade: grade-layout
+	$(GRADE_MAKE) pictures
+
+grade-layout: grade-source
+	$(GRADE_MAKE) finish handoff place-def
+
+grade-%: grade-source
+	$(GRADE_MAKE) $*
+
+grade-views: grade-layout
+	mkdir -p $(DCU_ROOT)/grade/views
+	cp $(addprefix $(GRADE_HANDOFF)/,$(VIEWS)) $(DCU_ROOT)/grade/views/
+
+# The grade drops into release 1.2's slot with release 1.2's abstract, so its LEF pins must equal those.
+GRADE_LEF_REFERENCE ?= eco/views/dcu.lef
+
+grade-lef-pins:
+	mkdir -p $(GRADE_CHECKS)
+	@status=0; $(PYTHON_EXE) scripts/compare_lef_pins.py $(GRADE_LEF_REFERENCE) $(GRADE_HANDOFF)/dcu.lef \
+	  > $(GRADE_CHECKS)/lef_pins.txt 2>&1 || status=1; \
+	$(call owncheck_verdict,$(GRADE_CHECKS)/lef_pins.txt,grade-lef-pins)
+
+# OWN CHECKS ON THE GRADE'S LAYOUT
+# Each check runs even when an earlier one fails, and any failure fails the target.
+grade-owncheck: grade-layout
+	@status=0; \
+	mkdir -p $(GRADE_CHECKS); \
+	DCU_DEF=$(GRADE_RESULTS)/6_final.def FLOW_HOME=$(FLOW_HOME) taskset -c $(GRADE_CHECK_CPUS) openroad -exit -no_init \
+	  scripts/check_floorplan.tcl > $(GRADE_CHECKS)/floorplan.txt 2>&1 || status=1; \
+	grep -E '^MISS|^[0-9]+ checks, 0 missed$$' $(GRADE_CHECKS)/floorplan.txt; \
+	grep -qE '^[0-9]+ checks, 0 missed$$' $(GRADE_CHECKS)/floorplan.txt || status=1; \
+	$(GRADE_MAKE) final-report || status=1; \
+	$(MAKE) grade-lef-pins || status=1; \
+	for check in owncheck check-reset-x check-scan-four-state path-report exception-report; do \
+	  $(MAKE) $$check DCU_CLK_PERIOD=$(GRADE_PERIOD) $(GRADE_OWNCHECK_VARS) || status=1; \
+	done; \
+	exit $$status
+
+# SIGN-OFF OF THE GRADE
+# The grade has the bench and RTL of release 1.2, so CI's function run of release 1.2 serves it too.
+signoff-grade-function: grade-source
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(GRADE_THREADS) --out $(SIGNOFF_OUT)/grade-function
+
+signoff-grade: grade-layout
+	status=0; \
+	taskset -c $(GRADE_CPUS) signoff run $(GRADE_CONFIG) -j $(GRADE_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dcu_1ghz || status=1; \
+	$(MAKE) grade-owncheck || status=1; \
+	exit $$status
+
+endif

@@ -39,7 +39,7 @@ runs in ``build/eco``:
 1. The patches of ``eco/`` are applied to a copy of the sources, and the copy is synthesized with the frozen
    flow's synthesis script (54,793 cells).
 2. The 48 registers that the patched netlist adds stand unread, with their data tied low, in a copy of the
-   frozen netlist, and eqcheck compares the two with registers paired by name. It names 781 changed
+   frozen netlist, and the equivalence checker compares the two with registers paired by name. It names 781 changed
    points: the 85 registers of the sequencer and the zero engine that the first part changes, 168 registers
    of the map banks (the 48 new ones among them) and 528 pins of the eight map SRAMs (address, write data,
    enable and write enable).
@@ -51,10 +51,10 @@ runs in ``build/eco``:
    logic behind each SRAM pin stays where it is. Where that fails, the point's own pins on a register may
    move to a new net instead, and the other points get their whole cone. A node of a new cone keeps a net
    of the layout that has its structure, or its values on two sets of patterns.
-4. The patch is applied by laypnr to a copy of the routed database, written out as a netlist, and eqcheck
+4. The patch is applied by the layout tool to a copy of the routed database, written out as a netlist, and the equivalence checker
    compares that with the patched netlist register by register. In the first round 90 points were wrong,
    the 85 of the sequencer among them, whose cones had kept layout nets by their values alone. The second
-   round patches those whole and matches their cones by structure only, and eqcheck proves it equal: 175
+   round patches those whole and matches their cones by structure only, and the equivalence checker proves it equal: 175
    inner nets driven anew, 110 points patched whole, 1,046 new cells and 48 registers.
 5. ``eco/functional_eco.tcl`` then applies the proved patch to the routed database. Each new register is
    a scan flop that takes the clock net and scan enable of a register of its own map bank and joins that
@@ -103,7 +103,7 @@ Three versions of the logic patch were tried before this one, each on the same r
   unit.
 - Random simulation of both netlists on shared values found only one changed register. A changed next state
   of the sequencer needs its state, its wait count and 16 bits of open counts in one pattern, which random
-  values reach too rarely. eqcheck's register-paired comparison names the changed registers exactly, and it
+  values reach too rarely. The equivalence checker's register-paired comparison names the changed registers exactly, and it
   has been the source since.
 - Keeping a frozen net because the frozen synthesis netlist had the same structure left 4 registers
   different from the patched netlist in sign-off's equivalence. The layout's repair had remapped a gate
@@ -122,7 +122,7 @@ and the patch came to 2,845 new cells. The drawn-value search for nets to drive 
 patched RTL's keep on its command read, drain and drain select to 1,951, pins moved one point at a time to
 1,238, and layout nets kept by their values on drawn patterns to 749. That patch left 84 registers of the
 sequencer different from the patched netlist in sign-off's equivalence, with a trace in which most
-registers are zero, though no drawn pattern showed a difference. The patch is since proved by eqcheck
+registers are zero, though no drawn pattern showed a difference. The patch is since proved by the equivalence checker
 before the layout is touched, and the points that it finds wrong are patched whole with cones matched by
 structure alone. That costs about 300 more cells, in the sequencer, where the first ECO's 317 came from.
 A new register first took its name as the synthesis netlist writes it, with plain brackets, where the
@@ -146,7 +146,7 @@ run had no ``--record``::
            fail excepted_endpoints: 7634, recorded as 7442 (within 0.02)
            fail wire_length_um: 5.6706e+05, recorded as 5.5165e+05 (within 1.1e+04)
 
-``make eco-equiv`` passed (eqcheck exit 0), and every own check on the ECO layout passed, among them the
+``make eco-equiv`` passed (the equivalence checker's exit 0), and every own check on the ECO layout passed, among them the
 scan chain trace and the shift through all 8 chains with the 48 new flops in two and four states, and the
 map buffer proof of the patched copy with all its tasks. The chain trace of the ECO layout::
 
@@ -232,7 +232,7 @@ ran every own check of the frozen layout (all passed), built the ECO and signed 
    PASS  faults       2 of 2 items passed, 261 s
    SIGNOFF PASS dcu_eco: 31 passed; not applicable: antenna, levels, record
 
-``make eco-equiv`` proved the patched netlist equal to the patched RTL (eqcheck exit 0), and every own check
+``make eco-equiv`` proved the patched netlist equal to the patched RTL (the equivalence checker's exit 0), and every own check
 of the ECO layout passed: the floorplan check (154 checks, 0 missed), the routed clock window (``clk`` 294.2
 to 336.4 ps, skew 42.2 ps, ``pclk`` 327.3 to 330.5 ps), the Vt mix (0.6% SLVT), the chain trace and the
 shift through all 8 chains in two and four states (16,465 scan flops on chains), the latency to each bank,

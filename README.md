@@ -1,6 +1,6 @@
 # DCU
 
-The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 at 900 MHz, with 54,700 cells and 16 SRAM macros, taken from RTL to GDS. This is release 1.2: the signed-off layout of release 1.1 with a functional ECO, after which a firmware command no longer waits for the zero engine's map scan and every entry of a map bank's update buffer drains within a bounded wait.
+The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 at 900 MHz, with 16 SRAM macros and 55,100 cells after synthesis in release 1.2's release run (`runs/signoff.csv`), taken from RTL to GDS. This is release 1.2: the signed-off layout of release 1.1 with a functional ECO, after which a firmware command no longer waits for the zero engine's map scan and every entry of a map bank's update buffer drains within a bounded wait.
 
 ![Routed layout of the DCU, release 1.2 (the ECO on layout run 15)](runs/pictures/eco_routed_small.png)
 
@@ -36,7 +36,7 @@ Release 1.2 is layout run 15, the layout of release 1.1 (RTL frozen at 1a3eaf9),
 Release 1.2 takes away the wait of a grant or release for the zero engine's map scan, and bounds the wait of every entry in a map bank's update buffer, as a functional ECO on the signed-off layout of release 1.1. The rules, their bounds and their reviews are in the interface (section Commands against zero fill and each other), the design plan (sections Holds, Map command bus and RTL freeze and outline) and the design review (sections Release 1.2 and Release 1.2, map bank drain order), and the ECO is recorded in `runs/release_1_2_eco.rst`. Release 1.1 stays tagged `v1.1` on commit a8200df, and the same `make signoff` still builds and signs off its layout from the frozen sources. Release 1.2 is tagged `v1.2` on the commit that records its release run, whose design sources and scripts equal those of a432343 but for the ECO picture script; the tag first stood on commit a39e184, the build with the unbounded entry wait, which was not signed off.
 
 Closed:
-- Release run: in a fresh clone of a432343 with an empty build folder, `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS=--record` ended with exit 0 in 4 h 16 min, with `SIGNOFF PASS dcu: 30 passed` and `SIGNOFF PASS dcu_eco: 31 passed`, eqcheck's proof of the patched netlist against the patched RTL (exit 0), and every own check of both layouts passed, the map buffer proof's 12 tasks included. The first release run of this build (clone of 95da364) was stopped after release 1.1's map buffer proof timed out in a fault's clean copy, and the second (clone of 091c4f4) was cut off by a machine shutdown.
+- Release run: in a fresh clone of a432343 with an empty build folder, `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS=--record` ended with exit 0 in 4 h 16 min, with `SIGNOFF PASS dcu: 30 passed` and `SIGNOFF PASS dcu_eco: 31 passed`, the equivalence checker's proof of the patched netlist against the patched RTL (exit 0), and every own check of both layouts passed, the map buffer proof's 12 tasks included. The first release run of this build (clone of 95da364) was stopped after release 1.1's map buffer proof timed out in a fault's clean copy, and the second (clone of 091c4f4) was cut off by a machine shutdown.
 - The ECO keeps run 15's ports, pins, pin order, outline, placement and clock tree (`[frozen]`), with the 426 removed cells and the 48 added flops listed by name as its only exceptions, and adds 929 cells against its budget of 1,200. Each new flop is a scan flop on the clock leaf of a register of its own map bank and joins that register's chain, and the scan shift simulation passes through every chain of the ECO layout.
 - The equivalence checker proves the logic patch equal to the patched netlist before the layout is touched, the sign-off's equivalence proves the ECO netlist equal to the patched netlist, and `make eco-equiv` proves the patched netlist equal to the patched RTL.
 - The bench run `scan_command` fails on release 1.1's RTL (the sign-off fault `eco_frozen_rtl`, and `runs/scan_command_frozen.rst`) and passes on the patched copy: 90 and 387 cycles for a one-page grant and release during the zero engine's work, against bounds of 101 and 418.

@@ -27,7 +27,8 @@ proc um {value} { format %.2f [expr {$value / double($::unit)}] }
 
 # FLOW SETTINGS
 set settings [dict create]
-set config [open flow/config.mk]
+set config_file [expr {[info exists ::env(DCU_FLOW_CONFIG)] ? $::env(DCU_FLOW_CONFIG) : "flow/config.mk"}]
+set config [open $config_file]
 foreach line [split [read $config] \n] {
     if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} { dict set settings $name [string trim $value] }
 }

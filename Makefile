@@ -17,21 +17,84 @@ include tools/owncheck.mk
 include scripts/reports.mk
 include grade/grade.mk
 
-.PHONY: all ci ci-function ci-function-eco ci-place ci-early ci-floorplan check-place signoff signoff-function release
+.PHONY: all ci ci-function ci-function-eco ci-grade-place ci-grade-equiv ci-grade-early ci-grade-floorplan ci-place ci-early \
+	ci-floorplan check-place signoff signoff-function release
 
 # LAYOUT TO GDS AND THE HAND-OFF VIEWS
 # Release 1.1's layout (layout run 15) from the frozen sources, then release 1.2's ECO on a copy of it
 all: finish handoff pictures eco-handoff eco-picture
 
 # CHECKS RUN AT EVERY LANDING
-ci: ci-function ci-function-eco ci-place ci-equiv ci-early ci-floorplan
+# CI has three cores. Release 1.2's function run takes two of them while the 1 GHz grade's layout steps take
+# the third, one thread each, and then release 1.1's function run takes all three. Each step runs even when
+# another fails.
+CI_CPUS ?= $(shell awk '/^Cpus_allowed_list/ { count = split($$2, parts, ","); \
+	for (part = 1; part <= count; part++) { ends = split(parts[part], range, "-"); \
+	for (cpu = range[1]; cpu <= range[ends]; cpu++) printf "%d ", cpu } }' /proc/self/status)
+CI_LOGS := build/ci
+space := $(empty) $(empty)
+ci_cores = $(wordlist 1,3,$(subst $(comma), ,$(CI_CPUS)))
+ci_pair = $(word 1,$(ci_cores)),$(word 2,$(ci_cores))
+ci_single = $(word 3,$(ci_cores))
+ci_all = $(subst $(space),$(comma),$(ci_cores))
+
+# Both lanes would check the source copies at once, so they are made first and then held.
+CI_MAKE = $(MAKE) --no-print-directory -o $(ECO_STAMPS)/source -o $(GRADE_WORK)/stamps/source
+CI_GRADE_VARS = CPUS=$(ci_single) THREADS=1 GRADE_CPUS=$(ci_single) GRADE_THREADS=1
+
+# One step on its own cores
+define ci_step
+start=$$(date +%s); \
+if taskset -c $(3) $(CI_MAKE) $(2) > $(CI_LOGS)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+echo "$(1): $$result, $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$(1).result; \
+cat $(CI_LOGS)/$(1).result
+endef
+
+CI_STEPS := function-eco place equivalence floorplan early function
+ci_results = $(addprefix $(CI_LOGS)/,$(addsuffix .result,$(CI_STEPS)))
+
+ci:
+	@test $(words $(ci_cores)) = 3 || { echo "CI needs three cores and has $(words $(ci_cores)) ($(CI_CPUS))"; exit 1; }
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "cores $(ci_all): release 1.2's function run on $(ci_pair), the grade's layout steps on $(ci_single)"
+	@$(MAKE) --no-print-directory grade-source > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; exit 1; }
+	@{ $(call ci_step,function-eco,ci-function-eco CPUS=$(ci_pair) THREADS=2,$(ci_pair)); } & \
+	{ $(call ci_step,place,ci-grade-place $(CI_GRADE_VARS),$(ci_single)); \
+	  $(call ci_step,equivalence,ci-grade-equiv $(CI_GRADE_VARS),$(ci_single)); \
+	  $(call ci_step,floorplan,ci-grade-floorplan $(CI_GRADE_VARS),$(ci_single)); \
+	  $(call ci_step,early,ci-grade-early $(CI_GRADE_VARS),$(ci_single)); } & \
+	wait
+	@$(call ci_step,function,ci-function CPUS=$(ci_all) THREADS=3,$(ci_all))
+	@for step in $(CI_STEPS); do echo "=== $$step"; cat $(CI_LOGS)/$$step.log; done
+	@echo "=== results"; cat $(ci_results)
+	@passed=$$(cat $(ci_results) | grep -c ': pass,'); \
+	echo "ci: $$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	[ $$passed = $(words $(CI_STEPS)) ]
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
 
-# The same function checks on release 1.2's patched copy of the sources
+# Release 1.2's patched copy of the sources, whose RTL and bench the 1 GHz grade shares
 ci-function-eco: signoff-eco-function
 
+# The grade's flow through global placement, then unconstrained endpoints, unmatched constraints, macros and
+# supplies at the grade's period
+ci-grade-place: grade-place grade-place-def
+	DCU_DEF=$(GRADE_FLOW)/dcu_placed.def DCU_SDC=constraints/dcu_func.sdc DCU_CLK_PERIOD=$(GRADE_PERIOD) DCU_SCAN_EN_FREE=0 \
+		FLOW_HOME=$(FLOW_HOME) taskset -c $(GRADE_CPUS) openroad -exit -no_init scripts/check_place.tcl
+
+ci-grade-equiv: grade-ci-equiv
+
+ci-grade-early: grade-place-def
+	taskset -c $(GRADE_CPUS) signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/dcu_placed.def -j $(GRADE_THREADS) \
+		--out $(SIGNOFF_OUT)/ci-early-grade
+
+ci-grade-floorplan: grade-place-def
+	DCU_DEF=$(GRADE_FLOW)/dcu_placed.def DCU_FLOW_CONFIG=flow/config_1ghz.mk FLOW_HOME=$(FLOW_HOME) \
+		taskset -c $(GRADE_CPUS) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# RELEASE 1.1'S PLACEMENT CHECKS, RUN BY HAND
+# Release 1.1's layout is frozen and make signoff rebuilds it, so CI leaves these out.
 ci-early: place-def
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/dcu_placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
 

@@ -75,8 +75,12 @@ set reader [interp create -safe]
 foreach kind {ports pins clocks cells nets lib_cells} {
     $reader eval [list proc get_$kind {args} [format {list %s [lindex $args end]} $kind]]
 }
+# A variable that the constraints set, such as the core bound, takes its value from this session.
 proc arguments {command} {
     regsub {^\S+} $command list script
+    foreach {match name} [regexp -all -inline {\$(\w+)} $command] {
+        if {[info exists ::$name]} { $::reader eval [list set $name [set ::$name]] }
+    }
     if {[catch { $::reader eval $script } words]} {
         error "cannot read the constraint '$command': $words"
     }

@@ -61,7 +61,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DCU_FLOW)/post_cts.tcl
 export DCU_CLOCK_LATENCY = 330
 export DCU_SRAM_CLOCK_LEAD = 20
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 10 ps rather than 5, since flat timing at the top reads hold inside a block a few ps
+# worse than the block alone; the grade's first layout (G1) had 19 FF hold ends under 10 ps.
+export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -3,7 +3,7 @@ DCU design plan
 
 The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The controller has one of them. It sits between the four x4 head controllers on its west edge and the media scheduler on its east edge, and every host request passes through it. The unit checks each request's page against the allocation map and looks up the line-cache tags. It then forwards the request to the media side with hit and way, or returns a denial to the head.
 
-The block is one flat level named ``dcu`` in ASAP7, clocked at 900 MHz (``clk``, 1111 ps), with about 56,000 cells and 16 SRAM macros (section Sizes and margins). Device firmware programs grants and releases over APB on ``pclk`` (100 MHz, asynchronous to ``clk``).
+The block is one flat level named ``dcu`` in ASAP7, clocked at 900 MHz (``clk``, 1111 ps), with about 56,000 cells and 16 SRAM macros (section Sizes and margins). Device firmware programs grants and releases over APB on ``pclk`` (100 MHz, asynchronous to ``clk``). A 1 GHz grade of release 1.2 has the same outline and pins (section 1 GHz grade).
 
 This document is the specification of the unit, with its floorplan and clocking. What is seen at the ports and registers is specified in the interface document, which a testbench is written from.
 
@@ -636,6 +636,73 @@ Measured figures
 The testbench's run named ``workload`` prints ``FIGURE lookups_per_cycle`` (at least 3.99). Each run that measures latency prints ``FIGURE lookup_latency_cycles``, the largest uncontended latency that it saw over all banks, and the specification's limit holds the largest over the runs to 7. Our own scripts measure utilization, insertion delay and its window, skew, the port checks against the neighbours, the Vt mix, the scan chains and the latency to each bank.
 
 In release 1.2 the run named ``scan_command`` prints ``FIGURE cmd_cycles_during_scan``, the longest one-page command that it gave during the zero engine's work, which the ECO's sign-off holds to the interface's 418 cycles. The ECO's sign-off also holds ``cells_added`` to the ECO's budget of 1,200 cells, and every own check runs on the ECO layout as on run 15. ``make eco-bench`` adds the run ``map_drain`` and a monitor of every map buffer entry's wait, which prints ``FIGURE map_entry_wait_max`` in every run and fails a wait over 330 cycles.
+
+1 GHz grade
+-----------
+
+The grade ``dcu_1ghz`` is release 1.2's function laid out afresh with ``clk`` at 1000 ps. It keeps layout run 15's outline, macro places, pin places, pin order and power grid, so it fits release 1.2's slot with the same LEF abstract, and only its Liberty and SDC views differ. Every other target of the specification holds as for ``dcu``, and the port budgets keep their values in ps, so they leave less of the period.
+
+- The sources are the ECO's patched copy. The grade adds no patch of its own (``grade/`` would hold one), so its RTL, bench and register names are release 1.2's.
+- The layout runs from synthesis in its own build folder (``build/1ghz``), with its flow settings in ``flow/config_1ghz.mk`` and the floorplan, macro, pin, grid, clock and repair scripts of run 15 unchanged.
+- The constraints take the period from ``DCU_CLK_PERIOD``, which the grade's make include and its sign-off configuration set to 1000. The same value bounds the resets and the clock crossings, one core period as before.
+
+Budgets at 1000 ps
+~~~~~~~~~~~~~~~~~~
+
+The stage budget of section Stage budgets loses the whole 111 ps, since uncertainty, skew, derate, clock to output and setup stay as they are. About 730 ps are left for logic and wire after the 5% late derate, a path that starts at an SRAM has about 570 ps, and one that ends at an SRAM about 705 ps.
+
+============= ====================================================== =========== ============
+port path     budget outside                                         at 1111 ps  at 1000 ps
+============= ====================================================== =========== ============
+head input    400 ps input delay, to a register in the west band      about 610   about 500
+denial output 450 ps output delay, from a register in the west band   about 515   about 405
+media output  550 ps output delay, from a register in the east band   about 415   about 305
+media input   500 ps input delay, ready and completions               about 510   about 400
+============= ====================================================== =========== ============
+
+Each port figure is the period less the outside budget, the setup uncertainty, setup or clock to output, and up to 40 ps for a port register that sits half the skew from the mean clock arrival.
+
+Where the 111 ps come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed layout run 15's routed database and parasitics again with ``clk`` at 1000 ps (``make path-report`` and ``scripts/report_path_groups.tcl`` with ``DCU_CLK_PERIOD=1000``, reports in the run record 1 GHz grade). Its worst setup slack is -61.8 ps at SS, and hold does not change with the period (+8.6 ps at FF). The paths that the plan names are these, at SS:
+
+============================== ====================================================== ======= ======== ========
+path group                     worst path at 1000 ps                                  levels  cells    slack
+============================== ====================================================== ======= ======== ========
+tag compare to write-back      ``g_tag[4]`` ``compare_hit_entry[1]`` to ``write_word``  23      917 ps   -61.8 ps
+media ready to credit count    ``media2_req_ready`` to ``g_head[2].count[2]``          10      419 ps   -59.1 ps
+map read-modify-write          ``g_map[1]`` ``write_valid`` to ``write_word[28]``       18      906 ps   -47.7 ps
+media and zero outputs         ``rst_n`` to ``media0_req_valid`` (reset bound)        12      408 ps   -2.3 ps
+head inputs                    ``head0_req_valid`` to ``g_ingress[0].count[2]``        11      467 ps   +8.6 ps
+denial outputs                 ``rst_n`` to ``head1_req_ready`` (reset bound)          14      492 ps   +13.4 ps
+============================== ====================================================== ======= ======== ========
+
+The three register paths are one cone each. The tag bank's write-back word is chosen from the compare's hit vector, whose bits fan out to all 128 bits of the word through two buffer stages of 33 and 35 loads, and then through about 18 levels of AO and OA cells, most of them RVT. The map bank's write word merges the forwarded entries over the SRAM word under the buffer's hit and write-match selects, a cone of the same kind. The credit count's path runs from the media ready input through the queue's pop decision, whose select drives 33 loads, into the count's next value, and its start carries the 500 ps input delay. None of them is a wire problem: wire is 6 to 13 ps of each path, and the cones sit beside their banks already. The reset paths are bounded by one core period and lose the same 111 ps.
+
+We took the levers in order of cost, and judged each at placement and global route:
+
+1. Vt. Synthesis and repair may use SLVT wherever slack asks for it. Run 15 used SLVT for 0.5% of its cells. Synthesized for 1000 ps, the grade uses it for 2.0%, against a limit of 25%. Flops and the clock tree stay LVT.
+2. Sizing and splitting of the compare and select nets. Synthesis for 1000 ps maps the same RTL into slightly shallower cones (the tag write-back from 23 levels to 21, the map merge from 18 to 17), and repair sizes and splits the hit and select nets at the new target. In G2 the tag bank's hit bit drives two buffers of 25 and 22 loads, the first of them SLVT, and the cone's cells take 790 ps in place of 917.
+3. Placement of the write-back cones beside their banks. Not needed: wire is a few ps of each path, and the cones already sit in their channels.
+4. The clock tree's window. Kept as it is, with the registers' mean at about 330 ps and no useful skew, since the paths close without it.
+5. RTL. Not changed. No path report shows depth that the levers above leave short.
+
+One setting differs from run 15: hold is repaired to a margin of 10 ps in place of 5, since flat timing at the top reads hold inside a block a few ps worse than the block alone. The first layout of the grade (G1, with run 15's margin) met every target with 19 FF hold ends under 10 ps, and G2 with the larger margin has 12.
+
+============================== ======================= ======================= =======================
+figure (SS unless named)       run 15 at 1111 ps       run 15 at 1000 ps       layout run G2 at 1000 ps
+============================== ======================= ======================= =======================
+worst setup slack              +43.5 ps                -61.8 ps                +31.5 ps
+tag compare to write-back      917 ps, 23 levels       -61.8 ps                790 ps, 21 levels, +31.5 ps
+media ready to credit count    419 ps, 10 levels       -59.1 ps                341 ps, 11 levels, +38.1 ps
+map read-modify-write          906 ps, 18 levels       -47.7 ps                720 ps, 17 levels, +49.9 ps
+worst hold at FF               +8.6 ps                 +8.6 ps                 +6.4 ps
+SLVT share                     0.5%                    0.5%                    2.0%
+``clk`` registers, nominal     306.1 to 335.4 ps       same                    312.1 to 344.0 ps
+============================== ======================= ======================= =======================
+
+Figures of run 15 come from the path report of its routed database, timed again; G2's from its own routed database (run record 1 GHz grade).
 
 Model checking
 --------------

@@ -90,7 +90,7 @@ ci-grade-early: grade-place-def
 		--out $(SIGNOFF_OUT)/ci-early-grade
 
 ci-grade-floorplan: grade-place-def
-	DCU_DEF=$(GRADE_FLOW)/dcu_placed.def DCU_FLOW_CONFIG=flow/config_1ghz.mk FLOW_HOME=$(FLOW_HOME) \
+	DCU_DEF=$(GRADE_FLOW)/dcu_placed.def DCU_FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) \
 		taskset -c $(GRADE_CPUS) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # RELEASE 1.1'S PLACEMENT CHECKS, RUN BY HAND

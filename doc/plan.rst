@@ -660,7 +660,7 @@ media output  550 ps output delay, from a register in the east band   about 415 
 media input   500 ps input delay, ready and completions               about 510   about 400
 ============= ====================================================== =========== ============
 
-Each port figure is the period less the outside budget, the setup uncertainty, setup or clock to output, and up to 40 ps for a port register that sits half the skew from the mean clock arrival.
+Each port figure is the period less the outside budget, the setup uncertainty, setup or clock to output, and up to 40 ps for a port register that sits half the skew from the mean clock arrival. That last allowance is short at SS. The constraints refer the port delays to one register near the mean late arrival, and an input's capture register is timed with its early arrival, so the 5% derate widens the gap to 42 to 61 ps, and the input's driving cell takes another 21 ps. The media input then has about 365 to 380 ps and the head input about 470 to 485 ps. G2's media ready path takes 343 ps of the 381 that it has (+38.1 ps), its head request path 371 of 486, and its denial and media outputs keep 155 and 130 ps. Our own port check, which times every port against neighbours whose registers are clocked at 350 ps (a fixed latency, not derated), passes on G2 at SS and FF (run record 1 GHz grade).
 
 Where the 111 ps come from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -680,15 +680,17 @@ denial outputs                 ``rst_n`` to ``head1_req_ready`` (reset bound)   
 
 The three register paths are one cone each. The tag bank's write-back word is chosen from the compare's hit vector, whose bits fan out to all 128 bits of the word through two buffer stages of 33 and 35 loads, and then through about 18 levels of AO and OA cells, most of them RVT. The map bank's write word merges the forwarded entries over the SRAM word under the buffer's hit and write-match selects, a cone of the same kind. The credit count's path runs from the media ready input through the queue's pop decision, whose select drives 33 loads, into the count's next value, and its start carries the 500 ps input delay. None of them is a wire problem: wire is 6 to 13 ps of each path, and the cones sit beside their banks already. The reset paths are bounded by one core period and lose the same 111 ps.
 
+The tag write-back cone does not fit the stage budget even in G2. Its cells and wire take 800 ps against about 730, and it meets timing only because its launch and capture registers share the clock tree down to the second level below the root: the clock costs that pair 32 ps, with 23 ps of reconvergence credit, where the budget allows 95 for skew and derate. No rule of this plan holds that pair on a shared branch. Sign-off's setup check on each layout is what holds the path, and the run record names it, so that a later layout that splits the pair shows at once. The map merge takes 728 ps, at the budget.
+
 We took the levers in order of cost, and judged each at placement and global route:
 
-1. Vt. Synthesis and repair may use SLVT wherever slack asks for it. Run 15 used SLVT for 0.5% of its cells. Synthesized for 1000 ps, the grade uses it for 2.0%, against a limit of 25%. Flops and the clock tree stay LVT.
+1. Vt. Synthesis and repair may use SLVT wherever slack asks for it. Run 15 used SLVT for 0.5% of its cells. Synthesized for 1000 ps, G1 uses it for 2.0% and G2 for 3.3%, against a limit of 25%. Flops and the clock tree stay LVT.
 2. Sizing and splitting of the compare and select nets. Synthesis for 1000 ps maps the same RTL into slightly shallower cones (the tag write-back from 23 levels to 21, the map merge from 18 to 17), and repair sizes and splits the hit and select nets at the new target. In G2 the tag bank's hit bit drives two buffers of 25 and 22 loads, the first of them SLVT, and the cone's cells take 790 ps in place of 917.
 3. Placement of the write-back cones beside their banks. Not needed: wire is a few ps of each path, and the cones already sit in their channels.
-4. The clock tree's window. Kept as it is, with the registers' mean at about 330 ps and no useful skew, since the paths close without it.
+4. The clock tree's window. Kept as it is, with the registers' mean at about 330 ps and no useful skew added. The tag write-back path does rest on its registers sharing a branch (above).
 5. RTL. Not changed. No path report shows depth that the levers above leave short.
 
-One setting differs from run 15: hold is repaired to a margin of 10 ps in place of 5, since flat timing at the top reads hold inside a block a few ps worse than the block alone. The first layout of the grade (G1, with run 15's margin) met every target with 19 FF hold ends under 10 ps, and G2 with the larger margin has 12.
+One setting differs from run 15: hold is repaired to a margin of 10 ps in place of 5, since flat timing at the top reads hold inside a block a few ps worse than the block alone. The repair runs after the clock tree, at both corners, on estimated parasitics, and the routed layout ends a few ps below its margin. The first layout of the grade (G1, with run 15's margin) met every target with 19 FF hold ends under 10 ps, and G2 with the larger margin has 12, all positive with the 10 ps hold uncertainty already taken (worst +5.5 ps in sign-off). Eleven of them are port inputs (7 APB, 4 head), whose hold rests on the minimum input delay of 0 ps from the reference register, and one is a scan link. The run record lists them.
 
 ============================== ======================= ======================= =======================
 figure (SS unless named)       run 15 at 1111 ps       run 15 at 1000 ps       layout run G2 at 1000 ps
@@ -698,11 +700,13 @@ tag compare to write-back      917 ps, 23 levels       -61.8 ps                7
 media ready to credit count    419 ps, 10 levels       -59.1 ps                341 ps, 11 levels, +38.1 ps
 map read-modify-write          906 ps, 18 levels       -47.7 ps                720 ps, 17 levels, +49.9 ps
 worst hold at FF               +8.6 ps                 +8.6 ps                 +6.4 ps
-SLVT share                     0.5%                    0.5%                    2.0%
+SLVT share                     0.5%                    0.5%                    3.3%
 ``clk`` registers, nominal     306.1 to 335.4 ps       same                    312.1 to 344.0 ps
 ============================== ======================= ======================= =======================
 
-Figures of run 15 come from the path report of its routed database, timed again; G2's from its own routed database (run record 1 GHz grade).
+Figures of run 15 come from the path report of its routed database, timed again; G2's from its own routed database (run record 1 GHz grade). Sign-off of G2 reads the same worst path at +39.7 ps and hold at FF at +5.5 ps. The flow's own final report reads +25.6 ps for the same database, since it reads the constraints before the parasitics and so refers the port delays to another register. Sign-off's figures are the ones that count.
+
+The command bounds of the interface (section Map command bus) were derived with a ``pclk`` cycle of 9 ``clk`` cycles. At 1000 ps it is 10, so every ``pclk`` stage of a command takes one more ``clk`` cycle, and the derivation has not been redone in cycles for the grade. The bench measures the longest one-page command at 390 cycles at 1000 ps against 387 at 1111 ps, within the 418 that the grade keeps, but only in the run ``scan_command``, which fails at 1000 ps for the bench's own placement of its command writes (run record 1 GHz grade).
 
 Model checking
 --------------

@@ -290,3 +290,53 @@ The release 1.2 patch also changes each map bank's drain order, so that a buffer
      - low
      - The plan now gives the bank's new order in the model section, the hold's second slot, and the 330 cycles as derived from the two proved counts.
      - text; the map pipeline model follows the new order (``make eco-model``)
+
+Release 1.3
+-----------
+
+Release 1.3 is a 1 GHz grade of release 1.2, laid out afresh in the same outline and pins (design plan, section 1 GHz grade). Its section of the plan was reviewed by a reviewer who had no part in it and read only the requirements, the plan and the path reports: layout run 15 timed again at 1000 ps, and layout run G2 at SS and FF with its clock insertion delays and every FF hold end under 10 ps. The reviewer worked the six cases below and found no fault that stops the grade from signing off. The faults are in the section's budgets and claims. The map bank's read-modify-write loop with forwarding (G2 +49.9 ps at SS, hold at least +10.6 ps at FF), the SLVT share (3.3% against 25%) and the outputs (+130 and +155 ps) were found to work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - A media ready at its budget. The plan's port figure of 400 ps allowed 40 ps for the port register's offset from the mean arrival, but the constraints refer to one register's late arrival and the capture register is timed early, so with the 5% derate the gap is 42 to 61 ps, and the driving cell takes 21 ps more. Run 15 at 1000 ps leaves 365 ps for the path, and G2 381, not 400.
+     - medium
+     - The plan gives the port figures with the derated reference and the driving cell (about 365 to 380 ps for the media input, 470 to 485 for the head input) and G2's use of them.
+     - sign-off ``slack`` and ``clocks`` (port skew 18.7 ps); ``make check-ports`` on G2 at SS and FF
+   * - G2
+     - The tag write-back cone takes 800 ps of cells and wire against the stage budget of about 730, and closes at +31.5 ps only because its two registers share the tree to the second level (32 ps of clock cost where the budget allows 95). Nothing in the plan holds the pair on one branch.
+     - medium
+     - The plan states the dependence and that sign-off's setup check on each layout holds the path. No RTL change is made, since the path meets with 39.7 ps in sign-off.
+     - sign-off ``slack`` on every layout of the grade; the run record names the path
+   * - G3
+     - The plan quoted +31.5 ps from our path report, while the flow's final report read +25.6 ps for the same database, and the plan named neither sign-off's figure nor which script agrees with it.
+     - low
+     - The plan gives sign-off's figures (+39.7 ps setup, +5.5 ps FF hold) and why the flow's report differs (it reads the constraints before the parasitics, so the port delays refer to another register).
+     - sign-off ``slack``
+   * - G4
+     - The command bounds of 101 and 418 cycles were derived with a ``pclk`` cycle of 9 ``clk`` cycles, and at 1000 ps it is 10. Nothing derived or ran them at 1 GHz.
+     - low
+     - Not derived again. The plan says so. The bench's run at 1000 ps measures 390 cycles against 418, but that run fails for the bench's own placement of its command writes, and the bench is not changed for the grade, so the goal stands open.
+     - ``+test=scan_command`` at 1000 ps (a listed miss); listed as open in the README
+   * - G5
+     - Hold was repaired to 10 ps, yet 12 FF hold ends of G2 are under 10 ps (worst +6.4 ps in our report), and the plan did not say why or list them.
+     - low
+     - The plan says that the repair runs on estimated parasitics after the tree, and that 11 of the 12 are port inputs whose hold rests on the minimum input delay of 0 ps. The run record lists all 12. They are not repaired further.
+     - sign-off ``slack`` (FF hold +5.5 ps); ``make check-ports`` at FF
+   * - G6
+     - The insertion window and skew on the same tree plan.
+     - none
+     - Works. ``clk`` registers 312.1 to 344.0 ps and SRAM clock pins 296.2 to 316.6 ps, nominal at SS, so the margin to 350 ps is 6 ps (14.6 in run 15); skew 47.8 ps in the reviewer's reading of the registers.
+     - ``make grade-final-report``; sign-off ``clocks`` (skew 30.1 ps)
+   * - G7
+     - IR drop at the higher power.
+     - none
+     - Works. The reviewer's scaling of run 12's 0.98% for 11% more clock gave about 1.09%. Sign-off of G2 reads 1.03%.
+     - sign-off ``ir``

@@ -44,7 +44,7 @@ Closed:
 - Bench, coverage and mutants pass on the patched copy at the default draw and at seeds 2 to 5, and every survivor has a better test or a written reason (`runs/mutants.rst`).
 - The Murphi models follow the change: `make eco-model` passes both models (5,354,992 and 9,369,830 states) and catches all 26 model mutants, in 6 min 17 s on 4 threads (`runs/map_model_drain.rst`).
 - The timing views and our scripts read exactly the flow's libraries at each corner. Release 1.1's committed Liberty views and LEF did not change (`runs/ff_libraries.rst`).
-- `.ci/run`: passed (6 passed, 0 failed) in a fresh clone of a432343 with an empty HOME, in 50 min on 3 cores beside the release run, over the aim of 20 minutes (27 min on 3 cores alone at 95da364).
+- `.ci/run`: passed (6 passed, 0 failed) in a fresh clone of a432343 with an empty HOME, in 50 min on 3 cores beside the release run. CI now checks the 1 GHz grade's placement in place of release 1.1's and shares its three cores between steps, and it passed in 16.2 min at 4e54608 and in 18.7 min at 633ba2b on 3 cores, within the aim of 20 minutes (section Use).
 
 Open:
 - FF hold of four of release 1.1's worst paths fell below their release 1.1 figures, all still positive: `apb_wdata[3]` to `apb_regs.page_reg[3]` (+7.9 to +7.7 ps) and `head3_req_tag[8]` and `[11]` to entry 0 of head 3's ingress queue (+8.9 to +8.4 ps each). The ECO's worst FF hold path is a new one, from an entry of map bank 0's buffer to its SRAM's write data through frozen cells, at +6.3 ps (`runs/release_1_2_eco.rst`).
@@ -60,6 +60,20 @@ Open:
 - `make` builds release 1.1's netlist, layout, GDS, hand-off views and pictures in `build/`, and then release 1.2's ECO on a copy in `build/eco/`.
 - `make bench` runs the testbench of release 1.1's sources and `make eco-bench` that of release 1.2's patched copy, `make model` and `make eco-model` the Murphi models, and `make signoff` rebuilds both releases and runs the sign-off and our own checks on both layouts.
 - `make check-map-buffer` runs the model checker's proof of a map bank's pending-update buffer (`runs/map_buffer_proof.rst`).
-- `.ci/run` is the landing check: the function sign-off with coverage and mutants of both releases, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off and the floorplan check.
+- `make ci` is the landing check, and `.ci/run` installs the packages that it needs and runs it on three of the cores that it is given.
+
+CI runs, for each configuration, the checks that a landing can break there. Release 1.1 (`signoff/dcu.toml`) gets its own function sign-off, `signoff run --only lock,design,bench,coverage,mutants` on the frozen sources, because its RTL and bench differ from release 1.2's. Release 1.2 (`signoff/dcu_eco.toml`) gets the same run on its patched copy of the sources, and that run also serves the 1 GHz grade (`signoff/dcu_1ghz.toml`), which has the same RTL and bench. The bench is therefore not run in CI at the grade's 1000 ps clock, where its `scan_command` run places its timed writes too late (`tb/pending`). `make signoff-grade` runs it. The grade is the layout that we are working on, so CI takes it through global placement with clk at 1000 ps and runs the placement check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the floorplan and scan check. The layouts of both releases are frozen, and `make signoff` rebuilds them and signs them off, so CI does not place them. Release 1.1's placement checks stay as `make ci-place`, `ci-equiv`, `ci-early` and `ci-floorplan` for runs by hand. They took 7.0 min one after another on three cores at d3121b4, and the grade's same steps use 10.5 min of core time, so even packed into idle cores they would take CI to about 20 min, with no margin.
+
+Release 1.2's function run takes two cores while the grade's layout steps run on the third, with one thread each, and release 1.1's function run then takes all three. Every run is pinned to its cores with a fixed thread count, so that runs repeat. The times below come from fresh clones with an empty HOME on CPUs 12 to 14, while other runs used the machine's other cores. The earlier CI's steps (release 1.1's placement steps in place of the grade's) were run one after another with three threads, and their total leaves out the package installation. Step times vary with the load on the other cores by about 40%, as release 1.1's function run shows.
+
+| step | configuration | cores now | earlier CI, d3121b4 | 4e54608 | 633ba2b |
+|---|---|---|---|---|---|
+| function sign-off with coverage and mutants | release 1.2, serves the grade | 2 | 6.8 min | 9.7 min | 11.0 min |
+| flow through placement and placement check | grade (earlier, release 1.1) | 1 | 2.2 min | 2.7 min | 2.6 min |
+| equivalence of the placed netlist | grade (earlier, release 1.1) | 1 | 11 s | 23 s | 21 s |
+| floorplan and scan check | grade (earlier, release 1.1) | 1 | 5 s | 6 s | 5 s |
+| early sign-off on the placed DEF | grade (earlier, release 1.1) | 1 | 4.6 min | 7.6 min | 7.7 min |
+| function sign-off with coverage and mutants | release 1.1 | 3 | 5.5 min | 5.4 min | 7.7 min |
+| total | | 3 | 19.3 min | 16.2 min | 18.7 min |
 
 The specification, interface, integration notes and design review are in `doc/`, and the record of each run that decided something is in `runs/`.

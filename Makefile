@@ -18,7 +18,7 @@ include scripts/reports.mk
 include grade/grade.mk
 
 .PHONY: all ci ci-function ci-function-eco ci-grade-place ci-grade-equiv ci-grade-early ci-grade-floorplan ci-place ci-early \
-	ci-floorplan check-place signoff signoff-function release
+	ci-floorplan check-place signoff signoff-frozen signoff-function release
 
 # LAYOUT TO GDS AND THE HAND-OFF VIEWS
 # Release 1.1's layout (layout run 15) from the frozen sources, then release 1.2's ECO on a copy of it
@@ -116,21 +116,49 @@ check-place:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
-# The level is rebuilt from its sources to GDS, then the sign-off command and the project's own checks run.
-# Each check runs even when an earlier one fails, and any failure fails the target.
-# SIGNOFF_FLAGS passes more options to the command, such as --record.
+# Every level is rebuilt from its sources to GDS, then the sign-off command and the project's own checks run
+# on each. Release 1.1's layout comes first, since release 1.2's ECO starts from it and the grade's frozen
+# table compares with it, and both source copies are made. Three branches then run side by side, each on
+# its own CPUs with a fixed thread count: release 1.1's sign-off and own checks, release 1.2's ECO with its
+# sign-off and own checks, and the 1 GHz grade's layout with its sign-off and own checks. The branches hold
+# release 1.1's stages and the source copies (-o), so that no branch checks them again while another reads
+# them. Each check runs even when an earlier one fails, and any failure fails the target. SIGNOFF_FLAGS passes
+# more options to the command, such as --record.
 SIGNOFF_FLAGS ?=
+SIGNOFF_FROZEN_CPUS ?= 0-4
+SIGNOFF_ECO_CPUS ?= 5-9
+SIGNOFF_GRADE_CPUS ?= 10-14
+SIGNOFF_THREADS ?= 4
+SIGNOFF_HOLD = $(foreach stage,synth floorplan place cts grt route eco finish,-o $(STAMPS)/$(stage)) \
+	$(foreach result,1_2_yosys.v 5_3_fillcell.odb 5_4_eco.odb,-o $(FLOW_RESULTS)/$(result)) \
+	-o $(ECO_STAMPS)/source -o $(GRADE_WORK)/stamps/source
+signoff_branch = CPUS=$(1) THREADS=$(SIGNOFF_THREADS) OWNCHECK_CPUS=$(1) OWNCHECK_THREADS=$(SIGNOFF_THREADS) \
+	REPORTS_CPUS=$(1) REPORTS_THREADS=$(SIGNOFF_THREADS)
 
-signoff: finish handoff place-def
+signoff: finish handoff place-def grade-source
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dcu || status=1; \
+	$(MAKE) $(SIGNOFF_HOLD) signoff-frozen $(call signoff_branch,$(SIGNOFF_FROZEN_CPUS)) > $(SIGNOFF_OUT)/frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) $(SIGNOFF_HOLD) signoff-eco $(call signoff_branch,$(SIGNOFF_ECO_CPUS)) > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) $(SIGNOFF_HOLD) signoff-grade GRADE_CPUS=$(SIGNOFF_GRADE_CPUS) GRADE_THREADS=$(SIGNOFF_THREADS) \
+	  GRADE_CHECK_CPUS=$(SIGNOFF_GRADE_CPUS) GRADE_CHECK_THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/grade.log 2>&1 & grade=$$!; \
+	wait $$frozen || { status=1; echo "release 1.1: FAIL, see $(SIGNOFF_OUT)/frozen.log"; }; \
+	wait $$eco || { status=1; echo "release 1.2: FAIL, see $(SIGNOFF_OUT)/eco.log"; }; \
+	wait $$grade || { status=1; echo "1 GHz grade: FAIL, see $(SIGNOFF_OUT)/grade.log"; }; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/frozen.log $(SIGNOFF_OUT)/eco.log $(SIGNOFF_OUT)/grade.log; \
+	exit $$status
+
+# Release 1.1's sign-off and own checks on its layout
+signoff-frozen:
+	status=0; \
+	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dcu || status=1; \
 	for check in check-floorplan clock-report owncheck check-reset-x check-scan-four-state check-map-buffer path-report exception-report; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # The release bars on the same build: nothing may stand open
 release: signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release
 	signoff run $(ECO_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release-eco
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release-grade

@@ -57,7 +57,7 @@ signoff-eco-function: eco-source
 
 signoff-eco: eco-all place-def
 	status=0; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dcu_eco || status=1; \
+	taskset -c $(CPUS) signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dcu_eco || status=1; \
 	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) eco-owncheck || status=1; \
 	exit $$status

@@ -85,7 +85,7 @@ grade-lef-pins:
 grade-owncheck: grade-layout
 	@status=0; \
 	mkdir -p $(GRADE_CHECKS); \
-	DCU_DEF=$(GRADE_RESULTS)/6_final.def FLOW_HOME=$(FLOW_HOME) taskset -c $(GRADE_CHECK_CPUS) openroad -exit -no_init \
+	DCU_DEF=$(GRADE_RESULTS)/6_final.def DCU_FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) taskset -c $(GRADE_CHECK_CPUS) openroad -exit -no_init \
 	  scripts/check_floorplan.tcl > $(GRADE_CHECKS)/floorplan.txt 2>&1 || status=1; \
 	grep -E '^MISS|^[0-9]+ checks, 0 missed$$' $(GRADE_CHECKS)/floorplan.txt; \
 	grep -qE '^[0-9]+ checks, 0 missed$$' $(GRADE_CHECKS)/floorplan.txt || status=1; \

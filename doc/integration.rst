@@ -7,6 +7,56 @@ What changes at the ports is the command timing of the interface (section Comman
 
 Release 1.1 stays buildable from the frozen sources, and ``make signoff`` signs off both releases (run record Release 1.1 for its own release run).
 
+1 GHz grade
+-----------
+
+Release 1.3 adds a faster grade of release 1.2, ``dcu_1ghz``, with ``clk`` at 1000 ps. It has release 1.2's function and registers and is laid out afresh (layout run G2) in the same outline, pin places and pin order and on the same power grid, so it takes release 1.2's slot. For an integrator only these change:
+
+- Liberty. The grade's models are ``grade/views/dcu_SS.lib``, ``dcu_TT.lib`` and ``dcu_FF.lib``, written from its own routed layout as the section Port timing model describes. Every arc differs from release 1.2's, since the cells and the tree are new.
+- Constraints. ``grade/views/dcu_func.sdc`` and ``dcu_shift.sdc`` give ``clk`` 1000 ps in ``func`` mode, and bound the resets and the clock crossings to 1000 ps in place of 1111. The port budgets keep their values in ps, so the parent has the same time outside the block and the block less inside it. ``shift`` mode is unchanged at 10 ns.
+- Netlist and scan. The grade is a new netlist with new scan chains (8 chains, 16,465 scan flops), so a test program must be generated from its own netlist.
+
+The abstract ``grade/views/dcu.lef`` is release 1.2's: the grade's own check compares every pin's direction, layer and shape and the size with release 1.2's abstract and finds them equal, and the committed files are equal byte for byte. The GDS, netlist and SPEF are the grade's own, built by ``make grade-layout``.
+
+Figures of the grade, from its sign-off in the working tree at commit 830d599 and our own checks on layout run G2 (run record 1 GHz grade):
+
+=========================================== =================================== ==================================
+item                                        release 1.2 at 1111 ps              1 GHz grade at 1000 ps
+=========================================== =================================== ==================================
+setup, ``func`` at SS                       +53.6 ps                            +39.7 ps
+hold at FF                                  +6.3 ps                             +5.5 ps
+``clk`` sinks, nominal late at SS           294.2 to 336.4 ps                   296.2 to 344.0 ps
+``pclk`` registers                          327.3 to 330.5 ps                   323.7 to 328.7 ps
+clock skew, sign-off                        24.7 ps                             30.1 ps
+media ready in, setup at SS (own check)     39.5 ps (run 15)                    29.8 ps
+worst output hold at FF (own check)         16.8 ps (run 15, zero-fill)         11.2 ps (head denials)
+power, ``workload`` run, SS                 119.2 mW                            125.4 mW
+static IR drop                              0.98%                               1.03%
+lookup latency, every bank                  7 cycles                            7 cycles
+=========================================== =================================== ==================================
+
+The port check's table for the grade, as in section Port budgets, with the neighbour's registers at 350 ps (212.2 ps at FF):
+
+================================== ======== ========== ========= =========
+ports                              budget   setup SS   hold SS   hold FF
+================================== ======== ========== ========= =========
+head requests in                   400 ps   106.3 ps   94.3 ps   42.8 ps
+head ready and denials out         450 ps   163.4 ps   42.2 ps   11.2 ps
+media ready and completions in     500 ps   29.8 ps    118.7 ps  48.7 ps
+media requests out                 550 ps   137.8 ps   52.0 ps   17.6 ps
+zero-fill ready and completions in 500 ps   143.2 ps   129.3 ps  54.5 ps
+zero-fill commands out             550 ps   147.9 ps   39.9 ps   12.1 ps
+APB in                             4 ns     5080.9 ps  89.5 ps   36.8 ps
+APB out                            4 ns     5440.9 ps  62.7 ps   20.4 ps
+================================== ======== ========== ========= =========
+
+What was checked on the grade, and what was not:
+
+- Sign-off passed every layout, timing, electrical, power, drop, DRC, LVS, equivalence and crossing check on G2, and every own check passed: floorplan, LEF pins against release 1.2, Vt mix (3.3% SLVT), scan trace and shift in two and four states, latency by bank, ports at SS and FF, the port models at SS and FF, and the four-state reset.
+- The testbench is release 1.2's and is not changed for the grade. At 1000 ps its run ``scan_command`` places its timed command writes too late, a limit of the bench and not of the design, so that run, the netlist simulations of it, coverage and mutants, which need every run to pass, and the command goal stand open. The grade's RTL is release 1.2's, whose sign-off passes them.
+- The interface's command bounds in cycles were derived with 9 ``clk`` cycles a ``pclk`` cycle. At 1000 ps it is 10, and they have not been derived again. The bench measured 390 cycles against 418 in the failing run.
+- No release run of the grade has been recorded yet, so the grade is not signed off.
+
 Views
 -----
 

@@ -1,5 +1,85 @@
-DCU release 1.2
+DCU release 1.3
 ===============
+
+Release 1.3 adds a 1 GHz grade of release 1.2. The grade, ``dcu_1ghz``, has release 1.2's function, RTL and
+bench, laid out afresh from synthesis with ``clk`` at 1000 ps in release 1.2's outline, pin places and pin
+order, so it takes the same slot with the same LEF abstract, and only its Liberty and SDC views differ.
+Releases 1.1 and 1.2 are unchanged, and ``make signoff`` builds and signs off all three. The grade meets
+every timing, layout and drop target in its sign-off, but it is not signed off: the bench's run
+``scan_command`` fails at 1000 ps for its own placement of its command writes, the bench is not changed for
+the grade, and that run and the checks that need it stand open. The figures below come from the grade's
+sign-off in the working tree at commit 830d599 on layout run G2 (run record 1 GHz grade).
+
+Changes in release 1.3
+----------------------
+
+- Layout run G2 takes release 1.2's patched sources through synthesis, placement, the clock tree and
+  routing at 1000 ps with run 15's floorplan, macro, pin, grid, clock and repair scripts. Its settings stand
+  in ``flow/config_1ghz.mk``, which differs from run 15's in one value: hold is repaired to 10 ps in place
+  of 5. Its build folder is ``build/1ghz``.
+- Synthesis and repair at 1000 ps close the 111 ps with no RTL change: the tag bank's write-back cone went
+  from 23 levels and 917 ps of cells to 21 levels and 790 ps, the map merge from 906 to 720 ps, and the
+  media ready path from 419 to 341 ps, with SLVT at 3.3% of the cells (design plan, section 1 GHz grade).
+- The constraints take the core period from ``DCU_CLK_PERIOD``, which also bounds the resets and the clock
+  crossings. Release 1.1's layout and views rebuild unchanged without it.
+- The grade has its own sign-off configuration, ``signoff/dcu_1ghz.toml``, with the specification's limits
+  at 1000 ps, a ``[frozen]`` table from run 15's final layout that keeps the ports, pins, pin order and
+  outline, release 1.2's command goal of 418 cycles, and its committed views in ``grade/views``.
+- A new own check compares the grade's LEF pins and size with release 1.2's abstract, and the grade's own
+  checks are those of the other layouts.
+- ``make signoff`` builds release 1.1's layout and then runs three branches side by side on their own
+  CPUs: release 1.1's sign-off, release 1.2's ECO and sign-off, and the grade's layout and sign-off.
+- CI runs release 1.2's function checks once for both 1.2 and the grade, and takes the grade through
+  placement, equivalence, the early sign-off and the floorplan check (README, section Use).
+
+Figures of the grade
+--------------------
+
+=================================== ================================ ======================= =======================
+item                                specification                    release 1.2 (1111 ps)   grade (1000 ps, G2)
+=================================== ================================ ======================= =======================
+setup, ``func`` at SS               no negative slack, 35 ps margin  +53.6 ps                +39.7 ps
+setup, ``shift`` at SS              no negative slack                +97.4 ps                +192.7 ps
+hold at SS                          no negative slack, 10 ps margin  +29.0 ps                +29.2 ps
+hold at FF                          no negative slack, 10 ps margin  +6.3 ps                 +5.5 ps
+clock skew, sign-off                within 80 ps                     24.7 ps                 30.1 ps
+static IR drop                      within 3% a rail                 0.98%                   1.03%
+power, ``workload`` run             none                             119.2 mW at SS          125.4 mW at SS
+SLVT share                          at most 25%                      0.6%                    3.3%
+cells after synthesis               about 50,000                     55,100                  55,016
+cells placed                        none                             63,075                  62,761
+lookups a cycle                     four, without bank conflicts     4.000                   4.000
+lookup latency, every bank          at most 7 cycles                 7                       7
+longest one-page command            at most 418 cycles               387 cycles              open (390 in a failing run)
+DRC, LVS                            no error beyond a stock block's  0, passes               0, passes
+coverage, mutants                   90%; 26 of 30, 14 of 20          99.1%, 29 of 30         open, same RTL as 1.2
+=================================== ================================ ======================= =======================
+
+Known weaknesses of the grade
+-----------------------------
+
+- The bench's run ``scan_command`` places each timed command write 30 clock cycles ahead and needs more
+  than 30 ns for it. At 1000 ps 40 of its writes are placed too late, so the run fails, and with it the
+  netlist simulations of that run, coverage and mutants, which need every run to pass, and the command goal.
+  The bench is not changed for the grade, so these stand open (``tb/pending``), and the grade is not signed
+  off.
+- The interface's command bounds were derived with 9 ``clk`` cycles a ``pclk`` cycle, and at 1000 ps there
+  are 10. They have not been derived again.
+- The tag write-back cone takes 800 ps against the stage budget of about 730, and meets timing because its
+  launch and capture registers share a clock branch, which no rule of the layout holds.
+- Twelve FF hold ends are under 10 ps, the worst at +5.5 ps in sign-off. Eleven are port inputs.
+- The margin of the latest ``clk`` sink to the window's 350 ps is 6 ps, against 14.6 ps in run 15.
+
+Not checked for the grade
+-------------------------
+
+- No release run of the grade has been recorded, so its figures come from the sign-off in the working tree.
+- The bench, coverage and mutants at 1000 ps, beyond the failing run above. The model checks and the map
+  buffer proof run on release 1.2's sources, which the grade shares.
+- Flat timing at a parent, and paths at TT.
+
+Release 1.2
+-----------
 
 Release 1.2 is the DCU, the dynamic-capacity release and access-check unit of the four-headed CXL memory
 expander, as one flat ASAP7 block at 900 MHz with 16 SRAM macros. It is the frozen layout of release 1.1
@@ -12,7 +92,7 @@ is signed off: the release run of commit a432343 gave SIGNOFF PASS for both rele
 our own checks passed on both layouts.
 
 Changes from release 1.1
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A command's walk over the map waits only for its own map operations, not for the whole map command bus to
   fall idle. While a walk runs, a zero engine operation waits while its bank is one of the four that the
@@ -54,7 +134,7 @@ Changes from release 1.1
   against each build.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL of release 1.1, one module a file, the self-checking testbench with its reference model and 12
   runs, and ``eco/`` with release 1.2's patches to the RTL, the bench and the models, the ECO script, the
@@ -70,7 +150,7 @@ Contents
   of a map bank's pending-update buffer (``make check-map-buffer``).
 
 Figures
--------
+~~~~~~~
 
 =================================== ================================ ======================= =======================
 item                                specification                    release 1.1 (run 15)    release 1.2 (ECO)
@@ -105,7 +185,7 @@ router moved. The SRAMs have only typical timing views and abstract layouts, so 
 the power and the drop figures are estimates.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - FF hold of four of release 1.1's worst paths fell below their release 1.1 figures, all still positive:
   ``apb_wdata[3]`` to ``apb_regs.page_reg[3]`` (+7.9 to +7.7 ps) and ``head3_req_tag[8]`` and ``[11]`` to
@@ -134,7 +214,7 @@ Known weaknesses
   either level.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - No test gives lookups during the zero engine's work, so the 68 cycles that lookups may add to each map
   operation of a command and the engine's bound of 500 cycles with lookups rest on the plan's derivation

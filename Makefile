@@ -118,34 +118,38 @@ signoff-function:
 
 # Every level is rebuilt from its sources to GDS, then the sign-off command and the project's own checks run
 # on each. Release 1.1's layout comes first, since release 1.2's ECO starts from it and the grade's frozen
-# table compares with it, and both source copies are made. Three branches then run side by side, each on
-# its own CPUs with a fixed thread count: release 1.1's sign-off and own checks, release 1.2's ECO with its
-# sign-off and own checks, and the 1 GHz grade's layout with its sign-off and own checks. The branches hold
-# release 1.1's stages and the source copies (-o), so that no branch checks them again while another reads
-# them. Each check runs even when an earlier one fails, and any failure fails the target. SIGNOFF_FLAGS passes
-# more options to the command, such as --record.
+# table compares with it, then the grade's layout and both source copies. Two branches then run side by side,
+# each on its own CPUs with a fixed thread count: release 1.1's sign-off and own checks followed by the
+# grade's, and release 1.2's ECO with its sign-off and own checks. Three sign-off runs at once need more than
+# the machine's 47 GB (the third was killed for memory in the release run of bf08811), so no more than two
+# run at a time. The branches hold release 1.1's stages and the source copies (-o), so that no branch checks
+# them again while another reads them. Each check runs even when an earlier one fails, and any failure fails
+# the target. SIGNOFF_FLAGS passes more options to the command, such as --record.
 SIGNOFF_FLAGS ?=
-SIGNOFF_FROZEN_CPUS ?= 0-4
-SIGNOFF_ECO_CPUS ?= 5-9
-SIGNOFF_GRADE_CPUS ?= 10-14
-SIGNOFF_THREADS ?= 4
+SIGNOFF_FIRST_CPUS ?= 0-7
+SIGNOFF_FIRST_THREADS ?= 8
+SIGNOFF_ECO_CPUS ?= 8-14
+SIGNOFF_ECO_THREADS ?= 6
 SIGNOFF_HOLD = $(foreach stage,synth floorplan place cts grt route eco finish,-o $(STAMPS)/$(stage)) \
 	$(foreach result,1_2_yosys.v 5_3_fillcell.odb 5_4_eco.odb,-o $(FLOW_RESULTS)/$(result)) \
 	-o $(ECO_STAMPS)/source -o $(GRADE_WORK)/stamps/source
-signoff_branch = CPUS=$(1) THREADS=$(SIGNOFF_THREADS) OWNCHECK_CPUS=$(1) OWNCHECK_THREADS=$(SIGNOFF_THREADS) \
-	REPORTS_CPUS=$(1) REPORTS_THREADS=$(SIGNOFF_THREADS)
+signoff_branch = CPUS=$(1) THREADS=$(2) OWNCHECK_CPUS=$(1) OWNCHECK_THREADS=$(2) REPORTS_CPUS=$(1) REPORTS_THREADS=$(2)
+signoff_grade_branch = GRADE_CPUS=$(1) GRADE_THREADS=$(2) GRADE_CHECK_CPUS=$(1) GRADE_CHECK_THREADS=$(2)
 
-signoff: finish handoff place-def grade-source
+signoff: finish handoff place-def grade-layout
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(MAKE) $(SIGNOFF_HOLD) signoff-frozen $(call signoff_branch,$(SIGNOFF_FROZEN_CPUS)) > $(SIGNOFF_OUT)/frozen.log 2>&1 & frozen=$$!; \
-	$(MAKE) $(SIGNOFF_HOLD) signoff-eco $(call signoff_branch,$(SIGNOFF_ECO_CPUS)) > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
-	$(MAKE) $(SIGNOFF_HOLD) signoff-grade GRADE_CPUS=$(SIGNOFF_GRADE_CPUS) GRADE_THREADS=$(SIGNOFF_THREADS) \
-	  GRADE_CHECK_CPUS=$(SIGNOFF_GRADE_CPUS) GRADE_CHECK_THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/grade.log 2>&1 & grade=$$!; \
-	wait $$frozen || { status=1; echo "release 1.1: FAIL, see $(SIGNOFF_OUT)/frozen.log"; }; \
-	wait $$eco || { status=1; echo "release 1.2: FAIL, see $(SIGNOFF_OUT)/eco.log"; }; \
-	wait $$grade || { status=1; echo "1 GHz grade: FAIL, see $(SIGNOFF_OUT)/grade.log"; }; \
-	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/frozen.log $(SIGNOFF_OUT)/eco.log $(SIGNOFF_OUT)/grade.log; \
+	{ $(MAKE) $(SIGNOFF_HOLD) signoff-frozen $(call signoff_branch,$(SIGNOFF_FIRST_CPUS),$(SIGNOFF_FIRST_THREADS)) \
+	    > $(SIGNOFF_OUT)/frozen.log 2>&1; echo $$? > $(SIGNOFF_OUT)/frozen.status; \
+	  $(MAKE) $(SIGNOFF_HOLD) signoff-grade $(call signoff_grade_branch,$(SIGNOFF_FIRST_CPUS),$(SIGNOFF_FIRST_THREADS)) \
+	    > $(SIGNOFF_OUT)/grade.log 2>&1; echo $$? > $(SIGNOFF_OUT)/grade.status; } & first=$$!; \
+	$(MAKE) $(SIGNOFF_HOLD) signoff-eco $(call signoff_branch,$(SIGNOFF_ECO_CPUS),$(SIGNOFF_ECO_THREADS)) \
+	  > $(SIGNOFF_OUT)/eco.log 2>&1; echo $$? > $(SIGNOFF_OUT)/eco.status; \
+	wait $$first; \
+	for branch in frozen eco grade; do \
+	  grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$branch.log; \
+	  [ "$$(cat $(SIGNOFF_OUT)/$$branch.status)" = 0 ] || { status=1; echo "$$branch: FAIL, see $(SIGNOFF_OUT)/$$branch.log"; }; \
+	done; \
 	exit $$status
 
 # Release 1.1's sign-off and own checks on its layout

@@ -21,8 +21,8 @@ include grade/grade.mk
 	ci-floorplan check-place signoff signoff-frozen signoff-function release
 
 # LAYOUT TO GDS AND THE HAND-OFF VIEWS
-# Release 1.1's layout (layout run 15) from the frozen sources, then release 1.2's ECO on a copy of it
-all: finish handoff pictures eco-handoff eco-picture
+# Release 1.1's layout (layout run 15) from the frozen sources, release 1.2's ECO on a copy of it, and the 1 GHz grade
+all: finish handoff pictures eco-handoff eco-picture grade
 
 # CHECKS RUN AT EVERY LANDING
 # CI has three cores. Release 1.2's function run takes two of them while the 1 GHz grade's layout steps take

@@ -173,6 +173,20 @@ the Vt mix, the chain trace and shift through all 8 chains in two and four state
 port checks at SS and FF, the port timing models at SS and FF, the four-state reset on the RTL and the
 routed netlist, the path report and the exception report.
 
+Release runs
+------------
+
+The first release run of release 1.3 cloned commit bf08811 with an empty build folder and ran ``make
+signoff SIGNOFF_FLAGS=--record``, whose three branches then ran a sign-off each, side by side. Eight minutes
+into the branches the machine's 47 GB ran out (45.5 GB in use, 2.7 GB free, in our minute-by-minute log),
+and the kernel killed the grade's sign-off (``signoff run signoff/dcu_1ghz.toml``, 12 GB resident)::
+
+   Out of memory: Killed process 29574 (python3) total-vm:15342196kB, anon-rss:12265304kB
+
+We stopped that run after 20 minutes. Commit c976c83 runs two branches: release 1.1's sign-off and own
+checks and then the grade's, and release 1.2's ECO, sign-off and own checks beside them, so no more than
+two sign-off runs overlap. The second release run cloned bf2ec29 and started at 21:21.
+
 Not checked
 -----------
 

@@ -18,7 +18,7 @@ Release 1.3 adds a faster grade of release 1.2, ``dcu_1ghz``, with ``clk`` at 10
 
 The abstract ``grade/views/dcu.lef`` is release 1.2's: the grade's own check compares every pin's direction, layer and shape and the size with release 1.2's abstract and finds them equal, and the committed files are equal byte for byte. The GDS, netlist and SPEF are the grade's own, built by ``make grade-layout``.
 
-Figures of the grade, from its sign-off in the working tree at commit 830d599 and our own checks on layout run G2 (run record 1 GHz grade):
+Figures of the grade, from the release run of commit bf2ec29 and our own checks on layout run G2 in it (run record 1 GHz grade):
 
 =========================================== =================================== ==================================
 item                                        release 1.2 at 1111 ps              1 GHz grade at 1000 ps
@@ -55,7 +55,7 @@ What was checked on the grade, and what was not:
 - Sign-off passed every layout, timing, electrical, power, drop, DRC, LVS, equivalence and crossing check on G2, and every own check passed: floorplan, LEF pins against release 1.2, Vt mix (3.3% SLVT), scan trace and shift in two and four states, latency by bank, ports at SS and FF, the port models at SS and FF, and the four-state reset.
 - The testbench is release 1.2's and is not changed for the grade. At 1000 ps its run ``scan_command`` places its timed command writes too late, a limit of the bench and not of the design, so that run, the netlist simulations of it, coverage and mutants, which need every run to pass, and the command goal stand open. The grade's RTL is release 1.2's, whose sign-off passes them.
 - The interface's command bounds in cycles were derived with 9 ``clk`` cycles a ``pclk`` cycle. At 1000 ps it is 10, and they have not been derived again. The bench measured 390 cycles against 418 in the failing run.
-- No release run of the grade has been recorded yet, so the grade is not signed off.
+- The grade is not signed off: its sign-off in the release run ends open on the bench's run above and the checks that need it.
 
 Views
 -----

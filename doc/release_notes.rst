@@ -7,8 +7,9 @@ order, so it takes the same slot with the same LEF abstract, and only its Libert
 Releases 1.1 and 1.2 are unchanged, and ``make signoff`` builds and signs off all three. The grade meets
 every timing, layout and drop target in its sign-off, but it is not signed off: the bench's run
 ``scan_command`` fails at 1000 ps for its own placement of its command writes, the bench is not changed for
-the grade, and that run and the checks that need it stand open. The figures below come from the grade's
-sign-off in the working tree at commit 830d599 on layout run G2 (run record 1 GHz grade).
+the grade, and that run and the checks that need it stand open. The figures below come from the release
+run of commit bf2ec29, in which ``make signoff`` rebuilt the three configurations and the sign-off command
+passed releases 1.1 and 1.2 and left the grade open on those items only (run record 1 GHz grade).
 
 Changes in release 1.3
 ----------------------
@@ -27,8 +28,9 @@ Changes in release 1.3
   outline, release 1.2's command goal of 418 cycles, and its committed views in ``grade/views``.
 - A new own check compares the grade's LEF pins and size with release 1.2's abstract, and the grade's own
   checks are those of the other layouts.
-- ``make signoff`` builds release 1.1's layout and then runs three branches side by side on their own
-  CPUs: release 1.1's sign-off, release 1.2's ECO and sign-off, and the grade's layout and sign-off.
+- ``make signoff`` builds release 1.1's layout and the grade's, and then runs two branches side by side on
+  their own CPUs: release 1.1's sign-off followed by the grade's, and release 1.2's ECO and sign-off. It
+  took 1 h 22 min in the release run.
 - CI runs release 1.2's function checks once for both 1.2 and the grade, and takes the grade through
   placement, equivalence, the early sign-off and the floorplan check (README, section Use).
 
@@ -73,7 +75,6 @@ Known weaknesses of the grade
 Not checked for the grade
 -------------------------
 
-- No release run of the grade has been recorded, so its figures come from the sign-off in the working tree.
 - The bench, coverage and mutants at 1000 ps, beyond the failing run above. The model checks and the map
   buffer proof run on release 1.2's sources, which the grade shares.
 - Flat timing at a parent, and paths at TT.

@@ -185,13 +185,32 @@ and the kernel killed the grade's sign-off (``signoff run signoff/dcu_1ghz.toml`
 
 We stopped that run after 20 minutes. Commit c976c83 runs two branches: release 1.1's sign-off and own
 checks and then the grade's, and release 1.2's ECO, sign-off and own checks beside them, so no more than
-two sign-off runs overlap. The second release run cloned bf2ec29 and started at 21:21.
+two sign-off runs overlap.
+
+The second release run cloned commit bf2ec29 into a new folder with an empty build folder and ran ``make
+signoff SIGNOFF_FLAGS=--record`` from 21:21 to 22:43 (1 h 22 min), with exit 0. Memory in use peaked at
+35.8 GB. It rebuilt layout run 15 and the grade's layout, then signed off release 1.1 and the grade on CPUs
+0 to 7 and release 1.2's ECO on CPUs 8 to 14::
+
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS dcu_eco: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF OPEN dcu_1ghz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, goals;
+                not applicable: antenna, levels, record
+
+Every own check passed on each of the three layouts: the floorplan check (154 checks, 0 missed each), the
+Vt mix, the chain trace and shift in two and four states, latency by bank, ports and port models at SS and
+FF, the four-state reset on the RTL and the routed netlist, the path and exception reports, the map buffer
+proof on both releases' sources, the equivalence checker's proof of release 1.2's patched netlist against
+its RTL (exit 0), and the grade's LEF pins against release 1.2's. The recorded figures of release 1.1 and
+release 1.2 equal those already in ``runs/signoff.csv``, and the grade's 17 figures were added to it. They
+equal the working tree's sign-off of G2 above, and the clone's synthesized netlist, final DEF and routed
+netlist of the grade equal the working tree's G2 byte for byte.
 
 Not checked
 -----------
 
-- No release run of the grade has been made: ``make signoff`` in a clean clone, which records the figures,
-  has not run for release 1.3.
+- The grade's bench at 1000 ps beyond the failing run, and its coverage and mutants, which the open items
+  leave unrun; they run on release 1.2's sources, which the grade shares.
 - The interface's command bounds are not derived again for 10 ``clk`` cycles a ``pclk`` cycle.
 - The tag write-back path's margin rests on its registers sharing a clock branch, which no rule of the
   layout holds.

@@ -16,6 +16,23 @@ dcu,setup_slack_ns,0.050857
 dcu,synth_cells,54429
 dcu,timed_endpoints,69934
 dcu,wire_length_um,545932
+dcu_1ghz,bench_lookup_latency_cycles,7
+dcu_1ghz,bench_lookups_per_cycle,4
+dcu_1ghz,bench_miss_lookups_per_cycle,4
+dcu_1ghz,bench_miss_one_bank_lookups_per_cycle,2.008
+dcu_1ghz,cell_area_um2,10786.8
+dcu_1ghz,core_area_um2,49774
+dcu_1ghz,die_area_um2,51647.1
+dcu_1ghz,excepted_endpoints,7632
+dcu_1ghz,exceptions,13
+dcu_1ghz,hold_slack_ns,0.005542
+dcu_1ghz,max_delays_ns,11
+dcu_1ghz,period_ns,1
+dcu_1ghz,power_mw,125.351
+dcu_1ghz,setup_slack_ns,0.039744
+dcu_1ghz,synth_cells,55016
+dcu_1ghz,timed_endpoints,70125
+dcu_1ghz,wire_length_um,547469
 dcu_eco,bench_cmd_cycles_during_scan,387
 dcu_eco,bench_cmd_cycles_during_scan_grant,90
 dcu_eco,bench_cmd_cycles_during_scan_grant4096,1511

@@ -6,9 +6,9 @@ The DCU is the dynamic-capacity release and access-check unit of a four-headed C
 
 ## Targets and results
 
-Release 1.2's column comes from its release run: `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS=--record` in a fresh clone of commit a432343, which rebuilt layout run 15, applied the ECO of `eco/` and signed off both (`runs/release_1_2_eco.rst`, section Release run, and `runs/signoff.csv`). The grade's column comes from layout run G2 and its sign-off in the working tree at commit 830d599, with our own checks on the same build (`runs/grade_1ghz.rst`). No release run of the grade has been recorded. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF. Release 1.1's figures are in `runs/signoff.csv` and `runs/release_1_1.rst`.
+Release 1.2's column comes from its release run: `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS=--record` in a fresh clone of commit a432343, which rebuilt layout run 15, applied the ECO of `eco/` and signed off both (`runs/release_1_2_eco.rst`, section Release run, and `runs/signoff.csv`). The grade's column comes from layout run G2 as the release run of release 1.3 rebuilt it: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit bf2ec29, which rebuilt and signed off all three configurations, with our own checks on each layout (`runs/grade_1ghz.rst`, section Release runs). Its figures equal those of G2's sign-off in the working tree at 830d599. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF. Release 1.1's figures are in `runs/signoff.csv` and `runs/release_1_1.rst`.
 
-| target | required | release 1.2 at 900 MHz (ECO E17 on run 15, release run of a432343) | 1 GHz grade (layout run G2, sign-off at 830d599) | source |
+| target | required | release 1.2 at 900 MHz (ECO E17 on run 15, release run of a432343) | 1 GHz grade (layout run G2, release run of bf2ec29) | source |
 |---|---|---|---|---|
 | core clock `clk`, setup uncertainty 35 ps | 1111 ps for release 1.2, 1000 ps for the grade | setup slack +53.6 ps (func), +97.4 ps (shift) | +39.7 ps (func), +192.7 ps (shift) | sign-off `slack` |
 | hold, uncertainty 10 ps | no negative slack at SS and FF | +29.0 ps SS, +6.3 ps FF | +29.2 ps SS, +5.5 ps FF | sign-off `slack` |
@@ -31,9 +31,10 @@ Release 1.2's column comes from its release run: `make signoff THREADS=8 CPUS=0-
 
 ## Status
 
-Release 1.3 adds the 1 GHz grade (`signoff/dcu_1ghz.toml`): release 1.2's RTL and bench, laid out afresh at 1000 ps with run 15's floorplan, macro, pin, grid, clock and repair scripts, its settings in `flow/config_1ghz.mk` and its build in `build/1ghz` (design plan, section 1 GHz grade; design review, section Release 1.3; `runs/grade_1ghz.rst`). Releases 1.1 and 1.2 stay as they are: release 1.1 tagged `v1.1` on a8200df and release 1.2 tagged `v1.2` on 473717d, both signed off, and `make signoff` still builds and signs off both from the frozen sources and the ECO. The shared scripts that changed for the grade (the constraints' period, the flow's settings file, the exception report) leave release 1.1's layout, netlist and six views unchanged byte for byte, and its exception counts unchanged, as we compared them in the working tree. Release 1.3 is not tagged, since its release run has not been recorded.
+Release 1.3 adds the 1 GHz grade (`signoff/dcu_1ghz.toml`): release 1.2's RTL and bench, laid out afresh at 1000 ps with run 15's floorplan, macro, pin, grid, clock and repair scripts, its settings in `flow/config_1ghz.mk` and its build in `build/1ghz` (design plan, section 1 GHz grade; design review, section Release 1.3; `runs/grade_1ghz.rst`). Releases 1.1 and 1.2 stay as they are: release 1.1 tagged `v1.1` on a8200df and release 1.2 tagged `v1.2` on 473717d, both signed off, and `make signoff` still builds and signs off both from the frozen sources and the ECO. The shared scripts that changed for the grade (the constraints' period, the flow's settings file, the exception report) leave release 1.1's layout, netlist and six views unchanged byte for byte, and its exception counts unchanged, as we compared them in the working tree. Release 1.3 is tagged `v1.3` on the commit that records its release run. Its design sources and scripts equal those of bf2ec29, and only documents changed after it.
 
 Closed for the grade:
+- Release run: in a fresh clone of bf2ec29 with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` ended with exit 0 in 1 h 22 min, with `SIGNOFF PASS dcu: 30 passed`, `SIGNOFF PASS dcu_eco: 31 passed` and `SIGNOFF OPEN dcu_1ghz: 26 passed` (open: bench, coverage, mutants, gatesim and goals, all from the bench's run at 1000 ps), and every own check of the three layouts passed. The figures are recorded in `runs/signoff.csv`. The first release run, of bf08811, ran three sign-off runs side by side and lost the grade's to the machine's memory, and `make signoff` now runs two branches.
 - Run 15 timed again at 1000 ps missed by 61.8 ps (the tag write-back cone, the media ready into the credit count and the map merge). Synthesis and repair at 1000 ps closed it without an RTL change: layout run G2 meets setup with +39.7 ps and hold with +5.5 ps at FF in sign-off, with SLVT at 3.3%.
 - In the sign-off of G2 every layout, timing, electrical, power, drop, DRC, LVS, equivalence, crossing, frozen and rebuilt check passed, and every own check passed on G2: floorplan, LEF pins against release 1.2's, Vt mix, scan trace and shift in two and four states, latency by bank, ports against the neighbours at SS and FF, port models at SS and FF, four-state reset, path and exception reports.
 - The grade's plan section was reviewed against the requirements, the plan and the path reports, and its five findings are fixed in the plan or listed (design review, section Release 1.3).
@@ -42,7 +43,6 @@ Closed for the grade:
 
 Open for the grade:
 - The bench's run `scan_command` places its timed command writes 30 clock cycles ahead and needs more than 30 ns, so at 1000 ps 40 of them are placed too late. The bench is not changed for the grade, so that run, its netlist simulations, coverage, mutants and the command goal stand open in `tb/pending`, and the grade is not signed off: its sign-off ends open, not in SIGNOFF PASS.
-- No release run of the three configurations has been recorded. `make signoff SIGNOFF_FLAGS=--record` in a clean clone of bf08811 was started, and its result is recorded in `runs/grade_1ghz.rst` only if it ended before this landing.
 - The interface's command bounds were derived with 9 `clk` cycles a `pclk` cycle, and at 1000 ps there are 10. They have not been derived again.
 - The tag write-back path meets timing only because its registers share a clock branch, which no rule of the layout holds. Twelve FF hold ends are under 10 ps (worst +5.5 ps), eleven of them port inputs.
 - Release 1.2's open items stand: its FF hold paths below release 1.1's figures (worst +6.3 ps), the kept-marks fault of a drained map buffer entry that no committed check catches, and the entry wait of 330 cycles, derived rather than proved. The other known weaknesses and what was not checked are listed in `doc/release_notes.rst`.
@@ -54,7 +54,7 @@ Open for the grade:
 ## Use
 
 - `make` builds release 1.1's netlist, layout, GDS, hand-off views and pictures in `build/`, and then release 1.2's ECO on a copy in `build/eco/`. `make grade` builds the 1 GHz grade's layout, views and pictures in `build/1ghz/`, and `make grade-views` copies its views into `grade/views/`.
-- `make bench` runs the testbench of release 1.1's sources and `make eco-bench` that of release 1.2's patched copy, `make model` and `make eco-model` the Murphi models, and `make signoff` rebuilds release 1.1, release 1.2 and the 1 GHz grade and runs the sign-off and our own checks on each layout, with the three side by side on CPUs 0 to 4, 5 to 9 and 10 to 14 (`SIGNOFF_FLAGS=--record` records the figures).
+- `make bench` runs the testbench of release 1.1's sources and `make eco-bench` that of release 1.2's patched copy, `make model` and `make eco-model` the Murphi models, and `make signoff` rebuilds release 1.1, release 1.2 and the 1 GHz grade and runs the sign-off and our own checks on each layout, in two branches side by side: release 1.1 and then the grade on CPUs 0 to 7, release 1.2's ECO on CPUs 8 to 14 (`SIGNOFF_FLAGS=--record` records the figures; 1 h 22 min in the release run of bf2ec29).
 - `make check-map-buffer` runs the model checker's proof of a map bank's pending-update buffer (`runs/map_buffer_proof.rst`).
 - `make ci` is the landing check, and `.ci/run` installs the packages that it needs and runs it on three of the cores that it is given.
 

@@ -31,14 +31,14 @@ Release 1.2's column comes from its release run: `make signoff THREADS=8 CPUS=0-
 
 ## Status
 
-Release 1.3 adds the 1 GHz grade (`signoff/dcu_1ghz.toml`): release 1.2's RTL and bench, laid out afresh at 1000 ps with run 15's floorplan, macro, pin, grid, clock and repair scripts, its settings in `flow/config_1ghz.mk` and its build in `build/1ghz` (design plan, section 1 GHz grade; design review, section Release 1.3; `runs/grade_1ghz.rst`). Releases 1.1 and 1.2 stay as they are: release 1.1 tagged `v1.1` on a8200df and release 1.2 tagged `v1.2` on 473717d, both signed off, and `make signoff` still builds and signs off both from the frozen sources and the ECO. The shared scripts that changed for the grade (the constraints' period, the flow's settings file, the exception report) leave release 1.1's layout, netlist and six views unchanged byte for byte, and its exception counts unchanged, as we compared them in the working tree. Release 1.3 is tagged `v1.3` on the commit that records its release run. Its design sources and scripts equal those of bf2ec29, and only documents changed after it.
+Release 1.3 adds the 1 GHz grade (`signoff/dcu_1ghz.toml`): release 1.2's RTL and bench, laid out afresh at 1000 ps with run 15's floorplan, macro, pin, grid, clock and repair scripts, its settings in `flow/config_1ghz.mk` and its build in `build/1ghz` (design plan, section 1 GHz grade; design review, section Release 1.3; `runs/grade_1ghz.rst`). Releases 1.1 and 1.2 stay as they are: release 1.1 tagged `v1.1` on a8200df and release 1.2 tagged `v1.2` on 473717d, both signed off, and `make signoff` still builds and signs off both from the frozen sources and the ECO. The shared scripts that changed for the grade (the constraints' period, the flow's settings file, the exception report) leave release 1.1's layout, netlist and six views unchanged byte for byte, and its exception counts unchanged, as we compared them in the working tree. Release 1.3 is tagged `v1.3` on the commit that records its release run and CI. Its design sources and scripts equal those of bf2ec29, and only documents changed after it.
 
 Closed for the grade:
 - Release run: in a fresh clone of bf2ec29 with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` ended with exit 0 in 1 h 22 min, with `SIGNOFF PASS dcu: 30 passed`, `SIGNOFF PASS dcu_eco: 31 passed` and `SIGNOFF OPEN dcu_1ghz: 26 passed` (open: bench, coverage, mutants, gatesim and goals, all from the bench's run at 1000 ps), and every own check of the three layouts passed. The figures are recorded in `runs/signoff.csv`. The first release run, of bf08811, ran three sign-off runs side by side and lost the grade's to the machine's memory, and `make signoff` now runs two branches.
 - Run 15 timed again at 1000 ps missed by 61.8 ps (the tag write-back cone, the media ready into the credit count and the map merge). Synthesis and repair at 1000 ps closed it without an RTL change: layout run G2 meets setup with +39.7 ps and hold with +5.5 ps at FF in sign-off, with SLVT at 3.3%.
 - In the sign-off of G2 every layout, timing, electrical, power, drop, DRC, LVS, equivalence, crossing, frozen and rebuilt check passed, and every own check passed on G2: floorplan, LEF pins against release 1.2's, Vt mix, scan trace and shift in two and four states, latency by bank, ports against the neighbours at SS and FF, port models at SS and FF, four-state reset, path and exception reports.
 - The grade's plan section was reviewed against the requirements, the plan and the path reports, and its five findings are fixed in the plan or listed (design review, section Release 1.3).
-- CI checks the grade's placement and serves it with release 1.2's function run, within the aim of 20 minutes (section Use).
+- CI checks the grade's placement and serves it with release 1.2's function run, within the aim of 20 minutes (section Use). `.ci/run` passed (6 passed, 0 failed) in a fresh clone of 24cfcd6, whose scripts equal the release run's, with an empty HOME on CPUs 12 to 14 in 16.1 min.
 - Release 1.2's review findings: tool names are out of the README and the ECO record, and the opening's cell count is a run's figure.
 
 Open for the grade:

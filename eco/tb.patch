@@ -39,7 +39,7 @@ index dfe8149..2feefbd 100644
  	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
  
 diff --git a/tb/dcu_tb.sv b/tb/dcu_tb.sv
-index a282b07..ae361a6 100644
+index a282b07..e914723 100644
 --- a/tb/dcu_tb.sv
 +++ b/tb/dcu_tb.sv
 @@ -364,10 +364,16 @@ module dcu_tb;
@@ -212,7 +212,7 @@ index a282b07..ae361a6 100644
    // CORE RESET AT THE END OF A COMMAND, after the core reset test in its run
    // rst_n falls at steps of three cycles after a CMD write, across the end of a grant whose four pages
    // are ZEROING. RESULT must then hold either the aborted result or the grant's own, never a mix.
-@@ -2385,9 +2490,570 @@ module dcu_tb;
+@@ -2385,9 +2490,582 @@ module dcu_tb;
      stream_gap[1] = 0;
    endtask
  
@@ -262,6 +262,18 @@ index a282b07..ae361a6 100644
 +  always @(posedge apb_irq)
 +    irq_rise_cycle = cycle;
 +
++  // CMD WRITE LEAD
++  // A timed CMD write needs the 20 ns of its stretched low phase and access phase, after a wait of up to
++  // one pclk period for the edge that it starts from. The 3 ns margin covers the part of a clk cycle that
++  // has passed since the edge that the lead counts from. At 1111 ps this gives 30 cycles, as before.
++  localparam real CMD_WRITE_NS = 20.0;
++  localparam real PCLK_PERIOD_NS = 10.0;
++  localparam real CMD_LEAD_MARGIN_NS = 3.0;
++
++  function automatic longint cmd_lead_cycles();
++    return longint'($ceil((CMD_WRITE_NS + PCLK_PERIOD_NS + CMD_LEAD_MARGIN_NS) / clk_period_seen));
++  endfunction
++
 +  // Writes CMD so that the pclk edge that completes it falls `phase` ns after clk edge `at`. The low
 +  // phase of pclk before the setup edge is stretched to place it.
 +  task automatic write_cmd_at(bit [31:0] value, longint at, real phase);
@@ -274,7 +286,7 @@ index a282b07..ae361a6 100644
 +    while (stretch >= 10.0) begin
 +      @(posedge pclk);
 +      edge_at = $realtime;
-+      stretch = clk_rise_at + real'(at - cycle) * clk_period_seen + phase - 20.0 - edge_at;
++      stretch = clk_rise_at + real'(at - cycle) * clk_period_seen + phase - CMD_WRITE_NS - edge_at;
 +    end
 +    if (stretch < 0.0)
 +      fail($sformatf("CMD write for clk edge %0d placed too late", at));
@@ -294,10 +306,10 @@ index a282b07..ae361a6 100644
 +    register_write(REG_CMD_PAGE, first);
 +    register_write(REG_CMD_COUNT, count);
 +    if (at == 0)
-+      at = cycle + 30;
-+    if (at < cycle + 30) begin
++      at = cycle + cmd_lead_cycles();
++    if (at < cycle + cmd_lead_cycles()) begin
 +      fail($sformatf("command for clk edge %0d given at %0d, too late to place", at, cycle));
-+      at = cycle + 30;
++      at = cycle + cmd_lead_cycles();
 +    end
 +    write_cmd_at({26'd0, 2'(head), 3'd0, 1'(op)}, at, phase);
 +    scoreboard.now = cycle;
@@ -786,7 +798,7 @@ index a282b07..ae361a6 100644
  
    // RUN
    // Each test runs in its own process, which keeps every compiled process small
-@@ -2461,6 +3127,7 @@ module dcu_tb;
+@@ -2461,6 +3139,7 @@ module dcu_tb;
      if (test_name == "release") begin
        test_release();
        test_sweep();
@@ -794,7 +806,7 @@ index a282b07..ae361a6 100644
        end_run();
      end
    end
-@@ -2493,6 +3160,7 @@ module dcu_tb;
+@@ -2493,6 +3172,7 @@ module dcu_tb;
      #0.1;
      if (test_name == "core_reset") begin
        test_core_reset();
@@ -802,7 +814,7 @@ index a282b07..ae361a6 100644
        test_command_reset();
        end_run();
      end
-@@ -2516,8 +3184,16 @@ module dcu_tb;
+@@ -2516,8 +3196,16 @@ module dcu_tb;
  
    initial begin
      #0.1;

@@ -114,6 +114,13 @@ command = "make grade-lef-pins"
 says = 'MISS  pin head0_req_valid equals the reference'
 needs = ["build/1ghz/handoff/dcu.lef"]
 
+# The bench's run scan_command with its timed command writes led by 30 clk cycles, as before release 1.3.1,
+# which at 1000 ps places them too late
+[[fault]]
+name = "grade_cmd_lead_short"
+build = "bash tests/cases/grade_cmd_lead_short.sh"
+fails = "bench:run/test=scan_command"
+
 # HAND-OFF VIEWS OF THE GRADE
 # make grade-views copies the views that the grade's layout writes; each must equal a new build
 [[rebuilt]]

@@ -262,9 +262,54 @@ Commands against zero fill and each other
   each further map word of a release    4 cycles      at most 6 cycles
   ===================================== ============= =========================
 
-  A map word holds 8 pages, so a grant whose range covers ``w`` map words takes at most 101 + 3(``w`` - 1) cycles during the engine's work, against 81 + 2(``w`` - 1) on an idle unit. The testbench checks each command that it gives during the engine's work against its bound, and reports the longest time of a one-page command as ``FIGURE cmd_cycles_during_scan``. Lookups to a command's banks lengthen it in both cases, by at most 68 cycles for each map command (design plan, section Holds).
+  A map word holds 8 pages, so a grant whose range covers ``w`` map words takes at most 101 + 3(``w`` - 1) cycles during the engine's work, against 81 + 2(``w`` - 1) on an idle unit. The table holds for ``clk`` at 1111 ps, 9 ``clk`` cycles a ``pclk`` cycle. At 1000 ps, 10 cycles a ``pclk`` cycle, a one-page grant takes 90 cycles on an idle unit and at most 104 during the engine's work, a one-page release 390 and at most 418, and the figures for each further word stay (section Command bounds at each clock period). The testbench checks each command that it gives during the engine's work against its bound, and reports the longest time of a one-page command as ``FIGURE cmd_cycles_during_scan``. Lookups to a command's banks lengthen it in both cases, by at most 68 cycles for each map command (design plan, section Holds).
 - The engine's own progress is bounded too. With no lookups, each of the engine's map commands gets the bus within 16 cycles of asking, however many commands firmware gives, and with lookups within 500 cycles. A stream of commands therefore holds a ZEROING page back by at most that much for each map word that the scan reads before the page, and for the page's FREE mark.
 - Commands run one at a time. A CMD write while ``STATUS.cmd_busy`` is 1, such as a grant during a release, ends with ``apb_slverr`` and changes nothing.
+
+Command bounds at each clock period
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A command's time has two parts. The sequencer's work is counted in ``clk`` cycles, while the crossings to the core and back and the interrupt register step on ``pclk`` edges, so a figure in ``clk`` cycles depends on the ratio of the two clocks. Release 1.2 runs ``clk`` at 1111 ps, 9 cycles to the ``pclk`` cycle of 10 ns, and the 1 GHz grade at 1000 ps, 10 cycles to the ``pclk`` cycle. With no lookups the figures are these.
+
+=================================== ========== ========== ================ ================
+command                             idle, 9    idle, 10   during work, 9   during work, 10
+=================================== ========== ========== ================ ================
+one-page grant                      81         90         at most 101      at most 104
+one-page release                    387        390        at most 418      at most 418
+each further map word of a grant    2          2          at most 3        at most 3
+each further map word of a release  4          4          at most 6        at most 6
+=================================== ========== ========== ================ ================
+
+On an idle unit we number the ``clk`` edges from the first one after the ``pclk`` edge that completes the CMD write, which follows that edge by φ (0 < φ ≤ P, with P the ``clk`` period). The command synchronizer takes ``request`` at edges 1 and 2, the core raises ``cmd_valid`` at edge 3, and the sequencer raises ``cmd_busy`` at edge 4 and asks for the map command bus from edge 8. The last operation of a walk of ``w`` words is granted at edge 8 + 2(``w`` - 1). The bank answers it three edges later, the sequencer's open count returns to 0 two edges after that, and the quiet wait of 8 cycles ends the walk. A grant then drops ``cmd_busy`` and the core raises ``ack`` at edge K = 23. A release flips the head's epoch at edge 22, starts the sweep at edge 30 after its drain wait, sees the 256 sets of every tag bank swept at edge 291, waits again, flips all epochs, and its clear walk raises ``ack`` at edge K = 325. Each further word adds 2 cycles to K for each walk.
+
+``ack`` returns through two ``pclk`` flops. Counting the first ``pclk`` edge after ``ack`` rises as the first, ``request`` falls at the third, the core drops ``ack`` within four ``clk`` cycles, the fall reaches the APB side at the fifth, ``irq_cmd_done`` is set at the sixth and ``apb_irq`` rises at the seventh. The command therefore takes
+
+  N = 7 + floor((φ + (K - 1) P) / 10 ns)
+
+``pclk`` cycles, 9N or 10N ``clk`` cycles. A one-page grant gives N = 9 at both periods (81 and 90 cycles), and a one-page release N = 43 at 1111 ps and 39 at 1000 ps (387 and 390). At 10 cycles a ``pclk`` cycle the phase φ never moves the idle time, since ``ack`` rises between (K - 1) P and K P, which holds a ``pclk`` edge only when K is a multiple of 10, and K is odd for every range. At 1111 ps a ``pclk`` cycle is 9.0009 ``clk`` cycles, so a one-page release whose CMD write completes less than 36 ps before a ``clk`` edge ends one ``pclk`` cycle sooner (378 cycles).
+
+During the zero engine's work, the engine's operations change only the moments at which a walk gets the map command bus (design plan, section Map command bus). The sequencer's idle test, the drain waits, the sweep and the crossings do not see them, so every other stage keeps its idle length. The plan allows 8 cycles for a walk's first operation, and steps of 8 and 4 cycles in place of 2 once in every 10 words. Over ``n`` further words a walk can therefore lose 6 cycles for ``n`` = 1, 8 for ``n`` = 2 to 10, and 8 more for each further 10 words. A grant has one walk and a release two. At the worst phase ``ack`` rises at K P, so N ≤ 7 + floor(K P / 10 ns). The one-page bound must also cover ranges of a few words, whose first steps take the long steps:
+
+- At 10 cycles a ``pclk`` cycle a three-word grant reaches K = 27 + 8 + 8 = 43, or 110 cycles, which sets the grant's bound at 104 (110 = 104 + 2 x 3). A three-word release reaches K = 365, or 430 cycles, which is 418 + 2 x 6, so the release's 418 holds with no cycle to spare.
+- At exactly 9 cycles a four-word grant reaches K = 45, or 108 cycles, and a four-word release K = 369, or 432 cycles, which give 99 and 414. Release 1.2's 101 and 418 hold with 2 and 4 cycles to spare, and we keep them. The figure of 101 does not hold at 10 cycles, where the three-word grant above takes 110 cycles against 101 + 6.
+- No range up to 2,048 words needs more, since a long walk takes 2.8 cycles a word against the 3 of the table.
+
+The design plan reached 101 and 418 by adding 11 cycles a walk and one whole ``pclk`` cycle to the idle time. That sum is not how the time rounds, and at 9 cycles it happens to lie above the figure derived here. In the RTL a walk's first operation waits at most 5 cycles, for an engine operation granted into the walk's bank at edge 7, before the sequencer's window rule applies. We keep the plan's allowance of 8.
+
+The testbench checks each command during the engine's work against the bound for the ratio that it measures, and fails at any other ratio. Bench run ``scan_command`` gives these figures, none above its bound. The bench's clock at ``+period_ns=1.111`` resolves its half period to whole picoseconds and runs at 1112 ps, so its counts read 9N or one less.
+
+=================================== ====== ======= ============= ======= ======= ============= =======
+command                             words  idle    during work   bound   idle    during work   bound
+                                           1111 ps 1111 ps       at 9    1000 ps 1000 ps       at 10
+=================================== ====== ======= ============= ======= ======= ============= =======
+one-page grant                      1      81      90            101     90      90            104
+one-page release                    1      387     387           418     390     390           418
+grant of 64 pages                   8      99      108           122     100     110           125
+release of 64 pages                 8      414     431           460     420     430           460
+grant of 512 pages                  64     207     261           290     210     260           293
+release of 512 pages                64     638     738           796     640     750           796
+grant of 4,096 pages                512    1106    1511          1634    1110    1520          1637
+=================================== ====== ======= ============= ======= ======= ============= =======
 
 Resets
 ------

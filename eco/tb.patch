@@ -39,7 +39,7 @@ index dfe8149..2feefbd 100644
  	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
  
 diff --git a/tb/dcu_tb.sv b/tb/dcu_tb.sv
-index a282b07..e914723 100644
+index a282b07..ad89c2a 100644
 --- a/tb/dcu_tb.sv
 +++ b/tb/dcu_tb.sv
 @@ -364,10 +364,16 @@ module dcu_tb;
@@ -212,7 +212,7 @@ index a282b07..e914723 100644
    // CORE RESET AT THE END OF A COMMAND, after the core reset test in its run
    // rst_n falls at steps of three cycles after a CMD write, across the end of a grant whose four pages
    // are ZEROING. RESULT must then hold either the aborted result or the grant's own, never a mix.
-@@ -2385,9 +2490,582 @@ module dcu_tb;
+@@ -2385,9 +2490,596 @@ module dcu_tb;
      stream_gap[1] = 0;
    endtask
  
@@ -221,8 +221,11 @@ index a282b07..e914723 100644
 -                                   "counts"};
 +  // COMMAND TIME BOUNDS, clk cycles
 +  // From the DCU interface, section Commands against zero fill and each other. They hold with no lookups,
-+  // for a command given during zero engine work and for each of the engine's map commands.
-+  localparam int ONE_PAGE_GRANT_DURING_WORK = 101;
++  // for a command given during zero engine work and for each of the engine's map commands. The one-page
++  // grant's bound is 101 at 9 clk cycles a pclk cycle and 104 at 10 (section Command bounds at each clock
++  // period), and no other period has bounds.
++  localparam int ONE_PAGE_GRANT_DURING_WORK_9 = 101;
++  localparam int ONE_PAGE_GRANT_DURING_WORK_10 = 104;
 +  localparam int ONE_PAGE_RELEASE_DURING_WORK = 418;
 +  localparam int FURTHER_WORD_OF_GRANT_DURING_WORK = 3;
 +  localparam int FURTHER_WORD_OF_RELEASE_DURING_WORK = 6;
@@ -382,9 +385,20 @@ index a282b07..e914723 100644
 +    return key;
 +  endfunction
 +
++  function automatic longint one_page_grant_bound();
++    longint clk_per_pclk;
++    clk_per_pclk = longint'(10.0 / clk_period_seen);
++    if (clk_per_pclk == 9)
++      return ONE_PAGE_GRANT_DURING_WORK_9;
++    if (clk_per_pclk == 10)
++      return ONE_PAGE_GRANT_DURING_WORK_10;
++    fail($sformatf("no command bounds for %0d clk cycles a pclk cycle", clk_per_pclk));
++    return 0;
++  endfunction
++
 +  function automatic longint during_work_bound(int op, int first, int count);
 +    if (op == GRANT)
-+      return ONE_PAGE_GRANT_DURING_WORK + (range_words(first, count) - 1) * FURTHER_WORD_OF_GRANT_DURING_WORK;
++      return one_page_grant_bound() + (range_words(first, count) - 1) * FURTHER_WORD_OF_GRANT_DURING_WORK;
 +    return ONE_PAGE_RELEASE_DURING_WORK + (range_words(first, count) - 1) * FURTHER_WORD_OF_RELEASE_DURING_WORK;
 +  endfunction
 +
@@ -798,7 +812,7 @@ index a282b07..e914723 100644
  
    // RUN
    // Each test runs in its own process, which keeps every compiled process small
-@@ -2461,6 +3139,7 @@ module dcu_tb;
+@@ -2461,6 +3153,7 @@ module dcu_tb;
      if (test_name == "release") begin
        test_release();
        test_sweep();
@@ -806,7 +820,7 @@ index a282b07..e914723 100644
        end_run();
      end
    end
-@@ -2493,6 +3172,7 @@ module dcu_tb;
+@@ -2493,6 +3186,7 @@ module dcu_tb;
      #0.1;
      if (test_name == "core_reset") begin
        test_core_reset();
@@ -814,7 +828,7 @@ index a282b07..e914723 100644
        test_command_reset();
        end_run();
      end
-@@ -2516,8 +3196,16 @@ module dcu_tb;
+@@ -2516,8 +3210,16 @@ module dcu_tb;
  
    initial begin
      #0.1;

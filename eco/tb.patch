@@ -39,7 +39,7 @@ index dfe8149..2feefbd 100644
  	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
  
 diff --git a/tb/dcu_tb.sv b/tb/dcu_tb.sv
-index a282b07..ad89c2a 100644
+index a282b07..64866e8 100644
 --- a/tb/dcu_tb.sv
 +++ b/tb/dcu_tb.sv
 @@ -364,10 +364,16 @@ module dcu_tb;
@@ -102,8 +102,50 @@ index a282b07..ad89c2a 100644
    endtask
  
    // STATUS polls until the core is ready after initialisation
-@@ -2140,7 +2160,7 @@ module dcu_tb;
+@@ -2069,7 +2089,7 @@ module dcu_tb;
+   task automatic test_zeroing();
+     longint start;
+     bit filled;
+-    max_cycles = 60000;
++    max_cycles = 120000;
+     start_up(1'b0);
+     register_expect(REG_STATUS, 32'd4, 32'd4);
+     while (scoreboard.zero_count < 48)
+@@ -2138,9 +2158,40 @@ module dcu_tb;
+     wait_zero();
+     command(GRANT, 2, 0, 64);
      probe(0, 64);
++
++    // a scan up to word 2007 and the fill of its page, with STATUS read at every phase of pclk against clk.
++    // A whole scan takes 2,048 steps of 7 cycles, so after 16,000 cycles the engine is idle and the
++    // release starts a scan with no rescan pending.
++    wait_cycles(16000);
++    command(GRANT, 3, page_at(250, 7, 5), 1);
++    command(RELEASE, 3, page_at(250, 7, 5), 1);
++    zero_busy_sweep(page_at(250, 7, 5));
++    wait_zero();
++  endtask
++
++  // STATUS.zero_busy is read back to back from a release's end until its page is FREE, and must stay set.
++  // Each read stretches one pclk low phase by 0.37 ns. At 1000 ps a pclk cycle is exactly ten clk cycles,
++  // so reads at a fixed phase would sample the same point of every scan step and can miss a short fall.
++  task automatic zero_busy_sweep(int page);
++    bit [31:0] data;
++    longint start;
++    int reads;
++    start = cycle;
++    reads = 0;
++    while (!(scoreboard.zero_done_at.exists(page) && scoreboard.zero_done_at[page] > start) && cycle - start < 40000) begin
++      @(posedge pclk);
++      pclk_stretch = 0.37;
++      register_read(REG_STATUS, data);
++      reads++;
++      if (cycle > scoreboard.release_done_at + 64 && !data[2])
++        fail($sformatf("STATUS.zero_busy clear at read %0d while page %0d waits for zero fill", reads, page));
++    end
++    if (!(scoreboard.zero_done_at.exists(page) && scoreboard.zero_done_at[page] > start))
++      fail($sformatf("page %0d not zero-filled within 40000 cycles of its release", page));
++    $display("zero_busy sweep: %0d STATUS reads over %0d cycles", reads, cycle - start);
    endtask
  
 -  // OUTSTANDING COUNTS: every head in both epochs, past 2,048 requests waiting for completion
@@ -111,7 +153,7 @@ index a282b07..ad89c2a 100644
    task automatic expect_count_clear(string what);
      bit [31:0] data;
      repeat (4) @(posedge pclk);
-@@ -2189,7 +2209,7 @@ module dcu_tb;
+@@ -2189,7 +2240,7 @@ module dcu_tb;
    // Head h holds pages 16h to 16h+7 and streams to the first seven. It is denied on a page of the next
    // head with reason 0 and on the FREE page 8(2h+1)+1 with reason 1.
    task automatic test_counts();
@@ -120,7 +162,7 @@ index a282b07..ad89c2a 100644
      start_up(1'b1);
      for (int h = 0; h < 4; h++)
        command(GRANT, h, 16 * h, 8);
-@@ -2282,6 +2302,91 @@ module dcu_tb;
+@@ -2282,6 +2333,91 @@ module dcu_tb;
      wait_completed();
    endtask
  
@@ -212,7 +254,7 @@ index a282b07..ad89c2a 100644
    // CORE RESET AT THE END OF A COMMAND, after the core reset test in its run
    // rst_n falls at steps of three cycles after a CMD write, across the end of a grant whose four pages
    // are ZEROING. RESULT must then hold either the aborted result or the grant's own, never a mix.
-@@ -2385,9 +2490,596 @@ module dcu_tb;
+@@ -2385,9 +2521,596 @@ module dcu_tb;
      stream_gap[1] = 0;
    endtask
  
@@ -812,7 +854,7 @@ index a282b07..ad89c2a 100644
  
    // RUN
    // Each test runs in its own process, which keeps every compiled process small
-@@ -2461,6 +3153,7 @@ module dcu_tb;
+@@ -2461,6 +3184,7 @@ module dcu_tb;
      if (test_name == "release") begin
        test_release();
        test_sweep();
@@ -820,7 +862,7 @@ index a282b07..ad89c2a 100644
        end_run();
      end
    end
-@@ -2493,6 +3186,7 @@ module dcu_tb;
+@@ -2493,6 +3217,7 @@ module dcu_tb;
      #0.1;
      if (test_name == "core_reset") begin
        test_core_reset();
@@ -828,7 +870,7 @@ index a282b07..ad89c2a 100644
        test_command_reset();
        end_run();
      end
-@@ -2516,8 +3210,16 @@ module dcu_tb;
+@@ -2516,8 +3241,16 @@ module dcu_tb;
  
    initial begin
      #0.1;

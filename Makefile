@@ -17,7 +17,7 @@ include tools/owncheck.mk
 include scripts/reports.mk
 include grade/grade.mk
 
-.PHONY: all ci ci-function ci-function-eco ci-grade-place ci-grade-equiv ci-grade-early ci-grade-floorplan ci-place ci-early \
+.PHONY: all ci ci-function ci-function-eco ci-grade-bench ci-grade-place ci-grade-equiv ci-grade-early ci-grade-floorplan ci-place ci-early \
 	ci-floorplan check-place signoff signoff-frozen signoff-function release
 
 # LAYOUT TO GDS AND THE HAND-OFF VIEWS
@@ -25,9 +25,9 @@ include grade/grade.mk
 all: finish handoff pictures eco-handoff eco-picture grade
 
 # CHECKS RUN AT EVERY LANDING
-# CI has three cores. Release 1.2's function run takes two of them while the 1 GHz grade's layout steps take
-# the third, one thread each, and then release 1.1's function run takes all three. Each step runs even when
-# another fails.
+# CI has three cores. Release 1.2's function run and then the grade's bench at 1000 ps take two of them while
+# the 1 GHz grade's layout steps take the third, one thread each, and then release 1.1's function run takes
+# all three. Each step runs even when another fails.
 CI_CPUS ?= $(shell awk '/^Cpus_allowed_list/ { count = split($$2, parts, ","); \
 	for (part = 1; part <= count; part++) { ends = split(parts[part], range, "-"); \
 	for (cpu = range[1]; cpu <= range[ends]; cpu++) printf "%d ", cpu } }' /proc/self/status)
@@ -50,15 +50,16 @@ echo "$(1): $$result, $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$(1).result; 
 cat $(CI_LOGS)/$(1).result
 endef
 
-CI_STEPS := function-eco place equivalence floorplan early function
+CI_STEPS := function-eco grade-bench place equivalence floorplan early function
 ci_results = $(addprefix $(CI_LOGS)/,$(addsuffix .result,$(CI_STEPS)))
 
 ci:
 	@test $(words $(ci_cores)) = 3 || { echo "CI needs three cores and has $(words $(ci_cores)) ($(CI_CPUS))"; exit 1; }
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@echo "cores $(ci_all): release 1.2's function run on $(ci_pair), the grade's layout steps on $(ci_single)"
+	@echo "cores $(ci_all): release 1.2's function run and the grade's bench on $(ci_pair), the grade's layout steps on $(ci_single)"
 	@$(MAKE) --no-print-directory grade-source > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; exit 1; }
-	@{ $(call ci_step,function-eco,ci-function-eco CPUS=$(ci_pair) THREADS=2,$(ci_pair)); } & \
+	@{ $(call ci_step,function-eco,ci-function-eco CPUS=$(ci_pair) THREADS=2,$(ci_pair)); \
+	  $(call ci_step,grade-bench,ci-grade-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); } & \
 	{ $(call ci_step,place,ci-grade-place $(CI_GRADE_VARS),$(ci_single)); \
 	  $(call ci_step,equivalence,ci-grade-equiv $(CI_GRADE_VARS),$(ci_single)); \
 	  $(call ci_step,floorplan,ci-grade-floorplan $(CI_GRADE_VARS),$(ci_single)); \
@@ -76,6 +77,10 @@ ci-function:
 
 # Release 1.2's patched copy of the sources, whose RTL and bench the 1 GHz grade shares
 ci-function-eco: signoff-eco-function
+
+# The same bench at the grade's 1000 ps, since the placement of its timed command writes depends on the period
+ci-grade-bench: grade-source
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci-grade-bench
 
 # The grade's flow through global placement, then unconstrained endpoints, unmatched constraints, macros and
 # supplies at the grade's period

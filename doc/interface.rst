@@ -296,7 +296,7 @@ During the zero engine's work, the engine's operations change only the moments a
 
 The design plan reached 101 and 418 by adding 11 cycles a walk and one whole ``pclk`` cycle to the idle time. That sum is not how the time rounds, and at 9 cycles it happens to lie above the figure derived here. In the RTL a walk's first operation waits at most 5 cycles, for an engine operation granted into the walk's bank at edge 7, before the sequencer's window rule applies. We keep the plan's allowance of 8.
 
-The testbench checks each command during the engine's work against the bound for the ratio that it measures, and fails at any other ratio. Bench run ``scan_command`` gives these figures, none above its bound. The bench's clock at ``+period_ns=1.111`` resolves its half period to whole picoseconds and runs at 1112 ps, so its counts read 9N or one less.
+The testbench checks each command during the engine's work against the bound for the ratio that it measures, 9 or 10 within 0.02, and fails at any other ratio. Bench run ``scan_command`` gives these figures, none above its bound. The bench's clock at ``+period_ns=1.111`` resolves its half period to whole picoseconds and runs at 1112 ps, so its counts read 9N or one less.
 
 =================================== ====== ======= ============= ======= ======= ============= =======
 command                             words  idle    during work   bound   idle    during work   bound

@@ -39,7 +39,7 @@ index dfe8149..2feefbd 100644
  	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
  
 diff --git a/tb/dcu_tb.sv b/tb/dcu_tb.sv
-index a282b07..64866e8 100644
+index a282b07..5e183f0 100644
 --- a/tb/dcu_tb.sv
 +++ b/tb/dcu_tb.sv
 @@ -364,10 +364,16 @@ module dcu_tb;
@@ -111,7 +111,7 @@ index a282b07..64866e8 100644
      start_up(1'b0);
      register_expect(REG_STATUS, 32'd4, 32'd4);
      while (scoreboard.zero_count < 48)
-@@ -2138,9 +2158,40 @@ module dcu_tb;
+@@ -2138,9 +2158,41 @@ module dcu_tb;
      wait_zero();
      command(GRANT, 2, 0, 64);
      probe(0, 64);
@@ -124,11 +124,13 @@ index a282b07..64866e8 100644
 +    command(RELEASE, 3, page_at(250, 7, 5), 1);
 +    zero_busy_sweep(page_at(250, 7, 5));
 +    wait_zero();
-+  endtask
-+
-+  // STATUS.zero_busy is read back to back from a release's end until its page is FREE, and must stay set.
-+  // Each read stretches one pclk low phase by 0.37 ns. At 1000 ps a pclk cycle is exactly ten clk cycles,
-+  // so reads at a fixed phase would sample the same point of every scan step and can miss a short fall.
+   endtask
+ 
+-  // OUTSTANDING COUNTS: every head in both epochs, past 2,048 requests waiting for completion
++  // STATUS.zero_busy is read once every three pclk cycles from a release's end until its page's last fill
++  // completes, and must stay set. Each read stretches one pclk low phase by 0.37 ns. At 1000 ps a pclk
++  // cycle is exactly ten clk cycles, so reads at a fixed phase would sample the same point of every scan
++  // step and can miss a short fall.
 +  task automatic zero_busy_sweep(int page);
 +    bit [31:0] data;
 +    longint start;
@@ -146,14 +148,13 @@ index a282b07..64866e8 100644
 +    if (!(scoreboard.zero_done_at.exists(page) && scoreboard.zero_done_at[page] > start))
 +      fail($sformatf("page %0d not zero-filled within 40000 cycles of its release", page));
 +    $display("zero_busy sweep: %0d STATUS reads over %0d cycles", reads, cycle - start);
-   endtask
- 
--  // OUTSTANDING COUNTS: every head in both epochs, past 2,048 requests waiting for completion
++  endtask
++
 +  // OUTSTANDING COUNTS, after the sweeps in the release run: every head in both epochs, past 2,048 requests waiting for completion
    task automatic expect_count_clear(string what);
      bit [31:0] data;
      repeat (4) @(posedge pclk);
-@@ -2189,7 +2240,7 @@ module dcu_tb;
+@@ -2189,7 +2241,7 @@ module dcu_tb;
    // Head h holds pages 16h to 16h+7 and streams to the first seven. It is denied on a page of the next
    // head with reason 0 and on the FREE page 8(2h+1)+1 with reason 1.
    task automatic test_counts();
@@ -162,7 +163,7 @@ index a282b07..64866e8 100644
      start_up(1'b1);
      for (int h = 0; h < 4; h++)
        command(GRANT, h, 16 * h, 8);
-@@ -2282,6 +2333,91 @@ module dcu_tb;
+@@ -2282,6 +2334,91 @@ module dcu_tb;
      wait_completed();
    endtask
  
@@ -254,7 +255,7 @@ index a282b07..64866e8 100644
    // CORE RESET AT THE END OF A COMMAND, after the core reset test in its run
    // rst_n falls at steps of three cycles after a CMD write, across the end of a grant whose four pages
    // are ZEROING. RESULT must then hold either the aborted result or the grant's own, never a mix.
-@@ -2385,9 +2521,596 @@ module dcu_tb;
+@@ -2385,9 +2522,602 @@ module dcu_tb;
      stream_gap[1] = 0;
    endtask
  
@@ -427,14 +428,20 @@ index a282b07..64866e8 100644
 +    return key;
 +  endfunction
 +
++  // The bench's clock at 1111 ps runs at 1112 ps, 8.99 cycles a pclk cycle, so the ratio may be off a whole
++  // number by up to 0.02
 +  function automatic longint one_page_grant_bound();
++    real ratio;
 +    longint clk_per_pclk;
-+    clk_per_pclk = longint'(10.0 / clk_period_seen);
-+    if (clk_per_pclk == 9)
-+      return ONE_PAGE_GRANT_DURING_WORK_9;
-+    if (clk_per_pclk == 10)
-+      return ONE_PAGE_GRANT_DURING_WORK_10;
-+    fail($sformatf("no command bounds for %0d clk cycles a pclk cycle", clk_per_pclk));
++    ratio = 10.0 / clk_period_seen;
++    clk_per_pclk = longint'(ratio);
++    if (ratio - real'(clk_per_pclk) <= 0.02 && real'(clk_per_pclk) - ratio <= 0.02) begin
++      if (clk_per_pclk == 9)
++        return ONE_PAGE_GRANT_DURING_WORK_9;
++      if (clk_per_pclk == 10)
++        return ONE_PAGE_GRANT_DURING_WORK_10;
++    end
++    fail($sformatf("no command bounds for %0.3f clk cycles a pclk cycle", ratio));
 +    return 0;
 +  endfunction
 +
@@ -854,7 +861,7 @@ index a282b07..64866e8 100644
  
    // RUN
    // Each test runs in its own process, which keeps every compiled process small
-@@ -2461,6 +3184,7 @@ module dcu_tb;
+@@ -2461,6 +3191,7 @@ module dcu_tb;
      if (test_name == "release") begin
        test_release();
        test_sweep();
@@ -862,7 +869,7 @@ index a282b07..64866e8 100644
        end_run();
      end
    end
-@@ -2493,6 +3217,7 @@ module dcu_tb;
+@@ -2493,6 +3224,7 @@ module dcu_tb;
      #0.1;
      if (test_name == "core_reset") begin
        test_core_reset();
@@ -870,7 +877,7 @@ index a282b07..64866e8 100644
        test_command_reset();
        end_run();
      end
-@@ -2516,8 +3241,16 @@ module dcu_tb;
+@@ -2516,8 +3248,16 @@ module dcu_tb;
  
    initial begin
      #0.1;

@@ -323,8 +323,8 @@ Release 1.3 is a 1 GHz grade of release 1.2, laid out afresh in the same outline
    * - G4
      - The command bounds of 101 and 418 cycles were derived with a ``pclk`` cycle of 9 ``clk`` cycles, and at 1000 ps it is 10. Nothing derived or ran them at 1 GHz.
      - low
-     - Not derived again. The plan says so. The bench's run at 1000 ps measures 390 cycles against 418, but that run fails for the bench's own placement of its command writes, and the bench is not changed for the grade, so the goal stands open.
-     - ``+test=scan_command`` at 1000 ps (a listed miss); listed as open in the README
+     - Not derived again in release 1.3, whose bench run at 1000 ps failed for its own placement of its command writes. Release 1.3.1 derives the bounds for both ratios (interface, section Command bounds at each clock period): a one-page grant may take 104 cycles at 1000 ps, and a release 418 at both. The bench checks the bound of its ratio, and its run passes at 1000 ps with 390 cycles.
+     - ``+test=scan_command`` at 1000 ps; sign-off goal ``bench_cmd_cycles_during_scan``
    * - G5
      - Hold was repaired to 10 ps, yet 12 FF hold ends of G2 are under 10 ps (worst +6.4 ps in our report), and the plan did not say why or list them.
      - low
@@ -340,3 +340,53 @@ Release 1.3 is a 1 GHz grade of release 1.2, laid out afresh in the same outline
      - none
      - Works. The reviewer's scaling of run 12's 0.98% for 11% more clock gave about 1.09%. Sign-off of G2 reads 1.03%.
      - sign-off ``ir``
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes the bench of release 1.2 only: a timed CMD write is led by the time that it needs, the one-page grant's bound follows the ratio of the clocks, and the ``zeroing`` run ends with STATUS read through a whole scan at every phase of ``pclk`` (run record Timed command writes placed by time). The change was read against the interface by a reviewer who had no part in it, with the interface's new section Command bounds at each clock period. The reviewer worked the cases below through the patched bench, built it with the simulator in a folder of the reviewer's own, and ran it with monitors and scratch copies that were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The bench took the number of ``clk`` cycles a ``pclk`` cycle by rounding, so at 1.05 ns (9.52 cycles) the run ``scan_command`` passed against the bound of 10 cycles, where the interface says that the bench fails at any ratio without bounds.
+     - low
+     - The ratio must lie within 0.02 of 9 or 10 (the bench's 1112 ps gives 8.993). The interface gives the tolerance.
+     - ``+test=scan_command +period_ns=1.05`` fails with ``no command bounds for 9.524 clk cycles a pclk cycle``
+   * - V2
+     - The new test's comment said that STATUS is read back to back until the page is FREE. The reads come once every three ``pclk`` cycles, and the loop ends at the page's last fill completion.
+     - low
+     - Comment corrected.
+     - reading
+   * - V3
+     - At 1000 ps two writes placed for a given edge find a stretch of exactly 0.0 ns, since their phase of 0.5 ns and the edge times are exact in binary. They pass, but a later change of that phase, or a rounding below zero, would turn one into ``placed too late``.
+     - low
+     - None. The check stays as it is, and the placement is as the interface's timing gives it. Listed as a weakness in the release notes.
+     - the reviewer's monitor run of ``scan_command`` at 1000 ps
+   * - V4
+     - The new test catches the mutant that it was written for only because its wait of 16,000 cycles outlasts the scan that the mutant leaves running (2,281 cycles to spare). A correct design passes whatever the wait.
+     - low
+     - None. The wait is set from a whole scan, 2,048 steps of 7 cycles (14,336), and the mutant's leftover scan is shorter than a whole one.
+     - the mutant made by hand, at 1000 and 1111 ps, fails the run; with no wait it passes
+   * - V5
+     - A timed write at each phase of the run (0.1 to 0.9 ns), with the ``pclk`` edge that it starts from just after the earliest allowed point, at 1112 and 1000 ps.
+     - none
+     - Works. The smallest stretch on the lead's path is 2.35 ns at 1112 ps (30 cycles) and 2.1 ns at 1000 ps (33 cycles). With the start moved at random by 0 to 10 ns, three seeds at each period, no write was placed too late or completed after its edge. Entry right at a ``clk`` edge happened 8 times at 1000 ps, without harm.
+     - ``scan_command`` at both periods
+   * - V6
+     - A write placed for a given ``clk`` edge, waited for from 150 cycles ahead, with two register writes before it and the lead compared.
+     - none
+     - Works. Such writes are entered 107 to 117 cycles ahead, against a worst need of 78 cycles at 1000 ps (two register writes and the lead, 45.1 ns). At 1111 ps every write keeps its place.
+     - logs before and after compared line by line at 1111 ps
+   * - V7
+     - The bounds at 10 ``clk`` cycles a ``pclk`` cycle.
+     - none
+     - Works. The crossings take 3 ``clk`` edges to ``cmd_valid`` and 7 ``pclk`` edges from ``ack`` to ``apb_irq``, as the interface states, and its model reproduces every idle figure at both periods. Over every range of 1 to 2,048 words the model needs no more than 104, 418, 3 and 6 at 10 cycles (tight at 3 and 13 words) and has at least 2 cycles to spare at 9. Stress runs with one-page and three-word commands during scans measured at most 90, 100, 390 and 410 cycles against 104, 110, 418 and 430.
+     - bench copies with the bounds lowered to 80 and 89 fail; ``scan_command`` at 1000 ps

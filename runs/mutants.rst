@@ -277,6 +277,42 @@ valid entry keeps background work pending, which is proved on the patched bank a
 ``tests/cases/map_buffer_entry_not_pending.patch``, the same change in every bank (run record Map bank
 buffer: model checker proof).
 
+The 1 GHz grade at 1000 ps
+--------------------------
+
+The grade has release 1.2's RTL and bench, run with ``clk`` at 1000 ps. Before release 1.3.1 its bench's run
+``scan_command`` failed at that period for its own placement of its command writes, so its mutants were
+never drawn. With the lead of a timed write taken from time (run record Timed command writes placed by
+time) we ran the five draws on the grade's copy of the sources (``make grade-source``), each on three
+cores::
+
+   signoff run signoff/dcu_1ghz.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/g-mut-default
+   signoff run signoff/dcu_1ghz.toml --only mutants --seed N -j 3 --out build/signoff/g-mut-sN
+
+The first run at the default draw, on the bench with the new lead alone, caught 28 of 30. Its survivor 8
+sets bit 0 of the zero engine's state to 0 in the term ``state != IDLE`` of ``zero_busy``, which release
+1.2's check at 1111 ps catches in the ``starve`` run. At 1000 ps a ``pclk`` cycle is exactly ten ``clk``
+cycles, so the bench's STATUS reads sample the same point of every scan step and never see the one cycle
+in which ``zero_busy`` falls. The ``zeroing`` run now ends with STATUS read through a whole scan with the
+phase of ``pclk`` swept against ``clk`` (the same run record, section Mutant 8 of the default draw). On the
+bench of commit ec61ad7, with all five draws side by side on the machine's 15 cores, every draw passes both
+bars:
+
+======= ================= ================= ========================================== ========
+draw    all               control           survivors                                  time
+======= ================= ================= ========================================== ========
+default 29 of 30          19 of 20          11, 98                                     475 s
+2       30 of 30          20 of 20          none                                       404 s
+3       29 of 30          19 of 20          2, 106                                     449 s
+4       28 of 30          20 of 20          12, 18                                     448 s
+5       28 of 30          18 of 20          7, 12, 104, 110                            538 s
+======= ================= ================= ========================================== ========
+
+Every draw drew the same mutants as release 1.2's, and every survivor is one of release 1.2's at the same
+place and with the same change, whose reasons in the tables above stand. The sign-off's twelve bench runs
+pass at 1000 ps with no mutant on, and coverage is 99.1% of lines (1,149 of 1,160) and 98.3% of branches (393 of 400), as at
+1111 ps.
+
 Not checked
 -----------
 
@@ -290,3 +326,5 @@ Not checked
   second run.
 - No mutant was drawn in ``entry_passed``, ``entry_due`` or ``drain_due``. A mutant there that only reorders
   drains would change entry waits alone, which the sign-off's bench can't see.
+- The grade's draws at 1000 ps ran in the working tree on the committed bench. A release run draws the
+  default only.

@@ -21,6 +21,8 @@ interface, section Command bounds at each clock period), and a third adds a test
 
 We compared the bench before the fix (``eco/tb.patch`` of fafe4eb) and after it, each built with the
 simulator from the patched copy of the sources (``make eco-source``) and run with ``+period_ns`` as below.
+The runs after the fix were made on the bench as first changed, and the bench of commit ec61ad7, after the
+review, gives the same logs line for line in all 13 runs at both periods.
 A monitor bound into the bench for this comparison only (``tests/cases/cmd_write_probe.sv``) prints the
 time and ``clk`` edge of every CMD write. The logs were compared line by line with ``diff``, leaving out the
 simulator's own last lines (path, wall time).

@@ -206,12 +206,29 @@ release 1.2 equal those already in ``runs/signoff.csv``, and the grade's 17 figu
 equal the working tree's sign-off of G2 above, and the clone's synthesized netlist, final DEF and routed
 netlist of the grade equal the working tree's G2 byte for byte.
 
+The release run of release 1.3.1 cloned commit f921f91, whose bench places its timed command writes
+by time (run record Timed command writes placed by time), into a new folder with an empty build folder and
+ran ``make signoff SIGNOFF_FLAGS=--record`` from 00:50 to 02:20 (1 h 29 min), with exit 0. Memory in use
+peaked at 33 GB::
+
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS dcu_eco: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS dcu_1ghz: 31 passed; not applicable: antenna, levels, record
+
+The grade's bench passed every run at 1000 ps, with its longest one-page command at 390 cycles against the
+goal of 418, the netlist simulations passed in all 24 items, coverage was 99.1% of lines and 98.3% of
+branches, mutants 29 of 30 and 19 of 20 at the default draw, and both of the grade's faults were caught,
+the new one with ``CMD write for clk edge 510 placed too late``. Every own check passed on the three layouts
+(186, 193 and 185 PASS lines, no MISS). The recorded figures of releases 1.1 and 1.2 and the grade's layout
+figures equal those of release 1.3's run in ``runs/signoff.csv``, the grade's 23 bench figures were added to
+it, and the clone's synthesized netlist, final DEF and routed netlist of the grade equal the working tree's
+G2 byte for byte.
+
 Not checked
 -----------
 
-- The grade's bench at 1000 ps beyond the failing run, and its coverage and mutants, which the open items
-  leave unrun; they run on release 1.2's sources, which the grade shares.
-- The interface's command bounds are not derived again for 10 ``clk`` cycles a ``pclk`` cycle.
+- In release 1.3 the grade's bench at 1000 ps beyond the failing run, its coverage and mutants, and the
+  command bounds at 10 ``clk`` cycles a ``pclk`` cycle. Release 1.3.1 runs and derives them.
 - The tag write-back path's margin rests on its registers sharing a clock branch, which no rule of the
   layout holds.
 - Flat timing at a top level, and the effect of the top's margin on the 12 FF hold ends under 10 ps.

@@ -16,10 +16,33 @@ dcu,setup_slack_ns,0.050857
 dcu,synth_cells,54429
 dcu,timed_endpoints,69934
 dcu,wire_length_um,545932
+dcu_1ghz,bench_cmd_cycles_during_scan,390
+dcu_1ghz,bench_cmd_cycles_during_scan_grant,90
+dcu_1ghz,bench_cmd_cycles_during_scan_grant4096,1520
+dcu_1ghz,bench_cmd_cycles_during_scan_grant512,260
+dcu_1ghz,bench_cmd_cycles_during_scan_grant64,110
+dcu_1ghz,bench_cmd_cycles_during_scan_grant_per_word,2.68
+dcu_1ghz,bench_cmd_cycles_during_scan_release,390
+dcu_1ghz,bench_cmd_cycles_during_scan_release512,750
+dcu_1ghz,bench_cmd_cycles_during_scan_release64,430
+dcu_1ghz,bench_cmd_cycles_during_scan_release_per_word,5.71
+dcu_1ghz,bench_cmd_cycles_idle_grant,90
+dcu_1ghz,bench_cmd_cycles_idle_grant4096,1110
+dcu_1ghz,bench_cmd_cycles_idle_grant512,210
+dcu_1ghz,bench_cmd_cycles_idle_grant64,100
+dcu_1ghz,bench_cmd_cycles_idle_grant_per_word,1.9
+dcu_1ghz,bench_cmd_cycles_idle_release,390
+dcu_1ghz,bench_cmd_cycles_idle_release2784,1780
+dcu_1ghz,bench_cmd_cycles_idle_release512,640
+dcu_1ghz,bench_cmd_cycles_idle_release64,420
+dcu_1ghz,bench_cmd_cycles_idle_release_per_word,3.97
 dcu_1ghz,bench_lookup_latency_cycles,7
 dcu_1ghz,bench_lookups_per_cycle,4
 dcu_1ghz,bench_miss_lookups_per_cycle,4
 dcu_1ghz,bench_miss_one_bank_lookups_per_cycle,2.008
+dcu_1ghz,bench_zero_free_wait_cycles,5
+dcu_1ghz,bench_zero_stream_delay_cycles,713
+dcu_1ghz,bench_zero_stream_page_wait_cycles,3145
 dcu_1ghz,cell_area_um2,10786.8
 dcu_1ghz,core_area_um2,49774
 dcu_1ghz,die_area_um2,51647.1

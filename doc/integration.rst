@@ -10,7 +10,7 @@ Release 1.1 stays buildable from the frozen sources, and ``make signoff`` signs 
 1 GHz grade
 -----------
 
-Release 1.3 adds a faster grade of release 1.2, ``dcu_1ghz``, with ``clk`` at 1000 ps. It has release 1.2's function and registers and is laid out afresh (layout run G2) in the same outline, pin places and pin order and on the same power grid, so it takes release 1.2's slot. For an integrator only these change:
+Release 1.3 adds a faster grade of release 1.2, ``dcu_1ghz``, with ``clk`` at 1000 ps, signed off in release 1.3.1. It has release 1.2's function and registers and is laid out afresh (layout run G2) in the same outline, pin places and pin order and on the same power grid, so it takes release 1.2's slot. For an integrator only these change:
 
 - Liberty. The grade's models are ``grade/views/dcu_SS.lib``, ``dcu_TT.lib`` and ``dcu_FF.lib``, written from its own routed layout as the section Port timing model describes. Every arc differs from release 1.2's, since the cells and the tree are new.
 - Constraints. ``grade/views/dcu_func.sdc`` and ``dcu_shift.sdc`` give ``clk`` 1000 ps in ``func`` mode, and bound the resets and the clock crossings to 1000 ps in place of 1111. The port budgets keep their values in ps, so the parent has the same time outside the block and the block less inside it. ``shift`` mode is unchanged at 10 ns.
@@ -18,7 +18,7 @@ Release 1.3 adds a faster grade of release 1.2, ``dcu_1ghz``, with ``clk`` at 10
 
 The abstract ``grade/views/dcu.lef`` is release 1.2's: the grade's own check compares every pin's direction, layer and shape and the size with release 1.2's abstract and finds them equal, and the committed files are equal byte for byte. The GDS, netlist and SPEF are the grade's own, built by ``make grade-layout``.
 
-Figures of the grade, from the release run of commit bf2ec29 and our own checks on layout run G2 in it (run record 1 GHz grade):
+Figures of the grade, from the release runs of commits bf2ec29 and f921f91, which gave the same layout figures, and our own checks on layout run G2 in them (run record 1 GHz grade):
 
 =========================================== =================================== ==================================
 item                                        release 1.2 at 1111 ps              1 GHz grade at 1000 ps
@@ -53,9 +53,9 @@ APB out                            4 ns     5440.9 ps  62.7 ps   20.4 ps
 What was checked on the grade, and what was not:
 
 - Sign-off passed every layout, timing, electrical, power, drop, DRC, LVS, equivalence and crossing check on G2, and every own check passed: floorplan, LEF pins against release 1.2, Vt mix (3.3% SLVT), scan trace and shift in two and four states, latency by bank, ports at SS and FF, the port models at SS and FF, and the four-state reset.
-- The testbench is release 1.2's and is not changed for the grade. At 1000 ps its run ``scan_command`` places its timed command writes too late, a limit of the bench and not of the design, so that run, the netlist simulations of it, coverage and mutants, which need every run to pass, and the command goal stand open. The grade's RTL is release 1.2's, whose sign-off passes them.
-- The interface's command bounds in cycles were derived with 9 ``clk`` cycles a ``pclk`` cycle. At 1000 ps it is 10, and they have not been derived again. The bench measured 390 cycles against 418 in the failing run.
-- The grade is not signed off: its sign-off in the release run ends open on the bench's run above and the checks that need it.
+- The testbench is release 1.2's with the lead of its timed command writes taken from time (release 1.3.1). All its runs, the netlist simulations, coverage (99.1% of lines, 98.3% of branches) and mutants (29 of 30 and 19 of 20 at the default draw, every draw at seeds 2 to 5 above the bars) pass at 1000 ps, and the longest one-page command during the zero engine's work is 390 cycles against 418.
+- The interface's command bounds are derived for 10 ``clk`` cycles a ``pclk`` cycle as well (interface, section Command bounds at each clock period). At 1000 ps a one-page grant may take up to 104 cycles during the engine's work, where release 1.2 gives 101, and firmware that times its commands should allow for it.
+- The grade is signed off: the release run of commit f921f91 gave SIGNOFF PASS for it, as for releases 1.1 and 1.2, and every own check passed on its layout.
 
 Views
 -----

@@ -667,16 +667,16 @@ Where the 111 ps come from
 
 We timed layout run 15's routed database and parasitics again with ``clk`` at 1000 ps (``make path-report`` and ``scripts/report_path_groups.tcl`` with ``DCU_CLK_PERIOD=1000``, reports in the run record 1 GHz grade). Its worst setup slack is -61.8 ps at SS, and hold does not change with the period (+8.6 ps at FF). The paths that the plan names are these, at SS:
 
-============================== ====================================================== ======= ======== ========
-path group                     worst path at 1000 ps                                  levels  cells    slack
-============================== ====================================================== ======= ======== ========
+============================== ======================================================== ======= ======== ========
+path group                     worst path at 1000 ps                                    levels  cells    slack
+============================== ======================================================== ======= ======== ========
 tag compare to write-back      ``g_tag[4]`` ``compare_hit_entry[1]`` to ``write_word``  23      917 ps   -61.8 ps
-media ready to credit count    ``media2_req_ready`` to ``g_head[2].count[2]``          10      419 ps   -59.1 ps
+media ready to credit count    ``media2_req_ready`` to ``g_head[2].count[2]``           10      419 ps   -59.1 ps
 map read-modify-write          ``g_map[1]`` ``write_valid`` to ``write_word[28]``       18      906 ps   -47.7 ps
-media and zero outputs         ``rst_n`` to ``media0_req_valid`` (reset bound)        12      408 ps   -2.3 ps
-head inputs                    ``head0_req_valid`` to ``g_ingress[0].count[2]``        11      467 ps   +8.6 ps
-denial outputs                 ``rst_n`` to ``head1_req_ready`` (reset bound)          14      492 ps   +13.4 ps
-============================== ====================================================== ======= ======== ========
+media and zero outputs         ``rst_n`` to ``media0_req_valid`` (reset bound)          12      408 ps   -2.3 ps
+head inputs                    ``head0_req_valid`` to ``g_ingress[0].count[2]``         11      467 ps   +8.6 ps
+denial outputs                 ``rst_n`` to ``head1_req_ready`` (reset bound)           14      492 ps   +13.4 ps
+============================== ======================================================== ======= ======== ========
 
 The three register paths are one cone each. The tag bank's write-back word is chosen from the compare's hit vector, whose bits fan out to all 128 bits of the word through two buffer stages of 33 and 35 loads, and then through about 18 levels of AO and OA cells, most of them RVT. The map bank's write word merges the forwarded entries over the SRAM word under the buffer's hit and write-match selects, a cone of the same kind. The credit count's path runs from the media ready input through the queue's pop decision, whose select drives 33 loads, into the count's next value, and its start carries the 500 ps input delay. None of them is a wire problem: wire is 6 to 13 ps of each path, and the cones sit beside their banks already. The reset paths are bounded by one core period and lose the same 111 ps.
 

@@ -1,18 +1,98 @@
-DCU release 1.3
-===============
+DCU release 1.3.1
+=================
 
-Release 1.3 adds a 1 GHz grade of release 1.2. The grade, ``dcu_1ghz``, has release 1.2's function, RTL and
-bench, laid out afresh from synthesis with ``clk`` at 1000 ps in release 1.2's outline, pin places and pin
-order, so it takes the same slot with the same LEF abstract, and only its Liberty and SDC views differ.
-Releases 1.1 and 1.2 are unchanged, and ``make signoff`` builds and signs off all three. The grade meets
-every timing, layout and drop target in its sign-off, but it is not signed off: the bench's run
-``scan_command`` fails at 1000 ps for its own placement of its command writes, the bench is not changed for
-the grade, and that run and the checks that need it stand open. The figures below come from the release
-run of commit bf2ec29, in which ``make signoff`` rebuilt the three configurations and the sign-off command
-passed releases 1.1 and 1.2 and left the grade open on those items only (run record 1 GHz grade).
+Release 1.3.1 signs off the 1 GHz grade of release 1.2. The grade, ``dcu_1ghz``, has release 1.2's function
+and RTL, laid out afresh with ``clk`` at 1000 ps in release 1.2's outline, pin places and pin order, so it
+takes the same slot with the same LEF abstract. In release 1.3 its sign-off stayed open because the bench's
+run ``scan_command`` placed its timed command writes 30 ``clk`` cycles ahead, which at 1000 ps is too short
+for the write. Release 1.3.1 changes the bench only: the design, the layout and the views of releases 1.1,
+1.2 and the grade are those of release 1.3. The figures below come from the release run of commit
+f921f91, in which ``make signoff`` rebuilt the three configurations and the sign-off command passed
+all three (run record 1 GHz grade, section Release runs).
+
+Changes in release 1.3.1
+------------------------
+
+- The bench places a timed CMD write by the time that the write needs, 20 ns for its stretched low phase
+  and access phase, one ``pclk`` period for the edge that it starts from and a margin of 3 ns, turned into
+  cycles of the ``clk`` period that it measures. At 1111 ps that is the 30 cycles of before, and the runs of
+  releases 1.1 and 1.2 give the same stimulus cycle for cycle and the same figures. At 1000 ps it is 33
+  cycles, and the run passes (run record Timed command writes placed by time).
+- The command bounds are derived again from the RTL's stages for 9 and 10 ``clk`` cycles a ``pclk`` cycle
+  (interface, section Command bounds at each clock period). At 1000 ps a one-page grant may take 104 cycles
+  during the zero engine's work, since a three-word grant can take 110, and a release 418 as at 1111 ps.
+  The bench checks each command against the bound of the ratio that it runs at.
+- The grade's mutant check at 1000 ps found a gap that the run at 1111 ps hid: a ``zero_busy`` that falls
+  for one cycle of each scan step is never sampled when a ``pclk`` cycle is exactly ten ``clk`` cycles. The
+  ``zeroing`` run now ends with STATUS read through a whole scan with the phase of ``pclk`` swept, which
+  catches it at both periods.
+- The grade's sign-off configuration has a fault with the old lead of 30 cycles, which must fail the run
+  with ``placed too late``.
+- The grade's rows are gone from the bench's pending list, and CI runs the bench at 1000 ps too.
+
+Figures of the grade
+--------------------
+
+=================================== ================================ ======================= =======================
+item                                specification                    release 1.2 (1111 ps)   grade (1000 ps, G2)
+=================================== ================================ ======================= =======================
+setup, ``func`` at SS               no negative slack, 35 ps margin  +53.6 ps                +39.7 ps
+setup, ``shift`` at SS              no negative slack                +97.4 ps                +192.7 ps
+hold at SS                          no negative slack, 10 ps margin  +29.0 ps                +29.2 ps
+hold at FF                          no negative slack, 10 ps margin  +6.3 ps                 +5.5 ps
+clock skew, sign-off                within 80 ps                     24.7 ps                 30.1 ps
+static IR drop                      within 3% a rail                 0.98%                   1.03%
+power, ``workload`` run             none                             119.2 mW at SS          125.4 mW at SS
+SLVT share                          at most 25%                      0.6%                    3.3%
+cells after synthesis               about 50,000                     55,100                  55,016
+cells placed                        none                             63,075                  62,761
+lookups a cycle                     four, without bank conflicts     4.000                   4.000
+lookup latency, every bank          at most 7 cycles                 7                       7
+longest one-page command            at most 418 cycles               387 cycles              390 cycles
+DRC, LVS                            no error beyond a stock block's  0, passes               0, passes
+coverage, lines and branches        at least 90%                     99.1%, 98.3%            99.1%, 98.3%
+mutants, default draw               26 of 30, 14 of 20 in control    29 of 30, 19 of 20      29 of 30, 19 of 20
+=================================== ================================ ======================= =======================
+
+Known weaknesses of the grade
+-----------------------------
+
+- The tag write-back cone takes 800 ps against the stage budget of about 730, and meets timing (+39.7 ps in
+  sign-off) only because its launch and capture registers share a clock branch down to the second level
+  below the root, which no rule of the layout holds.
+- Twelve FF hold ends are under 10 ps, the worst at +5.5 ps in sign-off. Eleven are port inputs, whose hold
+  rests on the minimum input delay of 0 ps, and one is a scan link.
+- The margin of the latest ``clk`` sink to the window's 350 ps is 6 ps (344.0 ps), against 14.6 ps in run 15.
+- The one-page release's bound of 418 cycles at 1000 ps has no cycle to spare in its derivation, for a
+  three-word release during the engine's work. The bench measures 430 cycles for an eight-word release,
+  against a bound of 460.
+- The bench's clock at ``+period_ns=1.111`` runs at 1112 ps, since the simulator resolves its half period to
+  whole picoseconds. The bench's base is locked, so this stays, and the command figures at 1111 ps are
+  measured at 1112 ps. There ``pclk`` drifts by 8 ps a cycle against ``clk``, and a write's start edge came
+  within 10 ps of a ``clk`` edge in the review's runs.
+- At 1000 ps two of the run's writes placed for a given edge find a stretch of exactly 0.0 ns, which passes
+  only because their phase of 0.5 ns and the edge times are exact in binary (design review, section Release
+  1.3.1, case V3).
+- The new ``zeroing`` test catches its mutant only while its wait of 16,000 cycles outlasts the scan that the
+  mutant leaves running, by 2,281 cycles in the review's run (case V4).
+
+Not checked for the grade
+-------------------------
+
+- Mutants at seeds 2 to 5 ran in the working tree, not in the release run (run record Mutants at five
+  draws). The model checks and the map buffer proof run on release 1.2's sources, which the grade shares.
+- Flat timing at a parent, and paths at TT.
+
+Release 1.3
+-----------
+
+Release 1.3 added the 1 GHz grade of release 1.2, laid out afresh from synthesis at 1000 ps. Its release
+run, of commit bf2ec29, signed off releases 1.1 and 1.2 and met every timing, layout and drop target of the
+grade, but left the grade open on the bench's run ``scan_command`` and the checks that need it, which
+release 1.3.1 closes.
 
 Changes in release 1.3
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - Layout run G2 takes release 1.2's patched sources through synthesis, placement, the clock tree and
   routing at 1000 ps with run 15's floorplan, macro, pin, grid, clock and repair scripts. Its settings stand
@@ -34,50 +114,6 @@ Changes in release 1.3
 - CI runs release 1.2's function checks once for both 1.2 and the grade, and takes the grade through
   placement, equivalence, the early sign-off and the floorplan check (README, section Use).
 
-Figures of the grade
---------------------
-
-=================================== ================================ ======================= =======================
-item                                specification                    release 1.2 (1111 ps)   grade (1000 ps, G2)
-=================================== ================================ ======================= =======================
-setup, ``func`` at SS               no negative slack, 35 ps margin  +53.6 ps                +39.7 ps
-setup, ``shift`` at SS              no negative slack                +97.4 ps                +192.7 ps
-hold at SS                          no negative slack, 10 ps margin  +29.0 ps                +29.2 ps
-hold at FF                          no negative slack, 10 ps margin  +6.3 ps                 +5.5 ps
-clock skew, sign-off                within 80 ps                     24.7 ps                 30.1 ps
-static IR drop                      within 3% a rail                 0.98%                   1.03%
-power, ``workload`` run             none                             119.2 mW at SS          125.4 mW at SS
-SLVT share                          at most 25%                      0.6%                    3.3%
-cells after synthesis               about 50,000                     55,100                  55,016
-cells placed                        none                             63,075                  62,761
-lookups a cycle                     four, without bank conflicts     4.000                   4.000
-lookup latency, every bank          at most 7 cycles                 7                       7
-longest one-page command            at most 418 cycles               387 cycles              open (390 in a failing run)
-DRC, LVS                            no error beyond a stock block's  0, passes               0, passes
-coverage, mutants                   90%; 26 of 30, 14 of 20          99.1%, 29 of 30         open, same RTL as 1.2
-=================================== ================================ ======================= =======================
-
-Known weaknesses of the grade
------------------------------
-
-- The bench's run ``scan_command`` places each timed command write 30 clock cycles ahead and needs more
-  than 30 ns for it. At 1000 ps 40 of its writes are placed too late, so the run fails, and with it the
-  netlist simulations of that run, coverage and mutants, which need every run to pass, and the command goal.
-  The bench is not changed for the grade, so these stand open (``tb/pending``), and the grade is not signed
-  off.
-- The interface's command bounds were derived with 9 ``clk`` cycles a ``pclk`` cycle, and at 1000 ps there
-  are 10. They have not been derived again.
-- The tag write-back cone takes 800 ps against the stage budget of about 730, and meets timing because its
-  launch and capture registers share a clock branch, which no rule of the layout holds.
-- Twelve FF hold ends are under 10 ps, the worst at +5.5 ps in sign-off. Eleven are port inputs.
-- The margin of the latest ``clk`` sink to the window's 350 ps is 6 ps, against 14.6 ps in run 15.
-
-Not checked for the grade
--------------------------
-
-- The bench, coverage and mutants at 1000 ps, beyond the failing run above. The model checks and the map
-  buffer proof run on release 1.2's sources, which the grade shares.
-- Flat timing at a parent, and paths at TT.
 
 Release 1.2
 -----------

@@ -39,7 +39,7 @@ All three configurations are signed off. Release 1.1 (`signoff/dcu.toml`) and re
 | 1.1 | a8200df | `v1.1` |
 | 1.2 | 473717d | `v1.2` |
 | 1.3 | fafe4eb | `v1.3` |
-| 1.3.1 | the commit that records the release run of f921f91 | `v1.3.1` |
+| 1.3.1 | d4b2441 (release run of f921f91) | `v1.3.1` |
 
 Closed in release 1.3.1:
 - Release run: in a fresh clone of f921f91 with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` ended with exit 0 in 1 h 29 min, with `SIGNOFF PASS dcu: 30 passed`, `SIGNOFF PASS dcu_eco: 31 passed` and `SIGNOFF PASS dcu_1ghz: 31 passed`, and every own check of the three layouts passed. The figures are recorded in `runs/signoff.csv`, and the grade's layout figures equal release 1.3's.

@@ -220,7 +220,7 @@ task                     property                                               
 ``flags_held``           the flags belong to valid entries, at most one due        proved             70 s
 ``no_overflow``          a staged write finds its row's entry or a free entry      proved             37 s
 ``unique_rows``          no two valid entries hold the same row                    proved             8 s
-``entry_bound``          at most four other background accesses are served while  proved             75 s
+``entry_bound``          at most four other background accesses are served while   proved             75 s
                          an entry waits
 ``quiet_bound``          with no command in the bank, at most two other entries    proved             2 s
                          drain while an entry waits

@@ -185,10 +185,10 @@ Registers
 ====== ========= ======== =========== ==================================================================================================
 offset name      access   reset       fields
 ====== ========= ======== =========== ==================================================================================================
-0x000  ID        RO       0x0DC0_0100 identification
+0x000  ID        RO       0x0DC0_01rr identification, [7:0] metal revision ``rr``
 0x004  CTRL      RW       0           [0] ``media_clean``, [1] ``irq_enable``
 0x008  STATUS    RO                   [0] ``core_ready``, [1] ``cmd_busy``, [2] ``zero_busy``, [3] ``count_error``, [7:4] ``epoch[3:0]``
-0x00C  IRQ       W1C      0           [0] ``cmd_done``, [1] ``count_error`` seen
+0x00C  IRQ       W1C      0           [0] ``cmd_done``, [1] ``count_error`` seen, [2] ``zero_done`` (revision 0x01)
 0x010  CMD_PAGE  RW       0           [13:0] first page
 0x014  CMD_COUNT RW       0           [14:0] page count
 0x018  CMD       WO, core             [0] op (0 GRANT, 1 RELEASE), [5:4] head, reads 0
@@ -197,6 +197,9 @@ offset name      access   reset       fields
 
 Bits not listed read 0 and are ignored on write.
 
+ID
+  ``ID[7:0]`` is the metal revision. It is 0x00 on the base layers of every layout and is changed only by a metal-only change, which sets it with spare gates on the ID read term. The first metal-only change of the 1 GHz grade (configuration ``dcu_1ghz_meco``) reads 0x0DC0_0101. The other bits never change. Releases 1.1 and 1.2 and the grade's base layers read 0x0DC0_0100.
+
 CTRL
   ``media_clean`` declares that the media holds no data, so that the next initialisation writes every page FREE instead of ZEROING. Hardware clears it in the cycle in which the end of an initialisation reaches the APB side and ``STATUS.core_ready`` rises. ``irq_enable`` enables ``apb_irq``.
 
@@ -204,7 +207,18 @@ STATUS
   The fields are the core's levels as synchronized into ``pclk``, so they lag the core by up to three ``pclk`` cycles. ``core_ready`` is the exception when the core is reset. It reads 0 from the first ``pclk`` edge after ``rst_n`` falls, and reads 1 again only once the end of initialisation has crossed to the APB side. A ``rst_n`` pulse of any length, also one shorter than a ``clk`` period, cannot leave it at 1. Like every register, STATUS is read at the edge that ends the setup phase, so a read whose setup ended before ``rst_n`` fell returns the value of that edge, ``core_ready`` 1 included. ``cmd_busy`` is 1 from the cycle after a CMD write until the command has ended on both sides. ``count_error`` stays set until a core reset.
 
 IRQ
-  ``cmd_done`` is set when a command ends, an aborted one included. ``count_error`` seen is set when the APB side sees ``STATUS.count_error`` rise, also the first time after an APB reset. Writing 1 clears a bit. ``apb_irq`` is ``irq_enable`` and any IRQ bit set, registered, so it follows one ``pclk`` cycle later.
+  ``cmd_done`` is set when a command ends, an aborted one included. ``count_error`` seen is set when the APB side sees ``STATUS.count_error`` rise, also the first time after an APB reset. Writing 1 clears a bit. ``apb_irq`` is ``irq_enable`` and any IRQ bit set, registered, so it follows one ``pclk`` cycle later. When a bit is set and a write of 1 clears it at the same edge, the bit stays set.
+
+  ``zero_done`` exists from metal revision 0x01 and reads 0 before it. It tells firmware that the pages of its releases have become FREE, which it could otherwise learn only by polling ``STATUS.zero_busy``. The APB side keeps the level ``zero_busy`` or a release in flight, where a release is in flight from the edge that completes its CMD write while ``STATUS.cmd_busy`` reads 1. ``zero_done`` is set at the edge at which the APB side sees this level fall while ``STATUS.core_ready`` is 1, so it follows the level that STATUS shows by one ``pclk`` cycle. A release raises the engine's scan before it ends, and ``zero_busy`` reaches the APB side no later than the release's end, so the level does not fall between the release and its scan. Hence ``zero_done`` is set once after every release, when every page that the release made ZEROING is FREE, and also once after an initialisation that wrote ZEROING, when the engine has filled every page. A grant does not hold the level.
+
+  Cases where zero fill and commands meet:
+
+  - A release whose pages lie behind a running scan. The clear walk marks pages ZEROING while the engine reads the last map words of a scan that has passed them, and ``zero_busy`` falls before the release ends. The release in flight holds the level, so no ``zero_done`` is set until the scan that the release raises has filled its pages, and then exactly one.
+  - Back-to-back releases. When the second CMD write comes before the level has fallen, the level stays high and one ``zero_done`` is set, once the pages of both are FREE. When the first release's pages are FREE before the second CMD write, each sets its own.
+  - A write of 1 to bit 2 at the edge at which a fall is seen leaves ``zero_done`` set. A write at any later edge clears it.
+  - A core reset alone sets no ``zero_done``, since ``STATUS.core_ready`` reads 0 from the first ``pclk`` edge after ``rst_n`` falls, before the fall of ``zero_busy`` or of the aborted release can reach the APB side. A bit already set stays set. If the initialisation after the reset writes ZEROING, ``zero_done`` is set once the engine has filled every page.
+  - An APB reset alone clears ``zero_done`` and the level that the APB side last saw. The status synchronizers refill from 0 after the reset, so the refill is not a fall, and the next fall of ``zero_busy`` sets the bit. A release that the core runs across an APB reset is no longer known to the APB side, whose held command is reset to a grant, so for that release only ``zero_busy`` holds the level, and ``zero_done`` can come while its last pages are still ZEROING behind a running scan. Firmware that resets the APB side has lost the release's result too, and reads ``STATUS.zero_busy`` to learn the state.
+  - Both resets clear the bit, and it is set again only by a fall seen after both have ended and the core is ready.
 
 CMD_PAGE, CMD_COUNT and CMD
   Firmware writes the first page and the count, then writes CMD, which copies both, starts the command and sets ``STATUS.cmd_busy`` from the next cycle. A write to CMD while ``cmd_busy`` is 1 ends with ``apb_slverr`` and is ignored. CMD_PAGE and CMD_COUNT can be written at any time, and a running command keeps the values that CMD copied. A CMD write also ends with ``apb_slverr`` and is ignored while ``STATUS.core_ready`` is 0.

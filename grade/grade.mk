@@ -11,6 +11,8 @@ GRADE_WORK := $(DCU_ROOT)/build/1ghz
 GRADE_SOURCE := $(GRADE_WORK)/src
 GRADE_FLOW := $(GRADE_WORK)/flow
 GRADE_RESULTS := $(GRADE_FLOW)/results/asap7/dcu/base
+# Layout run G3, G2 with spare cells, is the grade's signed-off layout
+GRADE_SIGNED := $(GRADE_FLOW)/results/asap7/dcu/spares
 GRADE_HANDOFF := $(GRADE_WORK)/handoff
 GRADE_CHECKS := $(GRADE_WORK)/owncheck
 GRADE_PATCHES := $(sort $(wildcard $(DCU_ROOT)/grade/*.patch))
@@ -28,10 +30,10 @@ GRADE_FLOW_CONFIG ?= $(DCU_ROOT)/flow/config_1ghz.mk
 GRADE_MAKE = $(MAKE) -f $(DCU_ROOT)/Makefile GRADE_INNER=1 ECO_INNER=1 DCU_CLK_PERIOD=$(GRADE_PERIOD) \
 	FLOW_WORK=$(GRADE_FLOW) FLOW_CONFIG=$(GRADE_FLOW_CONFIG) RTL_FILES="$(GRADE_RTL)" \
 	HANDOFF=$(GRADE_HANDOFF) CPUS=$(GRADE_CPUS) THREADS=$(GRADE_THREADS)
-GRADE_OWNCHECK_VARS = OWNCHECK_RESULTS=$(GRADE_RESULTS) OWNCHECK_DIR=$(GRADE_CHECKS) OWNCHECK_VIEWS=$(GRADE_HANDOFF) \
+GRADE_OWNCHECK_VARS = OWNCHECK_RESULTS=$(GRADE_SIGNED) OWNCHECK_DIR=$(GRADE_CHECKS) OWNCHECK_VIEWS=$(GRADE_HANDOFF) \
 	OWNCHECK_CPUS=$(GRADE_CHECK_CPUS) OWNCHECK_THREADS=$(GRADE_CHECK_THREADS) \
 	BENCH_DIR=$(GRADE_WORK)/bench BENCH_RTL="$(GRADE_RTL)" BENCH_TB="$(GRADE_TB)" BENCH_PERIOD_NS=1.000 \
-	RESET_X_RTL="$(GRADE_RTL)" REPORTS_RESULTS=$(GRADE_RESULTS) REPORTS_DIR=$(GRADE_WORK)/reports \
+	RESET_X_RTL="$(GRADE_RTL)" REPORTS_RESULTS=$(GRADE_SIGNED) REPORTS_DIR=$(GRADE_WORK)/reports \
 	REPORTS_CPUS=$(GRADE_CHECK_CPUS) REPORTS_THREADS=$(GRADE_CHECK_THREADS)
 
 .PHONY: grade-source grade grade-layout grade-owncheck grade-lef-pins grade-views signoff-grade signoff-grade-function
@@ -56,13 +58,15 @@ grade-source: eco-source $(GRADE_WORK)/stamps/source
 
 # LAYOUT
 # Each flow target of the frozen release on the grade's folder: grade-synth, grade-place, grade-cts,
-# grade-grt, grade-finish, grade-final-report and the rest. The layout with its views and placed DEF is
-# grade-layout.
-grade: grade-layout
-	$(GRADE_MAKE) pictures
+# grade-grt, grade-finish, grade-final-report and the rest. G2's layout and placed DEF come first, then G3
+# with its spare cells, and the views are G3's.
+grade: grade-layout grade-spare-picture
+	$(GRADE_MAKE) pictures FLOW_RESULTS=$(GRADE_SIGNED)
 
 grade-layout: grade-source
-	$(GRADE_MAKE) finish handoff place-def
+	$(GRADE_MAKE) finish place-def
+	$(MAKE) grade-spares
+	$(GRADE_MAKE) handoff FLOW_RESULTS=$(GRADE_SIGNED)
 
 grade-%: grade-source
 	$(GRADE_MAKE) $*
@@ -80,17 +84,38 @@ grade-lef-pins:
 	  > $(GRADE_CHECKS)/lef_pins.txt 2>&1 || status=1; \
 	$(call owncheck_verdict,$(GRADE_CHECKS)/lef_pins.txt,grade-lef-pins)
 
+# SPARE CELLS OF G3
+# Every standard-cell site must lie within SPARE_DISTANCE_BOUND um of a spare cluster, counted as in the design
+# plan (section Spare cells and metal revisions).
+SPARE_DISTANCE_BOUND ?= 42
+GRADE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+.PHONY: grade-spare-distance grade-spare-picture
+grade-spare-distance:
+	mkdir -p $(GRADE_CHECKS)
+	@status=0; $(PYTHON_EXE) scripts/spare_distance.py $(GRADE_SIGNED)/6_final.def --lef $(GRADE_LEFS) --bound $(SPARE_DISTANCE_BOUND) \
+	  > $(GRADE_CHECKS)/spare_distance.txt 2>&1 || status=1; \
+	$(call owncheck_verdict,$(GRADE_CHECKS)/spare_distance.txt,grade-spare-distance)
+
+grade-spare-picture:
+	mkdir -p $(GRADE_WORK)/pictures
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py $(GRADE_SIGNED)/6_final.def $(GRADE_WORK)/pictures/spares.png \
+	  --lef $(GRADE_LEFS)
+
 # OWN CHECKS ON THE GRADE'S LAYOUT
 # Each check runs even when an earlier one fails, and any failure fails the target.
 grade-owncheck: grade-layout
 	@status=0; \
 	mkdir -p $(GRADE_CHECKS); \
-	DCU_DEF=$(GRADE_RESULTS)/6_final.def DCU_FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) taskset -c $(GRADE_CHECK_CPUS) openroad -exit -no_init \
+	DCU_DEF=$(GRADE_SIGNED)/6_final.def DCU_FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) taskset -c $(GRADE_CHECK_CPUS) openroad -exit -no_init \
 	  scripts/check_floorplan.tcl > $(GRADE_CHECKS)/floorplan.txt 2>&1 || status=1; \
 	grep -E '^MISS|^[0-9]+ checks, 0 missed$$' $(GRADE_CHECKS)/floorplan.txt; \
 	grep -qE '^[0-9]+ checks, 0 missed$$' $(GRADE_CHECKS)/floorplan.txt || status=1; \
-	$(GRADE_MAKE) final-report || status=1; \
+	$(GRADE_MAKE) final-report FLOW_RESULTS=$(GRADE_SIGNED) || status=1; \
 	$(MAKE) grade-lef-pins || status=1; \
+	$(MAKE) grade-spare-distance || status=1; \
 	for check in owncheck check-reset-x check-scan-four-state path-report exception-report; do \
 	  $(MAKE) $$check DCU_CLK_PERIOD=$(GRADE_PERIOD) $(GRADE_OWNCHECK_VARS) || status=1; \
 	done; \

@@ -1,11 +1,11 @@
 # The 1 GHz grade: release 1.2's function laid out afresh with clk at 1000 ps, on run 15's outline, pins and
-# power grid, whose feed points stand.
+# power grid, whose feed points stand. The signed-off layout is run G3, G2 with spare cells.
 include = ["signoff/dcu_1ghz.limits.toml", "signoff/dcu_power.toml"]
 design = "build/1ghz/src/design.json"
 
 [files]
 synth = "build/1ghz/flow/results/asap7/dcu/base/1_2_yosys.v"
-def = "build/1ghz/flow/results/asap7/dcu/base/6_final.def"
+def = "build/1ghz/flow/results/asap7/dcu/spares/6_final.def"
 gds = "build/1ghz/handoff/dcu.gds"
 
 # The constraints take the grade's period from DCU_CLK_PERIOD.
@@ -91,14 +91,32 @@ scheme = "qualified"
 from = ["apb_regs.hold_page", "apb_regs.hold_op", "apb_regs.hold_head", "apb_regs.hold_count", "apb_regs.result_hold_pages", "apb_regs.result_hold_error"]
 reason = "command and result words are held still while the handshake's synchronized request or done level is up, and the other side loads them only behind that level"
 
-# SLOT OF RELEASE 1.2
-# The grade starts from run 15's final layout and keeps its ports, pin places, pin order and outline, so that
-# it takes release 1.2's slot with the same abstract. Placement, clock tree and routing are new.
+# G2 WITH SPARE CELLS
+# Layout run G3 is G2's routed layout with spare cells in its filler sites and their tie nets routed on M2
+# and M3. Every cell of G2 keeps its place and the clock tree keeps its cells and sinks, and the wiring on V3
+# and above is G2's. Ports, pin places, pin order and outline are G2's, which are release 1.2's, so the grade
+# still takes release 1.2's slot with the same abstract (make grade-lef-pins).
 [frozen]
-start = "build/flow/results/asap7/dcu/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/1ghz/flow/results/asap7/dcu/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_*"]
+reason = "the spare flops are registers with every input tied low, the clock pin too, so they are neither on the clock tree nor clocked"
 
 # GOALS OF THE GRADE
+# No cell of G2 is removed, resized or moved by the spares
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # Release 1.2's bound on a one-page command given during the zero engine's work, on the bench's longest
 # measured one-page time
 [[goal]]

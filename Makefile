@@ -16,13 +16,16 @@ include tb/formal/formal.mk
 include tools/owncheck.mk
 include scripts/reports.mk
 include grade/grade.mk
+include meco/meco.mk
+include tools/spares.mk
 
 .PHONY: all ci ci-function ci-function-eco ci-grade-bench ci-grade-place ci-grade-equiv ci-grade-early ci-grade-floorplan ci-place ci-early \
 	ci-floorplan check-place signoff signoff-frozen signoff-function release
 
 # LAYOUT TO GDS AND THE HAND-OFF VIEWS
-# Release 1.1's layout (layout run 15) from the frozen sources, release 1.2's ECO on a copy of it, and the 1 GHz grade
-all: finish handoff pictures eco-handoff eco-picture grade
+# Release 1.1's layout (layout run 15) from the frozen sources, release 1.2's ECO on a copy of it, the 1 GHz
+# grade (G2 and G3 with its spare cells) and the grade's metal revision 0x01
+all: finish handoff pictures eco-handoff eco-picture grade meco-handoff
 
 # CHECKS RUN AT EVERY LANDING
 # CI has three cores. Release 1.2's function run and then the grade's bench at 1000 ps take two of them while
@@ -122,14 +125,15 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # Every level is rebuilt from its sources to GDS, then the sign-off command and the project's own checks run
-# on each. Release 1.1's layout comes first, since release 1.2's ECO starts from it and the grade's frozen
-# table compares with it, then the grade's layout and both source copies. Two branches then run side by side,
-# each on its own CPUs with a fixed thread count: release 1.1's sign-off and own checks followed by the
-# grade's, and release 1.2's ECO with its sign-off and own checks. Three sign-off runs at once need more than
-# the machine's 47 GB (the third was killed for memory in the release run of bf08811), so no more than two
-# run at a time. The branches hold release 1.1's stages and the source copies (-o), so that no branch checks
-# them again while another reads them. Each check runs even when an earlier one fails, and any failure fails
-# the target. SIGNOFF_FLAGS passes more options to the command, such as --record.
+# on each. Release 1.1's layout comes first, since release 1.2's ECO starts from it, then the grade's layouts
+# G2 and G3, the metal revision on G3, and the source copies. Two branches then run side by side, each on its
+# own CPUs with a fixed thread count: release 1.1's sign-off and own checks followed by the grade's (G3), and
+# release 1.2's ECO with its sign-off and own checks followed by the metal revision's. Three sign-off runs at
+# once need more than the machine's 47 GB (the third was killed for memory in the release run of bf08811), so
+# no more than two run at a time. The branches hold release 1.1's stages and the source copies (-o), so that
+# no branch checks them again while another reads them, and the metal revision's checks build nothing. Each
+# check runs even when an earlier one fails, and any failure fails the target. SIGNOFF_FLAGS passes more
+# options to the command, such as --record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FIRST_CPUS ?= 0-7
 SIGNOFF_FIRST_THREADS ?= 8
@@ -141,17 +145,19 @@ SIGNOFF_HOLD = $(foreach stage,synth floorplan place cts grt route eco finish,-o
 signoff_branch = CPUS=$(1) THREADS=$(2) OWNCHECK_CPUS=$(1) OWNCHECK_THREADS=$(2) REPORTS_CPUS=$(1) REPORTS_THREADS=$(2)
 signoff_grade_branch = GRADE_CPUS=$(1) GRADE_THREADS=$(2) GRADE_CHECK_CPUS=$(1) GRADE_CHECK_THREADS=$(2)
 
-signoff: finish handoff place-def grade-layout
+signoff: finish handoff place-def grade-layout meco-handoff meco-synth
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	{ $(MAKE) $(SIGNOFF_HOLD) signoff-frozen $(call signoff_branch,$(SIGNOFF_FIRST_CPUS),$(SIGNOFF_FIRST_THREADS)) \
 	    > $(SIGNOFF_OUT)/frozen.log 2>&1; echo $$? > $(SIGNOFF_OUT)/frozen.status; \
 	  $(MAKE) $(SIGNOFF_HOLD) signoff-grade $(call signoff_grade_branch,$(SIGNOFF_FIRST_CPUS),$(SIGNOFF_FIRST_THREADS)) \
 	    > $(SIGNOFF_OUT)/grade.log 2>&1; echo $$? > $(SIGNOFF_OUT)/grade.status; } & first=$$!; \
-	$(MAKE) $(SIGNOFF_HOLD) signoff-eco $(call signoff_branch,$(SIGNOFF_ECO_CPUS),$(SIGNOFF_ECO_THREADS)) \
-	  > $(SIGNOFF_OUT)/eco.log 2>&1; echo $$? > $(SIGNOFF_OUT)/eco.status; \
+	{ $(MAKE) $(SIGNOFF_HOLD) signoff-eco $(call signoff_branch,$(SIGNOFF_ECO_CPUS),$(SIGNOFF_ECO_THREADS)) \
+	    > $(SIGNOFF_OUT)/eco.log 2>&1; echo $$? > $(SIGNOFF_OUT)/eco.status; \
+	  $(MAKE) $(SIGNOFF_HOLD) signoff-meco-checks $(call signoff_grade_branch,$(SIGNOFF_ECO_CPUS),$(SIGNOFF_ECO_THREADS)) \
+	    > $(SIGNOFF_OUT)/meco.log 2>&1; echo $$? > $(SIGNOFF_OUT)/meco.status; }; \
 	wait $$first; \
-	for branch in frozen eco grade; do \
+	for branch in frozen eco grade meco; do \
 	  grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$branch.log; \
 	  [ "$$(cat $(SIGNOFF_OUT)/$$branch.status)" = 0 ] || { status=1; echo "$$branch: FAIL, see $(SIGNOFF_OUT)/$$branch.log"; }; \
 	done; \
@@ -171,3 +177,4 @@ release: signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release
 	signoff run $(ECO_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release-eco
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release-grade
+	signoff run $(MECO_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release-meco

@@ -1,0 +1,151 @@
+# Metal revision 0x01 of the 1 GHz grade: the zero_done interrupt and the revision in ID, made with the spare
+# cells of layout run G3 in metal alone, so the grid and its feed points stand.
+include = ["signoff/dcu_1ghz.limits.toml", "signoff/dcu_power.toml"]
+design = "build/1ghz_meco/src/design.json"
+
+[files]
+synth = "build/1ghz_meco/flow/results/asap7/dcu/base/1_2_yosys.v"
+def = "build/1ghz_meco/flow/results/asap7/dcu/base/6_final.def"
+gds = "build/1ghz_meco/handoff/dcu.gds"
+
+# The constraints take the grade's period from DCU_CLK_PERIOD.
+[[mode]]
+name = "func"
+sdc = ["constraints/dcu_func.sdc"]
+vars = { DCU_CLK_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcu_shift.sdc"]
+vars = { DCU_CLK_PERIOD = "1000" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout flow; the RTL holds the scan ports with outputs tied low"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.200]
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "APB addresses are word addresses, so bits 1 and 0 are ignored, and no register holds write data above bit 14"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.stage1", "core_reset.stage2", "core_reset_apb.stage1", "core_reset_apb.stage2"]
+modes = ["func"]
+reason = "the core reset is released through its own synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["apb_reset.stage1", "apb_reset.stage2"]
+modes = ["func"]
+reason = "the APB reset is released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted at once through its synchronizer's asynchronous clear, and the registers behind it take the synchronized reset at their next edge; the release comes from the synchronizer's last stage"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_regs.ack", "apb_regs.ctrl_clean", "apb_regs.link_busy", "apb_regs.request", "release_seq.count_error", "release_seq.epoch", "release_seq.init_done", "zero_engine.zero_busy"]
+reason = "the command handshake's request and acknowledge and the status levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_regs.hold_page", "apb_regs.hold_op", "apb_regs.hold_head", "apb_regs.hold_count", "apb_regs.result_hold_pages", "apb_regs.result_hold_error"]
+reason = "command and result words are held still while the handshake's synchronized request or done level is up, and the other side loads them only behind that level"
+
+# BASE LAYERS OF LAYOUT RUN G3
+# The change uses G3's spare cells alone and rewires them in the layers that the design plan gives it (section
+# Spare cells and a metal-only ECO). Every cell stays in place with its size, fill too, and the layers above
+# stay as G3 has them.
+[frozen]
+start = "build/1ghz/flow/results/asap7/dcu/spares/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change of this grade rewires M1 to M3 and the vias V1 and V2 alone (design plan, section Spare cells and metal revisions)"
+
+# GOALS OF THE METAL-ONLY CHANGE
+# No cell is added, removed, resized or moved, and the command bound of release 1.2 holds.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "bench_cmd_cycles_during_scan"
+max = 418
+
+# FAULTS
+# The run zero_done fails on G3's RTL, which has no zero_done and reads revision 0x00.
+[[fault]]
+name = "meco_base_rtl"
+build = "bash tests/cases/meco_base_rtl.sh"
+fails = "bench:run/test=zero_done"
+
+# HAND-OFF VIEWS OF METAL REVISION 0x01
+[[rebuilt]]
+committed = "meco/views/dcu.lef"
+built = "build/1ghz_meco/handoff/dcu.lef"
+[[rebuilt]]
+committed = "meco/views/dcu_SS.lib"
+built = "build/1ghz_meco/handoff/dcu_SS.lib"
+[[rebuilt]]
+committed = "meco/views/dcu_TT.lib"
+built = "build/1ghz_meco/handoff/dcu_TT.lib"
+[[rebuilt]]
+committed = "meco/views/dcu_FF.lib"
+built = "build/1ghz_meco/handoff/dcu_FF.lib"
+[[rebuilt]]
+committed = "meco/views/dcu_func.sdc"
+built = "build/1ghz_meco/handoff/dcu_func.sdc"
+[[rebuilt]]
+committed = "meco/views/dcu_shift.sdc"
+built = "build/1ghz_meco/handoff/dcu_shift.sdc"

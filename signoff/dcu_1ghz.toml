@@ -132,6 +132,14 @@ command = "make grade-lef-pins"
 says = 'MISS  pin head0_req_valid equals the reference'
 needs = ["build/1ghz/handoff/dcu.lef"]
 
+# The distance from every site to the nearest spare cluster, on a copy of G3's DEF without cluster c15
+[[fault]]
+name = "grade_spare_cluster_removed"
+build = "bash tests/cases/grade_spare_cluster_removed.sh"
+command = "make grade-spare-distance"
+says = 'MISS  worst distance'
+needs = ["build/1ghz/flow/results/asap7/dcu/spares/6_final.def"]
+
 # The bench's run scan_command with its timed command writes led by 30 clk cycles, as before release 1.3.1,
 # which at 1000 ps places them too late
 [[fault]]

@@ -708,6 +708,58 @@ Figures of run 15 come from the path report of its routed database, timed again;
 
 The command bounds of the interface were first derived with a ``pclk`` cycle of 9 ``clk`` cycles (section Map command bus). At 1000 ps it is 10, and release 1.3.1 derives them again from the RTL's stages for both ratios (interface, section Command bounds at each clock period). A one-page grant takes 90 cycles on an idle unit and at most 104 during the engine's work at 1000 ps, against 81 and 101 at 1111 ps, and a one-page release 390 and at most 418 at both. The bench's run ``scan_command`` now places its command writes by time and passes at 1000 ps, with its longest one-page command at 390 cycles against the grade's goal of 418 (run record Timed command writes placed by time).
 
+Spare cells and metal revisions
+-------------------------------
+
+Release 1.4 makes the grade ready for changes in metal alone and proves it with one. Layout run G3 is G2's routed database with spare cells added in its filler sites, and it is the grade's signed-off layout. Metal revision 0x01 (configuration ``dcu_1ghz_meco``) rewires some of G3's spares to add the ``zero_done`` interrupt and set ``ID[7:0]`` to 0x01 (interface, section Registers).
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+========================= ======== ================================================================
+cell                      a cluster use
+========================= ======== ================================================================
+``SDFHx1_ASAP7_75t_L``    2        the design's scan flop
+``INVx1_ASAP7_75t_R``     3        inversion, polarity of a flop's QN
+``BUFx2_ASAP7_75t_R``     2        delay on a hold path, a longer wire
+``NAND2x1_ASAP7_75t_R``   3
+``NOR2x1_ASAP7_75t_R``    3
+``AOI21x1_ASAP7_75t_R``   2
+``OAI21x1_ASAP7_75t_R``   2
+``AOI22x1_ASAP7_75t_R``   1
+``OAI22x1_ASAP7_75t_R``   1
+``XOR2x1_ASAP7_75t_R``    1        a compare or a parity bit
+``TIEHIx1_ASAP7_75t_R``   1        output open, for a change that needs a 1
+``TIELOx1_ASAP7_75t_R``   1        ties every input of the cluster
+========================= ======== ================================================================
+
+- A cluster has 22 cells. The clusters stand on a grid of 44.6 um, 5 by 5 over the core, so there are 25 clusters and 550 spares, 0.88% of G2's 62,761 placed logic cells. A grid point over a macro or its halo moves sideways to the nearest rows, by at most 3.9 um. Every region has clusters: five each in the west, centre and east bands, two in each macro channel, and the south-east corner.
+- Every spare's name starts with ``spare_`` (``spare_c07_nand2_1``), and so does each cluster's tie net (``spare_c07_tielo``).
+- Every input, the flops' CLK, D, SI and SE among them, is tied to the cluster's TIELO, and outputs are open. Gates and tie cells are dont_touch. Flops are not, since a dont_touch flop would stop a later tree build, and they are off the clock tree and the scan chains.
+- The spares take only filler and decap sites, away from sites that other nets' M1 and M2 wiring crosses, so that their pins can be reached later. 515 fillers and decaps make room, and 604 fillers fill what is left, so the total cell area stays 46,509.16 um2.
+- ``scripts/spare_distance.py`` measures, for every one of the 2,033,978 standard-cell sites, the Manhattan distance from the site's centre to the nearest cluster's cell box. In G3 the worst is 40.99 um, at the east edge of the centre band, and the mean 16.32 um. The grade's own checks hold the worst to 42 um.
+
+The APB registers sit in the south row's third channel, within x = 165 to 178 um and y = 8 to 92 um. Clusters c04 (y = 19 to 28 um) and c09 (y = 65 to 73 um) lie among them, c14 in the centre band about 23 um above the northernmost, and c05 and c10 in the south-east band about 27 um to the east. A change to the APB registers thus has 110 spares within 30 um of their box, reached on M2 and M3.
+
+Base layers of G3
+~~~~~~~~~~~~~~~~~
+
+G3 is made on G2's routed database and not laid out again. No G2 cell moves, is resized or is removed, the clock tree keeps its cells and sinks, and the netlist keeps its function, so G2's closed timing, skew and window stay (design review, finding S4). The spares' 25 tie nets are routed on M2 and M3 only, in a session of their own in which every other net is held as special wiring, and their wiring is spliced into the DEF (finding S5). Sign-off compares G3 with G2: the same ports, pin shapes, pin order and outline, no G2 cell moved, and V3 and every layer above unchanged.
+
+The spares go in after the scan stitch, so the flow's scan scripts never meet them. Our own scan and floorplan checks skip a flop named ``spare_*`` whose clock pin is tied, print how many they skipped, and still fail on any other flop off a chain (finding S2).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal revision rewires spares and changes no cell: none is added, removed, moved or resized, and sign-off holds the base layers of G3. It may change M1, V1, M2, V2 and M3 only. V3, M4 to M9 and V4 to V8 are held. M1 changes only where a V1 via lands on a cell pin.
+
+- The change is written as a list of spare gates, each with its type and the nets on its pins (``meco/zero_done.tcl``). Each gate takes the free spare of its type nearest to the registers that the change touches. Nets of the base layers are named by their G2 names, and each named net is checked for its function on G3's netlist before the change is made (``meco/zero_done_nets.txt``).
+- A net that loses a pin is routed again whole, since its old wiring still lands on that pin. A net of the base layers that only gains pins keeps its wiring, and its new pins are joined to it at a tap on the wire's M2 or M3 shape nearest to them. All other nets are held. The change therefore uses only nets whose wiring lies on M1 to M3 where a net must be routed again whole: chain 7 is cut at ``rdata_reg[12]``, whose scan input net is such a net, and ``zero_done`` joins ``irq_reg``'s gate at its OR input rather than at the flop's D, whose net reaches M5.
+- The change's flops join chain 7 in metal, so full scan holds and chain 7 grows by two flops.
+- Equivalence is proved against the synthesized RTL of the change.
+
+Revision 0x01 uses 18 spares: 2 scan flops, 4 inverters, 5 NOR2, 4 NAND2, 2 OAI21 and 1 OAI22, all in clusters c04 and c05. Its run record gives the nets and timing.
+
 Model checking
 --------------
 

@@ -5,6 +5,7 @@ foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_2
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DCU_DEF)
+source [file join [file dirname [info script]] spare_flops.tcl]
 
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -263,16 +264,17 @@ proc first_stage {inst clock} {
     return 0
 }
 
-set scan_flops 0
+set flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} { incr scan_flops }
+    if {[string match SDFH* $master]} { lappend flops $inst }
     if {[regexp {^DFFH} $master]} { lappend plain_flops [$inst getName] }
 }
 check {[llength $plain_flops] == 0} "every plain flop is a scan flop ([llength $plain_flops] left, such as [lrange $plain_flops 0 2])"
 
 set on_chain 0
+set visited [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
     set clock [expr {$chain < 7 ? "clk" : "pclk"}]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -288,6 +290,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         if {[string match scan_out* $next]} { set broken "ends at $next"; break }
         incr length
         if {$length > 100000} { set broken "loops"; break }
+        dict set visited [$next getName] $chain
         if {[clock_root [[$next findITerm CLK] getNet]] ne $clock} { incr other_clock }
         set last $next
         set net [[$next findITerm QN] getNet]
@@ -297,7 +300,26 @@ for {set chain 0} {$chain < 8} {incr chain} {
     check {$other_clock == 0} "chain $chain holds only $clock flops ($other_clock others)"
     if {$last ne ""} { check {![first_stage $last $clock]} "chain $chain does not end on a synchronizer's first stage ([$last getName])" }
 }
-check {$on_chain == $scan_flops} "every scan flop is on a chain ($on_chain of $scan_flops)"
+
+# A spare flop is skipped and counted; any other scan flop off a chain is a miss, named in the check.
+set spares 0
+set off_chain {}
+foreach inst $flops {
+    if {[dict exists $visited [$inst getName]]} continue
+    if {[spare_flop $inst]} {
+        incr spares
+    } else {
+        lappend off_chain [$inst getName]
+    }
+}
+puts "spare flops skipped: $spares"
+set scan_flops [expr {[llength $flops] - $spares}]
+set named ""
+if {[llength $off_chain]} {
+    set named ", off a chain: [join [lrange $off_chain 0 4] {, }]"
+    if {[llength $off_chain] > 5} { append named " and [expr {[llength $off_chain] - 5}] more" }
+}
+check {$on_chain == $scan_flops} "every scan flop is on a chain ($on_chain of $scan_flops$named)"
 
 # ROUTING LAYERS
 set high_pins 0

@@ -74,6 +74,7 @@ $(OWNCHECK_SCAN)/obj/scan_shift_tb: $(OWNCHECK_MODELS)/cells.v $(OWNCHECK_MODELS
 check-scan: $(OWNCHECK_SCAN)/obj/scan_shift_tb
 	@status=0; DCU_NETLIST=$(OWNCHECK_NETLIST) DCU_CHAINS=$(OWNCHECK_SCAN)/chains.txt $(OWNCHECK_OPENROAD) scripts/scan_chains.tcl \
 	  > $(OWNCHECK_SCAN)/chains.log 2>&1 || status=1; \
+	grep -E '^spare flops skipped' $(OWNCHECK_SCAN)/chains.log; \
 	$(call owncheck_verdict,$(OWNCHECK_SCAN)/chains.log,scan chain trace)
 	@status=0; $(OWNCHECK_SCAN)/obj/scan_shift_tb +chains=$(OWNCHECK_SCAN)/chains.txt +verilator+rand+reset+2 \
 	  > $(OWNCHECK_SCAN)/shift.log 2>&1 || status=1; \

@@ -6,6 +6,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_verilog $::env(DCU_NETLIST)
 link_design dcu
+source [file join [file dirname [info script]] spare_flops.tcl]
 
 set block [ord::get_db_block]
 set misses 0
@@ -40,11 +41,6 @@ proc scan_loads {net} {
         }
     }
     return $found
-}
-
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 
 # CHAINS
@@ -93,5 +89,28 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 close $table
 close $order
-verdict [expr {$on_chain == $scan_flops && $scan_flops > 0}] "every scan flop lies on a chain ($on_chain of $scan_flops)"
+
+# FLOPS OFF THE CHAINS
+# A spare flop is skipped and counted; any other scan flop off a chain is a miss, named in the verdict.
+set flops 0
+set spares 0
+set off_chain {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    incr flops
+    if {[dict exists $visited [$inst getName]]} continue
+    if {[spare_flop $inst]} {
+        incr spares
+    } else {
+        lappend off_chain [$inst getName]
+    }
+}
+puts "spare flops skipped: $spares"
+set scan_flops [expr {$flops - $spares}]
+set named ""
+if {[llength $off_chain]} {
+    set named ", off a chain: [join [lrange $off_chain 0 4] {, }]"
+    if {[llength $off_chain] > 5} { append named " and [expr {[llength $off_chain] - 5}] more" }
+}
+verdict [expr {$on_chain == $scan_flops && $scan_flops > 0}] "every scan flop lies on a chain ($on_chain of $scan_flops$named)"
 exit [expr {$misses ? 1 : 0}]

@@ -92,12 +92,20 @@ GRADE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-.PHONY: grade-spare-distance grade-spare-picture
+.PHONY: grade-spare-distance grade-spare-picture grade-scan-trace
 grade-spare-distance:
 	mkdir -p $(GRADE_CHECKS)
 	@status=0; $(PYTHON_EXE) scripts/spare_distance.py $(GRADE_SIGNED)/6_final.def --lef $(GRADE_LEFS) --bound $(SPARE_DISTANCE_BOUND) \
 	  > $(GRADE_CHECKS)/spare_distance.txt 2>&1 || status=1; \
 	$(call owncheck_verdict,$(GRADE_CHECKS)/spare_distance.txt,grade-spare-distance)
+
+# The chain trace of the scan checks alone, on G3's netlist
+grade-scan-trace:
+	mkdir -p $(GRADE_CHECKS)
+	@status=0; DCU_NETLIST=$(GRADE_SIGNED)/6_final.v DCU_CHAINS=$(GRADE_CHECKS)/trace_chains.txt FLOW_HOME=$(FLOW_HOME) \
+	  taskset -c $(GRADE_CHECK_CPUS) openroad -exit -no_init scripts/scan_chains.tcl > $(GRADE_CHECKS)/scan_trace.txt 2>&1 || status=1; \
+	grep '^spare flops skipped' $(GRADE_CHECKS)/scan_trace.txt; \
+	$(call owncheck_verdict,$(GRADE_CHECKS)/scan_trace.txt,grade-scan-trace)
 
 grade-spare-picture:
 	mkdir -p $(GRADE_WORK)/pictures

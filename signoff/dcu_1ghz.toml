@@ -140,6 +140,15 @@ command = "make grade-spare-distance"
 says = 'MISS  worst distance'
 needs = ["build/1ghz/flow/results/asap7/dcu/spares/6_final.def"]
 
+# The scan checks skip spare flops whose clock pin is tied, and still fail on an unprefixed flop off a chain,
+# here three test clusters added to a copy of G3 with one flop that lacks the prefix
+[[fault]]
+name = "grade_flop_off_chain"
+build = "python3 tests/cases/spare_flop_off_chain.py unprefixed build/1ghz/flow/results/asap7/dcu/spares/6_final.v build/1ghz/flow/results/asap7/dcu/spares/6_final.def build/1ghz/flow/results/asap7/dcu/spares"
+command = "make grade-scan-trace"
+says = 'MISS  every scan flop lies on a chain'
+needs = ["build/1ghz/flow/results/asap7/dcu/spares/6_final.v", "build/1ghz/flow/results/asap7/dcu/spares/6_final.def"]
+
 # The bench's run scan_command with its timed command writes led by 30 clk cycles, as before release 1.3.1,
 # which at 1000 ps places them too late
 [[fault]]

@@ -64,6 +64,7 @@ meco-owncheck:
 	grep -qE '^[0-9]+ checks, 0 missed$$' $(MECO_CHECKS)/floorplan.txt || status=1; \
 	$(MECO_MAKE) final-report || status=1; \
 	$(MAKE) grade-lef-pins GRADE_HANDOFF=$(MECO_HANDOFF) GRADE_CHECKS=$(MECO_CHECKS) || status=1; \
+	$(MAKE) meco-paths || status=1; \
 	for check in owncheck check-reset-x check-scan-four-state path-report exception-report; do \
 	  $(MAKE) $$check DCU_CLK_PERIOD=$(GRADE_PERIOD) $(MECO_OWNCHECK_VARS) || status=1; \
 	done; \

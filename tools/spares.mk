@@ -35,7 +35,7 @@ define held_route_and_finish
 	test -f $(3)/6_final.gds
 endef
 
-.PHONY: grade-spares meco-layout meco-handoff meco-nets
+.PHONY: grade-spares meco-layout meco-handoff meco-nets meco-paths
 
 # LAYOUT RUN G3
 # Made again when G2's final layout or a script of the step changes in content
@@ -93,5 +93,20 @@ meco-layout: meco-source $(MECO_RESULTS)/6_final.def
 # Hand-off views from the change's layout, as for every layout
 meco-handoff: meco-layout
 	$(MECO_MAKE) handoff
+
+# Worst setup and hold paths through every net that the change routed, except the spares' ties, in each
+# mode at SS and FF, each in a run of its own
+meco-paths:
+	mkdir -p $(MECO_CHECKS)
+	grep -v '^spare_' $(MECO_RESULTS)/6_0_eco_nets.txt > $(MECO_CHECKS)/through_nets.txt
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  cd $(DCU_ROOT) && DCU_ODB=$(MECO_RESULTS)/6_final.odb DCU_SPEF=$(MECO_RESULTS)/6_final.spef DCU_CORNER=$$corner DCU_MODE=$$mode \
+	    DCU_THROUGH_NETS=$(MECO_CHECKS)/through_nets.txt FLOW_HOME=$(FLOW_HOME) taskset -c $(GRADE_CHECK_CPUS) \
+	    laypnr -threads $(GRADE_CHECK_THREADS) -exit scripts/report_paths_through.tcl > $(MECO_CHECKS)/through_$${mode}_$$corner.txt 2>&1 \
+	    || status=1; \
+	  grep -E '^(CORNER|worst|MISS)' $(MECO_CHECKS)/through_$${mode}_$$corner.txt; \
+	  grep -q '^PASS' $(MECO_CHECKS)/through_$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	[ $$status = 0 ] && echo "meco-paths: pass" || { echo "meco-paths: FAIL"; exit 1; }
 
 endif

@@ -19,7 +19,7 @@ include grade/grade.mk
 include meco/meco.mk
 include tools/spares.mk
 
-.PHONY: all ci ci-function ci-function-eco ci-grade-bench ci-grade-place ci-grade-equiv ci-grade-early ci-grade-floorplan ci-place ci-early \
+.PHONY: all ci ci-function ci-function-eco ci-grade-bench ci-meco-bench ci-grade-place ci-grade-equiv ci-grade-early ci-grade-floorplan ci-place ci-early \
 	ci-floorplan check-place signoff signoff-frozen signoff-function release
 
 # LAYOUT TO GDS AND THE HAND-OFF VIEWS
@@ -28,9 +28,9 @@ include tools/spares.mk
 all: finish handoff pictures eco-handoff eco-picture grade meco-handoff
 
 # CHECKS RUN AT EVERY LANDING
-# CI has three cores. Release 1.2's function run and then the grade's bench at 1000 ps take two of them while
-# the 1 GHz grade's layout steps take the third, one thread each, and then release 1.1's function run takes
-# all three. Each step runs even when another fails.
+# CI has three cores. Release 1.2's function run, the grade's bench at 1000 ps and metal revision 0x01's bench
+# at 1000 ps take two of them while the 1 GHz grade's layout steps take the third, one thread each, and then
+# release 1.1's function run takes all three. Each step runs even when another fails.
 CI_CPUS ?= $(shell awk '/^Cpus_allowed_list/ { count = split($$2, parts, ","); \
 	for (part = 1; part <= count; part++) { ends = split(parts[part], range, "-"); \
 	for (cpu = range[1]; cpu <= range[ends]; cpu++) printf "%d ", cpu } }' /proc/self/status)
@@ -42,7 +42,7 @@ ci_single = $(word 3,$(ci_cores))
 ci_all = $(subst $(space),$(comma),$(ci_cores))
 
 # Both lanes would check the source copies at once, so they are made first and then held.
-CI_MAKE = $(MAKE) --no-print-directory -o $(ECO_STAMPS)/source -o $(GRADE_WORK)/stamps/source
+CI_MAKE = $(MAKE) --no-print-directory -o $(ECO_STAMPS)/source -o $(GRADE_WORK)/stamps/source -o $(MECO_WORK)/stamps/source
 CI_GRADE_VARS = CPUS=$(ci_single) THREADS=1 GRADE_CPUS=$(ci_single) GRADE_THREADS=1
 
 # One step on its own cores
@@ -53,16 +53,17 @@ echo "$(1): $$result, $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$(1).result; 
 cat $(CI_LOGS)/$(1).result
 endef
 
-CI_STEPS := function-eco grade-bench place equivalence floorplan early function
+CI_STEPS := function-eco grade-bench meco-bench place equivalence floorplan early function
 ci_results = $(addprefix $(CI_LOGS)/,$(addsuffix .result,$(CI_STEPS)))
 
 ci:
 	@test $(words $(ci_cores)) = 3 || { echo "CI needs three cores and has $(words $(ci_cores)) ($(CI_CPUS))"; exit 1; }
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@echo "cores $(ci_all): release 1.2's function run and the grade's bench on $(ci_pair), the grade's layout steps on $(ci_single)"
-	@$(MAKE) --no-print-directory grade-source > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; exit 1; }
+	@echo "cores $(ci_all): release 1.2's function run and the benches of the grade and its metal revision on $(ci_pair), the grade's layout steps on $(ci_single)"
+	@$(MAKE) --no-print-directory meco-source > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; exit 1; }
 	@{ $(call ci_step,function-eco,ci-function-eco CPUS=$(ci_pair) THREADS=2,$(ci_pair)); \
-	  $(call ci_step,grade-bench,ci-grade-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); } & \
+	  $(call ci_step,grade-bench,ci-grade-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); \
+	  $(call ci_step,meco-bench,ci-meco-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); } & \
 	{ $(call ci_step,place,ci-grade-place $(CI_GRADE_VARS),$(ci_single)); \
 	  $(call ci_step,equivalence,ci-grade-equiv $(CI_GRADE_VARS),$(ci_single)); \
 	  $(call ci_step,floorplan,ci-grade-floorplan $(CI_GRADE_VARS),$(ci_single)); \
@@ -84,6 +85,10 @@ ci-function-eco: signoff-eco-function
 # The same bench at the grade's 1000 ps, since the placement of its timed command writes depends on the period
 ci-grade-bench: grade-source
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci-grade-bench
+
+# Metal revision 0x01's bench at 1000 ps: release 1.2's bench with the zero_done run, on the change's RTL
+ci-meco-bench: meco-source
+	signoff run $(MECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci-meco-bench
 
 # The grade's flow through global placement, then unconstrained endpoints, unmatched constraints, macros and
 # supplies at the grade's period

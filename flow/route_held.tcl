@@ -21,9 +21,9 @@ close $channel
 
 # TAPPED NETS
 # A tapped net keeps its wiring, held like that of every other net but still its own, and only its new pins
-# are routed. They are joined to the wiring at a tap, a block pin laid over the wire shape on a routing
-# layer nearest to them, which the router treats as one more pin of the net. The old pins leave the net for
-# this session only, since its wiring already reaches them.
+# are routed. They are joined to the wiring at a tap, a block pin laid over the via of that wiring nearest to
+# them, which the router treats as one more pin of the net. The old pins leave the net for this session only,
+# since its wiring already reaches them.
 set taps [dict create]
 set old_pins [dict create]
 if {[info exists ::env(DCU_ROUTE_TAPS)]} {
@@ -69,21 +69,28 @@ dict for {name new_pins} $taps {
     set centre_x [expr {$sum_x / [llength $new_pins]}]
     set centre_y [expr {$sum_y / [llength $new_pins]}]
 
+    # The tap sits on a via of the wiring, a node of its paths, so that the new path starts where an old one
+    # ends and extraction sees them joined. It takes the via's upper layer, or its lower one above M3.
     set best {}
     set best_distance -1
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
-        if {[$shape isVia] || [lsearch -exact $routing_layers [[$shape getTechLayer] getName]] < 0} continue
-        set x [expr {max([$shape xMin], min($centre_x, [$shape xMax]))}]
-        set y [expr {max([$shape yMin], min($centre_y, [$shape yMax]))}]
+        if {![$shape isVia]} continue
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layer [$via getTopLayer]
+        if {[lsearch -exact $routing_layers [$layer getName]] < 0} { set layer [$via getBottomLayer] }
+        if {[lsearch -exact $routing_layers [$layer getName]] < 0} continue
+        lassign [$shape getViaXY] x y
         set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
-            set best [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            set half [expr {[$layer getWidth] / 2}]
+            set best [list $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        utl::error FLW 77 "tapped net $name has no wire on $routing_layers"
+        utl::error FLW 77 "tapped net $name has no via to $routing_layers"
     }
 
     set special_wire [odb::dbSWire_create $net ROUTED]

@@ -124,11 +124,12 @@ figure = "bench_cmd_cycles_during_scan"
 max = 418
 
 # FAULTS
-# The run zero_done fails on G3's RTL, which has no zero_done and reads revision 0x00.
+# The apb run, which ends with the tests of zero_done and the revision, fails on G3's RTL, which has no
+# zero_done and reads revision 0x00.
 [[fault]]
 name = "meco_base_rtl"
 build = "bash tests/cases/meco_base_rtl.sh"
-fails = "bench:run/test=zero_done"
+fails = "bench:run/test=apb"
 
 # HAND-OFF VIEWS OF METAL REVISION 0x01
 [[rebuilt]]

@@ -313,6 +313,57 @@ place and with the same change, whose reasons in the tables above stand. The sig
 pass at 1000 ps with no mutant on, and coverage is 99.1% of lines (1,149 of 1,160) and 98.3% of branches (393 of 400), as at
 1111 ps.
 
+Metal revision 0x01 at 1000 ps
+------------------------------
+
+Metal revision 0x01 (``dcu_1ghz_meco``) has the grade's RTL with the ``zero_done`` change, and its bench is
+the grade's with the tests of ``zero_done`` and the revision at the end of the ``apb`` run (run record Spare
+cells and metal revision 0x01). We ran the five draws on the change's copy of the sources (``make
+meco-source``) in the working tree at commit d7c253f, each on three cores::
+
+   signoff run signoff/dcu_1ghz_meco.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/m-mut-default
+   signoff run signoff/dcu_1ghz_meco.toml --only mutants --seed N -j 3 --out build/signoff/m-mut-sN
+
+======= ================= ================= ========================================== ========
+draw    all               control           survivors                                  time
+======= ================= ================= ========================================== ========
+default 29 of 30          19 of 20          11, 98                                     529 s
+2       30 of 30          20 of 20          none                                       449 s
+3       29 of 30          19 of 20          2, 106                                     514 s
+4       28 of 30          20 of 20          12, 18                                     492 s
+5       28 of 30          18 of 20          7, 12, 104, 110                            595 s
+======= ================= ================= ========================================== ========
+
+Every draw drew the grade's mutants, and every survivor is one of release 1.2's at the same place and with
+the same change, whose reasons in the tables above stand. No draw put a mutant in the change's logic: its two
+registers and few terms are a small part of the RTL, and the draw follows each expression's own text.
+Coverage is 99.1% of lines and 98.3% of branches, and no line or branch of the change is left unreached.
+
+Since the draws miss the change, the bench's own ten faults in the change were made by hand in scratch
+copies of the RTL, each run against the new tests at 1000 ps while they still stood in a run of their own,
+before they moved to the end of the ``apb`` run:
+
+================================================================ ==================================
+fault                                                            result
+================================================================ ==================================
+set on the fall of ``zero_busy`` alone, without the release term caught by the release behind a scan
+no ``core_ready`` condition                                      caught by the core reset cases
+a clear wins over a set at the same edge                         caught by the W1C at the set edge
+``zero_done`` left out of ``apb_irq``                            caught by the ordinary release
+the bit not cleared by an APB reset                              caught by the reset cases
+set on the rise in place of the fall                             caught by several checks
+set one edge late                                                caught by the lag behind STATUS
+grants hold the level too                                        caught by the ordinary release
+a write to bit 0 clears bit 2                                    caught by the write of 3
+the seen level not reset by ``presetn``                          survives
+================================================================ ==================================
+
+The survivor changes nothing at the ports. After an APB reset the seen level follows the level again at the
+first edge, while ``STATUS.core_ready`` reads 0 for the two edges of the synchronizers' refill, and a fall
+is taken only while ``core_ready`` is 1. The first of these faults did not fail the ordinary release either,
+since ``zero_busy`` rises before a release ends; only the case behind a running scan tells the two apart.
+The hand-made copies were not kept.
+
 Not checked
 -----------
 
@@ -328,3 +379,5 @@ Not checked
   drains would change entry waits alone, which the sign-off's bench can't see.
 - The grade's draws at 1000 ps ran in the working tree on the committed bench. A release run draws the
   default only.
+- Metal revision 0x01's draws ran in the working tree, and none reached the change's logic. Its ten faults
+  were made by hand and are not part of any committed check.

@@ -209,15 +209,15 @@ STATUS
 IRQ
   ``cmd_done`` is set when a command ends, an aborted one included. ``count_error`` seen is set when the APB side sees ``STATUS.count_error`` rise, also the first time after an APB reset. Writing 1 clears a bit. ``apb_irq`` is ``irq_enable`` and any IRQ bit set, registered, so it follows one ``pclk`` cycle later. When a bit is set and a write of 1 clears it at the same edge, the bit stays set.
 
-  ``zero_done`` exists from metal revision 0x01 and reads 0 before it. It tells firmware that the pages of its releases have become FREE, which it could otherwise learn only by polling ``STATUS.zero_busy``. The APB side keeps the level ``zero_busy`` or a release in flight, where a release is in flight from the edge that completes its CMD write while ``STATUS.cmd_busy`` reads 1. ``zero_done`` is set at the edge at which the APB side sees this level fall while ``STATUS.core_ready`` is 1, so it follows the level that STATUS shows by one ``pclk`` cycle. A release raises the engine's scan before it ends, and ``zero_busy`` reaches the APB side no later than the release's end, so the level does not fall between the release and its scan. Hence ``zero_done`` is set once after every release, when every page that the release made ZEROING is FREE, and also once after an initialisation that wrote ZEROING, when the engine has filled every page. A grant does not hold the level.
+  ``zero_done`` exists from metal revision 0x01 and reads 0 before it. It tells firmware that the pages of its releases have become FREE, which it could otherwise learn only by polling ``STATUS.zero_busy``. The APB side keeps the level ``zero_busy`` or a release in flight, where a release is in flight from the edge that completes its CMD write while ``STATUS.cmd_busy`` reads 1. ``zero_done`` is set at the edge at which the APB side sees this level fall while ``STATUS.core_ready`` is 1. Outside a grant, ``STATUS.cmd_busy`` and ``STATUS.zero_busy`` show the level, and ``zero_done`` follows them by one ``pclk`` cycle; a grant holds ``cmd_busy`` but not the level. A release with a good range raises the engine's scan before it ends, and ``zero_busy`` reaches the APB side no later than the release's end, so the level does not fall between the release and its scan. A release of a bad range changes no page and raises no scan. Hence ``zero_done`` is set once after every release, when the scan that the release raised has ended, which is after every page that the release made ZEROING is FREE, and also once after an initialisation that wrote ZEROING, when the engine has filled every page. A page can be FREE well before the bit, since the scan still reads the map words above it.
 
   Cases where zero fill and commands meet:
 
   - A release whose pages lie behind a running scan. The clear walk marks pages ZEROING while the engine reads the last map words of a scan that has passed them, and ``zero_busy`` falls before the release ends. The release in flight holds the level, so no ``zero_done`` is set until the scan that the release raises has filled its pages, and then exactly one.
-  - Back-to-back releases. When the second CMD write comes before the level has fallen, the level stays high and one ``zero_done`` is set, once the pages of both are FREE. When the first release's pages are FREE before the second CMD write, each sets its own.
+  - Back-to-back releases. When the second CMD write comes before the level has fallen, which also holds when the first release's pages are FREE and its scan still runs, the level stays high and one ``zero_done`` is set, once the pages of both are FREE. When the first ``zero_done`` is set before the second CMD write, each release sets its own.
   - A write of 1 to bit 2 at the edge at which a fall is seen leaves ``zero_done`` set. A write at any later edge clears it.
   - A core reset alone sets no ``zero_done``, since ``STATUS.core_ready`` reads 0 from the first ``pclk`` edge after ``rst_n`` falls, before the fall of ``zero_busy`` or of the aborted release can reach the APB side. A bit already set stays set. If the initialisation after the reset writes ZEROING, ``zero_done`` is set once the engine has filled every page.
-  - An APB reset alone clears ``zero_done`` and the level that the APB side last saw. The status synchronizers refill from 0 after the reset, so the refill is not a fall, and the next fall of ``zero_busy`` sets the bit. A release that the core runs across an APB reset is no longer known to the APB side, whose held command is reset to a grant, so for that release only ``zero_busy`` holds the level, and ``zero_done`` can come while its last pages are still ZEROING behind a running scan. Firmware that resets the APB side has lost the release's result too, and reads ``STATUS.zero_busy`` to learn the state.
+  - An APB reset alone clears ``zero_done`` and the level that the APB side last saw. The status synchronizers refill from 0 after the reset, so the refill is not a fall, and the next fall of ``zero_busy`` sets the bit. A release that the core runs across an APB reset is no longer known to the APB side, whose held command is reset to a grant, so for that release only ``zero_busy`` holds the level, and ``zero_done`` can come before the release ends, with its pages still to be filled. Firmware that resets the APB side has lost the release's result too, and reads ``STATUS.zero_busy`` to learn the state.
   - Both resets clear the bit, and it is set again only by a fall seen after both have ended and the core is ready.
 
 CMD_PAGE, CMD_COUNT and CMD
@@ -265,7 +265,7 @@ Commands against zero fill and each other
 - A release does not mark a page that is ZEROING.
 - A release that ends while the zero engine scans makes the engine scan once more, so no ZEROING page is missed.
 - A command runs beside the zero engine's work. Its walk over the map shares the map command bus with the engine's scan reads and FREE marks, and the walk ends once its own map commands have been answered. The engine has at most one map command open at a time, and while a walk runs, the engine's next command waits until the walk has passed its bank. The command's effect and result are as without the engine's work.
-- The command time is counted in ``clk`` cycles from the ``pclk`` edge that completes the CMD write to the rise of ``apb_irq``, with ``irq_enable`` set and IRQ clear before the write. It includes the crossings to the core and back, so it moves in steps of a ``pclk`` cycle. With no lookups, a command given at any point of the engine's work (a scan read at the first, a middle or the last map word, a fill, or a FREE mark) ends within the bounds below. They do not depend on the length of the scan, and they are less than twice the time of the same command on an idle unit for every page count.
+- The command time is counted in ``clk`` cycles from the ``pclk`` edge that completes the CMD write to the rise of ``apb_irq``, with ``irq_enable`` set and IRQ clear before the write. From metal revision 0x01 this holds when ``IRQ.cmd_done`` is the bit that raises ``apb_irq``. A command given at the last map word of a scan with no further scan pending sees the scan end, and ``zero_done`` then raises ``apb_irq`` first, so firmware that times such a command reads IRQ. The bench's run ``scan_command`` gives its commands at the last map word with a further scan pending. It includes the crossings to the core and back, so it moves in steps of a ``pclk`` cycle. With no lookups, a command given at any point of the engine's work (a scan read at the first, a middle or the last map word, a fill, or a FREE mark) ends within the bounds below. They do not depend on the length of the scan, and they are less than twice the time of the same command on an idle unit for every page count.
 
   ===================================== ============= =========================
   command                               idle unit     during zero engine work

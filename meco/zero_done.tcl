@@ -60,6 +60,6 @@ move_pin {apb_regs.rdata_reg\[2\]$_DFFE_PP_} D irq_bit2_d
 
 # APB_IRQ COVERS ZERO_DONE
 # irq_reg's gate _094918_ is (A1 | A2) & B & C with irq_cmd_done on A1 and irq_count_error on A2, so zero_done
-# joins A2. The net of D keeps its wiring up to M5, and the inverter that drove A2 is left without a load.
+# joins A2. The net of D keeps its wiring up to M5, and the inverter that drove A2 keeps its other load.
 spare_gate irq_term    NAND2x1_ASAP7_75t_R {A _016403_ B zero_done_n Y irq_error_or_zero_done}
 move_pin _094918_ A2 irq_error_or_zero_done

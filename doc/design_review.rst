@@ -390,3 +390,90 @@ Release 1.3.1 changes the bench of release 1.2 only: a timed CMD write is led by
      - none
      - Works. The crossings take 3 ``clk`` edges to ``cmd_valid`` and 7 ``pclk`` edges from ``ack`` to ``apb_irq``, as the interface states, and its model reproduces every idle figure at both periods. Over every range of 1 to 2,048 words the model needs no more than 104, 418, 3 and 6 at 10 cycles (tight at 3 and 13 words) and has at least 2 cycles to spare at 9. Stress runs with one-page and three-word commands during scans measured at most 90, 100, 390 and 410 cycles against 104, 110, 418 and 430.
      - bench copies with the bounds lowered to 80 and 89 fail; ``scan_command`` at 1000 ps
+
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells to the grade's layout (layout run G3) and makes the ``zero_done`` interrupt and
+the metal revision in ``ID[7:0]`` with them in metal alone (design plan, section Spare cells and metal
+revisions). The plan's section was reviewed first, against the interface, the APB registers, the zero
+engine, the sequencer and the scan scripts, and its findings S1 to S5 were fixed in the plan before any of
+the work. The RTL patch, the metal change's script with its table of net functions, and the bench patch were
+then read against the interface by a reviewer who had no part in them. The reviewer worked the cases below
+through the RTL, evaluated the spare gates' functions on the layout's netlist, traced chain 7 in it, and ran
+probes in a copy of the bench at 1000 ps, in a folder of the reviewer's own that was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - ``zero_done`` set on the fall of ``zero_busy`` alone fires while a running release's pages are ZEROING: the clear walk marks pages behind a scan that then ends, and ``zero_busy`` rises again only when the walk ends, up to about 140 cycles later.
+     - high
+     - The level is ``zero_busy`` or a release in flight, seen on the APB side while ``core_ready`` is 1.
+     - ``apb`` run, release behind a running scan; hand-made fault without the release term fails it
+   * - S2
+     - Spare flops stop the scan scripts and fail both own scan checks, which count every scan flop off a chain as a miss.
+     - high
+     - Spares carry the prefix ``spare_`` and go in after the stitch; the own checks skip a prefixed flop whose clock pin is tied and count it.
+     - G3's own checks (50 skipped); fault ``grade_flop_off_chain``
+   * - S3
+     - A revision bit cannot be flipped by one via: synthesis folds the ID constant and an unloaded tie is deleted.
+     - medium
+     - ``ID[7:0]`` stays 0x00 in the base layers, and each metal revision sets its value with spare gates on the ID read term.
+     - ``apb`` run reads 0x0DC0_0101 on revision 0x01; every run reads 0x0DC0_0100 on G3's RTL
+   * - S4
+     - A fresh layout for G3 puts G2's closed figures at risk: the tag write-back path closes only on a shared clock branch, and the ``clk`` window has 6 ps to spare.
+     - high
+     - G3 is G2's routed database with spares in filler sites and only their ties routed.
+     - G3's sign-off: no G2 cell moved, every timing, skew and drop figure equal to G2's (run record Spare cells and metal revision 0x01)
+   * - S5
+     - A plain incremental route moves neighbouring wires and clock trunks, so held layers would change.
+     - high
+     - Changed nets are routed in a session of their own with every other net held as special wiring, and spliced in. Nets that only gain pins keep their wiring and are tapped at a via.
+     - frozen ``layers`` V3 to M9 in both sign-offs
+   * - V1
+     - The command time runs to the rise of ``apb_irq``. A grant at the last map word of a scan with no rescan pending sees the scan end, and ``zero_done`` raises ``apb_irq`` 40 cycles before ``cmd_done`` would. The bench's ``scan_command`` run passes only because its last-word commands have a rescan pending, which was stated nowhere.
+     - medium
+     - The interface states that from revision 0x01 the bounds hold where ``cmd_done`` raises ``apb_irq``, and that ``scan_command`` gives its last-word commands with a scan pending. A bench timing such a command already fails, since ``apb_irq`` stays high once ``cmd_done`` is cleared.
+     - reviewer's probe; ``scan_command`` at 1000 ps
+   * - V2
+     - "When the first release's pages are FREE before the second CMD write, each sets its own" is wrong: pages turn FREE long before the scan ends, and a second release in that window gives one ``zero_done`` for both.
+     - medium
+     - The interface says that the bit comes when the scan that the release raised has ended, and that each release sets its own only when the first bit is set before the second CMD write. No bench case puts the second write in that window; the ``apb`` run's second release comes while the first release's pages still fill.
+     - reviewer's probe; listed as not tested
+   * - V3
+     - Across an APB reset in a release, ``zero_done`` came in the probe before the release ended, with no scan running and no page filled, where the interface said only that it could come while the last pages are ZEROING.
+     - low
+     - The interface says that it can come before the release ends. Not tested by the bench.
+     - reviewer's probe
+   * - V4
+     - "Set once after an initialisation that wrote ZEROING" is not tested: a full fill is 67,108,864 commands. The bench checks only that none comes while the first pages fill.
+     - low
+     - None. Listed in the release notes as not tested.
+     - ``apb`` run, not before
+   * - V5
+     - Two sentences had exceptions: a bad-range release raises no scan, and while a grant runs STATUS shows ``cmd_busy`` where the level ignores it.
+     - low
+     - Both sentences qualified in the interface.
+     - reading
+   * - V6
+     - The change's comment said that the inverter that drove ``irq_reg``'s gate is left without a load; it keeps another. The nets table did not check the gate's other OR input.
+     - low
+     - Comment corrected; the table checks ``_056479_`` too.
+     - ``make meco-nets``
+   * - V7
+     - The level, the seen and ``zero_done`` registers, and the read and interrupt terms, at every phase of ``pclk`` against ``clk``.
+     - none
+     - Works. ``zero_busy`` rises one ``clk`` cycle before ``ack``, so it reaches ``pclk`` no later, and the release term falls at least three edges after ``ack_apb``. Over 80 probes at 40 phases the margin was 4 to 5 edges, no ``zero_done`` came while the release ran, and exactly one came after. A W1C at the edge of a fall leaves the bit set, and the six spare-gate chains equal the RTL on the layout's netlist over 8,192 random vectors.
+     - ``apb`` run; equivalence in sign-off
+   * - V8
+     - Scan shift across the two new flops.
+     - none
+     - Works. Chain 7 runs from ``rdata_reg[8]`` through both new flops to ``rdata_reg[12]``, 150 flops with parity unchanged, on the neighbours' clock leaf and scan enable.
+     - ``make check-scan`` and ``check-scan-four-state`` on revision 0x01

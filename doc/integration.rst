@@ -57,6 +57,47 @@ What was checked on the grade, and what was not:
 - The interface's command bounds are derived for 10 ``clk`` cycles a ``pclk`` cycle as well (interface, section Command bounds at each clock period). At 1000 ps a one-page grant may take up to 104 cycles during the engine's work, where release 1.2 gives 101, and firmware that times its commands should allow for it.
 - The grade is signed off: the release run of commit f921f91 gave SIGNOFF PASS for it, as for releases 1.1 and 1.2, and every own check passed on its layout.
 
+Spare cells and metal revision 0x01
+-----------------------------------
+
+Release 1.4 puts 550 spare cells into the grade's layout (layout run G3) and uses 18 of them for the grade's
+first metal-only change, metal revision 0x01 (``dcu_1ghz_meco``). G3 is G2 with spares in its filler sites:
+the same cells in the same places, the same clock tree, ports, pins, pin order and outline, and the same
+wiring on V3 and above, so every figure of the grade above holds for it. Metal revision 0x01 changes M1 to M3
+and V1 and V2 only. Both keep release 1.2's abstract, byte for byte, and the grid and its feed points.
+
+For an integrator these change:
+
+- ``zero_done``, IRQ bit 2, on metal revision 0x01 only. It is set once after every release, when every page
+  that the release made ZEROING is FREE, and after an initialisation that wrote ZEROING, when the engine has
+  filled every page. Writing 1 clears it, and ``apb_irq`` covers it like the other IRQ bits. Firmware can
+  wait for it where it had to poll ``STATUS.zero_busy``. The interface gives the cases where it meets
+  commands and resets (section Registers).
+- ``ID[7:0]`` is the metal revision: 0x00 on G3 and every earlier layout, 0x01 on metal revision 0x01, which
+  reads 0x0DC0_0101. Software that compares the whole ID must mask bits 7 to 0.
+- Views. G3's are ``grade/views/`` and revision 0x01's ``meco/views/``, each written from its own layout and
+  checked against flat timing at SS and FF. Both gain the spares' area (63.8 um2), and G3's arcs differ from
+  G2's by at most 0.68 ps (SS). The constraints are the grade's.
+- Netlist and scan. Both are new netlists. G3 has the same 8 chains as G2, with the spare flops off them.
+  Revision 0x01's chain 7 runs through its two new flops and is 150 flops long, so a test program must be
+  generated from its own netlist.
+
+The next metal-only change is made the same way:
+
+1. Write the change as an RTL patch over the grade's sources and a bench patch over its bench, and a list of
+   spare gates, each with its type and the nets on its pins, in the form of ``meco/zero_done.tcl``. A gate
+   takes the free spare of its type nearest to the registers that the change names.
+2. Name the base layers' nets by their layout names and give each one's function of registers and ports, as
+   ``meco/zero_done_nets.txt`` does; the change's make step checks them on G3's netlist first.
+3. Keep nets that must be routed again whole to those whose wiring lies on M1 to M3. A net that only gains
+   pins keeps its wiring and is joined at one of its vias, whatever layers it uses.
+4. Give the change a sign-off configuration of its own, with ``[frozen]`` on the last revision's DEF, the
+   base layers kept and V3 to M9 held, equivalence against its resynthesized RTL, and the goals of no cell
+   added, removed, resized or moved.
+
+Of the 550 spares, 532 are free. The APB registers have clusters c04 and c09 among them, c14 above and c05
+and c10 to the east, with 92 free spares among them.
+
 Views
 -----
 

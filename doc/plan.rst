@@ -716,24 +716,24 @@ Release 1.4 makes the grade ready for changes in metal alone and proves it with 
 Spare clusters
 ~~~~~~~~~~~~~~
 
-========================= ======== ================================================================
-cell                      a cluster use
-========================= ======== ================================================================
-``SDFHx1_ASAP7_75t_L``    2        the design's scan flop
-``INVx1_ASAP7_75t_R``     3        inversion, polarity of a flop's QN
-``BUFx2_ASAP7_75t_R``     2        delay on a hold path, a longer wire
+========================= =========== ================================================================
+cell                      a cluster   use
+========================= =========== ================================================================
+``SDFHx1_ASAP7_75t_L``    2           the design's scan flop
+``INVx1_ASAP7_75t_R``     3           inversion, polarity of a flop's QN
+``BUFx2_ASAP7_75t_R``     2           delay on a hold path, a longer wire
 ``NAND2x1_ASAP7_75t_R``   3
 ``NOR2x1_ASAP7_75t_R``    3
 ``AOI21x1_ASAP7_75t_R``   2
 ``OAI21x1_ASAP7_75t_R``   2
 ``AOI22x1_ASAP7_75t_R``   1
 ``OAI22x1_ASAP7_75t_R``   1
-``XOR2x1_ASAP7_75t_R``    1        a compare or a parity bit
-``TIEHIx1_ASAP7_75t_R``   1        output open, for a change that needs a 1
-``TIELOx1_ASAP7_75t_R``   1        ties every input of the cluster
-========================= ======== ================================================================
+``XOR2x1_ASAP7_75t_R``    1           a compare or a parity bit
+``TIEHIx1_ASAP7_75t_R``   1           output open, for a change that needs a 1
+``TIELOx1_ASAP7_75t_R``   1           ties every input of the cluster
+========================= =========== ================================================================
 
-- A cluster has 22 cells. The clusters stand on a grid of 44.6 um, 5 by 5 over the core, so there are 25 clusters and 550 spares, 0.88% of G2's 62,761 placed logic cells. A grid point over a macro or its halo moves sideways to the nearest rows, by at most 3.9 um. Every region has clusters: five each in the west, centre and east bands, two in each macro channel, and the south-east corner.
+- A cluster has 22 cells. The clusters stand on a grid of 44.6 um, 5 by 5 over the core, so there are 25 clusters and 550 spares, 0.88% of G2's 62,761 placed logic cells. A grid point over a macro or its halo moves sideways to the nearest rows, by at most 3.9 um. Every region has clusters: the west and east bands five each, of which the middle one also lies in the centre band, the centre band five, each of the six macro channels two, and the south-east corner two (c04 in the south row's third channel and c05 in the east band).
 - Every spare's name starts with ``spare_`` (``spare_c07_nand2_1``), and so does each cluster's tie net (``spare_c07_tielo``).
 - Every input, the flops' CLK, D, SI and SE among them, is tied to the cluster's TIELO, and outputs are open. Gates and tie cells are dont_touch. Flops are not, since a dont_touch flop would stop a later tree build, and they are off the clock tree and the scan chains.
 - The spares take only filler and decap sites, away from sites that other nets' M1 and M2 wiring crosses, so that their pins can be reached later. 515 fillers and decaps make room, and 604 fillers fill what is left, so the total cell area stays 46,509.16 um2.

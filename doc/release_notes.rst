@@ -1,5 +1,84 @@
-DCU release 1.3.1
-=================
+DCU release 1.4
+===============
+
+Release 1.4 makes the 1 GHz grade ready for changes in metal alone and proves it with one. Layout run G3 is
+G2's routed layout with 550 spare cells in its filler sites and their ties routed on M2 and M3, and it is
+now the grade's signed-off layout. Metal revision 0x01 (``dcu_1ghz_meco``) rewires 18 of G3's spares, on M1
+to M3 only, to add the interrupt bit ``zero_done`` and to set the metal revision in ``ID[7:0]``. Firmware
+today has to poll ``STATUS.zero_busy`` to learn that the pages of a release have become FREE; with
+``zero_done`` it can wait for an interrupt. Releases 1.1 and 1.2, their layouts, views and sign-off do not
+change, and neither does the base bench. The figures below come from the sign-off of G3 and of revision 0x01
+in the working tree (run record Spare cells and metal revision 0x01).
+
+Changes in release 1.4
+----------------------
+
+- Interface: IRQ bit 2 ``zero_done`` and the metal revision in ``ID[7:0]``, with the outcome of a release
+  behind a running scan, back-to-back releases, each reset and a W1C at the edge of a fall (section
+  Registers). From revision 0x01 the command time holds where ``cmd_done`` raises ``apb_irq``.
+- Layout run G3: 25 clusters of 22 cells on a 44.6 um grid, 0.88% of the placed logic cells, every site
+  within 41 um of a cluster. Sign-off shows that G3 is G2 with spares: the same ports, pins, pin order and
+  outline, no G2 cell moved, removed or resized, the clock tree unchanged, and V3 and above held. Every figure
+  of G2 holds, and the LEF is release 1.2's.
+- The own scan and floorplan checks skip a spare flop whose clock pin is tied, and still fail on any other
+  flop off a chain. Two new faults of the grade's sign-off show a missing cluster and an unprefixed flop
+  failing.
+- Metal revision 0x01: an RTL patch over release 1.2's sources (two ``pclk`` flops and the read and interrupt
+  terms), mapped by a scripted stage onto G3's spares, with the base layers' nets named by their functions
+  and checked on G3's netlist first. Nets that lose a pin are routed again whole and nets that only gain pins
+  are tapped, with every other net held, and the wiring is spliced in. Its flops join chain 7, which grows to
+  150 flops. Sign-off keeps the base layers and holds V3 to M9, proves the layout equal to the resynthesized
+  RTL, and has no cell added, removed, resized or moved.
+- Bench: release 1.2's bench with the tests of ``zero_done`` and the revision at the end of the ``apb`` run,
+  which fails on G3's RTL. CI runs it at 1000 ps.
+
+Figures of G3 and revision 0x01
+-------------------------------
+
+=================================== ================================ ======================= =======================
+item                                specification                    G3                      revision 0x01
+=================================== ================================ ======================= =======================
+setup, ``func`` at SS               no negative slack, 35 ps margin  +39.7 ps                +39.7 ps
+setup, ``shift`` at SS              no negative slack                +192.7 ps               +192.7 ps
+hold at SS                          no negative slack, 10 ps margin  +29.4 ps                +29.7 ps
+hold at FF                          no negative slack, 10 ps margin  +5.5 ps                 +5.4 ps
+clock skew, sign-off                within 80 ps                     30.1 ps                 30.1 ps
+static IR drop                      within 3% a rail                 1.03%                   1.03%
+cells placed                        none                             63,311                  63,311
+spares used                         none                             0 of 550                18 of 550
+cells added, removed, moved         none in a metal change           525, 0, 0 against G2    0, 0, 0 against G3
+layers changed                      none above M3 (design plan)      M1 to M3, V1, V2        M1 to M3, V1, V2
+lookup latency, every bank          at most 7 cycles                 7                       7
+longest one-page command            at most 418 cycles               390 cycles              390 cycles
+coverage, lines and branches        at least 90%                     99.1%, 98.3%            99.1%, 98.3%
+mutants, default draw               26 of 30, 14 of 20 in control    29 of 30, 19 of 20      29 of 30, 19 of 20
+=================================== ================================ ======================= =======================
+
+Known weaknesses of release 1.4
+-------------------------------
+
+- The grade's weaknesses stand on G3 with the same figures: the tag write-back path meets timing (+39.7 ps)
+  only on a shared clock branch, twelve FF hold ends are under 10 ps (worst +5.5 ps, +5.4 ps on revision
+  0x01), and the latest ``clk`` sink is 6 ps inside the window (344.0 ps).
+- The bench's runs take 39.7 s together on revision 0x01, just under the 40 s that sign-off asks for, and one
+  run of the bench alone took 41 s.
+- Random mutant draws did not reach the change's logic; its faults were made by hand (run record Mutants).
+- The metal change's net names are those of G2's netlist, checked by function before each run; a G2 laid out
+  again would need them found again.
+- The flow's scan scripts do not skip spares, since they run before the spares exist; only our own checks
+  and the metal change's script meet them.
+
+Not checked in release 1.4
+--------------------------
+
+- ``zero_done`` after an initialisation that writes ZEROING: a full fill is 67,108,864 commands, and the
+  bench checks only that none comes while the first pages fill.
+- Back-to-back releases with the second CMD write after the first release's pages are FREE but before its
+  scan ends, and a release across an APB reset (design review, section Release 1.4, V2 and V3).
+- No test program was generated for revision 0x01's chain 7.
+
+Release 1.3.1
+-------------
 
 Release 1.3.1 signs off the 1 GHz grade of release 1.2. The grade, ``dcu_1ghz``, has release 1.2's function
 and RTL, laid out afresh with ``clk`` at 1000 ps in release 1.2's outline, pin places and pin order, so it
@@ -11,7 +90,7 @@ f921f91, in which ``make signoff`` rebuilt the three configurations and the sign
 all three (run record 1 GHz grade, section Release runs).
 
 Changes in release 1.3.1
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The bench places a timed CMD write by the time that the write needs, 20 ns for its stretched low phase
   and access phase, one ``pclk`` period for the edge that it starts from and a margin of 3 ns, turned into
@@ -31,7 +110,7 @@ Changes in release 1.3.1
 - The grade's rows are gone from the bench's pending list, and CI runs the bench at 1000 ps too.
 
 Figures of the grade
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 =================================== ================================ ======================= =======================
 item                                specification                    release 1.2 (1111 ps)   grade (1000 ps, G2)
@@ -55,7 +134,7 @@ mutants, default draw               26 of 30, 14 of 20 in control    29 of 30, 1
 =================================== ================================ ======================= =======================
 
 Known weaknesses of the grade
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The tag write-back cone takes 800 ps against the stage budget of about 730, and meets timing (+39.7 ps in
   sign-off) only because its launch and capture registers share a clock branch down to the second level
@@ -77,7 +156,7 @@ Known weaknesses of the grade
   mutant leaves running, by 2,281 cycles in the review's run (case V4).
 
 Not checked for the grade
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Mutants at seeds 2 to 5 ran in the working tree, not in the release run (run record Mutants at five
   draws). The model checks and the map buffer proof run on release 1.2's sources, which the grade shares.

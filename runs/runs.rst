@@ -35,7 +35,7 @@ E17 04:54 sign-off       +42.2    0     +7.5      0         0   10,796 um²   re
 G1  04:54 sign-off       +18.6    0     +4.0      0         0   10,718 um²   grade_1ghz.rst
 G2  04:54 sign-off       +25.6    0     +6.7      0         0   10,787 um²   grade_1ghz.rst
 G3  04:54 sign-off       +25.6    0     +6.5      0         0   10,851 um²   spares_metal_eco.rst
-M1  03:15 sign-off       +25.6    0     +6.5      0         0   10,851 um²   spares_metal_eco.rst
+M1  03:15 sign-off       +25.6    0     +6.0      0         0   10,851 um²   spares_metal_eco.rst
 === ===== ============== ======== ===== ========= ========= === ============ =================
 
 G1 and G2 are the 1 GHz grade, laid out afresh from release 1.2's patched RTL (its RTL column gives the time of the patch) with ``clk`` at 1000 ps, and their figures are the flow's at 1000 ps. Run 7 repeated run 6 with the SRAM clock nets renamed and is not listed. R1 and R2 are run 14 built again from clean clones of commits 5a00b9b and 302d868 (release 1.0), and their layouts and figures equal run 14's. Run 15 is the layout of release 1.1, with three entries in each map bank's buffer, and R3 is run 15 built again from a clean clone of commit a8200df (release 1.1), with equal figures. E16 is release 1.2's functional ECO on run 15's routed database, with the patched RTL of the sequencer (its RTL column gives the time of the patch), and it kept run 15's placement, clock tree and routing but for the nets that it touched. E17 is the same ECO with the map banks' drain order added to the patch, which adds 48 flops on run 15's clock leaves. G3 is G2's routed database with 550 spare cells in its filler sites and their ties routed, and M1 is metal revision 0x01 on G3's spares, with the RTL patch of ``meco/`` (its RTL column gives the time of the patch); neither placed or routed anything else, and their figures are the flow's report on the final database. C0 used the stock tree and

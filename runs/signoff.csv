@@ -43,7 +43,7 @@ dcu_1ghz,bench_miss_one_bank_lookups_per_cycle,2.008
 dcu_1ghz,bench_zero_free_wait_cycles,5
 dcu_1ghz,bench_zero_stream_delay_cycles,713
 dcu_1ghz,bench_zero_stream_page_wait_cycles,3145
-dcu_1ghz,cell_area_um2,10786.8
+dcu_1ghz,cell_area_um2,10850.6
 dcu_1ghz,core_area_um2,49774
 dcu_1ghz,die_area_um2,51647.1
 dcu_1ghz,excepted_endpoints,7632
@@ -51,11 +51,51 @@ dcu_1ghz,exceptions,13
 dcu_1ghz,hold_slack_ns,0.005542
 dcu_1ghz,max_delays_ns,11
 dcu_1ghz,period_ns,1
-dcu_1ghz,power_mw,125.351
+dcu_1ghz,power_mw,125.352
 dcu_1ghz,setup_slack_ns,0.039744
 dcu_1ghz,synth_cells,55016
 dcu_1ghz,timed_endpoints,70125
-dcu_1ghz,wire_length_um,547469
+dcu_1ghz,wire_length_um,547855
+dcu_1ghz_meco,bench_cmd_cycles_during_scan,390
+dcu_1ghz_meco,bench_cmd_cycles_during_scan_grant,90
+dcu_1ghz_meco,bench_cmd_cycles_during_scan_grant4096,1520
+dcu_1ghz_meco,bench_cmd_cycles_during_scan_grant512,260
+dcu_1ghz_meco,bench_cmd_cycles_during_scan_grant64,110
+dcu_1ghz_meco,bench_cmd_cycles_during_scan_grant_per_word,2.68
+dcu_1ghz_meco,bench_cmd_cycles_during_scan_release,390
+dcu_1ghz_meco,bench_cmd_cycles_during_scan_release512,750
+dcu_1ghz_meco,bench_cmd_cycles_during_scan_release64,430
+dcu_1ghz_meco,bench_cmd_cycles_during_scan_release_per_word,5.71
+dcu_1ghz_meco,bench_cmd_cycles_idle_grant,90
+dcu_1ghz_meco,bench_cmd_cycles_idle_grant4096,1110
+dcu_1ghz_meco,bench_cmd_cycles_idle_grant512,210
+dcu_1ghz_meco,bench_cmd_cycles_idle_grant64,100
+dcu_1ghz_meco,bench_cmd_cycles_idle_grant_per_word,1.9
+dcu_1ghz_meco,bench_cmd_cycles_idle_release,390
+dcu_1ghz_meco,bench_cmd_cycles_idle_release2784,1780
+dcu_1ghz_meco,bench_cmd_cycles_idle_release512,640
+dcu_1ghz_meco,bench_cmd_cycles_idle_release64,420
+dcu_1ghz_meco,bench_cmd_cycles_idle_release_per_word,3.97
+dcu_1ghz_meco,bench_lookup_latency_cycles,7
+dcu_1ghz_meco,bench_lookups_per_cycle,4
+dcu_1ghz_meco,bench_miss_lookups_per_cycle,4
+dcu_1ghz_meco,bench_miss_one_bank_lookups_per_cycle,2.008
+dcu_1ghz_meco,bench_zero_free_wait_cycles,5
+dcu_1ghz_meco,bench_zero_stream_delay_cycles,713
+dcu_1ghz_meco,bench_zero_stream_page_wait_cycles,3145
+dcu_1ghz_meco,cell_area_um2,10850.6
+dcu_1ghz_meco,core_area_um2,49774
+dcu_1ghz_meco,die_area_um2,51647.1
+dcu_1ghz_meco,excepted_endpoints,7650
+dcu_1ghz_meco,exceptions,13
+dcu_1ghz_meco,hold_slack_ns,0.005432
+dcu_1ghz_meco,max_delays_ns,11
+dcu_1ghz_meco,period_ns,1
+dcu_1ghz_meco,power_mw,125.354
+dcu_1ghz_meco,setup_slack_ns,0.039744
+dcu_1ghz_meco,synth_cells,54804
+dcu_1ghz_meco,timed_endpoints,70133
+dcu_1ghz_meco,wire_length_um,548925
 dcu_eco,bench_cmd_cycles_during_scan,387
 dcu_eco,bench_cmd_cycles_during_scan_grant,90
 dcu_eco,bench_cmd_cycles_during_scan_grant4096,1511

@@ -130,16 +130,17 @@ power                             125.35 mW           125.35 mW           0.00%
 wire length                       547,855 um          548,925 um          +0.20%
 registers                         16,471              16,473              +2
 bench, simulation of all runs     29.3 s              39.7 s              +36%
+flow's report, hold at FF         +6.5 ps             +6.0 ps             -0.5 ps
 ================================= =================== =================== ==========
 
 The simulation time grows with the ``apb`` run's new tests, about 110,000 cycles, and is just under the 40 s
-that sign-off asks for (it noted 41 s in one run of the bench alone). The clock latency, which sign-off
+that sign-off asks for (36.8 s in the release run; it noted 41 s in one run of the bench alone). The clock latency, which sign-off
 takes from ``pclk``'s registers, grows by 0.4 ps with the two new flops on ``clknet_leaf_4_pclk``.
 
-The worst paths through the nets that the change routed (``make meco-paths``) are an APB read of IRQ,
-``apb_addr[10]`` to ``rdata_reg[2]``, at +5,176.4 ps setup at SS, and the new flops' own link,
+The worst paths through the nets that the change routed (``make meco-paths`` in the release run) are an APB read of IRQ,
+``apb_addr[10]`` to ``rdata_reg[2]``, at +5,172.8 ps setup at SS, and the new flops' own link,
 ``spare_c04_sdfh_2`` to ``spare_c04_sdfh_1``, at +17.8 ps hold at FF in both modes. Every own check passed on
-revision 0x01 (``make meco-owncheck``): floorplan, LEF pins against release 1.2's, Vt, scan trace and shift
+revision 0x01 in the release run (``make meco-owncheck``): floorplan, LEF pins against release 1.2's, Vt, scan trace and shift
 in two and four states (48 spare flops skipped, chain 7 at 150 flops), latency, ports at SS and FF, the port
 timing models at SS and FF, reset-x, path and exception reports, and the paths through the change.
 
@@ -152,3 +153,25 @@ Not checked
   chain 7 was not generated.
 - The initialisation case of ``zero_done`` (all 16,384 pages filled) and the two interface cases that the
   reviewer probed (design review, section Release 1.4, V2 and V3) are not in the bench.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 6c92560 with an empty build folder, on the
+machine's 15 cores in its two branches, rebuilt every configuration from its sources and ended with exit 0
+in 1 h 48 min (06:13 to 08:01, peak 33 GB)::
+
+   SIGNOFF PASS dcu: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS dcu_eco: 30 passed; not applicable: lock, antenna, levels, record
+   SIGNOFF PASS dcu_1ghz: 30 passed; not applicable: lock, antenna, levels, record
+   SIGNOFF PASS dcu_1ghz_meco: 30 passed; not applicable: lock, antenna, levels, record
+
+Every own check passed on the four layouts, with 185, 192, 185 and 184 PASS lines and no MISS in the
+branches' logs. The clone stood outside the folder that holds the specification's locked limits, so the
+sign-off's lock check found nothing to compare and was not applicable, where the release runs before it had
+compared and passed. A clone of the same commit beside that folder gave ``PASS lock`` for all four
+configurations (``signoff run ... --only lock``). With ``--record`` the run wrote the metal revision's 40
+figures into ``runs/signoff.csv`` and changed three of the grade's, the cell area (10,786.8 to 10,850.6 um2),
+the power (125.351 to 125.352 mW) and the wire length (547,469 to 547,855 um), all from the spares; every
+figure of releases 1.1 and 1.2 is unchanged. The grade's and the revision's sign-off figures equal those of
+the working tree above, but the bench's simulation time.

@@ -64,7 +64,9 @@ Release 1.4 puts 550 spare cells into the grade's layout (layout run G3) and use
 first metal-only change, metal revision 0x01 (``dcu_1ghz_meco``). G3 is G2 with spares in its filler sites:
 the same cells in the same places, the same clock tree, ports, pins, pin order and outline, and the same
 wiring on V3 and above, so every figure of the grade above holds for it. Metal revision 0x01 changes M1 to M3
-and V1 and V2 only. Both keep release 1.2's abstract, byte for byte, and the grid and its feed points.
+and V1 and V2 only. Both keep release 1.2's abstract, byte for byte, and the grid and its feed points. The
+release run of commit 6c92560 signed off both, with setup +39.7 ps at SS and hold +5.5 ps (G3) and +5.4 ps
+(revision 0x01) at FF (run record Spare cells and metal revision 0x01).
 
 For an integrator these change:
 

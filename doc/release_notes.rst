@@ -7,8 +7,9 @@ now the grade's signed-off layout. Metal revision 0x01 (``dcu_1ghz_meco``) rewir
 to M3 only, to add the interrupt bit ``zero_done`` and to set the metal revision in ``ID[7:0]``. Firmware
 today has to poll ``STATUS.zero_busy`` to learn that the pages of a release have become FREE; with
 ``zero_done`` it can wait for an interrupt. Releases 1.1 and 1.2, their layouts, views and sign-off do not
-change, and neither does the base bench. The figures below come from the sign-off of G3 and of revision 0x01
-in the working tree (run record Spare cells and metal revision 0x01).
+change, and neither does the base bench. The figures below come from the release run of commit 6c92560, in
+which ``make signoff`` rebuilt the four configurations and the sign-off command passed all four (run record
+Spare cells and metal revision 0x01, section Release run).
 
 Changes in release 1.4
 ----------------------
@@ -60,8 +61,10 @@ Known weaknesses of release 1.4
 - The grade's weaknesses stand on G3 with the same figures: the tag write-back path meets timing (+39.7 ps)
   only on a shared clock branch, twelve FF hold ends are under 10 ps (worst +5.5 ps, +5.4 ps on revision
   0x01), and the latest ``clk`` sink is 6 ps inside the window (344.0 ps).
-- The bench's runs take 39.7 s together on revision 0x01, just under the 40 s that sign-off asks for, and one
-  run of the bench alone took 41 s.
+- The bench's runs take 36.8 s together on revision 0x01 in the release run (39.7 s in the working tree),
+  just under the 40 s that sign-off asks for, and one run of the bench alone took 41 s.
+- The release run's clone stood outside the folder of the locked limits, so its lock check was not
+  applicable; the lock was compared on a clone of the same commit beside that folder, and passed.
 - Random mutant draws did not reach the change's logic; its faults were made by hand (run record Mutants).
 - The metal change's net names are those of G2's netlist, checked by function before each run; a G2 laid out
   again would need them found again.

@@ -41,7 +41,7 @@ All four configurations are signed off. Release 1.1 (`signoff/dcu.toml`) and rel
 | 1.2 | 473717d | `v1.2` |
 | 1.3 | fafe4eb | `v1.3` |
 | 1.3.1 | d4b2441 (release run of f921f91) | `v1.3.1` |
-| 1.4 | the commit tagged `v1.4` (release run of 6c92560) | `v1.4` |
+| 1.4 | 2e79bf7 (release run of 6c92560) | `v1.4` |
 
 Closed in release 1.4:
 - Release run: in a fresh clone of 6c92560 with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` ended with exit 0 in 1 h 48 min, with `SIGNOFF PASS dcu: 29 passed`, `SIGNOFF PASS dcu_eco: 30 passed`, `SIGNOFF PASS dcu_1ghz: 30 passed` and `SIGNOFF PASS dcu_1ghz_meco: 30 passed`, and every own check of the four layouts passed. The clone stood outside the folder of the specification's locked limits, so the lock check had nothing to compare there (not applicable, where earlier release runs passed it); a clone of the same commit beside that folder passed it for all four configurations. The figures are recorded in `runs/signoff.csv`; those of releases 1.1 and 1.2 are unchanged.

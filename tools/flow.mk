@@ -52,10 +52,10 @@ define stage_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; rm -f $(addprefix $(FLOW_RESULTS)/,$(1)); echo "inputs changed: $(notdir $@) starts again"; fi
 endef
 
-FLOORPLAN_HOOKS = $(addprefix $(DCU_ROOT)/flow/,dont_use.tcl scan_replace.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl layer_rc.tcl wire_rc.tcl)
-PLACE_HOOKS = $(addprefix $(DCU_ROOT)/flow/,post_global_place.tcl scan_procs.tcl scan_stitch.tcl)
-CTS_HOOKS = $(addprefix $(DCU_ROOT)/flow/,cts_prepare.tcl post_cts.tcl clock_latency.tcl port_buffers.tcl sram_clocks.tcl scan_restitch.tcl scan_procs.tcl)
-ROUTE_HOOKS = $(addprefix $(DCU_ROOT)/flow/,fill.tcl)
+FLOORPLAN_HOOKS = $(addprefix $(DCU_ROOT)/flow/,dont_use.tcl scan_replace.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl layer_rc.tcl wire_rc.tcl) $(FLOORPLAN_EXTRA_HOOKS)
+PLACE_HOOKS = $(addprefix $(DCU_ROOT)/flow/,post_global_place.tcl scan_procs.tcl scan_stitch.tcl) $(PLACE_EXTRA_HOOKS)
+CTS_HOOKS = $(addprefix $(DCU_ROOT)/flow/,cts_prepare.tcl post_cts.tcl clock_latency.tcl port_buffers.tcl sram_clocks.tcl scan_restitch.tcl scan_procs.tcl) $(CTS_EXTRA_HOOKS)
+ROUTE_HOOKS = $(addprefix $(DCU_ROOT)/flow/,fill.tcl) $(ROUTE_EXTRA_HOOKS)
 ECO_HOOKS = $(addprefix $(DCU_ROOT)/flow/,eco.tcl wire_rc.tcl)
 FINISH_HOOKS = $(addprefix $(DCU_ROOT)/flow/,layer_rc.tcl)
 
@@ -219,8 +219,10 @@ final-report: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 		grep -E "^CORNER|^(derated|nominal|bank) |^(PASS|MISS) " $(FLOW_WORK)/final/clock_SS.txt; [ $$status = 0 ]
 
 # Feed points of the parent's bumps, for the [power] table of the sign-off configuration
+POWER_SOURCES ?= signoff/dcu_power.toml
 power-sources: $(FLOW_RESULTS)/6_final.def
-	cd $(DCU_ROOT) && DCU_DEF=$< DCU_SOURCES=$(DCU_ROOT)/signoff/dcu_power.toml FLOW_HOME=$(FLOW_HOME) \
+	mkdir -p $(FLOW_WORK)/final
+	cd $(DCU_ROOT) && DCU_DEF=$< DCU_SOURCES=$(DCU_ROOT)/$(POWER_SOURCES) FLOW_HOME=$(FLOW_HOME) \
 		taskset -c $(CPUS) openroad -exit -no_init flow/power_sources.tcl > $(FLOW_WORK)/final/power_sources.log 2>&1
 	grep FLW-0030 $(FLOW_WORK)/final/power_sources.log
 

@@ -13,7 +13,10 @@ proc dcu_mean_register_arrival {clock} {
     set count 0
     foreach pin [get_pins -hierarchical */CLK] {
         if {![get_property $pin is_register_clock]} continue
-        if {[lsearch -exact [get_property [get_property $pin clocks] full_name] $clock] < 0} continue
+        # A spare flop's clock pin is tied and carries no clock.
+        set clocks [get_property $pin clocks]
+        if {$clocks eq ""} continue
+        if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} continue
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq ""} continue
         set sum [expr {$sum + $arrival}]
@@ -24,9 +27,15 @@ proc dcu_mean_register_arrival {clock} {
 
 estimate_parasitics -placement
 foreach {clock stage_limit} {clk 8 pclk 16} {
+    # The stages stand just inside the core next to the pin.
     set port [$block findBTerm $clock]
-    set location [list [expr {[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] xMin] / double($unit)}] \
-        [expr {[[$block getCoreArea] yMin] / double($unit) + 1.0}]]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {[$pin xMin] / double($unit)}]
+    set y [expr {[$pin yMin] / double($unit)}]
+    set x [expr {min(max($x, [$core xMin] / double($unit) + 1.0), [$core xMax] / double($unit) - 1.0)}]
+    set y [expr {min(max($y, [$core yMin] / double($unit) + 1.0), [$core yMax] / double($unit) - 1.0)}]
+    set location [list $x $y]
     set mean [dcu_mean_register_arrival $clock]
     set stages 0
     while {$mean < $target - 3 && $stages < $stage_limit} {

@@ -60,16 +60,31 @@ proc dcu_crosses {inst clock} {
     return 0
 }
 
-# Scan flops of each clock, and the synchronizer first stages among them
+# Scan flops of each clock, and the synchronizer first stages among them. Where DCU_SCAN_SKIP_SPARES is 1, a
+# spare flop whose clock pin is tied stays off the chains.
 proc dcu_scan_domains {} {
     set domains [dict create clk {} pclk {}]
+    set skip_spares [expr {[info exists ::env(DCU_SCAN_SKIP_SPARES)] && $::env(DCU_SCAN_SKIP_SPARES)}]
+    set skipped 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {$skip_spares && [string match spare_* [$inst getName]] && [dcu_tied [[$inst findITerm CLK] getNet]]} {
+            incr skipped
+            continue
+        }
         set root [dcu_clock_root [[$inst findITerm CLK] getNet]]
         if {![dict exists $domains $root]} { utl::error FLW 5 "[$inst getName] is clocked from '$root', not clk or pclk" }
         dict lappend domains $root $inst
     }
+    if {$skip_spares} { utl::info FLW 26 "$skipped spare flops with a tied clock pin stay off the chains" }
     return $domains
+}
+
+# A net driven by a tie cell
+proc dcu_tied {net} {
+    if {$net eq "NULL"} { return 0 }
+    set driver [dcu_driver $net]
+    return [expr {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
 }
 
 proc dcu_first_stages {domains} {

@@ -1,0 +1,145 @@
+# The tall part: revision 0x01's function with the part named in ID, laid out afresh in the tall slot of the
+# next controller, with its own outline, grid and feed points.
+include = ["signoff/dcu_tall.limits.toml", "signoff/dcu_tall_power.toml"]
+design = "build/tall/src/design.json"
+
+[files]
+synth = "build/tall/flow/results/asap7/dcu/base/1_2_yosys.v"
+def = "build/tall/flow/results/asap7/dcu/base/6_final.def"
+gds = "build/tall/handoff/dcu.gds"
+
+# The constraints take the grade's period from DCU_CLK_PERIOD.
+[[mode]]
+name = "func"
+sdc = ["constraints/dcu_func.sdc"]
+vars = { DCU_CLK_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcu_shift.sdc"]
+vars = { DCU_CLK_PERIOD = "1000" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout flow; the RTL holds the scan ports with outputs tied low"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.200]
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "APB addresses are word addresses, so bits 1 and 0 are ignored, and no register holds write data above bit 14"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.stage1", "core_reset.stage2", "core_reset_apb.stage1", "core_reset_apb.stage2"]
+modes = ["func"]
+reason = "the core reset is released through its own synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["apb_reset.stage1", "apb_reset.stage2"]
+modes = ["func"]
+reason = "the APB reset is released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted at once through its synchronizer's asynchronous clear, and the registers behind it take the synchronized reset at their next edge; the release comes from the synchronizer's last stage"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_regs.ack", "apb_regs.ctrl_clean", "apb_regs.link_busy", "apb_regs.request", "release_seq.count_error", "release_seq.epoch", "release_seq.init_done", "zero_engine.zero_busy"]
+reason = "the command handshake's request and acknowledge and the status levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_regs.hold_page", "apb_regs.hold_op", "apb_regs.hold_head", "apb_regs.hold_count", "apb_regs.result_hold_pages", "apb_regs.result_hold_error"]
+reason = "command and result words are held still while the handshake's synchronized request or done level is up, and the other side loads them only behind that level"
+
+# BASE LAYERS OF LAYOUT RUN G3
+# GOALS OF THE TALL PART
+# Release 1.2's bound on a one-page command given during the zero engine's work, on the bench's longest
+# measured one-page time
+[[goal]]
+figure = "bench_cmd_cycles_during_scan"
+max = 418
+
+# FAULTS
+# The apb run, which ends with the tests of zero_done and ID, fails on revision 0x01's RTL, which reads the
+# square part's ID 0x0DC0_0101.
+[[fault]]
+name = "tall_meco_rtl"
+build = "bash tests/cases/tall_meco_rtl.sh"
+fails = "bench:run/test=apb"
+
+# The spare and revision nets' layers, on a copy of the final DEF with one spare tie net lifted to M4
+[[fault]]
+name = "tall_spare_net_lifted"
+build = "bash tests/cases/tall_spare_net_lifted.sh"
+command = "make tall-spare-nets"
+says = 'MISS  layers: net spare_c07_tielo'
+needs = ["build/tall/flow/results/asap7/dcu/base/6_final.def"]
+
+# The pin sides of the tall slot, on a copy of the placed DEF with clk on the south edge
+[[fault]]
+name = "tall_clk_south"
+build = "bash tests/cases/tall_clk_south.sh"
+command = "make tall-floorplan"
+says = 'MISS  clk enters on the west edge'
+needs = ["build/tall/flow/dcu_placed.def"]
+
+# HAND-OFF VIEWS OF THE TALL PART
+# make tall-views copies the views that the tall layout writes; each must equal a new build
+[[rebuilt]]
+committed = "tall/views/dcu.lef"
+built = "build/tall/handoff/dcu.lef"
+[[rebuilt]]
+committed = "tall/views/dcu_SS.lib"
+built = "build/tall/handoff/dcu_SS.lib"
+[[rebuilt]]
+committed = "tall/views/dcu_TT.lib"
+built = "build/tall/handoff/dcu_TT.lib"
+[[rebuilt]]
+committed = "tall/views/dcu_FF.lib"
+built = "build/tall/handoff/dcu_FF.lib"
+[[rebuilt]]
+committed = "tall/views/dcu_func.sdc"
+built = "build/tall/handoff/dcu_func.sdc"
+[[rebuilt]]
+committed = "tall/views/dcu_shift.sdc"
+built = "build/tall/handoff/dcu_shift.sdc"

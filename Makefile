@@ -18,19 +18,23 @@ include scripts/reports.mk
 include grade/grade.mk
 include meco/meco.mk
 include tools/spares.mk
+include tall/tall.mk
+include tools/tall.mk
+include scripts/spares.mk
 
-.PHONY: all ci ci-function ci-function-eco ci-grade-bench ci-meco-bench ci-grade-place ci-grade-equiv ci-grade-early ci-grade-floorplan ci-place ci-early \
+.PHONY: all ci ci-function ci-function-eco ci-grade-bench ci-meco-bench ci-tall-bench ci-grade-place ci-grade-equiv ci-grade-early \
+	ci-grade-floorplan ci-tall-place ci-tall-equiv ci-tall-early ci-tall-floorplan ci-place ci-early \
 	ci-floorplan check-place signoff signoff-frozen signoff-function release
 
 # LAYOUT TO GDS AND THE HAND-OFF VIEWS
 # Release 1.1's layout (layout run 15) from the frozen sources, release 1.2's ECO on a copy of it, the 1 GHz
-# grade (G2 and G3 with its spare cells) and the grade's metal revision 0x01
-all: finish handoff pictures eco-handoff eco-picture grade meco-handoff
+# grade (G2 and G3 with its spare cells), the grade's metal revision 0x01 and the tall part
+all: finish handoff pictures eco-handoff eco-picture grade meco-handoff tall
 
 # CHECKS RUN AT EVERY LANDING
-# CI has three cores. Release 1.2's function run, the grade's bench at 1000 ps and metal revision 0x01's bench
-# at 1000 ps take two of them while the 1 GHz grade's layout steps take the third, one thread each, and then
-# release 1.1's function run takes all three. Each step runs even when another fails.
+# CI has three cores. Release 1.2's function run and the benches at 1000 ps of the grade, metal revision 0x01
+# and the tall part take two of them while the tall part's layout steps take the third, one thread each, and
+# then release 1.1's function run takes all three. Each step runs even when another fails.
 CI_CPUS ?= $(shell awk '/^Cpus_allowed_list/ { count = split($$2, parts, ","); \
 	for (part = 1; part <= count; part++) { ends = split(parts[part], range, "-"); \
 	for (cpu = range[1]; cpu <= range[ends]; cpu++) printf "%d ", cpu } }' /proc/self/status)
@@ -42,8 +46,10 @@ ci_single = $(word 3,$(ci_cores))
 ci_all = $(subst $(space),$(comma),$(ci_cores))
 
 # Both lanes would check the source copies at once, so they are made first and then held.
-CI_MAKE = $(MAKE) --no-print-directory -o $(ECO_STAMPS)/source -o $(GRADE_WORK)/stamps/source -o $(MECO_WORK)/stamps/source
+CI_MAKE = $(MAKE) --no-print-directory -o $(ECO_STAMPS)/source -o $(GRADE_WORK)/stamps/source -o $(MECO_WORK)/stamps/source \
+	-o $(TALL_WORK)/stamps/source
 CI_GRADE_VARS = CPUS=$(ci_single) THREADS=1 GRADE_CPUS=$(ci_single) GRADE_THREADS=1
+CI_TALL_VARS = CPUS=$(ci_single) THREADS=1 TALL_CPUS=$(ci_single) TALL_THREADS=1
 
 # One step on its own cores
 define ci_step
@@ -53,21 +59,22 @@ echo "$(1): $$result, $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$(1).result; 
 cat $(CI_LOGS)/$(1).result
 endef
 
-CI_STEPS := function-eco grade-bench meco-bench place equivalence floorplan early function
+CI_STEPS := function-eco grade-bench meco-bench tall-bench place equivalence floorplan early function
 ci_results = $(addprefix $(CI_LOGS)/,$(addsuffix .result,$(CI_STEPS)))
 
 ci:
 	@test $(words $(ci_cores)) = 3 || { echo "CI needs three cores and has $(words $(ci_cores)) ($(CI_CPUS))"; exit 1; }
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@echo "cores $(ci_all): release 1.2's function run and the benches of the grade and its metal revision on $(ci_pair), the grade's layout steps on $(ci_single)"
-	@$(MAKE) --no-print-directory meco-source > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; exit 1; }
+	@echo "cores $(ci_all): release 1.2's function run and the benches of the grade, its metal revision and the tall part on $(ci_pair), the tall part's layout steps on $(ci_single)"
+	@$(MAKE) --no-print-directory tall-source > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; exit 1; }
 	@{ $(call ci_step,function-eco,ci-function-eco CPUS=$(ci_pair) THREADS=2,$(ci_pair)); \
 	  $(call ci_step,grade-bench,ci-grade-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); \
-	  $(call ci_step,meco-bench,ci-meco-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); } & \
-	{ $(call ci_step,place,ci-grade-place $(CI_GRADE_VARS),$(ci_single)); \
-	  $(call ci_step,equivalence,ci-grade-equiv $(CI_GRADE_VARS),$(ci_single)); \
-	  $(call ci_step,floorplan,ci-grade-floorplan $(CI_GRADE_VARS),$(ci_single)); \
-	  $(call ci_step,early,ci-grade-early $(CI_GRADE_VARS),$(ci_single)); } & \
+	  $(call ci_step,meco-bench,ci-meco-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); \
+	  $(call ci_step,tall-bench,ci-tall-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); } & \
+	{ $(call ci_step,place,ci-tall-place $(CI_TALL_VARS),$(ci_single)); \
+	  $(call ci_step,equivalence,ci-tall-equiv $(CI_TALL_VARS),$(ci_single)); \
+	  $(call ci_step,floorplan,ci-tall-floorplan $(CI_TALL_VARS),$(ci_single)); \
+	  $(call ci_step,early,ci-tall-early $(CI_TALL_VARS),$(ci_single)); } & \
 	wait
 	@$(call ci_step,function,ci-function CPUS=$(ci_all) THREADS=3,$(ci_all))
 	@for step in $(CI_STEPS); do echo "=== $$step"; cat $(CI_LOGS)/$$step.log; done
@@ -90,6 +97,30 @@ ci-grade-bench: grade-source
 ci-meco-bench: meco-source
 	signoff run $(MECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci-meco-bench
 
+# The tall part's bench at 1000 ps: metal revision 0x01's bench with the tall part's ID and shorter waits, on
+# the tall part's RTL. It does not run revision 0x01's RTL, so revision 0x01's own step stays.
+ci-tall-bench: tall-source
+	signoff run $(TALL_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci-tall-bench
+
+# THE TALL PART'S PLACEMENT CHECKS
+# The tall part is the layout that we are working on. Its flow through global placement, then unconstrained
+# endpoints, unmatched constraints, macros and supplies at 1000 ps, the equivalence of the placed netlist,
+# the early sign-off and the floorplan and scan check.
+ci-tall-place: tall-place
+	DCU_DEF=$(TALL_FLOW)/dcu_placed.def DCU_SDC=constraints/dcu_func.sdc DCU_CLK_PERIOD=$(GRADE_PERIOD) DCU_SCAN_EN_FREE=0 \
+		FLOW_HOME=$(FLOW_HOME) taskset -c $(TALL_CPUS) openroad -exit -no_init scripts/check_place.tcl
+
+ci-tall-equiv: tall-ci-equiv
+
+ci-tall-early: tall-place
+	taskset -c $(TALL_CPUS) signoff run $(TALL_CONFIG) --early $(TALL_FLOW)/dcu_placed.def -j $(TALL_THREADS) \
+		--out $(SIGNOFF_OUT)/ci-early-tall
+
+ci-tall-floorplan: tall-place
+	DCU_DEF=$(TALL_FLOW)/dcu_placed.def DCU_FLOW_CONFIG=$(TALL_FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) \
+		taskset -c $(TALL_CPUS) openroad -exit -no_init scripts/check_floorplan_tall.tcl
+
+# THE GRADE'S PLACEMENT CHECKS, RUN BY HAND
 # The grade's flow through global placement, then unconstrained endpoints, unmatched constraints, macros and
 # supplies at the grade's period
 ci-grade-place: grade-place grade-place-def
@@ -131,14 +162,16 @@ signoff-function:
 
 # Every level is rebuilt from its sources to GDS, then the sign-off command and the project's own checks run
 # on each. Release 1.1's layout comes first, since release 1.2's ECO starts from it, then the grade's layouts
-# G2 and G3, the metal revision on G3, and the source copies. Two branches then run side by side, each on its
-# own CPUs with a fixed thread count: release 1.1's sign-off and own checks followed by the grade's (G3), and
-# release 1.2's ECO with its sign-off and own checks followed by the metal revision's. Three sign-off runs at
-# once need more than the machine's 47 GB (the third was killed for memory in the release run of bf08811), so
-# no more than two run at a time. The branches hold release 1.1's stages and the source copies (-o), so that
-# no branch checks them again while another reads them, and the metal revision's checks build nothing. Each
-# check runs even when an earlier one fails, and any failure fails the target. SIGNOFF_FLAGS passes more
-# options to the command, such as --record.
+# G2 and G3, the metal revision on G3, the tall part and the source copies. Two branches then run side by side,
+# each on its own CPUs with a fixed thread count: release 1.1's sign-off and own checks followed by the grade's
+# (G3) and the tall part's, and release 1.2's ECO with its sign-off and own checks followed by the metal
+# revision's. Three sign-off runs at once need more than the machine's 47 GB (the third was killed for memory
+# in the release run of bf08811), so no more than two run at a time, and the metal revision's bench, which
+# takes 36.8 of its 40 s, runs beside one other sign-off as it did when it was released. The branches hold
+# release 1.1's stages and the source copies (-o), so that no branch checks them again while another reads
+# them, and the metal revision's and the tall part's checks build nothing. Each check runs even when an
+# earlier one fails, and any failure fails the target. SIGNOFF_FLAGS passes more options to the command, such
+# as --record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FIRST_CPUS ?= 0-7
 SIGNOFF_FIRST_THREADS ?= 8
@@ -146,23 +179,26 @@ SIGNOFF_ECO_CPUS ?= 8-14
 SIGNOFF_ECO_THREADS ?= 6
 SIGNOFF_HOLD = $(foreach stage,synth floorplan place cts grt route eco finish,-o $(STAMPS)/$(stage)) \
 	$(foreach result,1_2_yosys.v 5_3_fillcell.odb 5_4_eco.odb,-o $(FLOW_RESULTS)/$(result)) \
-	-o $(ECO_STAMPS)/source -o $(GRADE_WORK)/stamps/source
+	-o $(ECO_STAMPS)/source -o $(GRADE_WORK)/stamps/source -o $(MECO_WORK)/stamps/source -o $(TALL_WORK)/stamps/source
 signoff_branch = CPUS=$(1) THREADS=$(2) OWNCHECK_CPUS=$(1) OWNCHECK_THREADS=$(2) REPORTS_CPUS=$(1) REPORTS_THREADS=$(2)
 signoff_grade_branch = GRADE_CPUS=$(1) GRADE_THREADS=$(2) GRADE_CHECK_CPUS=$(1) GRADE_CHECK_THREADS=$(2)
+signoff_tall_branch = TALL_CPUS=$(1) TALL_THREADS=$(2) TALL_CHECK_CPUS=$(1) TALL_CHECK_THREADS=$(2)
 
-signoff: finish handoff place-def grade-layout meco-handoff meco-synth
+signoff: finish handoff place-def grade-layout meco-handoff meco-synth tall-handoff
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	{ $(MAKE) $(SIGNOFF_HOLD) signoff-frozen $(call signoff_branch,$(SIGNOFF_FIRST_CPUS),$(SIGNOFF_FIRST_THREADS)) \
 	    > $(SIGNOFF_OUT)/frozen.log 2>&1; echo $$? > $(SIGNOFF_OUT)/frozen.status; \
 	  $(MAKE) $(SIGNOFF_HOLD) signoff-grade $(call signoff_grade_branch,$(SIGNOFF_FIRST_CPUS),$(SIGNOFF_FIRST_THREADS)) \
-	    > $(SIGNOFF_OUT)/grade.log 2>&1; echo $$? > $(SIGNOFF_OUT)/grade.status; } & first=$$!; \
+	    > $(SIGNOFF_OUT)/grade.log 2>&1; echo $$? > $(SIGNOFF_OUT)/grade.status; \
+	  $(MAKE) $(SIGNOFF_HOLD) signoff-tall-checks $(call signoff_tall_branch,$(SIGNOFF_FIRST_CPUS),$(SIGNOFF_FIRST_THREADS)) \
+	    > $(SIGNOFF_OUT)/tall.log 2>&1; echo $$? > $(SIGNOFF_OUT)/tall.status; } & first=$$!; \
 	{ $(MAKE) $(SIGNOFF_HOLD) signoff-eco $(call signoff_branch,$(SIGNOFF_ECO_CPUS),$(SIGNOFF_ECO_THREADS)) \
 	    > $(SIGNOFF_OUT)/eco.log 2>&1; echo $$? > $(SIGNOFF_OUT)/eco.status; \
 	  $(MAKE) $(SIGNOFF_HOLD) signoff-meco-checks $(call signoff_grade_branch,$(SIGNOFF_ECO_CPUS),$(SIGNOFF_ECO_THREADS)) \
 	    > $(SIGNOFF_OUT)/meco.log 2>&1; echo $$? > $(SIGNOFF_OUT)/meco.status; }; \
 	wait $$first; \
-	for branch in frozen eco grade meco; do \
+	for branch in frozen eco grade meco tall; do \
 	  grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$branch.log; \
 	  [ "$$(cat $(SIGNOFF_OUT)/$$branch.status)" = 0 ] || { status=1; echo "$$branch: FAIL, see $(SIGNOFF_OUT)/$$branch.log"; }; \
 	done; \
@@ -183,3 +219,4 @@ release: signoff
 	signoff run $(ECO_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release-eco
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release-grade
 	signoff run $(MECO_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release-meco
+	signoff run $(TALL_CONFIG) -j $(THREADS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release-tall

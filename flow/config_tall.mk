@@ -51,7 +51,7 @@ export POST_GLOBAL_PLACE_TCL = $(DCU_TALL_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(DCU_TALL_FLOW)/post_resize.tcl
 export SCAN_CHAINS = 8
 export DCU_SCAN_SKIP_SPARES = 1
-export DCU_SPARE_PITCH = 44.6
+export DCU_SPARE_PITCH = 42
 
 # CLOCK TREE
 # The trunk is built first, from the west-edge pin to a branch point in the western middle-tier channel, and
@@ -62,7 +62,7 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 	-root_buf BUFx24_ASAP7_75t_L -no_inverters -max_skew 40 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DCU_FLOW)/post_cts.tcl
-export DCU_CLOCK_LATENCY = 330
+export DCU_CLOCK_LATENCY = 320
 export DCU_SRAM_CLOCK_LEAD = 20
 export HOLD_SLACK_MARGIN = 10
 

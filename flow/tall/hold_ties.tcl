@@ -1,7 +1,8 @@
 # TIES ROUTED FIRST, BACK INTO THE DATABASE
 # The spares' tie nets and the revision nets were routed on M2 and M3 alone in a session of their own, and
 # their wiring comes back with the DEF. The detailed routing stage holds it while it routes the rest. A DEF
-# keeps no dont_touch, so the spare gates, the revision ties and their nets get it again.
+# keeps no dont_touch, so the spare gates, the revision ties and their nets get it again, and so do the clock
+# tree's buffers, which the repairs would otherwise move off LVT.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
 read_def $::env(DCU_TIES_DEF)
@@ -30,7 +31,7 @@ set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match spare_*_sdfh_* $name]} continue
-    if {![string match spare_* $name] && ![string match apb_regs.revision.* $name]} continue
+    if {![string match spare_* $name] && ![string match apb_regs.revision.* $name] && ![string match clkbuf_* $name]} continue
     $inst setDoNotTouch 1
     incr kept
 }

@@ -2,22 +2,20 @@
 source $::env(DCU_FLOW)/cts_prepare.tcl
 
 # CLOCK TRUNK
-# clk enters at mid-height on the west edge. The trunk runs from a buffer beside the pin to the branch buffer
-# in the western middle-tier channel at mid-height, and from there one branch buffer drives each tier: the
-# north one in the north band, the middle one beside the branch point, the south one in the south band. Every
-# sink of clk (register and clock-gate clock pins) moves to the branch of its tier. The middle tier holds the
-# map banks' controllers in its channels and most of the crossbars' registers beside it, so the bands go to the
-# north and south branches, which balances the three trees' loads. Every register and clock gate of a tag bank
-# goes to its tier's branch wherever placement put it: the tag write-back path (compare_hit_entry to
-# write_word, about 800 ps of cells) then shares the trunk and that branch by this rule. The trunk's cells are fixed, and the tree builder builds the leaves below each branch and below every
-# clock gate, and keeps the trunk as it stands.
+# clk enters at mid-height on the west edge. The trunk runs from the pin to the branch buffer in the western
+# middle-tier channel at mid-height, and from there one branch buffer drives each tier: the north one in the
+# north band, the middle one beside the branch point, the south one in the south band. Every sink of clk
+# (register and clock-gate clock pins) moves to the branch of its tier. The middle tier holds the map banks'
+# controllers in its channels and most of the crossbars' registers beside it, so the bands go to the north and
+# south branches, which balances the three trees' loads. Every register and clock gate of a tag bank goes to
+# its tier's branch wherever placement put it: the tag write-back path (compare_hit_entry to write_word,
+# about 800 ps of cells) then shares the trunk and that branch by this rule. The trunk's cells are fixed, and
+# the tree builder builds the leaves below each branch and below every clock gate, and keeps the trunk.
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set port [$block findBTerm clk]
 set port_net [$port getNet]
-set pin_box [[lindex [$port getBPins] 0] getBBox]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
 # Tier edges from the SRAMs
 set north_tier [$core yMax]
@@ -67,7 +65,6 @@ proc dcu_trunk_buffer {name master x y} {
 
 set branch_x [expr {($channel_west + $channel_east) / 2}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set entry [dcu_trunk_buffer clk_trunk_entry BUFx24_ASAP7_75t_L [expr {[$core xMin] + 2 * $unit}] $pin_y]
 set branch [dcu_trunk_buffer clk_trunk_branch BUFx24_ASAP7_75t_L $branch_x $centre_y]
 set branches [dict create \
     north [dcu_trunk_buffer clk_branch_north BUFx24_ASAP7_75t_L $centre_x [expr {($north_tier + $middle_high) / 2}]] \
@@ -87,13 +84,12 @@ foreach iterm [$port_net getITerms] {
     $iterm connect [[[dict get $branches $tier] findITerm Y] getNet]
     dict incr moved $tier
 }
-[$entry findITerm A] connect $port_net
-[$branch findITerm A] connect [[$entry findITerm Y] getNet]
+[$branch findITerm A] connect $port_net
 dict for {tier inst} $branches { [$inst findITerm A] connect [[$branch findITerm Y] getNet] }
 utl::info FLW 81 "clock branches: north [dict get $moved north], middle [dict get $moved middle], south [dict get $moved south] sinks"
 
 detailed_placement
-foreach name {clk_trunk_entry clk_trunk_branch clk_branch_north clk_branch_middle clk_branch_south} {
+foreach name {clk_trunk_branch clk_branch_north clk_branch_middle clk_branch_south} {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -110,6 +106,17 @@ foreach inst [$block getInsts] {
     if {$output ne "NULL"} { lappend gated_nets [$output getName] }
 }
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+
+# The repairs after the tree treat only the last run's trees as clock cells and would move these to other
+# flavours, so they are kept as built: LVT, like every clock buffer.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+utl::info FLW 90 "$kept buffers of the gated trees kept as built"
 set tree_nets [lmap tier {north middle south} { set name clk_branch_${tier}_out }]
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]

@@ -34,7 +34,7 @@ TALL_MAKE = $(MAKE) -f $(DCU_ROOT)/Makefile GRADE_INNER=1 ECO_INNER=1 DCU_CLK_PE
 	CTS_EXTRA_HOOKS="$(TALL_HOOKS)/pre_cts.tcl" ROUTE_EXTRA_HOOKS="$(addprefix $(TALL_HOOKS)/,pre_route.tcl post_route.tcl)"
 TALL_OWNCHECK_VARS = OWNCHECK_RESULTS=$(TALL_RESULTS) OWNCHECK_DIR=$(TALL_CHECKS) OWNCHECK_VIEWS=$(TALL_HANDOFF) \
 	OWNCHECK_CPUS=$(TALL_CHECK_CPUS) OWNCHECK_THREADS=$(TALL_CHECK_THREADS) \
-	BENCH_DIR=$(TALL_WORK)/bench BENCH_RTL="$(TALL_RTL)" BENCH_TB="$(TALL_TB)" BENCH_PERIOD_NS=1.000 \
+	BENCH_DIR=$(TALL_WORK)/bench BENCH_RTL="$(TALL_RTL) $(TALL_TIE_MODEL)" BENCH_TB="$(TALL_TB)" BENCH_PERIOD_NS=1.000 \
 	RESET_X_RTL="$(TALL_RTL)" REPORTS_RESULTS=$(TALL_RESULTS) REPORTS_DIR=$(TALL_WORK)/reports \
 	REPORTS_CPUS=$(TALL_CHECK_CPUS) REPORTS_THREADS=$(TALL_CHECK_THREADS)
 
@@ -60,8 +60,17 @@ tall-source: meco-source $(TALL_WORK)/stamps/source
 tall-synth: tall-source
 	$(TALL_MAKE) synth
 
-tall-bench: tall-source
-	$(MAKE) -C $(TALL_SOURCE) -f tb/bench.mk bench BENCH_DIR=$(TALL_WORK)/bench BENCH_PERIOD_NS=1.000 FLOW_HOME=$(FLOW_HOME)
+# The revision's tie cells are the only library cells in the RTL beside the clock gates, and the bench's own
+# models cover only those, so a model of the tie from its Liberty function goes in with the RTL.
+TALL_TIE_MODEL := $(TALL_WORK)/models/revision_ties.v
+
+$(TALL_TIE_MODEL):
+	mkdir -p $(@D)
+	printf '%s\n' 'module TIELOx1_ASAP7_75t_R (output L);' '  assign L = 1'"'"'b0;' 'endmodule' > $@
+
+tall-bench: tall-source $(TALL_TIE_MODEL)
+	$(MAKE) -C $(TALL_SOURCE) -f tb/bench.mk bench BENCH_DIR=$(TALL_WORK)/bench BENCH_PERIOD_NS=1.000 FLOW_HOME=$(FLOW_HOME) \
+		BENCH_RTL="$(TALL_RTL) $(TALL_TIE_MODEL)"
 
 # LAYOUT
 # Through the clock tree, then the spares' tie and revision nets routed and held (tools/tall.mk), then the

@@ -477,3 +477,45 @@ probes in a copy of the bench at 1000 ps, in a folder of the reviewer's own that
      - none
      - Works. Chain 7 runs from ``rdata_reg[8]`` through both new flops to ``rdata_reg[12]``, 150 flops with parity unchanged, on the neighbours' clock leaf and scan enable.
      - ``make check-scan`` and ``check-scan-four-state`` on revision 0x01
+
+Release 1.5
+-----------
+
+Release 1.5 adds the tall part, metal revision 0x01's function with the part named in ``ID[15:8]``, laid out afresh in the tall slot of the next controller (design plan, section Tall part). The plan's section on the tall part was reviewed against the requirements, the square part's floorplan, clock and reset records, and the bench's figures. Each of the findings T1 to T5 changed the plan. Layout runs T1 and T2 were made after the review, and T2 is the tall part's layout (run record Tall part). The case numbers T1 to T5 are the review's and do not name layout runs. The last column gives T2's figures and says what has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The reset paths to the gated ready and valid outputs grow with the taller die. Each such output is bounded at one period from ``rst_n``, with its own budget outside. Run 15 timed at 1000 ps had ``rst_n`` to ``media0_req_valid`` at -2.3 ps and to ``head1_req_ready`` at +13.4 ps, and the grade had to repair them. With ``rst_n`` on the south edge of a die 321 um tall, head 0's and media 0's outputs at the top lie at least 50 um further away, about 45 ps of wire.
+     - high
+     - ``rst_n`` enters beside ``clk`` at the middle of the west edge, the core's reset synchronizer sits at mid-height, and the reset bound of each output group is budgeted from the grade's routed path. The farthest gated output pin is then 319 um from ``rst_n``, against 338 um in the square part.
+     - our report of the tall part's paths on layout run T2 in ``func`` at SS and 1000 ps: the worst ``rst_n`` path of the nine output groups is +171.5 ps routed (``head0_req_ready``) and +70.7 ps placed (``head3_req_ready``), every group listed in the design plan, section Core reset and the gated outputs; sign-off of T2 passes, with setup +36.8 ps in ``func`` at SS
+   * - T2
+     - A join beside each tag tier needs a second join register a head. Head 0 can send a lookup to tag bank 0 in the north tier in one cycle and to tag bank 4 in the south tier in the next, and each head has one join register for all eight tag banks.
+     - medium
+     - Each head's join and decide are planned once, at mid-height in the east band beside its media output queue, about 260 um from the farthest tag result and 280 um from head 0's denial register. No rule holds them there yet. In layout run T2 placement put them in the north band, with the farthest result 245 um away and the farthest decide, head 3's, 213 um long (design plan, section Joins and decides).
+     - our report of the tall part's paths on T2 at SS and 1000 ps: tag results into the join registers +215.2 ps placed and +229.9 ps routed, the decide +244.6 ps placed and +199.3 ps routed; our latency check reads 7 cycles at every bank and for a denial, and the bench's ``lookup_latency_cycles`` is 7 in sign-off
+   * - T3
+     - Spare tie nets routed with the rest can leave M1 to M3. A metal change takes a spare's input off its tie net, which is then routed again whole, so a tie net that the main route lifted to M4 or above, or a spare pin covered by other nets' wiring, makes that spare unusable in metal alone. The nets of the revision cells have the same weakness.
+     - medium
+     - The clusters and the revision cells are placed fixed, and their nets are routed first on M2 and M3 alone and held during the main route. Every open spare output is guarded on M2 for the detailed route, so that each pin keeps a V1 access point. The scan step's skip of spare flops is a setting that only the tall part's flow turns on, so the frozen layouts rebuild unchanged with the shared scripts.
+     - our check of the spare and revision nets, seen to fail on a copy with one tie net lifted to M4 and on one with a spare's pins covered, passes on T2 (40 nets on M1 to M3, 2,216 pins each with a free V1 access point); run 15, the ECO, G2, G3 and revision 0x01 rebuilt with the changed shared scripts give final DEFs and netlists byte-identical to those of the release run of commit 6c92560, and their sign-off was not run again
+   * - T4
+     - The plan said that the tall part keeps every target of the grade, but the specification asks for a near-square outline, and 160.70 x 321.40 um is 51,648.98 um², not release 1.2's 51,647.11 um².
+     - medium
+     - The square part keeps the specification's outline. The tall part's outline is the new slot's and is locked in its own limits at 51,640 to 51,660 um², and the plan keeps every target of the grade but the outline.
+     - sign-off goal ``die_area_um2`` passes on T2 at 51,649 um² (51,640 to 51,660); our floorplan check of its width and height passes on T2 (160.70 x 321.40 um, 51,648.98 um²)
+   * - T5
+     - Revision 0x01's bench cannot serve the tall part as it stands. Its ``apb`` run expects ID 0x0DC0_0101, changing that would break revision 0x01's sign-off, and the interface said that the other ID bits never change. The bench already takes 36.8 s of the 40 s that sign-off allows, one run alone took 41 s, and a fifth configuration adds to the load of ``make signoff``.
+     - medium
+     - ``ID[15:8]`` names the part, 0x01 for the square part and 0x02 for the tall part. The tall part has a bench patch of its own over revision 0x01's, which expects 0x0DC0_0200 and shortens the waits of the ``apb`` run's new tests, keeping every check.
+     - the tall part's bench passes in sign-off at 34.9 to 36.0 s a run, so the aim of 34 s was not reached, and its ``apb`` run takes 128,038 cycles against 134,618; it is a step of CI, whose result is not recorded here, and no release run of release 1.5 has been made; fault ``tall_meco_rtl`` (revision 0x01's RTL) failed all 12 bench runs, ``apb`` among them, in a scratch check, and sign-off's faults check on T2 catches it in the ``apb`` run (0x0DC0_0101 read, 0x0DC0_0200 expected); revision 0x01 rebuilds byte-identical (case T3), and its bench took 36.8 s in the release run of commit 6c92560
+
+The review also worked the cases that hold. The bands of about 32 um have about 670 M4 and 500 M6 tracks each, and the side bands about 6,000 um² each against at most 1,450 um² of cells. The pins fit their edges, which in layout run T2 carry 258 on the west edge of 321 um, 253 on the east edge and 102 on the south edge of 161 um. Every stage of the 7-cycle lookup fits in about 730 ps once the joins sit at mid-height. By the review's estimates the clock's farthest sink lies about 315 um from the west pin (291 um in layout run T2), against 340 um in the square part, and IR drop scales to about 1.3% (1.0% in T2's sign-off). The port budgets hold against neighbours clocked at 350 ps, since the port registers stay beside their pins. Scan shift at 10 ns, the APB crossings and the command bounds of 104 and 418 cycles are unchanged, since the RTL and the ratio of the clocks are.

@@ -100,6 +100,58 @@ The next metal-only change is made the same way:
 Of the 550 spares, 532 are free. The APB registers have clusters c04 and c09 among them, c14 above and c05
 and c10 to the east, with 92 free spares among them.
 
+Tall part
+---------
+
+Release 1.5 adds a tall part, ``dcu_tall``, for the slot that the next controller's floorplan gives the DCU between its column of head controllers and its media scheduler. It has metal revision 0x01's function, ``zero_done`` included, with the part named in ``ID[15:8]``, and it is laid out afresh with ``clk`` at 1000 ps. Ports, port names, clocks, modes, resets and port budgets are the 1 GHz grade's, so for an integrator it differs from revision 0x01 of the grade in its outline, pin places, ID and views. The figures below come from layout run T2, the tall part's layout. Its sign-off passes on T2 in the working tree, with setup +36.8 ps at SS and hold +5.4 ps at FF. No release run of release 1.5 has been made yet.
+
+- Views. ``tall/views/`` holds the abstract ``dcu.lef``, the Liberty models ``dcu_SS.lib``, ``dcu_TT.lib`` and ``dcu_FF.lib``, and the constraints ``dcu_func.sdc`` and ``dcu_shift.sdc``, written from the routed layout by ``make tall-views`` as for the square part (section Views). The GDS, netlist and SPEF are built by ``make tall-handoff``.
+- Outline. The abstract is 160.70 um wide and 321.40 um tall (51,648.98 um²), with its origin at the lower-left corner and the core about 2 um inside on every side. Like the square part's, it obstructs M1 to M9 over the whole outline, leaves the Pad layer free and asks for no halo, so the parent meets the block only at its edge pins and its M9 supply pins.
+- ID. ``ID`` reads 0x0DC0_0200, with part 0x02 in bits 15 to 8 and metal revision 0x00 in bits 7 to 0 (interface, section Registers). Software that tells the parts apart reads ``ID[15:8]``.
+- Netlist and scan. The tall part is a new netlist with 8 chains, 2,331 flops on each ``clk`` chain and 150 on the ``pclk`` chain, so a test program must be generated from its own netlist. The spare flops stay off the chains.
+
+Pins of the tall part
+~~~~~~~~~~~~~~~~~~~~~
+
+The heads abut the west edge, head 0 northmost, the media scheduler and the zero-fill channel the east edge, and APB, ``pclk``, ``presetn`` and scan the south edge. Pins are 0.4 um deep and alternate between the two layers of their edge, with the widths of the square part. Within a head, media or zero-fill group the ports follow the dictionary order of their names from north to south, so ``head0_deny_info[0]`` is the northmost pin of the west edge. On the south edge ``scan_en`` and ``test_mode`` come first, then ``scan_in`` and ``scan_out``, and ``pclk`` and ``presetn`` stand ahead of the APB ports. Spans and pitches are those of the pin centres.
+
+===== ===================================================== ==== ====== ================ ==========
+edge  group                                                 pins layers span (um)        pitch (um)
+===== ===================================================== ==== ====== ================ ==========
+west  ``head0_*``                                           64   M4, M6 244.62 to 318.80 1.177
+west  ``head1_*``                                           64   M4, M6 165.28 to 239.44 1.177
+west  ``clk``, ``rst_n``                                    2    M4, M6 160.19, 161.23
+west  ``head2_*``                                           64   M4, M6 81.95 to 156.11  1.177
+west  ``head3_*``                                           64   M4, M6 2.60 to 76.75    1.177
+east  ``media0_*``                                          56   M4, M6 251.87 to 319.76 1.234
+east  ``media1_*``                                          56   M4, M6 180.73 to 248.66 1.235
+east  ``media2_*``                                          56   M4, M6 109.60 to 177.49 1.234
+east  ``media3_*``                                          56   M4, M6 38.46 to 106.38  1.235
+east  ``zero_*``                                            29   M4, M6 1.60 to 35.24    1.202
+south ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` 18   M5, M7 7.40 to 40.78    1.964
+south ``pclk``, ``presetn``, ``apb_*``                      84   M5, M7 55.26 to 155.28  1.205
+===== ===================================================== ==== ====== ================ ==========
+
+That is 613 signal pins, 258 west, 253 east and 102 south. ``clk`` (M4) and ``rst_n`` (M6) enter at the middle of the west edge, between head 1's and head 2's groups, so the parent's clock and core reset reach the block from the side of the head controllers at mid-height, not from the south. The block's clock trunk and its core reset synchronizer start there (design plan, section Tall part).
+
+The supply pins are 26 VDD and 26 VSS straps on M9, 2.0 um wide, from y = 2.151 to 319.149 um, with VDD centred at x = 7.052 + 6k um and VSS at x = 4.052 + 6k um for k = 0 to 25. The drop analysis takes the parent's bumps on the square part's 50 um grid from 25 um, which gives 18 sites at x = 25, 75 and 125 um and y = 25 to 275 um, each with a VDD and a VSS pad as in section Power grid and IR drop. Every pad lies over straps of its rail.
+
+Spares of the tall part
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tall part's base layers hold 704 spare cells in 32 clusters of the square grade's mix (section Spare cells and metal revision 0x01), on a 42 um grid of 4 columns by 8 rows. Clusters ``spare_c01`` to ``spare_c32`` are numbered row by row from the south-west corner. A cell is named ``spare_c07_nand2_1`` and a cluster's tie net ``spare_c07_tielo``. Eight clusters lie in each side band, two in each tier channel and two in each of the bands between the tiers. No standard-cell site lies more than 38.34 um from a cluster.
+
+``ID[7:0]`` comes from eight RVT TIELO cells, ``apb_regs.revision.g_bit[0].tie`` to ``g_bit[7].tie``, one a bit, placed beside the ID read logic in the south band. Clusters c10 and c11 lie 17 to 25 um from them, on either side of the APB registers that placement put around them.
+
+A later metal-only change can use any spare and any revision bit without touching the base layers above M3:
+
+- Every tie net and revision net was routed first, on M2 and M3 alone, and held while the rest was routed, so a net that loses a pin can be routed again whole on M1 to M3.
+- Every spare pin keeps a V1 access point that no other net covers. Our check of the spare and revision nets passes on T2, with the 40 nets on M1 to M3 and each of the 2,216 pins keeping a free V1 access point.
+- A revision bit is set by moving its net from its TIELO to a spare TIEHI or a spare gate, and the change's bench then expects the new ``ID[7:0]``.
+- The flops are off the clock tree and the scan chains, with their clock pins tied, so a change that uses them joins them to a chain in metal, as revision 0x01 of the square part did.
+
+The change is made and signed off as the section Spare cells and metal revision 0x01 describes for the square part, with the tall part's own configuration.
+
 Views
 -----
 

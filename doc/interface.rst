@@ -185,10 +185,10 @@ Registers
 ====== ========= ======== =========== ==================================================================================================
 offset name      access   reset       fields
 ====== ========= ======== =========== ==================================================================================================
-0x000  ID        RO       0x0DC0_01rr identification, [7:0] metal revision ``rr``
+0x000  ID        RO       0x0DC0_ppRR identification, [15:8] part ``pp``, [7:0] metal revision ``RR``
 0x004  CTRL      RW       0           [0] ``media_clean``, [1] ``irq_enable``
 0x008  STATUS    RO                   [0] ``core_ready``, [1] ``cmd_busy``, [2] ``zero_busy``, [3] ``count_error``, [7:4] ``epoch[3:0]``
-0x00C  IRQ       W1C      0           [0] ``cmd_done``, [1] ``count_error`` seen, [2] ``zero_done`` (revision 0x01)
+0x00C  IRQ       W1C      0           [0] ``cmd_done``, [1] ``count_error`` seen, [2] ``zero_done`` (square part from revision 0x01, tall part)
 0x010  CMD_PAGE  RW       0           [13:0] first page
 0x014  CMD_COUNT RW       0           [14:0] page count
 0x018  CMD       WO, core             [0] op (0 GRANT, 1 RELEASE), [5:4] head, reads 0
@@ -198,7 +198,17 @@ offset name      access   reset       fields
 Bits not listed read 0 and are ignored on write.
 
 ID
-  ``ID[7:0]`` is the metal revision. It is 0x00 on the base layers of every layout and is changed only by a metal-only change, which sets it with spare gates on the ID read term. The first metal-only change of the 1 GHz grade (configuration ``dcu_1ghz_meco``) reads 0x0DC0_0101. The other bits never change. Releases 1.1 and 1.2 and the grade's base layers read 0x0DC0_0100.
+  ``ID[15:8]`` names the part, 0x01 for the square part and 0x02 for the tall part. ``ID[7:0]`` is the metal revision. It is 0x00 on the base layers of every layout and is changed only by a metal-only change, which sets it in metal. ``ID[31:16]`` never changes, and ``ID[15:8]`` never changes within a part.
+
+  ====== ============================================================== ===========
+  part   layout                                                         ID
+  ====== ============================================================== ===========
+  square releases 1.1 and 1.2, base layers of the 1 GHz grade           0x0DC0_0100
+  square metal revision 0x01 of the 1 GHz grade (``dcu_1ghz_meco``)     0x0DC0_0101
+  tall   base layers of the tall part (``dcu_tall``)                    0x0DC0_0200
+  ====== ============================================================== ===========
+
+  The tall part has ``zero_done`` in its base layers, so every rule that this document gives from metal revision 0x01 holds for it too.
 
 CTRL
   ``media_clean`` declares that the media holds no data, so that the next initialisation writes every page FREE instead of ZEROING. Hardware clears it in the cycle in which the end of an initialisation reaches the APB side and ``STATUS.core_ready`` rises. ``irq_enable`` enables ``apb_irq``.
@@ -209,7 +219,7 @@ STATUS
 IRQ
   ``cmd_done`` is set when a command ends, an aborted one included. ``count_error`` seen is set when the APB side sees ``STATUS.count_error`` rise, also the first time after an APB reset. Writing 1 clears a bit. ``apb_irq`` is ``irq_enable`` and any IRQ bit set, registered, so it follows one ``pclk`` cycle later. When a bit is set and a write of 1 clears it at the same edge, the bit stays set.
 
-  ``zero_done`` exists from metal revision 0x01 and reads 0 before it. It tells firmware that the pages of its releases have become FREE, which it could otherwise learn only by polling ``STATUS.zero_busy``. The APB side keeps the level ``zero_busy`` or a release in flight, where a release is in flight from the edge that completes its CMD write while ``STATUS.cmd_busy`` reads 1. ``zero_done`` is set at the edge at which the APB side sees this level fall while ``STATUS.core_ready`` is 1. Outside a grant, ``STATUS.cmd_busy`` and ``STATUS.zero_busy`` show the level, and ``zero_done`` follows them by one ``pclk`` cycle; a grant holds ``cmd_busy`` but not the level. A release with a good range raises the engine's scan before it ends, and ``zero_busy`` reaches the APB side no later than the release's end, so the level does not fall between the release and its scan. A release of a bad range changes no page and raises no scan. Hence ``zero_done`` is set once after every release, when the scan that the release raised has ended, which is after every page that the release made ZEROING is FREE, and also once after an initialisation that wrote ZEROING, when the engine has filled every page. A page can be FREE well before the bit, since the scan still reads the map words above it.
+  ``zero_done`` exists from metal revision 0x01 of the square part and in the tall part, and reads 0 in the square part before that revision. It tells firmware that the pages of its releases have become FREE, which it could otherwise learn only by polling ``STATUS.zero_busy``. The APB side keeps the level ``zero_busy`` or a release in flight, where a release is in flight from the edge that completes its CMD write while ``STATUS.cmd_busy`` reads 1. ``zero_done`` is set at the edge at which the APB side sees this level fall while ``STATUS.core_ready`` is 1. Outside a grant, ``STATUS.cmd_busy`` and ``STATUS.zero_busy`` show the level, and ``zero_done`` follows them by one ``pclk`` cycle; a grant holds ``cmd_busy`` but not the level. A release with a good range raises the engine's scan before it ends, and ``zero_busy`` reaches the APB side no later than the release's end, so the level does not fall between the release and its scan. A release of a bad range changes no page and raises no scan. Hence ``zero_done`` is set once after every release, when the scan that the release raised has ended, which is after every page that the release made ZEROING is FREE, and also once after an initialisation that wrote ZEROING, when the engine has filled every page. A page can be FREE well before the bit, since the scan still reads the map words above it.
 
   Cases where zero fill and commands meet:
 

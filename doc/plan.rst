@@ -3,7 +3,7 @@ DCU design plan
 
 The DCU is the dynamic-capacity release and access-check unit of the four-headed CXL memory expander. The controller has one of them. It sits between the four x4 head controllers on its west edge and the media scheduler on its east edge, and every host request passes through it. The unit checks each request's page against the allocation map and looks up the line-cache tags. It then forwards the request to the media side with hit and way, or returns a denial to the head.
 
-The block is one flat level named ``dcu`` in ASAP7, clocked at 900 MHz (``clk``, 1111 ps), with about 56,000 cells and 16 SRAM macros (section Sizes and margins). Device firmware programs grants and releases over APB on ``pclk`` (100 MHz, asynchronous to ``clk``). A 1 GHz grade of release 1.2 has the same outline and pins (section 1 GHz grade).
+The block is one flat level named ``dcu`` in ASAP7, clocked at 900 MHz (``clk``, 1111 ps), with about 56,000 cells and 16 SRAM macros (section Sizes and margins). Device firmware programs grants and releases over APB on ``pclk`` (100 MHz, asynchronous to ``clk``). A 1 GHz grade of release 1.2 has the same outline and pins (section 1 GHz grade). Release 1.5 adds a tall part with metal revision 0x01's function for the slot of another controller (section Tall part).
 
 This document is the specification of the unit, with its floorplan and clocking. What is seen at the ports and registers is specified in the interface document, which a testbench is written from.
 
@@ -759,6 +759,280 @@ A metal revision rewires spares and changes no cell: none is added, removed, mov
 - Equivalence is proved against the synthesized RTL of the change.
 
 Revision 0x01 uses 18 spares: 2 scan flops, 4 inverters, 5 NOR2, 4 NAND2, 2 OAI21 and 1 OAI22, all in clusters c04 and c05. Its run record gives the nets and timing.
+
+Tall part
+---------
+
+Release 1.5 adds a derivative for the expander's next controller, whose floorplan gives the DCU a tall slot between the column of head controllers and the media scheduler. The tall part (configuration ``dcu_tall``) has metal revision 0x01's function with the part named in ``ID[15:8]`` (interface, section Registers), and it is laid out afresh from synthesis with ``clk`` at 1000 ps. It keeps every target of the 1 GHz grade but the outline. The square part keeps the specification's near-square outline, and the tall part's outline is the one of the new slot, locked in its own limits (design review, section Release 1.5). Releases 1.1 and 1.2, layout run G3 and revision 0x01 keep their own sources and settings, and their layouts rebuild byte-identical with the shared scripts as changed for the tall part.
+
+The figures below come from layout run T2, the tall part's layout, and placement figures from its placed DEF. T1 was the first routed layout, and the run record Tall part gives what changed between the two. Section What was run on the tall part lists what has been checked on T2 and what has not.
+
+Outline and core
+~~~~~~~~~~~~~~~~
+
+The outline is fixed by the slot rather than derived from the synthesis area. The core keeps the square part's margins of about 2 um, snapped to whole sites and rows.
+
+=========================== ===================================================
+item                        tall part
+=========================== ===================================================
+die                         160.70 x 321.40 um, 51,648.98 um²
+core                        x 2.052 to 158.652 um, y 2.16 to 319.14 um
+core size                   156.60 x 316.98 um, 49,639 um², 2,900 sites by 1,174 rows
+SRAMs                       16,853.76 um², 34% of the core
+utilization after placement 55.8% in T2, as the detailed placer reads it before the tree
+=========================== ===================================================
+
+The specification's die area of the square part is 51,647 um², so the tall part keeps about the same area and utilization. The sign-off goal ``die_area_um2`` holds it within 51,640 to 51,660 um², and our floorplan check holds the width and the height.
+
+Macro tiers
+~~~~~~~~~~~
+
+::
+
+             +-----------------------------------------------------------+
+     head0   |      | T0 >| ch |< T1   T2 >| ch |< T3   north tier |       |  media0
+             |  in- |=================== north band ================| media |
+     head1   | gress|                                               | output|  media1
+  clk, rst_n>| queue| M1     | ch |  M3   M5     | ch |  M7  middle   | queues|
+     head2   |      | M0    >|    |< M2   M4    >|    |< M6  tier     |       |  media2
+             |      |=================== south band ================| zero  |
+     head3   |      | T4 >| ch |< T5   T6 >| ch |< T7   south tier |       |  media3, zero
+             +----------- scan -------- pclk, presetn ------ APB -----------+
+
+- Three tiers of four SRAM columns are centred across the core. Each tier is 118.83 um wide, four columns of 16.72 um and two channels of 25.974 um (481 sites). The tag banks T0 to T3 lie flush with the north core edge, the map pairs M0/M1 to M6/M7 are stacked at mid-height, and T4 to T7 lie flush with the south core edge.
+- In each tier the columns face each other in pairs across a channel that holds their bank controllers' registers, and the two pairs stand back to back at x = 80.31 um.
+- Every clock pin ends towards a band. The north tier stands R180 or MX and the south tier R0 or MY, and in each map pair the lower bank stands as the north tier and the upper one as the south tier.
+- The middle tier is 84.50 um tall and centred on the core's height. Its two banks of a pair stand 0.504 um apart, ten M4 pitches and the half pitch that putting their pins on M4 tracks added.
+- The side bands are 18.85 um (west) and 18.93 um (east) wide. The ingress queues fill the west band and the media output queues the east band.
+
+=========================== =================== =================== ============== ========== ================
+region                      x (um)              y (um)              size (um)      area (um²) tracks
+=========================== =================== =================== ============== ========== ================
+north band                  20.90 to 139.73     202.94 to 235.13    118.83 x 32.18 3,824      671 M4, 503 M6
+south band                  20.90 to 139.73     86.16 to 118.44     118.83 x 32.28 3,836      673 M4, 504 M6
+west band                   2.05 to 20.90       2.16 to 319.14      18.85 x 316.98 5,974      524 M3, 393 M5
+east band                   139.73 to 158.65    2.16 to 319.14      18.93 x 316.98 5,999      525 M3, 394 M5
+north tier channel, each    37.62 to 63.59,     235.13 to 319.14    25.97 x 84.01  2,182      722 M3, 541 M5
+                            97.03 to 123.01
+middle tier channel, each   as above            118.44 to 202.94    25.97 x 84.50  2,195      722 M3, 541 M5
+south tier channel, each    as above            2.16 to 86.16       25.97 x 84.00  2,182      722 M3, 541 M5
+=========================== =================== =================== ============== ========== ================
+
+The places are taken from the SRAM boxes of T2's placed DEF, which are those of T1, and the core's edges. A band's tracks are the horizontal M4 and M6 tracks that cross it, counted along its height, and a channel's or side band's are the vertical M3 and M5 tracks along it, counted across its width. We counted the track positions of the DEF's TRACKS statements (M3 every 36 nm from x = 9 nm, M4 every 48 nm from y = 12 nm, M5 every 48 nm from x = 12 nm, M6 every 64 nm from y = 16 nm) that lie strictly between the region's edges. The counts take nothing off for the power straps, which cover about 8% of the M5 tracks and 15% of the M6 tracks, nor for the 2 um halo around each SRAM, where no cell stands. The eastern channels have 721 M3 tracks. A channel also has 406 vertical M7 tracks. The square part's figure of about 950 tracks a channel counts M5 and M7 together.
+
+Each band is about 60% of the square part's centre band in height. It carries the crossbars to the tags of its own tier and to the maps, whose banks are reached from either band.
+
+Pins of the tall part
+~~~~~~~~~~~~~~~~~~~~~
+
+Pins are grouped by interface, head 0 and media 0 northmost, and neighbouring pins alternate between the two layers of their edge. The counts are those of T2's placed DEF.
+
+====== ============================================================================ ==== ======
+edge   ports                                                                        pins layers
+====== ============================================================================ ==== ======
+west   four head groups of 64, ``clk`` and ``rst_n``                                258  M4, M6
+east   four media groups of 56, zero-fill channel (29)                              253  M4, M6
+south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (18), ``pclk``,        102  M5, M7
+       ``presetn``, APB (82)
+====== ============================================================================ ==== ======
+
+That is 613 signal pins, as in the square part, which has ``clk`` and ``rst_n`` on the south edge (256, 253 and 104). The west edge is 321 um long, so the head groups stand 1.18 um apart and the media groups 1.23 um.
+
+``clk`` and ``rst_n`` enter at the middle of the west edge, at y = 160.19 um on M4 and 161.23 um on M6, in the gap of about 9 um between head 1's group (165.28 to 239.44 um) and head 2's (81.95 to 156.11 um). The clock trunk to the die's centre is then about 80 um, where a pin on the south edge would need about 160 um, and the reset paths stay short, as the next section explains.
+
+Core reset and the gated outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ready and valid output is its register ANDed with the synchronized core reset, which falls at once with ``rst_n`` through the synchronizer's asynchronous clear (section Resets of one domain). The path from ``rst_n`` through the synchronizer and its gate tree to each output is bounded at one period with the output's own budget outside (section Resets). Run 15 timed at 1000 ps had ``rst_n`` to ``media0_req_valid`` at -2.3 ps and to ``head1_req_ready`` at +13.4 ps (section Where the 111 ps come from), and the grade had to repair them. With ``rst_n`` on the south edge of the tall die, head 0's and media 0's outputs at the top would lie at least 50 um further away, about 45 ps of wire. From the middle of the west edge the farthest gated output pin (media 0's northmost) is 319 um away in Manhattan distance, against 338 um from ``rst_n`` to the same pin in the square part.
+
+The core reset's synchronizer sits on every one of these paths, so it belongs at mid-height too. No rule of the flow places it. In T2 placement put both stages in the western channel of the middle tier, at x = 53.4 and 55.1 um and y = 151.7 and 150.7 um, about 9 um below mid-height and 63 um from the pin.
+
+Each group's reset bound is the period less its outside budget. The grade's routed reset path to the same group is the reference that the group's path is budgeted against.
+
+========= ============================================== ======= ============== ============ ============
+group     outputs                                        outside bound from pin placed T2    routed T2
+========= ============================================== ======= ============== ============ ============
+head 0    ``head0_req_ready``, ``head0_deny_valid``      450 ps  550 ps         +134.2 ps    +171.5 ps
+head 1    ``head1_req_ready``, ``head1_deny_valid``      450 ps  550 ps         +166.0 ps    +175.1 ps
+head 2    ``head2_req_ready``, ``head2_deny_valid``      450 ps  550 ps         +136.6 ps    +180.5 ps
+head 3    ``head3_req_ready``, ``head3_deny_valid``      450 ps  550 ps         +70.7 ps     +173.1 ps
+media 0   ``media0_req_valid``                           550 ps  450 ps         +141.3 ps    +190.3 ps
+media 1   ``media1_req_valid``                           550 ps  450 ps         +149.3 ps    +196.6 ps
+media 2   ``media2_req_valid``                           550 ps  450 ps         +143.3 ps    +200.8 ps
+media 3   ``media3_req_valid``                           550 ps  450 ps         +108.6 ps    +183.6 ps
+zero fill ``zero_req_valid``                             550 ps  450 ps         +119.0 ps    +197.3 ps
+========= ============================================== ======= ============== ============ ============
+
+The slacks are the worst ``rst_n`` path to each group in ``func`` at SS and 1000 ps, from our report of the tall part's paths on T2's placed database (estimated wires, ideal clocks) and on its routed database with extracted parasitics. The worst head path ends at ``head{h}_req_ready`` in every group. Every group keeps more than 170 ps after routing, against +13.4 ps for ``head1_req_ready`` in run 15.
+
+Joins and decides
+~~~~~~~~~~~~~~~~~
+
+A lookup reaches its tag bank from the band next to its tier, and each head has one join register, which takes the results of all eight tag banks. A join beside each tag tier would need a second join register a head, since head 0 can send a lookup to tag bank 0 in one cycle and to tag bank 4 in the next. We therefore plan each head's join and decide once, at mid-height in the east band beside its media output queue. The farthest tag result then travels about 260 um into the join, and a decide about 280 um to head 0's denial register.
+
+Both stages go from a flop to a flop in one cycle. Their budget at 1000 ps follows section Stage budgets:
+
+========================================================= =========
+item                                                      ps
+========================================================= =========
+period                                                    1000
+setup uncertainty                                         35
+skew                                                      80
+clock derate beyond the common point (5% of about 150 ps) 15
+flop clock to output                                      70
+scan flop setup                                           25
+left for logic and wire                                   775
+left after the 5% late derate                             about 738
+========================================================= =========
+
+A repeated wire on M4 to M6 costs about 0.9 ps a um at SS, so 260 um take about 235 ps and 280 um about 250 ps. That leaves about 500 ps in each stage for the result select, a match of each bank's head number and an OR of eight results, and for the decide, an AND of the valid and deny bits that enables the denial register. These figures are estimates.
+
+No rule of the flow places the join, decide or denial registers, and placement did not put the joins at mid-height in the east band. In T2's placed DEF they sit together in the eastern half of the north band and at the top of the middle tier's eastern channel, and the denial registers of heads 0, 2 and 3 went to the west band beside their heads' pins.
+
+==== ============================== ============================ ============================= ================ ================
+head join register (result fields)  denial register              media output register         farthest result  farthest decide
+==== ============================== ============================ ============================= ================ ================
+0    127.8, 220.2 (north band)      12.8, 243.9 (west band)      146.1, 237.1 (east band)      245 um (T5)      119 um
+1    118.0, 209.4 (north band)      51.4, 215.1 (north band)     143.7, 213.6 (east band)      221 um (T5)      82 um
+2    112.5, 202.6 (east channel)    17.0, 144.3 (west band)      148.7, 159.8 (east band)      211 um (T5)      149 um
+3    110.1, 199.5 (east channel)    15.6, 78.6 (west band)       138.5, 93.4 (south band)      205 um (T5)      213 um
+==== ============================== ============================ ============================= ================ ================
+
+Places are the medians of each group's cell origins in um. The farthest result is the largest Manhattan distance between a tag bank's result register bit and the matching bit of the head's join register, and the farthest decide the largest between a join register bit and a denial register that it feeds. Every farthest result comes from tag bank 5 in the south tier. The farthest decide is head 3's, not head 0's, because head 3's join sits in the north band and its denial register in the lower west band. Both stages are shorter than the plan's 260 and 280 um, so we keep placement's arrangement.
+
+Our report of the tall part's paths times both stages on T2 at SS and 1000 ps, and both meet with room to spare, so no placement region is needed.
+
+=========================================== ========= ========= ===============================================================================
+stage                                       placed T2 routed T2 worst path after routing
+=========================================== ========= ========= ===============================================================================
+tag results into the join registers         +215.2 ps +229.9 ps ``g_tag[4].tag_bank.result_head[1]`` to ``rsp_xbar.join_reason[3][0]``
+decide, from the join registers             +244.6 ps +199.3 ps ``rsp_xbar.join_deny[3]`` to ``rsp_xbar.g_head[3].credit_q[5]``
+=========================================== ========= ========= ===============================================================================
+
+Our latency check reads 7 cycles at every map and tag bank and for a denial in the bench's latency run, and it finds every bank's SRAM clock pin and registers within 270 to 350 ps on T2's routed layout.
+
+The ingress queues moved towards mid-height, as intended, since the head inputs have slack to pay for the wire. In T2 their cells' medians lie at y = 232, 199, 150 and 104 um for heads 0 to 3, against head groups centred at 282, 202, 119 and 40 um.
+
+Clock tree of the tall part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay at every flop and SRAM clock pin must lie within 270 to 350 ps at SS and skew within 80 ps, as in the square part. The square grade's latest sink is 6 ps inside 350 ps, so the tall part's trunk is planned before the leaves. Before the tree is built, the flow adds four BUFx24 buffers and fixes them in place. The trunk runs from the ``clk`` pin straight to the branch buffer, with no buffer at the pin.
+
+===================== ================================================ ============ ========================================================
+buffer                drives                                           sinks in T2  place in T2 (um)
+===================== ================================================ ============ ========================================================
+``clk_trunk_branch``  the three branch buffers, from the pin           3            50.44, 160.65, western middle-tier channel at mid-height
+``clk_branch_north``  the north tier and band, tag banks 0 to 3        2,135        80.35, 218.97, north band, on the core's centre line
+``clk_branch_middle`` the middle tier                                  1,306        50.11, 163.62, beside the branch point
+``clk_branch_south``  the south tier and band, tag banks 4 to 7        2,322        81.05, 102.33, south band, on the core's centre line
+===================== ================================================ ============ ========================================================
+
+The sinks are those that the flow's log line FLW-0081 counts on each branch net when the trunk is built, before the trees.
+
+- Every sink of ``clk``, register and clock gate clock pins, moves to the branch of its tier. The middle branch takes the sinks within the middle tier's height, where the map banks' controllers and most of the crossbars' registers stand. The north branch takes the sinks above the middle tier's top edge and the south branch those below its bottom edge, so the bands go to the outer branches, which balances the three loads.
+- Every register and clock gate of a tag bank goes to its own tier's branch by name, ``g_tag[0]`` to ``g_tag[3]`` to the north branch and ``g_tag[4]`` to ``g_tag[7]`` to the south branch, wherever placement put it. The tag write-back path (``compare_hit_entry`` to ``write_word``, about 800 ps of cells) then shares the trunk and its branch by this rule, not by chance as in the grade (section Where the 111 ps come from).
+- The die's centre falls in the 0.5 um gap between two stacked map banks, where the backs of two map pairs meet, so the trunk branches in the western channel of the middle tier, 30 um west of the centre. The farthest register of T2 is 291 um from the pin in Manhattan distance.
+- The trees behind the 144 clock gates are built first, in a tree run of their own. The repairs after the tree take only the last run's cells for the clock's, and in T1 they moved 1,062 of the 1,750 clock buffers and gates to SLVT, so the 1,048 buffers of these trees are kept as built (dont_touch), LVT like every clock buffer.
+- The flow's tree run then builds a tree below each branch buffer, balanced against the gated trees, and ``pclk``'s tree from its port, and it leaves the trunk as it stands. Without a list of nets the tree builder replaces the trunk with a tree of its own from the port, so the flow names the nets that it builds trees on.
+- The SRAM clock pins come off the tree and get their own buffers, as in the square part (section Clock tree).
+- The tree's other settings are the grade's, so no non-default rule is applied to the trunk or the branches.
+
+After the tree the flow puts delay stages ahead of a tree whose registers' mean arrival falls short of the aim, which is 320 ps in the tall part's settings. The flow's estimate for ``clk`` was 354.6 ps, above the aim, so no stage went ahead of ``clk``. Seven went ahead of ``pclk``, for an estimate of 317.5 ps. Our clock report on T2's routed database reads as follows at SS with nominal delays, as our window check reads it.
+
+=========================================== ===================== ===================
+item                                        ``clk`` (ps)          ``pclk`` (ps)
+=========================================== ===================== ===================
+register clock pins, late arrival           315.6 to 348.5        311.2 to 314.9
+SRAM clock pins, late arrival               307.3 to 322.7
+every pin, early and late arrival           296.8 to 348.5        300.5 to 314.9
+window checked, earliest to latest          307.3 to 348.5        311.2 to 314.9
+skew                                        41.2                  3.7
+=========================================== ===================== ===================
+
+The latest ``clk`` sink is 1.5 ps inside 350 ps, less margin than the square grade's 6 ps. The earliest late arrival, at map bank 5's SRAM clock pin, is 37.3 ps above 270 ps, and the earliest arrival at any pin, an SRAM clock pin's early arrival, is 26.8 ps above it.
+
+Power grid of the tall part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the square part's, from the same script (section Power grid and IR drop), over the taller core. It has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch with more M5 straps at 2.7 um over each SRAM, narrow M7 straps at 10.8 um, and M8 and M9 straps of 2.0 um at 6.0 um. The 26 VDD and 26 VSS straps on M9 run the core's height and are the block's supply pins. The feeds are the parent's bumps as in the square part, a VDD and a VSS pad on each rail every 50 um on the grid that starts 25 um from the die's corner, which gives 18 bump sites. The feed points are written for the tall part's grid into its own sign-off configuration.
+
+The middle tier is about 26% denser in SRAM power than a square row, since it holds eight map SRAMs at about 5.5 mW in 118.8 x 84.5 um, where a square row holds four of each kind in 178 x 84 um. Static IR drop is held within 3% a rail at SS. Sign-off's drop check of T2 reads 1.0% (6.3 mV) on VDD and 0.88% on VSS, both worst at clock buffers of the south branch near the south band.
+
+Spares and revision ties
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tall part has spare cells from the start. The flow places them fixed after the scan stitch, before legalisation and the tree, together with the eight cells that set ``ID[7:0]``, so that a later metal change can rewire any spare and any revision bit on M1 to M3 alone.
+
+- The clusters have the square grade's mix of 22 cells (section Spare clusters).
+- They stand on a grid centred on the core at the pitch ``DCU_SPARE_PITCH`` of the tall part's settings, 42 um, so that no site lies farther than the grade's bound of 42 um from a cluster. The grid has 4 columns (x = 17.35, 59.35, 101.35 and 143.35 um) by 8 rows (y = 13.65 to 307.65 um). That is 32 clusters and 704 spares, 1.18% of the 59,837 other placed cells of T2, taps left out. No grid point fell over a macro or its halo, so no cluster moved.
+- The west and east bands have eight clusters each, every tier channel two, and the north and south bands two each (c22 and c23, c10 and c11). Clusters are numbered row by row from the south-west corner.
+- Names follow the square grade. Every spare starts with ``spare_`` (``spare_c07_nand2_1``), and so does each cluster's tie net (``spare_c07_tielo``). Inputs are tied to the cluster's TIELO and outputs are open. Gates and tie cells are dont_touch, and flops stay free of it, since a dont_touch flop would stop the tree builder.
+- ``ID[7:0]`` comes from eight RVT TIELO cells, one a bit (``apb_regs.revision.g_bit[i].tie``), each placed fixed beside the gate that it feeds and dont_touch. In T2 they stand at x = 76.5 to 80.4 um and y = 91.8 to 95.6 um, in the south band beside the ID read logic. A metal change sets a bit by moving its net to a spare TIEHI or a spare gate. Cluster c10 lies 17 to 22 um from them and c11 22 to 25 um.
+- After the tree and before global routing, the 32 tie nets and the 8 revision nets are routed alone on M2 and M3 in a session of their own and spliced into the layout. The detailed route holds that wiring as special wiring and hands it back as regular wiring of the same shapes afterwards. A DEF keeps no dont_touch, so the step sets it again on the 640 spare gates and ties, the 8 revision ties and the 1,535 clock tree buffers.
+- During the detailed route each open spare output (672 in T2) has an M2 obstruction over its pin, so that no other net covers its V1 access. The obstructions come off after the route.
+- The flow's scan step skips a ``spare_*`` flop whose clock pin is tied. The skip is the setting ``DCU_SCAN_SKIP_SPARES`` of the tall part's flow, so the frozen layouts rebuild unchanged. In T2 the 64 spare flops stay off the chains. Chains 0 to 6 hold 2,331 flops each and chain 7 holds 150.
+
+The detailed route of T2 ends with 907 violations, every one on M2 at the spare clusters between a held tie net and the obstruction over a spare output, 857 of them shorts. The obstructions are gone from the final layout, so these are not shapes of it, and sign-off's DRC of T2's GDS found no violation in the 113 of 561 windows that it ran on. The tie route does not yet keep clear of the spare outputs, so the router's own final count is not zero. Our checks on T2 pass:
+
+======================================= =========================================================================
+check                                   T2
+======================================= =========================================================================
+spare and revision nets, layers         40 nets, every shape on M1 to M3
+spare and revision nets, V1 access      2,216 pins, each with a free V1 access point
+distance from a site to a cluster       worst 38.34 um, mean 16.19 um, bound 42 um
+======================================= =========================================================================
+
+The worst site is at x = 39.7 um and y = 118.7 um, at the foot of the middle tier's western channel. T1's grid of 28 clusters at 44.6 um left a site in the north band 42.34 um from the nearest cluster and failed the distance check, which is why the pitch is 42 um.
+
+The APB registers did not go to the south-east corner as in the square part. Placement put most of them in the south band around x = 72 to 88 um, near the revision ties, with clusters c10 and c11 on either side.
+
+Setup repair at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tall part's longest wires, the release range from the sequencer to the tag banks of both outer tiers and the core reset's gate tree to the east edge, leave the placed design short of setup at SS. Placement therefore gets one setup repair after its resizing and before the tree, so that the placement is within 5% of the period before routing starts and the repair after the tree starts close to its end. In T2 it took the worst slack on estimated wires from -94.6 ps (209 endpoints, worst at the release range's end register of tag bank 0) to +22.1 ps.
+
+What was run on the tall part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Run. T2 from synthesis through floorplan, placement, the tree, the route of the ties, the detailed route and the flow's final report, and the hand-off views.
+- Sign-off of T2 passes every check (30 passed, frozen, antenna and levels not applicable) and wrote the tall part's first row of figures. Its DRC ran on 113 of the die's 561 windows.
+- Our checks on T2's routed layout pass: the floorplan check (180 checks), the clock window, the check of the spare and revision nets, the distance check, the Vt check, the four-state reset check on the RTL and the routed netlist, the four-state scan trace and shift (every one of the 16,467 scan flops on a chain), the latency check, the port checks at SS and FF, and the comparison of the SS and FF Liberty models with flat timing (5,116 arcs each). The Vt check reads 1.9% SLVT, with every flop and every one of the 1,706 clock buffers and gates LVT.
+- The report of the tall part's paths ran on T2's placed and routed databases (above).
+
+=========================================== ================================ =================================
+figure                                      flow's final report              sign-off
+=========================================== ================================ =================================
+setup, ``func`` at SS                       +23.6 ps                         +36.8 ps
+hold, ``func`` at SS                        +32.0 ps                         +28.0 ps
+hold, ``func`` at FF                        +7.45 ps                         +5.4 ps
+power, workload at SS                                                        126.32 mW
+cell area                                                                    11,239.6 um²
+synthesized cells                                                            55,118
+IR drop, VDD                                                                 1.0%
+=========================================== ================================ =================================
+
+The bench and the RTL were checked in the working tree with ``clk`` at 1000 ps, in T2's sign-off and in sign-off runs of the mutants alone at other draws.
+
+=========================================== ===================================================================
+item                                        result
+=========================================== ===================================================================
+bench, 12 runs                              every run passes, 34.9 to 36.0 s a run, above the aim of 34 s
+line and branch coverage                    99.1% and 98.3%
+mutants, default draw                       29 of 30 and 19 of 20 caught, survivors 11 and 98 as in release 1.2
+mutants, draw 2                             30 of 30 and 20 of 20 caught
+mutants, draw 3                             29 of 30 and 19 of 20 caught, survivors 2 and 106
+mutants, draw 4                             28 of 30 and 20 of 20 caught, survivors 12 and 18
+mutants, draw 5                             28 of 30 and 18 of 20 caught, survivors 7, 12, 104 and 110
+faults                                      ``tall_meco_rtl``, ``clk`` on the south edge and a spare tie net lifted to M4, each caught
+=========================================== ===================================================================
+
+The bench's waits that the interface bounds were shortened, which took the ``apb`` run from 134,618 to 128,038 cycles, and the 34 s aim was not reached without dropping checks. Every draw passes sign-off's limits, but the survivors of draws 3 to 5 have no better test yet and are listed as misses. Mutants are numbered within their draw.
+
+- Draw 3. Survivor 2 inverts bit 2 of ``g_tag[7].tag_bank.starve_count``, and 106 holds ``read_sweep`` at 0 in the logic of ``g_tag[2].tag_bank.job_active``.
+- Draw 4. Survivor 12 inverts a reset value in the first stage of ``apb_regs.u_control_sync``, and 18 inverts bit 7 of the set select of ``g_tag[1].tag_bank.read_set``.
+- Draw 5. Survivor 7 holds bit 11 of ``release_seq.page_count`` at 1 where a command is taken, 12 inverts a reset value in the second stage of ``apb_regs.u_control_sync``, 104 inverts the match of ``release_seq.init_done``'s wait for every tag bank, and 110 holds ``~drain`` at 1 in the logic of ``g_tag[7].tag_bank.init_write``.
+
+Not run, or not recorded here. The tall part's bench and layout steps are in CI, and no CI result is recorded here. No release run of release 1.5 has been made. The release run of commit 6c92560 is the latest, and run 15, the ECO, G2, G3 and revision 0x01, rebuilt with the shared scripts as changed for the tall part, give final DEFs and netlists byte-identical to it. Their sign-off was not run again.
 
 Model checking
 --------------

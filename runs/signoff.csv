@@ -136,3 +136,43 @@ dcu_eco,setup_slack_ns,0.053554
 dcu_eco,synth_cells,55100
 dcu_eco,timed_endpoints,70126
 dcu_eco,wire_length_um,567064
+dcu_tall,bench_cmd_cycles_during_scan,390
+dcu_tall,bench_cmd_cycles_during_scan_grant,90
+dcu_tall,bench_cmd_cycles_during_scan_grant4096,1520
+dcu_tall,bench_cmd_cycles_during_scan_grant512,260
+dcu_tall,bench_cmd_cycles_during_scan_grant64,110
+dcu_tall,bench_cmd_cycles_during_scan_grant_per_word,2.68
+dcu_tall,bench_cmd_cycles_during_scan_release,390
+dcu_tall,bench_cmd_cycles_during_scan_release512,750
+dcu_tall,bench_cmd_cycles_during_scan_release64,430
+dcu_tall,bench_cmd_cycles_during_scan_release_per_word,5.71
+dcu_tall,bench_cmd_cycles_idle_grant,90
+dcu_tall,bench_cmd_cycles_idle_grant4096,1110
+dcu_tall,bench_cmd_cycles_idle_grant512,210
+dcu_tall,bench_cmd_cycles_idle_grant64,100
+dcu_tall,bench_cmd_cycles_idle_grant_per_word,1.9
+dcu_tall,bench_cmd_cycles_idle_release,390
+dcu_tall,bench_cmd_cycles_idle_release2784,1780
+dcu_tall,bench_cmd_cycles_idle_release512,640
+dcu_tall,bench_cmd_cycles_idle_release64,420
+dcu_tall,bench_cmd_cycles_idle_release_per_word,3.97
+dcu_tall,bench_lookup_latency_cycles,7
+dcu_tall,bench_lookups_per_cycle,4
+dcu_tall,bench_miss_lookups_per_cycle,4
+dcu_tall,bench_miss_one_bank_lookups_per_cycle,2.008
+dcu_tall,bench_zero_free_wait_cycles,5
+dcu_tall,bench_zero_stream_delay_cycles,713
+dcu_tall,bench_zero_stream_page_wait_cycles,3145
+dcu_tall,cell_area_um2,11239.6
+dcu_tall,core_area_um2,49639.1
+dcu_tall,die_area_um2,51649
+dcu_tall,excepted_endpoints,7650
+dcu_tall,exceptions,13
+dcu_tall,hold_slack_ns,0.005359
+dcu_tall,max_delays_ns,11
+dcu_tall,period_ns,1
+dcu_tall,power_mw,126.318
+dcu_tall,setup_slack_ns,0.036784
+dcu_tall,synth_cells,55118
+dcu_tall,timed_endpoints,70133
+dcu_tall,wire_length_um,568914

@@ -1,0 +1,97 @@
+Tall part
+=========
+
+The tall part ``dcu_tall`` is metal revision 0x01's function with the part named in ``ID[15:8]``, laid out
+afresh in the 160.70 by 321.40 um slot (design plan, section Tall part). This record covers the layout
+attempts of 23 December in ``build/tall`` that decided something, the first routed layout T1 and its
+sign-off, and layout run T2, which is the tall part's layout. Times are in ps at SS with 5% derate, at
+1000 ps, unless FF is named. Flow figures come from the flow's own report, clock figures from
+``flow/report_clock.tcl`` (``make tall-final-report``), and path figures from
+``scripts/report_tall_paths.tcl`` and ``scripts/report_path_groups.tcl`` with ``DCU_CLK_PERIOD=1000``.
+Iterations ran on 4 threads in a scratch folder and the layouts of T1 and T2 on CPUs 0 to 7 with 8 threads;
+T2 gave the same figures on both.
+
+Placement
+---------
+
+The first placement of the tall floorplan ended with no overflow in a trial global route (16% of the
+tracks used) but 89 ps short of the period with ideal clocks::
+
+   -89.2  release_seq.page_count[0]            -> g_tag[0].tag_bank.job_end[13]    (adder, then 2 x 17 fF to 4 tag banks)
+   -57.4  g_tag[4].tag_bank.compare_hit_entry[4] -> g_tag[4].tag_bank.write_word[92]
+   -50.2  core_reset.stage2                    -> media2_req_valid
+   -41.8  rst_n                                -> media2_req_valid                 (gate tree of BUFx3)
+
+Every path was wire on a small driver, the release range to the tag banks of both outer tiers and the core
+reset's gate tree to the east edge, which the square grade's repair after the tree had met. The plan asks
+for placed timing within 5% of the period before routing, so the tall flow repairs setup once at placement
+(``flow/tall/post_resize.tcl``). The placed design then read +25.7 ps setup and +24.7 ps hold, and after
+the tree and its repair the flow read +16.5 ps before global routing.
+
+Faults met on the way
+---------------------
+
+- The spares' tie nets leave the database as DEF for their own route on M2 and M3. The floorplan stage's
+  routing layers do not travel in a DEF, so global routing of that layout took every layer to M9, and our
+  floorplan check of the final DEF read ``MISS no signal wire above M7 (990 on 41 nets)``. The step that
+  reads the layout back now sources the platform's routing settings (``flow/tall/hold_ties.tcl``), and
+  global routing reads ``Max routing layer: M7``.
+- Held as special wiring through global routing, the ties failed the flow's placement check after the
+  antenna repair (``DPL-0010 Blocked layers check failed (80)``, the spare flops and XOR gates under their
+  M2 wiring). They stay regular through global routing and are held from the start of detailed routing
+  (``flow/tall/pre_route.tcl``), which the router then left with no violation of its own.
+- The router's last check counts the M2 guards over the spare outputs against the tie wiring beside them,
+  795 to 800 shorts, all on M2 at spare clusters. The guards go once routing ends, and sign-off's DRC of the
+  GDS found nothing.
+
+Clock trunk
+-----------
+
+================================================= ======================= ========== ===========================
+attempt                                           clk pins, nominal (ps)  skew (ps)  cause
+================================================= ======================= ========== ===========================
+trunk buffers placed, tree built from the port    314.8 to 331.2 (tree)   16.5       the builder replaced the trunk
+trees on the three branch nets and every gate     237.0 to 430.0          211.3      gated trees built unbalanced
+gated trees first, then the branches              305.6 to 361.7          56.1       middle branch 25 ps late
+bands to the outer branches                       290.6 to 347.4 (tree)   56.9       passes, T1
+gated trees kept LVT, tag banks by name (T2)      296.8 to 348.5 (routed) 41.2       passes
+================================================= ======================= ========== ===========================
+
+Without a list of nets the tree builder replaced the trunk with its own tree from the port, with its
+buffers moved to places of its own. With the list, it kept the trunk but built each gated tree alone, 75 to
+100 ps deep, so registers behind clock gates arrived up to 190 ps after the others. Building the gated trees
+first, in a run of their own, and then the branches balanced each branch against them. The middle tier
+then carried 6,905 sinks against about 4,900 in each outer tier and came 25 ps late; giving the bands to
+the outer branches evened the loads (2,134, 1,307 and 2,322 sinks on the branch nets themselves).
+
+T1 failed our Vt check: ``MISS every clock buffer, inverter and clock gate is LVT (1062 of 1750 are not)``.
+The repair after the tree took the first run's gated trees for ordinary logic and moved them to SLVT, which
+also made them faster. T2 keeps them as built (``dont_touch``, set again after the tie routing), and the
+latest sink moved from 344.2 to 348.5 ps. The trunk buffer beside the pin was dropped in the same run with
+no effect on the window. The latest sink is 1.5 ps inside 350 ps, which leaves the tall part with less
+margin than the square grade's 6 ps.
+
+Spares
+------
+
+T1's 28 clusters on a 44.6 um grid left a site in the north band 42.34 um from the nearest cluster, above
+the plan's bound of 42 um. T2 places 32 clusters on a 42 um grid (4 by 8), 704 spare cells with the 8
+revision ties, and its worst site is 38.34 um away (mean 16.19 um). Our check of the spare and revision nets
+read on T2::
+
+   spare cells 704 (prefix spare_), revision cells 8 (pattern apb_regs.revision.*)
+   PASS  layers: 40 nets checked, every shape on M1 to M3
+
+Sign-off
+--------
+
+T1 passed every check of ``signoff run signoff/dcu_tall.toml`` but ``record``, which asks for the tall
+part's first row in ``runs/signoff.csv`` (30 passed; frozen, antenna and levels not applicable): setup
++37.9 ps, hold +6.0 ps, 126.85 mW, 55,118 synthesized cells. Its own checks failed on the Vt mix and the
+spare distance, as above.
+
+T2, the tall part's layout, passed sign-off in the working tree at commit a064e2f with ``--record``
+(``SIGNOFF PASS dcu_tall: 30 passed``, faults 3 of 3; frozen, antenna, levels and record not applicable),
+and every own check that ran on it passed: floorplan, spare distance, spare nets, Vt, scan trace and shift,
+latency at each bank (7 cycles at all 16), ports at SS and FF, port timing models, reset-x, scan four-state,
+paths and exceptions. No release run of the tall part in a clean clone was made, and CI was not run on it.

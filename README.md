@@ -32,6 +32,9 @@ Release 1.2's column comes from its release run: `make signoff THREADS=8 CPUS=0-
 
 ## Status
 
+Release 1.5 is in progress and not released: the tall part (`signoff/dcu_tall.toml`, 160.70 by 321.40 um; design plan, section Tall part; `runs/tall_part.rst`) passed sign-off in the working tree at commit a064e2f (`SIGNOFF PASS dcu_tall: 30 passed`, layout run T2: setup +23.6 ps and hold +7.5 ps by the flow's report, `clk` 296.8 to 348.5 ps with skew 41.2 ps, worst spare distance 38.3 um), and every own check that ran on T2 passed. Not done yet: the release run of all five configurations in a clean clone beside the locked limits, `.ci/run` with the tall part's CI steps, the tag `v1.5` and release notes 1.5. Known weaknesses of the tall part: the latest `clk` sink is 1.5 ps inside 350 ps; the bench takes 34.9 to 36.0 s in sign-off against the aim of 34 s (no check dropped); mutant survivors of seeds 3 to 5 have no better test yet; the router's last count shows about 900 M2 violations against the temporary spare-output guards, which are removed before the GDS.
+
+
 All four configurations are signed off. Release 1.1 (`signoff/dcu.toml`) and release 1.2 (`signoff/dcu_eco.toml`) are unchanged since their own releases, and `make signoff` still builds and signs off both from the frozen sources and the ECO. Release 1.3 added the 1 GHz grade (`signoff/dcu_1ghz.toml`), release 1.2's RTL laid out afresh at 1000 ps (layout run G2; design plan, section 1 GHz grade), and release 1.3.1 signed it off. Release 1.4 signs the grade off on layout run G3, which is G2's routed layout with 550 spare cells in its filler sites, and adds metal revision 0x01 (`signoff/dcu_1ghz_meco.toml`), which rewires 18 of them on M1 to M3 to add the `zero_done` interrupt and the revision in `ID[7:0]` (design plan, section Spare cells and metal revisions; `runs/spares_metal_eco.rst`).
 
 | release | commit | tag |

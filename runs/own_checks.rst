@@ -127,3 +127,22 @@ about 211 ps. Paths under a ``set_max_delay`` (resets and crossings) are left ou
 
 Not checked: the scan shift in Verilator takes the cells' functions from Liberty, since the kit's Verilog
 flops use primitives that it cannot run. The four-state run with the kit's own models covers that.
+
+Release 1.5: spare flops in the place check
+-------------------------------------------
+
+The tall part places its spare cells before the clock tree, so its placed DEF holds 64 spare flops
+(``spare_cNN_sdfh_1`` and ``_2``) whose clock pins are on their cluster's tie-low net. The place check of
+CI listed them as unclocked register pins and failed in CI on b555513 (``MISS no unconstrained endpoint,
+unclocked register or port without a delay (65 lines) There are 64 unclocked register/latch pins.``). The
+check now skips and counts an unclocked ``CLK`` pin of a spare flop by the rule of the floorplan check
+(a cell named ``spare_*`` whose clock pin is open or driven only by tie cells), and drops the count line
+only when it counts exactly those pins. On the tall part's placed DEF it printed
+``spare flops with a tied clock pin skipped: 64`` and ``20 checks, 0 missed``.
+
+Bad input, run by hand with ``make tall-place-fault`` on 23 December: ``tests/cases/spare_clock_untied.py``
+moves the clock pin of ``spare_c01_sdfh_1`` from its tie net to the net of ``scan_in[0]``. The check
+printed ``spare flops with a tied clock pin skipped: 63`` and ``MISS no unconstrained endpoint, unclocked
+register or port without a delay (2 lines) There are 64 unclocked register/latch pins.,
+spare_c01_sdfh_1/CLK``, exit 1, as the case expects. It is not a sign-off fault of ``dcu_tall``: a fault's
+copy would have to place the tall part again first.

@@ -5,6 +5,7 @@ foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_2
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 source flow/libraries.tcl
+source [file join [file dirname [info script]] spare_flops.tcl]
 foreach lib [corner_libraries SS] { read_liberty $lib }
 read_def $::env(DCU_DEF)
 
@@ -79,6 +80,33 @@ section endpoints {
             lappend unparsed $line
         }
     }
+    # A spare flop's clock pin is tied by design (see the spare flops' rule), so it is an unclocked register pin
+    # that is skipped and counted. A count line whose pins are all such spare pins goes with them; any other
+    # pin, and a spare flop whose clock is not on a tie cell, stays a gap.
+    set kept {}
+    set spare_pins 0
+    foreach gap $gaps {
+        if {[regexp {^(.+)/CLK$} $gap -> name]} {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL" && [spare_flop $inst]} {
+                incr spare_pins
+                continue
+            }
+        }
+        lappend kept $gap
+    }
+    if {$spare_pins > 0} {
+        set rest {}
+        foreach gap $kept {
+            if {[regexp {^There (?:are|is) (\d+) unclocked register/latch pins?\.$} $gap -> count] && $count == $spare_pins} {
+                continue
+            }
+            lappend rest $gap
+        }
+        set kept $rest
+    }
+    puts "spare flops with a tied clock pin skipped: $spare_pins"
+    set gaps $kept
     check {[llength $gaps] == 0} "no unconstrained endpoint, unclocked register or port without a delay ([llength $gaps] lines) [listed $gaps]"
     check {[llength $unparsed] == 0} "the constraint check printed no line that this script cannot read [listed $unparsed]"
     set slack [sta::worst_slack_cmd max]

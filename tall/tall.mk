@@ -39,7 +39,7 @@ TALL_OWNCHECK_VARS = OWNCHECK_RESULTS=$(TALL_RESULTS) OWNCHECK_DIR=$(TALL_CHECKS
 	REPORTS_CPUS=$(TALL_CHECK_CPUS) REPORTS_THREADS=$(TALL_CHECK_THREADS)
 
 .PHONY: tall-source tall-synth tall-place tall-layout tall-handoff tall-views tall-bench tall-owncheck tall-pictures \
-	tall-spare-nets tall-floorplan tall-power-sources \
+	tall-spare-nets tall-floorplan tall-place-fault tall-power-sources \
 	signoff-tall signoff-tall-checks signoff-tall-function
 
 # SOURCES
@@ -110,6 +110,29 @@ tall-power-sources: tall-layout
 tall-spare-nets:
 	$(MAKE) check-spare-nets SPARE_NETS_DEF=$(TALL_RESULTS)/6_final.def SPARE_NETS_DIR=$(TALL_CHECKS)/spare_nets \
 	  SPARE_NETS_REVISION='apb_regs.revision.*' SPARE_NETS_CPUS=$(TALL_CHECK_CPUS)
+
+# The placement check of CI skips a spare flop only while its clock pin is on a tie cell. On a copy of the
+# placed DEF with one spare flop's clock on the net of scan_in[0], it must fail with exit 1 and exactly the MISS
+# lines that the copy expects; any other exit is a crash or an input not read and fails this target.
+TALL_PLACE_FAULT_DIR ?= $(TALL_CHECKS)/place_fault
+tall-place-fault: tall-place
+	rm -rf $(TALL_PLACE_FAULT_DIR)
+	python3 tests/cases/spare_clock_untied.py $(TALL_FLOW)/dcu_placed.def $(TALL_PLACE_FAULT_DIR)
+	@status=0; DCU_DEF=$(TALL_PLACE_FAULT_DIR)/dcu_placed.def DCU_SDC=constraints/dcu_func.sdc \
+	  DCU_CLK_PERIOD=$(GRADE_PERIOD) DCU_SCAN_EN_FREE=0 FLOW_HOME=$(FLOW_HOME) \
+	  taskset -c $(TALL_CHECK_CPUS) openroad -exit -no_init scripts/check_place.tcl \
+	  > $(TALL_PLACE_FAULT_DIR)/check.txt 2>&1 || status=$$?; \
+	grep -E '^(MISS|spare flops)' $(TALL_PLACE_FAULT_DIR)/check.txt; \
+	unexpected=$$(grep '^MISS' $(TALL_PLACE_FAULT_DIR)/check.txt | grep -cvE -f $(TALL_PLACE_FAULT_DIR)/expected.txt); \
+	missing=0; \
+	while read -r pattern; do grep -qE "$$pattern" $(TALL_PLACE_FAULT_DIR)/check.txt || missing=$$((missing + 1)); \
+	done < $(TALL_PLACE_FAULT_DIR)/expected.txt; \
+	if [ $$status = 1 ] && [ $$unexpected = 0 ] && [ $$missing = 0 ]; then \
+	  echo "tall-place-fault: failed as expected"; \
+	else \
+	  echo "tall-place-fault: FAIL, exit $$status, $$unexpected MISS lines not expected, $$missing expected lines not found"; \
+	  exit 1; \
+	fi
 
 # Floorplan, pin sides and scan of a placed or routed DEF of the tall part
 TALL_FLOORPLAN_DEF ?= $(TALL_FLOW)/dcu_placed.def

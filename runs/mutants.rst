@@ -364,6 +364,34 @@ is taken only while ``core_ready`` is 1. The first of these faults did not fail 
 since ``zero_busy`` rises before a release ends; only the case behind a running scan tells the two apart.
 The hand-made copies were not kept.
 
+The tall part at 1000 ps
+------------------------
+
+The tall part (``dcu_tall``) has metal revision 0x01's RTL with its own ID and revision ties, and its bench
+is revision 0x01's with the ID 0x0DC0_0200 and shorter waits where the interface bounds them (run record The
+tall part). Neither patch changed after commit 8413d1b. We ran the five draws on the tall part's copy of the
+sources (``make tall-source``) in the working tree on 23 December, each on three cores::
+
+   signoff run signoff/dcu_tall.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/tall-function
+   signoff run signoff/dcu_tall.toml --only mutants --seed N -j 3 --out build/signoff/tall-mut-sN
+
+======= ================= ================= ========================================== ========
+draw    all               control           survivors                                  time
+======= ================= ================= ========================================== ========
+default 29 of 30          19 of 20          11, 98                                     464 s
+2       30 of 30          20 of 20          none                                       367 s
+3       29 of 30          19 of 20          2, 106                                     457 s
+4       28 of 30          20 of 20          12, 18                                     426 s
+5       28 of 30          18 of 20          7, 12, 104, 110                            508 s
+======= ================= ================= ========================================== ========
+
+Every draw drew the grade's and revision 0x01's mutants, and every survivor is one of release 1.2's at the
+same place and with the same change (the survivor notes name the same lines and terms as the grade's draws),
+whose reasons in the tables above stand. No draw put a mutant in the revision's tie cells, which are cells
+and not RTL expressions, or in the ID's constant. The bench's ``apb`` run reads the ID and fails on revision
+0x01's RTL (the sign-off fault ``tall_meco_rtl``). Coverage is 99.1% of lines (1,156 of 1,167) and 98.3% of
+branches (397 of 404).
+
 Not checked
 -----------
 
@@ -379,5 +407,6 @@ Not checked
   drains would change entry waits alone, which the sign-off's bench can't see.
 - The grade's draws at 1000 ps ran in the working tree on the committed bench. A release run draws the
   default only.
+- The tall part's draws ran in the working tree; a release run draws the default only.
 - Metal revision 0x01's draws ran in the working tree, and none reached the change's logic. Its ten faults
   were made by hand and are not part of any committed check.

@@ -35,7 +35,13 @@ table compares G3 with G2's final DEF::
 
 The 50 changes are the spare flops, which sign-off counts as sinks of the tree although their clock pins are
 tied. Sign-off counts 525 cells added against the 550 spares placed; the difference of 25 is one cell a
-cluster, and we did not find which kind it leaves out.
+cluster. The 25 cells are most likely the clusters' tie-high cells ``spare_cNN_tiehi_1``: they are the only
+spares with no net at all. In G3's final DEF each of the 25 is a component on no net, and G3's final
+netlist lists each as ``TIEHIx1_ASAP7_75t_R spare_cNN_tiehi_1 ();``, while every other spare, the tie-low
+cells among them, has at least one connection. This was read from the DEF and the netlist of the layout
+that ``make grade`` builds (23 December, the same sources as the release run of 6c92560); no sign-off
+report states the rule by which a cell with no connection is left out of the count, so it is an inference.
+The tall part's spares have the same make-up.
 
 ================================= =================== =================== ==========
 figure (sign-off)                 G2                  G3                  change

@@ -62,7 +62,7 @@ buffers moved to places of its own. With the list, it kept the trunk but built e
 100 ps deep, so registers behind clock gates arrived up to 190 ps after the others. Building the gated trees
 first, in a run of their own, and then the branches balanced each branch against them. The middle tier
 then carried 6,905 sinks against about 4,900 in each outer tier and came 25 ps late; giving the bands to
-the outer branches evened the loads (2,134, 1,307 and 2,322 sinks on the branch nets themselves).
+the outer branches evened the loads (2,135, 1,306 and 2,322 sinks on the branch nets themselves, by the tree log).
 
 T1 failed our Vt check: ``MISS every clock buffer, inverter and clock gate is LVT (1062 of 1750 are not)``.
 The repair after the tree took the first run's gated trees for ordinary logic and moved them to SLVT, which

@@ -71,6 +71,31 @@ latest sink moved from 344.2 to 348.5 ps. The trunk buffer beside the pin was dr
 no effect on the window. The latest sink is 1.5 ps inside 350 ps, which leaves the tall part with less
 margin than the square grade's 6 ps.
 
+Hold at FF
+----------
+
+Every ``func`` hold end under 10 ps at FF on T2's routed layout and parasitics, by
+``scripts/report_hold_under.tcl`` (``DCU_HOLD_UNDER=10 DCU_CORNER=FF``, run on 23 December). Sign-off's
+worst FF hold is the first, at +5.4 ps by its own extraction::
+
+   head2_req_addr[22]   g_ingress[2].ingress.g_entry[0].stored[50]          6.8
+   head3_req_addr[28]   g_ingress[3].ingress.head_entry[56]                 7.1
+   head3_req_addr[11]   g_ingress[3].ingress.head_entry[39]                 7.4
+   head3_req_tag[2]     g_ingress[3].ingress.head_entry[18]                 7.8
+   head2_req_addr[1]    g_ingress[2].ingress.g_entry[2].stored[29]          8.3
+   head3_req_tag[7]     g_ingress[3].ingress.head_entry[23]                 9.1
+   head3_req_addr[0]    g_ingress[3].ingress.g_entry[0].stored[28]          9.6
+   head2_req_addr[21]   g_ingress[2].ingress.g_entry[0].stored[49]          9.7
+   head2_req_addr[23]   g_ingress[2].ingress.g_entry[2].stored[51]          9.7
+   head3_req_addr[26]   g_ingress[3].ingress.head_entry[54]                 9.8
+   head2_req_addr[22]   g_ingress[2].ingress.g_entry[2].stored[50]          9.8
+   g_ingress[2].ingress.g_entry[0].stored[5]   stored[0] (scan link)        9.9
+
+As in the grade, 11 of the 12 are port inputs, here of heads 2 and 3, whose hold rests on the minimum input
+delay of 0 ps from the reference register, and one is a scan link. None is negative, and they were not
+repaired after routing, so that the signed-off layout stays the flow's; they are listed as a weakness of
+the tall part.
+
 Spares
 ------
 
@@ -95,3 +120,28 @@ T2, the tall part's layout, passed sign-off in the working tree at commit a064e2
 and every own check that ran on it passed: floorplan, spare distance, spare nets, Vt, scan trace and shift,
 latency at each bank (7 cycles at all 16), ports at SS and FF, port timing models, reset-x, scan four-state,
 paths and exceptions. No release run of the tall part in a clean clone was made, and CI was not run on it.
+
+Pictures
+--------
+
+Drawn on 23 December from layout run T2 in ``build/tall``, whose final DEF is byte-identical to the one
+that the release run rebuilt (section Release run). They are generated files: ``tall_routed.png`` and
+``tall_routed_small.png`` by ``scripts/layout_picture.tcl`` with ``DCU_PICTURE_KIND=routed`` on the final
+DEF at 0.3 and 0.6 um a pixel, ``tall_congestion.png`` by the same script with
+``DCU_PICTURE_KIND=congestion`` on the placed DEF at 0.3 um a pixel, and ``tall_spares.png`` by
+``scripts/spare_picture.py`` (``make tall-pictures`` draws all of them at the flow's own resolution into
+``build/tall``).
+
+.. image:: pictures/tall_routed.png
+
+.. image:: pictures/tall_congestion.png
+
+The congestion picture shows the busiest tiles in the tier channels, where each pair of SRAM columns has
+its bank controllers, and in the two bands between the tiers, which carry the lookups and results across;
+the side bands and the ingress and output queues stay light.
+
+.. image:: pictures/tall_spares.png
+
+The 32 clusters on their 42 um grid: eight in each side band, two in each tier channel and two in each of
+the bands between the tiers.
+

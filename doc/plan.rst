@@ -1026,7 +1026,7 @@ mutants, draw 5                             28 of 30 and 18 of 20 caught, surviv
 faults                                      ``tall_meco_rtl``, ``clk`` on the south edge and a spare tie net lifted to M4, each caught
 =========================================== ===================================================================
 
-The bench's waits that the interface bounds were shortened, which took the ``apb`` run from 134,618 to 128,038 cycles, and the 34 s aim was not reached without dropping checks. Every draw passes sign-off's limits, but the survivors of draws 3 to 5 have no better test yet and are listed as misses. Mutants are numbered within their draw.
+The bench's waits that the interface bounds were shortened, which took the ``apb`` run from 134,618 to 128,038 cycles, and the 34 s aim was not reached without dropping checks. Every draw passes sign-off's limits, and every survivor is one of release 1.2's at the same place and with the same change, whose reason in the run record Mutants at five draws stands, as it does for the grade's and revision 0x01's draws, which drew the same mutants. Mutants are numbered within their draw.
 
 - Draw 3. Survivor 2 inverts bit 2 of ``g_tag[7].tag_bank.starve_count``, and 106 holds ``read_sweep`` at 0 in the logic of ``g_tag[2].tag_bank.job_active``.
 - Draw 4. Survivor 12 inverts a reset value in the first stage of ``apb_regs.u_control_sync``, and 18 inverts bit 7 of the set select of ``g_tag[1].tag_bank.read_set``.

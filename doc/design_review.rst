@@ -516,6 +516,6 @@ Release 1.5 adds the tall part, metal revision 0x01's function with the part nam
      - Revision 0x01's bench cannot serve the tall part as it stands. Its ``apb`` run expects ID 0x0DC0_0101, changing that would break revision 0x01's sign-off, and the interface said that the other ID bits never change. The bench already takes 36.8 s of the 40 s that sign-off allows, one run alone took 41 s, and a fifth configuration adds to the load of ``make signoff``.
      - medium
      - ``ID[15:8]`` names the part, 0x01 for the square part and 0x02 for the tall part. The tall part has a bench patch of its own over revision 0x01's, which expects 0x0DC0_0200 and shortens the waits of the ``apb`` run's new tests, keeping every check.
-     - the tall part's bench passes in sign-off at 34.9 to 36.0 s a run, so the aim of 34 s was not reached, and its ``apb`` run takes 128,038 cycles against 134,618; it is a step of CI, whose result is not recorded here, and no release run of release 1.5 has been made; fault ``tall_meco_rtl`` (revision 0x01's RTL) failed all 12 bench runs, ``apb`` among them, in a scratch check, and sign-off's faults check on T2 catches it in the ``apb`` run (0x0DC0_0101 read, 0x0DC0_0200 expected); revision 0x01 rebuilds byte-identical (case T3), and its bench took 36.8 s in the release run of commit 6c92560
+     - the tall part's bench passes in sign-off, its twelve runs together taking 37.2 s in the release run of commit 296309f (34.9 to 36.0 s in the working tree), so the aim of 34 s was not reached, and its ``apb`` run takes 128,038 cycles against 134,618; it is a step of CI, which passed in a fresh clone of commit 737a9bb (82 s for the step); fault ``tall_meco_rtl`` (revision 0x01's RTL) failed all 12 bench runs, ``apb`` among them, in a scratch check, and sign-off's faults check on T2 catches it in the ``apb`` run (0x0DC0_0101 read, 0x0DC0_0200 expected); revision 0x01 rebuilds byte-identical (case T3), and its bench took 36.8 s in the release run of commit 6c92560 and 36.6 s in that of 296309f
 
 The review also worked the cases that hold. The bands of about 32 um have about 670 M4 and 500 M6 tracks each, and the side bands about 6,000 um² each against at most 1,450 um² of cells. The pins fit their edges, which in layout run T2 carry 258 on the west edge of 321 um, 253 on the east edge and 102 on the south edge of 161 um. Every stage of the 7-cycle lookup fits in about 730 ps once the joins sit at mid-height. By the review's estimates the clock's farthest sink lies about 315 um from the west pin (291 um in layout run T2), against 340 um in the square part, and IR drop scales to about 1.3% (1.0% in T2's sign-off). The port budgets hold against neighbours clocked at 350 ps, since the port registers stay beside their pins. Scan shift at 10 ns, the APB crossings and the command bounds of 104 and 418 cycles are unchanged, since the RTL and the ratio of the clocks are.

@@ -103,7 +103,7 @@ and c10 to the east, with 92 free spares among them.
 Tall part
 ---------
 
-Release 1.5 adds a tall part, ``dcu_tall``, for the slot that the next controller's floorplan gives the DCU between its column of head controllers and its media scheduler. It has metal revision 0x01's function, ``zero_done`` included, with the part named in ``ID[15:8]``, and it is laid out afresh with ``clk`` at 1000 ps. Ports, port names, clocks, modes, resets and port budgets are the 1 GHz grade's, so for an integrator it differs from revision 0x01 of the grade in its outline, pin places, ID and views. The figures below come from layout run T2, the tall part's layout. Its sign-off passes on T2 in the working tree, with setup +36.8 ps at SS and hold +5.4 ps at FF. No release run of release 1.5 has been made yet.
+Release 1.5 adds a tall part, ``dcu_tall``, for the slot that the next controller's floorplan gives the DCU between its column of head controllers and its media scheduler. It has metal revision 0x01's function, ``zero_done`` included, with the part named in ``ID[15:8]``, and it is laid out afresh with ``clk`` at 1000 ps. Ports, port names, clocks, modes, resets and port budgets are the 1 GHz grade's, so for an integrator it differs from revision 0x01 of the grade in its outline, pin places, ID and views. The figures below come from layout run T2, the tall part's layout. Its sign-off passes in the release run of release 1.5 (commit 296309f), with setup +36.8 ps at SS and hold +5.4 ps at FF.
 
 - Views. ``tall/views/`` holds the abstract ``dcu.lef``, the Liberty models ``dcu_SS.lib``, ``dcu_TT.lib`` and ``dcu_FF.lib``, and the constraints ``dcu_func.sdc`` and ``dcu_shift.sdc``, written from the routed layout by ``make tall-views`` as for the square part (section Views). The GDS, netlist and SPEF are built by ``make tall-handoff``.
 - Outline. The abstract is 160.70 um wide and 321.40 um tall (51,648.98 um²), with its origin at the lower-left corner and the core about 2 um inside on every side. Like the square part's, it obstructs M1 to M9 over the whole outline, leaves the Pad layer free and asks for no halo, so the parent meets the block only at its edge pins and its M9 supply pins.

@@ -1016,7 +1016,7 @@ The bench and the RTL were checked in the working tree with ``clk`` at 1000 ps, 
 =========================================== ===================================================================
 item                                        result
 =========================================== ===================================================================
-bench, 12 runs                              every run passes, 34.9 to 36.0 s a run, above the aim of 34 s
+bench, 12 runs                              every run passes, 34.9 to 36.0 s together (37.2 s in the release run), above the aim of 34 s
 line and branch coverage                    99.1% and 98.3%
 mutants, default draw                       29 of 30 and 19 of 20 caught, survivors 11 and 98 as in release 1.2
 mutants, draw 2                             30 of 30 and 20 of 20 caught
@@ -1032,7 +1032,7 @@ The bench's waits that the interface bounds were shortened, which took the ``apb
 - Draw 4. Survivor 12 inverts a reset value in the first stage of ``apb_regs.u_control_sync``, and 18 inverts bit 7 of the set select of ``g_tag[1].tag_bank.read_set``.
 - Draw 5. Survivor 7 holds bit 11 of ``release_seq.page_count`` at 1 where a command is taken, 12 inverts a reset value in the second stage of ``apb_regs.u_control_sync``, 104 inverts the match of ``release_seq.init_done``'s wait for every tag bank, and 110 holds ``~drain`` at 1 in the logic of ``g_tag[7].tag_bank.init_write``.
 
-Not run, or not recorded here. The tall part's bench and layout steps are in CI, and no CI result is recorded here. No release run of release 1.5 has been made. The release run of commit 6c92560 is the latest, and run 15, the ECO, G2, G3 and revision 0x01, rebuilt with the shared scripts as changed for the tall part, give final DEFs and netlists byte-identical to it. Their sign-off was not run again.
+Release run. The release run of release 1.5, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 296309f beside the locked limits, signed off all five configurations and passed every own check on their layouts. It rebuilt T2 byte-identical to the working tree's, and run 15, the ECO, G3 and revision 0x01 byte-identical to the release run of commit 6c92560, and it left every recorded figure unchanged. The tall part's bench took 37.2 s there for its twelve runs together. CI with the tall part's steps passed in a fresh clone of commit 737a9bb (run record Tall part, section Release run; README, section Use).
 
 Model checking
 --------------

@@ -1,3 +1,108 @@
+DCU release 1.5
+===============
+
+Release 1.5 adds a derivative of the 1 GHz grade for the slot that the expander's next controller gives the
+DCU between its column of head controllers and its media scheduler: the tall part, configuration
+``dcu_tall``, 160.70 um wide and 321.40 um tall. It has metal revision 0x01's function, ``zero_done``
+included, with the part named in ``ID[15:8]``, and it is laid out afresh from synthesis with ``clk`` at
+1000 ps, with 704 spare cells designed in from the start. Releases 1.1 and 1.2, layout run G3 and revision
+0x01 do not change: rebuilt with the shared scripts as changed for the tall part, their final DEFs and
+netlists are byte-identical to those of release 1.4's release run, and their figures stay as recorded. The
+figures below come from the release run of commit 296309f: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the locked limits, with an empty build folder, which rebuilt the five configurations in 2 h 14 min with a memory peak of 38.9 GB and gave SIGNOFF PASS for ``dcu``, ``dcu_eco``, ``dcu_1ghz``, ``dcu_1ghz_meco`` and ``dcu_tall``, with ``lock`` passing in each and every own check passing on the five layouts (run record Tall part, section Release run).
+
+Changes in release 1.5
+----------------------
+
+- Interface: ``ID`` is 0x0DC0_ppRR, with the part in bits 15 to 8 (0x01 for the square part, 0x02 for the
+  tall part) and the metal revision in bits 7 to 0 (section Registers). The tall part reads 0x0DC0_0200.
+- RTL (``tall/rtl.patch`` over revision 0x01's): the ID's part byte, and the revision from eight RVT tie
+  cells (``apb_regs.revision.g_bit[0..7].tie``), which a later metal change can move to a spare.
+- Bench (``tall/tb.patch`` over revision 0x01's): expects 0x0DC0_0200, keeps every check, and shortens the
+  waits of the ``apb`` run's tests of ``zero_done`` and the revision where the interface bounds them
+  (128,038 cycles against 134,618). It fails on revision 0x01's RTL (sign-off fault ``tall_meco_rtl``).
+- Floorplan (``flow/config_tall.mk``, ``flow/tall/``): three tiers of four SRAM columns, tag banks north and
+  south, map pairs at mid-height; heads on the west edge, media and zero fill on the east edge, APB, scan and
+  ``pclk`` on the south edge; ``clk`` and ``rst_n`` enter at mid-height on the west edge, where the clock
+  trunk and the core reset synchronizer start (design review, section Release 1.5, T1).
+- Clock: a trunk from the west pin to a branch buffer in the western middle channel, one branch a tier,
+  the gated trees built first and kept LVT, and the tag banks' registers and gates on their tier's branch by
+  rule, so the tag write-back pair shares its branch by a rule of the layout and not by chance.
+- Spares: 32 clusters of the grade's 22-cell mix on a 42 um grid, placed fixed after the scan stitch and
+  before the tree. Their tie nets and the revision nets are routed first on M2 and M3 alone and held during
+  the main route, and every spare output keeps a free V1 access point (design review, T3). A new own check
+  of the spare nets, seen to fail on a net lifted to M4 and on covered pins, passes.
+- Shared scripts: the flow's scan step skips tied spare flops when ``DCU_SCAN_SKIP_SPARES`` is set, which
+  only the tall part sets, and the clock latency step reads locations and skips clockless pins. CI's place
+  check skips spare flops whose clock is tied by the floorplan check's rule.
+- CI: the tall part's layout steps (flow through global placement at 1000 ps, place check, equivalence of
+  the placed netlist, ``signoff run --early``, floorplan and scan check) take the place of the grade's,
+  which stay as ``make ci-grade-*`` targets, and the tall part's bench at 1000 ps is a step of its own.
+  Revision 0x01's bench step stays, since the tall part's bench does not run revision 0x01's RTL.
+
+Figures of the tall part
+------------------------
+
+=================================== ================================ ==================================
+item                                specification                    tall part, layout run T2
+=================================== ================================ ==================================
+die                                 51,640 to 51,660 um² (its own)   160.70 x 321.40 um, 51,648.98 um²
+setup, ``func`` at SS, 1000 ps      no negative slack, 35 ps margin  +36.8 ps
+setup, ``shift`` at SS              no negative slack                +168.3 ps
+hold at SS                          no negative slack, 10 ps margin  +28.0 ps
+hold at FF                          no negative slack, 10 ps margin  +5.4 ps
+``clk`` insertion delay, routed     270 to 350 ps (our window)       296.8 to 348.5 ps nominal
+``pclk`` insertion delay, routed    270 to 350 ps (our window)       300.5 to 314.9 ps nominal
+clock skew, sign-off                within 80 ps                     30.8 ps (41.2 ps ``clk``, ours)
+static IR drop                      within 3% a rail                 1.00%
+power, workload at SS                                                126.3 mW
+cells                               about 50,000, at most 100,000    55,118 synthesized, 66,139 placed
+spares                              every site within 42 um          704 in 32 clusters, worst 38.34 um
+SLVT share                          at most 25%                      1.9%
+lookup latency, every bank          at most 7 cycles                 7
+longest one-page command            at most 418 cycles               390 cycles
+ports against 350 ps neighbours     met at SS and FF                 worst setup 32.4 ps, hold 14.8 ps
+coverage, lines and branches        at least 90%                     99.1%, 98.3%
+mutants, default draw               26 of 30, 14 of 20 in control    29 of 30, 19 of 20
+bench, twelve runs together         at most 40 s (our aim 34 s)      37.2 s
+=================================== ================================ ==================================
+
+Releases 1.1 and 1.2, G3 and revision 0x01 signed off in the same run with their recorded figures, which
+the run's record left unchanged.
+
+Known weaknesses of release 1.5
+-------------------------------
+
+- The latest ``clk`` sink of the tall part is 1.5 ps inside the window's 350 ps (348.5 ps nominal, routed,
+  by our clock report), less than the square grade's 6 ps.
+- Twelve FF hold ends of the tall part are under 10 ps by our report (worst +6.8 ps, +5.4 ps in sign-off):
+  eleven port inputs of heads 2 and 3, whose hold rests on the minimum input delay of 0 ps, and one scan
+  link. None is negative, and they were not repaired after routing.
+- The tall part's bench takes 37.2 s for its twelve runs together in the release run (34.9 to 36.0 s in
+  the working tree) against our aim of 34 s, which was not reached without dropping checks; sign-off's
+  limit is 40 s.
+- The joins and decides are planned at mid-height in the east band, but no rule of the layout holds them
+  there; placement put them in the north band, where they meet timing with +229.9 ps and +199.3 ps routed
+  (design review, T2).
+- The router's last count on the tall part shows about 900 M2 violations against the temporary guards over
+  the spare outputs, which are removed before the GDS; sign-off's DRC of the GDS finds none.
+- Mutant draws at seeds 2 to 5 ran in the working tree and leave release 1.2's survivors, whose reasons
+  stand; a release run draws the default only.
+- CI took 20.5 min in our run of 737a9bb, beside the release run on shared cores, over its 20 minutes;
+  CI's own run of b555513 took 17.5 min.
+- The grade's and revision 0x01's weaknesses of release 1.4 stand with their figures, and revision 0x01's
+  bench took 36.6 s in this release run against its 40 s.
+
+Not checked in release 1.5
+--------------------------
+
+- No metal change was made on the tall part's spares: the spare nets' layers and access points are checked,
+  but no revision 0x01 of the tall part was routed.
+- The tall part's joins and decides were not placed at mid-height; their timing was read on T2 as placed by
+  the flow.
+- The notes of release 1.4 on what was not checked hold for the tall part's function, which is revision
+  0x01's.
+
+
 DCU release 1.4
 ===============
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every layout run of the design at full size, on 21 December, the ECO E17 on 22 December, and the 1 GHz grade's runs G1 and G2 on the evening of 22 December, timed at 1000 ps. Timing is at SS (0.63 V, 100 C) on the
+Every layout run of the design at full size, on 21 December, the ECO E17 on 22 December, the 1 GHz grade's runs G1 and G2 on the evening of 22 December, timed at 1000 ps, and the tall part's T1 and T2 on 23 December, also at 1000 ps. Timing is at SS (0.63 V, 100 C) on the
 flow's own parasitics, 1111 ps, 5% derate and 10% on the SRAMs, setup uncertainty 35 ps; hold is the worse
 of SS and FF. Placement runs use ideal clocks. Area is the standard-cell area without fill and taps, or the
 cell count where the run stopped before that was reported. Records of the runs that decided something are
@@ -36,7 +36,9 @@ G1  04:54 sign-off       +18.6    0     +4.0      0         0   10,718 um²   gr
 G2  04:54 sign-off       +25.6    0     +6.7      0         0   10,787 um²   grade_1ghz.rst
 G3  04:54 sign-off       +25.6    0     +6.5      0         0   10,851 um²   spares_metal_eco.rst
 M1  03:15 sign-off       +25.6    0     +6.0      0         0   10,851 um²   spares_metal_eco.rst
+T1  12:10 sign-off       +37.9    0     +6.0      0         0   n/a          tall_part.rst
+T2  12:10 sign-off       +23.6    0     +7.5      0         0   11,240 um²   tall_part.rst
 === ===== ============== ======== ===== ========= ========= === ============ =================
 
 G1 and G2 are the 1 GHz grade, laid out afresh from release 1.2's patched RTL (its RTL column gives the time of the patch) with ``clk`` at 1000 ps, and their figures are the flow's at 1000 ps. Run 7 repeated run 6 with the SRAM clock nets renamed and is not listed. R1 and R2 are run 14 built again from clean clones of commits 5a00b9b and 302d868 (release 1.0), and their layouts and figures equal run 14's. Run 15 is the layout of release 1.1, with three entries in each map bank's buffer, and R3 is run 15 built again from a clean clone of commit a8200df (release 1.1), with equal figures. E16 is release 1.2's functional ECO on run 15's routed database, with the patched RTL of the sequencer (its RTL column gives the time of the patch), and it kept run 15's placement, clock tree and routing but for the nets that it touched. E17 is the same ECO with the map banks' drain order added to the patch, which adds 48 flops on run 15's clock leaves. G3 is G2's routed database with 550 spare cells in its filler sites and their ties routed, and M1 is metal revision 0x01 on G3's spares, with the RTL patch of ``meco/`` (its RTL column gives the time of the patch); neither placed or routed anything else, and their figures are the flow's report on the final database. C0 used the stock tree and
-repair stopped at the resizer's buffer limit with hold still short of its margin.
+repair stopped at the resizer's buffer limit with hold still short of its margin. T1 and T2 are the tall part of 23 December, metal revision 0x01's function with the part in ``ID[15:8]`` (its RTL column gives the time of the tall part's patch), laid out afresh in the 160.70 by 321.40 um slot at 1000 ps. T1's row gives sign-off's setup and hold, since its run record kept only sign-off's figures, and T2's area is sign-off's cell area, spares and ties included. T2 is the tall part's layout, and the release run of commit 296309f rebuilt it byte-identical.

@@ -119,7 +119,39 @@ T2, the tall part's layout, passed sign-off in the working tree at commit a064e2
 (``SIGNOFF PASS dcu_tall: 30 passed``, faults 3 of 3; frozen, antenna, levels and record not applicable),
 and every own check that ran on it passed: floorplan, spare distance, spare nets, Vt, scan trace and shift,
 latency at each bank (7 cycles at all 16), ports at SS and FF, port timing models, reset-x, scan four-state,
-paths and exceptions. No release run of the tall part in a clean clone was made, and CI was not run on it.
+paths and exceptions. The release run below signed it off again in a clean clone, with the same figures.
+
+Release run
+-----------
+
+On 23 December we cloned commit 296309f into a folder beside the one that holds the specification's locked
+limits, linked its ``build`` to an empty folder, and ran ``make signoff SIGNOFF_FLAGS=--record`` there,
+with a sampler of the machine's used memory every 10 s beside it. The run started at 15:30 and ended with
+exit 0 at 17:44 (2 h 14 min)::
+
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS dcu_eco: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS dcu_1ghz: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS dcu_1ghz_meco: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS dcu_tall: 30 passed; not applicable: frozen, antenna, levels, record
+
+- ``lock`` passed in all five. ``record`` wrote every figure into the clone's ``runs/signoff.csv`` and is
+  not applicable as a comparison; the file came out equal to the committed one, so the figures of all five,
+  the tall part's T2 row among them, are unchanged.
+- Every own check of the five layouts passed: branch status 0 for release 1.1, the ECO, the grade, revision
+  0x01 and the tall part.
+- The rebuilt final DEFs and netlists of run 15, the ECO, G3 and revision 0x01 are byte-identical to those
+  of release 1.4's release run of 6c92560, and the tall part's to the working tree's T2.
+- Memory: the peak was 38.9 GB of the machine's 47 GB, at 16:03, while release 1.1's and the ECO's
+  sign-offs ran side by side. The sampler counts the whole machine, and from 15:38 to 15:58 our CI run of
+  737a9bb used CPUs 12 to 14 beside them, so the release run alone used no more. No third branch was added.
+- Bench time, all twelve runs together: 37.2 s for the tall part, which ran alone at the end of the first
+  branch (34.9 to 36.0 s in the working tree), against our aim of 34 s and sign-off's 40 s; 36.6 s for
+  revision 0x01 beside the grade's checks (36.8 s in release 1.4's release run).
+- Tall part in sign-off: setup +36.8 ps (``func``) and +168.3 ps (``shift``) at SS, hold +28.0 ps at SS and
+  +5.4 ps at FF, skew 30.8 ps, IR drop 1.00%, 126.3 mW, 55,118 cells after synthesis and 66,139 placed,
+  one-page grant and release during zero fill 90 and 390 cycles, mutants 29 of 30 and 19 of 20 (survivors 11
+  and 98), faults 3 of 3.
 
 Pictures
 --------

@@ -88,7 +88,7 @@ Known weaknesses of release 1.5
 - Mutant draws at seeds 2 to 5 ran in the working tree and leave release 1.2's survivors, whose reasons
   stand; a release run draws the default only.
 - CI took 20.5 min in our run of 737a9bb, beside the release run on shared cores, over its 20 minutes;
-  CI's own run of b555513 took 17.5 min.
+  alone it took 17.6 min in our run of ba91935, and CI's own run of b555513 17.5 min.
 - The grade's and revision 0x01's weaknesses of release 1.4 stand with their figures, and revision 0x01's
   bench took 36.6 s in this release run against its 40 s.
 

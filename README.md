@@ -52,7 +52,7 @@ Closed in release 1.5:
 - Spares: 704 spare cells in 32 clusters on a 42 um grid and the 8 revision tie cells, placed fixed after the scan stitch and before the tree, their 40 nets routed first on M2 and M3 alone and held; every site within 38.34 um of a cluster; a new own check of the spare nets' layers and V1 access points, seen to fail on a tie net lifted to M4 (a sign-off fault) and on covered pins.
 - The shared scripts changed for the tall part rebuild run 15, the ECO, G2, G3 and revision 0x01 byte-identical (final DEFs and netlists), in the working tree and again in the release run.
 - Bench: the tall part's bench patch expects 0x0DC0_0200 and fails on revision 0x01's RTL (sign-off fault `tall_meco_rtl`); coverage 99.1% and 98.3%; the five mutant draws pass with release 1.2's survivors, whose reasons stand (`runs/mutants.rst`).
-- CI: the tall part's layout steps replace the grade's, which stay as `make ci-grade-*`, and its bench at 1000 ps is a step of its own (section Use). `.ci/run` passed, 9 of 9, in a fresh clone of 737a9bb with an empty HOME (section Use).
+- CI: the tall part's layout steps replace the grade's, which stay as `make ci-grade-*`, and its bench at 1000 ps is a step of its own (section Use). `.ci/run` passed, 9 of 9, in fresh clones of 737a9bb and ba91935 with an empty HOME, in 17.6 min alone (section Use).
 - Findings of release 1.4's review: the release run stood beside the locked limits and `lock` passed for all five; the 25 of G3's 550 spares that sign-off does not count are most likely its 25 tie-high cells, the only spares on no net (`runs/spares_metal_eco.rst`; an inference, since no report states the rule); revision 0x01's bench stays as released, and `make signoff` runs it beside one other sign-off, as in release 1.4.
 
 Open, and known weaknesses of the tall part:
@@ -62,7 +62,7 @@ Open, and known weaknesses of the tall part:
 - The joins and decides are planned at mid-height in the east band, but no rule of the layout holds them there; placement put them in the north band, where they meet timing (+229.9 ps and +199.3 ps routed).
 - The router's last count shows about 900 M2 violations against the temporary guards over the spare outputs, which are removed before the GDS; sign-off's DRC of the GDS finds none.
 - No metal change has been made on the tall part's spares; the nets' layers and access points are checked, but their use is not shown.
-- CI took 20.5 min in its run of 737a9bb, which shared three cores with the release run; alone, its run of b555513 took 17.5 min.
+- CI took 20.5 min in our run of 737a9bb, which shared three cores with the release run, over its 20 minutes; alone it took 17.6 min at ba91935, and CI's own run of b555513 17.5 min.
 
 Open, and known weaknesses of the grade and its revision (unchanged figures of release 1.4):
 - The grade's tag write-back path meets timing (+39.7 ps) only because its launch and capture registers share a clock branch, which no rule of the grade's layout holds; the tall part holds it by rule.
@@ -87,19 +87,19 @@ Open, and known weaknesses of the grade and its revision (unchanged figures of r
 
 CI runs, for each configuration, the checks that a landing can break there. Release 1.1 (`signoff/dcu.toml`) gets its own function sign-off, `signoff run --only lock,design,bench,coverage,mutants` on the frozen sources, because its RTL and bench differ from release 1.2's. Release 1.2 (`signoff/dcu_eco.toml`) gets the same run on its patched copy of the sources, and that run also serves the 1 GHz grade (`signoff/dcu_1ghz.toml`), which has the same RTL and bench. Since the bench has been seen to depend on the period, CI also runs three benches alone at 1000 ps, `signoff run --only lock,design,bench`, without coverage and mutants: the grade's, metal revision 0x01's (`signoff/dcu_1ghz_meco.toml`) and the tall part's (`signoff/dcu_tall.toml`). The tall part's bench does not replace revision 0x01's, since it runs the tall part's RTL and never revision 0x01's, whose ID differs. The tall part is the layout that we are working on, so CI takes it through global placement with `clk` at 1000 ps and runs the placement check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the tall part's floorplan and scan check. The grade's same steps stay as `make ci-grade-place`, `ci-grade-equiv`, `ci-grade-early` and `ci-grade-floorplan`, and release 1.1's as `make ci-place`, `ci-equiv`, `ci-early` and `ci-floorplan`, for runs by hand; `make signoff` rebuilds and signs off both layouts.
 
-Release 1.2's function run and the three benches take two cores while the tall part's layout steps run on the third, with one thread each, and release 1.1's function run then takes all three. Every run is pinned to its cores with a fixed thread count, so that runs repeat. The run of b555513 is CI's own, as `issues ci` printed it; its place check failed on the tall part's spare flops (fixed in 9687877), after the step had run in full. The run of 737a9bb is ours, in a fresh clone with an empty HOME on CPUs 12 to 14, beside the release run, which used CPUs 8 to 14 at the same time; 5a00fba is release 1.4's. Step times vary with the load on the other cores by about 40%.
+Release 1.2's function run and the three benches take two cores while the tall part's layout steps run on the third, with one thread each, and release 1.1's function run then takes all three. Every run is pinned to its cores with a fixed thread count, so that runs repeat. The run of b555513 is CI's own, as `issues ci` printed it; its place check failed on the tall part's spare flops (fixed in 9687877), after the step had run in full. The runs of 737a9bb and ba91935 are ours, in fresh clones with an empty HOME on CPUs 12 to 14, the first beside the release run, which used CPUs 8 to 14 at the same time, and the second with the machine otherwise idle; 5a00fba is release 1.4's. Step times vary with the load on the other cores by about 40%.
 
-| step | configuration | cores | 5a00fba (release 1.4) | b555513 (CI) | 737a9bb (beside the release run) |
-|---|---|---|---|---|---|
-| function sign-off with coverage and mutants | release 1.2, serves the grade | 2 | 9.7 min | 9.4 min | 10.7 min |
-| bench at 1000 ps | grade | 2 | 59 s | 47 s | 60 s |
-| bench at 1000 ps | metal revision 0x01 | 2 | 57 s | 53 s | 80 s |
-| bench at 1000 ps | tall part | 2 | | 59 s | 82 s |
-| flow through placement and placement check | grade at 5a00fba, tall part since | 1 | 2.8 min | 2.9 min (check failed) | 3.2 min |
-| equivalence of the placed netlist | grade at 5a00fba, tall part since | 1 | 21 s | 23 s | 25 s |
-| floorplan and scan check | grade at 5a00fba, tall part since | 1 | 6 s | 7 s | 7 s |
-| early sign-off on the placed DEF | grade at 5a00fba, tall part since | 1 | 7.6 min | 7.1 min | 7.6 min |
-| function sign-off with coverage and mutants | release 1.1 | 3 | 5.3 min | 5.4 min | 6.1 min |
-| total | | 3 | 17.0 min | 17.5 min | 20.5 min |
+| step | configuration | cores | 5a00fba (release 1.4) | b555513 (CI) | 737a9bb (beside the release run) | ba91935 (alone) |
+|---|---|---|---|---|---|---|
+| function sign-off with coverage and mutants | release 1.2, serves the grade | 2 | 9.7 min | 9.4 min | 10.7 min | 9.5 min |
+| bench at 1000 ps | grade | 2 | 59 s | 47 s | 60 s | 49 s |
+| bench at 1000 ps | metal revision 0x01 | 2 | 57 s | 53 s | 80 s | 54 s |
+| bench at 1000 ps | tall part | 2 | | 59 s | 82 s | 59 s |
+| flow through placement and placement check | grade at 5a00fba, tall part since | 1 | 2.8 min | 2.9 min (check failed) | 3.2 min | 3.0 min |
+| equivalence of the placed netlist | grade at 5a00fba, tall part since | 1 | 21 s | 23 s | 25 s | 22 s |
+| floorplan and scan check | grade at 5a00fba, tall part since | 1 | 6 s | 7 s | 7 s | 7 s |
+| early sign-off on the placed DEF | grade at 5a00fba, tall part since | 1 | 7.6 min | 7.1 min | 7.6 min | 7.2 min |
+| function sign-off with coverage and mutants | release 1.1 | 3 | 5.3 min | 5.4 min | 6.1 min | 5.4 min |
+| total | | 3 | 17.0 min | 17.5 min | 20.5 min | 17.6 min |
 
 The specification, interface, integration notes and design review are in `doc/`, and the record of each run that decided something is in `runs/`.

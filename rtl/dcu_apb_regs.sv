@@ -45,12 +45,6 @@ module dcu_apb_regs (
   localparam logic [9:0] REG_RESULT    = 10'd7;
 
   typedef enum logic [1:0] {
-    LINK_IDLE,
-    LINK_REQUEST,
-    LINK_RETURN
-  } link_t;
-
-  typedef enum logic [1:0] {
     CORE_IDLE,
     CORE_START,
     CORE_RUN,
@@ -78,8 +72,8 @@ module dcu_apb_regs (
   logic [14:0] result_pages_reg;
   logic        result_error_reg;
   logic        result_aborted_reg;
-  link_t       link;
-  logic        request;
+  logic        request;            // command held for the core side
+  logic        returning;          // command ended, core side not yet idle
   logic        hold_op;
   logic [1:0]  hold_head;
   logic [13:0] hold_page;
@@ -89,6 +83,7 @@ module dcu_apb_regs (
   logic [1:0]  status_age;
   logic        busy_view;
   logic        core_seen;
+  logic        core_refused;
   logic        core_access;
 
   // CORE SIDE
@@ -106,6 +101,7 @@ module dcu_apb_regs (
   logic        core_ready_apb;
   logic        link_busy_apb;
   logic        ack_apb;
+  logic        core_alive_sync;
   logic        ready_sync_rst_n;
 
   // CROSSINGS
@@ -118,8 +114,20 @@ module dcu_apb_regs (
     .q     ({epoch_apb, count_error_apb, zero_busy_apb, link_busy_apb, ack_apb})
   );
 
+  // core_alive falls at any phase of pclk. The handshake ends a command on this synchronized copy, so
+  // that all its flops see a core reset at the same edge.
+  dcu_sync #(
+    .WIDTH(1)
+  ) u_alive_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (core_alive),
+    .q     (core_alive_sync)
+  );
+
   // A core reset also clears the ready synchronizer, or a pulse shorter than a pclk cycle could leave
-  // an old 1 in it after core_alive has returned.
+  // an old 1 in it after core_alive has returned. Its reset only drives both flops to 0: at the first edge
+  // either may keep its value, and from the second both are 0.
   assign ready_sync_rst_n = presetn & core_alive;
 
   dcu_sync #(
@@ -152,10 +160,11 @@ module dcu_apb_regs (
   assign index = apb_addr[11:2];
   assign mapped = (index <= REG_RESULT);
   assign core_register = (index == REG_CMD) | (index == REG_RESULT);
+  // core_seen and core_lost fall at once with rst_n, so each is read by one flop or an output gate only:
+  // STATUS bit 0, core_refused, request, and the gates of apb_slverr and apb_rdata.
   assign core_seen = core_ready_apb & core_alive;
-  assign busy_view = (link != LINK_IDLE) | link_busy_apb | ack_apb;
+  assign busy_view = request | returning | link_busy_apb | ack_apb;
   assign access_error = ~mapped
-                      | (core_register & ~core_seen)
                       | ((index == REG_CMD) & apb_write & busy_view);
 
   always_comb begin
@@ -174,7 +183,7 @@ module dcu_apb_regs (
   assign complete = apb_sel & apb_enable & ready_reg;
 
   // A core reset that starts between the setup and access phases still fails the access.
-  assign core_lost = core_access & ~core_alive;
+  assign core_lost = core_access & (core_refused | ~core_alive);
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
@@ -187,11 +196,13 @@ module dcu_apb_regs (
       write_count <= 1'b0;
       write_cmd <= 1'b0;
       core_access <= 1'b0;
+      core_refused <= 1'b0;
     end else begin
       ready_reg <= apb_sel & ~ready_reg;
       if (apb_sel && !ready_reg) begin
         slverr_reg <= access_error;
         core_access <= core_register;
+        core_refused <= ~core_seen;
         rdata_reg <= (apb_write || access_error) ? 32'b0 : read_value;
         write_ctrl <= apb_write & ~access_error & (index == REG_CTRL);
         write_irq <= apb_write & ~access_error & (index == REG_IRQ);
@@ -242,7 +253,7 @@ module dcu_apb_regs (
       if (complete && write_irq && apb_wdata[0]) begin
         irq_cmd_done <= 1'b0;
       end
-      if (link == LINK_RETURN && !ack_apb && !link_busy_apb) begin
+      if (returning && !ack_apb && !link_busy_apb) begin
         irq_cmd_done <= 1'b1;
       end
       if (complete && write_irq && apb_wdata[1]) begin
@@ -257,11 +268,14 @@ module dcu_apb_regs (
   end
 
   // COMMAND HANDSHAKE, APB SIDE
-  // The command fields are copied at the CMD write and held until the request has dropped.
+  // The command fields are copied at a CMD write that was not refused at its decode, and held until the
+  // request has dropped. The request flop alone takes the write, since core_lost can fall in its setup
+  // window. A command can only have been taken while the core was ready, so the synchronized core_alive
+  // alone ends it on a core reset.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
-      link <= LINK_IDLE;
       request <= 1'b0;
+      returning <= 1'b0;
       hold_op <= 1'b0;
       hold_head <= '0;
       hold_page <= '0;
@@ -270,45 +284,34 @@ module dcu_apb_regs (
       result_error_reg <= 1'b0;
       result_aborted_reg <= 1'b0;
     end else begin
-      case (link)
-        LINK_IDLE: begin
-          if (complete && write_cmd && !core_lost) begin
-            hold_op <= apb_wdata[0];
-            hold_head <= apb_wdata[5:4];
-            hold_page <= page_reg;
-            hold_count <= count_reg;
-            request <= 1'b1;
-            link <= LINK_REQUEST;
-          end
-        end
+      if (complete && write_cmd && !core_refused && !request && !returning) begin
+        hold_op <= apb_wdata[0];
+        hold_head <= apb_wdata[5:4];
+        hold_page <= page_reg;
+        hold_count <= count_reg;
+        request <= ~core_lost;
+      end
 
-        // A finished command wins over a core reset seen in the same cycle.
-        LINK_REQUEST: begin
-          if (ack_apb) begin
-            result_pages_reg <= result_hold_pages;
-            result_error_reg <= result_hold_error;
-            result_aborted_reg <= 1'b0;
-            request <= 1'b0;
-            link <= LINK_RETURN;
-          end else if (!core_seen) begin
-            result_pages_reg <= '0;
-            result_error_reg <= 1'b0;
-            result_aborted_reg <= 1'b1;
-            request <= 1'b0;
-            link <= LINK_RETURN;
-          end
+      // A finished command wins over a core reset seen in the same cycle.
+      if (request) begin
+        if (ack_apb) begin
+          result_pages_reg <= result_hold_pages;
+          result_error_reg <= result_hold_error;
+          result_aborted_reg <= 1'b0;
+          request <= 1'b0;
+          returning <= 1'b1;
+        end else if (!core_alive_sync) begin
+          result_pages_reg <= '0;
+          result_error_reg <= 1'b0;
+          result_aborted_reg <= 1'b1;
+          request <= 1'b0;
+          returning <= 1'b1;
         end
+      end
 
-        LINK_RETURN: begin
-          if (!ack_apb && !link_busy_apb) begin
-            link <= LINK_IDLE;
-          end
-        end
-
-        default: begin
-          link <= LINK_IDLE;
-        end
-      endcase
+      if (returning && !ack_apb && !link_busy_apb) begin
+        returning <= 1'b0;
+      end
     end
   end
 

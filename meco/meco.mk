@@ -13,6 +13,8 @@ MECO_HANDOFF := $(MECO_WORK)/handoff
 MECO_CHECKS := $(MECO_WORK)/owncheck
 MECO_PATCHES := $(sort $(wildcard $(DCU_ROOT)/meco/*.patch))
 MECO_RTL = $(sort $(wildcard $(MECO_SOURCE)/rtl/*.sv))
+# The spare flop that holds zero_done in metal, as meco/zero_done.tcl picks it on G3
+MECO_ZERO_DONE_FLOP = spare_c04_sdfh_1
 MECO_TB = $(addprefix $(MECO_SOURCE)/,tb/dcu_ref_model.sv tb/dcu_tb_checker.sv tb/dcu_tb_media.sv tb/dcu_tb_zero.sv \
 	tb/dcu_tb_apb.sv tb/dcu_tb.sv)
 
@@ -23,7 +25,8 @@ MECO_OWNCHECK_VARS = OWNCHECK_RESULTS=$(MECO_RESULTS) OWNCHECK_DIR=$(MECO_CHECKS
 	OWNCHECK_CPUS=$(GRADE_CHECK_CPUS) OWNCHECK_THREADS=$(GRADE_CHECK_THREADS) \
 	BENCH_DIR=$(MECO_WORK)/bench BENCH_RTL="$(MECO_RTL)" BENCH_TB="$(MECO_TB)" BENCH_PERIOD_NS=1.000 \
 	RESET_X_RTL="$(MECO_RTL)" REPORTS_RESULTS=$(MECO_RESULTS) REPORTS_DIR=$(MECO_WORK)/reports \
-	REPORTS_CPUS=$(GRADE_CHECK_CPUS) REPORTS_THREADS=$(GRADE_CHECK_THREADS)
+	REPORTS_CPUS=$(GRADE_CHECK_CPUS) REPORTS_THREADS=$(GRADE_CHECK_THREADS) \
+	RESET_CONE_ALIVE_READERS="apb_regs.request apb_regs.core_refused apb_regs.rdata_reg[0] $(MECO_ZERO_DONE_FLOP)"
 
 .PHONY: meco-source meco-synth meco-bench meco-views meco-owncheck signoff-meco signoff-meco-checks signoff-meco-function
 

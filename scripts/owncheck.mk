@@ -23,7 +23,7 @@ endef
 
 .PHONY: owncheck check-vt check-scan check-latency check-ports
 
-owncheck: check-vt check-scan check-latency check-ports check-model
+owncheck: check-vt check-scan check-latency check-ports check-model check-reset-cone
 
 # VT MIX
 check-vt:
@@ -117,3 +117,20 @@ check-model:
 	  $(call owncheck_verdict,$(OWNCHECK_DIR)/model/model_$$corner.txt,check-model $$corner) || failed=1; \
 	done; \
 	[ -z "$$failed" ]
+
+# RESET CONE
+# Registers that take a synchronized reset as data rather than as a reset to a constant. Only the single flops
+# that decide alone on core_alive, named here, may do so. The first stage of its synchronizer counts as reset,
+# since its data input is 0 while core_alive is low.
+RESET_CONE_ALIVE_READERS ?= apb_regs.request apb_regs.core_refused apb_regs.rdata_reg[0]
+RESET_CONE_MACROS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib)
+
+.PHONY: check-reset-cone
+check-reset-cone:
+	mkdir -p $(OWNCHECK_DIR)/reset_cone
+	@status=0; taskset -c $(OWNCHECK_CPUS) python3 scripts/check_reset_cone.py $(OWNCHECK_NETLIST) \
+	  --liberty $(OWNCHECK_LIBERTY) $(RESET_CONE_MACROS) \
+	  --alive-readers $(foreach name,$(RESET_CONE_ALIVE_READERS),'$(name)') \
+	  --lists $(OWNCHECK_DIR)/reset_cone > $(OWNCHECK_DIR)/reset_cone.txt 2>&1 || status=1; \
+	grep -E '^(core_reset|apb_reset)' $(OWNCHECK_DIR)/reset_cone.txt; \
+	$(call owncheck_verdict,$(OWNCHECK_DIR)/reset_cone.txt,check-reset-cone)

@@ -176,12 +176,30 @@ proc dcu_register {name master reference output} {
     set inst [odb::dbInst_create $::block $lib_master [string map {[ \\[ ] \\]} $name]]
     foreach pin {CLK SE} { [$inst findITerm $pin] connect [[$base findITerm $pin] getNet] }
 
+    # Repair can leave buffers or inverter pairs on a scan link, so the successor is searched through them
+    # and the new register goes in front of it.
     set chain [[$base findITerm QN] getNet]
     set next {}
-    foreach iterm [$chain getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set cell [[$iterm getInst] getName]
-        if {$pin eq "SI" || ([string match scan_out_buffer_* $cell] && $pin eq "A")} { lappend next $iterm }
+    set nets [list $chain]
+    while {[llength $nets] && [llength $next] == 0} {
+        set following {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                set pin [[$iterm getMTerm] getName]
+                set load [$iterm getInst]
+                set cell [$load getName]
+                if {$pin eq "SI" || ([string match scan_out_buffer_* $cell] && $pin eq "A")} {
+                    lappend next $iterm
+                    set chain $net
+                } elseif {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+                    foreach driven [$load getITerms] {
+                        if {[$driven isOutputSignal] && [$driven getNet] ne "NULL"} { lappend following [$driven getNet] }
+                    }
+                }
+            }
+        }
+        set nets $following
     }
     if {[llength $next] != 1} { utl::error FLW 68 "$reference has [llength $next] scan successors" }
     set output [$::block findNet $output]

@@ -72,10 +72,50 @@ modes = ["func"]
 reason = "the APB reset is released through its own synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["apb_regs.u_alive_sync.stage1"]
 modes = ["func"]
-reason = "each reset is asserted at once through its synchronizer's asynchronous clear, and the registers behind it take the synchronized reset at their next edge; the release comes from the synchronizer's last stage"
+reason = "the core reset as the APB side sees it at once reaches the command handshake through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["apb_regs.u_ready_sync.stage1", "apb_regs.u_ready_sync.stage2"]
+modes = ["func"]
+reason = "the core reset clears the core_ready synchronizer at once, so that a pulse shorter than a pclk period cannot leave an old 1 in it; both flops go to 0 at whichever edge first sees the fall"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["apb_regs.request", "apb_regs.core_refused", "apb_regs.rdata_reg[0]"]
+modes = ["func"]
+reason = "each of these flops decides alone on the core reset as the APB side sees it at once, so no two registers can split at one edge: request takes or refuses the CMD write that completes at that edge, core_refused marks a CMD or RESULT access refused at its decode, rdata_reg[0] is STATUS.core_ready; the reset cone check of the netlist finds no other register that takes the level as data"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_ingress*", "req_xbar.*", "g_map*", "g_tag*", "rsp_xbar.*", "release_seq.*", "zero_engine.*",
+"apb_regs.core", "apb_regs.ack", "apb_regs.link_busy", "apb_regs.cmd_valid", "apb_regs.cmd_op",
+"apb_regs.cmd_head", "apb_regs.cmd_page", "apb_regs.cmd_count", "apb_regs.u_control_sync.stage1",
+"apb_regs.u_control_sync.stage2"]
+modes = ["func"]
+reason = "these core registers take the synchronized core reset as their synchronous reset, so each is set to its reset value at every edge while the reset is low and the edge at which one first sees it does not matter; the release comes from the synchronizer's last stage, and the reset cone check of the netlist finds no core register that takes the reset as data"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["apb_regs.ready_reg", "apb_regs.slverr_reg", "apb_regs.rdata_reg", "apb_regs.write_ctrl",
+"apb_regs.write_irq", "apb_regs.write_page", "apb_regs.write_count", "apb_regs.write_cmd",
+"apb_regs.core_access", "apb_regs.core_refused", "apb_regs.ctrl_clean", "apb_regs.ctrl_irq_enable",
+"apb_regs.irq_cmd_done", "apb_regs.irq_count_error", "apb_regs.page_reg", "apb_regs.count_reg",
+"apb_regs.ready_seen", "apb_regs.error_seen", "apb_regs.status_age", "apb_regs.irq_reg", "apb_regs.request",
+"apb_regs.returning", "apb_regs.hold_op", "apb_regs.hold_head", "apb_regs.hold_page", "apb_regs.hold_count",
+"apb_regs.result_pages_reg", "apb_regs.result_error_reg", "apb_regs.result_aborted_reg",
+"apb_regs.u_status_sync.stage1", "apb_regs.u_status_sync.stage2", "apb_regs.u_ready_sync.stage1",
+"apb_regs.u_ready_sync.stage2", "apb_regs.u_alive_sync.stage1", "apb_regs.u_alive_sync.stage2"]
+modes = ["func"]
+reason = "these APB-side registers take the synchronized APB reset as their synchronous reset, so each is set to its reset value at every edge while the reset is low and the edge at which one first sees it does not matter; the release comes from the synchronizer's last stage, and the reset cone check of the netlist finds no register that takes it as data"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -194,6 +234,14 @@ name = "valid_without_reset"
 patch = "tests/cases/valid_without_reset.patch"
 command = "make check-reset-x"
 says = "media0_req_valid is unknown"
+needs = ["build/flow/results/asap7/dcu/base/6_final.v"]
+
+# RESET CONE
+[[fault]]
+name = "alive_data_read"
+build = "python3 tests/cases/alive_data_read.py build/flow/results/asap7/dcu/base/6_final.v"
+command = "make check-reset-cone"
+says = "MISS  every register that takes core_reset_apb.stage2 as data is allowed: 1 not allowed: apb_regs.result_aborted_reg"
 needs = ["build/flow/results/asap7/dcu/base/6_final.v"]
 
 # MAP BUFFER PROOF

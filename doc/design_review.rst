@@ -519,3 +519,35 @@ Release 1.5 adds the tall part, metal revision 0x01's function with the part nam
      - the tall part's bench passes in sign-off, its twelve runs together taking 37.2 s in the release run of commit 296309f (34.9 to 36.0 s in the working tree), so the aim of 34 s was not reached, and its ``apb`` run takes 128,038 cycles against 134,618; it is a step of CI, which passed in a fresh clone of commit 737a9bb (82 s for the step); fault ``tall_meco_rtl`` (revision 0x01's RTL) failed all 12 bench runs, ``apb`` among them, in a scratch check, and sign-off's faults check on T2 catches it in the ``apb`` run (0x0DC0_0101 read, 0x0DC0_0200 expected); revision 0x01 rebuilds byte-identical (case T3), and its bench took 36.8 s in the release run of commit 6c92560 and 36.6 s in that of 296309f
 
 The review also worked the cases that hold. The bands of about 32 um have about 670 M4 and 500 M6 tracks each, and the side bands about 6,000 um² each against at most 1,450 um² of cells. The pins fit their edges, which in layout run T2 carry 258 on the west edge of 321 um, 253 on the east edge and 102 on the south edge of 161 um. Every stage of the 7-cycle lookup fits in about 730 ps once the joins sit at mid-height. By the review's estimates the clock's farthest sink lies about 315 um from the west pin (291 um in layout run T2), against 340 um in the square part, and IR drop scales to about 1.3% (1.0% in T2's sign-off). The port budgets hold against neighbours clocked at 350 ps, since the port registers stay beside their pins. Scan shift at 10 ns, the APB crossings and the command bounds of 104 and 418 cycles are unchanged, since the RTL and the ratio of the clocks are.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the APB side's handling of a core reset during a firmware command in every configuration: the command handshake sees the core reset only through a two-flop synchronizer of ``core_alive``, and only single flops and output gates still read the level that falls at once (design plan, section Resets). The change was reviewed by a reviewer who had no part in it and read the requirements, the plan's sections on clocks, crossings and resets, the interface's sections APB, Core reset alone and APB reset alone, and the APB register module with its synchronizers, in the square part and with ``zero_done``. The reviewer also ran zero-delay simulations of the module alone, with a simple model of the sequencer, over 162 phases and pulse widths of ``rst_n`` against ``pclk`` in a folder of the reviewer's own, and worked the cases inside a flop's setup window by hand, since a zero-delay simulation cannot show them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - A refused CMD write changed the held command fields. The first form of the change took the core-not-ready term out of the decode's error, so the fields were copied at a CMD write that ended with ``apb_slverr``. In revision 0x01 and the tall part the level of ``zero_done`` reads the held ``hold_op``, so a release written at the first or second edge after an APB reset, during a long grant, ended with ``apb_slverr`` and still set ``zero_done`` when the grant ended.
+     - medium
+     - The fields are copied only at a CMD write that was not refused at its decode (``core_refused`` 0).
+     - bench test in revision 0x01's and the tall part's bench patches, seen to fail on the first form
+   * - C2
+     - A ``rst_n`` pulse of about 60 ps meets the synchronizer cell's minimum clear width but can end before the first flop's cleared output reaches the second one's input. The core's synchronizer is then cleared while the APB side's shows at most a glitch, so a running command is neither ended nor taken again correctly, and the interface claimed that a pulse of any length clears ``core_ready``.
+     - low
+     - No RTL change. The interface requires each reset port to stay low for at least 200 ps, from the cell's clear-to-output delay of up to about 135 ps at SS and the next flop's setup.
+     - not tested: the bench and the reset check simulate without delays
+   * - C3
+     - The comment on the ``core_ready`` synchronizer said that its two flops cannot disagree. At the first edge after the fall either may keep its value for one cycle, so ``CTRL.media_clean`` can be cleared by an end of initialisation that ``STATUS.core_ready`` never shows. That initialisation did use the bit, so nothing is lost.
+     - low
+     - The comment says that both flops are 0 from the second edge.
+     - reading only
+
+The review worked the cases that hold. A core reset at any phase of ``pclk`` ends a running command once, with ``RESULT.aborted`` or with a normal result that the APB side has already seen, sets ``cmd_done`` once, and drops the request within four ``pclk`` edges, long before initialisation ends, so the core never takes the command again. A CMD write that completes at the first edge after the fall ends with ``apb_slverr`` and starts nothing, except inside that edge's setup window, where the master's sample and the unit's can differ as the interface states. CMD is accepted again once ``STATUS.core_ready`` reads 1. Every reader of ``core_alive`` is a single deciding flop, the ``core_ready`` synchronizer's reset, the first stage of its own synchronizer or an output gate. An APB reset alone, both resets together in either order, and ``zero_done`` under a core reset alone give the documented outcomes.

@@ -214,7 +214,7 @@ CTRL
   ``media_clean`` declares that the media holds no data, so that the next initialisation writes every page FREE instead of ZEROING. Hardware clears it in the cycle in which the end of an initialisation reaches the APB side and ``STATUS.core_ready`` rises. ``irq_enable`` enables ``apb_irq``.
 
 STATUS
-  The fields are the core's levels as synchronized into ``pclk``, so they lag the core by up to three ``pclk`` cycles. ``core_ready`` is the exception when the core is reset. It reads 0 from the first ``pclk`` edge after ``rst_n`` falls, and reads 1 again only once the end of initialisation has crossed to the APB side. A ``rst_n`` pulse of any length, also one shorter than a ``clk`` period, cannot leave it at 1. Like every register, STATUS is read at the edge that ends the setup phase, so a read whose setup ended before ``rst_n`` fell returns the value of that edge, ``core_ready`` 1 included. ``cmd_busy`` is 1 from the cycle after a CMD write until the command has ended on both sides. ``count_error`` stays set until a core reset.
+  The fields are the core's levels as synchronized into ``pclk``, so they lag the core by up to three ``pclk`` cycles. ``core_ready`` is the exception when the core is reset. It reads 0 from the first ``pclk`` edge after ``rst_n`` falls, and reads 1 again only once the end of initialisation has crossed to the APB side. A ``rst_n`` pulse of at least 200 ps (section Resets), also one shorter than a ``clk`` period, cannot leave it at 1. Like every register, STATUS is read at the edge that ends the setup phase, so a read whose setup ended before ``rst_n`` fell returns the value of that edge, ``core_ready`` 1 included. ``cmd_busy`` is 1 from the cycle after a CMD write until the command has ended on both sides. ``count_error`` stays set until a core reset.
 
 IRQ
   ``cmd_done`` is set when a command ends, an aborted one included. ``count_error`` seen is set when the APB side sees ``STATUS.count_error`` rise, also the first time after an APB reset. Writing 1 clears a bit. ``apb_irq`` is ``irq_enable`` and any IRQ bit set, registered, so it follows one ``pclk`` cycle later. When a bit is set and a write of 1 clears it at the same edge, the bit stays set.
@@ -340,6 +340,8 @@ Resets
 
 Each reset is asserted asynchronously and released through two flops of its own clock. A reset ends at the second rising edge of its clock after the reset port rises, with ``test_mode`` 0. No port accepts a transfer while the logic behind it is in reset.
 
+A reset port must stay low for at least 200 ps. The synchronizer flops take up to about 135 ps at SS to show their asynchronous clear at the output, and the second flop must see the first one's low output at its next edge, so a shorter pulse can clear the core's synchronizer and be missed by the APB side's, which then neither ends a running command nor clears ``core_ready``.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -347,7 +349,8 @@ Core reset alone
 - Requests that were accepted, in the queues or in the pipeline, are dropped without a denial or a forward. So are media beats not yet taken and zero-fill commands in progress.
 - Epochs, counts and ``count_error`` return to 0.
 - From the first ``pclk`` edge after ``rst_n`` falls, ``STATUS.core_ready`` reads 0, and CMD and RESULT answer with ``apb_slverr`` (section APB).
-- A command that is running ends with ``RESULT.aborted`` and sets ``cmd_done``, once the core's busy and acknowledge levels have crossed back, a few ``pclk`` cycles later. ``STATUS.cmd_busy`` reads 1 until then. If the APB side sees the command's normal end at the same edge as the reset, that result stands.
+- A command that is running ends once, with ``RESULT.aborted``, and sets ``cmd_done``. The APB side sees the reset through a two-flop synchronizer at the second or third ``pclk`` edge after ``rst_n`` falls, and ``cmd_done`` is set once the core's busy and acknowledge levels have also crossed back, a few ``pclk`` cycles later. ``STATUS.cmd_busy`` reads 1 until then. If the APB side sees the command's normal end at the same edge as the reset, that result stands. The request has dropped long before initialisation ends, so the core never takes the command again.
+- A CMD write whose completing edge is the first ``pclk`` edge after ``rst_n`` falls ends with ``apb_slverr`` and starts nothing. When the fall lies within the setup and hold window of that edge, the master and the unit each sample it, so they can disagree: the master can see the write end without ``apb_slverr`` while the unit has refused it, in which case no command runs, ``STATUS.cmd_busy`` reads 0 and no ``cmd_done`` follows, or the master sees ``apb_slverr`` while the unit has taken the command, which then ends aborted as above.
 - ``apb_ready``, ``apb_irq``, CTRL, IRQ, CMD_PAGE and CMD_COUNT are not affected, and RESULT changes only if a running command ends aborted.
 
 In the first cycle after the core reset ends, heads are not ready, no media or zero-fill beat is valid, ``STATUS.core_ready`` reads 0, and CMD and RESULT still answer with ``apb_slverr``. Initialisation then runs, and heads become ready within 512 cycles of the reset's end. A request accepted in the first cycle of ready has the latency of Lookup timing. The end of initialisation crosses to the APB side in two ``pclk`` edges. From the next edge on, ``STATUS.core_ready`` reads 1 and CMD and RESULT answer again, and at that edge ``CTRL.media_clean`` is cleared. When ``media_clean`` was 0, the zero engine starts filling every page as soon as initialisation ends.

@@ -256,7 +256,8 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
 - All core state resets: ingress and media queues, lookups in flight, pending-update buffers, epochs, counts, ``count_error``, a running command and the zero engine.
 - ``head{h}_req_ready``, ``head{h}_deny_valid``, ``media{h}_req_valid`` and ``zero_req_valid`` fall at once. Completions are ignored while the core is in reset.
 - Initialisation runs again when the reset ends, ZEROING unless ``media_clean`` was set again before it.
-- The APB side sees the core reset at once through its own ``pclk`` synchronizer of ``rst_n``. ``STATUS.core_ready`` reads 0, CMD and RESULT answer with ``apb_slverr`` until the end of initialisation has crossed to the APB side, and a command in progress ends with ``RESULT.aborted``. The same synchronizer clears the ``core_ready`` synchronizer, so a ``rst_n`` pulse shorter than a ``clk`` period cannot leave an old 1 in it.
+- The APB side sees the core reset at once through its own ``pclk`` reset synchronizer of ``rst_n``, whose output (``core_alive``) falls asynchronously. ``STATUS.core_ready`` reads 0, CMD and RESULT answer with ``apb_slverr`` until the end of initialisation has crossed to the APB side, and a command in progress ends with ``RESULT.aborted``. The same level clears the ``core_ready`` synchronizer, so a ``rst_n`` pulse shorter than a ``clk`` period cannot leave an old 1 in it.
+- ``core_alive`` changes at any phase of ``pclk``, so no group of flops may take it as data, or they could split at one edge. It reaches the command handshake only through a two-flop synchronizer (``u_alive_sync``), which ends a running command. Elsewhere it is read only where one flop decides (``STATUS.core_ready``, the flop that marks a core access refused at its decode, the request flop that takes or refuses a CMD write at its completing edge, and ``zero_done`` in the parts that have it), as a synchronous reset that clears both flops of the ``core_ready`` synchronizer, or by the output gates of ``apb_slverr`` and ``apb_rdata``. An own check of the netlist (``make check-reset-cone``) finds every register that reads a synchronizer's asynchronously cleared output and fails on any data reader outside this list.
 - The media scheduler's channels are reset by the same ``rst_n``, so no completion of a request from before the reset arrives after it.
 
 APB reset alone (``presetn`` low, ``rst_n`` high):
@@ -279,12 +280,12 @@ signal                                            direction   crossing
 command request                                   APB to core four-phase request and acknowledge, with op, head, page and count copied at the CMD write and held while the request is up
 acknowledge                                       core to APB ``dcu_sync``, raised when the command has ended, with the result held stable while it is up
 ``media_clean``                                   APB to core level, ``dcu_sync``
-``rst_n``                                         to APB      ``dcu_reset_sync`` on ``pclk``, asserted at once, which fails CMD and RESULT accesses and clears the ``core_ready`` synchronizer
+``rst_n``                                         to APB      ``dcu_reset_sync`` on ``pclk``, asserted at once, which fails CMD and RESULT accesses and clears the ``core_ready`` synchronizer, then ``dcu_sync`` into the handshake
 ``core_ready``                                    core to APB level, ``dcu_sync``, reset by ``presetn`` and by the ``pclk`` synchronizer of ``rst_n``
 core busy, ``zero_busy``, ``count_error``, epochs core to APB levels, ``dcu_sync`` for each bit
 ================================================= =========== ==========================================================================================================================
 
-The handshake keeps three properties. A command is taken once. The APB side never misses the end of a command, however short. After an APB reset alone, the APB side never reports the end of a command it did not start, and it refuses a new command until the core has finished the one it had taken.
+The handshake keeps three properties. A command is taken once, by the request flop alone. The APB side never misses the end of a command, however short. After an APB reset alone, the APB side never reports the end of a command it did not start, and it refuses a new command until the core has finished the one it had taken.
 
 Each crossing path carries a ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``, and the constraints give the reason beside it.
 
@@ -413,7 +414,7 @@ The counts add up to 3,725 in ``func`` and 3,717 in ``shift``, 7,442 in all, whi
 - Line 81 names 125 ``pclk`` endpoints, but 100 of them are reached from ``clk``'s side only through ``rst_n``, whose input delay is on ``clk``, so line 73 binds them. The crossing bound itself holds 25 endpoints, the synchronizers' first stages and the result words that the handshake holds.
 - In ``func``, ``test_mode`` at 0 stops both resets at the bypass logic of their synchronizers. Four pins there, three reached from ``rst_n`` and one from ``presetn``, count as endpoints with no capture clock, and they make the difference between the modes.
 
-The reset exceptions inside one clock rest on a structural argument and on testbench assertions, with no formal proof. Each reset is asserted through its synchronizer's asynchronous clear, so every register behind it takes the synchronized reset for at least two edges after any assertion, however short, and the edge at which a register first sees it does not matter. The release comes from the synchronizer's last stage and is an ordinary timed path, with its hold check. The testbench asserts the resets between edges and checks, in simulation without delays: every ready and valid output is low 10 ps after ``rst_n`` falls, none is high during a core reset or in the first cycles after it ends, ``STATUS.core_ready`` reads 0 until initialisation ends after ``rst_n`` pulses shorter than a ``clk`` period, ``apb_ready`` and ``apb_irq`` stay low during an APB reset, and no access completes during it. The reset four-state check (``make check-reset-x``) runs each reset alone on the RTL and on the routed netlist, also without delays. None of these exercises the bound or the hold check that the exceptions remove. Sign-off's crossings check finds the synchronizers of both resets, and it lists the paths of ``rst_n`` into the logic behind its synchronizers (1,587 crossings on layout run 15) with their reason but does not verify them.
+The reset exceptions inside one clock rest on a structural argument and on testbench assertions, with no formal proof. Each reset is asserted through its synchronizer's asynchronous clear, so every register behind it takes the synchronized reset for at least two edges after any assertion, however short, and the edge at which a register first sees it does not matter. The release comes from the synchronizer's last stage and is an ordinary timed path, with its hold check. The testbench asserts the resets between edges and checks, in simulation without delays: every ready and valid output is low 10 ps after ``rst_n`` falls, none is high during a core reset or in the first cycles after it ends, ``STATUS.core_ready`` reads 0 until initialisation ends after ``rst_n`` pulses shorter than a ``clk`` period, ``apb_ready`` and ``apb_irq`` stay low during an APB reset, and no access completes during it. The reset four-state check (``make check-reset-x``) runs each reset alone on the RTL and on the routed netlist, also without delays. None of these exercises the bound or the hold check that the exceptions remove. Sign-off's crossings check verifies the synchronizers of both resets, the two-flop synchronizer of ``core_alive`` and the reset of the ``core_ready`` synchronizer. It takes the other paths of each reset into the registers behind its synchronizers on their listed reason, without verifying them, in three entries: the core registers that the synchronized core reset resets, the APB-side registers that the synchronized APB reset resets, and the single flops that decide alone on ``core_alive``. Our reset cone check (``make check-reset-cone``) stands in for the part that sign-off does not verify. It finds every register whose data input a synchronizer's output reaches, calls it reset when that input is constant while the reset is low and data otherwise, and fails on any data reader but the named single flops.
 
 Our own session times as many endpoints as sign-off in ``func`` (34,969), but only 13,346 in ``shift``. There ``scan_en`` is a constant 1, and OpenSTA, reading the kit's stock clock-gate view, then holds the gate's clock arc disabled, so the flops behind the gates lose their clock. The exception counts are not affected, since they match sign-off's in both modes, but our own timing in ``shift`` needs another view of the gate first.
 

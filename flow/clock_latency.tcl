@@ -27,6 +27,10 @@ proc dcu_mean_register_arrival {clock} {
 
 estimate_parasitics -placement
 foreach {clock stage_limit} {clk 8 pclk 16} {
+    # A configuration may aim pclk's tree apart from clk's.
+    set aim $target
+    if {$clock eq "pclk" && [info exists ::env(DCU_PCLK_LATENCY)]} { set aim $::env(DCU_PCLK_LATENCY) }
+
     # The stages stand just inside the core next to the pin.
     set port [$block findBTerm $clock]
     set pin [[lindex [$port getBPins] 0] getBBox]
@@ -38,7 +42,7 @@ foreach {clock stage_limit} {clk 8 pclk 16} {
     set location [list $x $y]
     set mean [dcu_mean_register_arrival $clock]
     set stages 0
-    while {$mean < $target - 3 && $stages < $stage_limit} {
+    while {$mean < $aim - 3 && $stages < $stage_limit} {
         set stage [insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
             -buffer_name ${clock}_delay -net_name ${clock}_delay]
         set stage [[ord::get_db_block] findInst [get_full_name $stage]]
@@ -48,7 +52,7 @@ foreach {clock stage_limit} {clk 8 pclk 16} {
             $stage swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
             estimate_parasitics -placement
             set mean [dcu_mean_register_arrival $clock]
-            if {$best eq "" || abs($mean - $target) < abs([lindex $best 1] - $target)} { set best [list $size $mean] }
+            if {$best eq "" || abs($mean - $aim) < abs([lindex $best 1] - $aim)} { set best [list $size $mean] }
         }
         lassign $best size mean
         $stage swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
@@ -56,5 +60,5 @@ foreach {clock stage_limit} {clk 8 pclk 16} {
         incr stages
     }
     utl::info FLW 25 [format "%d delay stages ahead of the %s tree, registers' mean arrival %.1f ps (aim %s ps)" \
-        $stages $clock $mean $target]
+        $stages $clock $mean $aim]
 }

@@ -60,6 +60,10 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DCU_FLOW)/post_cts.tcl
 export DCU_CLOCK_LATENCY = 330
+# pclk's tree is aimed lower. On the layout with the mended APB handshake (run 16) the repair after the tree
+# moved pclk's estimated insertion delay about 30 ps above its aim, to 362.8 ps at the latest pin, while
+# clk's moved 2 ps.
+export DCU_PCLK_LATENCY = 305
 export DCU_SRAM_CLOCK_LEAD = 20
 export HOLD_SLACK_MARGIN = 5
 

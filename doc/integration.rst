@@ -7,6 +7,19 @@ What changes at the ports is the command timing of the interface (section Comman
 
 Release 1.1 stays buildable from the frozen sources, and ``make signoff`` signs off both releases (run record Release 1.1 for its own release run).
 
+Release 1.6
+-----------
+
+Release 1.6 changes the APB side of every configuration. A core reset that falls during a firmware command ends it once, aborted, at every phase of ``pclk``, and the command handshake reads the reset only through a two-flop synchronizer (interface, section Core reset alone). Every layout was built again from the mended sources with the scripts of release 1.5: release 1.1's as layout run 16, release 1.2's ECO on it as E18, the grade as G4 and, with its 550 spare cells, G5, revision 0x01 on G5 as M2, and the tall part as T3. For an integrator these change:
+
+- The outcome of a core reset during a command, as above, and a CMD write that ends with ``apb_slverr`` never changes the held command. Every other rule of the interface is as before.
+- Each reset port must stay low for at least 200 ps (section Rules for the parent).
+- The Liberty models and the written constraints of all five are new. The LEF abstracts, outlines, pins and their order, and the feed points of both power grids are unchanged.
+- Release 1.2's ECO on run 16 adds 986 cells, 48 of them scan flops, and removes 455. Scan chains differ from those of run 15 and of the earlier layouts, so test programs are generated again from the new netlists.
+- Revision 0x01 uses 19 of G5's 550 spares, one more than on G3, for the same change.
+
+The sections below give figures of the runs that they name (run 15, E17, G2, G3, M1 and T2). The sign-off figures of the mended layouts are in ``runs/signoff.csv`` and the README, and their record is the run record Core reset during a firmware command.
+
 1 GHz grade
 -----------
 
@@ -326,6 +339,8 @@ The interface document specifies what is seen at the ports, and the parts around
 - It strobes one completion for each request with the request's epoch, none for a VICTIM beat, and completes a dirty miss only once the victim's write-back is ordered ahead of every later zero-fill command (section Completion rule).
 - ``rst_n`` also resets the media scheduler's channels, and the head controllers treat a core reset as the end of their open requests (section Environment).
 - At power-up, firmware sets ``CTRL.media_clean`` between the release of ``presetn`` and that of ``rst_n``, or the unit zero-fills the whole media before it frees a page (section Environment).
+- Each reset port stays low for at least 200 ps, or the APB side can miss a core reset that the core has taken (section Resets).
+- Firmware that sees a CMD write end without ``apb_slverr`` while ``rst_n`` falls reads ``STATUS.cmd_busy`` before it waits for ``cmd_done``: within the setup window of the completing edge the unit can have refused the write (section Core reset alone).
 
 Known weaknesses
 ----------------

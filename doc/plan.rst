@@ -503,7 +503,7 @@ Our own scripts measure the insertion delay at each flop and SRAM clock pin agai
 The tree as built:
 
 - The tree uses LVT buffers from BUFx4 to BUFx16f with a BUFx24 root and no inverters, and it is built for 40 ps of skew. The clock gates are swapped to LVT, and clock wires are estimated on M5, where they route.
-- The tree builder has no latency target of its own, so buffer stages between each clock port and its root bring the mean insertion delay of that clock's registers to about 330 ps as estimated after the tree, which routes to about 325 ps. ``pclk`` gets the same window as ``clk``, since the APB master's registers are neighbours clocked at 350 ps too. Its tree was about 130 ps before, and the APB outputs then missed hold by 115 ps against such a neighbour (layout run 12).
+- The tree builder has no latency target of its own, so buffer stages between each clock port and its root bring the mean insertion delay of that clock's registers to about 330 ps as estimated after the tree, which routes to about 325 ps. ``pclk`` gets the same window as ``clk``, since the APB master's registers are neighbours clocked at 350 ps too. Its tree was about 130 ps before, and the APB outputs then missed hold by 115 ps against such a neighbour (layout run 12). In release 1.1's flow ``pclk``'s stages aim at 305 ps, because on layout run 16 the repair after the tree moved its estimate about 30 ps above the aim, to 362.8 ps at the latest pin, where ``clk``'s moved 2 ps. Its pins then read 304 to 320 ps routed.
 - The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own buffer, fed from the register tree net and sized so that its pin is clocked about 20 ps ahead of the registers of the nearest ungated leaf. The SRAMs need 50 ps of hold on their write data, and clocking them slightly early cut the hold buffers after the tree from 6,168 to 3,504.
 - The scan chains are stitched again along the built tree, so that neighbours in a chain share a leaf. That took the hold buffers on scan links from about 7,700 to 44.
 

@@ -408,7 +408,7 @@ Endpoints are counted at SS on layout run 15 by our own script (``make exception
      - 34 / 34
      - crossing, as line 81
 
-The counts add up to 3,725 in ``func`` and 3,717 in ``shift``, 7,442 in all, which is sign-off's figure. An endpoint is counted once for each exception that names it and once in each mode, and each ``set_max_delay`` names the same endpoints as its ``set_false_path -hold``. The distinct endpoints under any exception are 1,563 in ``func`` and 1,559 in ``shift``. Sign-off times 69,934 endpoints in the two modes together. The counts are spread as follows:
+The counts add up to 3,725 in ``func`` and 3,717 in ``shift``, 7,442 in all, which is sign-off's figure. An endpoint is counted once for each exception that names it and once in each mode, and each ``set_max_delay`` names the same endpoints as its ``set_false_path -hold``. The distinct endpoints under any exception are 1,563 in ``func`` and 1,559 in ``shift``. Sign-off times 69,934 endpoints in the two modes together. On layout run 16, with the mended APB handshake, ``rst_n`` reaches six ``pclk`` registers' data pins in place of 82, and sign-off counts 6,752 excepted endpoints of 69,941 (release 1.6's release run); the counts by line below were not taken again. On run 15 they are spread as follows:
 
 - In ``shift``, ``rst_n`` reaches 1,372 endpoints on ``clk`` and 117 on ``pclk``, which line 73 bounds at 10 ns. Of the 1,489, 1,439 are data pins, 46 are outputs and 4 are asynchronous clears. Those on ``pclk`` are 82 data pins, 33 APB outputs and the two clears of its synchronizer on ``pclk``.
 - Line 81 names 125 ``pclk`` endpoints, but 100 of them are reached from ``clk``'s side only through ``rst_n``, whose input delay is on ``clk``, so line 73 binds them. The crossing bound itself holds 25 endpoints, the synchronizers' first stages and the result words that the handshake holds.

@@ -1,3 +1,79 @@
+DCU release 1.6
+===============
+
+Release 1.6 mends the APB side's command handshake against a core reset during a firmware command, in every
+configuration. A core reset that fell in the setup window of the handshake's flops could split them, so the
+core could run the command again after initialisation and the handshake could hang until ``presetn``, or the
+aborted command's ``cmd_done`` could be lost. Every layout was built again from the mended sources: release
+1.1's as layout run 16, release 1.2's ECO on it as E18, the 1 GHz grade as G4 and, with its spare cells, G5,
+metal revision 0x01 on G5 as M2, and the tall part as T3. The release run of commit d6a478b (``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the locked limits, with an empty build folder, 3 h 9 min, peak 39.1 GB) gave SIGNOFF PASS for ``dcu``, ``dcu_eco``, ``dcu_1ghz`` and ``dcu_tall``, with every own check passing on all five layouts, and SIGNOFF FAIL for ``dcu_1ghz_meco`` on its ``parasitics`` check alone, which stands in ``signoff/pending``.
+
+Changes in release 1.6
+----------------------
+
+- RTL (``dcu_apb_regs``, so every configuration): the handshake's state is ``request`` and ``returning``, and
+  taking a CMD write changes ``request`` alone. A running command ends, aborted, on a two-flop synchronized
+  copy of ``core_alive``. One flop, ``core_refused``, marks a core access refused at its decode, and the
+  command fields are copied only at a write that was not refused. Only single flops and output gates read the
+  level that falls at once with ``rst_n`` (design plan, section Resets).
+- Interface: the outcome of a core reset at every phase of ``pclk`` (section Core reset alone), the window in
+  which the master's sample of a CMD write's ``apb_slverr`` and the unit's can differ, and a minimum low time
+  of 200 ps on each reset port (section Resets).
+- Crossings: the one entry that passed every path from ``rst_n`` and ``presetn`` on its reason is replaced,
+  in all five configurations, by entries for the ``core_alive`` synchronizer, the reset of the ``core_ready``
+  synchronizer, the single deciding flops, and the registers that the synchronized resets reset.
+- Own checks: ``make check-reset-cone`` walks the data input of every register back to the reset
+  synchronizers and fails on any register that takes a synchronized reset as data, but the named single
+  flops. It fails on release 1.5's netlist (80 registers read ``core_alive`` as data) and on its bad input
+  (sign-off fault ``alive_data_read``).
+- Bench: run ``apb_reset`` of revision 0x01's and the tall part's benches writes a release at the first and
+  second edges after an APB reset during a long grant, and checks that it is refused and sets no
+  ``zero_done`` (design review, Release 1.6, C1).
+- Layout: release 1.1's flow aims ``pclk``'s tree at 305 ps (``DCU_PCLK_LATENCY``), since the repair after the
+  tree moved it 30 ps above its aim of 330 ps on the first run 16. The ECO follows repair buffers and inverters
+  to a register's scan successor. Revision 0x01's metal change names G5's nets, found again by their function,
+  and uses 19 spares.
+- Views: new Liberty models and written constraints for all five; LEF abstracts and feed points unchanged.
+
+Figures of release 1.6
+----------------------
+
+From the release run of commit d6a478b (run record Core reset during a firmware command, section Release
+run). Setup is in ``func`` at SS, hold the worse of both modes, and the sign-off verdict is the run's.
+
+=============================== =========== =========== =========== =============== ===========
+item                            run 16      E18         G5          M2              T3
+=============================== =========== =========== =========== =============== ===========
+setup (``func``, SS)            +62.7 ps    +33.5 ps    +42.3 ps    +42.3 ps        +41.6 ps
+hold at SS / FF                 +27.6/+5.4  +28.1/+5.1  +32.7/+6.0  +32.7/+6.1      +26.6/+6.2
+skew (sign-off)                 24.6 ps     25.0 ps     27.6 ps     27.6 ps         38.6 ps
+static IR drop                  0.98%       0.98%       1.03%       1.03%           1.00%
+cells after synthesis           54,433      55,122      55,155      55,063          55,108
+ECO or metal change             none        969 added,  550 spares  0 added, 19     none
+                                            448 removed added       spares used
+mutants, default draw           28 / 19     29 / 19     29 / 19     29 / 19         29 / 19
+sign-off                        PASS        PASS        PASS        FAIL            PASS
+                                                                    (parasitics)
+=============================== =========== =========== =========== =============== ===========
+
+Known weaknesses of release 1.6
+-------------------------------
+
+- When ``rst_n`` falls within the setup and hold window of the ``pclk`` edge that completes a CMD write, the
+  master's sample of ``apb_slverr`` and the unit's decision can differ. The interface states both outcomes,
+  and firmware reads ``STATUS.cmd_busy`` before it waits for ``cmd_done``.
+- The minimum low time of 200 ps on the reset ports is derived from the synchronizer cell's clear-to-output
+  delay and is not tested: the bench and the four-state reset check run without delays.
+- The reset cone check follows one level of logic: a register that reads another register which took a reset
+  at a different edge is not judged.
+- The ECO keeps frozen cells at their size where the repair moved them, and on the first run 16 that left a
+  frozen inverter driving 18 loads, 25 pins 7 ps over the slew limit. The ECO on the run 16 of this release
+  passes the limit, but the script does not buffer such a net by itself.
+- Revision 0x01 is not signed off: sign-off's extraction finds two tapped nets partial (``signoff/pending``).
+- On release 1.1's layout the repair after the tree moves ``pclk``'s estimate about 30 ps above the delay
+  stages' aim and 18 ps above the extracted figure; the aim of 305 ps answers it for this layout alone.
+- The weaknesses of releases 1.2 to 1.5 stand, with the figures of their runs.
+
 DCU release 1.5
 ===============
 

@@ -146,3 +146,23 @@ printed ``spare flops with a tied clock pin skipped: 63`` and ``MISS no unconstr
 register or port without a delay (2 lines) There are 64 unclocked register/latch pins.,
 spare_c01_sdfh_1/CLK``, exit 1, as the case expects. It is not a sign-off fault of ``dcu_tall``: a fault's
 copy would have to place the tall part again first.
+
+Release 1.6: the reset cone check
+---------------------------------
+
+``make check-reset-cone`` finds every register whose data input the output of a reset synchronizer reaches
+through logic, under ``test_mode`` and ``scan_en`` at 0, and calls it reset when that input is constant while
+the synchronizer's output is 0, and data otherwise. No register may take the core's or the APB side's
+synchronized reset as data, and only the named single flops may take ``core_alive`` as data; each named flop
+must also be found as a data reader, so a stale list fails. It runs with the other own checks on all five
+layouts.
+
+On the routed netlist of release 1.5's square part (tag ``v1.5``, built again in a scratch folder on 24
+December) it failed, as the mend expects::
+
+   MISS  every register that takes core_reset_apb.stage2 as data is allowed: 78 not allowed: apb_regs.hold_count[0], ... and 58 more
+
+Its bad input is the sign-off fault ``alive_data_read`` of ``dcu``: ``tests/cases/alive_data_read.py`` gives
+``apb_regs.result_aborted_reg`` an AND2 of its old data input and the synchronizer's output in a copy of the
+routed netlist. By hand on layout run 16 the check printed ``MISS every register that takes
+core_reset_apb.stage2 as data is allowed: 1 not allowed: apb_regs.result_aborted_reg``, and sign-off's faults check of ``dcu`` caught it in the release run of d6a478b (21 of 21 faults).

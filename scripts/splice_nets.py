@@ -7,6 +7,7 @@ import sys
 
 ENTRY_START = re.compile(r"^\s*- (\S+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+SEGMENT = re.compile(r"^NEW (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)$")
 
 
 def nets_section(lines, path):
@@ -42,6 +43,31 @@ def pins(entry_lines):
     return sorted(CONNECTION.findall(head))
 
 
+def straight(statement):
+    """Layer, axis, fixed coordinate and span of a two-point wire without end extensions, or None."""
+    match = SEGMENT.match(statement)
+    if not match:
+        return None
+    layer, x0, y0, x1, y1 = match.groups()
+    x1 = x0 if x1 == "*" else x1
+    y1 = y0 if y1 == "*" else y1
+    x0, y0, x1, y1 = (int(value) for value in (x0, y0, x1, y1))
+    if y0 == y1:
+        return layer, "x", y0, min(x0, x1), max(x0, x1)
+    if x0 == x1:
+        return layer, "y", x0, min(y0, y1), max(y0, y1)
+    return None
+
+
+def outside(span, covers):
+    """Parts of a span that none of the covering spans holds."""
+    parts = [span]
+    for low, high in covers:
+        parts = [piece for start, end in parts
+                 for piece in ((start, min(end, low)), (max(start, high), end)) if piece[1] > piece[0]]
+    return parts
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("base", help="DEF whose nets keep their wiring, except the listed ones")
 parser.add_argument("routed", help="DEF that holds the listed nets routed")
@@ -72,6 +98,7 @@ base_entries = net_entries(base, base_first, base_last, args.base)
 routed_entries = net_entries(routed, routed_first, routed_last, args.routed)
 
 replacements = {}
+overlaps = 0
 for name in names:
     if name not in base_entries:
         sys.exit(f"net {name} is not in the NETS section of {args.base}")
@@ -101,6 +128,33 @@ for name in names:
             break
         if line:
             statements.append(line if line.startswith("NEW ") else "NEW " + line)
+
+    # The router may lay new wire along the kept wiring that it starts from. Extraction then finds a loop
+    # and leaves the two parts apart, so the new wire keeps only what the kept wiring does not already hold.
+    kept = {}
+    for line in "".join(old).split("+ ROUTED", 1)[1].split("\n"):
+        line = line.strip().rstrip(";").strip()
+        if line.startswith("+"):
+            break
+        segment = straight("NEW " + line.removeprefix("NEW "))
+        if segment:
+            layer, axis, fixed, low, high = segment
+            kept.setdefault((layer, axis, fixed), []).append((low, high))
+    trimmed = []
+    for statement in statements:
+        segment = straight(statement)
+        if not segment or (segment[:3] not in kept):
+            trimmed.append(statement)
+            continue
+        layer, axis, fixed, low, high = segment
+        parts = outside((low, high), kept[(layer, axis, fixed)])
+        overlaps += parts != [(low, high)]
+        for start, end in parts:
+            if axis == "x":
+                trimmed.append(f"NEW {layer} ( {start} {fixed} ) ( {end} * )")
+            else:
+                trimmed.append(f"NEW {layer} ( {fixed} {start} ) ( * {end} )")
+    statements = trimmed
     merged = "".join(old).rstrip().rstrip(";").rstrip()
     merged += "".join(f"\n      {statement}" for statement in statements) + " ;\n"
     replacements[old_start] = (old_end, [merged])
@@ -120,4 +174,5 @@ with open(args.output, "w") as handle:
     handle.writelines(output)
 
 wiring = sum(1 for name in names for line in routed[slice(*routed_entries[name])] if line.lstrip().startswith(("+ ROUTED", "NEW")))
-print(f"{len(names)} nets spliced with {wiring} wiring statements, {len(base_entries)} nets in {args.output}")
+print(f"{len(names)} nets spliced with {wiring} wiring statements, {overlaps} new wires trimmed to the kept wiring, "
+      f"{len(base_entries)} nets in {args.output}")

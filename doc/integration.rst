@@ -7,6 +7,11 @@ What changes at the ports is the command timing of the interface (section Comman
 
 Release 1.1 stays buildable from the frozen sources, and ``make signoff`` signs off both releases (run record Release 1.1 for its own release run).
 
+Release 1.6.1
+-------------
+
+Release 1.6.1 builds revision 0x01 again on G5 as M3, with the same metal but its tapped nets spliced without doubled wire, so that sign-off extracts each of them whole. Its GDS is new; its netlist, the flow's SPEF, Liberty models, written constraints and LEF abstract equal M2's.
+
 Release 1.6
 -----------
 

@@ -755,7 +755,7 @@ Metal-only changes
 A metal revision rewires spares and changes no cell: none is added, removed, moved or resized, and sign-off holds the base layers of G3. It may change M1, V1, M2, V2 and M3 only. V3, M4 to M9 and V4 to V8 are held. M1 changes only where a V1 via lands on a cell pin.
 
 - The change is written as a list of spare gates, each with its type and the nets on its pins (``meco/zero_done.tcl``). Each gate takes the free spare of its type nearest to the registers that the change touches. Nets of the base layers are named by their G2 names, and each named net is checked for its function on G3's netlist before the change is made (``meco/zero_done_nets.txt``).
-- A net that loses a pin is routed again whole, since its old wiring still lands on that pin. A net of the base layers that only gains pins keeps its wiring, and its new pins are joined to it at a tap on the wire's M2 or M3 shape nearest to them. All other nets are held. The change therefore uses only nets whose wiring lies on M1 to M3 where a net must be routed again whole: chain 7 is cut at ``rdata_reg[12]``, whose scan input net is such a net, and ``zero_done`` joins ``irq_reg``'s gate at its OR input rather than at the flop's D, whose net reaches M5.
+- A net that loses a pin is routed again whole, since its old wiring still lands on that pin. A net of the base layers that only gains pins keeps its wiring, and its new pins are joined to it at a tap on the via of that wiring nearest to them. New wire that the router lays along the kept wiring is trimmed before the splice, since extraction leaves such a loop open. All other nets are held. The change therefore uses only nets whose wiring lies on M1 to M3 where a net must be routed again whole: chain 7 is cut at ``rdata_reg[12]``, whose scan input net is such a net, and ``zero_done`` joins ``irq_reg``'s gate at its OR input rather than at the flop's D, whose net reaches M5.
 - The change's flops join chain 7 in metal, so full scan holds and chain 7 grows by two flops.
 - Equivalence is proved against the synthesized RTL of the change.
 

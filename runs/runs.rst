@@ -43,7 +43,8 @@ E18 03:58 sign-off       +33.5    0     +5.1      0         0   10,806 um²   co
 G5  03:58 sign-off       +42.3    0     +6.0      0         0   10,913 um²   core_reset_mend.rst
 M2  03:58 sign-off       +42.3    0     +6.1       0         0   10,913 um²   core_reset_mend.rst
 T3  03:58 sign-off       +41.6    0     +6.2       0         0   11,207 um²   core_reset_mend.rst
+M3  03:58 sign-off       +42.3    0     +6.2       0         0   10,913 um²   meco_parasitics.rst
 === ===== ============== ======== ===== ========= ========= === ============ =================
 
 G1 and G2 are the 1 GHz grade, laid out afresh from release 1.2's patched RTL (its RTL column gives the time of the patch) with ``clk`` at 1000 ps, and their figures are the flow's at 1000 ps. Run 7 repeated run 6 with the SRAM clock nets renamed and is not listed. R1 and R2 are run 14 built again from clean clones of commits 5a00b9b and 302d868 (release 1.0), and their layouts and figures equal run 14's. Run 15 is the layout of release 1.1, with three entries in each map bank's buffer, and R3 is run 15 built again from a clean clone of commit a8200df (release 1.1), with equal figures. E16 is release 1.2's functional ECO on run 15's routed database, with the patched RTL of the sequencer (its RTL column gives the time of the patch), and it kept run 15's placement, clock tree and routing but for the nets that it touched. E17 is the same ECO with the map banks' drain order added to the patch, which adds 48 flops on run 15's clock leaves. G3 is G2's routed database with 550 spare cells in its filler sites and their ties routed, and M1 is metal revision 0x01 on G3's spares, with the RTL patch of ``meco/`` (its RTL column gives the time of the patch); neither placed or routed anything else, and their figures are the flow's report on the final database. C0 used the stock tree and
-repair stopped at the resizer's buffer limit with hold still short of its margin. T1 and T2 are the tall part of 23 December, metal revision 0x01's function with the part in ``ID[15:8]`` (its RTL column gives the time of the tall part's patch), laid out afresh in the 160.70 by 321.40 um slot at 1000 ps. T1's row gives sign-off's setup and hold, since its run record kept only sign-off's figures, and T2's area is sign-off's cell area, spares and ties included. T2 is the tall part's layout, and the release run of commit 296309f rebuilt it byte-identical. Runs 16, E18, G4 and G5, M2 and T3 of 24 December are the five layouts built again from the sources with the mended APB handshake (RTL of 35ffd0b, at 03:58), with release 1.5's scripts and release 1.1's ``pclk`` aim of 305 ps; G4 is the grade before its spares. Their rows give sign-off's figures from the release run of d6a478b: setup in ``func`` at SS, the worse hold of SS and FF, and sign-off's cell area, spares and ties included.
+repair stopped at the resizer's buffer limit with hold still short of its margin. T1 and T2 are the tall part of 23 December, metal revision 0x01's function with the part in ``ID[15:8]`` (its RTL column gives the time of the tall part's patch), laid out afresh in the 160.70 by 321.40 um slot at 1000 ps. T1's row gives sign-off's setup and hold, since its run record kept only sign-off's figures, and T2's area is sign-off's cell area, spares and ties included. T2 is the tall part's layout, and the release run of commit 296309f rebuilt it byte-identical. Runs 16, E18, G4 and G5, M2 and T3 of 24 December are the five layouts built again from the sources with the mended APB handshake (RTL of 35ffd0b, at 03:58), with release 1.5's scripts and release 1.1's ``pclk`` aim of 305 ps; G4 is the grade before its spares. Their rows give sign-off's figures from the release run of d6a478b: setup in ``func`` at SS, the worse hold of SS and FF, and sign-off's cell area, spares and ties included. M3 is M2 built again with the splice that trims new wire lying along a tapped net's kept wiring (24 December, 10:00); its row gives sign-off's figures in the working tree.

@@ -1,3 +1,32 @@
+DCU release 1.6.1
+=================
+
+Release 1.6.1 builds metal revision 0x01 again, as layout M3 on G5, so that it signs off with the other four
+configurations. In release 1.6 sign-off's extraction found two of M2's tapped nets, ``_056220_`` and
+``clknet_leaf_4_pclk``, in two parts. On both the router had laid the first piece of new wire along the kept
+wiring of the net and placed its via in the middle of the kept wire, and the extraction left the loop open.
+The splice of routed nets now trims each new piece to the part that the kept wiring does not hold, so the
+metal is unchanged and every tapped net is extracted whole. No RTL, constraint or other layout changed.
+The release run of commit e07b902 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the
+locked limits, with an empty build folder, 2 h 58 min, peak 35.8 GB) gave SIGNOFF PASS for all five
+configurations, with every own check passing on all five layouts (run record Tapped nets of metal revision
+0x01).
+
+Changes in release 1.6.1
+------------------------
+
+- Layout: ``scripts/splice_nets.py`` trims a tapped net's new wire to the part outside its kept wiring (4
+  pieces in M3). G3's DEF is made again byte-identical; M3's views equal M2's.
+- Sign-off: the row of revision 0x01's ``parasitics`` check is removed from ``signoff/pending``, and the
+  bench's empty list of open items is removed, since sign-off reads a single list.
+
+Known weaknesses of release 1.6.1
+---------------------------------
+
+- The trim handles straight two-point pieces of new wire, which is all that the router wrote in M2 and M3;
+  a loop made by other shapes would show again only in sign-off's extraction.
+- The weaknesses of release 1.6 stand but the one on revision 0x01's parasitics.
+
 DCU release 1.6
 ===============
 

@@ -88,14 +88,14 @@ dcu_1ghz_meco,core_area_um2,49774
 dcu_1ghz_meco,die_area_um2,51647.1
 dcu_1ghz_meco,excepted_endpoints,6962
 dcu_1ghz_meco,exceptions,13
-dcu_1ghz_meco,hold_slack_ns,0.006119
+dcu_1ghz_meco,hold_slack_ns,0.006239
 dcu_1ghz_meco,max_delays_ns,11
 dcu_1ghz_meco,period_ns,1
 dcu_1ghz_meco,power_mw,125.469
 dcu_1ghz_meco,setup_slack_ns,0.042302
 dcu_1ghz_meco,synth_cells,55063
 dcu_1ghz_meco,timed_endpoints,70141
-dcu_1ghz_meco,wire_length_um,550929
+dcu_1ghz_meco,wire_length_um,550928
 dcu_eco,bench_cmd_cycles_during_scan,387
 dcu_eco,bench_cmd_cycles_during_scan_grant,90
 dcu_eco,bench_cmd_cycles_during_scan_grant4096,1511

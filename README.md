@@ -1,17 +1,17 @@
 # DCU
 
-The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 with 16 SRAM macros, taken from RTL to GDS, with 55,122 cells after synthesis in release 1.2's configuration (`runs/signoff.csv`). This is release 1.6. It holds release 1.2 at 900 MHz, the layout of release 1.1 with a functional ECO after which a firmware command no longer waits for the zero engine's map scan; a 1 GHz grade of release 1.2 in the same outline and pins (with 550 spare cells); metal revision 0x01 of the grade, which uses 19 of those spares to add the `zero_done` interrupt and the revision in `ID[7:0]`; and the tall part `dcu_tall`, revision 0x01's function laid out in a slot 160.70 um wide and 321.40 um tall, with 704 spare cells. Release 1.6 mends, in all five, the APB side's handling of a core reset during a firmware command, and every layout was built again from the mended sources (section Status). In release 1.6's release run releases 1.1 and 1.2, the grade and the tall part are signed off; metal revision 0x01 is not, since sign-off's extraction finds two of its tapped nets partial (section Status).
+The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 with 16 SRAM macros, taken from RTL to GDS, with 55,122 cells after synthesis in release 1.2's configuration (`runs/signoff.csv`). This is release 1.6.1. It holds release 1.2 at 900 MHz, the layout of release 1.1 with a functional ECO after which a firmware command no longer waits for the zero engine's map scan; a 1 GHz grade of release 1.2 in the same outline and pins (with 550 spare cells); metal revision 0x01 of the grade, which uses 19 of those spares to add the `zero_done` interrupt and the revision in `ID[7:0]`; and the tall part `dcu_tall`, revision 0x01's function laid out in a slot 160.70 um wide and 321.40 um tall, with 704 spare cells. Release 1.6 mended, in all five, the APB side's handling of a core reset during a firmware command, and every layout was built again from the mended sources. Release 1.6.1 builds metal revision 0x01 again with its tapped nets' wiring spliced without doubled pieces, which sign-off's extraction had found partial (section Status).
 
-![Routed layout of the tall part (layout run T3, rebuilt byte-identical in the release run of d6a478b)](runs/pictures/tall_routed_small.png)
+![Routed layout of the tall part (layout run T3, rebuilt byte-identical in the release run of e07b902)](runs/pictures/tall_routed_small.png)
 
 ## Targets and results
 
-Every column comes from the release run of release 1.6: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit d6a478b beside the folder of the specification's locked limits, with an empty build folder, which rebuilt every configuration from its sources (`runs/signoff.csv`; run record Core reset during a firmware command). Our own scripts' figures (clock insertion delay, our skew, the port check, the SLVT share) come from the own checks of the same run, or, for the insertion delays, from our clock report on the same layouts in the working tree, whose final DEFs equal the release run's byte for byte. Release 1.2's column is its ECO E18 on layout run 16, the grade's is layout run G5 (G4 with 550 spares), revision 0x01's is M2 on G5, and the tall part's is T3. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF. Release 1.1's figures (run 16) are in `runs/signoff.csv`.
+Every column comes from the release run of release 1.6.1: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit e07b902 beside the folder of the specification's locked limits, with an empty build folder, which rebuilt every configuration from its sources (`runs/signoff.csv`; run records Core reset during a firmware command and Tapped nets of metal revision 0x01). Our own scripts' figures (clock insertion delay, our skew, the port check, the SLVT share) come from the own checks of the same run, or, for the insertion delays, from our clock report on the same layouts in the working tree, whose final DEFs equal the release run's byte for byte. Release 1.2's column is its ECO E18 on layout run 16, the grade's is layout run G5 (G4 with 550 spares), revision 0x01's is M3 on G5, and the tall part's is T3. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF. Release 1.1's figures (run 16) are in `runs/signoff.csv`.
 
-| target | required | release 1.2 at 900 MHz (ECO E18 on run 16) | 1 GHz grade, layout run G5 | metal revision 0x01, M2 on G5 | tall part, layout run T3 | source |
+| target | required | release 1.2 at 900 MHz (ECO E18 on run 16) | 1 GHz grade, layout run G5 | metal revision 0x01, M3 on G5 | tall part, layout run T3 | source |
 |---|---|---|---|---|---|---|
 | core clock `clk`, setup uncertainty 35 ps | 1111 ps for release 1.2, 1000 ps for the grade and the tall part | setup slack +33.5 ps (func), +126.5 ps (shift) | +42.3 ps (func), +123.1 ps (shift) | +42.3 ps (func), +123.1 ps (shift) | +41.6 ps (func), +156.1 ps (shift) | sign-off `slack` |
-| hold, uncertainty 10 ps | no negative slack at SS and FF | +28.1 ps SS, +5.1 ps FF | +32.7 ps SS, +6.0 ps FF | +32.7 ps SS, +6.1 ps FF | +26.6 ps SS, +6.2 ps FF | sign-off `slack` |
+| hold, uncertainty 10 ps | no negative slack at SS and FF | +28.1 ps SS, +5.1 ps FF | +32.7 ps SS, +6.0 ps FF | +32.7 ps SS, +6.2 ps FF | +26.6 ps SS, +6.2 ps FF | sign-off `slack` |
 | APB clock `pclk`, scan shift | 10 ns | met in both modes | met in both modes | met in both modes | met in both modes | sign-off `slack` |
 | clock insertion delay, every flop and SRAM clock pin | at most 350 ps (our window 270 to 350 ps) | `clk` 296.2 to 336.3 ps, `pclk` 315.0 to 320.3 ps, routed | `clk` 290.0 to 336.3 ps, `pclk` 323.9 to 325.9 ps, routed | `clk` 290.0 to 336.3 ps, `pclk` 324.0 to 328.5 ps, routed | `clk` 296.4 to 346.0 ps, `pclk` 318.9 to 323.8 ps, routed | our clock report (`flow/report_clock.tcl`) on the routed layouts |
 | clock skew | within 80 ps | 25.0 ps (sign-off); 40.1 ps `clk` (own report) | 27.6 ps (sign-off); 46.3 ps `clk` (own report) | 27.6 ps (sign-off); 46.3 ps `clk` (own report) | 38.6 ps (sign-off); 49.7 ps `clk` (own report) | sign-off `clocks`, own report |
@@ -23,7 +23,7 @@ Every column comes from the release run of release 1.6: `make signoff SIGNOFF_FL
 | metal-only change | no cell added, removed, moved or resized | | | 0, 0, 0, 0; 40 nets rerouted on M1 to M3 | | sign-off `frozen`, goals |
 | spare cells | every site within 42 um of a cluster (design plan) | | 550 in 25 clusters, worst 41.09 um | 531 left | 704 in 32 clusters and 8 revision ties, worst 38.34 um; spare and revision nets on M1 to M3 | `make grade-spare-distance`, `make tall-owncheck` (spare distance and nets) |
 | routing layers | signals M1 to M7, M8 and M9 power only | met; no router violation | met; no router violation | met; no router violation | met; no router violation in sign-off | sign-off `routing` |
-| DRC, LVS | no error beyond a stock block's | 0 violations; LVS passes | 0 violations; LVS passes | 0 violations; LVS passes; partial parasitics on 2 nets (Status) | 0 violations; LVS passes | sign-off `drc`, `lvs`, `parasitics` |
+| DRC, LVS | no error beyond a stock block's | 0 violations; LVS passes | 0 violations; LVS passes | 0 violations; LVS passes | 0 violations; LVS passes | sign-off `drc`, `lvs`, `parasitics` |
 | static IR drop | within 3% a rail | 0.98% | 1.03% | 1.03% | 1.00% | sign-off `ir` |
 | SLVT share | at most 25% of cells | 1.1% | 3.1% | 3.1% | 4.8% | `make check-vt` |
 | lookups a cycle, conflict-free workload | at least 3.99 | 4.000 | 4.000 | 4.000 | 4.000 | bench `workload` |
@@ -34,7 +34,7 @@ Every column comes from the release run of release 1.6: `make signoff SIGNOFF_FL
 
 ## Status
 
-In the release run of release 1.6, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit d6a478b beside the folder of the specification's locked limits, with an empty build folder, rebuilt all five configurations from their sources and ended with exit 2 in 3 h 9 min: `SIGNOFF PASS dcu: 30 passed`, `SIGNOFF PASS dcu_eco: 31 passed`, `SIGNOFF PASS dcu_1ghz: 31 passed`, `SIGNOFF FAIL dcu_1ghz_meco: 30 passed; failed: parasitics` and `SIGNOFF PASS dcu_tall: 30 passed`, with `lock` passing in all five. Every own check passed on all five layouts (run record Core reset during a firmware command, section Release run). `dcu_1ghz_meco` (metal revision 0x01, layout run M2) is not signed off: sign-off's `parasitics` check found 2 of 65,631 loaded nets with partial parasitics, `_056220_` and `clknet_leaf_4_pclk`, the two nets whose taps joined the metal change's new spare pins on M2 and M3, while the flow's own extraction and sign-off's LVS find both joined. Every other check of M2 passed. The item stands in `signoff/pending`, its cause was not found in this release, and no attempt to mend it was run. The first release run, of d2af697, was stopped after release 1.1's clock window check and release 1.2's slew check failed (Closed, below).
+In the release run of release 1.6.1, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit e07b902 beside the folder of the specification's locked limits, with an empty build folder, rebuilt all five configurations from their sources and ended with exit 0 in 2 h 58 min: `SIGNOFF PASS dcu: 30 passed`, `SIGNOFF PASS dcu_eco: 31 passed`, `SIGNOFF PASS dcu_1ghz: 31 passed`, `SIGNOFF PASS dcu_1ghz_meco: 31 passed` and `SIGNOFF PASS dcu_tall: 30 passed`, with `lock` passing in all five. Every own check passed on all five layouts (run record Tapped nets of metal revision 0x01, section Release run). All five configurations are signed off, and `signoff/pending` holds no row.
 
 | release | commit | tag |
 |---|---|---|
@@ -45,7 +45,13 @@ In the release run of release 1.6, `make signoff SIGNOFF_FLAGS=--record` in a fr
 | 1.3.1 | d4b2441 (release run of f921f91) | `v1.3.1` |
 | 1.4 | 2e79bf7 (release run of 6c92560) | `v1.4` |
 | 1.5 | ff01010 (release run of 296309f) | `v1.5` |
-| 1.6 | the commit tagged `v1.6`, which adds this README's figures to the release run's commit d6a478b | `v1.6` |
+| 1.6 | 31c6424 (release run of d6a478b) | `v1.6` |
+| 1.6.1 | the commit tagged `v1.6.1`, which adds this README's figures to the release run's commit e07b902 | `v1.6.1` |
+
+Closed in release 1.6.1:
+- Metal revision 0x01 signs off: its tapped nets' new wire is trimmed where the router laid it along their kept wiring, since sign-off's extraction left the loop open on `_056220_` and `clknet_leaf_4_pclk` in M2; M3 has the same metal (`runs/meco_parasitics.rst`).
+- The bench's empty list of open items is removed, since sign-off 1.6d reads a single list; CI's run of 31c6424 had stopped on it.
+- CI: `.ci/run` passed 9 of 9 in a fresh clone of d5f62cc with an empty HOME in 23.4 min, beside revision 0x01's layout and sign-off on other cores.
 
 Closed in release 1.6:
 - A core reset during a firmware command ends the command once, aborted, at every phase of `pclk`, and the command is never run again: the APB side's handshake reads the core reset only through a two-flop synchronizer, the request flop alone takes a CMD write, and only single flops and output gates read the level that falls at once with `rst_n` (interface, section Core reset alone; design plan, section Resets). The same module serves all five configurations, and each was laid out again from the mended sources: run 16, E18, G4 and G5, M2, T3 (`runs/core_reset_mend.rst`).
@@ -56,14 +62,14 @@ Closed in release 1.6:
 - Release 1.2's ECO follows repair buffers and inverters to a register's scan successor; revision 0x01's metal change found G5's nets again by their function and uses 19 spares.
 - CI: `.ci/run` passed 9 of 9 in a fresh clone of d2af697 with an empty HOME (section Use).
 
-Open, and known weaknesses of release 1.6:
-- Metal revision 0x01 (M2) is not signed off: partial parasitics on `_056220_` and `clknet_leaf_4_pclk` in sign-off's extraction (`signoff/pending`).
+Open, and known weaknesses of releases 1.6 and 1.6.1:
+- A loop that new wire of other shapes than straight pieces makes with a tapped net's kept wiring is not trimmed, and would show only in sign-off's extraction.
 - Revision 0x01's bench runs took 53 s together in the release run beside the other branch, over the 40 s above which sign-off notes that gatesim and mutants slow down; the bench passed.
 - When `rst_n` falls within the setup and hold window of the `pclk` edge that completes a CMD write, the master's sample of `apb_slverr` and the unit's decision can differ; the interface states both outcomes.
 - The minimum low time of 200 ps on the reset ports (design review, Release 1.6, C2) is derived and not tested, since the bench and the four-state reset check run without delays.
 - The reset cone check follows one level of logic, so a register that reads another register which took a reset at a different edge is not judged.
 - E18 on the first run 16 failed sign-off's slew limit on 25 pins by 7 ps, behind a frozen inverter that the ECO's new loads joined; the ECO on the run 16 of this release passes, but the ECO script does not buffer such a net by itself.
-- CI took 31.3 min at d2af697, beside a release run whose two branches were both in sign-off, over its 20 minutes.
+- CI took 23.4 min at d5f62cc beside a layout and a sign-off, and 31.3 min at d2af697 beside a release run, over its 20 minutes.
 - Mutants were drawn at the default seed only; the draws at seeds 2 to 5 in `runs/mutants.rst` are those of release 1.5's RTL and were not run again.
 
 Open, and known weaknesses of the tall part (T3):
@@ -87,7 +93,7 @@ Open, and known weaknesses of the grade and its revision, and of release 1.2 (fi
 ## Use
 
 - `make` builds release 1.1's netlist, layout, GDS, hand-off views and pictures in `build/`, and then release 1.2's ECO on a copy in `build/eco/`. `make grade` builds the 1 GHz grade's layouts G2 and G3, G3's views and the pictures in `build/1ghz/`, and `make grade-views` copies the views into `grade/views/`. `make meco-handoff` builds metal revision 0x01 on G3's spares in `build/1ghz_meco/`, and `make meco-views` copies its views into `meco/views/`. `make tall` builds the tall part's layout, hand-off views and pictures in `build/tall/`, and `make tall-views` copies its views into `tall/views/`.
-- `make bench` runs the testbench of release 1.1's sources and `make eco-bench` that of release 1.2's patched copy, `make model` and `make eco-model` the Murphi models, `make meco-bench` that of metal revision 0x01 and `make tall-bench` that of the tall part. `make signoff` rebuilds all five configurations and runs the sign-off and our own checks on each layout, in two branches side by side: release 1.1, then the grade and then the tall part on CPUs 0 to 7, and release 1.2's ECO and then the metal revision on CPUs 8 to 14 (`SIGNOFF_FLAGS=--record` records the figures; 3 h 9 min in the release run of d6a478b, with a peak of 39.1 GB of the machine's 47 GB in use). No third branch was added: three sign-offs at once need more memory than the machine has.
+- `make bench` runs the testbench of release 1.1's sources and `make eco-bench` that of release 1.2's patched copy, `make model` and `make eco-model` the Murphi models, `make meco-bench` that of metal revision 0x01 and `make tall-bench` that of the tall part. `make signoff` rebuilds all five configurations and runs the sign-off and our own checks on each layout, in two branches side by side: release 1.1, then the grade and then the tall part on CPUs 0 to 7, and release 1.2's ECO and then the metal revision on CPUs 8 to 14 (`SIGNOFF_FLAGS=--record` records the figures; 2 h 58 min in the release run of e07b902, with a peak of 35.8 GB of the machine's 47 GB in use). No third branch was added: three sign-offs at once need more memory than the machine has.
 - `make check-map-buffer` runs the model checker's proof of a map bank's pending-update buffer (`runs/map_buffer_proof.rst`).
 - `make check-reset-cone` checks a routed netlist for registers that take a synchronized reset as data (`runs/core_reset_mend.rst`); it is one of the own checks that `make signoff` runs on every layout.
 - `make ci` is the landing check, and `.ci/run` installs the packages that it needs and runs it on three of the cores that it is given.

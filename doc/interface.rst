@@ -214,12 +214,12 @@ CTRL
   ``media_clean`` declares that the media holds no data, so that the next initialisation writes every page FREE instead of ZEROING. Hardware clears it in the cycle in which the end of an initialisation reaches the APB side and ``STATUS.core_ready`` rises. ``irq_enable`` enables ``apb_irq``.
 
 STATUS
-  The fields are the core's levels as synchronized into ``pclk``, so they lag the core by up to three ``pclk`` cycles. ``core_ready`` is the exception when the core is reset. It reads 0 from the first ``pclk`` edge after ``rst_n`` falls, and reads 1 again only once the end of initialisation has crossed to the APB side. A ``rst_n`` pulse of at least 200 ps (section Resets), also one shorter than a ``clk`` period, cannot leave it at 1. Like every register, STATUS is read at the edge that ends the setup phase, so a read whose setup ended before ``rst_n`` fell returns the value of that edge, ``core_ready`` 1 included. ``cmd_busy`` is 1 from the cycle after a CMD write until the command has ended on both sides. ``count_error`` stays set until a core reset.
+  The fields are the core's levels as synchronized into ``pclk``, so they lag the core by up to three ``pclk`` cycles. ``core_ready`` is the exception when the core is reset. It reads 0 from the first ``pclk`` edge after ``rst_n`` falls, and reads 1 again only once the end of initialisation has crossed to the APB side. A ``rst_n`` pulse of at least 200 ps (section Resets), also one shorter than a ``clk`` period, cannot leave it at 1. Like every register, STATUS is read at the edge that ends the setup phase, so a read whose setup ended before ``rst_n`` fell returns the value of that edge, ``core_ready`` 1 included. ``cmd_busy`` is 1 from the cycle after a CMD write until the command has ended on both sides, and it falls at the edge that sets ``IRQ.cmd_done``. A command that the core took before an APB reset sets no ``cmd_done``, and for it ``cmd_busy`` falls once the core has finished the command and the fall of its busy level has crossed to the APB side (section APB reset alone). ``count_error`` stays set until a core reset.
 
 IRQ
   ``cmd_done`` is set when a command ends, an aborted one included. ``count_error`` seen is set when the APB side sees ``STATUS.count_error`` rise, also the first time after an APB reset. Writing 1 clears a bit. ``apb_irq`` is ``irq_enable`` and any IRQ bit set, registered, so it follows one ``pclk`` cycle later. When a bit is set and a write of 1 clears it at the same edge, the bit stays set.
 
-  ``zero_done`` exists from metal revision 0x01 of the square part and in the tall part, and reads 0 in the square part before that revision. It tells firmware that the pages of its releases have become FREE, which it could otherwise learn only by polling ``STATUS.zero_busy``. The APB side keeps the level ``zero_busy`` or a release in flight, where a release is in flight from the edge that completes its CMD write while ``STATUS.cmd_busy`` reads 1. ``zero_done`` is set at the edge at which the APB side sees this level fall while ``STATUS.core_ready`` is 1. Outside a grant, ``STATUS.cmd_busy`` and ``STATUS.zero_busy`` show the level, and ``zero_done`` follows them by one ``pclk`` cycle; a grant holds ``cmd_busy`` but not the level. A release with a good range raises the engine's scan before it ends, and ``zero_busy`` reaches the APB side no later than the release's end, so the level does not fall between the release and its scan. A release of a bad range changes no page and raises no scan. Hence ``zero_done`` is set once after every release, when the scan that the release raised has ended, which is after every page that the release made ZEROING is FREE, and also once after an initialisation that wrote ZEROING, when the engine has filled every page. A page can be FREE well before the bit, since the scan still reads the map words above it.
+  ``zero_done`` exists from metal revision 0x01 of the square part and in the tall part, and reads 0 in the square part before that revision. It tells firmware that the pages of its releases have become FREE, which it could otherwise learn only by polling ``STATUS.zero_busy``. The APB side keeps the level ``zero_busy`` or a release in flight, where a release is in flight from the edge that completes its CMD write while ``STATUS.cmd_busy`` reads 1. ``zero_done`` is set at the edge at which the APB side sees this level fall while ``STATUS.core_ready`` is 1. Outside a grant, ``STATUS.cmd_busy`` and ``STATUS.zero_busy`` show the level, and ``zero_done`` follows them by one ``pclk`` cycle; a grant holds ``cmd_busy`` but not the level. A release with a good range raises the engine's scan before it ends, and ``zero_busy`` reaches the APB side no later than the release's end, so the level does not fall between the release and its scan. A release of a bad range changes no page and raises no scan, but it is in flight like any release, so the level falls when its end reaches the APB side, and ``zero_done`` is set one ``pclk`` edge after ``cmd_done`` unless a running scan still holds ``zero_busy``. Hence ``zero_done`` is set once after every release. For a good range that is when the scan that the release raised has ended, which is after every page that the release made ZEROING is FREE. ``zero_done`` is also set once after an initialisation that wrote ZEROING, when the engine has filled every page. A page can be FREE well before the bit, since the scan still reads the map words above it.
 
   Cases where zero fill and commands meet:
 
@@ -234,7 +234,7 @@ CMD_PAGE, CMD_COUNT and CMD
   Firmware writes the first page and the count, then writes CMD, which copies both, starts the command and sets ``STATUS.cmd_busy`` from the next cycle. A write to CMD while ``cmd_busy`` is 1 ends with ``apb_slverr`` and is ignored. CMD_PAGE and CMD_COUNT can be written at any time, and a running command keeps the values that CMD copied. A CMD write also ends with ``apb_slverr`` and is ignored while ``STATUS.core_ready`` is 0.
 
 RESULT
-  Written when a command ends. For a grant, ``pages`` is the number of pages that failed, and ``error`` is set when it is not 0. For a release, ``pages`` is the number of pages marked. ``error`` is also set for a bad range, a count of 0 or a range that ends beyond page 16,383, which changes nothing. ``aborted`` is set when a core reset ended the command. RESULT can be read only while ``STATUS.core_ready`` is 1, so an aborted result is read once initialisation has ended.
+  Written when a command ends. For a grant, ``pages`` is the number of pages that failed, and ``error`` is set when it is not 0. For a release, ``pages`` is the number of pages marked. ``error`` is also set for a bad range, a count of 0 or a range that ends beyond page 16,383, which changes nothing, and such a command reads ``pages`` 0 with ``error`` set. ``aborted`` is set when a core reset ended the command, and an aborted command reads ``pages`` 0 and ``error`` 0. RESULT can be read only while ``STATUS.core_ready`` is 1, so an aborted result is read once initialisation has ended.
 
 Commands
 ~~~~~~~~
@@ -261,7 +261,7 @@ Lookups on one bank or set
 Lookups against commands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A lookup issued in the cycle after a map update sees the new state. At the ports, every lookup accepted after a command has ended sees all of that command's changes. Which lookups accepted while the command runs see a given page's change is free, but each lookup sees a page either wholly before or wholly after it.
+- A lookup issued in the cycle after a map update sees the new state. At the ports, every lookup accepted after the ``pclk`` edge that sets ``IRQ.cmd_done`` for a command sees all of that command's changes. Which lookups accepted while the command runs see a given page's change is free, but each lookup sees a page either wholly before or wholly after it.
 - A release against head ``h``'s traffic. A head-``h`` lookup to a marked page is either allowed and forwarded with head ``h``'s epoch from before the release, or denied with reason 1. No forwarded head-``h`` request to a marked page carries the flipped epoch. A marked page that is left with no holder gets its first zero-fill command only after every forwarded request that was issued before the release's final epoch flip has completed, of all four heads and to any page, not only the requests to that page. These are the forwarded requests that carry their head's epoch from before that flip.
 - A release against other heads' traffic. Other heads that hold a marked page keep their access throughout. After the release, a page with no holder is ZEROING and denied to all with reason 1.
 - The sweep and lookups on one set are ordered by their SRAM slots, and each lookup sees the set wholly before or wholly after a sweep step.
@@ -349,7 +349,7 @@ Core reset alone
 - Requests that were accepted, in the queues or in the pipeline, are dropped without a denial or a forward. So are media beats not yet taken and zero-fill commands in progress.
 - Epochs, counts and ``count_error`` return to 0.
 - From the first ``pclk`` edge after ``rst_n`` falls, ``STATUS.core_ready`` reads 0, and CMD and RESULT answer with ``apb_slverr`` (section APB).
-- A command that is running ends once, with ``RESULT.aborted``, and sets ``cmd_done``. The APB side sees the reset through a two-flop synchronizer at the second or third ``pclk`` edge after ``rst_n`` falls, and ``cmd_done`` is set once the core's busy and acknowledge levels have also crossed back, a few ``pclk`` cycles later. ``STATUS.cmd_busy`` reads 1 until then. If the APB side sees the command's normal end at the same edge as the reset, that result stands. The request has dropped long before initialisation ends, so the core never takes the command again.
+- A command that is running ends once, with ``RESULT.aborted``, and sets ``cmd_done``. With ``clk`` running, ``cmd_done`` is set at the fourth ``pclk`` edge after ``rst_n`` falls, or at the fifth when the fall comes so close before the first edge that the handshake's synchronizer takes it only at the second, and ``apb_irq`` rises one edge later. ``STATUS.cmd_busy`` reads 1 until then. If the APB side sees the command's normal end at the same edge as the reset, that result stands. The request has dropped long before initialisation ends, so the core never takes the command again.
 - A CMD write whose completing edge is the first ``pclk`` edge after ``rst_n`` falls ends with ``apb_slverr`` and starts nothing. When the fall lies within the setup and hold window of that edge, the master and the unit each sample it, so they can disagree: the master can see the write end without ``apb_slverr`` while the unit has refused it, in which case no command runs, ``STATUS.cmd_busy`` reads 0 and no ``cmd_done`` follows, or the master sees ``apb_slverr`` while the unit has taken the command, which then ends aborted as above.
 - ``apb_ready``, ``apb_irq``, CTRL, IRQ, CMD_PAGE and CMD_COUNT are not affected, and RESULT changes only if a running command ends aborted.
 
@@ -360,7 +360,8 @@ APB reset alone
 
 - ``apb_ready`` and ``apb_irq`` fall at once, and no access completes while ``presetn`` is low.
 - CTRL, IRQ, CMD_PAGE, CMD_COUNT and RESULT return to their reset values.
-- A command not yet taken by the core is dropped. The core may still take a request that was about to drop, with the reset count of 0, and then ends it at once as a bad range that changes nothing. A command that the core has taken runs to its end. Its result is lost, and it sets no ``cmd_done``.
+- The core takes a command at the third ``clk`` edge after the ``pclk`` edge that completes the CMD write, or at the fourth when its synchronizer's first flop misses the request at the first edge. The APB registers act on an APB reset at the earliest at the next ``pclk`` edge, 10 ns after that write, so at the rated ``clk`` periods of 1111 and 1000 ps every completed CMD write is taken and runs to its end. Its result is lost, and it sets no ``cmd_done``.
+- Only with a ``clk`` period above about a third of the ``pclk`` period can the reset come first. A command not yet taken by the core is then dropped, and the core may still take a request that was about to drop, with the reset count of 0, and end it at once as a bad range that changes nothing.
 - Lookups, media beats, zero fill and the core's state go on unchanged.
 
 An access waiting when the APB reset ends completes with one or two wait states, and an access set up in the first cycle after the reset ends has none (section APB). The status synchronizers refill after the reset. An access decoded at the first or second ``pclk`` edge after the reset ends reads 0 in every core field of STATUS, ``core_ready`` included, and CMD and RESULT answer with ``apb_slverr``. From the third edge on, STATUS shows the core's state. The rise of ``core_ready`` in that refill is not an end of initialisation, so it does not clear ``media_clean``. While the core finishes a command that it took before the reset, ``STATUS.cmd_busy`` reads 1 and a CMD write ends with ``apb_slverr``.

@@ -263,7 +263,7 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
 APB reset alone (``presetn`` low, ``rst_n`` high):
 
 - The APB registers take their reset values, and ``apb_ready`` and ``apb_irq`` fall at once.
-- A command request not yet taken by the core is dropped. The core may still see a request that was about to drop, and then takes it with the reset count of 0, which ends at once as a bad range and changes nothing. A command that the core has taken runs to its end, and its result is lost. Until it ends, ``STATUS.cmd_busy`` reads 1 and a CMD write ends with ``apb_slverr``.
+- The core takes a command within three or four ``clk`` edges of the CMD write, before the APB registers can act on a reset at the next ``pclk`` edge, so at the rated clocks every completed CMD write runs to its end, and its result is lost. Only with a ``clk`` period above about a third of the ``pclk`` period can a command request not yet taken by the core be dropped, or be taken with the reset count of 0, which ends at once as a bad range and changes nothing (interface, section APB reset alone). Until it ends, ``STATUS.cmd_busy`` reads 1 and a CMD write ends with ``apb_slverr``.
 - Lookups, the zero engine and the core state are not affected.
 
 Clocks, resets and test

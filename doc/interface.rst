@@ -275,7 +275,7 @@ Commands against zero fill and each other
 - A release does not mark a page that is ZEROING.
 - A release that ends while the zero engine scans makes the engine scan once more, so no ZEROING page is missed.
 - A command runs beside the zero engine's work. Its walk over the map shares the map command bus with the engine's scan reads and FREE marks, and the walk ends once its own map commands have been answered. The engine has at most one map command open at a time, and while a walk runs, the engine's next command waits until the walk has passed its bank. The command's effect and result are as without the engine's work.
-- The command time is counted in ``clk`` cycles from the ``pclk`` edge that completes the CMD write to the rise of ``apb_irq``, with ``irq_enable`` set and IRQ clear before the write. From metal revision 0x01 this holds when ``IRQ.cmd_done`` is the bit that raises ``apb_irq``. A command given at the last map word of a scan with no further scan pending sees the scan end, and ``zero_done`` then raises ``apb_irq`` first, so firmware that times such a command reads IRQ. The bench's run ``scan_command`` gives its commands at the last map word with a further scan pending. It includes the crossings to the core and back, so it moves in steps of a ``pclk`` cycle. With no lookups, a command given at any point of the engine's work (a scan read at the first, a middle or the last map word, a fill, or a FREE mark) ends within the bounds below. They do not depend on the length of the scan, and they are less than twice the time of the same command on an idle unit for every page count.
+- The command time is counted in ``clk`` cycles from the ``pclk`` edge that completes the CMD write to the rise of ``apb_irq``, with ``irq_enable`` set and IRQ clear before the write. From metal revision 0x01 this holds when ``IRQ.cmd_done`` is the bit that raises ``apb_irq``. A command given at the last map word of a scan with no further scan pending sees the scan end, and ``zero_done`` then raises ``apb_irq`` first, so firmware that times such a command reads IRQ. The bench's run ``scan_command`` gives its commands at the last map word with a further scan pending. It includes the crossings to the core and back, so it moves in steps of a ``pclk`` cycle. With no lookups, a command given at any point of the engine's work (a scan read at the first, a middle or the last map word, a fill, or a FREE mark) ends within the bounds below. They do not depend on the length of the scan, and they are less than twice the time of the same command on an idle unit for every page count. A release's figures hold when its sweep rewrites no tag set, that is, when no tag set holds a line of the range with ``writers[h]`` set, and each set that the sweep rewrites adds up to 2 cycles (section Command bounds at each clock period).
 
   ===================================== ============= =========================
   command                               idle unit     during zero engine work
@@ -286,14 +286,14 @@ Commands against zero fill and each other
   each further map word of a release    4 cycles      at most 6 cycles
   ===================================== ============= =========================
 
-  A map word holds 8 pages, so a grant whose range covers ``w`` map words takes at most 101 + 3(``w`` - 1) cycles during the engine's work, against 81 + 2(``w`` - 1) on an idle unit. The table holds for ``clk`` at 1111 ps, 9 ``clk`` cycles a ``pclk`` cycle. At 1000 ps, 10 cycles a ``pclk`` cycle, a one-page grant takes 90 cycles on an idle unit and at most 104 during the engine's work, a one-page release 390 and at most 418, and the figures for each further word stay (section Command bounds at each clock period). The testbench checks each command that it gives during the engine's work against its bound, and reports the longest time of a one-page command as ``FIGURE cmd_cycles_during_scan``. Lookups to a command's banks lengthen it in both cases, by at most 68 cycles for each map command (design plan, section Holds).
+  A map word holds 8 pages, so a grant whose range covers ``w`` map words takes at most 101 + 3(``w`` - 1) cycles during the engine's work, against 81 + 2(``w`` - 1) on an idle unit. The table holds for ``clk`` at 1111 ps, 9 ``clk`` cycles a ``pclk`` cycle. At 1000 ps, 10 cycles a ``pclk`` cycle, a one-page grant takes 90 cycles on an idle unit and at most 104 during the engine's work, a one-page release 390 and at most 418, and the figures for each further word stay (section Command bounds at each clock period). The testbench checks each command that it gives during the engine's work against its bound, and reports the longest time of a one-page command as ``FIGURE cmd_cycles_during_scan``. Lookups to a command's map banks lengthen it, by up to 68 cycles for each map command on an idle unit and up to 136 during the engine's work, and lookups to a tag bank lengthen a release's sweep (section Command bounds at each clock period).
 - The engine's own progress is bounded too. With no lookups, each of the engine's map commands gets the bus within 16 cycles of asking, however many commands firmware gives, and with lookups within 500 cycles. A stream of commands therefore holds a ZEROING page back by at most that much for each map word that the scan reads before the page, and for the page's FREE mark.
 - Commands run one at a time. A CMD write while ``STATUS.cmd_busy`` is 1, such as a grant during a release, ends with ``apb_slverr`` and changes nothing.
 
 Command bounds at each clock period
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A command's time has two parts. The sequencer's work is counted in ``clk`` cycles, while the crossings to the core and back and the interrupt register step on ``pclk`` edges, so a figure in ``clk`` cycles depends on the ratio of the two clocks. Release 1.2 runs ``clk`` at 1111 ps, 9 cycles to the ``pclk`` cycle of 10 ns, and the 1 GHz grade at 1000 ps, 10 cycles to the ``pclk`` cycle. With no lookups the figures are these.
+A command's time has two parts. The sequencer's work is counted in ``clk`` cycles, while the crossings to the core and back and the interrupt register step on ``pclk`` edges, so a figure in ``clk`` cycles depends on the ratio of the two clocks. Release 1.2 runs ``clk`` at 1111 ps, 9 cycles to the ``pclk`` cycle of 10 ns, and the 1 GHz grade at 1000 ps, 10 cycles to the ``pclk`` cycle. With no lookups, and for a release whose sweep rewrites no tag set, the figures are these.
 
 =================================== ========== ========== ================ ================
 command                             idle, 9    idle, 10   during work, 9   during work, 10
@@ -312,6 +312,8 @@ On an idle unit we number the ``clk`` edges from the first one after the ``pclk`
 
 ``pclk`` cycles, 9N or 10N ``clk`` cycles. A one-page grant gives N = 9 at both periods (81 and 90 cycles), and a one-page release N = 43 at 1111 ps and 39 at 1000 ps (387 and 390). At 10 cycles a ``pclk`` cycle the phase φ never moves the idle time, since ``ack`` rises between (K - 1) P and K P, which holds a ``pclk`` edge only when K is a multiple of 10, and K is odd for every range. At 1111 ps a ``pclk`` cycle is 9.0009 ``clk`` cycles, so a one-page release whose CMD write completes less than 36 ps before a ``clk`` edge ends one ``pclk`` cycle sooner (378 cycles).
 
+A release whose sweep rewrites tag sets takes longer. A tag bank's SRAM has one port, so a set that the sweep changes costs a write cycle besides its read. A sweep step taken at edge i is read at i+1, and a word that it changes enters the bank's update buffer at i+3. The bank takes a step only while that buffer is empty, and it drains one entry at each edge without a read. From edge i+4 it therefore takes no step. Edge i+4 still reads the step taken at i+3, and every later edge of the pause drains one entry, so a pause lasts at most one edge more than the entries that it drains, and each rewritten set costs its bank at most 2 cycles. A rewritten set alone costs 2. A run of rewritten sets that starts a pause costs 5 cycles for every 4, since the 4 steps in flight drain in one pause, so a bank whose 256 sets are all rewritten takes 315 cycles more (the last 4 end the sweep with no pause). The 8 tag banks sweep side by side and the sequencer waits for the last, so K grows by at most 2r cycles, where r is the number of sets that the sweep rewrites in the tag bank with the most, and by at most 512. The formula for N gives the idle time from the larger K, and each bound during the engine's work grows by at most 2r cycles rounded up to whole ``pclk`` cycles, at most 520 cycles at 1000 ps and 513 at 1111 ps. At 2r = 512 a one-page release takes at most 900 cycles at 1000 ps and 891 at 1111 ps on an idle unit, and at most 938 and 931 during the engine's work.
+
 During the zero engine's work, the engine's operations change only the moments at which a walk gets the map command bus (design plan, section Map command bus). The sequencer's idle test, the drain waits, the sweep and the crossings do not see them, so every other stage keeps its idle length. The plan allows 8 cycles for a walk's first operation, and steps of 8 and 4 cycles in place of 2 once in every 10 words. Over ``n`` further words a walk can therefore lose 6 cycles for ``n`` = 1, 8 for ``n`` = 2 to 10, and 8 more for each further 10 words. A grant has one walk and a release two. At the worst phase ``ack`` rises at K P, so N ≤ 7 + floor(K P / 10 ns). The one-page bound must also cover ranges of a few words, whose first steps take the long steps:
 
 - At 10 cycles a ``pclk`` cycle a three-word grant reaches K = 27 + 8 + 8 = 43, or 110 cycles, which sets the grant's bound at 104 (110 = 104 + 2 x 3). A three-word release reaches K = 365, or 430 cycles, which is 418 + 2 x 6, so the release's 418 holds with no cycle to spare.
@@ -319,6 +321,10 @@ During the zero engine's work, the engine's operations change only the moments a
 - No range up to 2,048 words needs more, since a long walk takes 2.8 cycles a word against the 3 of the table.
 
 The design plan reached 101 and 418 by adding 11 cycles a walk and one whole ``pclk`` cycle to the idle time. That sum is not how the time rounds, and at 9 cycles it happens to lie above the figure derived here. In the RTL a walk's first operation waits at most 5 cycles, for an engine operation granted into the walk's bank at edge 7, before the sequencer's window rule applies. We keep the plan's allowance of 8.
+
+Lookups to a command's map banks lengthen it. An operation in a map bank, the walk's or the engine's, reads its row within 68 cycles of entering the bank however many lookups the bank takes, and on idle banks it reads at once (design plan, section Holds). On an idle unit each map command therefore waits at most 68 cycles more. During the engine's work a bank holds the operations of one side at a time (design plan, section Map command bus), so a walk's operation can find the engine's operation open in its bank. With lookups there, the engine's read waits up to 68 cycles for its slot, and the walk's operation enters the bank only once the engine's has been answered, and then waits up to 68 cycles for its own read. When the walk has passed the engine's bank and it is the engine's turn, the bus also waits until the walk's operation in that bank has been answered, so that wait stops the whole walk, but it is part of the same operation's 68 cycles. Each map command in a bank with lookups can therefore lose up to 2 x 68 = 136 cycles during the engine's work. A long walk comes back to a bank every 8 words, and the engine's next operation can enter the bank between two visits, so every visit can lose the 136 cycles again. A command with m map commands in banks with lookups takes at most its bound without lookups plus 68m cycles on an idle unit, or 136m during the engine's work, rounded up to whole ``pclk`` cycles. For a one-page grant during the engine's work K is at most 23 + 8 + 136 = 167, which gives at most 230 cycles at 1000 ps and 225 at 1111 ps, against 104 and 101 without lookups.
+
+Lookups to a tag bank lengthen a release as well, since each sweep step in that bank can wait up to 68 cycles for its slot, as other background work does (design plan, section Holds).
 
 The testbench checks each command during the engine's work against the bound for the ratio that it measures, 9 or 10 within 0.02, and fails at any other ratio. Bench run ``scan_command`` gives these figures, none above its bound. The bench's clock at ``+period_ns=1.111`` resolves its half period to whole picoseconds and runs at 1112 ps, so its counts read 9N or one less.
 

@@ -180,7 +180,7 @@ The sequencer and the zero engine send operations to the map banks over one comm
 
 A command's step ends once its own operations have been answered and none has been open for 8 cycles. The engine's operations do not count, so a command runs beside a scan, a fill or a FREE mark (release 1.2). While a walk runs, an engine operation also waits while its bank is one of the four that the walk takes next. The engine's read is answered within about 5 cycles of idle banks, and the walk reaches a bank four places on only 8 cycles later, so the walk never waits on an open read and the two never fall into step. Without that rule, a long walk asked each time for the bank that the engine's read had just taken, and moved one word for each scan step (8 cycles instead of 2, design review section Release 1.2).
 
-The interface's bounds on commands during the engine's work follow from this with idle banks, where a bank answers an operation 4 cycles after its grant and the sequencer sees the answer a cycle later. When the walk has passed the engine's bank, the engine's turn comes first, and the bus waits until the walk's own operation in that bank has been answered. That walk step takes up to 8 cycles, and the next one 4, in place of 2 each. The engine's next bank then lies in the window again until the walk has gone once round the banks, so in steady state the walk takes 28 cycles for every 10 words, 2.8 cycles a word. A walk's first operation can also find the engine's operation on the bus or open in its bank, which costs at most 8 cycles, and the command time moves in steps of a ``pclk`` cycle (9 ``clk`` cycles). A grant has one walk and a release two, which gives the interface's 101 and 418 cycles for one page and 3 and 6 cycles for each further word, against measured figures of 90 and 387 and 2.73 and 5.48 (bench run ``scan_command``). That sum does not follow how a command's time rounds to ``pclk`` edges. The interface derives the bounds again stage by stage (interface, section Command bounds at each clock period), which gives 99 and 414 at 9 ``clk`` cycles a ``pclk`` cycle, under the 101 and 418 that it keeps, and 104 and 418 at 10. The figure of 2.8 rests on the bank's answer time: a bank one cycle slower would give 3.0 cycles a word, at the interface's bound (design review, section Release 1.2). An engine operation waits at most while the walk passes four banks from a busy bus (7 cycles) and while the walk's operation in its bank is answered (6 cycles), 13 cycles in all, which the interface rounds to 16. With lookups a walk can stall at a full bank for up to 68 cycles an operation (section Holds), so the engine waits at most 4 x 68 cycles for the walk to pass and 3 x 68 for its bank to empty, with a few cycles of answer and bus stages for each, about 500 cycles, the interface's figure. Neither bound with lookups is checked by a test.
+The interface's bounds on commands during the engine's work follow from this with idle banks, where a bank answers an operation 4 cycles after its grant and the sequencer sees the answer a cycle later. When the walk has passed the engine's bank, the engine's turn comes first, and the bus waits until the walk's own operation in that bank has been answered. That walk step takes up to 8 cycles, and the next one 4, in place of 2 each. The engine's next bank then lies in the window again until the walk has gone once round the banks, so in steady state the walk takes 28 cycles for every 10 words, 2.8 cycles a word. A walk's first operation can also find the engine's operation on the bus or open in its bank, which costs at most 8 cycles, and the command time moves in steps of a ``pclk`` cycle (9 ``clk`` cycles). A grant has one walk and a release two, which gives the interface's 101 and 418 cycles for one page and 3 and 6 cycles for each further word, against measured figures of 90 and 387 and 2.73 and 5.48 (bench run ``scan_command``). That sum does not follow how a command's time rounds to ``pclk`` edges. The interface derives the bounds again stage by stage (interface, section Command bounds at each clock period), which gives 99 and 414 at 9 ``clk`` cycles a ``pclk`` cycle, under the 101 and 418 that it keeps, and 104 and 418 at 10. The figure of 2.8 rests on the bank's answer time: a bank one cycle slower would give 3.0 cycles a word, at the interface's bound (design review, section Release 1.2). An engine operation waits at most while the walk passes four banks from a busy bus (7 cycles) and while the walk's operation in its bank is answered (6 cycles), 13 cycles in all, which the interface rounds to 16. With lookups a walk can stall at a full bank for up to 68 cycles an operation (section Holds), so the engine waits at most 4 x 68 cycles for the walk to pass and 3 x 68 for its bank to empty, with a few cycles of answer and bus stages for each, about 500 cycles, the interface's figure. A walk's operation in turn can find the engine's operation open in its bank, and with lookups there it waits up to 68 cycles for that read and 68 for its own, so each map command can lose up to 136 cycles during the engine's work, against 68 on an idle unit (interface, section Command bounds at each clock period). No test holds a command with lookups to these figures, and the engine's bound with lookups is not checked by a test either.
 
 ============ ==================================================================== =========================
 operation    effect on the pages of the mask                                      result mask
@@ -707,7 +707,7 @@ SLVT share                     0.5%                    0.5%                    3
 
 Figures of run 15 come from the path report of its routed database, timed again; G2's from its own routed database (run record 1 GHz grade). Sign-off of G2 reads the same worst path at +39.7 ps and hold at FF at +5.5 ps. The flow's own final report reads +25.6 ps for the same database, since it reads the constraints before the parasitics and so refers the port delays to another register. Sign-off's figures are the ones that count.
 
-The command bounds of the interface were first derived with a ``pclk`` cycle of 9 ``clk`` cycles (section Map command bus). At 1000 ps it is 10, and release 1.3.1 derives them again from the RTL's stages for both ratios (interface, section Command bounds at each clock period). A one-page grant takes 90 cycles on an idle unit and at most 104 during the engine's work at 1000 ps, against 81 and 101 at 1111 ps, and a one-page release 390 and at most 418 at both. The bench's run ``scan_command`` now places its command writes by time and passes at 1000 ps, with its longest one-page command at 390 cycles against the grade's goal of 418 (run record Timed command writes placed by time).
+The command bounds of the interface were first derived with a ``pclk`` cycle of 9 ``clk`` cycles (section Map command bus). At 1000 ps it is 10, and release 1.3.1 derives them again from the RTL's stages for both ratios (interface, section Command bounds at each clock period). A one-page grant takes 90 cycles on an idle unit and at most 104 during the engine's work at 1000 ps, against 81 and 101 at 1111 ps, and a one-page release whose sweep rewrites no tag set 390 and at most 418 at both. The bench's run ``scan_command`` now places its command writes by time and passes at 1000 ps, with its longest one-page command at 390 cycles against the grade's goal of 418 (run record Timed command writes placed by time).
 
 Spare cells and metal revisions
 -------------------------------

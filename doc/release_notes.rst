@@ -545,9 +545,11 @@ Known weaknesses
 Not checked
 ~~~~~~~~~~~
 
-- No test gives lookups during the zero engine's work, so the 68 cycles that lookups may add to each map
-  operation of a command and the engine's bound of 500 cycles with lookups rest on the plan's derivation
-  and the review.
+- No test holds a command with lookups to a bound, so the 68 cycles that lookups may add to each map
+  operation of a command on an idle unit, the 136 that they may add during the zero engine's work, and the
+  engine's bound of 500 cycles with lookups rest on the derivations of the plan and the interface (section
+  Command bounds at each clock period), and the 500 also on the review. The bench's run ``starve``
+  gives its commands beside saturated banks limits of 20,000 cycles or more.
 - The engine's bound of 16 cycles an operation is checked at the ports only through fill start times, as a
   sum over the operations between two fills, apart from the FREE marks, which are checked one by one.
 - The reviewers' own testbenches and harnesses for release 1.2 were not kept, and the case in which a scan

@@ -17,7 +17,7 @@ Every column comes from the release run of release 1.6.1: `make signoff SIGNOFF_
 | clock skew | within 80 ps | 25.0 ps (sign-off); 40.1 ps `clk` (own report) | 27.6 ps (sign-off); 46.3 ps `clk` (own report) | 27.6 ps (sign-off); 46.3 ps `clk` (own report) | 38.6 ps (sign-off); 49.7 ps `clk` (own report) | sign-off `clocks`, own report |
 | port budgets: head 400/450 ps, media and zero 500/550 ps, APB 4 ns | met from the mean clock arrival | met | met | met | met | sign-off `sdc`, `slack`, `clocks` |
 | ports against neighbours clocked at 350 ps | met at SS and FF | met, worst setup 48.5 ps (`media3_req_ready`), worst hold 6.8 ps at FF (`apb_rdata[15]`) | met, worst setup 30.2 ps (`media1_req_ready`), worst hold 5.5 ps at FF (`head1_req_ready`) | met, as G5 | met, worst setup 34.6 ps (`media2_req_ready`), worst hold 5.4 ps at FF (`media3_req_addr[3]`) | `make check-ports` |
-| command during zero fill (interface) | one-page grant at most 101 cycles at 1111 ps and 104 at 1000 ps, release 418 | 90 and 387 cycles | 90 and 390 cycles | 90 and 390 cycles | 90 and 390 cycles | bench `scan_command`, goal |
+| command during zero fill (interface) | one-page grant at most 101 cycles at 1111 ps and 104 at 1000 ps, release 418, with no lookups and a sweep that rewrites no tag set | 90 and 387 cycles | 90 and 390 cycles | 90 and 390 cycles | 90 and 390 cycles | bench `scan_command`, goal |
 | cells | about 50,000, at most 100,000 | 55,122 after synthesis, 63,215 placed | 55,155 after synthesis, 64,263 placed with 550 spares | the same placed cells, 19 spares used | 55,108 after synthesis, 66,063 placed with 704 spares and 8 revision ties | sign-off `size`, `placement` |
 | outline, pins, pin order | fixed at the first freeze, 227.26 um square; the tall part's own limits 51,640 to 51,660 um² | kept (`[frozen]` against run 16) | kept, no G4 cell moved (`[frozen]` against G4); LEF equal to release 1.2's | kept, base layers and V3 to M9 unchanged (`[frozen]` against G5); LEF equal to release 1.2's | 160.70 x 321.40 um, 51,648.98 um²; pins by the tall pin map, `clk` and `rst_n` mid-height west | sign-off `frozen`, goals, `make grade-lef-pins`, `make tall-floorplan` |
 | metal-only change | no cell added, removed, moved or resized | | | 0, 0, 0, 0; 40 nets rerouted on M1 to M3 | | sign-off `frozen`, goals |
@@ -70,6 +70,7 @@ Open, and known weaknesses of releases 1.6 and 1.6.1:
 - The reset cone check follows one level of logic, so a register that reads another register which took a reset at a different edge is not judged.
 - E18 on the first run 16 failed sign-off's slew limit on 25 pins by 7 ps, behind a frozen inverter that the ECO's new loads joined; the ECO on the run 16 of this release passes, but the ECO script does not buffer such a net by itself.
 - CI took 23.4 min at d5f62cc beside a layout and a sign-off, and 31.3 min at d2af697 beside a release run, over its 20 minutes.
+- A release's extra time for the tag sets that its sweep rewrites (up to 2 cycles a set in the busiest tag bank), and a command's extra time with lookups on its map banks (up to 68 cycles a map command on an idle unit and 136 during the zero engine's work), are derived in the interface (section Command bounds at each clock period) and not checked by a test.
 - Mutants were drawn at the default seed only; the draws at seeds 2 to 5 in `runs/mutants.rst` are those of release 1.5's RTL and were not run again.
 
 Open, and known weaknesses of the tall part (T3):

@@ -26,7 +26,7 @@ MECO_OWNCHECK_VARS = OWNCHECK_RESULTS=$(MECO_RESULTS) OWNCHECK_DIR=$(MECO_CHECKS
 	BENCH_DIR=$(MECO_WORK)/bench BENCH_RTL="$(MECO_RTL)" BENCH_TB="$(MECO_TB)" BENCH_PERIOD_NS=1.000 \
 	RESET_X_RTL="$(MECO_RTL)" REPORTS_RESULTS=$(MECO_RESULTS) REPORTS_DIR=$(MECO_WORK)/reports \
 	REPORTS_CPUS=$(GRADE_CHECK_CPUS) REPORTS_THREADS=$(GRADE_CHECK_THREADS) \
-	RESET_CONE_ALIVE_READERS="apb_regs.request apb_regs.core_refused apb_regs.rdata_reg[0] $(MECO_ZERO_DONE_FLOP)"
+	RESET_CONE_ALIVE_READERS="apb_regs.core_refused apb_regs.rdata_reg[0] $(MECO_ZERO_DONE_FLOP)"
 
 .PHONY: meco-source meco-synth meco-bench meco-views meco-owncheck signoff-meco signoff-meco-checks signoff-meco-function
 

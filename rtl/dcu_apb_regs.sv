@@ -160,8 +160,7 @@ module dcu_apb_regs (
   assign index = apb_addr[11:2];
   assign mapped = (index <= REG_RESULT);
   assign core_register = (index == REG_CMD) | (index == REG_RESULT);
-  // core_seen and core_lost fall at once with rst_n, so each is read by one flop or an output gate only:
-  // STATUS bit 0, core_refused, request, and the gates of apb_slverr and apb_rdata.
+  // core_seen falls at once with rst_n, so only single flops read it: STATUS bit 0 and core_refused.
   assign core_seen = core_ready_apb & core_alive;
   assign busy_view = request | returning | link_busy_apb | ack_apb;
   assign access_error = ~mapped
@@ -182,7 +181,9 @@ module dcu_apb_regs (
 
   assign complete = apb_sel & apb_enable & ready_reg;
 
-  // A core reset that starts between the setup and access phases still fails the access.
+  // A core reset that starts between the setup and access phases still fails the access at the port. The
+  // unit's own outcome follows core_refused alone, since the master can sample apb_slverr before or after
+  // the fall reaches it.
   assign core_lost = core_access & (core_refused | ~core_alive);
 
   always_ff @(posedge pclk) begin
@@ -268,10 +269,9 @@ module dcu_apb_regs (
   end
 
   // COMMAND HANDSHAKE, APB SIDE
-  // The command fields are copied at a CMD write that was not refused at its decode, and held until the
-  // request has dropped. The request flop alone takes the write, since core_lost can fall in its setup
-  // window. A command can only have been taken while the core was ready, so the synchronized core_alive
-  // alone ends it on a core reset.
+  // A CMD write that was not refused at its decode is taken, and its fields are held until the request has
+  // dropped. A core reset that falls after the decode ends the command aborted, as a running one, on the
+  // synchronized core_alive.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       request <= 1'b0;
@@ -289,7 +289,7 @@ module dcu_apb_regs (
         hold_head <= apb_wdata[5:4];
         hold_page <= page_reg;
         hold_count <= count_reg;
-        request <= ~core_lost;
+        request <= 1'b1;
       end
 
       // A finished command wins over a core reset seen in the same cycle.
@@ -317,7 +317,7 @@ module dcu_apb_regs (
 
   assign apb_ready = ready_reg & presetn;
   assign apb_slverr = slverr_reg | core_lost;
-  assign apb_rdata = core_lost ? 32'b0 : rdata_reg;
+  assign apb_rdata = (core_access & core_refused) ? 32'b0 : rdata_reg;
   assign apb_irq = irq_reg & presetn;
 
   // COMMAND HANDSHAKE, CORE SIDE

@@ -122,7 +122,7 @@ check-model:
 # Registers that take a synchronized reset as data rather than as a reset to a constant. Only the single flops
 # that decide alone on core_alive, named here, may do so. The first stage of its synchronizer counts as reset,
 # since its data input is 0 while core_alive is low.
-RESET_CONE_ALIVE_READERS ?= apb_regs.request apb_regs.core_refused apb_regs.rdata_reg[0]
+RESET_CONE_ALIVE_READERS ?= apb_regs.core_refused apb_regs.rdata_reg[0]
 RESET_CONE_MACROS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib)
 
 .PHONY: check-reset-cone

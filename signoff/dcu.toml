@@ -88,9 +88,9 @@ reason = "the core reset clears the core_ready synchronizer at once, so that a p
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["apb_regs.request", "apb_regs.core_refused", "apb_regs.rdata_reg[0]"]
+to = ["apb_regs.core_refused", "apb_regs.rdata_reg[0]"]
 modes = ["func"]
-reason = "each of these flops decides alone on the core reset as the APB side sees it at once, so no two registers can split at one edge: request takes or refuses the CMD write that completes at that edge, core_refused marks a CMD or RESULT access refused at its decode, rdata_reg[0] is STATUS.core_ready; the reset cone check of the netlist finds no other register that takes the level as data"
+reason = "each of these flops decides alone on the core reset as the APB side sees it at once, so no two registers can split at one edge: core_refused takes or refuses a CMD or RESULT access at its decode and the unit's outcome of the access follows it alone, and rdata_reg[0] is STATUS.core_ready; the reset cone check of the netlist finds no other register that takes the level as data"
 
 [[crossing]]
 scheme = "other"

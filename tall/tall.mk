@@ -37,7 +37,7 @@ TALL_OWNCHECK_VARS = OWNCHECK_RESULTS=$(TALL_RESULTS) OWNCHECK_DIR=$(TALL_CHECKS
 	BENCH_DIR=$(TALL_WORK)/bench BENCH_RTL="$(TALL_RTL) $(TALL_TIE_MODEL)" BENCH_TB="$(TALL_TB)" BENCH_PERIOD_NS=1.000 \
 	RESET_X_RTL="$(TALL_RTL)" REPORTS_RESULTS=$(TALL_RESULTS) REPORTS_DIR=$(TALL_WORK)/reports \
 	REPORTS_CPUS=$(TALL_CHECK_CPUS) REPORTS_THREADS=$(TALL_CHECK_THREADS) \
-	RESET_CONE_ALIVE_READERS="apb_regs.request apb_regs.core_refused apb_regs.rdata_reg[0] apb_regs.irq_zero_done"
+	RESET_CONE_ALIVE_READERS="apb_regs.core_refused apb_regs.rdata_reg[0] apb_regs.irq_zero_done"
 
 .PHONY: tall-source tall-synth tall-place tall-layout tall-handoff tall-views tall-bench tall-owncheck tall-pictures \
 	tall-spare-nets tall-floorplan tall-place-fault tall-power-sources \

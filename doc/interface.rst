@@ -176,7 +176,7 @@ While the APB side is in reset, ``apb_ready`` is low and no access completes. Th
 
 - An access to an unmapped address ends with ``apb_slverr``. A write is ignored, and a read returns 0.
 - A write to a read-only register is ignored without an error.
-- CMD and RESULT are the core registers. From the first ``pclk`` edge after ``rst_n`` falls, an access to them ends with ``apb_slverr``, reads 0 and has no effect, also when its access phase had already begun. This lasts until initialisation has ended and the APB side has seen it, which ``STATUS.core_ready`` = 1 shows.
+- CMD and RESULT are the core registers. An access to them that is decoded at or after the first ``pclk`` edge after ``rst_n`` falls ends with ``apb_slverr``, reads 0 and has no effect. This lasts until initialisation has ended and the APB side has seen it, which ``STATUS.core_ready`` = 1 shows. An access decoded before the fall keeps the outcome of its decode when ``rst_n`` falls in its access phase (section Core reset alone).
 - STATUS, CMD_PAGE and CMD_COUNT are APB-side registers, which can be read and written at any time, also during a core reset.
 
 Registers
@@ -356,7 +356,7 @@ Core reset alone
 - Epochs, counts and ``count_error`` return to 0.
 - From the first ``pclk`` edge after ``rst_n`` falls, ``STATUS.core_ready`` reads 0, and CMD and RESULT answer with ``apb_slverr`` (section APB).
 - A command that is running ends once, with ``RESULT.aborted``, and sets ``cmd_done``. With ``clk`` running, ``cmd_done`` is set at the fourth ``pclk`` edge after ``rst_n`` falls, or at the fifth when the fall comes so close before the first edge that the handshake's synchronizer takes it only at the second, and ``apb_irq`` rises one edge later. ``STATUS.cmd_busy`` reads 1 until then. If the APB side sees the command's normal end at the same edge as the reset, that result stands. The request has dropped long before initialisation ends, so the core never takes the command again.
-- A CMD write whose completing edge is the first ``pclk`` edge after ``rst_n`` falls ends with ``apb_slverr`` and starts nothing. When the fall lies within the setup and hold window of that edge, the master and the unit each sample it, so they can disagree: the master can see the write end without ``apb_slverr`` while the unit has refused it, in which case no command runs, ``STATUS.cmd_busy`` reads 0 and no ``cmd_done`` follows, or the master sees ``apb_slverr`` while the unit has taken the command, which then ends aborted as above.
+- An access to CMD or RESULT that was decoded before ``rst_n`` fell and whose access phase sees the fall keeps the outcome of its decode. A CMD write starts its command, which then ends aborted as above, with ``cmd_done`` at the same edges counted from the fall, and a RESULT read returns RESULT as it was at the decode. ``apb_slverr`` rises at once with the fall, so such an access ends with ``apb_slverr`` when the fall reaches the master before the completing edge and without it otherwise. Either way the unit does the same, and the data of a read that ends with ``apb_slverr`` are then RESULT's, not 0. An access decoded after the fall is refused and has no effect (section APB). When the fall lies within the setup and hold window of the decode edge, the access ends with ``apb_slverr``, and the unit either refuses it or takes it as one decoded before the fall.
 - ``apb_ready``, ``apb_irq``, CTRL, IRQ, CMD_PAGE and CMD_COUNT are not affected, and RESULT changes only if a running command ends aborted.
 
 In the first cycle after the core reset ends, heads are not ready, no media or zero-fill beat is valid, ``STATUS.core_ready`` reads 0, and CMD and RESULT still answer with ``apb_slverr``. Initialisation then runs, and heads become ready within 512 cycles of the reset's end. A request accepted in the first cycle of ready has the latency of Lookup timing. The end of initialisation crosses to the APB side in two ``pclk`` edges. From the next edge on, ``STATUS.core_ready`` reads 1 and CMD and RESULT answer again, and at that edge ``CTRL.media_clean`` is cleared. When ``media_clean`` was 0, the zero engine starts filling every page as soon as initialisation ends.

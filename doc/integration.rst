@@ -17,7 +17,7 @@ Release 1.6
 
 Release 1.6 changes the APB side of every configuration. A core reset that falls during a firmware command ends it once, aborted, at every phase of ``pclk``, and the command handshake reads the reset only through a two-flop synchronizer (interface, section Core reset alone). Every layout was built again from the mended sources with the scripts of release 1.5: release 1.1's as layout run 16, release 1.2's ECO on it as E18, the grade as G4 and, with its 550 spare cells, G5, revision 0x01 on G5 as M2, and the tall part as T3. For an integrator these change:
 
-- The outcome of a core reset during a command, as above, and a CMD write that ends with ``apb_slverr`` never changes the held command. Every other rule of the interface is as before.
+- The outcome of a core reset during a command, as above. Every other rule of the interface is as before.
 - Each reset port must stay low for at least 200 ps (section Rules for the parent).
 - The Liberty models and the written constraints of all five are new. The LEF abstracts, outlines, pins and their order, and the feed points of both power grids are unchanged.
 - Release 1.2's ECO on run 16 adds 986 cells, 48 of them scan flops, and removes 455. Scan chains differ from those of run 15 and of the earlier layouts, so test programs are generated again from the new netlists.
@@ -316,7 +316,7 @@ Each Liberty view is written from the routed database and its SPEF under the ``f
 - A setup or hold arc at an input is taken at the clock pin, so the capture register's insertion delay is already subtracted from setup and added to hold.
 - The ``clk`` and ``pclk`` pins carry minimum and maximum clock-tree-path arcs, which give the tree's earliest and latest insertion delay against the input slew.
 - Clock-to-output, reset-to-output and clock-tree-path arcs are written without derates, while the setup and hold arcs carry the block's 5% derates. No arc holds clock uncertainty.
-- ``rst_n`` has combinational arcs to the ready and valid outputs of the core, which it gates, and to ``apb_rdata`` and ``apb_slverr``. ``presetn`` has them to ``apb_ready`` and ``apb_irq``. Their maximum delay in the constraints becomes an ordinary setup arc.
+- ``rst_n`` has combinational arcs to the ready and valid outputs of the core, which it gates, and to ``apb_slverr``. ``presetn`` has them to ``apb_ready`` and ``apb_irq``. Their maximum delay in the constraints becomes an ordinary setup arc.
 
 At 40 ps of clock slew the nominal rising insertion delay in the models of layout run 15 is:
 
@@ -345,7 +345,7 @@ The interface document specifies what is seen at the ports, and the parts around
 - ``rst_n`` also resets the media scheduler's channels, and the head controllers treat a core reset as the end of their open requests (section Environment).
 - At power-up, firmware sets ``CTRL.media_clean`` between the release of ``presetn`` and that of ``rst_n``, or the unit zero-fills the whole media before it frees a page (section Environment).
 - Each reset port stays low for at least 200 ps, or the APB side can miss a core reset that the core has taken (section Resets).
-- Firmware that sees a CMD write end without ``apb_slverr`` while ``rst_n`` falls reads ``STATUS.cmd_busy`` before it waits for ``cmd_done``: within the setup window of the completing edge the unit can have refused the write (section Core reset alone).
+- A CMD write that ends without ``apb_slverr`` always starts its command, so a ``cmd_done`` always follows it. A core reset that falls in the access phase of a CMD write ends that write's command aborted, and the write itself can then end with ``apb_slverr``, so a ``cmd_done`` with ``RESULT.aborted`` can also follow a failed CMD write. Firmware that clears ``cmd_done`` before each CMD write reads it as the end of that write's command (interface, section Core reset alone).
 
 Known weaknesses
 ----------------

@@ -176,7 +176,7 @@ While the APB side is in reset, ``apb_ready`` is low and no access completes. Th
 
 - An access to an unmapped address ends with ``apb_slverr``. A write is ignored, and a read returns 0.
 - A write to a read-only register is ignored without an error.
-- CMD and RESULT are the core registers. An access to them that is decoded at or after the first ``pclk`` edge after ``rst_n`` falls ends with ``apb_slverr``, reads 0 and has no effect. This lasts until initialisation has ended and the APB side has seen it, which ``STATUS.core_ready`` = 1 shows. An access decoded before the fall keeps the outcome of its decode when ``rst_n`` falls in its access phase (section Core reset alone).
+- CMD and RESULT are the core registers. An access to them that is decoded after ``rst_n`` falls ends with ``apb_slverr``, reads 0 and has no effect, unless the fall lies within the setup and hold window of the decode edge (section Core reset alone). This lasts until initialisation has ended and the APB side has seen it, which ``STATUS.core_ready`` = 1 shows. An access decoded before the fall keeps the outcome of its decode when ``rst_n`` falls in its access phase (section Core reset alone).
 - STATUS, CMD_PAGE and CMD_COUNT are APB-side registers, which can be read and written at any time, also during a core reset.
 
 Registers
@@ -231,7 +231,7 @@ IRQ
   - Both resets clear the bit, and it is set again only by a fall seen after both have ended and the core is ready.
 
 CMD_PAGE, CMD_COUNT and CMD
-  Firmware writes the first page and the count, then writes CMD, which copies both, starts the command and sets ``STATUS.cmd_busy`` from the next cycle. A write to CMD while ``cmd_busy`` is 1 ends with ``apb_slverr`` and is ignored. CMD_PAGE and CMD_COUNT can be written at any time, and a running command keeps the values that CMD copied. A CMD write also ends with ``apb_slverr`` and is ignored while ``STATUS.core_ready`` is 0.
+  Firmware writes the first page and the count, then writes CMD, which copies both, starts the command and sets ``STATUS.cmd_busy`` from the next cycle. A write to CMD while ``cmd_busy`` is 1 ends with ``apb_slverr`` and is ignored. CMD_PAGE and CMD_COUNT can be written at any time, and a running command keeps the values that CMD copied. A CMD write decoded while ``STATUS.core_ready`` is 0 also ends with ``apb_slverr`` and is ignored. A CMD write that ``rst_n`` meets after its decode can end with ``apb_slverr`` and still have started its command, which then ends aborted with ``cmd_done`` (section Core reset alone), so firmware clears ``cmd_done`` before it writes CMD again.
 
 RESULT
   Written when a command ends. For a grant, ``pages`` is the number of pages that failed, and ``error`` is set when it is not 0. For a release, ``pages`` is the number of pages marked. ``error`` is also set for a bad range, a count of 0 or a range that ends beyond page 16,383, which changes nothing, and such a command reads ``pages`` 0 with ``error`` set. ``aborted`` is set when a core reset ended the command, and an aborted command reads ``pages`` 0 and ``error`` 0. RESULT can be read only while ``STATUS.core_ready`` is 1, so an aborted result is read once initialisation has ended.
@@ -354,9 +354,9 @@ Core reset alone
 - ``head{h}_req_ready``, ``head{h}_deny_valid``, ``media{h}_req_valid`` and ``zero_req_valid`` fall at once. Completions are ignored while the core is in reset.
 - Requests that were accepted, in the queues or in the pipeline, are dropped without a denial or a forward. So are media beats not yet taken and zero-fill commands in progress.
 - Epochs, counts and ``count_error`` return to 0.
-- From the first ``pclk`` edge after ``rst_n`` falls, ``STATUS.core_ready`` reads 0, and CMD and RESULT answer with ``apb_slverr`` (section APB).
+- From the first ``pclk`` edge after ``rst_n`` falls, ``STATUS.core_ready`` reads 0, and an access to CMD or RESULT decoded from that edge on answers with ``apb_slverr`` (section APB).
 - A command that is running ends once, with ``RESULT.aborted``, and sets ``cmd_done``. With ``clk`` running, ``cmd_done`` is set at the fourth ``pclk`` edge after ``rst_n`` falls, or at the fifth when the fall comes so close before the first edge that the handshake's synchronizer takes it only at the second, and ``apb_irq`` rises one edge later. ``STATUS.cmd_busy`` reads 1 until then. If the APB side sees the command's normal end at the same edge as the reset, that result stands. The request has dropped long before initialisation ends, so the core never takes the command again.
-- An access to CMD or RESULT that was decoded before ``rst_n`` fell and whose access phase sees the fall keeps the outcome of its decode. A CMD write starts its command, which then ends aborted as above, with ``cmd_done`` at the same edges counted from the fall, and a RESULT read returns RESULT as it was at the decode. ``apb_slverr`` rises at once with the fall, so such an access ends with ``apb_slverr`` when the fall reaches the master before the completing edge and without it otherwise. Either way the unit does the same, and the data of a read that ends with ``apb_slverr`` are then RESULT's, not 0. An access decoded after the fall is refused and has no effect (section APB). When the fall lies within the setup and hold window of the decode edge, the access ends with ``apb_slverr``, and the unit either refuses it or takes it as one decoded before the fall.
+- An access to CMD or RESULT that was decoded before ``rst_n`` fell and whose access phase sees the fall keeps the outcome of its decode. A CMD write starts its command, which then ends aborted as above, with ``cmd_done`` at the same edges counted from the fall, and a RESULT read returns RESULT as it was at the decode. ``apb_slverr`` rises at once with the fall, so such an access ends with ``apb_slverr`` when the fall reaches the master in time for the completing edge and without it otherwise. Either way the unit does the same, and the data of a read that ends with ``apb_slverr`` are then RESULT's, not 0. An access decoded after the fall is refused and has no effect (section APB). When the fall lies within the setup and hold window of the decode edge, the unit either refuses the access or takes it as one decoded before the fall, and the access ends with ``apb_slverr`` once the fall has reached the master.
 - ``apb_ready``, ``apb_irq``, CTRL, IRQ, CMD_PAGE and CMD_COUNT are not affected, and RESULT changes only if a running command ends aborted.
 
 In the first cycle after the core reset ends, heads are not ready, no media or zero-fill beat is valid, ``STATUS.core_ready`` reads 0, and CMD and RESULT still answer with ``apb_slverr``. Initialisation then runs, and heads become ready within 512 cycles of the reset's end. A request accepted in the first cycle of ready has the latency of Lookup timing. The end of initialisation crosses to the APB side in two ``pclk`` edges. From the next edge on, ``STATUS.core_ready`` reads 1 and CMD and RESULT answer again, and at that edge ``CTRL.media_clean`` is cleared. When ``media_clean`` was 0, the zero engine starts filling every page as soon as initialisation ends.
@@ -364,9 +364,9 @@ In the first cycle after the core reset ends, heads are not ready, no media or z
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-- ``apb_ready`` and ``apb_irq`` fall at once, and no access completes while ``presetn`` is low.
+- ``apb_ready`` and ``apb_irq`` fall at once, and no access completes while ``presetn`` is low. The APB registers reset at the first ``pclk`` edge after the fall, so an access whose completing edge that is can still complete at the master when the fall of ``apb_ready`` reaches it too late. Such an access is lost: a write is not kept and a CMD write starts nothing. Firmware takes an access in flight at an APB reset as lost.
 - CTRL, IRQ, CMD_PAGE, CMD_COUNT and RESULT return to their reset values.
-- The core takes a command at the third ``clk`` edge after the ``pclk`` edge that completes the CMD write, or at the fourth when its synchronizer's first flop misses the request at the first edge. The APB registers act on an APB reset at the earliest at the next ``pclk`` edge, 10 ns after that write, so at the rated ``clk`` periods of 1111 and 1000 ps every completed CMD write is taken and runs to its end. Its result is lost, and it sets no ``cmd_done``.
+- The core takes a command at the third ``clk`` edge after the ``pclk`` edge that completes the CMD write, or at the fourth when its synchronizer's first flop misses the request at the first edge. The APB registers act on an APB reset at the earliest at the next ``pclk`` edge, 10 ns after that write, so at the rated ``clk`` periods of 1111 and 1000 ps every CMD write that completed before ``presetn`` fell is taken and runs to its end. Its result is lost, and it sets no ``cmd_done``.
 - Only with a ``clk`` period above about a third of the ``pclk`` period can the reset come first. A command not yet taken by the core is then dropped, and the core may still take a request that was about to drop, with the reset count of 0, and end it at once as a bad range that changes nothing.
 - Lookups, media beats, zero fill and the core's state go on unchanged.
 

@@ -257,7 +257,7 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
 - ``head{h}_req_ready``, ``head{h}_deny_valid``, ``media{h}_req_valid`` and ``zero_req_valid`` fall at once. Completions are ignored while the core is in reset.
 - Initialisation runs again when the reset ends, ZEROING unless ``media_clean`` was set again before it.
 - The APB side sees the core reset at once through its own ``pclk`` reset synchronizer of ``rst_n``, whose output (``core_alive``) falls asynchronously. ``STATUS.core_ready`` reads 0, CMD and RESULT answer with ``apb_slverr`` until the end of initialisation has crossed to the APB side, and a command in progress ends with ``RESULT.aborted``. The same level clears the ``core_ready`` synchronizer, so a ``rst_n`` pulse shorter than a ``clk`` period cannot leave an old 1 in it.
-- ``core_alive`` changes at any phase of ``pclk``, so no group of flops may take it as data, or they could split at one edge. It reaches the command handshake only through a two-flop synchronizer (``u_alive_sync``), which ends a running command. Elsewhere it is read only where one flop decides (``STATUS.core_ready``, the flop that marks a core access refused at its decode, the request flop that takes or refuses a CMD write at its completing edge, and ``zero_done`` in the parts that have it), as a synchronous reset that clears both flops of the ``core_ready`` synchronizer, or by the output gates of ``apb_slverr`` and ``apb_rdata``. An own check of the netlist (``make check-reset-cone``) finds every register that reads a synchronizer's asynchronously cleared output and fails on any data reader outside this list.
+- ``core_alive`` changes at any phase of ``pclk``, so no group of flops may take it as data, or they could split at one edge. It reaches the command handshake only through a two-flop synchronizer (``u_alive_sync``), which ends a running command. Elsewhere it is read only where one flop decides (``STATUS.core_ready``, the flop ``core_refused`` that takes or refuses a core access at its decode, and ``zero_done`` in the parts that have it), as a synchronous reset that clears both flops of the ``core_ready`` synchronizer, or by the output gate of ``apb_slverr``. The unit's outcome of a CMD or RESULT access follows ``core_refused`` alone: a CMD write that it did not refuse is taken at its completing edge, and a core reset that falls after the decode ends that command aborted like a running one. ``apb_slverr`` still rises at once, so the port refuses CMD and RESULT as soon as the fall reaches it, but the master can sample it before or after the fall, and the unit does the same either way. ``apb_rdata`` comes from registers, gated only by ``core_refused``. An own check of the netlist (``make check-reset-cone``) finds every register that reads a synchronizer's asynchronously cleared output and fails on any data reader outside this list.
 - The media scheduler's channels are reset by the same ``rst_n``, so no completion of a request from before the reset arrives after it.
 
 APB reset alone (``presetn`` low, ``rst_n`` high):
@@ -285,7 +285,7 @@ acknowledge                                       core to APB ``dcu_sync``, rais
 core busy, ``zero_busy``, ``count_error``, epochs core to APB levels, ``dcu_sync`` for each bit
 ================================================= =========== ==========================================================================================================================
 
-The handshake keeps three properties. A command is taken once, by the request flop alone. The APB side never misses the end of a command, however short. After an APB reset alone, the APB side never reports the end of a command it did not start, and it refuses a new command until the core has finished the one it had taken.
+The handshake keeps three properties. A command is taken once, by the request flop alone, on the decision of ``core_refused`` at the write's decode. The APB side never misses the end of a command, however short. After an APB reset alone, the APB side never reports the end of a command it did not start, and it refuses a new command until the core has finished the one it had taken.
 
 Each crossing path carries a ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``, and the constraints give the reason beside it.
 

@@ -30,7 +30,7 @@ TALL_MAKE = $(MAKE) -f $(DCU_ROOT)/Makefile GRADE_INNER=1 ECO_INNER=1 DCU_CLK_PE
 	FLOW_WORK=$(TALL_FLOW) FLOW_CONFIG=$(TALL_FLOW_CONFIG) RTL_FILES="$(TALL_RTL)" \
 	HANDOFF=$(TALL_HANDOFF) CPUS=$(TALL_CPUS) THREADS=$(TALL_THREADS) \
 	FLOORPLAN_EXTRA_HOOKS="$(addprefix $(TALL_HOOKS)/,pins.tcl macros.tcl tapcell.tcl)" \
-	PLACE_EXTRA_HOOKS="$(addprefix $(TALL_HOOKS)/,post_global_place.tcl spares.tcl post_resize.tcl)" \
+	PLACE_EXTRA_HOOKS="$(addprefix $(TALL_HOOKS)/,post_global_place.tcl reset_sync.tcl spares.tcl post_resize.tcl)" \
 	CTS_EXTRA_HOOKS="$(TALL_HOOKS)/pre_cts.tcl" ROUTE_EXTRA_HOOKS="$(addprefix $(TALL_HOOKS)/,pre_route.tcl post_route.tcl)"
 TALL_OWNCHECK_VARS = OWNCHECK_RESULTS=$(TALL_RESULTS) OWNCHECK_DIR=$(TALL_CHECKS) OWNCHECK_VIEWS=$(TALL_HANDOFF) \
 	OWNCHECK_CPUS=$(TALL_CHECK_CPUS) OWNCHECK_THREADS=$(TALL_CHECK_THREADS) \

@@ -1,6 +1,31 @@
 # CLOCK GATES AND SRAM CLOCK PINS
 source $::env(DCU_FLOW)/cts_prepare.tcl
 
+# CLOCK GATES AT THEIR REGISTERS
+# Placement can leave a clock gate at one end of the registers that it drives, some of which span 70 um of
+# the north band, and the tree behind it then takes an extra level that sets the latest sink (T4: 356 ps).
+# Each gate moves to the centre of its registers' box; the detailed placement after the trunk legalizes it.
+set gates_moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $inst setLocation $x $y
+    incr gates_moved
+}
+utl::info FLW 91 "$gates_moved clock gates moved to the centre of their registers"
+
 # CLOCK TRUNK
 # clk enters at mid-height on the west edge. The trunk runs from the pin to the branch buffer in the western
 # middle-tier channel at mid-height, and from there one branch buffer drives each tier: the north one in the

@@ -550,4 +550,51 @@ Release 1.6 mends the APB side's handling of a core reset during a firmware comm
      - The comment says that both flops are 0 from the second edge.
      - reading only
 
-The review worked the cases that hold. A core reset at any phase of ``pclk`` ends a running command once, with ``RESULT.aborted`` or with a normal result that the APB side has already seen, sets ``cmd_done`` once, and drops the request within four ``pclk`` edges, long before initialisation ends, so the core never takes the command again. A CMD write that completes at the first edge after the fall ends with ``apb_slverr`` and starts nothing, except inside that edge's setup window, where the master's sample and the unit's can differ as the interface states. CMD is accepted again once ``STATUS.core_ready`` reads 1. Every reader of ``core_alive`` is a single deciding flop, the ``core_ready`` synchronizer's reset, the first stage of its own synchronizer or an output gate. An APB reset alone, both resets together in either order, and ``zero_done`` under a core reset alone give the documented outcomes.
+The review worked the cases that hold. A core reset at any phase of ``pclk`` ends a running command once, with ``RESULT.aborted`` or with a normal result that the APB side has already seen, sets ``cmd_done`` once, and drops the request within four ``pclk`` edges, long before initialisation ends, so the core never takes the command again. A CMD write that completes at the first edge after the fall ends with ``apb_slverr`` and starts nothing, except inside that edge's setup window, where the master's sample and the unit's can differ. Release 1.7 treats that difference as a fault and mends it (section Release 1.7). CMD is accepted again once ``STATUS.core_ready`` reads 1. Every reader of ``core_alive`` is a single deciding flop, the ``core_ready`` synchronizer's reset, the first stage of its own synchronizer or an output gate. An APB reset alone, both resets together in either order, and ``zero_done`` under a core reset alone give the documented outcomes.
+
+Release 1.7
+-----------
+
+Release 1.7 makes the unit's outcome of a CMD or RESULT access that a core reset meets after its decode independent of the master's sample. ``core_alive`` reached the request flop and, through the gates of ``apb_slverr`` and ``apb_rdata``, the master's registers at the same completing edge. The output path may take the 4 ns of the APB budget, so a fall up to about 4 ns before that edge could end a CMD write without ``apb_slverr`` at the master while the unit dropped it, or end a RESULT read without ``apb_slverr`` and with its data zeroed. Now ``core_refused`` alone decides at the decode: a CMD write that it did not refuse is taken and, if ``rst_n`` has fallen, ends aborted with ``cmd_done`` like a running command, and ``apb_rdata`` comes from registers. ``apb_slverr`` keeps its term that rises at once. The change was reviewed by a reviewer who had no part in it and read the requirements, the change, the APB register module with its synchronizers (also with ``zero_done``) and the interface's sections APB, Registers, Core reset alone and APB reset alone. The reviewer ran the locked bench on the new RTL, and zero-delay simulations of the module alone with a small model of the core: 6,972 placements and widths of ``rst_n`` and 2,744 of ``presetn`` against ``pclk``, on the new RTL, the RTL before the change and revision 0x01's. The cases inside a flop's setup window were worked by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - The bench still expects the old outcome. ``rst_n`` falls 3.6 to 4.7 ns before the completing edge of a CMD write (runs ``apb`` and ``core_reset``). The new RTL takes the write and ends its command aborted, so STATUS reads ``cmd_busy`` 1, RESULT 0x0002_0000 and IRQ 1, where the bench expects 0, 0 and 0.
+     - high
+     - The benches of release 1.2, the grade, revision 0x01 and the tall part expect the interface's outcome and add the cases with the master's sample before the fall. Release 1.1's bench is locked: its two runs stand in the pending list as misses, since no design meets its expectation and the specification at every phase.
+     - benches of the four configurations, seen to fail on the RTL before the change; ``signoff/pending``
+   * - D2
+     - Two sentences of the interface contradicted the new text. The section APB refused every access decoded at the first edge after the fall, although a fall inside that edge's setup window can be taken. Section Core reset alone said that CMD and RESULT answer with ``apb_slverr`` from the first edge after the fall, although a write whose fall comes after its decode and reaches the master too late ends without it.
+     - medium
+     - Both sentences now speak of accesses decoded after the fall, with the setup window named.
+     - reading only
+   * - D3
+     - A firmware writer was misled. The CMD register's text said that a CMD write ends with ``apb_slverr`` and is ignored while ``core_ready`` is 0, and the integration notes still told firmware that the unit can refuse a write that ended without ``apb_slverr``. A firmware that retries after a failed CMD write can find the aborted command's ``cmd_done`` already set and take it for the retry's end.
+     - medium
+     - The CMD text says that a write that ``rst_n`` meets after its decode can end with ``apb_slverr`` and still have started its command, and firmware clears ``cmd_done`` before it writes CMD again. The integration notes state the rule.
+     - reading only
+   * - D4
+     - The plan and the integration notes still named the request flop among the readers of ``core_alive`` and an arc from ``rst_n`` to ``apb_rdata``.
+     - medium
+     - Both texts follow the new RTL, and the views of all five layouts are written again.
+     - sign-off ``rebuilt``
+   * - D5
+     - The interface said that an access whose decode edge has the fall inside its setup window ends with ``apb_slverr``. That holds only if the fall reaches the master in time, which the reset's bound of one period does not promise for a fall in the hold window.
+     - low
+     - The sentence says that the access ends with ``apb_slverr`` once the fall has reached the master.
+     - reading only
+   * - D6
+     - Found while working an APB reset with the change, and present before it: ``presetn`` that falls less than the output path's delay before a completing edge leaves ``apb_ready`` high at the master while the APB registers reset at that edge, so a CMD write completes at the master and starts nothing. The interface had said that every completed CMD write is taken.
+     - medium
+     - No RTL change in this release. The interface says that such an access is lost and that firmware takes an access in flight at an APB reset as lost. It stays open in the README.
+     - not tested
+
+The review worked the cases that hold. A CMD write that ends without ``apb_slverr`` always started its command, and a refused write always showed ``apb_slverr``, at every placement of the fall; the RTL before the change broke this in 532 of the sweep's cases. A RESULT read without ``apb_slverr`` returned RESULT as it was. The request drops at most four ``pclk`` edges after the fall, while ``core_alive`` is still low, and the core never takes the command after ``rst_n`` rises again, for pulses of 0.2 to 300 ns at ``clk`` periods of 1.111 and 1.000 ns. ``core_alive`` is read as data only by ``core_refused``, ``rdata_reg[0]`` and ``irq_zero_done``, each deciding alone, and by the gate of ``apb_slverr``. A release taken this way never sets ``zero_done`` in revision 0x01, since ``core_ready`` reads 0 when its level falls.

@@ -933,6 +933,8 @@ The sinks are those that the flow's log line FLW-0081 counts on each branch net 
 - Every sink of ``clk``, register and clock gate clock pins, moves to the branch of its tier. The middle branch takes the sinks within the middle tier's height, where the map banks' controllers and most of the crossbars' registers stand. The north branch takes the sinks above the middle tier's top edge and the south branch those below its bottom edge, so the bands go to the outer branches, which balances the three loads.
 - Every register and clock gate of a tag bank goes to its own tier's branch by name, ``g_tag[0]`` to ``g_tag[3]`` to the north branch and ``g_tag[4]`` to ``g_tag[7]`` to the south branch, wherever placement put it. The tag write-back path (``compare_hit_entry`` to ``write_word``, about 800 ps of cells) then shares the trunk and its branch by this rule, not by chance as in the grade (section Where the 111 ps come from).
 - The die's centre falls in the 0.5 um gap between two stacked map banks, where the backs of two map pairs meet, so the trunk branches in the western channel of the middle tier, 30 um west of the centre. The farthest register of T2 is 291 um from the pin in Manhattan distance.
+- Before the trunk, each of the 144 clock gates moves to the centre of the box of the registers that it drives, and the detailed placement after the trunk makes it legal. Placement can leave a gate at one end of registers that span 70 um of a band, and its tree then takes an extra level that sets the latest sink (layout run T4, 356.1 ps).
+- The core reset synchronizer, its test multiplexer and the port's inverter are placed next to the ``rst_n`` pin after global placement. In ``shift`` mode ``rst_n`` passes that multiplexer at once and gates the head and media outputs on the east edge within one ``clk`` period less their budgets, 450 ps for the media outputs, and with the synchronizer 100 um east of the pin the path took 494.6 ps (layout run T5).
 - The trees behind the 144 clock gates are built first, in a tree run of their own. The repairs after the tree take only the last run's cells for the clock's, and in T1 they moved 1,062 of the 1,750 clock buffers and gates to SLVT, so the 1,048 buffers of these trees are kept as built (dont_touch), LVT like every clock buffer.
 - The flow's tree run then builds a tree below each branch buffer, balanced against the gated trees, and ``pclk``'s tree from its port, and it leaves the trunk as it stands. Without a list of nets the tree builder replaces the trunk with a tree of its own from the port, so the flow names the nets that it builds trees on.
 - The SRAM clock pins come off the tree and get their own buffers, as in the square part (section Clock tree).

@@ -156,9 +156,9 @@ exit 0 at 17:44 (2 h 14 min)::
 Pictures
 --------
 
-Drawn on 24 December from layout run T3, the tall part's layout with the mended command handshake (run
-record Core reset during a firmware command), in ``build/tall``, whose final DEF is byte-identical to the one
-that release 1.6's release run rebuilt. T2's pictures are those of tag ``v1.5``. They are generated files: ``tall_routed.png`` and
+Drawn on 24 December from layout run T6, the tall part's layout of release 1.7 (run record Core reset in the
+access phase of a CMD or RESULT access), in ``build/tall``. The spares picture is unchanged from T3. T3's
+pictures are those of tag ``v1.6.1`` and T2's those of tag ``v1.5``. They are generated files: ``tall_routed.png`` and
 ``tall_routed_small.png`` by ``scripts/layout_picture.tcl`` with ``DCU_PICTURE_KIND=routed`` on the final
 DEF at 0.3 and 0.6 um a pixel, ``tall_congestion.png`` by the same script with
 ``DCU_PICTURE_KIND=congestion`` on the placed DEF at 0.3 um a pixel, and ``tall_spares.png`` by

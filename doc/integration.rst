@@ -7,6 +7,17 @@ What changes at the ports is the command timing of the interface (section Comman
 
 Release 1.1 stays buildable from the frozen sources, and ``make signoff`` signs off both releases (run record Release 1.1 for its own release run).
 
+Release 1.7
+-----------
+
+Release 1.7 changes the APB side of every configuration. A CMD write or RESULT read that ``rst_n`` meets after its decode keeps the outcome of its decode, whether or not the master sees ``apb_slverr``: a CMD write starts its command, which ends aborted with ``cmd_done``, and a RESULT read returns RESULT (interface, section Core reset alone). Every layout was built again from the mended sources: release 1.1's as layout run 17, release 1.2's ECO on it as E19, the grade as G6 and, with its 550 spare cells, G7, revision 0x01 on G7 as M4, and the tall part as T6. For an integrator these change:
+
+- Firmware clears ``cmd_done`` before each CMD write, since a CMD write that ends with ``apb_slverr`` during a core reset can still end aborted with ``cmd_done`` (section Rules for the parent).
+- An access whose completing edge is the one at which a falling ``presetn`` resets the APB side can complete at the master and is lost; firmware takes an access in flight at an APB reset as lost.
+- ``rst_n`` has no arc to ``apb_rdata`` in the Liberty models. The models and written constraints of all five are new; the LEF abstracts, outlines, pins and their order, and the feed points of both power grids are unchanged.
+- Scan chains differ from release 1.6's in every layout, so test programs are generated again from the new netlists. Revision 0x01 uses the same 19 spares of G7.
+- In the tall part the core reset synchronizer stands next to the ``rst_n`` pin.
+
 Release 1.6.1
 -------------
 

@@ -16,7 +16,8 @@ def fail(text):
 
 
 def instance(text, name):
-    pattern = rf"^\s*\w+\s+\\{re.escape(name)}\$\S*\s*\((.*?)\);"
+    # Only the register: synthesis names the tie cell of its unused set pin after it
+    pattern = rf"^\s*(?:DFF|SDF)\w*\s+\\{re.escape(name)}\$\S*\s*\((.*?)\);"
     found = list(re.finditer(pattern, text, re.S | re.M))
     if len(found) != 1:
         fail(f"register {name} found {len(found)} times")

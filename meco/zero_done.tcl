@@ -21,11 +21,11 @@ anchor_at {{apb_regs.irq_reg$_DFF_P_} {apb_regs.rdata_reg\[0\]$_DFFE_PP_} {apb_r
 set id_read_old [pin_net {apb_regs.rdata_reg\[0\]$_DFFE_PP_} D]
 set irq_read_old [pin_net {apb_regs.rdata_reg\[2\]$_DFFE_PP_} D]
 
-# Chain 7 is cut at rdata_reg[12], whose scan input net lies on M1 to M3 alone, so that it can be routed again
+# The scan chain is cut at rdata_reg[6], whose scan input net lies on M1 to M3 alone, so that it can be routed again
 # whole in the layers of the change. The two flops take that register's clock leaf and scan enable.
-set scan_in [pin_net {apb_regs.rdata_reg\[12\]$_DFFE_PP_} SI]
-set clock [pin_net {apb_regs.rdata_reg\[12\]$_DFFE_PP_} CLK]
-set scan_enable [pin_net {apb_regs.rdata_reg\[12\]$_DFFE_PP_} SE]
+set scan_in [pin_net {apb_regs.rdata_reg\[6\]$_DFFE_PP_} SI]
+set clock [pin_net {apb_regs.rdata_reg\[6\]$_DFFE_PP_} CLK]
+set scan_enable [pin_net {apb_regs.rdata_reg\[6\]$_DFFE_PP_} SE]
 
 # LEVEL OF ZERO FILL OR A RELEASE IN FLIGHT
 spare_gate level       OAI21x1_ASAP7_75t_R {A1 _033639_ A2 _016463_ B _011857_ Y zero_level}
@@ -46,7 +46,7 @@ spare_gate done        SDFHx1_ASAP7_75t_L  [list CLK $clock D zero_done_d SE $sc
   SI zero_level_seen_n QN zero_done_n]
 
 # SCAN CHAIN 7 THROUGH THE TWO NEW FLOPS
-move_pin {apb_regs.rdata_reg\[12\]$_DFFE_PP_} SI zero_done_n
+move_pin {apb_regs.rdata_reg\[6\]$_DFFE_PP_} SI zero_done_n
 
 # ID[7:0] = 0x01 ON AN ID READ
 spare_gate revision_n  NOR2x1_ASAP7_75t_R  [list A $id_read_old B _042128_ Y id_revision_n]

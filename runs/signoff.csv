@@ -3,19 +3,19 @@ dcu,bench_lookup_latency_cycles,7
 dcu,bench_lookups_per_cycle,4
 dcu,bench_miss_lookups_per_cycle,4
 dcu,bench_miss_one_bank_lookups_per_cycle,2.008
-dcu,cell_area_um2,10745.5
+dcu,cell_area_um2,10726.8
 dcu,core_area_um2,49774
 dcu,die_area_um2,51647.1
-dcu,excepted_endpoints,6752
+dcu,excepted_endpoints,6422
 dcu,exceptions,13
-dcu,hold_slack_ns,0.005419
+dcu,hold_slack_ns,0.006231
 dcu,max_delays_ns,11.111
 dcu,period_ns,1.111
-dcu,power_mw,119.194
-dcu,setup_slack_ns,0.062655
-dcu,synth_cells,54433
+dcu,power_mw,119.491
+dcu,setup_slack_ns,0.080288
+dcu,synth_cells,54388
 dcu,timed_endpoints,69941
-dcu,wire_length_um,552437
+dcu,wire_length_um,544078
 dcu_1ghz,bench_cmd_cycles_during_scan,390
 dcu_1ghz,bench_cmd_cycles_during_scan_grant,90
 dcu_1ghz,bench_cmd_cycles_during_scan_grant4096,1520
@@ -43,19 +43,19 @@ dcu_1ghz,bench_miss_one_bank_lookups_per_cycle,2.008
 dcu_1ghz,bench_zero_free_wait_cycles,5
 dcu_1ghz,bench_zero_stream_delay_cycles,713
 dcu_1ghz,bench_zero_stream_page_wait_cycles,3145
-dcu_1ghz,cell_area_um2,10912.9
+dcu_1ghz,cell_area_um2,10960.2
 dcu_1ghz,core_area_um2,49774
 dcu_1ghz,die_area_um2,51647.1
-dcu_1ghz,excepted_endpoints,6944
+dcu_1ghz,excepted_endpoints,6614
 dcu_1ghz,exceptions,13
-dcu_1ghz,hold_slack_ns,0.006045
+dcu_1ghz,hold_slack_ns,0.00842
 dcu_1ghz,max_delays_ns,11
 dcu_1ghz,period_ns,1
-dcu_1ghz,power_mw,125.467
-dcu_1ghz,setup_slack_ns,0.042302
-dcu_1ghz,synth_cells,55155
+dcu_1ghz,power_mw,125.403
+dcu_1ghz,setup_slack_ns,0.036943
+dcu_1ghz,synth_cells,55082
 dcu_1ghz,timed_endpoints,70133
-dcu_1ghz,wire_length_um,549847
+dcu_1ghz,wire_length_um,558801
 dcu_1ghz_meco,bench_cmd_cycles_during_scan,390
 dcu_1ghz_meco,bench_cmd_cycles_during_scan_grant,90
 dcu_1ghz_meco,bench_cmd_cycles_during_scan_grant4096,1520
@@ -83,19 +83,19 @@ dcu_1ghz_meco,bench_miss_one_bank_lookups_per_cycle,2.008
 dcu_1ghz_meco,bench_zero_free_wait_cycles,5
 dcu_1ghz_meco,bench_zero_stream_delay_cycles,713
 dcu_1ghz_meco,bench_zero_stream_page_wait_cycles,3145
-dcu_1ghz_meco,cell_area_um2,10912.9
+dcu_1ghz_meco,cell_area_um2,10960.2
 dcu_1ghz_meco,core_area_um2,49774
 dcu_1ghz_meco,die_area_um2,51647.1
-dcu_1ghz_meco,excepted_endpoints,6962
+dcu_1ghz_meco,excepted_endpoints,6632
 dcu_1ghz_meco,exceptions,13
-dcu_1ghz_meco,hold_slack_ns,0.006239
+dcu_1ghz_meco,hold_slack_ns,0.008534
 dcu_1ghz_meco,max_delays_ns,11
 dcu_1ghz_meco,period_ns,1
-dcu_1ghz_meco,power_mw,125.469
-dcu_1ghz_meco,setup_slack_ns,0.042302
-dcu_1ghz_meco,synth_cells,55063
+dcu_1ghz_meco,power_mw,125.405
+dcu_1ghz_meco,setup_slack_ns,0.036943
+dcu_1ghz_meco,synth_cells,55566
 dcu_1ghz_meco,timed_endpoints,70141
-dcu_1ghz_meco,wire_length_um,550928
+dcu_1ghz_meco,wire_length_um,559634
 dcu_eco,bench_cmd_cycles_during_scan,387
 dcu_eco,bench_cmd_cycles_during_scan_grant,90
 dcu_eco,bench_cmd_cycles_during_scan_grant4096,1511
@@ -123,19 +123,19 @@ dcu_eco,bench_miss_one_bank_lookups_per_cycle,2.008
 dcu_eco,bench_zero_free_wait_cycles,5
 dcu_eco,bench_zero_stream_delay_cycles,716
 dcu_eco,bench_zero_stream_page_wait_cycles,3148
-dcu_eco,cell_area_um2,10806.4
+dcu_eco,cell_area_um2,10791.3
 dcu_eco,core_area_um2,49774
 dcu_eco,die_area_um2,51647.1
-dcu_eco,excepted_endpoints,6692
+dcu_eco,excepted_endpoints,6616
 dcu_eco,exceptions,13
-dcu_eco,hold_slack_ns,0.005077
+dcu_eco,hold_slack_ns,0.006277
 dcu_eco,max_delays_ns,11.111
 dcu_eco,period_ns,1.111
-dcu_eco,power_mw,119.327
-dcu_eco,setup_slack_ns,0.033526
-dcu_eco,synth_cells,55122
-dcu_eco,timed_endpoints,70136
-dcu_eco,wire_length_um,573131
+dcu_eco,power_mw,119.616
+dcu_eco,setup_slack_ns,0.067398
+dcu_eco,synth_cells,55077
+dcu_eco,timed_endpoints,70134
+dcu_eco,wire_length_um,562037
 dcu_tall,bench_cmd_cycles_during_scan,390
 dcu_tall,bench_cmd_cycles_during_scan_grant,90
 dcu_tall,bench_cmd_cycles_during_scan_grant4096,1520
@@ -163,16 +163,16 @@ dcu_tall,bench_miss_one_bank_lookups_per_cycle,2.008
 dcu_tall,bench_zero_free_wait_cycles,5
 dcu_tall,bench_zero_stream_delay_cycles,713
 dcu_tall,bench_zero_stream_page_wait_cycles,3145
-dcu_tall,cell_area_um2,11206.8
+dcu_tall,cell_area_um2,11144.8
 dcu_tall,core_area_um2,49639.1
 dcu_tall,die_area_um2,51649
-dcu_tall,excepted_endpoints,6962
+dcu_tall,excepted_endpoints,6632
 dcu_tall,exceptions,13
-dcu_tall,hold_slack_ns,0.006207
+dcu_tall,hold_slack_ns,0.006759
 dcu_tall,max_delays_ns,11
 dcu_tall,period_ns,1
-dcu_tall,power_mw,126.618
-dcu_tall,setup_slack_ns,0.041556
-dcu_tall,synth_cells,55108
+dcu_tall,power_mw,126.221
+dcu_tall,setup_slack_ns,0.020074
+dcu_tall,synth_cells,55529
 dcu_tall,timed_endpoints,70141
-dcu_tall,wire_length_um,569162
+dcu_tall,wire_length_um,575663

@@ -156,7 +156,7 @@ exit 0 at 17:44 (2 h 14 min)::
 Pictures
 --------
 
-Drawn on 24 December from layout run T6, the tall part's layout of release 1.7 (run record Core reset in the
+Drawn on 24 December from layout run T7, the tall part's layout of release 1.7 (run record Core reset in the
 access phase of a CMD or RESULT access), in ``build/tall``. The spares picture is unchanged from T3. T3's
 pictures are those of tag ``v1.6.1`` and T2's those of tag ``v1.5``. They are generated files: ``tall_routed.png`` and
 ``tall_routed_small.png`` by ``scripts/layout_picture.tcl`` with ``DCU_PICTURE_KIND=routed`` on the final

@@ -10,7 +10,7 @@ Release 1.1 stays buildable from the frozen sources, and ``make signoff`` signs 
 Release 1.7
 -----------
 
-Release 1.7 changes the APB side of every configuration. A CMD write or RESULT read that ``rst_n`` meets after its decode keeps the outcome of its decode, whether or not the master sees ``apb_slverr``: a CMD write starts its command, which ends aborted with ``cmd_done``, and a RESULT read returns RESULT (interface, section Core reset alone). Every layout was built again from the mended sources: release 1.1's as layout run 17, release 1.2's ECO on it as E19, the grade as G6 and, with its 550 spare cells, G7, revision 0x01 on G7 as M4, and the tall part as T6. For an integrator these change:
+Release 1.7 changes the APB side of every configuration. A CMD write or RESULT read that ``rst_n`` meets after its decode keeps the outcome of its decode, whether or not the master sees ``apb_slverr``: a CMD write starts its command, which ends aborted with ``cmd_done``, and a RESULT read returns RESULT (interface, section Core reset alone). Every layout was built again from the mended sources: release 1.1's as layout run 17, release 1.2's ECO on it as E19, the grade as G6 and, with its 550 spare cells, G7, revision 0x01 on G7 as M5, and the tall part as T7. For an integrator these change:
 
 - Firmware clears ``cmd_done`` before each CMD write, since a CMD write that ends with ``apb_slverr`` during a core reset can still end aborted with ``cmd_done`` (section Rules for the parent).
 - An access whose completing edge is the one at which a falling ``presetn`` resets the APB side can complete at the master and is lost; firmware takes an access in flight at an APB reset as lost.

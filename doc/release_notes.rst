@@ -1,3 +1,86 @@
+DCU release 1.7
+===============
+
+Release 1.7 makes what the master sees and what the unit does agree when a core reset falls in the access
+phase of a CMD write or a RESULT read, in every configuration. Up to release 1.6.1 the request flop and the
+master's registers each sampled the falling level at the completing edge, so a CMD write could end without
+``apb_slverr`` at the master while the unit dropped it, and a RESULT read could end without ``apb_slverr``
+and with its data zeroed. Every layout was built again from the mended sources: release 1.1's as layout run
+17, release 1.2's ECO on it as E19, the grade as G6 and, with its spares, G7, revision 0x01 on G7 as M5, and
+the tall part as T7. The release run of commit 7714b01 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone beside the locked limits, with an empty build folder, 3 h 1 min, peak 35.3 GB) gave SIGNOFF PASS for
+``dcu_eco`` and ``dcu_1ghz``. Revision 0x01 (M4) and the tall part (T6) failed one check each there; both
+were mended and signed off in the working tree as M5 and T7 (run record Core reset in the access phase of a
+CMD or RESULT access). Release 1.1 is not signed off (section Known weaknesses).
+
+Changes in release 1.7
+----------------------
+
+- RTL (``dcu_apb_regs``, so every configuration): ``core_refused`` alone decides a CMD or RESULT access, at its
+  decode. A CMD write that it did not refuse is taken, and a core reset that falls after the decode ends the
+  command aborted with ``cmd_done`` like a running one. ``apb_rdata`` comes from registers. ``apb_slverr``
+  still rises at once with the fall.
+- Interface: the outcome of an access that ``rst_n`` meets after its decode, with or without ``apb_slverr``
+  at the master (section Core reset alone); a CMD write that ends with ``apb_slverr`` can have started its
+  command, so firmware clears ``cmd_done`` before it writes CMD again; an access completing at the edge at
+  which the fall of ``presetn`` resets the APB side can complete at the master and is lost (section APB reset
+  alone).
+- Benches of release 1.2, the grade, revision 0x01 and the tall part: the bus model samples ``apb_slverr`` and
+  ``apb_rdata`` at leads of its own, and run ``apb`` drops ``rst_n`` between the master's sample and the edge
+  of a grant and of a RESULT read. Both runs that hold late CMD writes expect the new outcome. They fail on the
+  RTL before the change.
+- Release 1.1's locked bench expects the old outcome, so its runs ``apb`` and ``core_reset`` stand in
+  ``signoff/pending`` with the netlist simulations, coverage and mutants that need them (run record Core reset
+  in the access phase of a CMD or RESULT access).
+- Crossings and the reset cone check: the request flop no longer reads ``core_alive`` and leaves the list of
+  single deciding flops. The check fails on release 1.6.1's netlist on ``apb_regs.request``.
+- Tall part flow: the clock gates stand at the centre of their registers before the tree, and the core reset
+  synchronizer next to the ``rst_n`` pin (design plan, section Tall part), since T4 missed the clock window at
+  356.1 ps and T5 missed a shift-mode reset path by 44.6 ps; the port's input buffer is held there, since
+  repair removed it in T6.
+- Revision 0x01's metal change names G7's nets, found again by their function; it uses the same 19 spares
+  and cuts the scan chain at ``rdata_reg[6]``, whose scan input net lies on M1 to M3 on G7.
+- Views: new Liberty models and written constraints for all five; LEF abstracts and feed points unchanged.
+
+Figures of release 1.7
+----------------------
+
+From the release run of commit 7714b01 for run 17, E19 and G7, and from the sign-offs of M5 and T7 in the
+working tree at c7df78e and 9467b7c (run record Core reset in the access phase of a CMD or RESULT access).
+Setup is in ``func`` at SS, hold the worse of both modes.
+
+=============================== ============== ============== ============== ============== ==============
+item                            run 17         E19            G7             M5             T7
+=============================== ============== ============== ============== ============== ==============
+setup (``func``, SS)            +80.3 ps       +67.4 ps       +36.9 ps       +36.9 ps       +20.1 ps
+hold at SS / FF                 +27.5/+6.2     +27.5/+6.3     +26.4/+8.4     +26.4/+8.5     +28.2/+6.8
+skew (sign-off)                 25.9 ps        25.9 ps        20.9 ps        20.9 ps        37.1 ps
+static IR drop                  0.98%          0.98%          1.03%          1.03%          0.99%
+cells after synthesis           54,388         55,077         55,082         55,566         55,529
+placed cells                    62,317         62,880         64,131         64,131         65,624
+sign-off verdict                FAIL           PASS           PASS           PASS           PASS
+=============================== ============== ============== ============== ============== ==============
+
+
+Known weaknesses of release 1.7
+-------------------------------
+
+- The tall part is not signed off: our check of its ports against neighbours clocked at 350 ps fails at three
+  ports on T7 (worst -6.0 ps of setup at SS on ``media3_req_ready``), since the clock gates' new places moved
+  the east band's port registers' clock, and its FF port timing model misses three arcs of ``rst_n`` to
+  ``media1_req_valid`` by at most 0.13 ps.
+- Release 1.1 is not signed off: its locked bench's late CMD write expects the outcome that this release
+  removes, and two of its runs stand open, and our clock window check on the estimate after the tree fails
+  at 357.1 ps (routed 346.3 ps).
+- An access whose completing edge is the edge at which a falling ``presetn`` resets the APB side can
+  complete at the master and is lost (design review, Release 1.7, D6). It was so before this release and
+  is not tested.
+- The fifth-edge ``cmd_done`` for a fall just before the first edge, and a fall inside the decode edge's setup
+  window, are derived and not simulated, since the simulations run without delays.
+- The latest ``clk`` sinks of run 17 and E19 lie 3.7 and 3.5 ps inside 350 ps, and release 1.1's clock window
+  check on the estimate after the tree fails at 357.1 ps (above).
+- The weaknesses of release 1.6.1 stand, but the one on the setup window of a CMD write's completing edge.
+
 DCU release 1.6.1
 =================
 

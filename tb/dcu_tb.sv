@@ -1752,10 +1752,11 @@ module dcu_tb;
     register_expect(REG_IRQ, 32'd0);
     register_expect(REG_STATUS, 32'd8, 32'd8);
 
-    // a CMD write whose access phase sees rst_n fall fails and starts nothing
+    // a CMD write whose access phase sees rst_n fall fails at the master, and the command that its decode
+    // took runs until it ends aborted
     register_write(REG_CMD_COUNT, 32'd1);
     access_at_core_reset(1'b1, 1'b1, REG_CMD, 1);
-    register_expect(REG_STATUS, 32'd0, 32'h3);
+    register_expect(REG_STATUS, 32'd2, 32'h3);
     register_read(REG_RESULT, data, 1'b1);
 
     // the core reset alone clears the sticky error
@@ -1770,8 +1771,9 @@ module dcu_tb;
     register_expect(REG_STATUS, 32'd0, 32'h3);
     wait_core_ready();
     register_expect(REG_STATUS, 32'd0, 32'd8);
-    register_expect(REG_RESULT, 32'd0, 32'h2_0000);
-    register_expect(REG_IRQ, 32'd0);
+    register_expect(REG_RESULT, 32'h2_0000);
+    register_expect(REG_IRQ, 32'd1);
+    register_write(REG_IRQ, 32'd1);
     register_expect(REG_CMD_PAGE, 32'd4);
 
     // a CMD write and a RESULT read set up at the first pclk edge of a core reset fail
@@ -1785,7 +1787,7 @@ module dcu_tb;
     wait_cycles(20);
     core_reset_release();
     wait_core_ready();
-    register_expect(REG_RESULT, 32'd0, 32'h2_0000);
+    register_expect(REG_RESULT, 32'h2_0000);
     register_expect(REG_IRQ, 32'd0);
     register_expect(REG_STATUS, 32'd0, 32'h2);
   endtask
@@ -1850,7 +1852,8 @@ module dcu_tb;
     zero_ready_percent = 0;
     command(GRANT, 0, 0, 4);
 
-    // again with media_clean, in mid zero fill; the CMD write whose access phase sees rst_n fall fails
+    // again with media_clean, in mid zero fill; the CMD write whose access phase sees rst_n fall fails at
+    // the master, and its command ends aborted
     register_write(REG_CTRL, 32'd3);
     media_clean_shadow = 1'b1;
     zero_ready_percent = 100;
@@ -1858,12 +1861,13 @@ module dcu_tb;
     access_at_core_reset(1'b1, 1'b1, REG_CMD, 1);
     for (int h = 0; h < 4; h++)
       push(h, OP_READ, line(16 * h, 0, 52, 2 * h));
-    register_expect(REG_STATUS, 32'd0, 32'h3);
+    register_expect(REG_STATUS, 32'd2, 32'h3);
     wait_cycles(10);
     core_reset_release();
     wait_core_ready();
-    register_expect(REG_RESULT, 32'd0, 32'h2_0000);
-    register_expect(REG_IRQ, 32'd0);
+    register_expect(REG_RESULT, 32'h2_0000);
+    register_expect(REG_IRQ, 32'd1);
+    register_write(REG_IRQ, 32'd1);
     wait_idle();
     for (int h = 0; h < 4; h++)
       expect_outcome(h, 1, "lookup after a core reset with media_clean");

@@ -21,9 +21,11 @@ define owncheck_verdict
 	  fi )
 endef
 
-.PHONY: owncheck check-vt check-scan check-latency check-ports
+.PHONY: owncheck check-vt check-scan check-latency check-ports check-model check-reset-cone
 
-owncheck: check-vt check-scan check-latency check-ports check-model check-reset-cone
+# Each check runs even when an earlier one fails, and any failure fails the target.
+owncheck:
+	$(MAKE) -k check-vt check-scan check-latency check-ports check-model check-reset-cone
 
 # VT MIX
 check-vt:

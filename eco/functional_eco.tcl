@@ -338,6 +338,36 @@ foreach inst [$block getInsts] {
     $inst setLocation {*}$location
     lappend restored $name
 }
+
+# A cell resized in place that now reaches into a frozen neighbour, restored or kept, takes its old size too,
+# since both are locked in the legalization and would stay overlapped.
+set overlaps 1
+while {$overlaps} {
+    set overlaps 0
+    set rows {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[lindex [dict get $cells $name] 1] ne [$inst getLocation]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    dict for {y boxes} $rows {
+        set boxes [lsort -integer -index 0 $boxes]
+        foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+            if {[lindex $right 0] >= [lindex $left 1]} continue
+            foreach side [list $left $right] {
+                set inst [lindex $side 2]
+                set master [lindex [dict get $cells [$inst getName]] 0]
+                if {[[$inst getMaster] getName] eq $master} continue
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                lappend restored [$inst getName]
+                incr overlaps
+                break
+            }
+        }
+    }
+}
 if {[llength $restored]} { dcu_legalize }
 
 # CHANGES

@@ -52,14 +52,15 @@ export SCAN_CHAINS = 8
 # the centre band, where the clock-gated queue entries sit), and a skew bound that leaves room for the SRAM
 # clock buffers added after the tree, which clock each SRAM DCU_SRAM_CLOCK_LEAD ps ahead of the registers
 # beside it. Delay stages at the root bring the registers' mean insertion delay to DCU_CLOCK_LATENCY ps at
-# the slow corner; the estimate after the tree reads 5 to 14 ps above the extracted one. Port budgets follow
-# the built tree, so the constraints are read again after it and repair runs there.
+# the slow corner; the estimate after the tree reads 5 to 14 ps above the extracted one. The aim leaves the
+# latest sink 30 ps to the bound, since at 330 ps the estimate read 357.1 ps there (run 17). Port budgets
+# follow the built tree, so the constraints are read again after it and repair runs there.
 export PRE_CTS_TCL = $(DCU_FLOW)/cts_prepare.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
 	-root_buf BUFx24_ASAP7_75t_L -no_inverters -max_skew 40 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DCU_FLOW)/post_cts.tcl
-export DCU_CLOCK_LATENCY = 330
+export DCU_CLOCK_LATENCY = 320
 # pclk's tree is aimed lower. On the layout with the mended APB handshake (run 16) the repair after the tree
 # moved pclk's estimated insertion delay about 30 ps above its aim, to 362.8 ps at the latest pin, while
 # clk's moved 2 ps.

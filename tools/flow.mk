@@ -78,7 +78,7 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	$(call stage_stamp,5_2_route.odb,cat $(ROUTE_HOOKS); $(call config_section,DETAILED ROUTING))
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
-	$(call stage_stamp,5_4_eco.odb,cat $(ECO_HOOKS) $(DCU_ROOT)/constraints/*.sdc; echo '$(DONT_USE) $(ECO_SETUP_ARGS) $(ECO_HOLD_ARGS)')
+	$(call stage_stamp,5_4_eco.odb,cat $(ECO_HOOKS) $(DCU_ROOT)/constraints/*.sdc; $(call config_section,ECO AFTER ROUTING); echo '$(DONT_USE) $(ECO_SETUP_ARGS) $(ECO_HOLD_ARGS)')
 
 $(STAMPS)/finish: $(STAMPS)/eco FORCE
 	$(call stage_stamp,6_1_fill.odb 6_1_merged.gds,cat $(FINISH_HOOKS); $(call config_section,FINISHING))

@@ -76,6 +76,12 @@ export MAX_ROUTING_LAYER = M7
 export PRE_DETAIL_ROUTE_TCL = $(DCU_TALL_FLOW)/pre_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(DCU_TALL_FLOW)/post_route.tcl
 
+# ECO AFTER ROUTING
+# The neighbours' trees were built to 350 ps, while ours reads about 305 ps on the mean at the slow corner, so
+# the port registers also meet the neighbours' clock in the repair on the routed layout (T7 missed by 6.0 ps
+# at an input and 1.7 ps at an output).
+export DCU_NEIGHBOUR_LATENCY = 350
+
 # FINISHING
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(DCU_FLOW)/layer_rc.tcl

@@ -25,6 +25,40 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# NEIGHBOURS' REGISTERS
+# A configuration may set DCU_NEIGHBOUR_LATENCY (ps): the neighbours' registers at our ports are then clocked
+# that long after the source edge at the slow corner, and in proportion to our own mean register arrival at
+# the fast corner, as our port check has them. Their port delays go in beside the constraints' own, so that
+# the repair meets both. Only the sides that a neighbour later than our mean arrival makes harder are added:
+# setup at the inputs against the slow corner's latency, hold at the outputs against the fast corner's.
+if {[info exists ::env(DCU_NEIGHBOUR_LATENCY)]} {
+    set interfaces {
+        clk  input  400 {head?_req_valid head?_req_op* head?_req_addr* head?_req_tag*}
+        clk  output 450 {head?_req_ready head?_deny_valid head?_deny_info*}
+        clk  input  500 {media?_req_ready media?_cpl_valid media?_cpl_epoch}
+        clk  output 550 {media?_req_valid media?_req_op* media?_req_addr* media?_req_tag* media?_req_hit media?_req_way* media?_req_dirty media?_req_epoch}
+        clk  input  500 {zero_req_ready zero_cpl_valid}
+        clk  output 550 {zero_req_valid zero_req_addr*}
+        pclk input  4000 {apb_sel apb_enable apb_write apb_addr* apb_wdata*}
+        pclk output 4000 {apb_rdata* apb_ready apb_slverr apb_irq}
+    }
+    foreach clock {clk pclk} {
+        set slow_latency($clock) $::env(DCU_NEIGHBOUR_LATENCY)
+        set fast_latency($clock) [expr {$slow_latency($clock) * [mean_clock_arrival $clock FF] / [mean_clock_arrival $clock SS]}]
+        create_clock -name neighbour_$clock -period [get_property [get_clocks $clock] period]
+        set_clock_uncertainty -setup 35 [get_clocks neighbour_$clock]
+        set_clock_uncertainty -hold 10 [get_clocks neighbour_$clock]
+        utl::info FLW 95 [format "neighbours of %s at %.1f ps (SS) and %.1f ps (FF)" $clock $slow_latency($clock) $fast_latency($clock)]
+    }
+    foreach {clock direction budget patterns} $interfaces {
+        if {$direction eq "input"} {
+            set_input_delay -clock neighbour_$clock -max [expr {$slow_latency($clock) + $budget}] -add_delay [get_ports $patterns]
+        } else {
+            set_output_delay -clock neighbour_$clock -min [expr {-$fast_latency($clock)}] -add_delay [get_ports $patterns]
+        }
+    }
+}
+
 # Extraction and both corners' parasitics from it
 proc dcu_extract {spef} {
     define_process_corner -ext_model_index 0 X

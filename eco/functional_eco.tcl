@@ -341,6 +341,7 @@ foreach inst [$block getInsts] {
 
 # A cell resized in place that now reaches into a frozen neighbour, restored or kept, takes its old size too,
 # since both are locked in the legalization and would stay overlapped.
+set shrunk {}
 set overlaps 1
 while {$overlaps} {
     set overlaps 0
@@ -361,14 +362,14 @@ while {$overlaps} {
                 set master [lindex [dict get $cells [$inst getName]] 0]
                 if {[[$inst getMaster] getName] eq $master} continue
                 $inst swapMaster [[ord::get_db] findMaster $master]
-                lappend restored [$inst getName]
+                lappend shrunk [$inst getName]
                 incr overlaps
                 break
             }
         }
     }
 }
-if {[llength $restored]} { dcu_legalize }
+if {[llength $restored] || [llength $shrunk]} { dcu_legalize }
 
 # CHANGES
 set added {}
@@ -459,6 +460,8 @@ foreach name $resized {
 }
 lappend record "cells restored to their size and place after the repair moved them [llength $restored]"
 foreach name $restored { lappend record "  $name" }
+lappend record "cells resized in place that took their old size again beside a restored cell [llength $shrunk]"
+foreach name $shrunk { lappend record "  $name" }
 lappend record "cells removed [llength $removed]"
 foreach name $removed { lappend record "  $name [lindex [dict get $cells $name] 0]" }
 lappend record "nets routed again [dict size $touched]"

@@ -503,7 +503,7 @@ Our own scripts measure the insertion delay at each flop and SRAM clock pin agai
 The tree as built:
 
 - The tree uses LVT buffers from BUFx4 to BUFx16f with a BUFx24 root and no inverters, and it is built for 40 ps of skew. The clock gates are swapped to LVT, and clock wires are estimated on M5, where they route.
-- The tree builder has no latency target of its own, so buffer stages between each clock port and its root bring the mean insertion delay of that clock's registers to about 330 ps as estimated after the tree, which routes to about 325 ps. ``pclk`` gets the same window as ``clk``, since the APB master's registers are neighbours clocked at 350 ps too. Its tree was about 130 ps before, and the APB outputs then missed hold by 115 ps against such a neighbour (layout run 12). In release 1.1's flow ``pclk``'s stages aim at 305 ps, because on layout run 16 the repair after the tree moved its estimate about 30 ps above the aim, to 362.8 ps at the latest pin, where ``clk``'s moved 2 ps. Its pins then read 304 to 320 ps routed.
+- The tree builder has no latency target of its own, so buffer stages between each clock port and its root bring the mean insertion delay of that clock's registers to an aim as estimated after the tree. Release 1.1's aim is 320 ps. At 330 ps the estimate read the latest ``clk`` sink of layout run 17 at 357.1 ps, and at 320 ps that of run 18 at 339.7 ps (mean 319.2 ps, skew 48.8 ps), while the routed figures lie lower. ``pclk`` gets the same window as ``clk``, since the APB master's registers are neighbours clocked at 350 ps too. Its tree was about 130 ps before, and the APB outputs then missed hold by 115 ps against such a neighbour (layout run 12). In release 1.1's flow ``pclk``'s stages aim at 305 ps, because on layout run 16 the repair after the tree moved its estimate about 30 ps above the aim, to 362.8 ps at the latest pin, where ``clk``'s moved 2 ps. Its pins then read 304 to 320 ps routed.
 - The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own buffer, fed from the register tree net and sized so that its pin is clocked about 20 ps ahead of the registers of the nearest ungated leaf. The SRAMs need 50 ps of hold on their write data, and clocking them slightly early cut the hold buffers after the tree from 6,168 to 3,504.
 - The scan chains are stitched again along the built tree, so that neighbours in a chain share a leaf. That took the hold buffers on scan links from about 7,700 to 44.
 
@@ -993,6 +993,24 @@ Setup repair at placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tall part's longest wires, the release range from the sequencer to the tag banks of both outer tiers and the core reset's gate tree to the east edge, leave the placed design short of setup at SS. Placement therefore gets one setup repair after its resizing and before the tree, so that the placement is within 5% of the period before routing starts and the repair after the tree starts close to its end. In T2 it took the worst slack on estimated wires from -94.6 ps (209 endpoints, worst at the release range's end register of tag bank 0) to +22.1 ps.
+
+Ports against the neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours' registers at the tall part's ports are clocked at 350 ps, while the clock gates at their registers' centre leave the east band's port registers on their own leaves, about 305 ps on the mean at SS. Sign-off times the ports from the mean arrival, and our port check times them again against the neighbours. The repair on the routed layout therefore also meets the neighbours. The tall part's settings give their latency (``DCU_NEIGHBOUR_LATENCY``, 350 ps), and the ECO stage adds a second clock for each of ``clk`` and ``pclk`` with that latency at SS and, at FF, the same latency scaled by our own mean arrival at FF over that at SS. Only the two sides that a later neighbour makes harder are added, setup at the inputs and hold at the outputs, each on top of the constraints' own port delays.
+
+On T8 this met one input and five outputs that T7 had missed. The ECO added 8 hold buffers and resized 63 cells, most of them output port buffers swapped to hold buffers, and routed 143 nets again.
+
+=================================== ======================== ========================
+port group, corner                  before the ECO (T7)      after (T8)
+=================================== ======================== ========================
+media inputs, setup at SS           -6.0 ps                  +3.6 ps
+media outputs, hold at FF           -1.7 ps                  +9.7 ps
+zero-fill outputs, hold at FF       -0.6 ps                  +10.6 ps
+head outputs, hold at FF            met                      +10.0 ps
+=================================== ======================== ========================
+
+The worst input is ``media3_req_ready`` to ``rsp_xbar``'s head 3 count. The outputs are our port check's figures at FF, the inputs its figure at SS.
 
 What was run on the tall part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

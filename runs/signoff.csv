@@ -3,19 +3,19 @@ dcu,bench_lookup_latency_cycles,7
 dcu,bench_lookups_per_cycle,4
 dcu,bench_miss_lookups_per_cycle,4
 dcu,bench_miss_one_bank_lookups_per_cycle,2.008
-dcu,cell_area_um2,10726.8
+dcu,cell_area_um2,10720.5
 dcu,core_area_um2,49774
 dcu,die_area_um2,51647.1
 dcu,excepted_endpoints,6422
 dcu,exceptions,13
-dcu,hold_slack_ns,0.006231
+dcu,hold_slack_ns,0.003438
 dcu,max_delays_ns,11.111
 dcu,period_ns,1.111
-dcu,power_mw,119.491
-dcu,setup_slack_ns,0.080288
+dcu,power_mw,119.381
+dcu,setup_slack_ns,0.070753
 dcu,synth_cells,54388
 dcu,timed_endpoints,69941
-dcu,wire_length_um,544078
+dcu,wire_length_um,544031
 dcu_1ghz,bench_cmd_cycles_during_scan,390
 dcu_1ghz,bench_cmd_cycles_during_scan_grant,90
 dcu_1ghz,bench_cmd_cycles_during_scan_grant4096,1520
@@ -123,19 +123,19 @@ dcu_eco,bench_miss_one_bank_lookups_per_cycle,2.008
 dcu_eco,bench_zero_free_wait_cycles,5
 dcu_eco,bench_zero_stream_delay_cycles,716
 dcu_eco,bench_zero_stream_page_wait_cycles,3148
-dcu_eco,cell_area_um2,10791.3
+dcu_eco,cell_area_um2,10785.3
 dcu_eco,core_area_um2,49774
 dcu_eco,die_area_um2,51647.1
 dcu_eco,excepted_endpoints,6616
 dcu_eco,exceptions,13
-dcu_eco,hold_slack_ns,0.006277
+dcu_eco,hold_slack_ns,0.00689
 dcu_eco,max_delays_ns,11.111
 dcu_eco,period_ns,1.111
-dcu_eco,power_mw,119.616
-dcu_eco,setup_slack_ns,0.067398
+dcu_eco,power_mw,119.503
+dcu_eco,setup_slack_ns,0.070824
 dcu_eco,synth_cells,55077
 dcu_eco,timed_endpoints,70134
-dcu_eco,wire_length_um,562037
+dcu_eco,wire_length_um,562191
 dcu_tall,bench_cmd_cycles_during_scan,390
 dcu_tall,bench_cmd_cycles_during_scan_grant,90
 dcu_tall,bench_cmd_cycles_during_scan_grant4096,1520

@@ -7,6 +7,22 @@ What changes at the ports is the command timing of the interface (section Comman
 
 Release 1.1 stays buildable from the frozen sources, and ``make signoff`` signs off both releases (run record Release 1.1 for its own release run).
 
+Release 1.8
+-----------
+
+Release 1.8 changes no RTL. Release 1.1's layout is built again with ``clk``'s tree aimed at 320 ps in place of
+330 ps (layout run 18), release 1.2's ECO runs on it (E22), and the tall part's routed layout gets a repair
+against neighbours clocked at 350 ps (T8). The grade (G7) and revision 0x01 (M5) are unchanged. For an
+integrator these change:
+
+- Release 1.1's and release 1.2's Liberty models, written constraints, netlists and SPEF are new, and so are
+  their scan chains, so test programs are generated again from the new netlists. Their LEF abstracts,
+  outlines, pins and their order, and the feed points are unchanged.
+- The tall part's Liberty models are new. Its output port buffers that the repair swapped for hold buffers
+  give slower output transitions into large loads than T7's BUFx2 did, and its model holds them.
+- The tall part's FF model reads ``media1_req_valid`` about 2 ps (1%) earlier than flat timing at 46 fF and
+  more at higher loads (section Known weaknesses).
+
 Release 1.7
 -----------
 
@@ -367,3 +383,4 @@ Known weaknesses
 - The SRAMs have only typical timing views, so their paths are timed with a 10% derate, and the power and drop figures rest on the specification's added SRAM power. All of these are estimates. DRC and LVS take the SRAMs as black boxes, and the DRC deck ran on 106 of the die's 529 windows.
 - The drop check of the block holds it to the whole 3%. The share left to the parent above follows from the measured drop, and neither level's check enforces it.
 - Hold margins at FF are small. The worst hold slack in sign-off is 7.9 ps, and the zero-fill command outputs keep 16.8 ps against a neighbour (``make check-ports``).
+- The tall part's FF model reads ``media1_req_valid`` about 2 ps below flat timing at 46.08 fF and about 4.5 ps below at 92.16 fF, on every arc to it, and misses our comparison's tolerance of 1% on three ``rst_n`` arcs by at most 0.13 ps. Flat timing drives that port net's whole load as a lumped capacitance, and a like net as an effective capacitance 9% lower (run record Release 1.8). The model's figure is the safe side for hold at FF, and setup is checked at SS, where the model passes.

@@ -1,3 +1,65 @@
+DCU release 1.8
+===============
+
+Release 1.8 changes no RTL. It takes the locked copy of release 1.1's bench, which now expects the
+interface's outcome of a CMD write that a core reset meets after its decode, aims release 1.1's ``clk`` tree at
+320 ps (layout run 18, with release 1.2's ECO on it as E22), and repairs the tall part's routed layout against
+neighbours clocked at 350 ps (T8). The grade (G7) and revision 0x01 (M5) are built again unchanged. The release
+run of commit 8ae3c62 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the locked limits, with an
+empty build folder) gave SIGNOFF PASS for ``dcu``, ``dcu_1ghz`` and ``dcu_1ghz_meco``, and for ``dcu_eco`` failed only the frozen check, on a list of changed cells that still named run 17's cells. The list was written again from E22's record, and the frozen check passes at b7c06a7 on the same build. The tall part's sign-off had not ended when this release landed, so the tall part is not signed off (run record Release 1.8).
+
+Changes in release 1.8
+----------------------
+
+- Bench of release 1.1: the locked copy, in which runs ``apb`` and ``core_reset`` expect ``cmd_busy`` 1 after
+  the late CMD write, then RESULT 0x0002_0000 and ``cmd_done``. Release 1.2's bench patch is made again
+  against it, and the patched bench is unchanged.
+- Release 1.1's flow: ``clk``'s tree aim is 320 ps (was 330 ps). Run 18's estimate after the tree reads the
+  latest ``clk`` pin at 339.7 ps, where run 17's read 357.1 ps, so our clock window check passes.
+- Release 1.2's ECO: a frozen cell that repair resized in place and that reaches into a restored frozen
+  neighbour returns to its old size, and the ECO record lists it. The frozen check's list of changed cells is
+  written again from E22's record.
+- Post-route ECO of the tall part: a second clock for the neighbours at 350 ps (``DCU_NEIGHBOUR_LATENCY``) adds
+  input setup at SS and output hold at FF to the repair. The ECO stage is made again when that setting changes.
+- Own checks: each check of the list runs even when an earlier one fails.
+- Views: new Liberty models, constraints, netlists and SPEF of run 18, E22 and T8.
+
+Figures of release 1.8
+----------------------
+
+From the release run of commit 8ae3c62 (run record Release 1.8). Setup is in ``func`` at SS, hold the worse of
+both modes.
+
+=============================== ============== ============== ============== ============== ==============
+item                            run 18         E22            G7             M5             T8
+=============================== ============== ============== ============== ============== ==============
+setup (``func``, SS)            +70.8 ps       +70.8 ps       +36.9 ps       +36.9 ps       +5.3 ps *
+hold at SS / FF                 +11.3/+3.4     +18.9/+6.9     +26.4/+8.4     +26.4/+8.5     +32.1/+9.0 *
+skew (sign-off)                 27.3 ps        27.3 ps        20.9 ps        20.9 ps        not read
+static IR drop                  0.98%          0.98%          1.03%          1.03%          not read
+cells after synthesis           54,388         55,077         55,082         55,566         55,529
+placed cells                    62,281         62,841         64,131         64,131         65,632
+sign-off verdict                PASS           FAIL (frozen)  PASS           PASS           not ended
+=============================== ============== ============== ============== ============== ==============
+
+E22's frozen check passes at b7c06a7 on the same build. T8's figures marked * are the flow's final report, since its sign-off had not ended.
+
+Known weaknesses of release 1.8
+-------------------------------
+
+- The tall part is not signed off: its sign-off had not ended when the release landed, and the flow's final
+  report reads T8's setup in ``func`` at SS at +5.3 ps (T7: +11.1 ps).
+- The tall part's FF model reads ``media1_req_valid`` about 2 ps below flat timing at 46.08 fF, which our
+  comparison's tolerance misses on three ``rst_n`` arcs by at most 0.13 ps (``signoff/pending``). Flat timing
+  drives that port net's load as a lumped capacitance and a nearly equal net's as an effective one.
+- Release 1.2's ECO frozen list is written by hand-run ``make eco-except`` after a change of the base layout,
+  and only sign-off's frozen check finds a stale list.
+- Run 18's worst hold slack in sign-off is +3.4 ps at FF (``scan_in[7]`` to a scan input in ``apb_regs``).
+- An access whose completing edge is the edge at which a falling ``presetn`` resets the APB side can
+  complete at the master and is lost (design review, Release 1.7, D6), and is not tested.
+- The weaknesses of release 1.7 stand, but those on release 1.1's bench and clock window and on the tall
+  part's port check.
+
 DCU release 1.7
 ===============
 

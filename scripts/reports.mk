@@ -9,7 +9,7 @@ REPORTS_THREADS ?= 2
 REPORTS_CPUS ?= 12-13
 REPORTS_OPENROAD = FLOW_HOME=$(FLOW_HOME) taskset -c $(REPORTS_CPUS) openroad -threads $(REPORTS_THREADS) -exit -no_init -no_splash
 
-.PHONY: path-report exception-report
+.PHONY: path-report exception-report port-load-report
 
 # WORST PATHS AND INSERTION DELAY
 # One corner a session, so that no view of one corner leaks into the other.
@@ -36,3 +36,17 @@ exception-report:
 	  grep -q '^timed endpoints' $$out || { echo "exception-report: $$mode report incomplete, see $$out"; exit 1; }; \
 	  echo "exception-report: $$out"; \
 	done
+
+# PORT DRIVERS' EFFECTIVE LOAD
+# At FF, for the ports of REPORTS_LOAD_PORTS, at the loads of REPORTS_LOADS (fF): the reduced port net and the
+# effective capacitance and delay that the timer gives the port's driver (scripts/report_port_load.tcl).
+REPORTS_LOAD_PORTS ?= media1_req_valid media0_req_valid
+REPORTS_LOADS ?= 4 11.52 40.5 41.0 46.08 92.16
+port-load-report:
+	mkdir -p $(REPORTS_DIR)
+	@out=$(REPORTS_DIR)/port_load_FF.txt; \
+	DCU_CORNER=FF DCU_DEF=$(REPORTS_DEF) DCU_SPEF=$(REPORTS_SPEF) DCU_LOAD_PORTS="$(REPORTS_LOAD_PORTS)" \
+	  DCU_LOADS="$(REPORTS_LOADS)" $(REPORTS_OPENROAD) scripts/report_port_load.tcl > $$out 2>&1 \
+	  || { tail -5 $$out; echo "port-load-report: failed, see $$out"; exit 1; }; \
+	grep -q '^port  *driver' $$out || { echo "port-load-report: report incomplete, see $$out"; exit 1; }; \
+	echo "port-load-report: $$out"

@@ -40,7 +40,7 @@ TALL_OWNCHECK_VARS = OWNCHECK_RESULTS=$(TALL_RESULTS) OWNCHECK_DIR=$(TALL_CHECKS
 	RESET_CONE_ALIVE_READERS="apb_regs.core_refused apb_regs.rdata_reg[0] apb_regs.irq_zero_done"
 
 .PHONY: tall-source tall-synth tall-place tall-layout tall-handoff tall-views tall-bench tall-owncheck tall-pictures \
-	tall-spare-nets tall-floorplan tall-place-fault tall-power-sources \
+	tall-spare-nets tall-floorplan tall-place-fault tall-power-sources tall-port-load-report \
 	signoff-tall signoff-tall-checks signoff-tall-function
 
 # SOURCES
@@ -158,6 +158,10 @@ tall-owncheck:
 	  $(MAKE) $$check DCU_CLK_PERIOD=$(GRADE_PERIOD) $(TALL_OWNCHECK_VARS) || status=1; \
 	done; \
 	exit $$status
+
+# Report of the media ports' drivers against the port load, on the routed layout (scripts/reports.mk)
+tall-port-load-report:
+	$(MAKE) port-load-report $(TALL_OWNCHECK_VARS)
 
 # SIGN-OFF OF THE TALL PART
 signoff-tall-function: tall-source

@@ -161,7 +161,7 @@ tall-owncheck:
 
 # Report of the media ports' drivers against the port load, on the routed layout (scripts/reports.mk)
 tall-port-load-report:
-	$(MAKE) port-load-report $(TALL_OWNCHECK_VARS)
+	$(MAKE) port-load-report DCU_CLK_PERIOD=$(GRADE_PERIOD) $(TALL_OWNCHECK_VARS)
 
 # SIGN-OFF OF THE TALL PART
 signoff-tall-function: tall-source

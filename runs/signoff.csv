@@ -163,16 +163,16 @@ dcu_tall,bench_miss_one_bank_lookups_per_cycle,2.008
 dcu_tall,bench_zero_free_wait_cycles,5
 dcu_tall,bench_zero_stream_delay_cycles,713
 dcu_tall,bench_zero_stream_page_wait_cycles,3145
-dcu_tall,cell_area_um2,11144.8
+dcu_tall,cell_area_um2,11144.4
 dcu_tall,core_area_um2,49639.1
 dcu_tall,die_area_um2,51649
 dcu_tall,excepted_endpoints,6632
 dcu_tall,exceptions,13
-dcu_tall,hold_slack_ns,0.006759
+dcu_tall,hold_slack_ns,0.006756
 dcu_tall,max_delays_ns,11
 dcu_tall,period_ns,1
-dcu_tall,power_mw,126.221
-dcu_tall,setup_slack_ns,0.020074
+dcu_tall,power_mw,126.22
+dcu_tall,setup_slack_ns,0.029516
 dcu_tall,synth_cells,55529
 dcu_tall,timed_endpoints,70141
-dcu_tall,wire_length_um,575663
+dcu_tall,wire_length_um,575673

@@ -59,16 +59,16 @@ frozen                          pass (964 added,     not applicable
 =============================== ==================== ====================
 
 T8's worst setup path in sign-off is ``media3_req_ready`` to ``rsp_xbar.g_head[3].count[2]`` (+29.5 ps), and
-its worst hold is ``head3_req_tag[1]`` into an ingress entry at FF (+6.8 ps). The flow's final report had read
-T8's setup at +5.3 ps (release 1.8), since the flow's timing of the ports takes the neighbours' clock at
-350 ps, which sign-off's port budgets, taken from the mean clock arrival, do not; our port check covers that
-case and passes (below).
+its worst hold is ``head3_req_tag[1]`` into an ingress entry at FF (+6.8 ps). The flow's final report had
+read T8's setup at +5.3 ps (release 1.8), on the output path from ``core_reset.stage2`` to
+``zero_req_valid``; sign-off reads that path at +45.6 ps. The flow's report takes the capture clock at the
+output at 282.9 ps there; we did not trace why its timing of that output is 40 ps tighter than sign-off's.
 
 Own checks
 ----------
 
 - E22 (``make signoff-eco`` after its sign-off): our equivalence of the ECO's netlist against the patched
-  RTL passes (``eqcheck exit 0``), and every own check passes: floorplan (154 checks), Vt (SLVT 2.4%), scan
+  RTL passes (the checker exits 0), and every own check passes: floorplan (154 checks), Vt (SLVT 2.4%), scan
   trace and shift in two and four states, latency by bank, ports at SS and FF (worst +5.8 ps of hold at FF,
   ``apb_rdata[24]``), the port models at SS and FF, the reset cone, the four-state reset and the map buffer
   proof.

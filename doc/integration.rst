@@ -7,6 +7,13 @@ What changes at the ports is the command timing of the interface (section Comman
 
 Release 1.1 stays buildable from the frozen sources, and ``make signoff`` signs off both releases (run record Release 1.1 for its own release run).
 
+Release 1.8.1
+-------------
+
+Release 1.8.1 changes no design and no view: it signs off release 1.2 (E22) and the tall part (T8) on release 1.8's
+layouts, and names the cause of the tall part's FF model gap at ``media1_req_valid`` (section Known weaknesses).
+The views of all five are release 1.8's.
+
 Release 1.8
 -----------
 
@@ -383,4 +390,4 @@ Known weaknesses
 - The SRAMs have only typical timing views, so their paths are timed with a 10% derate, and the power and drop figures rest on the specification's added SRAM power. All of these are estimates. DRC and LVS take the SRAMs as black boxes, and the DRC deck ran on 106 of the die's 529 windows.
 - The drop check of the block holds it to the whole 3%. The share left to the parent above follows from the measured drop, and neither level's check enforces it.
 - Hold margins at FF are small. The worst hold slack in sign-off is 7.9 ps, and the zero-fill command outputs keep 16.8 ps against a neighbour (``make check-ports``).
-- The tall part's FF model reads ``media1_req_valid`` about 2 ps below flat timing at 46.08 fF and about 4.5 ps below at 92.16 fF, on every arc to it, and misses our comparison's tolerance of 1% on three ``rst_n`` arcs by at most 0.13 ps. Flat timing drives that port net's whole load as a lumped capacitance, and a like net as an effective capacitance 9% lower (run record Release 1.8). The model's figure is the safe side for hold at FF, and setup is checked at SS, where the model passes.
+- The tall part's FF model reads ``media1_req_valid`` about 2 ps below flat timing at 46.08 fF and about 4.5 ps below at 92.16 fF, on every arc to it, and misses our comparison's tolerance of 1% on three ``rst_n`` arcs by at most 0.13 ps. The flat timer, which is the sign-off's timer too, gives that port's buffer an effective load up to 40.5 fF and the whole load from 41.0 fF on, where the port net's near capacitance (0.041 fF) falls under a thousandth of its far capacitance, and the buffer's delay steps by 3.3 ps there; the place-and-route tool, which writes the model, stays on an effective load (run record Release 1.8.1). A parent whose timer behaves alike and that loads ``media1_req_valid`` with more than about 41 fF times its buffer later flat than the model does, by 3.1 ps at 46.08 fF and 6.4 ps at 92.16 fF (rising, FF). At the specification's 4 fF the FF model is within 0.3 ps of flat timing on every arc to ``media1_req_valid``. The model's figure is the safe side for hold at FF, and setup is checked at SS, where the model passes.

@@ -1,3 +1,50 @@
+DCU release 1.8.1
+=================
+
+Release 1.8.1 changes no RTL, layout or view. It signs off release 1.2 (E22) and the tall part (T8) on the
+layouts that the release run of release 1.8 rebuilt, each in one run of the sign-off command at commit
+688de4b (``SIGNOFF PASS dcu_eco: 31 passed``, ``SIGNOFF PASS dcu_tall: 30 passed``), and names the cause of
+the tall part's one open own check, the FF model's gap at ``media1_req_valid`` (run record Release 1.8.1).
+Release 1.1 (run 18), the grade (G7) and revision 0x01 (M5) stand on the release run of 8ae3c62.
+
+Changes in release 1.8.1
+------------------------
+
+- A report of output ports' drivers against the port load (``make port-load-report``, ``make
+  tall-port-load-report``): the reduced port net and the effective capacitance and delay that the timer
+  gives the driver at loads from 4 to 92.16 fF at FF.
+- The pending row of the tall part's FF model gives the cause: a step in the flat timer where the port net's
+  near capacitance falls under a thousandth of its far capacitance.
+
+Figures of release 1.8.1
+------------------------
+
+From the sign-offs of commit 688de4b on the release run's build (run record Release 1.8.1). Setup is in
+``func`` at SS, hold the worse of both modes.
+
+=============================== ============== ==============
+item                            E22            T8
+=============================== ============== ==============
+setup (``func``, SS)            +70.8 ps       +29.5 ps
+hold at SS / FF                 +18.9/+6.9     +28.1/+6.8
+skew (sign-off)                 27.3 ps        37.1 ps
+static IR drop                  0.98%          0.99%
+cells after synthesis           55,077         55,529
+placed cells                    62,841         65,632
+sign-off verdict                PASS (31)      PASS (30)
+=============================== ============== ==============
+
+Known weaknesses of release 1.8.1
+---------------------------------
+
+- Our comparison of the tall part's FF model with flat timing misses three ``rst_n`` arcs to
+  ``media1_req_valid`` at 46.08 fF by at most 0.13 ps (``signoff/pending``). The flat timer gives that port's
+  buffer the whole load from about 41 fF on, and the model's writer an effective load; at 4 fF the FF model
+  is within 0.3 ps of flat timing on every arc to that port.
+- The five layouts are signed off in three runs of the sign-off command on one build, not in one release
+  run of one commit.
+- The weaknesses of release 1.8 stand, but those on release 1.2's and the tall part's sign-offs.
+
 DCU release 1.8
 ===============
 

@@ -1,20 +1,20 @@
 # DCU
 
-The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 with 16 SRAM macros, taken from RTL to GDS, with 55,077 cells after synthesis in release 1.2's configuration (`runs/signoff.csv`). This is release 1.8. It holds release 1.2 at 900 MHz, the layout of release 1.1 with a functional ECO after which a firmware command no longer waits for the zero engine's map scan; a 1 GHz grade of release 1.2 in the same outline and pins (with 550 spare cells); metal revision 0x01 of the grade, which uses 19 of those spares to add the `zero_done` interrupt and the revision in `ID[7:0]`; and the tall part `dcu_tall`, revision 0x01's function laid out in a slot 160.70 um wide and 321.40 um tall, with 704 spare cells. Release 1.8 changes no RTL: release 1.1's bench takes the locked copy that expects the interface's outcome of a late CMD write, release 1.1's clock tree is aimed at 320 ps, and the tall part's routed layout is repaired against neighbours clocked at 350 ps (section Status).
+The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 with 16 SRAM macros, taken from RTL to GDS, with 55,077 cells after synthesis in release 1.2's configuration (`runs/signoff.csv`). This is release 1.8.1. It holds release 1.2 at 900 MHz, the layout of release 1.1 with a functional ECO after which a firmware command no longer waits for the zero engine's map scan; a 1 GHz grade of release 1.2 in the same outline and pins (with 550 spare cells); metal revision 0x01 of the grade, which uses 19 of those spares to add the `zero_done` interrupt and the revision in `ID[7:0]`; and the tall part `dcu_tall`, revision 0x01's function laid out in a slot 160.70 um wide and 321.40 um tall, with 704 spare cells. Release 1.8 changed no RTL: release 1.1's bench takes the locked copy that expects the interface's outcome of a late CMD write, release 1.1's clock tree is aimed at 320 ps, and the tall part's routed layout is repaired against neighbours clocked at 350 ps. Release 1.8.1 changes no design: it signs off release 1.2 and the tall part on release 1.8's layouts, and names the cause of the tall part's one open own check (section Status).
 
 ![Routed layout of the tall part (layout run T8, built in the release run of 8ae3c62)](runs/pictures/tall_routed_small.png)
 
 ## Targets and results
 
-Every column comes from the release run of release 1.8: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 8ae3c62 beside the folder of the specification's locked limits, with an empty build folder, which rebuilt every configuration from its sources (`runs/signoff.csv`; run record Release 1.8). Our own scripts' figures (the port check, the SLVT share, the spare distance) come from the own checks of the same run, and the insertion delays from our clock report on the same routed layouts. Release 1.2's column is its ECO E22 on layout run 18, the grade's is layout run G7 (G6 with 550 spares), revision 0x01's is M5 on G7, and the tall part's is T8, whose column gives the flow's final report and our own checks where its sign-off had not ended (section Status). Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF. Release 1.1's figures (run 18) are in `runs/signoff.csv`.
+The layouts come from the release run of release 1.8: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 8ae3c62 beside the folder of the specification's locked limits, with an empty build folder, which rebuilt every configuration from its sources (run record Release 1.8). The grade's and revision 0x01's columns are that run's sign-offs. Release 1.2's and the tall part's columns are the sign-offs of commit 688de4b on the same build (run record Release 1.8.1), and `runs/signoff.csv` holds the figures of all five. Our own scripts' figures (the port check, the SLVT share, the spare distance) come from the own checks on the same layouts, and the insertion delays from our clock report on them. Release 1.2's column is its ECO E22 on layout run 18, the grade's is layout run G7 (G6 with 550 spares), revision 0x01's is M5 on G7, and the tall part's is T8. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF. Release 1.1's figures (run 18) are in `runs/signoff.csv`.
 
 | target | required | release 1.2 at 900 MHz (ECO E22 on run 18) | 1 GHz grade, layout run G7 | metal revision 0x01, M5 on G7 | tall part, layout run T8 | source |
 |---|---|---|---|---|---|---|
-| core clock `clk`, setup uncertainty 35 ps | 1111 ps for release 1.2, 1000 ps for the grade and the tall part | setup slack +70.8 ps (func), +95.6 ps (shift) | setup slack +36.9 ps (func), +99.5 ps (shift) | setup slack +36.9 ps (func), +99.5 ps (shift) | setup slack +5.3 ps (func), +108.2 ps (shift), the flow's final report; sign-off not ended | sign-off `slack` |
-| hold, uncertainty 10 ps | no negative slack at SS and FF | +18.9 ps SS, +6.9 ps FF | +26.4 ps SS, +8.4 ps FF | +26.4 ps SS, +8.5 ps FF | +32.1 ps SS, +9.0 ps FF (the flow's final report; sign-off not ended) | sign-off `slack` |
+| core clock `clk`, setup uncertainty 35 ps | 1111 ps for release 1.2, 1000 ps for the grade and the tall part | setup slack +70.8 ps (func), +95.6 ps (shift) | setup slack +36.9 ps (func), +99.5 ps (shift) | setup slack +36.9 ps (func), +99.5 ps (shift) | setup slack +29.5 ps (func), +113.7 ps (shift) | sign-off `slack` |
+| hold, uncertainty 10 ps | no negative slack at SS and FF | +18.9 ps SS, +6.9 ps FF | +26.4 ps SS, +8.4 ps FF | +26.4 ps SS, +8.5 ps FF | +28.1 ps SS, +6.8 ps FF | sign-off `slack` |
 | APB clock `pclk`, scan shift | 10 ns | met in both modes | met in both modes | met in both modes | met in both modes | sign-off `slack` |
 | clock insertion delay, every flop and SRAM clock pin | at most 350 ps (our window 270 to 350 ps) | `clk` 283.2 to 327.9 ps, `pclk` 301.7 to 303.9 ps, routed | `clk` 291.2 to 339.3 ps, `pclk` 326.5 to 329.7 ps, routed | `clk` 291.2 to 339.3 ps, `pclk` 326.5 to 330.1 ps, routed | `clk` 276.2 to 330.0 ps, `pclk` 314.0 to 317.7 ps, routed | our clock report (`flow/report_clock.tcl`) on the routed layouts |
-| clock skew | within 80 ps | 27.3 ps (sign-off); 44.7 ps `clk` (own report) | 20.9 ps (sign-off); 48.1 ps `clk` (own report) | 20.9 ps (sign-off); 48.1 ps `clk` (own report) | 53.8 ps `clk` (own report); sign-off not ended | sign-off `clocks`, own report |
+| clock skew | within 80 ps | 27.3 ps (sign-off); 44.7 ps `clk` (own report) | 20.9 ps (sign-off); 48.1 ps `clk` (own report) | 20.9 ps (sign-off); 48.1 ps `clk` (own report) | 37.1 ps (sign-off); 53.8 ps `clk` (own report) | sign-off `clocks`, own report |
 | port budgets: head 400/450 ps, media and zero 500/550 ps, APB 4 ns | met from the mean clock arrival | met | met | met | met | sign-off `sdc`, `slack`, `clocks` |
 | ports against neighbours clocked at 350 ps | met at SS and FF | met, worst setup 64.3 ps (`media1_req_ready`), worst hold 5.8 ps at FF (`apb_rdata[24]`) | met, worst setup 31.9 ps (`media0_req_ready`), worst hold 10.5 ps at FF (`zero_req_addr[5]`) | met, as G7 | met, worst setup 3.6 ps (`media3_req_ready`), worst hold 9.7 ps at FF (`media3_req_addr[8]`) | `make check-ports` |
 | command during zero fill (interface) | one-page grant at most 101 cycles at 1111 ps and 104 at 1000 ps, release 418, with no lookups and a sweep that rewrites no tag set | 90 and 387 cycles | 90 and 390 cycles | 90 and 390 cycles | 90 and 390 cycles | bench `scan_command`, goal |
@@ -24,20 +24,20 @@ Every column comes from the release run of release 1.8: `make signoff SIGNOFF_FL
 | spare cells | every site within 42 um of a cluster (design plan) |  | 550 in 25 clusters, worst 40.99 um | 531 left | 704 in 32 clusters and 8 revision ties, worst 38.34 um; spare and revision nets on M1 to M3 | `make grade-spare-distance`, `make tall-owncheck` (spare distance and nets) |
 | routing layers | signals M1 to M7, M8 and M9 power only | met; no router violation | met; no router violation | met; no router violation | met; no router violation | sign-off `routing` |
 | DRC, LVS | no error beyond a stock block's | 0 violations; LVS passes | 0 violations; LVS passes | 0 violations; LVS passes | 0 violations; LVS passes | sign-off `drc`, `lvs`, `parasitics` |
-| static IR drop | within 3% a rail | 0.98% | 1.03% | 1.03% | not measured (sign-off not ended); T7 0.99% | sign-off `ir` |
+| static IR drop | within 3% a rail | 0.98% | 1.03% | 1.03% | 0.99% | sign-off `ir` |
 | SLVT share | at most 25% of cells | 2.4% | 3.3% | 3.3% | 2.2% | `make check-vt` |
 | lookups a cycle, conflict-free workload | at least 3.99 | 4.000 | 4.000 | 4.000 | 4.000 | bench `workload` |
 | lookup latency, every bank | at most 7 cycles | 7 at each of the 16 banks | 7 at each of the 16 banks | 7 at each of the 16 banks | 7 at each of the 16 banks | bench `latency`, `make check-latency` |
-| coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | 99.2% lines, 98.5% branches | 99.2% lines, 98.5% branches | not measured (sign-off not ended); T7 99.2% lines, 98.5% branches on the same RTL and bench | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 at the default draw | 29 of 30, 19 of 20 at the default draw | 29 of 30, 19 of 20 at the default draw | not measured (sign-off not ended); T7 29 of 30, 19 of 20 | sign-off `mutants`, `runs/mutants.rst` |
+| coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | 99.2% lines, 98.5% branches | 99.2% lines, 98.5% branches | 99.2% lines, 98.5% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 at the default draw | 29 of 30, 19 of 20 at the default draw | 29 of 30, 19 of 20 at the default draw | 29 of 30, 19 of 20 at the default draw | sign-off `mutants`, `runs/mutants.rst` |
 
 ## Status
 
-The release run of release 1.8 was `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 8ae3c62 beside the folder of the specification's locked limits, with an empty build folder. It rebuilt all five configurations from their sources and ran four of the five sign-offs to the end in 5 h 5 min (00:28 to 05:33), slower than the 3 h of earlier release runs, since CI, the tall part's own checks and sign-off and our probes of the tall part's model ran beside it. It gave `SIGNOFF PASS dcu: 30 passed`, `SIGNOFF FAIL dcu_eco (not signed off): 30 passed; failed: frozen`, `SIGNOFF PASS dcu_1ghz: 31 passed` and `SIGNOFF PASS dcu_1ghz_meco: 31 passed`, with `lock` passing in each. We stopped its last sign-off, the tall part's, 3 min in, since it would not have ended within the session (below). Every own check passed on run 18, E22 and G7. On M5 the own checks were still running when this README was written: the Vt, scan, latency and port checks (SS and FF) had passed, and none had failed.
+All five layouts pass the sign-off command on one build: release 1.1 (run 18), the grade (G7) and revision 0x01 (M5) in the release run of commit 8ae3c62, and release 1.2 (E22) and the tall part (T8) in sign-offs of commit 688de4b on the same build. Every own check passes on run 18 and G7 (release run), on E22 (688de4b) and on M5 (688de4b, on the same build), and on T8 every one but one. The one own check that misses is the comparison of the tall part's FF model with flat timing at 46.08 fF, whose row stands in `signoff/pending`; its cause is a step in the flat timer (below and run record Release 1.8.1).
 
-- Release 1.2's frozen check failed on its list of the cells that the ECO may change, which is written from the ECO record and which we had not written again after the base layout moved from run 17 to run 18: it named 16 cells that E22 leaves alone and missed 19 that it removes. The list written again from E22's record (b7c06a7) passes: `signoff run signoff/dcu_eco.toml --only frozen` at b7c06a7 on the release run's build gave `PASS frozen 7 of 7 items passed`. Every other check of `dcu_eco` passed in the release run, and so did every own check on E22.
-
-Release 1.1 (run 18) and the grade (G7) are signed off by the release run. Revision 0x01 (M5) passed sign-off there, but its own checks had not ended at landing. Release 1.2 (E22) is signed off by the release run's 30 checks and the frozen check at b7c06a7 on the same build, not by one run. The tall part (T8) is not signed off. Its sign-off ran in a run of its own at b7c06a7 on the release run's build (`signoff run signoff/dcu_tall.toml -j 3`, from 04:16, beside the release run), and when this README was written it had passed 18 checks with none failed and had not ended. Every own check on T8 passed but the comparison of the FF model with flat timing, whose row stands in `signoff/pending` (below).
+- Release run of release 1.8: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 8ae3c62 beside the folder of the specification's locked limits, with an empty build folder. It rebuilt all five configurations from their sources and gave `SIGNOFF PASS dcu: 30 passed`, `SIGNOFF PASS dcu_1ghz: 31 passed` and `SIGNOFF PASS dcu_1ghz_meco: 31 passed`, with `lock` passing in each. Its sign-off of release 1.2 failed only the frozen check, on a list of changed cells that still named run 17's cells (mended in b7c06a7), and its tall part's sign-off was stopped unfinished (run record Release 1.8).
+- Release 1.8.1, on that run's clone brought to 688de4b, with its build kept: nothing was rebuilt, since between the two commits only the frozen list, the text of a pending row, documents, records and pictures changed. `make signoff-eco` gave `SIGNOFF PASS dcu_eco: 31 passed` and `make signoff-tall-checks` gave `SIGNOFF PASS dcu_tall: 30 passed`, each with `--record` on seven cores, in 56 and 62 min. Sign-off reads T8's setup in `func` at SS at +29.5 ps (`media3_req_ready` into `rsp_xbar`). The flow's final report had read +5.3 ps, on the output path from `core_reset.stage2` to `zero_req_valid`, which sign-off reads at +45.6 ps; we did not trace why the flow's timing of that output is 40 ps tighter. A first sign-off of release 1.2 that morning ran under make's dry-run flag by our mistake, so its fault runs only printed their commands and `faults` failed; it is not counted.
+- A release run of 688de4b, which would rebuild and sign off all five in one run, was not made.
 
 | release | commit | tag |
 |---|---|---|
@@ -51,17 +51,19 @@ Release 1.1 (run 18) and the grade (G7) are signed off by the release run. Revis
 | 1.6 | 31c6424 (release run of d6a478b) | `v1.6` |
 | 1.6.1 | 83f2adb (release run of e07b902) | `v1.6.1` |
 | 1.7 | b54c0e1 (release run of 7714b01) | `v1.7` |
-| 1.8 | the commit tagged `v1.8`, which adds this README's figures and the frozen list's mend to the release run's commit 8ae3c62 | `v1.8` |
+| 1.8 | 688de4b (release run of 8ae3c62) | `v1.8` |
+| 1.8.1 | the commit tagged `v1.8.1`, which adds this README's figures to 688de4b's sign-offs of release 1.2 and the tall part | `v1.8.1` |
 
-Closed in release 1.8:
-- Release 1.1's bench is the locked copy, which expects the interface's outcome of a CMD write that a core reset meets after its decode. It passes all 16 items on release 1.1's RTL, and release 1.1's bench, both netlist simulations, coverage and mutants pass in sign-off.
-- Release 1.1's clock window: with `clk` aimed at 320 ps, our check on the estimate after the tree reads 290.9 to 339.7 ps (run 18; run 17 read 357.1 ps), and release 1.2's ECO runs through on run 18 after it returns a frozen cell resized in place beside a restored cell to its old size.
-- The tall part's ports against neighbours clocked at 350 ps: the post-route repair now meets them (T8), and our port check passes at SS and FF, worst +3.6 ps of setup at SS (`media3_req_ready`).
-- Each own check of the list runs even when an earlier one fails.
-- CI: `.ci/run` passed 9 of 9 in a fresh clone of 8ae3c62 with an empty HOME in 50.5 min on CPUs 12 to 14, beside the release run's layouts and first sign-offs.
+Closed in release 1.8.1:
+- Release 1.2 (E22) signs off in one run: `SIGNOFF PASS dcu_eco: 31 passed`, with the frozen list written from E22's record.
+- The tall part (T8) signs off: `SIGNOFF PASS dcu_tall: 30 passed`, setup +29.5 ps in `func` at SS, hold +6.8 ps at FF.
+- Every own check passes on E22, with our equivalence of the ECO against its patched RTL, and on M5, whose own checks had not ended in the release run and ran again at 688de4b on the same build.
+- The cause of the tall part's FF model gap is found (below); `make tall-port-load-report` shows it.
+- CI: `.ci/run` passed 9 of 9 in a fresh clone of 9dd0996 with an empty HOME in 42.8 min on CPUs 0 to 2, beside our own checks of E22 and M5 on the other cores.
 
-Open, and known weaknesses of release 1.8:
-- The tall part's FF port timing model reads `media1_req_valid` about 2 ps below flat timing at 46.08 fF, which our comparison misses on three `rst_n` arcs by 0.01 to 0.13 ps over its 1% tolerance (`signoff/pending`). Flat timing drives that port net's load as a lumped capacitance, where on the nearly equal net of `media0_req_valid` it takes an effective capacitance 9% lower, and the model agrees with the second way (run record Release 1.8). The model's side is the safe one for hold at FF; setup is checked at SS, where the model passes.
+Open, and known weaknesses of release 1.8.1:
+- Our comparison of the tall part's FF port timing model with flat timing misses three `rst_n` arcs to `media1_req_valid` at 46.08 fF by 0.01 to 0.13 ps over its 1% tolerance (`signoff/pending`). The flat timer, which is also the one that sign-off times with, gives that port's buffer an effective load up to 40.5 fF and the whole load from 41.0 fF on, where the net's near capacitance (0.041 fF) falls under a thousandth of its far capacitance, and the buffer's delay steps by 3.3 ps there; the place-and-route tool, which writes the model, takes an effective load at every load (run record Release 1.8.1). At the specification's 4 fF the FF model is within 0.3 ps of flat timing on every arc to `media1_req_valid`. The model's side is the safe one for hold at FF, and setup is checked at SS, where the model passes. A model written by the flat timer was tried and not taken, since it has no early arcs; no change of the layout was made to move the step.
+- The five layouts are signed off in three runs of the sign-off command on one build, not in one release run of one commit.
 - Release 1.2's list of frozen exceptions is written by `make eco-except` by hand after a change of the base layout, and only sign-off's frozen check finds a stale list.
 - Run 18's worst hold in sign-off is +3.4 ps at FF (`scan_in[7]` to a scan input in `apb_regs`), and the tall part's ECO leaves its input `media3_req_ready` +3.6 ps against a neighbour clocked at 350 ps.
 - An access whose completing edge is the one at which a falling `presetn` resets the APB side can complete at the master and is lost (design review, Release 1.7, D6); this was so in every earlier release and is not tested.
@@ -71,10 +73,10 @@ Open, and known weaknesses of release 1.8:
 - The reset cone check follows one level of logic.
 - A release's extra time for the tag sets that its sweep rewrites, and a command's extra time with lookups on its map banks (68 cycles on an idle unit, 136 during the zero engine's work), are derived in the interface and not tested.
 - Mutants were drawn at the default seed only.
-- CI took 50.5 min beside the release run, over its 20 minutes.
+- CI took 42.8 min beside our own checks (9dd0996) and 50.5 min beside the release run (8ae3c62), over its 20 minutes; alone it took 17.6 min at ba91935.
 
 Open, and known weaknesses of the tall part (T8):
-- The flow's final report reads T8's setup in `func` at SS at +5.3 ps, where T7's read +11.1 ps, and sign-off's figures of T8 were not read before landing.
+- Sign-off's worst hold of T8 is +6.8 ps at FF (`head3_req_tag[1]` into an ingress entry).
 - The joins and decides are planned at mid-height in the east band, but no rule of the layout holds them there.
 - The router's last count shows violations against the temporary guards over the spare outputs, which are removed before the GDS; sign-off's DRC of the GDS finds none.
 - No metal change has been made on the tall part's spares; the nets' layers and access points are checked, but their use is not shown.
@@ -97,23 +99,24 @@ Open, and known weaknesses of the grade and its revision, and of release 1.2 (fi
 - `make bench` runs the testbench of release 1.1's sources and `make eco-bench` that of release 1.2's patched copy, `make model` and `make eco-model` the Murphi models, `make meco-bench` that of metal revision 0x01 and `make tall-bench` that of the tall part. `make signoff` rebuilds all five configurations and runs the sign-off and our own checks on each layout, in two branches side by side: release 1.1, then the grade and then the tall part on CPUs 0 to 7, and release 1.2's ECO and then the metal revision on CPUs 8 to 14 (`SIGNOFF_FLAGS=--record` records the figures; 3 h 1 min in the release run of 7714b01, with a peak of 35.3 GB of the machine's 47 GB in use). No third branch was added: three sign-offs at once need more memory than the machine has.
 - `make check-map-buffer` runs the model checker's proof of a map bank's pending-update buffer (`runs/map_buffer_proof.rst`).
 - `make check-reset-cone` checks a routed netlist for registers that take a synchronized reset as data (`runs/core_reset_mend.rst`); it is one of the own checks that `make signoff` runs on every layout.
+- `make tall-port-load-report` (and `make port-load-report` on release 1.1's layout) reports, for the media ports' drivers at FF, the reduced port net and the effective load and delay that the timer gives them at port loads from 4 to 92.16 fF (run record Release 1.8.1); it is a report, not a check.
 - `make ci` is the landing check, and `.ci/run` installs the packages that it needs and runs it on three of the cores that it is given.
 
 CI runs, for each configuration, the checks that a landing can break there. Release 1.1 (`signoff/dcu.toml`) gets its own function sign-off, `signoff run --only lock,design,bench,coverage,mutants` on the frozen sources, because its RTL and bench differ from release 1.2's. Release 1.2 (`signoff/dcu_eco.toml`) gets the same run on its patched copy of the sources, and that run also serves the 1 GHz grade (`signoff/dcu_1ghz.toml`), which has the same RTL and bench. Since the bench has been seen to depend on the period, CI also runs three benches alone at 1000 ps, `signoff run --only lock,design,bench`, without coverage and mutants: the grade's, metal revision 0x01's (`signoff/dcu_1ghz_meco.toml`) and the tall part's (`signoff/dcu_tall.toml`). The tall part's bench does not replace revision 0x01's, since it runs the tall part's RTL and never revision 0x01's, whose ID differs. The tall part is the layout that we are working on, so CI takes it through global placement with `clk` at 1000 ps and runs the placement check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the tall part's floorplan and scan check. The grade's same steps stay as `make ci-grade-place`, `ci-grade-equiv`, `ci-grade-early` and `ci-grade-floorplan`, and release 1.1's as `make ci-place`, `ci-equiv`, `ci-early` and `ci-floorplan`, for runs by hand; `make signoff` rebuilds and signs off both layouts.
 
-Release 1.2's function run and the three benches take two cores while the tall part's layout steps run on the third, with one thread each, and release 1.1's function run then takes all three. Every run is pinned to its cores with a fixed thread count, so that runs repeat. The run of b555513 is CI's own, as `issues ci` printed it; its place check failed on the tall part's spare flops (fixed in 9687877), after the step had run in full. The runs of 737a9bb, ba91935, d2af697, 7714b01 and 8ae3c62 are ours, in fresh clones with an empty HOME on CPUs 12 to 14: 737a9bb beside release 1.5's release run, ba91935 with the machine otherwise idle, and d2af697, release 1.6's sources before the change of release 1.1's clock aim, beside a release run whose two branches were both in sign-off; 7714b01, release 1.7's release run commit, beside that release run, where release 1.1's function run is OPEN on its two pending bench runs; and 8ae3c62, release 1.8's release run commit, beside that release run while it built the layouts and ran its first two sign-offs; 5a00fba is release 1.4's. CI's own run of ff01010 (release 1.5) passed in 17.6 min. Step times vary with the load on the other cores by about 40%, and by more beside two sign-offs.
+Release 1.2's function run and the three benches take two cores while the tall part's layout steps run on the third, with one thread each, and release 1.1's function run then takes all three. Every run is pinned to its cores with a fixed thread count, so that runs repeat. The run of b555513 is CI's own, as `issues ci` printed it; its place check failed on the tall part's spare flops (fixed in 9687877), after the step had run in full. The runs of 737a9bb, ba91935, d2af697, 7714b01 and 8ae3c62 are ours, in fresh clones with an empty HOME on CPUs 12 to 14: 737a9bb beside release 1.5's release run, ba91935 with the machine otherwise idle, and d2af697, release 1.6's sources before the change of release 1.1's clock aim, beside a release run whose two branches were both in sign-off; 7714b01, release 1.7's release run commit, beside that release run, where release 1.1's function run is OPEN on its two pending bench runs; and 8ae3c62, release 1.8's release run commit, beside that release run while it built the layouts and ran its first two sign-offs; and 9dd0996, release 1.8.1's last commit before its documents, on CPUs 0 to 2 beside our own checks of E22 and M5 on CPUs 7 to 14; 5a00fba is release 1.4's. CI's own run of ff01010 (release 1.5) passed in 17.6 min. Step times vary with the load on the other cores by about 40%, and by more beside two sign-offs.
 
-| step | configuration | cores | 5a00fba (release 1.4) | b555513 (CI) | 737a9bb (beside the release run) | ba91935 (alone) | d2af697 (beside the release run) | 7714b01 (beside the release run) | 8ae3c62 (beside the release run) |
-|---|---|---|---|---|---|---|---|---|---|
-| function sign-off with coverage and mutants | release 1.2, serves the grade | 2 | 9.7 min | 9.4 min | 10.7 min | 9.5 min | 13.4 min | 12.9 min | 27.2 min |
-| bench at 1000 ps | grade | 2 | 59 s | 47 s | 60 s | 49 s | 89 s | 109 s | 181 s |
-| bench at 1000 ps | metal revision 0x01 | 2 | 57 s | 53 s | 80 s | 54 s | 141 s | 138 s | 200 s |
-| bench at 1000 ps | tall part | 2 | | 59 s | 82 s | 59 s | 156 s | 125 s | 195 s |
-| flow through placement and placement check | grade at 5a00fba, tall part since | 1 | 2.8 min | 2.9 min (check failed) | 3.2 min | 3.0 min | 4.7 min | 4.4 min | 9.9 min |
-| equivalence of the placed netlist | grade at 5a00fba, tall part since | 1 | 21 s | 23 s | 25 s | 22 s | 37 s | 30 s | 86 s |
-| floorplan and scan check | grade at 5a00fba, tall part since | 1 | 6 s | 7 s | 7 s | 7 s | 11 s | 9 s | 29 s |
-| early sign-off on the placed DEF | grade at 5a00fba, tall part since | 1 | 7.6 min | 7.1 min | 7.6 min | 7.2 min | 12.8 min | 11.9 min | 24.0 min |
-| function sign-off with coverage and mutants | release 1.1 | 3 | 5.3 min | 5.4 min | 6.1 min | 5.4 min | 11.5 min | 3.1 min (two runs open on the locked bench) | 13.5 min |
-| total | | 3 | 17.0 min | 17.5 min | 20.5 min | 17.6 min | 31.3 min | 22.3 min | 50.5 min |
+| step | configuration | cores | 5a00fba (release 1.4) | b555513 (CI) | 737a9bb (beside the release run) | ba91935 (alone) | d2af697 (beside the release run) | 7714b01 (beside the release run) | 8ae3c62 (beside the release run) | 9dd0996 (beside our own checks) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| function sign-off with coverage and mutants | release 1.2, serves the grade | 2 | 9.7 min | 9.4 min | 10.7 min | 9.5 min | 13.4 min | 12.9 min | 27.2 min | 22.2 min |
+| bench at 1000 ps | grade | 2 | 59 s | 47 s | 60 s | 49 s | 89 s | 109 s | 181 s | 151 s |
+| bench at 1000 ps | metal revision 0x01 | 2 | 57 s | 53 s | 80 s | 54 s | 141 s | 138 s | 200 s | 168 s |
+| bench at 1000 ps | tall part | 2 | | 59 s | 82 s | 59 s | 156 s | 125 s | 195 s | 168 s |
+| flow through placement and placement check | grade at 5a00fba, tall part since | 1 | 2.8 min | 2.9 min (check failed) | 3.2 min | 3.0 min | 4.7 min | 4.4 min | 9.9 min | 8.1 min |
+| equivalence of the placed netlist | grade at 5a00fba, tall part since | 1 | 21 s | 23 s | 25 s | 22 s | 37 s | 30 s | 86 s | 55 s |
+| floorplan and scan check | grade at 5a00fba, tall part since | 1 | 6 s | 7 s | 7 s | 7 s | 11 s | 9 s | 29 s | 17 s |
+| early sign-off on the placed DEF | grade at 5a00fba, tall part since | 1 | 7.6 min | 7.1 min | 7.6 min | 7.2 min | 12.8 min | 11.9 min | 24.0 min | 20.5 min |
+| function sign-off with coverage and mutants | release 1.1 | 3 | 5.3 min | 5.4 min | 6.1 min | 5.4 min | 11.5 min | 3.1 min (two runs open on the locked bench) | 13.5 min | 12.4 min |
+| total | | 3 | 17.0 min | 17.5 min | 20.5 min | 17.6 min | 31.3 min | 22.3 min | 50.5 min | 42.8 min |
 
 The specification, interface, integration notes and design review are in `doc/`, and the record of each run that decided something is in `runs/`.

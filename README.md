@@ -73,6 +73,7 @@ Open, and known weaknesses of release 1.8.1:
 - The reset cone check follows one level of logic.
 - A release's extra time for the tag sets that its sweep rewrites, and a command's extra time with lookups on its map banks (68 cycles on an idle unit, 136 during the zero engine's work), are derived in the interface and not tested.
 - Mutants were drawn at the default seed only.
+- `make -n` on a sign-off target (`signoff`, `signoff-eco`, `signoff-tall-checks` and the like) runs the sign-off command, since each of their recipe lines also calls make, which make runs under `-n`; the sign-off then runs with make's dry-run flag, and its fault runs, which call make, fail. Use `grep` on the makefiles to read those recipes.
 - CI took 42.8 min beside our own checks (9dd0996) and 50.5 min beside the release run (8ae3c62), over its 20 minutes; alone it took 17.6 min at ba91935.
 
 Open, and known weaknesses of the tall part (T8):

@@ -10,7 +10,7 @@ POPPY_MODELS = -v $(BENCH_DIR)/models/fakeram_256x64.v -v $(BENCH_DIR)/models/fa
 	$(foreach cell,$(notdir $(POPPY_KIT_CELLS)),-v $(POPPY_CELLS)/$(cell) \
 	-v $(POPPY_CELLS)/$(subst _RVT_,_LVT_,$(cell)) -v $(POPPY_CELLS)/$(subst _RVT_,_SLVT_,$(cell)))
 
-.PHONY: check-reset-x
+.PHONY: check-reset-x check-reset-x-rtl
 
 $(POPPY_CELLS)/cells.stamp: $(POPPY_KIT_CELLS)
 	test -n "$(POPPY_KIT_CELLS)"
@@ -24,14 +24,18 @@ $(POPPY_CELLS)/cells.stamp: $(POPPY_KIT_CELLS)
 	done
 	touch $@
 
-check-reset-x: $(POPPY_CELLS)/cells.stamp $(BENCH_DIR)/models/fakeram_256x64.v $(BENCH_DIR)/models/fakeram_256x128.v
-	mkdir -p $(OWNCHECK_DIR)/reset_x
-	@status=0; $(POPPY) $(POPPY_MODELS) $(RESET_X_RTL) scripts/reset_x_tb.sv \
-	  > $(OWNCHECK_DIR)/reset_x/rtl.txt 2>&1 || status=1; \
-	$(call owncheck_verdict,$(OWNCHECK_DIR)/reset_x/rtl.txt,check-reset-x on the RTL)
+RESET_X_DIR ?= $(OWNCHECK_DIR)/reset_x
+
+check-reset-x: check-reset-x-rtl
 	@status=0; $(POPPY) $(POPPY_MODELS) $(OWNCHECK_NETLIST) scripts/reset_x_tb.sv \
-	  > $(OWNCHECK_DIR)/reset_x/netlist.txt 2>&1 || status=1; \
-	$(call owncheck_verdict,$(OWNCHECK_DIR)/reset_x/netlist.txt,check-reset-x on the routed netlist)
+	  > $(RESET_X_DIR)/netlist.txt 2>&1 || status=1; \
+	$(call owncheck_verdict,$(RESET_X_DIR)/netlist.txt,check-reset-x on the routed netlist)
+
+check-reset-x-rtl: $(POPPY_CELLS)/cells.stamp $(BENCH_DIR)/models/fakeram_256x64.v $(BENCH_DIR)/models/fakeram_256x128.v
+	mkdir -p $(RESET_X_DIR)
+	@status=0; $(POPPY) $(POPPY_MODELS) $(RESET_X_RTL) scripts/reset_x_tb.sv \
+	  > $(RESET_X_DIR)/rtl.txt 2>&1 || status=1; \
+	$(call owncheck_verdict,$(RESET_X_DIR)/rtl.txt,check-reset-x on the RTL)
 
 # The scan shift of scripts/owncheck.mk again, in four states with the kit's own cell models, from X
 .PHONY: check-scan-four-state

@@ -157,8 +157,18 @@ module reset_x_tb;
     join
   endtask
 
-  task automatic wait_ready(input int limit);
-    for (int n = 0; n < limit && !(head0_req_ready === 1'b1); n++) @(posedge clk);
+  // Heads must be ready within 512 cycles of a core reset's end, the second clk edge after rst_n rises. The
+  // caller waits from just after the rise.
+  localparam int READY_EDGES = 2 + 512;
+  int late_resets = 0;
+
+  task automatic wait_ready(input string what);
+    int edges;
+    for (edges = 0; edges < READY_EDGES && ready !== 4'b1111; edges++) @(posedge clk);
+    if (ready !== 4'b1111) begin
+      late_resets++;
+      $display("MISS  heads ready %b %0d cycles after the core reset %s ended, not 1111", ready, edges - 2, what);
+    end
   endtask
 
   initial begin
@@ -171,24 +181,25 @@ module reset_x_tb;
     rst_n = 1;
 
     // Initialisation, then traffic on every port
-    wait_ready(1000);
+    wait_ready("at power-up");
     lookups(16);
     apb_access(0, 12'h008, 0);
     apb_access(1, 12'h004, 32'h2);
     apb_access(0, 12'h01C, 0);
     repeat (50) @(posedge clk);
 
-    // Each reset alone, in mid-traffic
+    // Each reset alone, in mid-traffic. rst_n falls while the first lookups are in their tag compare cycle,
+    // between the third and the fourth edge after the one that took them.
     fork
       lookups(8);
       begin
-        repeat (3) @(negedge clk);
+        repeat (5) @(negedge clk);
         rst_n = 0;
         repeat (6) @(negedge clk);
         rst_n = 1;
+        wait_ready("in mid-traffic");
       end
     join
-    wait_ready(1000);
     lookups(4);
     fork
       apb_access(0, 12'h000, 0);
@@ -205,11 +216,12 @@ module reset_x_tb;
     if (ready !== 4'b1111) $display("MISS  heads ready %b after the core reset, not 1111", ready);
     if (denials == 0) $display("MISS  no lookup was denied, so the denial outputs were never exercised");
     if (zero_commands == 0) $display("MISS  no zero-fill command was issued");
-    if (unknown_core == 0 && unknown_apb == 0 && ready === 4'b1111 && denials > 0 && zero_commands > 0)
+    if (unknown_core == 0 && unknown_apb == 0 && late_resets == 0 && ready === 4'b1111 && denials > 0 && zero_commands > 0)
       $display("PASS  no control output unknown after reset: %0d core and %0d APB samples, %0d denials, %0d zero-fill commands",
                core_samples, apb_samples, denials, zero_commands);
     else
-      $fatal(1, "%0d unknown values in %0d core samples, %0d in %0d APB samples", unknown_core, core_samples, unknown_apb, apb_samples);
+      $fatal(1, "%0d unknown values in %0d core samples, %0d in %0d APB samples, %0d core resets with heads not ready in time",
+             unknown_core, core_samples, unknown_apb, apb_samples, late_resets);
     $finish;
   end
 endmodule

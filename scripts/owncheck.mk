@@ -136,3 +136,24 @@ check-reset-cone:
 	  --lists $(OWNCHECK_DIR)/reset_cone > $(OWNCHECK_DIR)/reset_cone.txt 2>&1 || status=1; \
 	grep -E '^(core_reset|apb_reset)' $(OWNCHECK_DIR)/reset_cone.txt; \
 	$(call owncheck_verdict,$(OWNCHECK_DIR)/reset_cone.txt,check-reset-cone)
+
+# FOUR-STATE RESET CHECK ON A BAD INPUT
+# The RTL half of the check on a copy of the sources whose tag banks' compare valid has lost its reset. It must
+# fail with the heads not ready after the core reset at power-up; any other outcome fails this target.
+RESET_X_FAULT_DIR ?= $(OWNCHECK_DIR)/reset_x_fault
+RESET_X_FAULT_SAYS = MISS  heads ready 0000 512 cycles after the core reset at power-up ended
+
+.PHONY: reset-x-fault
+reset-x-fault:
+	rm -rf $(RESET_X_FAULT_DIR)
+	mkdir -p $(RESET_X_FAULT_DIR)/rtl
+	cp rtl/*.sv $(RESET_X_FAULT_DIR)/rtl/
+	patch -s -p1 -d $(RESET_X_FAULT_DIR) < tests/cases/compare_lookup_without_reset.patch
+	@status=0; $(MAKE) --no-print-directory check-reset-x-rtl RESET_X_DIR=$(RESET_X_FAULT_DIR) \
+	  RESET_X_RTL="$$(ls $(RESET_X_FAULT_DIR)/rtl/*.sv | sort | tr '\n' ' ')" > $(RESET_X_FAULT_DIR)/make.txt 2>&1 || status=$$?; \
+	if [ $$status != 0 ] && grep -qF '$(RESET_X_FAULT_SAYS)' $(RESET_X_FAULT_DIR)/rtl.txt; then \
+	  echo "reset-x-fault: failed as expected"; \
+	else \
+	  cat $(RESET_X_FAULT_DIR)/make.txt; echo "reset-x-fault: FAIL, exit $$status, or '$(RESET_X_FAULT_SAYS)' not found"; \
+	  exit 1; \
+	fi

@@ -236,6 +236,13 @@ command = "make check-reset-x"
 says = "media0_req_valid is unknown"
 needs = ["build/flow/results/asap7/dcu/base/6_final.v"]
 
+# The tag banks' compare valid without its reset, which the two-state benches cannot show
+[[fault]]
+name = "compare_lookup_without_reset"
+patch = "tests/cases/compare_lookup_without_reset.patch"
+command = "make check-reset-x-rtl"
+says = "MISS  heads ready 0000 512 cycles after the core reset at power-up ended"
+
 # RESET CONE
 [[fault]]
 name = "alive_data_read"

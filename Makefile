@@ -22,7 +22,7 @@ include tall/tall.mk
 include tools/tall.mk
 include scripts/spares.mk
 
-.PHONY: all ci ci-function ci-function-eco ci-grade-bench ci-meco-bench ci-tall-bench ci-grade-place ci-grade-equiv ci-grade-early \
+.PHONY: all ci ci-function ci-function-eco ci-grade-bench ci-meco-bench ci-tall-bench ci-reset-x ci-grade-place ci-grade-equiv ci-grade-early \
 	ci-grade-floorplan ci-tall-place ci-tall-equiv ci-tall-early ci-tall-floorplan ci-place ci-early \
 	ci-floorplan check-place signoff signoff-frozen signoff-function release
 
@@ -32,9 +32,10 @@ include scripts/spares.mk
 all: finish handoff pictures eco-handoff eco-picture grade meco-handoff tall
 
 # CHECKS RUN AT EVERY LANDING
-# CI has three cores. Release 1.2's function run and the benches at 1000 ps of the grade, metal revision 0x01
-# and the tall part take two of them while the tall part's layout steps take the third, one thread each, and
-# then release 1.1's function run takes all three. Each step runs even when another fails.
+# CI has three cores. Release 1.2's function run, the benches at 1000 ps of the grade, metal revision 0x01 and
+# the tall part, and the four-state reset check take two of them while the tall part's layout steps take the
+# third, one thread each, and then release 1.1's function run takes all three. Each step runs even when another
+# fails.
 CI_CPUS ?= $(shell awk '/^Cpus_allowed_list/ { count = split($$2, parts, ","); \
 	for (part = 1; part <= count; part++) { ends = split(parts[part], range, "-"); \
 	for (cpu = range[1]; cpu <= range[ends]; cpu++) printf "%d ", cpu } }' /proc/self/status)
@@ -59,18 +60,19 @@ echo "$(1): $$result, $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$(1).result; 
 cat $(CI_LOGS)/$(1).result
 endef
 
-CI_STEPS := function-eco grade-bench meco-bench tall-bench place equivalence floorplan early function
+CI_STEPS := function-eco grade-bench meco-bench tall-bench reset-x place equivalence floorplan early function
 ci_results = $(addprefix $(CI_LOGS)/,$(addsuffix .result,$(CI_STEPS)))
 
 ci:
 	@test $(words $(ci_cores)) = 3 || { echo "CI needs three cores and has $(words $(ci_cores)) ($(CI_CPUS))"; exit 1; }
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@echo "cores $(ci_all): release 1.2's function run and the benches of the grade, its metal revision and the tall part on $(ci_pair), the tall part's layout steps on $(ci_single)"
+	@echo "cores $(ci_all): release 1.2's function run, the benches of the grade, its metal revision and the tall part and the four-state reset check on $(ci_pair), the tall part's layout steps on $(ci_single)"
 	@$(MAKE) --no-print-directory tall-source > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; exit 1; }
 	@{ $(call ci_step,function-eco,ci-function-eco CPUS=$(ci_pair) THREADS=2,$(ci_pair)); \
 	  $(call ci_step,grade-bench,ci-grade-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); \
 	  $(call ci_step,meco-bench,ci-meco-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); \
-	  $(call ci_step,tall-bench,ci-tall-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); } & \
+	  $(call ci_step,tall-bench,ci-tall-bench CPUS=$(ci_pair) THREADS=2,$(ci_pair)); \
+	  $(call ci_step,reset-x,ci-reset-x OWNCHECK_CPUS=$(ci_pair) OWNCHECK_THREADS=2,$(ci_pair)); } & \
 	{ $(call ci_step,place,ci-tall-place $(CI_TALL_VARS),$(ci_single)); \
 	  $(call ci_step,equivalence,ci-tall-equiv $(CI_TALL_VARS),$(ci_single)); \
 	  $(call ci_step,floorplan,ci-tall-floorplan $(CI_TALL_VARS),$(ci_single)); \
@@ -101,6 +103,16 @@ ci-meco-bench: meco-source
 # the tall part's RTL. It does not run revision 0x01's RTL, so revision 0x01's own step stays.
 ci-tall-bench: tall-source
 	signoff run $(TALL_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci-tall-bench
+
+# The four-state reset check on the RTL of release 1.1, release 1.2 (which the grade shares), metal revision 0x01
+# and the tall part, then on its bad input, on which it must fail. The two-state benches cannot show every lost
+# reset (run record Compare valid without reset).
+ci-reset-x: tall-source
+	$(MAKE) --no-print-directory check-reset-x-rtl RESET_X_DIR=$(CI_LOGS)/reset_x/release_1_1
+	$(MAKE) --no-print-directory check-reset-x-rtl RESET_X_DIR=$(CI_LOGS)/reset_x/release_1_2 RESET_X_RTL='$$(ECO_RTL)'
+	$(MAKE) --no-print-directory check-reset-x-rtl RESET_X_DIR=$(CI_LOGS)/reset_x/meco RESET_X_RTL='$$(MECO_RTL)'
+	$(MAKE) --no-print-directory check-reset-x-rtl RESET_X_DIR=$(CI_LOGS)/reset_x/tall RESET_X_RTL='$$(TALL_RTL)'
+	$(MAKE) --no-print-directory reset-x-fault RESET_X_FAULT_DIR=$(CI_LOGS)/reset_x/fault
 
 # THE TALL PART'S PLACEMENT CHECKS
 # The tall part is the layout that we are working on. Its flow through global placement, then unconstrained

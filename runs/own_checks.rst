@@ -34,48 +34,50 @@ Kept bad inputs
 
 The text is what the check printed in that run.
 
-====================== ================================ ============================================ =====================================================
-check                  fault, file in tests/cases       bad input                                    what it printed
-====================== ================================ ============================================ =====================================================
-floorplan and scan,    ``turned_tag_sram``,             ``g_tag[0]``'s SRAM turned from R180 to R0   five misses: 267 pins off track, orientation,
-placed DEF             ``turned_tag_sram.sh``                                                        clock-pin end, no facing column, and ``g_tag[1]``
-                                                                                                     facing it across 25.97 um
-floorplan and scan     ``wide_die``,                    the die widened to 230 um                    2 misses: the die, and ports such as
-                       ``wide_die.sh``                                                               ``media0_cpl_epoch`` on the north edge
-floorplan and scan     ``sram_off_track``,              ``g_map[1]``'s SRAM half an M4 pitch up      ``g_map[1]``: 139 pins off their M4 tracks
+====================== ======================================== ============================================ =====================================================
+check                  fault, file in tests/cases               bad input                                    what it printed
+====================== ======================================== ============================================ =====================================================
+floorplan and scan,    ``turned_tag_sram``,                     ``g_tag[0]``'s SRAM turned from R180 to R0   five misses: 267 pins off track, orientation,
+placed DEF             ``turned_tag_sram.sh``                                                                clock-pin end, no facing column, and ``g_tag[1]``
+                                                                                                             facing it across 25.97 um
+floorplan and scan     ``wide_die``,                            the die widened to 230 um                    2 misses: the die, and ports such as
+                       ``wide_die.sh``                                                                       ``media0_cpl_epoch`` on the north edge
+floorplan and scan     ``sram_off_track``,                      ``g_map[1]``'s SRAM half an M4 pitch up      ``g_map[1]``: 139 pins off their M4 tracks
                        ``sram_off_track.sh``
-place check (CI)       ``sdc_misnamed_port``,           the functional SDC naming ``test_mod``       STA-0366 ``port 'test_mod' not found``, and
-                       ``sdc_misnamed_port.patch``                                                   ``test_mode`` without an input delay
-place check (CI)       ``sdc_apb_outputs_free``,        the APB output delays removed                35 output ports without an output delay
+place check (CI)       ``sdc_misnamed_port``,                   the functional SDC naming ``test_mod``       STA-0366 ``port 'test_mod' not found``, and
+                       ``sdc_misnamed_port.patch``                                                           ``test_mode`` without an input delay
+place check (CI)       ``sdc_apb_outputs_free``,                the APB output delays removed                35 output ports without an output delay
                        ``sdc_apb_outputs_free.patch``
-place check (CI)       ``cell_off_supply``,             one flop's VDD pin joined to VSS             1 of 135,876 supply pins off its net, and
-                       ``cell_off_supply.sh``                                                        PSM-0039 for that pin on the VSS grid
-place check (CI)       ``overlapping_srams``,           ``g_tag[1]``'s SRAM moved onto ``g_tag[0]``  macros overlap, DPL-0005 (168) and DPL-0033
+place check (CI)       ``cell_off_supply``,                     one flop's VDD pin joined to VSS             1 of 135,876 supply pins off its net, and
+                       ``cell_off_supply.sh``                                                                PSM-0039 for that pin on the VSS grid
+place check (CI)       ``overlapping_srams``,                   ``g_tag[1]``'s SRAM moved onto ``g_tag[0]``  macros overlap, DPL-0005 (168) and DPL-0033
                        ``overlapping_srams.sh``
-clock window and skew  ``clock_without_tree``,          the clock tree database replaced by the      five misses, among them ``clk`` latest
-                       ``clock_without_tree.sh``        placed one                                   20,110.2 ps and skew 11,514.9 ps
-Vt mix                 ``vt_mix_broken``,               16,259 RVT INVx1 and OA332x1 made SLVT, one  three misses: SLVT 28.0%, the flop, the buffer
-                       ``vt_mix_broken.sh``             flop and one clock buffer made RVT
-scan chain trace       ``scan_link_cut``,               flop 1,000 of chain 3 taking its scan input  chain 3 ends after 999 flops, 15,544 of 16,945
-                       ``scan_link_cut.sh``             from a tie-low cell                          flops on a chain
-scan chain trace       ``scan_links_swapped``,          the scan inputs of flop 1,000 of chains 0    chain 0 ends at ``scan_out[1]``, chain 1 at
-                       ``scan_links_swapped.sh``        and 1 swapped                                ``scan_out[0]``
-scan shift             ``scan_enable_low``,             one chain-5 flop's scan enable tied low      the trace passes, then chain 5: 67 of 128 bits
-                       ``scan_enable_low.sh``                                                        wrong
-scan shift in four     ``scan_enable_low_four_state``,  the same netlist                             chain 5: 128 of 128 bits wrong
+clock window and skew  ``clock_without_tree``,                  the clock tree database replaced by the      five misses, among them ``clk`` latest
+                       ``clock_without_tree.sh``                placed one                                   20,110.2 ps and skew 11,514.9 ps
+Vt mix                 ``vt_mix_broken``,                       16,259 RVT INVx1 and OA332x1 made SLVT, one  three misses: SLVT 28.0%, the flop, the buffer
+                       ``vt_mix_broken.sh``                     flop and one clock buffer made RVT
+scan chain trace       ``scan_link_cut``,                       flop 1,000 of chain 3 taking its scan input  chain 3 ends after 999 flops, 15,544 of 16,945
+                       ``scan_link_cut.sh``                     from a tie-low cell                          flops on a chain
+scan chain trace       ``scan_links_swapped``,                  the scan inputs of flop 1,000 of chains 0    chain 0 ends at ``scan_out[1]``, chain 1 at
+                       ``scan_links_swapped.sh``                and 1 swapped                                ``scan_out[0]``
+scan shift             ``scan_enable_low``,                     one chain-5 flop's scan enable tied low      the trace passes, then chain 5: 67 of 128 bits
+                       ``scan_enable_low.sh``                                                                wrong
+scan shift in four     ``scan_enable_low_four_state``,          the same netlist                             chain 5: 128 of 128 bits wrong
 states                 ``scan_enable_low.sh``
-four-state reset       ``valid_without_reset``,         ``out_valid``'s reset removed in the         ``media0..3_req_valid`` unknown from 42 ns,
-                       ``valid_without_reset.patch``    response crossbar                            ``head0..3_req_ready`` from 363 ns
-latency by bank        ``latency_report_bad``,          the latency run reporting map bank 5 at 8    four misses: the garbled line, map 5 at 8 cycles,
-                       ``latency_report_bad.patch``     cycles, without tag bank 2 and with tag      no latency for tag 2 and tag 6
-                                                        bank 6 garbled
-latency by bank        ``slow_nets_latency``,           5 kOhm and 0.1 pF at the load of map 3's     map 3's SRAM clock pin at 781.4 ps
-                       ``slow_nets.sh``                 SRAM clock net and of ``head2_req_valid``
-port check             ``slow_nets_ports``,             the same SPEF                                head input setup at SS short by 614.2 ps, from
-                       ``slow_nets.sh``                                                              ``head2_req_valid``
-map buffer proof       ``map_buffer_hold_early``,       the map bank's hold raised one entry below   two misses: no trace reaches a write of the
-                       ``map_buffer_hold_early.patch``  full, as in release 1.0                      last entry or a refused command read
-====================== ================================ ============================================ =====================================================
+four-state reset       ``valid_without_reset``,                 ``out_valid``'s reset removed in the         ``media0..3_req_valid`` unknown from 42 ns,
+                       ``valid_without_reset.patch``            response crossbar                            ``head0..3_req_ready`` from 363 ns
+four-state reset, RTL  ``compare_lookup_without_reset``,        the tag banks' ``compare_lookup`` without    heads ready 0000 512 cycles after the core
+                       ``compare_lookup_without_reset.patch``   its reset                                    reset at power-up ended
+latency by bank        ``latency_report_bad``,                  the latency run reporting map bank 5 at 8    four misses: the garbled line, map 5 at 8 cycles,
+                       ``latency_report_bad.patch``             cycles, without tag bank 2 and with tag      no latency for tag 2 and tag 6
+                                                                bank 6 garbled
+latency by bank        ``slow_nets_latency``,                   5 kOhm and 0.1 pF at the load of map 3's     map 3's SRAM clock pin at 781.4 ps
+                       ``slow_nets.sh``                         SRAM clock net and of ``head2_req_valid``
+port check             ``slow_nets_ports``,                     the same SPEF                                head input setup at SS short by 614.2 ps, from
+                       ``slow_nets.sh``                                                                      ``head2_req_valid``
+map buffer proof       ``map_buffer_hold_early``,               the map bank's hold raised one entry below   two misses: no trace reaches a write of the
+                       ``map_buffer_hold_early.patch``          full, as in release 1.0                      last entry or a refused command read
+====================== ======================================== ============================================ =====================================================
 
 Bad inputs not kept
 -------------------

@@ -7,6 +7,13 @@ What changes at the ports is the command timing of the interface (section Comman
 
 Release 1.1 stays buildable from the frozen sources, and ``make signoff`` signs off both releases (run record Release 1.1 for its own release run).
 
+Release 1.8.2
+-------------
+
+Release 1.8.2 changes no design and no view. Our four-state reset check is stricter and runs in CI, and all
+five configurations were signed off again in one run at commit 3f9ba94 on layouts built again from their
+sources, with the figures of release 1.8.1.
+
 Release 1.8.1
 -------------
 

@@ -1,12 +1,12 @@
 # DCU
 
-The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 with 16 SRAM macros, taken from RTL to GDS, with 55,077 cells after synthesis in release 1.2's configuration (`runs/signoff.csv`). This is release 1.8.1. It holds release 1.2 at 900 MHz, the layout of release 1.1 with a functional ECO after which a firmware command no longer waits for the zero engine's map scan; a 1 GHz grade of release 1.2 in the same outline and pins (with 550 spare cells); metal revision 0x01 of the grade, which uses 19 of those spares to add the `zero_done` interrupt and the revision in `ID[7:0]`; and the tall part `dcu_tall`, revision 0x01's function laid out in a slot 160.70 um wide and 321.40 um tall, with 704 spare cells. Release 1.8 changed no RTL: release 1.1's bench takes the locked copy that expects the interface's outcome of a late CMD write, release 1.1's clock tree is aimed at 320 ps, and the tall part's routed layout is repaired against neighbours clocked at 350 ps. Release 1.8.1 changes no design: it signs off release 1.2 and the tall part on release 1.8's layouts, and names the cause of the tall part's one open own check (section Status).
+The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 with 16 SRAM macros, taken from RTL to GDS, with 55,077 cells after synthesis in release 1.2's configuration (`runs/signoff.csv`). This is release 1.8.2. It holds release 1.2 at 900 MHz, the layout of release 1.1 with a functional ECO after which a firmware command no longer waits for the zero engine's map scan; a 1 GHz grade of release 1.2 in the same outline and pins (with 550 spare cells); metal revision 0x01 of the grade, which uses 19 of those spares to add the `zero_done` interrupt and the revision in `ID[7:0]`; and the tall part `dcu_tall`, revision 0x01's function laid out in a slot 160.70 um wide and 321.40 um tall, with 704 spare cells. Release 1.8 changed no RTL: release 1.1's bench takes the locked copy that expects the interface's outcome of a late CMD write, release 1.1's clock tree is aimed at 320 ps, and the tall part's routed layout is repaired against neighbours clocked at 350 ps. Release 1.8.1 changes no design: it signs off release 1.2 and the tall part on release 1.8's layouts, and names the cause of the tall part's one open own check (section Status). Release 1.8.2 changes no design either. A tag bank's compare valid without its reset passed every bench run, so our four-state reset check now requires the heads to be ready within 512 cycles of each core reset's end and runs in CI, and all five configurations are signed off again in one run at commit 3f9ba94 (run record Compare valid without reset).
 
 ![Routed layout of the tall part (layout run T8, built in the release run of 8ae3c62)](runs/pictures/tall_routed_small.png)
 
 ## Targets and results
 
-The layouts come from the release run of release 1.8: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 8ae3c62 beside the folder of the specification's locked limits, with an empty build folder, which rebuilt every configuration from its sources (run record Release 1.8). The grade's and revision 0x01's columns are that run's sign-offs. Release 1.2's and the tall part's columns are the sign-offs of commit 688de4b on the same build (run record Release 1.8.1), and `runs/signoff.csv` holds the figures of all five. Our own scripts' figures (the port check, the SLVT share, the spare distance) come from the own checks on the same layouts, and the insertion delays from our clock report on them. Release 1.2's column is its ECO E22 on layout run 18, the grade's is layout run G7 (G6 with 550 spares), revision 0x01's is M5 on G7, and the tall part's is T8. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF. Release 1.1's figures (run 18) are in `runs/signoff.csv`.
+The figures come from one run of `make signoff SIGNOFF_FLAGS=--record` at commit 3f9ba94 beside the folder of the specification's locked limits, on layouts that were built again from their sources that day in a build folder that was empty at its start (run record Compare valid without reset, section What was run). That run signed off all five configurations, and its record left `runs/signoff.csv` unchanged, so every figure equals those of release 1.8's release run and release 1.8.1's sign-offs. Our own scripts' figures (the port check, the SLVT share, the spare distance) come from the own checks of the same run, and the insertion delays from our clock report on the same layouts. Release 1.2's column is its ECO E22 on layout run 18, the grade's is layout run G7 (G6 with 550 spares), revision 0x01's is M5 on G7, and the tall part's is T8. Timing is at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, and hold is also checked at FF. Release 1.1's figures (run 18) are in `runs/signoff.csv`.
 
 | target | required | release 1.2 at 900 MHz (ECO E22 on run 18) | 1 GHz grade, layout run G7 | metal revision 0x01, M5 on G7 | tall part, layout run T8 | source |
 |---|---|---|---|---|---|---|
@@ -33,11 +33,10 @@ The layouts come from the release run of release 1.8: `make signoff SIGNOFF_FLAG
 
 ## Status
 
-All five layouts pass the sign-off command on one build: release 1.1 (run 18), the grade (G7) and revision 0x01 (M5) in the release run of commit 8ae3c62, and release 1.2 (E22) and the tall part (T8) in sign-offs of commit 688de4b on the same build. Every own check passes on run 18 and G7 (release run), on E22 (688de4b) and on M5 (688de4b, on the same build), and on T8 every one but one. The one own check that misses is the comparison of the tall part's FF model with flat timing at 46.08 fF, whose row stands in `signoff/pending`; its cause is a step in the flat timer (below and run record Release 1.8.1).
+All five layouts pass the sign-off command in one run of commit 3f9ba94: `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS dcu: 30 passed`, `SIGNOFF PASS dcu_eco: 31 passed`, `SIGNOFF PASS dcu_1ghz: 31 passed`, `SIGNOFF PASS dcu_1ghz_meco: 31 passed` and `SIGNOFF PASS dcu_tall: 30 passed`, with `lock` and `rebuilt` passing in each. Every own check passes on run 18, E22, G7 and M5, and on T8 every one but one. The one own check that misses is the comparison of the tall part's FF model with flat timing at 46.08 fF, whose row stands in `signoff/pending`; its cause is a step in the flat timer (below and run record Release 1.8.1).
 
-- Release run of release 1.8: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 8ae3c62 beside the folder of the specification's locked limits, with an empty build folder. It rebuilt all five configurations from their sources and gave `SIGNOFF PASS dcu: 30 passed`, `SIGNOFF PASS dcu_1ghz: 31 passed` and `SIGNOFF PASS dcu_1ghz_meco: 31 passed`, with `lock` passing in each. Its sign-off of release 1.2 failed only the frozen check, on a list of changed cells that still named run 17's cells (mended in b7c06a7), and its tall part's sign-off was stopped unfinished (run record Release 1.8).
-- Release 1.8.1, on that run's clone brought to 688de4b, with its build kept: nothing was rebuilt, since between the two commits only the frozen list, the text of a pending row, documents, records and pictures changed. `make signoff-eco` gave `SIGNOFF PASS dcu_eco: 31 passed` and `make signoff-tall-checks` gave `SIGNOFF PASS dcu_tall: 30 passed`, each with `--record` on seven cores, in 56 and 62 min. Sign-off reads T8's setup in `func` at SS at +29.5 ps (`media3_req_ready` into `rsp_xbar`). The flow's final report had read +5.3 ps, on the output path from `core_reset.stage2` to `zero_req_valid`, which sign-off reads at +45.6 ps; we did not trace why the flow's timing of that output is 40 ps tighter. A first sign-off of release 1.2 that morning ran under make's dry-run flag by our mistake, so its fault runs only printed their commands and `faults` failed; it is not counted.
-- A release run of 688de4b, which would rebuild and sign off all five in one run, was not made.
+- Release 1.8.2's run: the build folder was empty at the start of the session. The five layouts were built again from their sources with the release run's settings (run 18, G7 and M5 on CPUs 0 to 7 with 8 threads, T8 with 8 and E22 with 6 threads on CPUs 8 to 14), in 6 min, from the sources of d0deac0 with the check's changes, none of which is an input of a layout. `make signoff` then ran at 3f9ba94 with a clean tree, rebuilt nothing, and took 2 h 27 min in its two branches, each sign-off 29 to 38 min. It was made in the working checkout, not in a fresh clone.
+- Earlier runs: the release run of release 1.8 (`make signoff` in a fresh clone of 8ae3c62 with an empty build folder) signed off release 1.1, the grade and revision 0x01, and release 1.8.1 signed off release 1.2 and the tall part at 688de4b on its build (run records Release 1.8 and Release 1.8.1), with the same figures as release 1.8.2's run.
 
 | release | commit | tag |
 |---|---|---|
@@ -52,18 +51,18 @@ All five layouts pass the sign-off command on one build: release 1.1 (run 18), t
 | 1.6.1 | 83f2adb (release run of e07b902) | `v1.6.1` |
 | 1.7 | b54c0e1 (release run of 7714b01) | `v1.7` |
 | 1.8 | 688de4b (release run of 8ae3c62) | `v1.8` |
-| 1.8.1 | the commit tagged `v1.8.1`, which adds this README's figures to 688de4b's sign-offs of release 1.2 and the tall part | `v1.8.1` |
+| 1.8.1 | d0deac0 (sign-offs of 688de4b) | `v1.8.1` |
+| 1.8.2 | the commit tagged `v1.8.2`, which adds this README's figures to the sign-off run of 3f9ba94 | `v1.8.2` |
 
-Closed in release 1.8.1:
-- Release 1.2 (E22) signs off in one run: `SIGNOFF PASS dcu_eco: 31 passed`, with the frozen list written from E22's record.
-- The tall part (T8) signs off: `SIGNOFF PASS dcu_tall: 30 passed`, setup +29.5 ps in `func` at SS, hold +6.8 ps at FF.
-- Every own check passes on E22, with our equivalence of the ECO against its patched RTL, and on M5, whose own checks had not ended in the release run and ran again at 688de4b on the same build.
-- The cause of the tall part's FF model gap is found (below); `make tall-port-load-report` shows it.
-- CI: `.ci/run` passed 9 of 9 in a fresh clone of 9dd0996 with an empty HOME in 42.8 min on CPUs 0 to 2, beside our own checks of E22 and M5 on the other cores.
+Closed in release 1.8.2:
+- A tag bank's compare valid without its reset (line 269 of `rtl/dcu_tag_bank.sv`) passed every step of CI. No two-state bench run can show it (run record Compare valid without reset). Our four-state reset check now fails on it, since it requires the heads within 512 cycles of each core reset's end and resets the core in mid-traffic while lookups are in their tag compare cycle, and CI's new step `reset-x` runs that check on the RTL of every part and on the fault, which is also a fault of release 1.1's sign-off.
+- All five layouts are signed off in one run of one commit (3f9ba94).
+- CI: `.ci/run` passed 10 of 10 in a fresh clone of 3f9ba94 with an empty HOME in 19.5 min on CPUs 12 to 14, beside the tall part's sign-off.
 
-Open, and known weaknesses of release 1.8.1:
+Open, and known weaknesses of release 1.8.2:
 - Our comparison of the tall part's FF port timing model with flat timing misses three `rst_n` arcs to `media1_req_valid` at 46.08 fF by 0.01 to 0.13 ps over its 1% tolerance (`signoff/pending`). The flat timer, which is also the one that sign-off times with, gives that port's buffer an effective load up to 40.5 fF and the whole load from 41.0 fF on, where the net's near capacitance (0.041 fF) falls under a thousandth of its far capacitance, and the buffer's delay steps by 3.3 ps there; the place-and-route tool, which writes the model, takes an effective load at every load (run record Release 1.8.1). At the specification's 4 fF the FF model is within 0.3 ps of flat timing on every arc to `media1_req_valid`. The model's side is the safe one for hold at FF, and setup is checked at SS, where the model passes. A model written by the flat timer was tried and not taken, since it has no early arcs; no change of the layout was made to move the step.
-- The five layouts are signed off in three runs of the sign-off command on one build, not in one release run of one commit.
+- No run of the two-state benches can show the lost reset of the tag banks' compare valid, because they read the tag SRAM's unknown output after a reset as zero; a draw of that mutant by the sign-off's mutant check would survive. The four-state check catches it through unknown values, not through the round-robin step that a real SRAM word could cause.
+- Release 1.8.2's sign-off run was made in the working checkout, on layouts built earlier that day from the same sources, not in a fresh clone.
 - Release 1.2's list of frozen exceptions is written by `make eco-except` by hand after a change of the base layout, and only sign-off's frozen check finds a stale list.
 - Run 18's worst hold in sign-off is +3.4 ps at FF (`scan_in[7]` to a scan input in `apb_regs`), and the tall part's ECO leaves its input `media3_req_ready` +3.6 ps against a neighbour clocked at 350 ps.
 - An access whose completing edge is the one at which a falling `presetn` resets the APB side can complete at the master and is lost (design review, Release 1.7, D6); this was so in every earlier release and is not tested.
@@ -74,7 +73,7 @@ Open, and known weaknesses of release 1.8.1:
 - A release's extra time for the tag sets that its sweep rewrites, and a command's extra time with lookups on its map banks (68 cycles on an idle unit, 136 during the zero engine's work), are derived in the interface and not tested.
 - Mutants were drawn at the default seed only.
 - `make -n` on a sign-off target (`signoff`, `signoff-eco`, `signoff-tall-checks` and the like) runs the sign-off command, since each of their recipe lines also calls make, which make runs under `-n`; the sign-off then runs with make's dry-run flag, and its fault runs, which call make, fail. Use `grep` on the makefiles to read those recipes.
-- CI took 42.8 min beside our own checks (9dd0996) and 50.5 min beside the release run (8ae3c62), over its 20 minutes; alone it took 17.6 min at ba91935.
+- CI took 19.5 min beside one sign-off (3f9ba94), near its 20 minutes, and 42.8 min beside our own checks (9dd0996) and 50.5 min beside the release run (8ae3c62); alone it took 17.6 min at ba91935.
 
 Open, and known weaknesses of the tall part (T8):
 - Sign-off's worst hold of T8 is +6.8 ps at FF (`head3_req_tag[1]` into an ingress entry).
@@ -99,25 +98,27 @@ Open, and known weaknesses of the grade and its revision, and of release 1.2 (fi
 - `make` builds release 1.1's netlist, layout, GDS, hand-off views and pictures in `build/`, and then release 1.2's ECO on a copy in `build/eco/`. `make grade` builds the 1 GHz grade's layouts G2 and G3, G3's views and the pictures in `build/1ghz/`, and `make grade-views` copies the views into `grade/views/`. `make meco-handoff` builds metal revision 0x01 on G3's spares in `build/1ghz_meco/`, and `make meco-views` copies its views into `meco/views/`. `make tall` builds the tall part's layout, hand-off views and pictures in `build/tall/`, and `make tall-views` copies its views into `tall/views/`.
 - `make bench` runs the testbench of release 1.1's sources and `make eco-bench` that of release 1.2's patched copy, `make model` and `make eco-model` the Murphi models, `make meco-bench` that of metal revision 0x01 and `make tall-bench` that of the tall part. `make signoff` rebuilds all five configurations and runs the sign-off and our own checks on each layout, in two branches side by side: release 1.1, then the grade and then the tall part on CPUs 0 to 7, and release 1.2's ECO and then the metal revision on CPUs 8 to 14 (`SIGNOFF_FLAGS=--record` records the figures; 3 h 1 min in the release run of 7714b01, with a peak of 35.3 GB of the machine's 47 GB in use). No third branch was added: three sign-offs at once need more memory than the machine has.
 - `make check-map-buffer` runs the model checker's proof of a map bank's pending-update buffer (`runs/map_buffer_proof.rst`).
+- `make check-reset-x` runs the four-state reset simulation of the RTL and the routed netlist, `make check-reset-x-rtl` its RTL half alone, and `make reset-x-fault` runs the RTL half on the bad input `tests/cases/compare_lookup_without_reset.patch`, on which it must fail.
 - `make check-reset-cone` checks a routed netlist for registers that take a synchronized reset as data (`runs/core_reset_mend.rst`); it is one of the own checks that `make signoff` runs on every layout.
 - `make tall-port-load-report` (and `make port-load-report` on release 1.1's layout) reports, for the media ports' drivers at FF, the reduced port net and the effective load and delay that the timer gives them at port loads from 4 to 92.16 fF (run record Release 1.8.1); it is a report, not a check.
 - `make ci` is the landing check, and `.ci/run` installs the packages that it needs and runs it on three of the cores that it is given.
 
-CI runs, for each configuration, the checks that a landing can break there. Release 1.1 (`signoff/dcu.toml`) gets its own function sign-off, `signoff run --only lock,design,bench,coverage,mutants` on the frozen sources, because its RTL and bench differ from release 1.2's. Release 1.2 (`signoff/dcu_eco.toml`) gets the same run on its patched copy of the sources, and that run also serves the 1 GHz grade (`signoff/dcu_1ghz.toml`), which has the same RTL and bench. Since the bench has been seen to depend on the period, CI also runs three benches alone at 1000 ps, `signoff run --only lock,design,bench`, without coverage and mutants: the grade's, metal revision 0x01's (`signoff/dcu_1ghz_meco.toml`) and the tall part's (`signoff/dcu_tall.toml`). The tall part's bench does not replace revision 0x01's, since it runs the tall part's RTL and never revision 0x01's, whose ID differs. The tall part is the layout that we are working on, so CI takes it through global placement with `clk` at 1000 ps and runs the placement check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the tall part's floorplan and scan check. The grade's same steps stay as `make ci-grade-place`, `ci-grade-equiv`, `ci-grade-early` and `ci-grade-floorplan`, and release 1.1's as `make ci-place`, `ci-equiv`, `ci-early` and `ci-floorplan`, for runs by hand; `make signoff` rebuilds and signs off both layouts.
+CI runs, for each configuration, the checks that a landing can break there. Release 1.1 (`signoff/dcu.toml`) gets its own function sign-off, `signoff run --only lock,design,bench,coverage,mutants` on the frozen sources, because its RTL and bench differ from release 1.2's. Release 1.2 (`signoff/dcu_eco.toml`) gets the same run on its patched copy of the sources, and that run also serves the 1 GHz grade (`signoff/dcu_1ghz.toml`), which has the same RTL and bench. Since the bench has been seen to depend on the period, CI also runs three benches alone at 1000 ps, `signoff run --only lock,design,bench`, without coverage and mutants: the grade's, metal revision 0x01's (`signoff/dcu_1ghz_meco.toml`) and the tall part's (`signoff/dcu_tall.toml`). The tall part's bench does not replace revision 0x01's, since it runs the tall part's RTL and never revision 0x01's, whose ID differs. CI also runs our four-state reset check on the RTL of release 1.1, release 1.2, metal revision 0x01 and the tall part, and on its bad input (step `reset-x`), since the benches cannot show every lost reset. The tall part is the layout that we are working on, so CI takes it through global placement with `clk` at 1000 ps and runs the placement check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the tall part's floorplan and scan check. The grade's same steps stay as `make ci-grade-place`, `ci-grade-equiv`, `ci-grade-early` and `ci-grade-floorplan`, and release 1.1's as `make ci-place`, `ci-equiv`, `ci-early` and `ci-floorplan`, for runs by hand; `make signoff` rebuilds and signs off both layouts.
 
-Release 1.2's function run and the three benches take two cores while the tall part's layout steps run on the third, with one thread each, and release 1.1's function run then takes all three. Every run is pinned to its cores with a fixed thread count, so that runs repeat. The run of b555513 is CI's own, as `issues ci` printed it; its place check failed on the tall part's spare flops (fixed in 9687877), after the step had run in full. The runs of 737a9bb, ba91935, d2af697, 7714b01 and 8ae3c62 are ours, in fresh clones with an empty HOME on CPUs 12 to 14: 737a9bb beside release 1.5's release run, ba91935 with the machine otherwise idle, and d2af697, release 1.6's sources before the change of release 1.1's clock aim, beside a release run whose two branches were both in sign-off; 7714b01, release 1.7's release run commit, beside that release run, where release 1.1's function run is OPEN on its two pending bench runs; and 8ae3c62, release 1.8's release run commit, beside that release run while it built the layouts and ran its first two sign-offs; and 9dd0996, release 1.8.1's last commit before its documents, on CPUs 0 to 2 beside our own checks of E22 and M5 on CPUs 7 to 14; 5a00fba is release 1.4's. CI's own run of ff01010 (release 1.5) passed in 17.6 min. Step times vary with the load on the other cores by about 40%, and by more beside two sign-offs.
+Release 1.2's function run, the three benches and the reset check take two cores while the tall part's layout steps run on the third, with one thread each, and release 1.1's function run then takes all three. Every run is pinned to its cores with a fixed thread count, so that runs repeat. The run of b555513 is CI's own, as `issues ci` printed it; its place check failed on the tall part's spare flops (fixed in 9687877), after the step had run in full. The runs of 737a9bb, ba91935, d2af697, 7714b01 and 8ae3c62 are ours, in fresh clones with an empty HOME on CPUs 12 to 14: 737a9bb beside release 1.5's release run, ba91935 with the machine otherwise idle, and d2af697, release 1.6's sources before the change of release 1.1's clock aim, beside a release run whose two branches were both in sign-off; 7714b01, release 1.7's release run commit, beside that release run, where release 1.1's function run is OPEN on its two pending bench runs; and 8ae3c62, release 1.8's release run commit, beside that release run while it built the layouts and ran its first two sign-offs; and 9dd0996, release 1.8.1's last commit before its documents, on CPUs 0 to 2 beside our own checks of E22 and M5 on CPUs 7 to 14; and 3f9ba94, release 1.8.2's, on CPUs 12 to 14 beside the tall part's sign-off on CPUs 0 to 7; 5a00fba is release 1.4's. CI's own run of ff01010 (release 1.5) passed in 17.6 min. Step times vary with the load on the other cores by about 40%, and by more beside two sign-offs.
 
-| step | configuration | cores | 5a00fba (release 1.4) | b555513 (CI) | 737a9bb (beside the release run) | ba91935 (alone) | d2af697 (beside the release run) | 7714b01 (beside the release run) | 8ae3c62 (beside the release run) | 9dd0996 (beside our own checks) |
-|---|---|---|---|---|---|---|---|---|---|---|
-| function sign-off with coverage and mutants | release 1.2, serves the grade | 2 | 9.7 min | 9.4 min | 10.7 min | 9.5 min | 13.4 min | 12.9 min | 27.2 min | 22.2 min |
-| bench at 1000 ps | grade | 2 | 59 s | 47 s | 60 s | 49 s | 89 s | 109 s | 181 s | 151 s |
-| bench at 1000 ps | metal revision 0x01 | 2 | 57 s | 53 s | 80 s | 54 s | 141 s | 138 s | 200 s | 168 s |
-| bench at 1000 ps | tall part | 2 | | 59 s | 82 s | 59 s | 156 s | 125 s | 195 s | 168 s |
-| flow through placement and placement check | grade at 5a00fba, tall part since | 1 | 2.8 min | 2.9 min (check failed) | 3.2 min | 3.0 min | 4.7 min | 4.4 min | 9.9 min | 8.1 min |
-| equivalence of the placed netlist | grade at 5a00fba, tall part since | 1 | 21 s | 23 s | 25 s | 22 s | 37 s | 30 s | 86 s | 55 s |
-| floorplan and scan check | grade at 5a00fba, tall part since | 1 | 6 s | 7 s | 7 s | 7 s | 11 s | 9 s | 29 s | 17 s |
-| early sign-off on the placed DEF | grade at 5a00fba, tall part since | 1 | 7.6 min | 7.1 min | 7.6 min | 7.2 min | 12.8 min | 11.9 min | 24.0 min | 20.5 min |
-| function sign-off with coverage and mutants | release 1.1 | 3 | 5.3 min | 5.4 min | 6.1 min | 5.4 min | 11.5 min | 3.1 min (two runs open on the locked bench) | 13.5 min | 12.4 min |
-| total | | 3 | 17.0 min | 17.5 min | 20.5 min | 17.6 min | 31.3 min | 22.3 min | 50.5 min | 42.8 min |
+| step | configuration | cores | 5a00fba (release 1.4) | b555513 (CI) | 737a9bb (beside the release run) | ba91935 (alone) | d2af697 (beside the release run) | 7714b01 (beside the release run) | 8ae3c62 (beside the release run) | 9dd0996 (beside our own checks) | 3f9ba94 (beside a sign-off) |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| function sign-off with coverage and mutants | release 1.2, serves the grade | 2 | 9.7 min | 9.4 min | 10.7 min | 9.5 min | 13.4 min | 12.9 min | 27.2 min | 22.2 min | 10.2 min |
+| bench at 1000 ps | grade | 2 | 59 s | 47 s | 60 s | 49 s | 89 s | 109 s | 181 s | 151 s | 59 s |
+| bench at 1000 ps | metal revision 0x01 | 2 | 57 s | 53 s | 80 s | 54 s | 141 s | 138 s | 200 s | 168 s | 66 s |
+| bench at 1000 ps | tall part | 2 | | 59 s | 82 s | 59 s | 156 s | 125 s | 195 s | 168 s | 69 s |
+| four-state reset check, RTL and bad input | release 1.1, 1.2, revision 0x01, tall part | 2 | | | | | | | | | 2 s |
+| flow through placement and placement check | grade at 5a00fba, tall part since | 1 | 2.8 min | 2.9 min (check failed) | 3.2 min | 3.0 min | 4.7 min | 4.4 min | 9.9 min | 8.1 min | 3.9 min |
+| equivalence of the placed netlist | grade at 5a00fba, tall part since | 1 | 21 s | 23 s | 25 s | 22 s | 37 s | 30 s | 86 s | 55 s | 32 s |
+| floorplan and scan check | grade at 5a00fba, tall part since | 1 | 6 s | 7 s | 7 s | 7 s | 11 s | 9 s | 29 s | 17 s | 8 s |
+| early sign-off on the placed DEF | grade at 5a00fba, tall part since | 1 | 7.6 min | 7.1 min | 7.6 min | 7.2 min | 12.8 min | 11.9 min | 24.0 min | 20.5 min | 8.3 min |
+| function sign-off with coverage and mutants | release 1.1 | 3 | 5.3 min | 5.4 min | 6.1 min | 5.4 min | 11.5 min | 3.1 min (two runs open on the locked bench) | 13.5 min | 12.4 min | 6.0 min |
+| total | | 3 | 17.0 min | 17.5 min | 20.5 min | 17.6 min | 31.3 min | 22.3 min | 50.5 min | 42.8 min | 19.5 min |
 
 The specification, interface, integration notes and design review are in `doc/`, and the record of each run that decided something is in `runs/`.

@@ -1,11 +1,10 @@
 DCU release 1.8.2
 =================
 
-Release 1.8.2 changes no RTL, layout or view. A tag bank's compare-stage lookup valid without its reset had
-passed every bench run and every step of CI, because the two-state benches read the tag SRAM's unknown
-output after a reset as zero, and so the fault's only lasting effect, a step of the round-robin pointer,
-never happens there. Our four-state reset check now catches it, and CI runs that check (run record Compare
-valid without reset). All five configurations were signed off again in one run of ``make signoff`` at
+Release 1.8.2 changes no RTL, layout or view. A tag bank's compare-stage lookup valid without its reset
+passes every bench run, because the two-state benches read the tag SRAM's unknown output after a reset as
+zero, and so the fault's only lasting effect, a step of the round-robin pointer, never happens there. Our
+four-state reset check now catches it, and CI runs that check (run record Compare valid without reset). All five configurations were signed off again in one run of ``make signoff`` at
 commit 3f9ba94.
 
 Changes in release 1.8.2
@@ -13,7 +12,7 @@ Changes in release 1.8.2
 
 - The four-state reset check (``make check-reset-x``) fails when the heads are not ready within 512 cycles
   of a core reset's end (interface, section Resets), and its mid-traffic core reset falls while lookups are
-  in their tag compare cycle. Before, it waited for ready without a bound and judged ready only at its end.
+  in their tag compare cycle.
 - ``make check-reset-x-rtl`` runs its RTL half alone. CI's new step ``reset-x`` runs it on the RTL of
   release 1.1, release 1.2, metal revision 0x01 and the tall part, then ``make reset-x-fault``.
 - New bad input ``tests/cases/compare_lookup_without_reset.patch``, a fault of release 1.1's sign-off and of

@@ -62,8 +62,7 @@ after a later core reset had brought the heads up (806 core samples on the RTL, 
 The check now requires the heads to be ready within 512 cycles of the end of each core reset (interface,
 section Resets), counted from the rise of ``rst_n`` plus the synchronizer's two edges. Its mid-traffic core
 reset now falls at the fifth falling edge of ``clk`` of its traffic, while the first lookups are in their
-tag compare cycle, and the wait for ready starts at the rise of ``rst_n`` (the first version of the change
-started it after the traffic had ended, and read -2 cycles there).
+tag compare cycle, and the wait for ready starts at the rise of ``rst_n``.
 
 =========================================== ============================= ==========================================
 input                                       check before                  check after

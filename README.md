@@ -1,6 +1,6 @@
 # DCU
 
-The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 with 16 SRAM macros, taken from RTL to GDS, with 55,077 cells after synthesis in release 1.2's configuration (`runs/signoff.csv`). This is release 1.8.2. It holds release 1.2 at 900 MHz, the layout of release 1.1 with a functional ECO after which a firmware command no longer waits for the zero engine's map scan; a 1 GHz grade of release 1.2 in the same outline and pins (with 550 spare cells); metal revision 0x01 of the grade, which uses 19 of those spares to add the `zero_done` interrupt and the revision in `ID[7:0]`; and the tall part `dcu_tall`, revision 0x01's function laid out in a slot 160.70 um wide and 321.40 um tall, with 704 spare cells. Release 1.8 changed no RTL: release 1.1's bench takes the locked copy that expects the interface's outcome of a late CMD write, release 1.1's clock tree is aimed at 320 ps, and the tall part's routed layout is repaired against neighbours clocked at 350 ps. Release 1.8.1 changes no design: it signs off release 1.2 and the tall part on release 1.8's layouts, and names the cause of the tall part's one open own check (section Status). Release 1.8.2 changes no design either. A tag bank's compare valid without its reset passed every bench run, so our four-state reset check now requires the heads to be ready within 512 cycles of each core reset's end and runs in CI, and all five configurations are signed off again in one run at commit 3f9ba94 (run record Compare valid without reset).
+The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 with 16 SRAM macros, taken from RTL to GDS, with 55,077 cells after synthesis in release 1.2's configuration (`runs/signoff.csv`). This is release 1.8.2. It holds release 1.2 at 900 MHz, the layout of release 1.1 with a functional ECO after which a firmware command no longer waits for the zero engine's map scan; a 1 GHz grade of release 1.2 in the same outline and pins (with 550 spare cells); metal revision 0x01 of the grade, which uses 19 of those spares to add the `zero_done` interrupt and the revision in `ID[7:0]`; and the tall part `dcu_tall`, revision 0x01's function laid out in a slot 160.70 um wide and 321.40 um tall, with 704 spare cells. Release 1.8 changed no RTL: release 1.1's bench takes the locked copy that expects the interface's outcome of a late CMD write, release 1.1's clock tree is aimed at 320 ps, and the tall part's routed layout is repaired against neighbours clocked at 350 ps. Release 1.8.1 changes no design: it signs off release 1.2 and the tall part on release 1.8's layouts, and names the cause of the tall part's one open own check (section Status). Release 1.8.2 changes no design either. A tag bank's compare valid without its reset passes every bench run, so our four-state reset check now requires the heads to be ready within 512 cycles of each core reset's end and runs in CI, and all five configurations are signed off again in one run at commit 3f9ba94 (run record Compare valid without reset).
 
 ![Routed layout of the tall part (layout run T8, built in the release run of 8ae3c62)](runs/pictures/tall_routed_small.png)
 
@@ -55,7 +55,7 @@ All five layouts pass the sign-off command in one run of commit 3f9ba94: `make s
 | 1.8.2 | the commit tagged `v1.8.2`, which adds this README's figures to the sign-off run of 3f9ba94 | `v1.8.2` |
 
 Closed in release 1.8.2:
-- A tag bank's compare valid without its reset (line 269 of `rtl/dcu_tag_bank.sv`) passed every step of CI. No two-state bench run can show it (run record Compare valid without reset). Our four-state reset check now fails on it, since it requires the heads within 512 cycles of each core reset's end and resets the core in mid-traffic while lookups are in their tag compare cycle, and CI's new step `reset-x` runs that check on the RTL of every part and on the fault, which is also a fault of release 1.1's sign-off.
+- A tag bank's compare valid without its reset (line 269 of `rtl/dcu_tag_bank.sv`), which no two-state bench run can show (run record Compare valid without reset), fails our four-state reset check, which requires the heads within 512 cycles of each core reset's end and resets the core in mid-traffic while lookups are in their tag compare cycle. CI's step `reset-x` runs that check on the RTL of every part and on the fault, which is also a fault of release 1.1's sign-off.
 - All five layouts are signed off in one run of one commit (3f9ba94).
 - CI: `.ci/run` passed 10 of 10 in a fresh clone of 3f9ba94 with an empty HOME in 19.5 min on CPUs 12 to 14, beside the tall part's sign-off.
 

@@ -410,6 +410,7 @@ Not checked
 - The tall part's draws ran in the working tree; a release run draws the default only.
 - Metal revision 0x01's draws ran in the working tree, and none reached the change's logic. Its ten faults
   were made by hand and are not part of any committed check.
-- The tag banks' ``compare_lookup`` without its reset passes every run of the benches, which read the tag
-  SRAM's unknown output after a reset as zero, so a draw of it would survive. The four-state reset check
-  catches it, and CI runs that check (run record Compare valid without reset).
+- The tag banks' ``compare_lookup`` without its reset passes every bench run of the sign-off and CI, which
+  start every register at zero and read the tag SRAM's unknown output as zero, so a draw of it would survive.
+  From random starting values the bench fails on it at 3 of 16 seeds. The four-state reset check catches
+  it, and CI runs that check (run record Compare valid without reset).

@@ -105,8 +105,8 @@ ci-tall-bench: tall-source
 	signoff run $(TALL_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci-tall-bench
 
 # The four-state reset check on the RTL of release 1.1, release 1.2 (which the grade shares), metal revision 0x01
-# and the tall part, then on its bad input, on which it must fail. The two-state benches cannot show every lost
-# reset (run record Compare valid without reset).
+# and the tall part, then on its bad input, on which it must fail. The bench runs start every register at zero and
+# can pass a lost reset (run record Compare valid without reset).
 ci-reset-x: tall-source
 	$(MAKE) --no-print-directory check-reset-x-rtl RESET_X_DIR=$(CI_LOGS)/reset_x/release_1_1
 	$(MAKE) --no-print-directory check-reset-x-rtl RESET_X_DIR=$(CI_LOGS)/reset_x/release_1_2 RESET_X_RTL='$$(ECO_RTL)'

@@ -414,7 +414,7 @@ The counts add up to 3,725 in ``func`` and 3,717 in ``shift``, 7,442 in all, whi
 - Line 81 names 125 ``pclk`` endpoints, but 100 of them are reached from ``clk``'s side only through ``rst_n``, whose input delay is on ``clk``, so line 73 binds them. The crossing bound itself holds 25 endpoints, the synchronizers' first stages and the result words that the handshake holds.
 - In ``func``, ``test_mode`` at 0 stops both resets at the bypass logic of their synchronizers. Four pins there, three reached from ``rst_n`` and one from ``presetn``, count as endpoints with no capture clock, and they make the difference between the modes.
 
-The reset exceptions inside one clock rest on a structural argument and on testbench assertions, with no formal proof. Each reset is asserted through its synchronizer's asynchronous clear, so every register behind it takes the synchronized reset for at least two edges after any assertion, however short, and the edge at which a register first sees it does not matter. The release comes from the synchronizer's last stage and is an ordinary timed path, with its hold check. The testbench asserts the resets between edges and checks, in simulation without delays: every ready and valid output is low 10 ps after ``rst_n`` falls, none is high during a core reset or in the first cycles after it ends, ``STATUS.core_ready`` reads 0 until initialisation ends after ``rst_n`` pulses shorter than a ``clk`` period, ``apb_ready`` and ``apb_irq`` stay low during an APB reset, and no access completes during it. The reset four-state check (``make check-reset-x``) runs each reset alone on the RTL and on the routed netlist, also without delays, from unknown state. It fails on any unknown control output and on heads not ready within 512 cycles of a core reset's end, and its mid-traffic core reset falls while lookups are in their tag compare cycle. CI runs it on the RTL of every part, since the two-state benches read an SRAM's unknown output as zero and cannot show a lost reset whose only trace is such a read (run record Compare valid without reset). None of these exercises the bound or the hold check that the exceptions remove. Sign-off's crossings check verifies the synchronizers of both resets, the two-flop synchronizer of ``core_alive`` and the reset of the ``core_ready`` synchronizer. It takes the other paths of each reset into the registers behind its synchronizers on their listed reason, without verifying them, in three entries: the core registers that the synchronized core reset resets, the APB-side registers that the synchronized APB reset resets, and the single flops that decide alone on ``core_alive``. Our reset cone check (``make check-reset-cone``) stands in for the part that sign-off does not verify. It finds every register whose data input a synchronizer's output reaches, calls it reset when that input is constant while the reset is low and data otherwise, and fails on any data reader but the named single flops.
+The reset exceptions inside one clock rest on a structural argument and on testbench assertions, with no formal proof. Each reset is asserted through its synchronizer's asynchronous clear, so every register behind it takes the synchronized reset for at least two edges after any assertion, however short, and the edge at which a register first sees it does not matter. The release comes from the synchronizer's last stage and is an ordinary timed path, with its hold check. The testbench asserts the resets between edges and checks, in simulation without delays: every ready and valid output is low 10 ps after ``rst_n`` falls, none is high during a core reset or in the first cycles after it ends, ``STATUS.core_ready`` reads 0 until initialisation ends after ``rst_n`` pulses shorter than a ``clk`` period, ``apb_ready`` and ``apb_irq`` stay low during an APB reset, and no access completes during it. The reset four-state check (``make check-reset-x``) runs each reset alone on the RTL and on the routed netlist, also without delays, from unknown state. It fails on any unknown control output and on heads not ready within 512 cycles of a core reset's end, and its mid-traffic core reset falls while lookups are in their tag compare cycle. CI runs it on the RTL of every part, since the bench runs start every register at zero and read an SRAM's unknown output as zero, and so pass a lost reset that shows only from other starting values (run record Compare valid without reset). None of these exercises the bound or the hold check that the exceptions remove. Sign-off's crossings check verifies the synchronizers of both resets, the two-flop synchronizer of ``core_alive`` and the reset of the ``core_ready`` synchronizer. It takes the other paths of each reset into the registers behind its synchronizers on their listed reason, without verifying them, in three entries: the core registers that the synchronized core reset resets, the APB-side registers that the synchronized APB reset resets, and the single flops that decide alone on ``core_alive``. Our reset cone check (``make check-reset-cone``) stands in for the part that sign-off does not verify. It finds every register whose data input a synchronizer's output reaches, calls it reset when that input is constant while the reset is low and data otherwise, and fails on any data reader but the named single flops.
 
 Our own session times as many endpoints as sign-off in ``func`` (34,969), but only 13,346 in ``shift``. There ``scan_en`` is a constant 1, and OpenSTA, reading the kit's stock clock-gate view, then holds the gate's clock arc disabled, so the flops behind the gates lose their clock. The exception counts are not affected, since they match sign-off's in both modes, but our own timing in ``shift`` needs another view of the gate first.
 

@@ -1,10 +1,29 @@
+DCU release 1.8.3
+=================
+
+Release 1.8.3 changes documents alone. Release 1.8.2's documents said that no two-state bench run can
+show a tag bank's compare valid without its reset. Our bench runs pass it because they start every
+register at zero, but from random starting values (``+verilator+rand+reset+2``) release 1.1's bench fails
+on it in 19 of 192 runs, at 3 of 16 seeds, through the victim way after the power-up reset, and passes
+every run without the fault (run record Compare valid without reset, section Bench runs from random
+starting values). The README, the plan, the mutant record, a comment in the Makefile and one in release 1.1's
+sign-off configuration, and release 1.8.2's notes below now say so. Every figure is that of release
+1.8.2, from the sign-off run of 3f9ba94, and no sign-off was run again.
+
+Known weaknesses of release 1.8.3
+---------------------------------
+
+- Neither the sign-off nor CI runs the bench from random starting values, so a draw of the compare valid's
+  lost reset by the sign-off's mutant check would survive. The weaknesses of release 1.8.2 stand.
+
 DCU release 1.8.2
 =================
 
 Release 1.8.2 changes no RTL, layout or view. A tag bank's compare-stage lookup valid without its reset
-passes every bench run, because the two-state benches read the tag SRAM's unknown output after a reset as
-zero, and so the fault's only lasting effect, a step of the round-robin pointer, never happens there. Our
-four-state reset check now catches it, and CI runs that check (run record Compare valid without reset). All five configurations were signed off again in one run of ``make signoff`` at
+passes every bench run of the sign-off and CI. Those runs start every register at zero and read the tag
+SRAM's unknown output as zero, so the fault's lasting effect, a step of the round-robin pointer, never
+happens there. From random starting values the bench fails on it at some seeds. Our four-state reset
+check now catches it, and CI runs that check (run record Compare valid without reset). All five configurations were signed off again in one run of ``make signoff`` at
 commit 3f9ba94.
 
 Changes in release 1.8.2
@@ -28,8 +47,9 @@ figure equals release 1.8.1's: the record left ``runs/signoff.csv`` unchanged.
 Known weaknesses of release 1.8.2
 ---------------------------------
 
-- No two-state bench run can show the lost reset of the tag banks' compare valid; the four-state check
-  stands for it. A draw of that mutant by the sign-off's mutant check would survive.
+- The bench runs of the sign-off and CI start every register at zero, so they pass the lost reset of the
+  tag banks' compare valid, and a draw of that mutant by the sign-off's mutant check would survive. The
+  four-state check stands for them.
 - Our comparison of the tall part's FF model with flat timing still misses three ``rst_n`` arcs to
   ``media1_req_valid`` at 46.08 fF by at most 0.13 ps (``signoff/pending``), as in release 1.8.1.
 - The weaknesses of release 1.8.1 stand, but the one on three sign-off runs.

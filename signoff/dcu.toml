@@ -236,7 +236,7 @@ command = "make check-reset-x"
 says = "media0_req_valid is unknown"
 needs = ["build/flow/results/asap7/dcu/base/6_final.v"]
 
-# The tag banks' compare valid without its reset, which the two-state benches cannot show
+# The tag banks' compare valid without its reset, which bench runs from zero pass
 [[fault]]
 name = "compare_lookup_without_reset"
 patch = "tests/cases/compare_lookup_without_reset.patch"

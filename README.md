@@ -1,6 +1,6 @@
 # DCU
 
-The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 with 16 SRAM macros, taken from RTL to GDS, with 55,077 cells after synthesis in release 1.2's configuration (`runs/signoff.csv`). This is release 1.8.2. It holds release 1.2 at 900 MHz, the layout of release 1.1 with a functional ECO after which a firmware command no longer waits for the zero engine's map scan; a 1 GHz grade of release 1.2 in the same outline and pins (with 550 spare cells); metal revision 0x01 of the grade, which uses 19 of those spares to add the `zero_done` interrupt and the revision in `ID[7:0]`; and the tall part `dcu_tall`, revision 0x01's function laid out in a slot 160.70 um wide and 321.40 um tall, with 704 spare cells. Release 1.8 changed no RTL: release 1.1's bench takes the locked copy that expects the interface's outcome of a late CMD write, release 1.1's clock tree is aimed at 320 ps, and the tall part's routed layout is repaired against neighbours clocked at 350 ps. Release 1.8.1 changes no design: it signs off release 1.2 and the tall part on release 1.8's layouts, and names the cause of the tall part's one open own check (section Status). Release 1.8.2 changes no design either. A tag bank's compare valid without its reset passes every bench run, so our four-state reset check now requires the heads to be ready within 512 cycles of each core reset's end and runs in CI, and all five configurations are signed off again in one run at commit 3f9ba94 (run record Compare valid without reset).
+The DCU is the dynamic-capacity release and access-check unit of a four-headed CXL memory expander. Every host request from the four head controllers passes through it. The unit checks the request's page against the allocation map, looks up the line-cache tags, and forwards the request to the media scheduler with hit and way, or returns a denial to the head. Device firmware grants and releases pages over APB, and a released page is drained, swept from the tags and zero-filled before it is freed. The block is one flat level in ASAP7 with 16 SRAM macros, taken from RTL to GDS, with 55,077 cells after synthesis in release 1.2's configuration (`runs/signoff.csv`). This is release 1.8.3. It holds release 1.2 at 900 MHz, the layout of release 1.1 with a functional ECO after which a firmware command no longer waits for the zero engine's map scan; a 1 GHz grade of release 1.2 in the same outline and pins (with 550 spare cells); metal revision 0x01 of the grade, which uses 19 of those spares to add the `zero_done` interrupt and the revision in `ID[7:0]`; and the tall part `dcu_tall`, revision 0x01's function laid out in a slot 160.70 um wide and 321.40 um tall, with 704 spare cells. Release 1.8 changed no RTL: release 1.1's bench takes the locked copy that expects the interface's outcome of a late CMD write, release 1.1's clock tree is aimed at 320 ps, and the tall part's routed layout is repaired against neighbours clocked at 350 ps. Release 1.8.1 changes no design: it signs off release 1.2 and the tall part on release 1.8's layouts, and names the cause of the tall part's one open own check (section Status). Release 1.8.2 changes no design either. A tag bank's compare valid without its reset passes every bench run that the sign-off and CI make, since they start every register at zero, so our four-state reset check now requires the heads to be ready within 512 cycles of each core reset's end and runs in CI, and all five configurations are signed off again in one run at commit 3f9ba94 (run record Compare valid without reset). Release 1.8.3 changes documents alone: they now say that the bench fails on that fault from random starting values at some seeds.
 
 ![Routed layout of the tall part (layout run T8, built in the release run of 8ae3c62)](runs/pictures/tall_routed_small.png)
 
@@ -52,16 +52,17 @@ All five layouts pass the sign-off command in one run of commit 3f9ba94: `make s
 | 1.7 | b54c0e1 (release run of 7714b01) | `v1.7` |
 | 1.8 | 688de4b (release run of 8ae3c62) | `v1.8` |
 | 1.8.1 | d0deac0 (sign-offs of 688de4b) | `v1.8.1` |
-| 1.8.2 | the commit tagged `v1.8.2`, which adds this README's figures to the sign-off run of 3f9ba94 | `v1.8.2` |
+| 1.8.2 | f355d3a (sign-off run of 3f9ba94) | `v1.8.2` |
+| 1.8.3 | the commit tagged `v1.8.3`, which changes documents alone; its figures are those of the sign-off run of 3f9ba94 | `v1.8.3` |
 
 Closed in release 1.8.2:
-- A tag bank's compare valid without its reset (line 269 of `rtl/dcu_tag_bank.sv`), which no two-state bench run can show (run record Compare valid without reset), fails our four-state reset check, which requires the heads within 512 cycles of each core reset's end and resets the core in mid-traffic while lookups are in their tag compare cycle. CI's step `reset-x` runs that check on the RTL of every part and on the fault, which is also a fault of release 1.1's sign-off.
+- A tag bank's compare valid without its reset (line 269 of `rtl/dcu_tag_bank.sv`), which every bench run of the sign-off and CI passes (run record Compare valid without reset), fails our four-state reset check, which requires the heads within 512 cycles of each core reset's end and resets the core in mid-traffic while lookups are in their tag compare cycle. CI's step `reset-x` runs that check on the RTL of every part and on the fault, which is also a fault of release 1.1's sign-off.
 - All five layouts are signed off in one run of one commit (3f9ba94).
 - CI: `.ci/run` passed 10 of 10 in a fresh clone of 3f9ba94 with an empty HOME in 19.5 min on CPUs 12 to 14, beside the tall part's sign-off.
 
-Open, and known weaknesses of release 1.8.2:
+Open, and known weaknesses of release 1.8.3:
 - Our comparison of the tall part's FF port timing model with flat timing misses three `rst_n` arcs to `media1_req_valid` at 46.08 fF by 0.01 to 0.13 ps over its 1% tolerance (`signoff/pending`). The flat timer, which is also the one that sign-off times with, gives that port's buffer an effective load up to 40.5 fF and the whole load from 41.0 fF on, where the net's near capacitance (0.041 fF) falls under a thousandth of its far capacitance, and the buffer's delay steps by 3.3 ps there; the place-and-route tool, which writes the model, takes an effective load at every load (run record Release 1.8.1). At the specification's 4 fF the FF model is within 0.3 ps of flat timing on every arc to `media1_req_valid`. The model's side is the safe one for hold at FF, and setup is checked at SS, where the model passes. A model written by the flat timer was tried and not taken, since it has no early arcs; no change of the layout was made to move the step.
-- No run of the two-state benches can show the lost reset of the tag banks' compare valid, because they read the tag SRAM's unknown output after a reset as zero; a draw of that mutant by the sign-off's mutant check would survive. The four-state check catches it through unknown values, not through the round-robin step that a real SRAM word could cause.
+- Our bench runs start every register at zero and read the tag SRAM's unknown output as zero, so they pass the lost reset of the tag banks' compare valid. From random starting values (`+verilator+rand+reset+2`) the bench fails on it at some seeds (3 of 16), through the victim way after the power-up reset, but neither the sign-off nor CI runs it so. A draw of that mutant by the sign-off's mutant check would therefore survive. The four-state check catches it through unknown values, not through the round-robin step.
 - Release 1.8.2's sign-off run was made in the working checkout, on layouts built earlier that day from the same sources, not in a fresh clone.
 - Release 1.2's list of frozen exceptions is written by `make eco-except` by hand after a change of the base layout, and only sign-off's frozen check finds a stale list.
 - Run 18's worst hold in sign-off is +3.4 ps at FF (`scan_in[7]` to a scan input in `apb_regs`), and the tall part's ECO leaves its input `media3_req_ready` +3.6 ps against a neighbour clocked at 350 ps.
@@ -103,7 +104,7 @@ Open, and known weaknesses of the grade and its revision, and of release 1.2 (fi
 - `make tall-port-load-report` (and `make port-load-report` on release 1.1's layout) reports, for the media ports' drivers at FF, the reduced port net and the effective load and delay that the timer gives them at port loads from 4 to 92.16 fF (run record Release 1.8.1); it is a report, not a check.
 - `make ci` is the landing check, and `.ci/run` installs the packages that it needs and runs it on three of the cores that it is given.
 
-CI runs, for each configuration, the checks that a landing can break there. Release 1.1 (`signoff/dcu.toml`) gets its own function sign-off, `signoff run --only lock,design,bench,coverage,mutants` on the frozen sources, because its RTL and bench differ from release 1.2's. Release 1.2 (`signoff/dcu_eco.toml`) gets the same run on its patched copy of the sources, and that run also serves the 1 GHz grade (`signoff/dcu_1ghz.toml`), which has the same RTL and bench. Since the bench has been seen to depend on the period, CI also runs three benches alone at 1000 ps, `signoff run --only lock,design,bench`, without coverage and mutants: the grade's, metal revision 0x01's (`signoff/dcu_1ghz_meco.toml`) and the tall part's (`signoff/dcu_tall.toml`). The tall part's bench does not replace revision 0x01's, since it runs the tall part's RTL and never revision 0x01's, whose ID differs. CI also runs our four-state reset check on the RTL of release 1.1, release 1.2, metal revision 0x01 and the tall part, and on its bad input (step `reset-x`), since the benches cannot show every lost reset. The tall part is the layout that we are working on, so CI takes it through global placement with `clk` at 1000 ps and runs the placement check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the tall part's floorplan and scan check. The grade's same steps stay as `make ci-grade-place`, `ci-grade-equiv`, `ci-grade-early` and `ci-grade-floorplan`, and release 1.1's as `make ci-place`, `ci-equiv`, `ci-early` and `ci-floorplan`, for runs by hand; `make signoff` rebuilds and signs off both layouts.
+CI runs, for each configuration, the checks that a landing can break there. Release 1.1 (`signoff/dcu.toml`) gets its own function sign-off, `signoff run --only lock,design,bench,coverage,mutants` on the frozen sources, because its RTL and bench differ from release 1.2's. Release 1.2 (`signoff/dcu_eco.toml`) gets the same run on its patched copy of the sources, and that run also serves the 1 GHz grade (`signoff/dcu_1ghz.toml`), which has the same RTL and bench. Since the bench has been seen to depend on the period, CI also runs three benches alone at 1000 ps, `signoff run --only lock,design,bench`, without coverage and mutants: the grade's, metal revision 0x01's (`signoff/dcu_1ghz_meco.toml`) and the tall part's (`signoff/dcu_tall.toml`). The tall part's bench does not replace revision 0x01's, since it runs the tall part's RTL and never revision 0x01's, whose ID differs. CI also runs our four-state reset check on the RTL of release 1.1, release 1.2, metal revision 0x01 and the tall part, and on its bad input (step `reset-x`), since the bench runs start every register at zero and can pass a lost reset. The tall part is the layout that we are working on, so CI takes it through global placement with `clk` at 1000 ps and runs the placement check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the tall part's floorplan and scan check. The grade's same steps stay as `make ci-grade-place`, `ci-grade-equiv`, `ci-grade-early` and `ci-grade-floorplan`, and release 1.1's as `make ci-place`, `ci-equiv`, `ci-early` and `ci-floorplan`, for runs by hand; `make signoff` rebuilds and signs off both layouts.
 
 Release 1.2's function run, the three benches and the reset check take two cores while the tall part's layout steps run on the third, with one thread each, and release 1.1's function run then takes all three. Every run is pinned to its cores with a fixed thread count, so that runs repeat. The run of b555513 is CI's own, as `issues ci` printed it; its place check failed on the tall part's spare flops (fixed in 9687877), after the step had run in full. The runs of 737a9bb, ba91935, d2af697, 7714b01 and 8ae3c62 are ours, in fresh clones with an empty HOME on CPUs 12 to 14: 737a9bb beside release 1.5's release run, ba91935 with the machine otherwise idle, and d2af697, release 1.6's sources before the change of release 1.1's clock aim, beside a release run whose two branches were both in sign-off; 7714b01, release 1.7's release run commit, beside that release run, where release 1.1's function run is OPEN on its two pending bench runs; and 8ae3c62, release 1.8's release run commit, beside that release run while it built the layouts and ran its first two sign-offs; and 9dd0996, release 1.8.1's last commit before its documents, on CPUs 0 to 2 beside our own checks of E22 and M5 on CPUs 7 to 14; and 3f9ba94, release 1.8.2's, on CPUs 12 to 14 beside the tall part's sign-off on CPUs 0 to 7; 5a00fba is release 1.4's. CI's own run of ff01010 (release 1.5) passed in 17.6 min. Step times vary with the load on the other cores by about 40%, and by more beside two sign-offs.
 

@@ -8,7 +8,9 @@ on it in 19 of 192 runs, at 3 of 16 seeds, through the victim way after the powe
 every run without the fault (run record Compare valid without reset, section Bench runs from random
 starting values). The README, the plan, the mutant record, a comment in the Makefile and one in release 1.1's
 sign-off configuration, and release 1.8.2's notes below now say so. Every figure is that of release
-1.8.2, from the sign-off run of 3f9ba94, and no sign-off was run again.
+1.8.2, from the sign-off run of 3f9ba94, and no sign-off was run again. ``.ci/run`` passed 10 of 10
+steps in a fresh clone of 56e12b2 with an empty HOME, in 20.5 min on CPUs 0 to 2 of an otherwise idle
+machine.
 
 Known weaknesses of release 1.8.3
 ---------------------------------

@@ -106,7 +106,7 @@ Open, and known weaknesses of the grade and its revision, and of release 1.2 (fi
 
 CI runs, for each configuration, the checks that a landing can break there. Release 1.1 (`signoff/dcu.toml`) gets its own function sign-off, `signoff run --only lock,design,bench,coverage,mutants` on the frozen sources, because its RTL and bench differ from release 1.2's. Release 1.2 (`signoff/dcu_eco.toml`) gets the same run on its patched copy of the sources, and that run also serves the 1 GHz grade (`signoff/dcu_1ghz.toml`), which has the same RTL and bench. Since the bench has been seen to depend on the period, CI also runs three benches alone at 1000 ps, `signoff run --only lock,design,bench`, without coverage and mutants: the grade's, metal revision 0x01's (`signoff/dcu_1ghz_meco.toml`) and the tall part's (`signoff/dcu_tall.toml`). The tall part's bench does not replace revision 0x01's, since it runs the tall part's RTL and never revision 0x01's, whose ID differs. CI also runs our four-state reset check on the RTL of release 1.1, release 1.2, metal revision 0x01 and the tall part, and on its bad input (step `reset-x`), since the bench runs start every register at zero and can pass a lost reset. The tall part is the layout that we are working on, so CI takes it through global placement with `clk` at 1000 ps and runs the placement check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the tall part's floorplan and scan check. The grade's same steps stay as `make ci-grade-place`, `ci-grade-equiv`, `ci-grade-early` and `ci-grade-floorplan`, and release 1.1's as `make ci-place`, `ci-equiv`, `ci-early` and `ci-floorplan`, for runs by hand; `make signoff` rebuilds and signs off both layouts.
 
-Release 1.2's function run, the three benches and the reset check take two cores while the tall part's layout steps run on the third, with one thread each, and release 1.1's function run then takes all three. Every run is pinned to its cores with a fixed thread count, so that runs repeat. The run of b555513 is CI's own, as `issues ci` printed it; its place check failed on the tall part's spare flops (fixed in 9687877), after the step had run in full. The runs of 737a9bb, ba91935, d2af697, 7714b01 and 8ae3c62 are ours, in fresh clones with an empty HOME on CPUs 12 to 14: 737a9bb beside release 1.5's release run, ba91935 with the machine otherwise idle, and d2af697, release 1.6's sources before the change of release 1.1's clock aim, beside a release run whose two branches were both in sign-off; 7714b01, release 1.7's release run commit, beside that release run, where release 1.1's function run is OPEN on its two pending bench runs; and 8ae3c62, release 1.8's release run commit, beside that release run while it built the layouts and ran its first two sign-offs; and 9dd0996, release 1.8.1's last commit before its documents, on CPUs 0 to 2 beside our own checks of E22 and M5 on CPUs 7 to 14; and 3f9ba94, release 1.8.2's, on CPUs 12 to 14 beside the tall part's sign-off on CPUs 0 to 7; 5a00fba is release 1.4's. CI's own run of ff01010 (release 1.5) passed in 17.6 min. Step times vary with the load on the other cores by about 40%, and by more beside two sign-offs.
+Release 1.2's function run, the three benches and the reset check take two cores while the tall part's layout steps run on the third, with one thread each, and release 1.1's function run then takes all three. Every run is pinned to its cores with a fixed thread count, so that runs repeat. The run of b555513 is CI's own, as `issues ci` printed it; its place check failed on the tall part's spare flops (fixed in 9687877), after the step had run in full. The runs of 737a9bb, ba91935, d2af697, 7714b01 and 8ae3c62 are ours, in fresh clones with an empty HOME on CPUs 12 to 14: 737a9bb beside release 1.5's release run, ba91935 with the machine otherwise idle, and d2af697, release 1.6's sources before the change of release 1.1's clock aim, beside a release run whose two branches were both in sign-off; 7714b01, release 1.7's release run commit, beside that release run, where release 1.1's function run is OPEN on its two pending bench runs; and 8ae3c62, release 1.8's release run commit, beside that release run while it built the layouts and ran its first two sign-offs; and 9dd0996, release 1.8.1's last commit before its documents, on CPUs 0 to 2 beside our own checks of E22 and M5 on CPUs 7 to 14; and 3f9ba94, release 1.8.2's, on CPUs 12 to 14 beside the tall part's sign-off on CPUs 0 to 7; and 56e12b2, release 1.8.3's, on CPUs 0 to 2 with the machine otherwise idle (10 of 10, 20.5 min); 5a00fba is release 1.4's. CI's own run of ff01010 (release 1.5) passed in 17.6 min. Step times vary with the load on the other cores by about 40%, and by more beside two sign-offs.
 
 | step | configuration | cores | 5a00fba (release 1.4) | b555513 (CI) | 737a9bb (beside the release run) | ba91935 (alone) | d2af697 (beside the release run) | 7714b01 (beside the release run) | 8ae3c62 (beside the release run) | 9dd0996 (beside our own checks) | 3f9ba94 (beside a sign-off) |
 |---|---|---|---|---|---|---|---|---|---|---|---|
